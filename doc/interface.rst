@@ -1,0 +1,166 @@
+.. ============================================================================
+.. interface.rst
+.. Ports, ring packets and registers of the engine
+.. ============================================================================
+
+==========================
+dwc_engine: interface
+==========================
+
+1. Ports
+========
+
+Every port is a scalar or a packed vector. The following table lists them
+with their clock and the edge of the macro they are placed on.
+
+==================  =====  =====  =========  ==================================================
+Port                Dir    Width  Clock      Function
+==================  =====  =====  =========  ==================================================
+core_clk            in     1      -          core clock, west edge
+core_rst_n          in     1      -          core reset, active low, asynchronous assertion
+ring_clk            in     1      -          ring clock, west edge
+ring_rst_n          in     1      -          ring reset, active low, asynchronous assertion
+s_axis_tdata        in     64     core_clk   input pixel, channel c in bits 8c+7 .. 8c
+s_axis_tvalid       in     1      core_clk   input beat valid
+s_axis_tready       out    1      core_clk   input beat accepted (register AND reset)
+s_axis_tuser        in     1      core_clk   first beat of a frame
+s_axis_tlast        in     1      core_clk   last beat of a row
+m_axis_tdata        out    64     core_clk   output pixel, channel c in bits 8c+7 .. 8c
+m_axis_tvalid       out    1      core_clk   output beat valid (register AND reset)
+m_axis_tready       in     1      core_clk   output beat accepted
+m_axis_tuser        out    1      core_clk   first beat of an output frame
+m_axis_tlast        out    1      core_clk   last beat of an output row
+ring_in_valid       in     1      ring_clk   packet valid
+ring_in_kind        in     2      ring_clk   packet kind (section 2)
+ring_in_hop         in     3      ring_clk   hop count
+ring_in_addr        in     6      ring_clk   register word address
+ring_in_data        in     32     ring_clk   write data or response data
+ring_out_valid      out    1      ring_clk   packet valid (register AND reset)
+ring_out_kind       out    2      ring_clk   as ring_in_kind
+ring_out_hop        out    3      ring_clk   as ring_in_hop
+ring_out_addr       out    6      ring_clk   as ring_in_addr
+ring_out_data       out    32     ring_clk   as ring_in_data
+scan_en             in     1      -          scan shift enable, 0 in functional mode
+scan_mode           in     1      -          test mode, bypasses the reset synchronizers
+scan_in             in     18     -          scan chain inputs
+scan_out            out    18     -          scan chain outputs
+==================  =====  =====  =========  ==================================================
+
+The input stream is on the north edge, the output stream on the south
+edge, and the ring, clocks, resets and scan ports on the west edge. All
+outputs come from flops. ``s_axis_tready``, ``m_axis_tvalid`` and
+``ring_out_valid`` are each followed by one AND gate with their domain's
+synchronized reset.
+
+2. Register ring
+================
+
+2.1 Packets
+-----------
+
+The ring is a parallel packet ring with one register stage per engine and
+no back-pressure. Engines are chained ``ring_out_*`` to ``ring_in_*``, and
+a packet is addressed by its hop count. The packet kinds are listed below.
+
+====  ========  ========================================================
+Kind  Name      Meaning
+====  ========  ========================================================
+0     READ      request: read the register at addr
+1     WRITE     request: write data to the register at addr
+2     RESPONSE  answer to a request that was carried out
+3     ERROR     answer to a request that was refused
+====  ========  ========================================================
+
+An engine handles each valid packet in the ring stage as follows. The
+packet leaves one ``ring_clk`` cycle after it arrived.
+
+============================  =====================================================
+Packet in                     Packet out
+============================  =====================================================
+not valid                     not valid
+READ or WRITE, hop > 0        the same packet with hop - 1
+READ, hop = 0                 RESPONSE, hop 0, same addr, data = register value;
+                              ERROR with data 0 for an unmapped addr
+WRITE, hop = 0                RESPONSE, hop 0, same addr, data = write data, when
+                              the write is carried out; ERROR, hop 0, same addr,
+                              data 0, when it is refused
+RESPONSE or ERROR             the same packet, unchanged
+============================  =====================================================
+
+A write is refused when its address is unmapped or read-only, or when it
+writes a staging register or COMMIT while a commit is pending. Packets keep
+their order along the ring, so a host that sends a request with hop count
+n finds its answer among the packets that return from the last engine. A
+request whose hop count exceeds the chain returns as a request.
+
+2.2 Register map
+----------------
+
+Addresses are word addresses. Reads of bits not listed return zero, and
+writes to them are ignored. Registers 0x00 to 0x29 are staging registers,
+copied into the active configuration by a commit.
+
+==========  ===========  ======  =================================================
+Address     Name         Access  Content
+==========  ===========  ======  =================================================
+0x00-0x17   WEIGHT       RW      channel c, word w at address 3c + w. Word w holds
+                                 taps 4w .. 4w+3 in bytes 0 .. 3 (tap t = 3i + j,
+                                 kernel row i, kernel column j). Word 2 holds only
+                                 tap 8, in bits 7..0
+0x18-0x1F   BIAS         RW      channel c at address 0x18 + c, bits 23..0, signed
+0x20-0x27   SCALE        RW      channel c at address 0x20 + c. Bits 15..0 hold the
+                                 multiplier M, bits 21..16 the shift S
+0x28        MODE         RW      bit 0 stride (0: 1, 1: 2), bit 1 dilation (0: 1,
+                                 1: 2), bits 15..8 zero point Z, signed
+0x29        GEOMETRY     RW      bits 8..0 last column (W - 1), bits 31..16 last
+                                 row (R - 1)
+0x2A        COMMIT       RW      write bit 0 = 1 requests a commit. Read bit 0 is 1
+                                 while a commit is pending
+0x2B        STATUS       RW      read: bit 0 SHORT_ROW, 1 LONG_ROW, 2 SHORT_FRAME,
+                                 3 STRAY_BEAT (sticky), bit 8 CONFIG_VALID, bit 9
+                                 commit pending. Any write clears bits 3..0
+0x2C        IDENT        RO      0xDC33_01xx, xx = LANES
+0x2D-0x3F   -            -       unmapped
+==========  ===========  ======  =================================================
+
+A COMMIT write with bit 0 clear is answered and does nothing. The sticky
+bits are set in the core clock domain and read through synchronizers, so
+STATUS shows an event a few ring cycles after it happened. The GEOMETRY
+fields hold the last column and row, so every value is legal.
+
+3. Requests that meet
+=====================
+
+The following table gives the outcome wherever two requests can meet on
+one register, memory or port in the same cycle.
+
+======================================  ==============================================
+Case                                    Outcome
+======================================  ==============================================
+ring write to a staging register while  refused with ERROR, register unchanged
+a commit is pending
+COMMIT write while a commit is pending  refused with ERROR
+STATUS write while a clear is running   RESPONSE, no further effect
+synchronized commit request and a       the commit is applied first, the beat waits
+tuser beat in one cycle                 and starts its frame with the new settings
+commit request during a frame           applied after the frame's last slot has been
+                                        issued and the frame has passed the
+                                        requantizer
+commit request while the next frame of  the next frame was accepted first, so the
+the same settings already shares the    commit waits for the end of that frame
+previous frame's padding slots
+SRAM write and reads in one slot        always on three different SRAMs, never two
+                                        accesses to one SRAM in a cycle (section 4.5
+                                        of the specification)
+next frame's write and current frame's  on different SRAMs under the rule of section
+padding reads in one slot               4.4 of the specification
+tuser beat on a long row                ends the dropping and starts the new frame
+                                        (specification, section 7.3)
+tuser beat while zero pixels complete   the beat waits until the completion is done
+a frame
+event and status clear in one cycle     the event wins, its bit stays set
+core reset and commit copy in one       the copy is lost, CONFIG_VALID reads 0, and a
+period of the acknowledge               pending commit may be cleared by the ring
+ring reset while the core copies        the core may complete the copy. The ring sees
+                                        no acknowledge and no commit pending
+======================================  ==============================================

@@ -1,0 +1,543 @@
+.. ============================================================================
+.. specification.rst
+.. Specification of the depthwise convolution engine
+.. ============================================================================
+
+========================================
+dwc_engine: depthwise convolution engine
+========================================
+
+1. Description
+==============
+
+``dwc_engine`` computes a 3x3 depthwise convolution of one group of eight
+channels on a stream of pixels. Each pixel is one 64-bit beat holding eight
+signed INT8 channels. Rows are up to 512 pixels wide and are padded with
+zeros at every edge. The stride and the dilation are each 1 or 2. Every
+result is scaled by a per-channel multiplier and right shift, rounded,
+offset by a zero point and saturated to INT8.
+
+The engine is a hard macro for the ASAP7 kit. It runs from a core clock of
+943 ps (1.06 GHz) at the SS corner (0.63 V, 100 C). Pixels arrive and leave
+on 64-bit AXI4-Stream interfaces. Coefficients, mode and frame geometry
+arrive over a daisy-chained register ring on a separate 100 MHz clock and
+take effect at the next frame start. Ten 256x64 single-port SRAMs hold the
+last five input rows.
+
+The port list, register map and ring packet format are given in the
+interface description (doc/interface.rst). The units are sized by the
+package parameter ``LANES``. This document is written for ``LANES`` = 4 and
+gives the figures for 8 and 2 where they differ. The value chosen after
+trial synthesis is recorded in section 12.
+
+2. Function
+===========
+
+2.1 Arithmetic
+--------------
+
+For every output pixel and every channel c the engine computes::
+
+    sum    = B[c] + sum over i, j in 0..2 of W[c][3i+j] * x(row_i, column_j)
+    scaled = round(sum * M[c] / 2^S[c])
+    result = saturate(scaled + Z, -128, 127)
+
+with these operands.
+
+==========  =====================  =========================================
+Operand     Type                   Scope
+==========  =====================  =========================================
+x           signed 8 bits          input pixel, one byte per channel
+W[c][t]     signed 8 bits          weight of tap t = 3i+j, per channel
+B[c]        signed 24 bits         bias, per channel
+M[c]        unsigned 16 bits       multiplier, per channel
+S[c]        unsigned 6 bits        right shift, per channel
+Z           signed 8 bits          output zero point, per engine
+==========  =====================  =========================================
+
+The sum needs 25 signed bits and never overflows them. The product
+sum * M[c] needs 41 signed bits. ``round`` rounds to the nearest integer
+with ties away from zero, so round(2.5) = 3 and round(-2.5) = -3. For S = 0
+the product is used as it is. Because the magnitude of the product is
+always below 2^40, every shift of 41 or more gives zero. A shift of 40
+can still give +1 or -1 (bias 8,388,607, all nine products 16,384,
+M = 65,535 and S = 40 give +1).
+
+2.2 Geometry
+------------
+
+A frame is R rows of W pixels (W from 1 to 512, R from 1 to 65,536), as
+programmed in the GEOMETRY register. Row y and column x count from zero.
+Tap (i, j) of the output at input position (y, x) reads the input pixel at
+row y + (i-1)d and column x + (j-1)d, where d is the dilation. A tap
+outside the frame reads zero.
+
+At stride s the outputs are taken at the input positions (s*Y, s*X), so the
+output frame has ceil(R/s) rows of ceil(W/s) pixels. Output row Y is
+written in order of X, and the rows in order of Y.
+
+2.3 Output marks
+----------------
+
+``m_axis_tuser`` is set on the first output beat of each frame, output
+(0, 0). ``m_axis_tlast`` is set on the last beat of each output row. The
+output geometry always equals the programmed one, whatever the input stream
+did (section 7).
+
+3. Units and data flow
+======================
+
+Data flow from the north edge to the south edge. The following table lists
+the units, one module per file.
+
+==================  =========  ===================================================
+Module              Instances  Function
+==================  =========  ===================================================
+``stream_ingress``  1          Input register at the port, frame and row checks
+``sequencer``       1          Position counter, slot schedule, all selects
+``row_memory``      1          Ten ``row_sram`` as five row slots by two phases
+``window_crossbar`` 1          Rotates slots onto kernel rows, holds the window
+``channel_lane``    LANES      Tap select, mask, nine products, adder tree, bias
+``requantizer``     LANES      Scale, rounding shift, zero point, saturation
+``output_buffer``   1          Beat assembly, reservations, output register
+``ring_node``       1          Ring packet stage, staging registers, status
+``config_active``   1          Active configuration, commit and status crossings
+``row_sram``        10         Wrapper of one ``fakeram_256x64``
+``clock_gate``      many       Wrapper of the kit's integrated clock gate
+``bit_sync``        several    Two-flop synchronizer
+``reset_sync``      2          Reset synchronizer with scan bypass
+==================  =========  ===================================================
+
+3.1 Slots and lanes
+-------------------
+
+A slot is the time the lanes take for one output pixel, P = 8/LANES cycles
+(2 at four lanes, 1 at eight, 4 at two). In cycle h of a slot
+(h = 0 .. P-1, the channel half at four lanes), lane k computes channel
+k + LANES*h. Each slot processes at most one input column and produces at
+most one output pixel.
+
+3.2 Row memory
+--------------
+
+Frame rows get consecutive row indices, and the index keeps counting
+across frames. The pixel at column x of the row with index a is stored in
+row slot a mod 5, column phase x mod 2, at address x div 2. Slot n and
+phase p are held by SRAM number 2n + p. Each SRAM word holds the eight
+channels of one pixel.
+
+3.3 Window
+----------
+
+The window holds the five newest columns of three kernel rows. Window
+column 0 is the newest. A new column is formed from two SRAM reads (kernel
+rows 0 and 1) and the current pixel itself (kernel row 2), which reaches
+the window over a bypass register and is never read back from memory in
+the slot that writes it. The taps of the output are window columns 2d - k,
+d - k and 0 for kernel columns 0, 1 and 2, where the column offset k is 0
+except at row ends (section 4.3).
+
+The zero mask is decoded from the position of the output being formed,
+never from where a window column came from. A column shifted in from the
+next row lies inside the frame but must still read as padding.
+
+4. Sequencer
+============
+
+The sequencer keeps one position counter of the current frame (row, column,
+row index modulo 5, column phase and slot cycle). Every select of the slot,
+from SRAM enables to lane masks, is decoded from it and delayed to the
+stage that uses it. Even and odd columns live in separate memories and are
+selected by the phase bit of the counter, in the way the reference
+documents on DWT architectures split a decimating filter into even and odd
+phases (Marino, Guevorkian and Astola, "Highly Efficient High-Speed/Low-Power
+Architectures for the 1-D Discrete Wavelet Transform", section II, Property
+P, and section III-A).
+
+4.1 Slot kinds
+--------------
+
+Each row r of a frame (0 <= r < R + d) is processed as a sequence of
+slots. The slot kinds follow from the row and column.
+
+==============  ======================  ==========================================  =================
+Kind            Where                   Memory and window                           Output
+==============  ======================  ==========================================  =================
+WRITE_ONLY      r < d, x < W            pixel written, no read, no window shift     none
+FULL            d <= r < R, x < W       pixel written, rows a-d and a-2d read,      (r-d, x-d) if x >= d
+                                        window shifted
+PAD_ROW         R <= r < R+d, x < W     no write, rows a-d and a-2d read,           (r-d, x-d) if x >= d
+                                        window shifted
+PAD_COLUMN      r >= d, after x = W-1   no access, window held                      (r-d, W-1-d+j)
+                j = 1 .. d                                                          if >= 0
+==============  ======================  ==========================================  =================
+
+Rows r < d have no PAD_COLUMN slots and produce no outputs. At stride 2 a
+slot produces its output only when the output row and column are both
+even. Every slot kind is issued at most once per slot time, and a pixel of
+a WRITE_ONLY or FULL slot is either an accepted input beat or a zero pixel
+that completes a short row or a missing row (section 7).
+
+4.2 Issue rules
+---------------
+
+A slot is issued only at the start of a slot time, and only with an output
+buffer entry reserved for it when it produces an output. A slot that needs
+a pixel waits for its beat. PAD_ROW and PAD_COLUMN slots and zero pixels
+need no input and are issued at the slot rate.
+
+A PAD_COLUMN slot of row r shares its slot time with the next column slot
+of row r+1 (a WRITE_ONLY or FULL slot of column 0 .. d-1) when that slot's
+pixel is present, so a continuous stream loses no slot at row ends. The
+PAD_COLUMN slot never waits for such a beat. PAD_ROW slots do not share
+slots with PAD_COLUMN slots.
+
+4.3 Column offset at row ends
+-----------------------------
+
+A PAD_COLUMN slot does not shift the window. A shared FULL slot of the next
+row shifts it. The j-th PAD_COLUMN slot of a row takes its taps at the
+column offset k = j - m, where m is the number of shared slots that have
+shifted the window since the row's last column. The right tap then lies
+beyond the row end and is masked, and the left and middle taps are window
+columns 2d - k and d - k. The next row's columns therefore stay adjacent in
+the window whether or not its beats arrive during the row end, and a row's
+last outputs never wait for the next row.
+
+4.4 Frames back to back
+-----------------------
+
+A frame B that follows frame A with an unchanged configuration starts
+while A still issues its PAD_COLUMN and PAD_ROW slots. B's row b has the
+row index of A's padding row b, and B's rows below d are WRITE_ONLY. A
+beat of B's row b is written in a slot while A is in padding row p (A's
+last row's PAD_COLUMN slots count as p = -1) when b <= p, or when b = p+1
+and A's slot is a PAD_COLUMN slot. A's padding slots run at the slot rate
+whether or not B's beats arrive. B's row d waits until A's last padding
+slot has been issued, after which B is the current frame and the counter
+continues from B's position.
+
+Under this rule every SRAM sees at most one access in each cycle, and a
+row is overwritten only after its last read. The following table gives the
+three accesses of a slot in which both frames are active (indices modulo
+5, N is the index of A's first padding row).
+
+=======================  =============  ==========================  ==========
+Access                   Row index      Distinct from the others    Hazard
+=======================  =============  ==========================  ==========
+A's read, kernel row 0   N + p - 2d     b - p + 2d in 2 .. 4        none
+A's read, kernel row 1   N + p - d      b - p + d in 1 .. 2         none
+B's write                N + b          old row read last by row    none
+                                        N + b - 5 + 2d <= N + p - 1
+=======================  =============  ==========================  ==========
+
+Each frame boundary costs d + d*d slot times in which no beat can be
+taken, two at d = 1 and six at d = 2. A frame of 16 rows of
+512 pixels therefore runs at 0.9998 (d = 1) or 0.9993 (d = 2) of the slot
+rate.
+
+4.5 Schedule within a frame
+---------------------------
+
+Within a frame the slot that takes column x of row a writes row slot
+a mod 5 and reads slots (a-d) mod 5 and (a-2d) mod 5, all three at phase
+x mod 2. At d = 1 and d = 2 these are three different SRAMs, and each SRAM
+is accessed at most once per slot. The row memory asserts this in every
+cycle, and the reference model checks it in every cycle of every test.
+
+5. Pipeline and latency
+=======================
+
+5.1 Pipeline
+------------
+
+The pipeline at four lanes is given below. Edge 0 is the clock edge that
+completes the input handshake of a beat.
+
+====  =========  ================================================================
+Edge  Stage      Registers
+====  =========  ================================================================
+0     ingress    input beat at the port
+1     SRAM       SRAM access, address and data from the ingress register
+2     win        window column (read data through the crossbar, bypass row)
+3     prod       nine products, channel half 0
+4     sum        sum with bias, half 0 (products of half 1)
+5     rq1        product of sum and multiplier in carry-save form, with the
+                 rounding constant as an extra row
+6     rq2        42-bit carry-propagate add and right shift
+7     out        zero point and saturation, bytes 0 to 3 into the buffer
+8     out        bytes 4 to 7 (half 1), beat complete in the output buffer
+9     port       output handshake
+====  =========  ================================================================
+
+The pipeline latency L of an interior window is therefore 9 cycles at four
+lanes, 8 at eight lanes (all eight bytes at edge 7) and 11 at two lanes.
+It is the same at every stride and dilation. Registers of the stages from
+``win`` to ``out`` carry the stage name as a prefix so that the slack of
+each stage can be read from the layout.
+
+5.2 Latency
+-----------
+
+Latency is counted without back-pressure on the output, from the clock
+edge that completes the handshake of the beat that completes a window to
+the edge that completes the handshake of its output beat. Inside the frame
+that beat is the bottom-right tap, input (y+d, x+d). For a window at the
+right edge (x + d > W - 1) it is the last beat of row y+d, and the output
+leaves j slots later than an interior one, where j (1 to d) is its
+PAD_COLUMN slot.
+
+=====  ==========  ===================  ==============
+Lanes  Interior L  Right edge, d = 2    Bound
+=====  ==========  ===================  ==============
+8      8           10                   13
+4      9           13                   14
+2      11          19                   16 (missed)
+=====  ==========  ===================  ==============
+
+At two lanes a right-edge window at dilation 2 misses the bound, so two
+lanes is not a valid choice for this engine.
+
+The windows of the bottom padding rows (y + d > R - 1) are all complete
+once the frame's last beat has arrived, and they leave one per slot after
+it. No engine with one output per slot can meet a fixed bound for them, so
+they are excluded from the latency bound and measured separately.
+
+A beat accepted at the port is taken by the sequencer in the next cycle,
+unless the sequencer holds slots back because the output buffer has no free
+entry, a configuration commit is waiting, or a frame boundary rule of
+section 4.4 applies. ``s_axis_tready`` comes from a register and is
+asserted only when a beat accepted in that cycle can be taken in the next,
+so at four lanes a continuous stream is accepted in every other cycle.
+
+5.3 Output buffer
+-----------------
+
+The output buffer holds 2 x LANES beats (8 at four lanes), enough for every
+slot in flight at the full rate, so reservations never limit the rate. A
+slot that produces an output reserves its entry when it is issued. When the
+buffer has no free entry the sequencer issues no producing slot, and
+back-pressure never stalls the pipeline or overflows the buffer.
+
+6. Throughput
+=============
+
+At stride 1 the engine takes one input beat and gives one output beat per
+slot, LANES/8 beats per cycle (0.5 at four lanes). Back-to-back frames of
+one configuration keep this rate up to the loss of section 4.4. At stride 2
+it takes one input beat per slot and gives one output beat per four.
+
+7. Frames and stream errors
+===========================
+
+7.1 Normal frames
+-----------------
+
+A frame starts with a beat that has ``s_axis_tuser`` set. Each row ends
+with a beat that has ``s_axis_tlast`` set. The engine counts columns and
+rows against the programmed geometry, and the programmed geometry governs.
+
+7.2 Error cases
+---------------
+
+Each case below sets a sticky bit in the STATUS register.
+
+=============  ======================================  =======================================
+Bit            Case                                    Action
+=============  ======================================  =======================================
+SHORT_ROW      tlast on a beat before column W-1       row completed with zero pixels
+LONG_ROW       beat at column W-1 without tlast        that beat is kept, later beats dropped
+                                                       up to and including the next tlast
+SHORT_FRAME    tuser beat before the frame's last      current row and missing rows completed
+               row is complete                         with zero pixels, the beat starts the
+                                                       new frame
+STRAY_BEAT     beat without tuser between frames       beat dropped
+=============  ======================================  =======================================
+
+A frame is complete once its last row's last column is taken. Zero pixels
+are issued at the slot rate without input, while the beat that caused them
+waits at the port (``s_axis_tready`` low).
+
+7.3 Priorities
+--------------
+
+A tuser beat always wins. It ends a long row's dropping, completes an
+unfinished frame and starts the new frame, and is never dropped as an extra
+beat. When cases meet on one beat the bits are set as follows.
+
+=============================================  ==================================
+Beat                                           Bits set
+=============================================  ==================================
+tuser in a frame, mid-row                      SHORT_FRAME only
+tuser while dropping a long row, frame done    none (LONG_ROW was set before)
+tuser while dropping a long row, rows missing  SHORT_FRAME
+tuser and tlast, W > 1                         SHORT_ROW (new frame's row 0), and
+                                               SHORT_FRAME if the old frame was open
+beat at column W-1 without tlast, last row     LONG_ROW; extra beats up to tlast are
+                                               dropped as part of the long row, not
+                                               as stray beats
+beat without tuser after a long row's tlast,   STRAY_BEAT
+frame complete
+=============================================  ==================================
+
+8. Configuration
+================
+
+8.1 Staging and commit
+----------------------
+
+Ring writes go to staging registers in the ring clock domain. Writing 1 to
+COMMIT raises a request level, which crosses into the core domain through
+a two-flop synchronizer. The core copies every staging bit into the active
+registers in one cycle when no frame is in progress and the previous frame
+has passed the requantizer, and raises an acknowledge. The acknowledge
+crosses back and clears the request. The core drops the acknowledge when
+it sees the request low (a four-phase handshake). A commit is pending from
+the COMMIT write until the ring sees the acknowledge low again.
+
+A frame is in progress from the acceptance of its tuser beat until its last
+slot has been issued. A frame that follows a commit is accepted only after
+the copy. When the synchronized request and a tuser beat arrive in one
+cycle, the commit is applied first.
+
+While a commit is pending, ring writes to staging registers and to COMMIT
+are refused and answered with an error packet, and the registers keep
+their values. Reads are always answered.
+
+8.2 Configuration state after reset
+-----------------------------------
+
+After a core reset the engine holds no active configuration
+(STATUS.CONFIG_VALID is 0) and accepts no beat (``s_axis_tready`` low)
+until a commit has been applied. Staging registers have no reset, so their
+content is undefined after power-up and unchanged by either reset.
+
+9. Clocks, resets and crossings
+===============================
+
+9.1 Clocks
+----------
+
+``core_clk`` runs at 943 ps in functional mode and 10 ns in scan shift.
+``ring_clk`` runs at 10 ns in both modes and is asynchronous to
+``core_clk``. Setup uncertainty is 28 ps and hold uncertainty 8 ps on both
+clocks, with 5% on-chip variation on cells and nets.
+
+9.2 Resets
+----------
+
+``core_rst_n`` and ``ring_rst_n`` are active low. Each is asserted
+asynchronously and released synchronously by its domain's reset
+synchronizer, which ``scan_mode`` bypasses. Every other flop uses a
+synchronous reset. ``s_axis_tready``, ``m_axis_tvalid`` and
+``ring_out_valid`` are each ANDed after their register with their domain's
+synchronized reset, which asserts asynchronously, so that no port completes
+a transfer while the logic behind it is in reset, even with the clock
+stopped.
+
+The effect of each reset alone is as follows.
+
+==========  ================================================================
+Reset       Effect
+==========  ================================================================
+core        Clears the sequencer, ingress, pipeline, output buffer, active
+            configuration valid flag, acknowledge and sticky status bits.
+            Holds ``s_axis_tready`` and ``m_axis_tvalid`` low. A beat in
+            flight is lost, and the output stream may end mid-frame. A
+            commit that the core has not yet copied survives and is applied
+            once the reset ends. A commit that the core had already copied
+            is lost: the ring may still see the old acknowledge and clear
+            its request. Software therefore checks STATUS.CONFIG_VALID once
+            no commit is pending and commits again if it is 0.
+ring        Drops the packet in the ring stage and holds ``ring_out_valid``
+            low. Clears a pending commit that the core has not taken and a
+            status clear in progress. The core may still take a commit
+            whose request it sampled in the two core cycles before the ring
+            reset reached it. Staging registers keep their values.
+==========  ================================================================
+
+9.3 Crossings
+-------------
+
+The following signals cross between the domains.
+
+====================  ===========  ===================================  ======================
+Signal                Direction    Scheme                               Bound
+====================  ===========  ===================================  ======================
+commit request        ring->core   two-flop synchronizer                one core period
+status clear request  ring->core   two-flop synchronizer                one core period
+staging registers     ring->core   held stable while the request is     one core period
+                                   high, copied by the core
+commit acknowledge    core->ring   two-flop synchronizer                one core period
+status clear echo     core->ring   two-flop synchronizer                one core period
+status bits           core->ring   two-flop synchronizer per bit        one core period
+                                   (independent sticky levels)
+====================  ===========  ===================================  ======================
+
+Every crossing path is bounded by ``set_max_delay -ignore_clock_latency``
+of one core period with its hold check removed. No clock groups or full
+false paths are used.
+
+The status clear is a four-phase handshake of its own. A STATUS write
+raises the clear request, the core clears the sticky bits on the
+synchronized rising edge and echoes the request, and the ring drops the
+request on the echo. A STATUS write while a clear is in progress is
+answered normally and has no further effect. A status bit may therefore
+read its old value for up to four ring cycles after the write.
+
+10. Test
+========
+
+The design is fully scanned with 18 chains shifted at 100 MHz with
+``scan_en`` high and ``scan_mode`` high. Flops are replaced by the kit's
+scan flop ``SDFHx1_ASAP7_75t_R`` after the floorplan and stitched by
+location after the first global placement. Each chain stays in one clock
+domain. The chains are shared between ``core_clk`` and ``ring_clk`` in
+proportion to their flop counts, no chain is more than 10% longer than
+another, and no chain ends on a synchronizer's first stage. The two reset
+synchronizers have asynchronous flops and are not scanned. Clock gates are
+the kit's ``ICGx1_ASAP7_75t_R`` behind the ``clock_gate`` wrapper, with
+their test enable on ``scan_en``. In RTL the scan outputs are tied low and
+the scan inputs are unused until the chains are stitched.
+
+11. Floorplan and clocking
+==========================
+
+11.1 Outline
+------------
+
+The outline is four times as wide as it is tall. The core area is the
+synthesized area of cells and macros divided by the starting utilization
+of 54%, so the core height is the square root of a quarter of that area
+and the width four times the height, both rounded up to the row and track
+grid. The outline is fixed at RTL freeze.
+
+11.2 Placement of units
+-----------------------
+
+The ten SRAMs form a band along the north edge as five facing pairs, one
+pair per row slot. The even phase is mirrored so that its pins face the odd
+phase across a shared channel of about 10 um, which holds the SRAM request
+and hold-buffer cells. The input pins and the ingress sit at the centre of
+the north edge, and the pairs spread east and west of them. The crossbar
+and window registers are sliced by lane and placed with their lanes. The
+lanes fill the south band side by side, and the output buffer and the
+output pins sit at the centre of the south edge. The ring node, the staging
+registers and the clock, reset and scan entry sit at the west end, with
+all their pins on the west edge.
+
+11.3 Power
+----------
+
+Signals route on M1 to M7. The power grid uses M1 and M2 rails, M5 and M6
+straps, M5 straps over each SRAM crossing its M4 supply pins, and M8 and
+M9 straps that carry power across the block and form its supply pins.
+Static IR drop is held under 2% per rail with 1.5 mW per SRAM. SLVT cells
+are at most 25% of all cells.
+
+12. Sizing
+==========
+
+The lane count follows from trial synthesis: four lanes as planned, two if
+trial synthesis runs high (two lanes are excluded by section 5.2), eight
+if it lands under half of the estimate of about 50,000 placed cells.
