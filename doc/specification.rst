@@ -121,7 +121,8 @@ most one output pixel.
 --------------
 
 Frame rows get consecutive row indices, and the index keeps counting
-across frames. The pixel at column x of the row with index a is stored in
+across frames: row 0 of a frame takes the index of the previous frame's
+first padding row. The pixel at column x of the row with index a is stored in
 row slot a mod 5, column phase x mod 2, at address x div 2. Slot n and
 phase p are held by SRAM number 2n + p. Each SRAM word holds the eight
 channels of one pixel.
@@ -172,7 +173,10 @@ PAD_COLUMN      r >= d, after x = W-1   no access, window held                  
                 j = 1 .. d                                                          if >= 0
 ==============  ======================  ==========================================  =================
 
-Rows r < d have no PAD_COLUMN slots and produce no outputs. At stride 2 a
+Rows r < d have no PAD_COLUMN slots and produce no outputs. A PAD_COLUMN
+slot whose output column would be negative (j < d + 1 - W, at widths below
+the dilation) is not issued, so a one-pixel row at d = 2 has only its
+second PAD_COLUMN slot. At stride 2 a
 slot produces its output only when the output row and column are both
 even. Every slot kind is issued at most once per slot time, and a pixel of
 a WRITE_ONLY or FULL slot is either an accepted input beat or a zero pixel

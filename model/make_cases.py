@@ -1,0 +1,269 @@
+#!/usr/bin/env python3
+# ============================================================================
+# make_cases.py
+# Writes the replay cases of tests/cases from fixed seeds
+# ============================================================================
+
+import argparse
+import os
+import random
+import sys
+
+from dwc_model import (CHANNELS, TAPS, Beat, Config, beats_text, config_text,
+                       expected_outputs)
+
+CASES_DIRECTORY = os.path.normpath(os.path.join(os.path.dirname(os.path.abspath(__file__)),
+                                                "..", "tests", "cases"))
+CASE_SUFFIXES = (".cfg.hex", ".in.hex", ".out.hex", ".txt")
+
+# ============================================================================
+# Stream and configuration builders
+# ============================================================================
+
+
+def random_config(rng, stride, dilation, width, height, zero_point=None):
+    weights = [[rng.randint(-128, 127) for _ in range(TAPS)] for _ in range(CHANNELS)]
+    biases = [rng.randint(-(1 << 13), (1 << 13) - 1) for _ in range(CHANNELS - 1)]
+    biases.append(rng.randint(-(1 << 23), (1 << 23) - 1))
+    multipliers = [rng.randint(1, 0xFFFF) for _ in range(CHANNELS)]
+
+    # Shift each channel so that a typical sum lands near 40 codes, to
+    # keep most random results away from saturation.
+    shifts = []
+    for bias, multiplier in zip(biases, multipliers):
+        typical = (16384 + abs(bias)) * multiplier // 40
+        shifts.append(min(63, typical.bit_length() - 1 + rng.randint(-1, 1)))
+    if zero_point is None:
+        zero_point = rng.randint(-64, 63)
+    return Config(weights, biases, multipliers, shifts, zero_point,
+                  stride, dilation, width, height)
+
+
+def run(rng, count, first=False, last=True):
+    beats = [Beat(rng.getrandbits(64)) for _ in range(count)]
+    if first:
+        beats[0] = Beat(beats[0].data, tuser=True)
+    if last:
+        beats[-1] = Beat(beats[-1].data, tuser=beats[-1].tuser, tlast=True)
+    return beats
+
+
+def frame(rng, config):
+    beats = []
+    for y in range(config.height):
+        beats += run(rng, config.width, first=y == 0)
+    return beats
+
+
+def frames(rng, config, count):
+    beats = []
+    for _ in range(count):
+        beats += frame(rng, config)
+    return beats
+
+
+# ============================================================================
+# Cases
+# ============================================================================
+
+
+def random_case(stride, dilation, width, height, count, zero_point=None):
+    def build(rng):
+        config = random_config(rng, stride, dilation, width, height, zero_point)
+        return config, frames(rng, config, count)
+    return build
+
+
+def short_row(rng):
+    config = random_config(rng, 1, 1, 6, 3)
+    beats = run(rng, 6, first=True) + run(rng, 3) + run(rng, 1)
+    return config, beats + frame(rng, config)
+
+
+def long_row(rng):
+    config = random_config(rng, 1, 2, 6, 3)
+    beats = run(rng, 8, first=True) + run(rng, 7) + run(rng, 9)
+    return config, beats + frame(rng, config)
+
+
+def short_frame(rng):
+    config = random_config(rng, 1, 2, 6, 3)
+    beats = run(rng, 6, first=True) + run(rng, 3, last=False)
+    beats += run(rng, 6, first=True) + run(rng, 6)
+    return config, beats + frame(rng, config)
+
+
+def stray_beat(rng):
+    config = random_config(rng, 1, 1, 6, 3)
+    beats = run(rng, 1, last=False) + run(rng, 1)
+    beats += frame(rng, config)
+    beats += run(rng, 2) + run(rng, 1, last=False)
+    beats += frame(rng, config)
+    return config, beats + run(rng, 1)
+
+
+def priorities(rng):
+    config = random_config(rng, 1, 1, 6, 3)
+
+    # long first row cut by tuser with rows missing
+    beats = run(rng, 7, first=True, last=False)
+
+    # long last row, extra beats up to tlast, then a stray beat
+    beats += run(rng, 6, first=True) + run(rng, 6) + run(rng, 9)
+    beats += run(rng, 1)
+
+    # long last row still dropping when tuser arrives
+    beats += run(rng, 6, first=True) + run(rng, 6) + run(rng, 7, last=False)
+
+    # open frame cut by a beat with tuser and tlast
+    beats += run(rng, 6, first=True) + run(rng, 2, last=False)
+    beats += run(rng, 1, first=True) + run(rng, 6) + run(rng, 6)
+    return config, beats
+
+
+def requantizer_corners(rng):
+    weights = [[-128] * TAPS, [-128] * TAPS, [127] * TAPS, [-128] * TAPS,
+               [0] * TAPS, [0] * TAPS, [0] * TAPS, [0] * TAPS]
+    biases = [8388607, 8388607, -8388608, 8388607, 100, -5, 3 << 19, -8388608]
+    multipliers = [65535, 65535, 65535, 65535, 2, 1, 1, 65535]
+    shifts = [40, 41, 40, 63, 0, 1, 20, 16]
+    config = Config(weights, biases, multipliers, shifts, 0, 1, 1, 3, 3)
+
+    corner = Beat(0x8080808080808080)
+    beats = []
+    for y in range(3):
+        for x in range(3):
+            beats.append(Beat(corner.data, tuser=x == 0 and y == 0, tlast=x == 2))
+    return config, beats + frame(rng, config)
+
+
+CASES = [
+    ("s1_d1", 101, random_case(1, 1, 17, 6, 2),
+     "Stride 1 and dilation 1 at width 17, two frames of six rows with random "
+     "coefficients and pixels."),
+    ("s1_d2", 102, random_case(1, 2, 17, 6, 2),
+     "Stride 1 and dilation 2 at width 17, two frames of six rows with random "
+     "coefficients and pixels."),
+    ("s2_d1", 103, random_case(2, 1, 17, 7, 2),
+     "Stride 2 and dilation 1 at width 17, two frames of seven rows with random "
+     "coefficients and pixels."),
+    ("s2_d2", 104, random_case(2, 2, 17, 7, 2),
+     "Stride 2 and dilation 2 at width 17, two frames of seven rows with random "
+     "coefficients and pixels."),
+    ("w5_d2", 105, random_case(1, 2, 5, 5, 2),
+     "Width 5 at stride 1 and dilation 2, two frames of five rows."),
+    ("w512_s1_d2", 106, random_case(1, 2, 512, 3, 1),
+     "Full width of 512 at stride 1 and dilation 2, one frame of three rows."),
+    ("w511_s2_d1", 107, random_case(2, 1, 511, 5, 1),
+     "Width 511 at stride 2 and dilation 1, one frame of five rows."),
+    ("w1_d2", 108, random_case(1, 2, 1, 6, 2),
+     "Width 1 at stride 1 and dilation 2, two frames of six rows."),
+    ("w2_s2_d2", 109, random_case(2, 2, 2, 5, 2),
+     "Width 2 at stride 2 and dilation 2, two frames of five rows."),
+    ("h1_d2", 110, random_case(1, 2, 9, 1, 3),
+     "Frames of one row at width 9 and dilation 2, three frames back to back."),
+    ("frames_d2", 111, random_case(1, 2, 12, 4, 4),
+     "Four frames of four rows at width 12 and dilation 2, back to back."),
+    ("err_short_row", 112, short_row,
+     "Short rows ended by tlast at column 2 and at column 0, then a normal frame."),
+    ("err_long_row", 113, long_row,
+     "Long rows of 8, 7 and 9 beats at width 6 including the last row, then a "
+     "normal frame."),
+    ("err_short_frame", 114, short_frame,
+     "Frames cut by tuser in mid-row and at a row start, then a normal frame."),
+    ("err_stray_beat", 115, stray_beat,
+     "Beats without tuser before the first frame, between frames and after the last."),
+    ("err_priority", 116, priorities,
+     "Coinciding stream errors: tuser while a long row drops, long last row, "
+     "stray beat after it, and tuser with tlast in an open frame."),
+    ("rq_corners", 117, requantizer_corners,
+     "Requantizer corners with zero point 0: S of 40 giving +1 and -1, S of 41 "
+     "and 63, S of 0, ties at -2.5 and 1.5, saturation at both ends."),
+    ("rq_zero_point", 118, random_case(1, 1, 7, 4, 1, zero_point=127),
+     "Zero point 127 with random coefficients, saturating after the offset."),
+]
+
+
+def build(name, seed, builder, summary):
+    rng = random.Random(seed)
+    config, beats = builder(rng)
+    outputs, status = expected_outputs(beats, config)
+    line = f"{summary} Sticky status bits 3..0 end at {status:#x}.\n"
+    return {
+        name + ".cfg.hex": config_text(config),
+        name + ".in.hex": beats_text(beats),
+        name + ".out.hex": beats_text(outputs),
+        name + ".txt": line,
+    }
+
+
+def generate():
+    files = {}
+    for name, seed, builder, summary in CASES:
+        files.update(build(name, seed, builder, summary))
+    return files
+
+
+# ============================================================================
+# Write and check
+# ============================================================================
+
+
+def case_files(directory):
+    return sorted(name for name in os.listdir(directory) if name.endswith(CASE_SUFFIXES))
+
+
+def write(directory, files):
+    os.makedirs(directory, exist_ok=True)
+    for name in case_files(directory):
+        if name not in files:
+            os.remove(os.path.join(directory, name))
+    for name, text in sorted(files.items()):
+        with open(os.path.join(directory, name), "w", newline="\n") as handle:
+            handle.write(text)
+
+
+def check(directory, files):
+    problems = []
+    if not os.path.isdir(directory):
+        return [f"{directory} does not exist"]
+    present = case_files(directory)
+    for name in sorted(set(present) - set(files)):
+        problems.append(f"{name} is not written by the generator")
+    for name, text in sorted(files.items()):
+        path = os.path.join(directory, name)
+        if name not in present:
+            problems.append(f"{name} is missing")
+            continue
+        with open(path, newline="") as handle:
+            if handle.read() != text:
+                problems.append(f"{name} differs from the generator's output")
+    return problems
+
+
+def main(argv=None):
+    parser = argparse.ArgumentParser(description="Write or check the replay cases.")
+    parser.add_argument("--check", action="store_true",
+                        help="compare the case files with the generator's output")
+    parser.add_argument("--directory", default=CASES_DIRECTORY)
+    arguments = parser.parse_args(argv)
+
+    files = generate()
+    size = sum(len(text) for text in files.values())
+    if arguments.check:
+        problems = check(arguments.directory, files)
+        for problem in problems:
+            print(f"{arguments.directory}: {problem}")
+        if problems:
+            print(f"FAIL: {len(problems)} case files differ, rerun model/make_cases.py")
+            return 1
+        print(f"PASS: {len(files)} case files in {arguments.directory} match ({size} bytes)")
+        return 0
+
+    write(arguments.directory, files)
+    print(f"wrote {len(files)} case files, {size} bytes, to {arguments.directory}")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

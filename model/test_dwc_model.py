@@ -1,0 +1,598 @@
+# ============================================================================
+# test_dwc_model.py
+# Unit tests of the reference model and case generator
+# ============================================================================
+
+import io
+import os
+import random
+import shutil
+import tempfile
+import unittest
+from contextlib import redirect_stdout
+
+import dwc_model as model
+import make_cases
+from dwc_model import (LATENCY_BOUND, PAD_ROW, PIPELINE_LATENCY, WRITE_ONLY, Beat,
+                       Config, RandomGaps, RowMemory, RowOverwrite, Schedule, ScheduleError,
+                       SramConflict, WindowError, expected_outputs, frames_from_stream,
+                       requantize, unpack_pixel)
+
+LANES = (2, 4, 8)
+
+
+# ============================================================================
+# Helpers
+# ============================================================================
+
+def random_config(rng, stride=1, dilation=1, width=8, height=4, zero_point=None):
+    return make_cases.random_config(rng, stride, dilation, width, height, zero_point)
+
+
+def plain_config(stride=1, dilation=1, width=8, height=4, center=1, zero_point=0):
+    weights = [[0] * 9 for _ in range(8)]
+    for taps in weights:
+        taps[4] = center
+    return Config(weights, [0] * 8, [1] * 8, [0] * 8, zero_point,
+                  stride, dilation, width, height)
+
+
+def frame_beats(rng, config, count=1):
+    return make_cases.frames(rng, config, count)
+
+
+def run(rng, count, first=False, last=True):
+    return make_cases.run(rng, count, first, last)
+
+
+def schedule_and_compare(test, config, beats, lanes, **options):
+    expected, status = expected_outputs(beats, config)
+    result = Schedule(config, lanes, **options).run(beats)
+    test.assertEqual(result.beats(), expected)
+    test.assertEqual(result.status, status)
+    test.assertFalse(result.open_frame)
+    return result
+
+
+# ============================================================================
+# Configuration and arithmetic
+# ============================================================================
+
+class ConfigTest(unittest.TestCase):
+
+    def test_register_round_trip(self):
+        rng = random.Random(1)
+        for stride in (1, 2):
+            for dilation in (1, 2):
+                config = random_config(rng, stride, dilation, 512, 65536, -128)
+                self.assertEqual(Config.from_registers(config.to_registers()), config)
+
+    def test_register_layout(self):
+        weights = [[t + 1 for t in range(9)] for _ in range(8)]
+        weights[7] = [-1] * 9
+        config = Config(weights, [-1] + [5] * 7, [0xABCD] * 8, [63] * 8, -2, 2, 2, 17, 3)
+        words = config.to_registers()
+        self.assertEqual(words[0x00], 0x04030201)
+        self.assertEqual(words[0x01], 0x08070605)
+        self.assertEqual(words[0x02], 0x00000009)
+        self.assertEqual(words[0x17], 0x000000FF)
+        self.assertEqual(words[0x18], 0x00FFFFFF)
+        self.assertEqual(words[0x20], 0x003FABCD)
+        self.assertEqual(words[0x28], 0x0000FE03)
+        self.assertEqual(words[0x29], 0x00020010)
+        self.assertEqual(words[0x2A:], [0] * 22)
+
+    def test_out_of_range_values_are_refused(self):
+        with self.assertRaises(ValueError):
+            plain_config(width=513)
+        with self.assertRaises(ValueError):
+            Config([[0] * 9] * 8, [1 << 23] * 8, [1] * 8, [0] * 8)
+
+
+class RequantizerTest(unittest.TestCase):
+
+    def test_largest_sum_at_shift_40_gives_one(self):
+        total = 8388607 + 9 * 16384
+        self.assertEqual(requantize(total, 65535, 40, 0), 1)
+        self.assertEqual(requantize(-8388608 - 9 * 16256, 65535, 40, 0), -1)
+
+    def test_shift_41_and_63_give_zero_for_every_sum(self):
+        sums = [8388607 + 9 * 16384, -8388608 - 9 * 16256, 1, -1, 0, 12345, -99999]
+        for shift in (41, 63):
+            for total in sums:
+                for multiplier in (0, 1, 0x8000, 0xFFFF):
+                    self.assertEqual(requantize(total, multiplier, shift, 0), 0)
+
+    def test_shift_0_uses_the_product(self):
+        self.assertEqual(requantize(3, 5, 0, 0), 15)
+        self.assertEqual(requantize(-7, 9, 0, 4), -59)
+        self.assertEqual(requantize(100, 2, 0, 0), 127)
+        self.assertEqual(requantize(-100, 2, 0, 0), -128)
+
+    def test_ties_round_away_from_zero(self):
+        self.assertEqual(requantize(-5, 1, 1, 0), -3)
+        self.assertEqual(requantize(5, 1, 1, 0), 3)
+        self.assertEqual(requantize(-3, 1, 1, 0), -2)
+        self.assertEqual(requantize(-1, 1, 1, 0), -1)
+        self.assertEqual(requantize(1, 1, 1, 0), 1)
+        self.assertEqual(requantize(3 << 19, 1, 20, 0), 2)
+        self.assertEqual(requantize(-(5 << 19), 1, 20, 0), -3)
+        self.assertEqual(requantize(-9, 1, 2, 0), -2)
+
+    def test_zero_point_is_added_before_saturation(self):
+        self.assertEqual(requantize(100, 1, 0, 100), 127)
+        self.assertEqual(requantize(-100, 1, 0, -100), -128)
+        self.assertEqual(requantize(200, 1, 0, -100), 100)
+        self.assertEqual(requantize(-200, 1, 0, 100), -100)
+
+    def test_corner_through_the_engine(self):
+        weights = [[-128] * 9 for _ in range(8)]
+        config = Config(weights, [8388607] * 8, [65535] * 8, [40, 41, 63, 40, 40, 40, 40, 40],
+                        0, 1, 1, 3, 3)
+        beats = [Beat(0x8080808080808080, tuser=i == 0, tlast=i % 3 == 2) for i in range(9)]
+        outputs, _ = expected_outputs(beats, config)
+        self.assertEqual(unpack_pixel(outputs[4].data), (1, 0, 0, 1, 1, 1, 1, 1))
+
+
+# ============================================================================
+# Convolution and output marks
+# ============================================================================
+
+class ConvolutionTest(unittest.TestCase):
+
+    def test_identity_kernel_returns_the_input(self):
+        rng = random.Random(2)
+        config = plain_config(width=7, height=5)
+        beats = frame_beats(rng, config)
+        outputs, status = expected_outputs(beats, config)
+        self.assertEqual(status, 0)
+        self.assertEqual([b.data for b in outputs], [b.data for b in beats])
+
+    def test_dilated_taps_and_zero_padding(self):
+        config = plain_config(dilation=2, width=6, height=5, center=0)
+        for taps in config.weights:
+            taps[5] = 1
+        beats = [Beat(0x0101010101010101 * (y * 6 + x + 1), tuser=x == 0 and y == 0,
+                      tlast=x == 5) for y in range(5) for x in range(6)]
+        outputs, _ = expected_outputs(beats, config)
+        for y in range(5):
+            for x in range(6):
+                expected = y * 6 + x + 3 if x + 2 < 6 else 0
+                self.assertEqual(unpack_pixel(outputs[y * 6 + x].data)[0], expected)
+
+    def test_stride_two_geometry_and_marks(self):
+        rng = random.Random(3)
+        for width, height in ((1, 1), (5, 3), (6, 4), (17, 7)):
+            config = random_config(rng, 2, 1, width, height)
+            outputs, _ = expected_outputs(frame_beats(rng, config, 2), config)
+            columns = (width + 1) // 2
+            rows = (height + 1) // 2
+            self.assertEqual(len(outputs), 2 * rows * columns)
+            for number, beat in enumerate(outputs):
+                self.assertEqual(beat.tuser, number % (rows * columns) == 0)
+                self.assertEqual(beat.tlast, number % columns == columns - 1)
+
+
+# ============================================================================
+# Frame rules
+# ============================================================================
+
+class FrameRuleTest(unittest.TestCase):
+
+    def setUp(self):
+        self.rng = random.Random(4)
+        self.config = random_config(self.rng, width=6, height=3)
+
+    def frames(self, beats):
+        return frames_from_stream(beats, self.config)
+
+    def test_normal_frames(self):
+        frames, status = self.frames(frame_beats(self.rng, self.config, 2))
+        self.assertEqual(status, 0)
+        self.assertEqual(len(frames), 2)
+        self.assertTrue(all(frame.complete for frame in frames))
+
+    def test_short_row_is_completed_with_zeros(self):
+        beats = run(self.rng, 6, first=True) + run(self.rng, 2) + run(self.rng, 6)
+        frames, status = self.frames(beats)
+        self.assertEqual(status, model.SHORT_ROW)
+        self.assertEqual(frames[0].pixels[1][2:], [model.ZERO_PIXEL] * 4)
+        self.assertEqual(frames[0].beats[2][0], 8)
+
+    def test_long_row_drops_up_to_tlast(self):
+        beats = run(self.rng, 6, first=True) + run(self.rng, 9) + run(self.rng, 6)
+        frames, status = self.frames(beats)
+        self.assertEqual(status, model.LONG_ROW)
+        self.assertEqual(frames[0].beats[1][5], 11)
+        self.assertEqual(frames[0].beats[2][0], 15)
+
+    def test_long_last_row_drops_without_stray_beats(self):
+        beats = frame_beats(self.rng, self.config)[:-1]
+        beats += [Beat(1)] + run(self.rng, 3)
+        frames, status = self.frames(beats)
+        self.assertEqual(status, model.LONG_ROW)
+        self.assertTrue(frames[0].complete)
+
+    def test_short_frame_completes_rows(self):
+        beats = run(self.rng, 6, first=True) + run(self.rng, 3, last=False)
+        beats += frame_beats(self.rng, self.config)
+        frames, status = self.frames(beats)
+        self.assertEqual(status, model.SHORT_FRAME)
+        self.assertEqual(frames[0].pixels[1][3:], [model.ZERO_PIXEL] * 3)
+        self.assertEqual(frames[0].pixels[2], [model.ZERO_PIXEL] * 6)
+        self.assertEqual(frames[1].beats[0][0], 9)
+
+    def test_stray_beats_are_dropped(self):
+        beats = run(self.rng, 2) + frame_beats(self.rng, self.config) + run(self.rng, 1)
+        frames, status = self.frames(beats)
+        self.assertEqual(status, model.STRAY_BEAT)
+        self.assertEqual(len(frames), 1)
+        self.assertEqual(frames[0].beats[0][0], 2)
+
+    def test_tuser_while_dropping_after_the_frame_sets_nothing(self):
+        beats = frame_beats(self.rng, self.config)[:-1] + run(self.rng, 3, last=False)
+        status_before = self.frames(beats)[1]
+        frames, status = self.frames(beats + frame_beats(self.rng, self.config))
+        self.assertEqual(status_before, model.LONG_ROW)
+        self.assertEqual(status, model.LONG_ROW)
+        self.assertEqual(len(frames), 2)
+
+    def test_tuser_while_dropping_with_rows_missing(self):
+        beats = run(self.rng, 8, first=True, last=False) + frame_beats(self.rng, self.config)
+        frames, status = self.frames(beats)
+        self.assertEqual(status, model.LONG_ROW | model.SHORT_FRAME)
+        self.assertEqual(frames[0].pixels[1], [model.ZERO_PIXEL] * 6)
+
+    def test_tuser_with_tlast_in_an_open_frame(self):
+        beats = run(self.rng, 4, first=True, last=False) + run(self.rng, 1, first=True)
+        beats += run(self.rng, 6) + run(self.rng, 6)
+        frames, status = self.frames(beats)
+        self.assertEqual(status, model.SHORT_ROW | model.SHORT_FRAME)
+        self.assertEqual(frames[1].pixels[0][1:], [model.ZERO_PIXEL] * 5)
+        self.assertTrue(frames[1].complete)
+
+    def test_tuser_mid_row_sets_short_frame_only(self):
+        beats = run(self.rng, 3, first=True, last=False) + frame_beats(self.rng, self.config)
+        self.assertEqual(self.frames(beats)[1], model.SHORT_FRAME)
+
+    def test_open_frame_at_the_end_is_refused(self):
+        with self.assertRaises(ValueError):
+            expected_outputs(run(self.rng, 6, first=True), self.config)
+
+
+# ============================================================================
+# Row memory checks
+# ============================================================================
+
+class RowMemoryTest(unittest.TestCase):
+
+    def test_two_accesses_to_one_sram_in_a_cycle_fail(self):
+        memory = RowMemory(dilation=1)
+        memory.begin(0)
+        memory.write(0, 4, "tag", None)
+        with self.assertRaises(SramConflict):
+            memory.read(7, 5, 2)
+
+    def test_accesses_in_different_cycles_pass(self):
+        memory = RowMemory(dilation=1)
+        memory.begin(0)
+        memory.write(0, 4, "tag", None)
+        memory.begin(1)
+        self.assertEqual(memory.read(1, 0, 4).tag, "tag")
+
+    def test_overwrite_before_the_last_read_fails(self):
+        memory = RowMemory(dilation=2)
+        memory.begin(0)
+        memory.write(0, 3, "old", None)
+        memory.begin(1)
+        memory.read(2, 0, 3)
+        memory.begin(2)
+        with self.assertRaises(RowOverwrite):
+            memory.write(5, 3, "new", None)
+
+    def test_overwrite_after_the_last_read_passes(self):
+        memory = RowMemory(dilation=2)
+        memory.begin(0)
+        memory.write(0, 3, "old", None)
+        memory.begin(1)
+        memory.read(4, 0, 3)
+        memory.begin(2)
+        memory.write(5, 3, "new", None)
+
+    def test_read_of_an_overwritten_row_fails(self):
+        memory = RowMemory(dilation=1)
+        memory.begin(0)
+        memory.write(5, 0, "new", None)
+        memory.begin(1)
+        with self.assertRaises(RowOverwrite):
+            memory.read(2, 0, 0)
+
+
+# ============================================================================
+# Schedule
+# ============================================================================
+
+class ScheduleTest(unittest.TestCase):
+
+    def test_every_mode_and_width(self):
+        rng = random.Random(5)
+        for lanes in LANES:
+            for stride in (1, 2):
+                for dilation in (1, 2):
+                    for width in (1, 2, 3, 5, 6, 511, 512):
+                        height = 3 if width > 100 else 5
+                        with self.subTest(lanes=lanes, stride=stride, dilation=dilation,
+                                          width=width):
+                            config = random_config(rng, stride, dilation, width, height)
+                            beats = frame_beats(rng, config, 2)
+                            result = schedule_and_compare(self, config, beats, lanes)
+                            self.assertEqual(sum(result.accesses),
+                                             self.expected_accesses(config, 2))
+                            if width >= dilation:
+                                result.check_latency(bound=99, exact=True)
+                            if lanes > 2 and (width >= dilation or lanes == 8):
+                                result.check_latency()
+
+    @staticmethod
+    def expected_accesses(config, frames):
+        width, height = config.width, config.height
+        return frames * (width * height + 2 * width * max(height, config.dilation))
+
+    def test_latency_table(self):
+        rng = random.Random(6)
+        right_edge = {8: 10, 4: 13, 2: 19}
+        for lanes in LANES:
+            config = random_config(rng, 1, 2, 17, 5)
+            result = schedule_and_compare(self, config, frame_beats(rng, config, 2), lanes)
+            self.assertEqual(set(result.latencies("interior")), {PIPELINE_LATENCY[lanes]})
+            self.assertEqual(max(result.latencies("right")), right_edge[lanes])
+            if lanes == 2:
+                with self.assertRaises(ScheduleError):
+                    result.check_latency()
+            else:
+                result.check_latency()
+
+    def test_back_to_back_frames_lose_d_plus_d_squared_slots(self):
+        rng = random.Random(7)
+        for lanes in LANES:
+            for dilation in (1, 2):
+                for width in (6, 512):
+                    config = random_config(rng, 1, dilation, width, 4)
+                    result = schedule_and_compare(self, config, frame_beats(rng, config, 3),
+                                                  lanes)
+                    period = 8 // lanes
+                    slots = result.beat_slots
+                    span = (slots[-1] - slots[0]) // period + 1
+                    self.assertEqual(span - len(slots), 2 * (dilation + dilation ** 2))
+
+    def test_next_frame_pauses_after_column_99(self):
+        rng = random.Random(8)
+        for lanes in LANES:
+            for dilation in (1, 2):
+                config = random_config(rng, 1, dilation, 128, 4)
+                beats = frame_beats(rng, config, 2)
+                paused = 4 * 128 + 100
+                schedule = None
+
+                def offered(cycle, index):
+                    if index != paused:
+                        return True
+                    return cycle >= schedule.accepted[paused - 1] + 60
+
+                options = {"offered": offered}
+                schedule = Schedule(config, lanes, **options)
+                expected, _ = expected_outputs(beats, config)
+                result = schedule.run(beats)
+                self.assertEqual(result.beats(), expected)
+                self.assertGreaterEqual(result.accepted[paused] - result.accepted[paused - 1], 60)
+                result.check_latency(bound=99, exact=True)
+
+    def test_next_frame_starts_at_padding_column_37(self):
+        rng = random.Random(9)
+        for lanes in LANES:
+            for dilation in (1, 2):
+                config = random_config(rng, 1, dilation, 64, 4)
+                first = frame_beats(rng, config)
+                beats = first + frame_beats(rng, config)
+                probe = Schedule(config, lanes, trace=True).run(first)
+                target = next(slot[0] for slot in probe.slots if slot[2] == ("column", 4, 37))
+
+                offered = lambda cycle, index: index < len(first) or cycle >= target - 1
+                schedule = Schedule(config, lanes, offered=offered, trace=True)
+                expected, _ = expected_outputs(beats, config)
+                result = schedule.run(beats)
+                self.assertEqual(result.beats(), expected)
+                slot = next(s for s in result.slots if s[0] == target)
+                self.assertEqual(slot[2], ("column", 4, 37))
+                self.assertEqual(slot[3], (PAD_ROW, WRITE_ONLY))
+                result.check_latency(bound=99, exact=True)
+
+    def test_row_end_with_a_late_next_row_meets_the_bound(self):
+        rng = random.Random(10)
+        for lanes in (4, 8):
+            config = random_config(rng, 1, 2, 17, 6)
+            beats = frame_beats(rng, config)
+            last = 3 * 17 - 1
+            schedule = None
+
+            def offered(cycle, index):
+                if index == last + 1:
+                    return cycle >= schedule.accepted[last] + 2
+                if index == last + 2:
+                    return cycle >= schedule.accepted[last + 1] + 41
+                return True
+
+            schedule = Schedule(config, lanes, offered=offered, trace=True)
+            expected, _ = expected_outputs(beats, config)
+            result = schedule.run(beats)
+            self.assertEqual(result.beats(), expected)
+            self.assertEqual(result.accepted[last + 1] - result.accepted[last], 2)
+            self.assertGreaterEqual(result.accepted[last + 2] - result.accepted[last + 1], 41)
+
+            row_end = [r for r in result.outputs if r.frame == 1 and r.row == 0]
+            self.assertEqual(row_end[-1].latency, PIPELINE_LATENCY[lanes] + 2 * (8 // lanes))
+            result.check_latency(exact=True)
+
+    def test_width_one_at_dilation_two_as_the_last_frame(self):
+        rng = random.Random(11)
+        for lanes in LANES:
+            config = random_config(rng, 1, 2, 1, 6)
+            beats = frame_beats(rng, config, 3)
+            result = schedule_and_compare(self, config, beats, lanes)
+            self.assertEqual(len(result.outputs), 18)
+            self.assertTrue(all(r.handshake_cycle is not None for r in result.outputs))
+            self.assertEqual([r.edge for r in result.outputs[-2:]], ["bottom", "bottom"])
+
+            # The first row-end slot of a one-pixel row has no output and is
+            # not issued, so the right-edge window leaves one slot after its beat.
+            period = 8 // lanes
+            self.assertLessEqual(max(result.latencies("right")), PIPELINE_LATENCY[lanes] + 2 * period)
+            result.check_latency(bound=LATENCY_BOUND[lanes] if lanes != 2 else 99)
+
+    def test_framing_errors(self):
+        for name, seed, builder, _ in make_cases.CASES:
+            if not name.startswith("err_"):
+                continue
+            for lanes in LANES:
+                with self.subTest(case=name, lanes=lanes):
+                    config, beats = builder(random.Random(seed))
+                    result = schedule_and_compare(self, config, beats, lanes)
+                    result.check_latency(bound=99, exact=True)
+                    gaps = RandomGaps(seed, 50)
+                    schedule_and_compare(self, config, beats, lanes,
+                                         offered=lambda cycle, index: gaps(cycle),
+                                         ready=RandomGaps(seed + 1, 40))
+
+    def test_zero_pixels_run_at_the_slot_rate(self):
+        config, beats = make_cases.short_frame(random.Random(16))
+        for lanes in LANES:
+            result = Schedule(config, lanes, trace=True).run(beats)
+            cut = result.accepted[9]
+            taken = [slot[4] for slot in result.slots if slot[0] > cut][:10]
+            cycles = [slot[0] for slot in result.slots if slot[0] > cut][:10]
+            period = 8 // lanes
+            self.assertEqual(cycles, list(range(cut + 1, cut + 1 + 10 * period, period)))
+            zeros = [(1, 1, x, None) for x in range(3, 6)] + [(1, 2, x, None) for x in range(6)]
+            self.assertEqual(taken, zeros + [(2, 0, 0, 9)])
+
+    def test_random_gaps_and_backpressure(self):
+        rng = random.Random(12)
+        for seed in range(30):
+            lanes = LANES[seed % 3]
+            stride, dilation = rng.choice((1, 2)), rng.choice((1, 2))
+            width, height = rng.choice((1, 2, 3, 5, 6, 9, 33)), rng.choice((1, 2, 3, 4, 7))
+            with self.subTest(seed=seed, lanes=lanes, stride=stride, dilation=dilation,
+                              width=width, height=height):
+                config = random_config(rng, stride, dilation, width, height)
+                beats = frame_beats(rng, config, 3)
+                gaps = RandomGaps(seed, rng.choice((30, 60, 90)))
+                schedule_and_compare(self, config, beats, lanes,
+                                     offered=lambda cycle, index: gaps(cycle),
+                                     ready=RandomGaps(seed + 100, rng.choice((10, 50, 100))))
+
+    def test_long_stalls_at_row_and_frame_ends(self):
+        rng = random.Random(13)
+        for lanes in LANES:
+            config = random_config(rng, 1, 2, 9, 4)
+            beats = frame_beats(rng, config, 2)
+            ready = lambda cycle: cycle % 300 > 200
+            result = schedule_and_compare(self, config, beats, lanes, ready=ready)
+            self.assertEqual(len(result.outputs), 72)
+
+    def test_early_next_frame_write_fails_the_conflict_check(self):
+        rng = random.Random(14)
+        config = random_config(rng, 1, 2, 6, 4)
+        beats = frame_beats(rng, config, 2)
+        schedule_and_compare(self, config, beats, 4)
+        with self.assertRaises(SramConflict):
+            Schedule(config, 4, early_next_frame=True).run(beats)
+
+    def test_window_without_column_offset_fails(self):
+        class NoOffset(Schedule):
+            def _taps(self, frame, y, x, offset):
+                return super()._taps(frame, y, x, 0)
+
+        rng = random.Random(15)
+        config = random_config(rng, 1, 1, 6, 4)
+        with self.assertRaises(WindowError):
+            NoOffset(config, 4).run(frame_beats(rng, config))
+
+
+# ============================================================================
+# Case files and command line
+# ============================================================================
+
+class CaseFileTest(unittest.TestCase):
+
+    def setUp(self):
+        self.directory = tempfile.mkdtemp()
+        self.files = make_cases.generate()
+        make_cases.write(self.directory, self.files)
+
+    def tearDown(self):
+        shutil.rmtree(self.directory)
+
+    def test_cases_are_small(self):
+        self.assertLess(sum(len(text) for text in self.files.values()), 1 << 20)
+
+    def test_check_passes_on_fresh_files(self):
+        self.assertEqual(make_cases.check(self.directory, self.files), [])
+
+    def test_check_fails_on_a_changed_file(self):
+        path = os.path.join(self.directory, "s1_d1.out.hex")
+        with open(path) as handle:
+            lines = handle.read().split("\n")
+        lines[3] = lines[3][:-1] + ("0" if lines[3][-1] != "0" else "1")
+        with open(path, "w") as handle:
+            handle.write("\n".join(lines))
+        self.assertEqual(len(make_cases.check(self.directory, self.files)), 1)
+        with redirect_stdout(io.StringIO()):
+            self.assertEqual(make_cases.main(["--check", "--directory", self.directory]), 1)
+            self.assertEqual(model.main(["check", os.path.join(self.directory, "s1_d1")]), 1)
+
+    def test_check_fails_on_missing_and_extra_files(self):
+        os.remove(os.path.join(self.directory, "w5_d2.txt"))
+        with open(os.path.join(self.directory, "old.in.hex"), "w") as handle:
+            handle.write("0\n")
+        self.assertEqual(len(make_cases.check(self.directory, self.files)), 2)
+
+    def test_every_case_passes_the_model_check(self):
+        with redirect_stdout(io.StringIO()):
+            for name, _, _, _ in make_cases.CASES:
+                self.assertEqual(model.main(["check", os.path.join(self.directory, name)]), 0)
+
+    def test_malformed_lines_are_refused(self):
+        path = os.path.join(self.directory, "w5_d2.in.hex")
+        with open(path, "a") as handle:
+            handle.write("xyz\n")
+        with self.assertRaises(ValueError):
+            model.read_beats(path)
+        with open(os.path.join(self.directory, "w5_d2.cfg.hex"), "a") as handle:
+            handle.write("00000000\n")
+        with self.assertRaises(ValueError):
+            model.read_config(os.path.join(self.directory, "w5_d2.cfg.hex"))
+
+    def test_schedule_command(self):
+        case = os.path.join(self.directory, "s1_d2")
+        with redirect_stdout(io.StringIO()) as text:
+            self.assertEqual(model.main(["schedule", case, "--lanes", "4"]), 0)
+            self.assertEqual(model.main(["schedule", case, "--lanes", "2"]), 1)
+            self.assertEqual(model.main(["schedule", case, "--valid-percent", "40",
+                                         "--ready-percent", "30"]), 0)
+        self.assertIn("interior 9, right edge 13", text.getvalue())
+
+        log = os.path.join(self.directory, "slots.log")
+        with redirect_stdout(io.StringIO()):
+            self.assertEqual(model.main(["schedule", case, "--log", log]), 0)
+        with open(log) as handle:
+            lines = handle.read().splitlines()
+        self.assertIn("PAD_COLUMN+WRITE_ONLY", "\n".join(lines))
+
+        # steps of two frames, less pixels that share padding slots
+        steps = 2 * (8 * 17 + 6 * 2)
+        shared = 2 * 3 * 2 + 2 * 17
+        self.assertEqual(len(lines), 1 + steps - shared)
+
+
+if __name__ == "__main__":
+    unittest.main()
