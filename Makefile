@@ -1,0 +1,132 @@
+# ============================================================================
+# Makefile
+# Build steps of the dwc_engine hard macro
+# ============================================================================
+
+include tools/tools.mk
+
+.DELETE_ON_ERROR:
+.PHONY: all synth equiv floorplan place cts route final FORCE
+
+all: synth
+
+# ----------------------------------------------------------------------------
+# Design
+# ----------------------------------------------------------------------------
+design_field = $(shell $(PYTHON) -c 'import json; d = json.load(open("design.json")); print($(1))' 2>/dev/null)
+comma := ,
+
+TOP          := $(or $(call design_field,d["top"]),dwc_engine)
+RTL_FILES    := $(call design_field," ".join(d["files"]))
+INCLUDE_DIRS := $(call design_field," ".join(d["inc"]))
+CLOCK_PORTS  := $(call design_field," ".join(c["port"] for c in d["clocks"]))
+RESET_PORTS  := $(call design_field," ".join(r["port"] for r in [d["reset"]] + d.get("more_resets"$(comma) [])))
+
+FUNC_SDC     = constraints/$(TOP)_func.sdc
+SHIFT_SDC    = constraints/$(TOP)_shift.sdc
+SHARED_SDC   = constraints/$(TOP)_ring.sdc
+
+SCAN_OUTPUTS     = scan_out
+FUNCTIONAL_HOLDS = scan_en=0
+
+# ----------------------------------------------------------------------------
+# Kit
+# ----------------------------------------------------------------------------
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+LIB_DIR       = $(PLATFORM_DIR)/lib/NLDM
+
+slow_libs = $(LIB_DIR)/asap7sc7p5t_AO_$(1)_SS_nldm_211120.lib.gz \
+            $(LIB_DIR)/asap7sc7p5t_INVBUF_$(1)_SS_nldm_220122.lib.gz \
+            $(LIB_DIR)/asap7sc7p5t_OA_$(1)_SS_nldm_211120.lib.gz \
+            $(LIB_DIR)/asap7sc7p5t_SEQ_$(1)_SS_nldm_220123.lib \
+            $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(1)_SS_nldm_211120.lib.gz
+
+CELL_LIBS  = $(call slow_libs,LVT) $(call slow_libs,SLVT)
+FIXED_LIBS = $(call slow_libs,RVT)
+MACRO_LIBS = $(LIB_DIR)/fakeram_256x64.lib
+
+export CELL_LIBS FIXED_LIBS MACRO_LIBS RESET_PORTS INCLUDE_DIRS
+
+# ----------------------------------------------------------------------------
+# Content stamps
+# ----------------------------------------------------------------------------
+# A stamp is rewritten only when the hashes of its inputs or its settings
+# change, so a later step runs again on new content but not on new dates.
+# $(call content_stamp,STAMP,FILES,SETTINGS)
+define content_stamp
+	@mkdir -p $(dir $(1))
+	@test -n "$(strip $(2))" || { echo "no input files for $(1)"; exit 1; }
+	@{ sha256sum $(2) && echo '$(3)'; } > $(1).new
+	@if cmp -s $(1).new $(1); then rm -f $(1).new; else mv -f $(1).new $(1); fi
+endef
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+BUILD   ?= build
+SYNTH    = $(BUILD)/synth
+NETLIST ?= $(SYNTH)/$(TOP).v
+
+SYNTH_INPUTS   = $(RTL_FILES) $(FUNC_SDC) $(SHARED_SDC) tools/synth.tcl tools/tools.mk
+SYNTH_SETTINGS = $(TOP) $(RESET_PORTS) $(INCLUDE_DIRS) $(CELL_LIBS) $(FIXED_LIBS) $(MACRO_LIBS) $(SYNTHESIS_VERSION)
+
+synth: $(SYNTH)/$(TOP).v
+
+$(SYNTH)/inputs.sha256: FORCE
+	@test -n "$(RTL_FILES)" || { echo "design.json lists no RTL files"; exit 1; }
+	$(call content_stamp,$@,$(SYNTH_INPUTS),$(SYNTH_SETTINGS))
+
+$(SYNTH)/$(TOP).v: $(SYNTH)/inputs.sha256
+	rm -rf $@ $(SYNTH)/stages $(SYNTH)/reports
+	@echo "synthesis of $(TOP), log in $(SYNTH)/synth.log"
+	@$(call synthesize,$(TOP),$(SYNTH),$(FUNC_SDC),$(RTL_FILES)) \
+	  > $(SYNTH)/synth.log 2>&1 \
+	  || { grep -E "^(ERROR|Warning)" $(SYNTH)/synth.log; tail -n 3 $(SYNTH)/synth.log; exit 1; }
+	cp $(FUNC_SDC) $(SYNTH)/$(TOP).sdc
+	cp $(FUNC_SDC) $(SHIFT_SDC) $(SHARED_SDC) $(SYNTH)/
+	@grep -h "FLOW-040" $(SYNTH)/synth.log
+	@cat $(SYNTH)/reports/summary.txt
+
+# ----------------------------------------------------------------------------
+# Equivalence
+# ----------------------------------------------------------------------------
+# make equiv NETLIST=path proves that netlist against the RTL
+STAGES ?= $(SYNTH)/stages
+EQUIV   = $(BUILD)/equiv/$(notdir $(basename $(NETLIST)))
+
+EQUIV_INPUTS   = $(NETLIST) $(RTL_FILES) tools/equiv_job.py tools/tools.mk
+EQUIV_SETTINGS = $(TOP) $(CLOCK_PORTS) $(SCAN_OUTPUTS) $(FUNCTIONAL_HOLDS) $(CELL_LIBS) $(FIXED_LIBS) $(MACRO_LIBS) $(EQUIVALENCE_VERSION)
+
+equiv: $(EQUIV)/passed
+
+$(EQUIV)/inputs.sha256: FORCE $(NETLIST)
+	$(call content_stamp,$@,$(EQUIV_INPUTS),$(EQUIV_SETTINGS))
+
+$(EQUIV)/passed: $(EQUIV)/inputs.sha256
+	rm -f $@
+	@echo "equivalence of $(NETLIST) with the RTL, log in $(EQUIV)/run.log"
+	@$(call equivalence_job,$(TOP),$(NETLIST),$(STAGES),$(EQUIV),$(addprefix --include ,$(INCLUDE_DIRS)) $(RTL_FILES))
+	@$(call prove_equal,$(EQUIV)) || { tail -n 5 $(EQUIV)/run.log; exit 1; }
+	@tail -n 1 $(EQUIV)/run.log | tee $@
+
+# ----------------------------------------------------------------------------
+# Layout
+# ----------------------------------------------------------------------------
+# Each stage runs its script under flow/ by $(call layout_step,SCRIPT,LOG),
+# with the netlist, constraints, results folder and thread count below in its
+# environment.
+LAYOUT = $(BUILD)/layout
+
+export LAYOUT_NETLIST = $(NETLIST)
+export LAYOUT_SDC     = $(FUNC_SDC)
+export LAYOUT_RESULTS = $(LAYOUT)
+export LAYOUT_THREADS = $(THREADS)
+export PLATFORM_DIR
+
+floorplan: synth
+place: floorplan
+cts: place
+route: cts
+final: route
+
+FORCE:

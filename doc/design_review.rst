@@ -1,0 +1,107 @@
+.. ============================================================================
+.. design_review.rst
+.. Faults found in the plan and their fixes
+.. ============================================================================
+
+==========================
+dwc_engine: design review
+==========================
+
+1. Scope
+========
+
+The architecture plan was reviewed before design work by reviewers who had
+no part in it and were given only the requirements and the plan. Each
+finding below was shown with a concrete failing case. A second reading of
+the plan and the requirements added the cases S1 to S4. The table gives
+each finding, its severity, the fix now in the specification and the RTL,
+and the test or run that covers it. Bench runs are named by their
+plusargs (tb/README.rst).
+
+2. Findings
+===========
+
+The findings of the first review are listed below.
+
+===  ========  ===============================================  ===============================================  ===========================
+ID   Severity  Failing case                                     Fix                                              Covered by
+===  ========  ===============================================  ===============================================  ===========================
+R1   high      Width 6, stride 1, d = 1, continuous stream.     The zero mask is decoded from the position of    test=modes, test=cases,
+               The row-end slot of output (2,5) shifts in       the output being formed, never from where a      test=random
+               beat (4,0), which lies inside the frame, so      window column came from (specification 3.3).
+               x(2,0), x(3,0) and x(4,0) leak into output
+               (2,5) and row 3's column 5 into output (3,0).
+R2   high      Width 6, d = 2. Beat (4,0) shares the first      Replaced by the column offset of specification   test=review, test=modes
+               row-end slot, then a bubble runs the second      4.3: a row-end slot never shifts the window, a
+               one empty, and the zero column lands between     shared beat does, and the taps move by the
+               (4,0) and (4,1).                                 offset, so the next row's columns stay adjacent
+                                                                and the row end never waits (see S2).
+R3   high      Output stalled at a frame's last beat: the       Every producing slot reserves an output buffer   test=backpressure
+               padding slot and the bottom padding rows run     entry when it is issued, and no slot is issued
+               with no reservation and overwrite the            without one (specification 5.3).
+               8-entry buffer.
+R4   medium    Eight lanes, one-cycle slots, registered         The buffer holds 2 x LANES beats, 16 at eight    test=workload
+               ready: 8 entries carry 0.89 beats a cycle.       lanes (specification 5.3).
+R5   medium    Width 6, six rows, d = 2, frames back to back:   Frames of one configuration overlap: the next    test=workload, test=review
+               the stream stops for the bottom padding rows     frame's first d rows are written during the
+               and runs at 0.34 of the rate.                    previous frame's padding (specification 4.4,
+                                                                changed by S1).
+R6   high      Core reset 300 ps after an edge with a           s_axis_tready, m_axis_tvalid and                 test=core_reset,
+               handshake pending: the synchronous-reset         ring_out_valid are ANDed after their registers   test=ring_reset
+               register keeps tready high and the beat is       with the synchronized reset, which asserts
+               lost. The same for tvalid and ring_out_valid.    asynchronously (specification 9.2).
+R7   high      Two lanes, d = 2, width 512: output (y,511)      Latency counted from the completing beat, the    every run prints the
+               leaves 19 cycles after its completing beat,      row's last beat at the right edge; L + d*P       largest latency
+               against 16. Bottom padding rows meet no bound.   within the bound; two lanes excluded; bottom
+                                                                padding rows measured separately
+                                                                (specification 5.2).
+R8   medium    Width 4: a long row with no tlast, then a        A tuser beat always wins and ends the dropping   test=framing
+               tuser beat. The long-row rule drops the tuser    (specification 7.3).
+               beat and the new frame is lost.
+R9   high      Requantizer split over rq1 and rq2 leaves each   rq1 is the whole product in carry-save form      stage slack script on
+               about 450 ps of slack while rq2 to out misses    with the rounding constant as an extra row, rq2  placed and signed-off
+               by 60 ps: a spread near 500 ps.                  the carry-propagate add and shift, out the       layouts
+                                                                zero point and saturation.
+R10  medium    16 core and 2 ring chains: ring chains about     Chains shared between the domains in             scan shift script, floorplan
+               545 flops against 256, each load 1.9 times       proportion to their flop counts, all within      and scan check in CI
+               longer than balanced.                            10% of the longest.
+===  ========  ===============================================  ===============================================  ===========================
+
+The second reading found the following cases.
+
+===  ========  ===============================================  ===============================================  ===========================
+ID   Severity  Failing case                                     Fix                                              Covered by
+===  ========  ===============================================  ===============================================  ===========================
+S1   high      Stride 1, d = 1, width 512, frame B shares       Padding rows run at the slot rate without        test=review, model schedule
+               frame A's bottom padding row and pauses after    waiting. B's rows below d only write, at their   tests
+               column 99. If padding runs on, B's pixels land   own position, and B's row d waits for the end
+               at wrong columns. If it waits, A's last output   of A's padding (specification 4.4). The SRAM
+               row is held until B resumes.                     schedule under this rule is proved in a table
+                                                                there and checked by the reference model.
+S2   high      Four lanes, d = 2: the next row's first beat     The row-end slots never wait. A slot without a   test=review, model schedule
+               shares the first row-end slot, then the source   beat holds the window and takes the taps one     tests
+               pauses for 40 cycles. The second row-end slot    column newer with the right tap masked
+               may not run empty, so the row's last output      (specification 4.3).
+               leaves at cycle 49 against a bound of 14. At
+               width 1 the second beat never comes.
+S3   high      Bias 8,388,607, nine products of 16,384,         The rounding row and the carry-propagate adder   requantizer unit test,
+               M = 65,535, S = 40: adding 2^39 overflows the    are 42 bits wide, and every shift above 40       test=review, test=cases
+               41-bit adder and gives -1 instead of +1. At      gives zero (specification 2.1).
+               S = 41 a product of +1 gives -1 instead of 0.
+S4   medium    A commit is copied by the core, and a core       Specified: a commit already copied is lost in a  test=config, ring unit tests
+               reset follows before the acknowledge returns.    core reset. STATUS.CONFIG_VALID shows whether
+               The ring still clears its request, and after     the core holds a configuration, and software
+               reset there is neither a request nor a           commits again when it reads 0 with no commit
+               configuration.                                   pending (specification 8.2, 9.2).
+===  ========  ===============================================  ===============================================  ===========================
+
+3. Points found sound
+=====================
+
+The reviewers worked these through and found no fault: the SRAM schedule
+within a frame at two, four and eight lanes including width 1 and odd
+widths, five row slots at d = 2, the crossbar rotation, padding and output
+sizes at stride 2, the requantizer widths apart from S3, the SRAM macro
+facts, the outline of about 316 x 79 um at 54%, the SRAM to window stage,
+the port budgets against port registers, pin counts per edge, channel
+routing, the static IR estimate and the SLVT estimate of about 4% of cells.
