@@ -130,3 +130,5 @@ route: cts
 final: route
 
 FORCE:
+
+include flow/Makefile.layout.mk

@@ -1,0 +1,149 @@
+# ============================================================================
+# settings.tcl
+# Layout settings of the engine by flow stage
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Inputs and platform
+# ----------------------------------------------------------------------------
+proc setting_from_env {name default} {
+  if {[info exists ::env($name)] && $::env($name) ne ""} {
+    return $::env($name)
+  }
+  return $default
+}
+
+set design_name     dwc_engine
+set netlist_file    [setting_from_env LAYOUT_NETLIST build/synth/$design_name.v]
+set sdc_file        [setting_from_env LAYOUT_SDC constraints/${design_name}_func.sdc]
+set results_dir     [setting_from_env LAYOUT_RESULTS build/layout]
+set thread_count    [setting_from_env LAYOUT_THREADS 4]
+set flow_home       [setting_from_env FLOW_HOME /opt/orfs/flow]
+set platform_dir    [setting_from_env PLATFORM_DIR $flow_home/platforms/asap7]
+
+set tech_lef        $platform_dir/lef/asap7_tech_1x_201209.lef
+set cell_lefs       [list \
+  $platform_dir/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+  $platform_dir/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+  $platform_dir/lef/asap7sc7p5t_28_SL_1x_220121a.lef]
+set macro_lefs      [list $platform_dir/lef/fakeram_256x64.lef]
+
+# Slow corner only: the placed timing report is read at SS
+set liberty_groups {
+  AO_%s_SS_nldm_211120.lib.gz
+  INVBUF_%s_SS_nldm_220122.lib.gz
+  OA_%s_SS_nldm_211120.lib.gz
+  SEQ_%s_SS_nldm_220123.lib
+  SIMPLE_%s_SS_nldm_211120.lib.gz
+}
+set liberty_files {}
+foreach vt {RVT LVT SLVT} {
+  foreach group $liberty_groups {
+    lappend liberty_files $platform_dir/lib/NLDM/asap7sc7p5t_[format $group $vt]
+  }
+}
+lappend liberty_files $platform_dir/lib/NLDM/fakeram_256x64.lib
+
+set rc_script       $platform_dir/setRC.tcl
+set tracks_script   $platform_dir/openRoad/make_tracks.tcl
+set dont_use_cells  {*x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4* DFFL*}
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+set site_name              asap7sc7p5t
+set start_utilization      0.54
+set outline_aspect         4.0
+set core_margin            1.08
+set signal_layers          {M2 M7}
+set clock_layers           {M4 M7}
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+# Slot and phase are read from the instance name, as in
+# u_row_memory.g_slot[3].g_phase[1].u_sram.u_macro
+set sram_master            fakeram_256x64
+set sram_name_pattern      {g_slot\\?\[([0-9]+)\\?\]\.g_phase\\?\[([0-9]+)\\?\]}
+set sram_slots             5
+set pair_channel           10.0
+set pair_gap               4.32
+set macro_halo             1.08
+
+# Cells held to the strip west of the SRAM band, by instance name
+set west_end_instances     {u_ring_node.ring_out_* u_ring_node.packet_* u_ring_reset.*}
+
+# SRAMs sit on a 0.048 um grid in y, which keeps their M4 pins on the M4
+# tracks, and on 0.432 um in x, a multiple of both the site and M5 pitch.
+set macro_y_grid           0.048
+set macro_x_grid           0.432
+
+# ----------------------------------------------------------------------------
+# Taps
+# ----------------------------------------------------------------------------
+set tap_master             TAPCELL_ASAP7_75t_R
+set tap_distance           25.0
+set row_min_width          4.32
+
+# ----------------------------------------------------------------------------
+# Pins
+# ----------------------------------------------------------------------------
+set north_pins             {s_axis_*}
+set south_pins             {m_axis_*}
+set west_pins              {ring_* core_clk core_rst_n ring_clk ring_rst_n scan_*}
+set stream_pin_span        48.0
+set pin_layer_horizontal   M4
+set pin_layer_vertical     M5
+
+# ----------------------------------------------------------------------------
+# Power grid
+# ----------------------------------------------------------------------------
+set rail_width             0.018
+set m5_strap               {width 0.216 spacing 0.072 pitch 2.160 offset 0.300}
+set m6_strap               {width 0.288 spacing 0.096 pitch 5.400 offset 0.513}
+set sram_m5_strap          {width 0.120 spacing 0.072 pitch 2.160 offset 0.540}
+set m7_strap               {width 0.544 spacing 0.544 pitch 10.000 offset 2.000}
+set m8_strap               {width 1.600 spacing 1.600 pitch 16.000 offset 4.000}
+set m9_strap               {width 1.600 spacing 1.600 pitch 20.000 offset 6.000}
+set v6_v7_cut_pitch        0.080
+set v8_cut_pitch           0.114
+
+# The SRAM grid's halo is kept under the row halo, so that the core straps
+# still reach the last rail below each SRAM.
+set sram_grid_halo         0.54
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+set scan_master            SDFHx1_ASAP7_75t_R
+set scan_swap_masters      {DFFHQNx* DFFHQx*}
+set scan_keep_masters      {DFFASRHQNx*}
+set scan_inverter          INVx1_ASAP7_75t_R
+set scan_buffer            BUFx2_ASAP7_75t_R
+set scan_tree_buffer       BUFx4f_ASAP7_75t_R
+set scan_tree_fanout       24
+
+# Chains are numbered in this order, core_clk from scan_in[0] on, as the
+# scan ports are constrained
+set scan_chains            {core_clk 14 ring_clk 4}
+set scan_chain_balance     0.10
+set scan_sync_first_stage  {*first_stage*}
+set scan_band_height       4.32
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+set place_density          0.65
+set place_seed             3
+set port_buffer            BUFx4_ASAP7_75t_L
+
+# ----------------------------------------------------------------------------
+# Power estimate
+# ----------------------------------------------------------------------------
+# The SRAMs are taken at 1.5 mW each, the cells at the power of the placed
+# netlist at SS. The platform leaves M8 and M9 without resistance, so the
+# extraction rules' values are given here.
+set supply_voltage         0.63
+set sram_power             0.0015
+set m8_resistance          8.4e-3
+set m9_resistance          8.9e-3

@@ -1,0 +1,379 @@
+#!/usr/bin/env python3
+# ============================================================================
+# test_check_floorplan.py
+# Good and faulty layouts for the floorplan check
+# ============================================================================
+
+import math
+import os
+import subprocess
+import sys
+import tempfile
+import unittest
+
+ROOT = os.path.abspath(os.path.join(os.path.dirname(__file__), "..", ".."))
+CHECK = os.path.join(ROOT, "scripts", "check_floorplan.py")
+UNITS = 1000
+ROW = 270
+SITE = 54
+
+# ----------------------------------------------------------------------------
+# Library
+# ----------------------------------------------------------------------------
+def macro(name, size, pins, kind="CORE"):
+    lines = [f"MACRO {name}", f"  CLASS {kind} ;", f"  SIZE {size} ;"]
+    for pin, direction, use, rect in pins:
+        lines += [f"  PIN {pin}", f"    DIRECTION {direction} ;", f"    USE {use} ;"]
+        if rect:
+            lines += ["    PORT", "      LAYER M4 ;", f"      RECT {rect} ;", "    END"]
+        lines.append(f"  END {pin}")
+    lines.append(f"END {name}")
+    return "\n".join(lines)
+
+
+def signals(inputs, outputs):
+    return [(pin, "INPUT", "SIGNAL", None) for pin in inputs] + [(pin, "OUTPUT", "SIGNAL", None) for pin in outputs]
+
+
+LEF = "\n".join([
+    "VERSION 5.8 ;",
+    "SITE core\n  CLASS CORE ;\n  SIZE 0.054 BY 0.27 ;\nEND core",
+    macro("SCANFF", "1.35 BY 0.27", signals(["CLK", "D", "SE", "SI"], ["QN"])),
+    macro("ASYNCFF", "1.35 BY 0.27", signals(["CLK", "D", "RESETN"], ["QN"])),
+    macro("PLAINFF", "1.08 BY 0.27", signals(["CLK", "D"], ["QN"])),
+    macro("BUF", "0.216 BY 0.27", signals(["A"], ["Y"])),
+    macro("GATE", "0.432 BY 0.27", signals(["CLK", "ENA", "SE"], ["GCLK"])),
+    macro("TAP", "0.108 BY 0.27", [], "CORE WELLTAP"),
+    macro("RAM", "16.72 BY 42.0", [
+        ("rd_out", "OUTPUT", "SIGNAL", "0.000 0.048 0.024 0.072"),
+        ("clk", "INPUT", "SIGNAL", "0.000 41.664 0.024 41.688"),
+        ("VDD", "INOUT", "POWER", "0.048 0.384 16.672 0.480")], "BLOCK"),
+    "END LIBRARY",
+]) + "\n"
+
+SETTINGS = """
+set start_utilization      0.54
+set outline_aspect         4.0
+set macro_halo             1.08
+set sram_master            RAM
+set sram_name_pattern      {g_slot\\\\?\\[([0-9]+)\\\\?\\]\\.g_phase\\\\?\\[([0-9]+)\\\\?\\]}
+set sram_slots             5
+set signal_layers          {M2 M7}
+set clock_layers           {M4 M7}
+set pin_layer_horizontal   M4
+set pin_layer_vertical     M5
+set north_pins             {s_axis_*}
+set south_pins             {m_axis_*}
+set west_pins              {ring_* core_clk core_rst_n ring_clk ring_rst_n scan_*}
+set scan_chains            {core_clk 14 ring_clk 4}
+set scan_chain_balance     0.10
+set scan_sync_first_stage  {*first_stage*}
+set scan_tree_fanout       24
+set scan_keep_masters      {ASYNCFF}
+set tech_lef               {}
+set cell_lefs              {}
+set macro_lefs             {}
+"""
+
+
+def bus(name, width):
+    return [f"{name}[{bit}]" for bit in range(width)]
+
+
+def ports():
+    stream = ["tdata", "tvalid", "tready", "tuser", "tlast"]
+    north = bus("s_axis_tdata", 64) + [f"s_axis_{name}" for name in stream[1:]]
+    south = bus("m_axis_tdata", 64) + [f"m_axis_{name}" for name in stream[1:]]
+    ring = []
+    for side in ("in", "out"):
+        ring += [f"ring_{side}_valid"] + bus(f"ring_{side}_kind", 2) + bus(f"ring_{side}_hop", 3)
+        ring += bus(f"ring_{side}_addr", 6) + bus(f"ring_{side}_data", 32)
+    west = ring + ["core_clk", "core_rst_n", "ring_clk", "ring_rst_n", "scan_en", "scan_mode"]
+    west += bus("scan_in", 18) + bus("scan_out", 18)
+    outputs = {"s_axis_tready", "m_axis_tvalid", "m_axis_tuser", "m_axis_tlast"}
+    outputs |= set(bus("m_axis_tdata", 64)) | set(bus("scan_out", 18))
+    outputs |= {name for name in ring if name.startswith("ring_out")}
+    return north, south, west, outputs
+
+
+# ----------------------------------------------------------------------------
+# A layout that meets every target
+# ----------------------------------------------------------------------------
+class Layout:
+    def __init__(self):
+        self.components = {}
+        self.nets = {}
+        self.pins = {}
+        self.blockages = []
+        self.special = {"VDD": ["M1", "M2", "M5", "M6", "M8", "M9"], "VSS": ["M1", "M2", "M5", "M6", "M8", "M9"]}
+        self.routed = {}
+        self.core_scale = 1.0
+        self.build()
+
+    def connect(self, net, instance, pin):
+        self.nets.setdefault(net, []).append((instance, pin))
+
+    def build(self):
+        # Outline from the area at 54 %
+        flops = 180
+        area = 10 * 16.72 * 42.0 + flops * 1.35 * 0.27 + 2 * 1.35 * 0.27 + 18 * 0.216 + 8 * 0.216 + 0.432
+        height = math.ceil(math.sqrt(area / 0.54 / 4.0) / 0.27) * ROW
+        width = math.ceil(4.0 * height / UNITS / 0.054) * SITE
+        self.core = (1080, 1080, 1080 + width, 1080 + height)
+        self.die = (0, 0, width + 2160, height + 2160)
+
+        # SRAM pairs along the north edge
+        x1, y1, x2, y2 = self.core
+        ram_width, ram_height, channel, gap = 16720, 42000, 10000, 1000
+        pair = 2 * ram_width + channel
+        band = 5 * pair + 4 * gap
+        left = (x1 + x2) // 2 - band // 2
+        bottom = y2 - ram_height
+        for slot in range(5):
+            even_x = left + slot * (pair + gap)
+            for phase, x, orient in ((0, even_x, "FN"), (1, even_x + ram_width + channel, "N")):
+                name = f"u_row_memory.g_slot\\[{slot}\\].g_phase\\[{phase}\\].u_sram.u_macro"
+                self.components[name] = ["RAM", "FIXED", x, bottom, orient, 1080]
+                self.blockages.append((x - 1080, bottom - 1080, x + ram_width + 1080, y2))
+
+        # Scan flops in the south band, 14 core chains and 4 ring chains
+        self.components["u_gate.u_icg"] = ["GATE", "PLACED", x1 + 5000, y1 + ROW, "N", None]
+        self.connect("core_clk", "u_gate.u_icg", "CLK")
+        self.connect("gated_clk", "u_gate.u_icg", "GCLK")
+        self.chains = []
+        for chain in range(18):
+            domain = "core_clk" if chain < 14 else "ring_clk"
+            members = []
+            for position in range(10):
+                name = f"stage_{chain}_reg\\[{position}\\]"
+                x = x1 + 2000 + chain * 12000 + position * 1080
+                self.components[name] = ["SCANFF", "PLACED", x, y1 + 10 * ROW, "N", None]
+                clock = "gated_clk" if domain == "core_clk" and position == 0 else domain
+                self.connect(clock, name, "CLK")
+                self.connect(f"{name}_q", name, "QN")
+                members.append(name)
+            self.chains.append(members)
+        for chain, members in enumerate(self.chains):
+            self.connect(f"scan_in[{chain}]", "PIN", f"scan_in[{chain}]")
+            self.connect(f"scan_in[{chain}]", members[0], "SI")
+            for previous, flop in zip(members, members[1:]):
+                self.connect(f"{previous}_q", flop, "SI")
+            driver = f"scan_out_driver_{chain}"
+            self.components[driver] = ["BUF", "PLACED", x1 + 500, y1 + 20 * ROW + chain * ROW, "N", None]
+            self.connect(f"{members[-1]}_q", driver, "A")
+            self.connect(f"scan_out[{chain}]", driver, "Y")
+            self.connect(f"scan_out[{chain}]", "PIN", f"scan_out[{chain}]")
+
+        # Reset synchronizer flops stay plain
+        for index in range(2):
+            name = f"u_reset.sync_{index}"
+            self.components[name] = ["ASYNCFF", "PLACED", x1 + 1000, y1 + (30 + index) * ROW, "N", None]
+            self.connect("core_clk", name, "CLK")
+
+        # Scan enable tree
+        flops = [flop for members in self.chains for flop in members]
+        self.connect("scan_en", "PIN", "scan_en")
+        for group in range(8):
+            buffer = f"scan_enable_0_{group}_buffer"
+            self.components[buffer] = ["BUF", "PLACED", x1 + 30000 + group * 3000, y1 + 5 * ROW, "N", None]
+            self.connect("scan_en", buffer, "A")
+            self.connect(f"scan_enable_0_{group}", buffer, "Y")
+            for flop in flops[group * 23:(group + 1) * 23]:
+                self.connect(f"scan_enable_0_{group}", flop, "SE")
+        self.connect("core_clk", "PIN", "core_clk")
+        self.connect("ring_clk", "PIN", "ring_clk")
+
+        # Ports on their sides
+        north, south, west, outputs = ports()
+        for index, name in enumerate(north):
+            self.pins[name] = ((x1 + x2) // 2 - 20000 + index * 500, self.die[3], "M5", name in outputs)
+        for index, name in enumerate(south):
+            self.pins[name] = ((x1 + x2) // 2 - 20000 + index * 500, 0, "M5", name in outputs)
+        for index, name in enumerate(west):
+            self.pins[name] = (0, 1000 + index * 300, "M4", name in outputs)
+
+    def text(self, placed=True):
+        x1, y1, x2, y2 = self.core
+        lines = ["VERSION 5.8 ;", "DESIGN dwc_engine ;", f"UNITS DISTANCE MICRONS {UNITS} ;",
+                 "DIEAREA ( %d %d ) ( %d %d ) ;" % self.die]
+        width = int((x2 - x1) * self.core_scale) // SITE
+        for row in range((y2 - y1) // ROW):
+            lines.append(f"ROW row_{row} core {x1} {y1 + row * ROW} N DO {width} BY 1 STEP {SITE} 0 ;")
+        lines.append(f"COMPONENTS {len(self.components)} ;")
+        for name, (master, status, x, y, orient, halo) in self.components.items():
+            line = f"    - {name} {master}"
+            if placed or master == "RAM":
+                line += f" + {status} ( {x} {y} ) {orient}"
+            if halo is not None and placed:
+                line += f" + HALO {halo} {halo} {halo} {halo}"
+            lines.append(line + " ;")
+        lines.append("END COMPONENTS")
+        lines.append(f"PINS {len(self.pins) + 2} ;")
+        for name, (x, y, layer, output) in self.pins.items():
+            direction = "OUTPUT" if output else "INPUT"
+            text = f"    - {name} + NET {name} + DIRECTION {direction} + USE SIGNAL"
+            if placed:
+                text += f" + PORT + LAYER {layer} ( -12 0 ) ( 12 48 ) + PLACED ( {x} {y} ) N"
+            lines.append(text + " ;")
+        for net, layer in (("VDD", "M9"), ("VSS", "M8")):
+            lines.append(f"    - {net} + NET {net} + SPECIAL + DIRECTION INOUT + USE {'POWER' if net == 'VDD' else 'GROUND'}"
+                         f" + PORT + LAYER {layer} ( -800 -800 ) ( 800 800 ) + FIXED ( 5000 5000 ) N ;")
+        lines.append("END PINS")
+        if placed:
+            lines.append(f"BLOCKAGES {len(self.blockages)} ;")
+            for box in self.blockages:
+                lines.append("    - PLACEMENT RECT ( %d %d ) ( %d %d ) ;" % box)
+            lines.append("END BLOCKAGES")
+        lines.append(f"SPECIALNETS {len(self.special)} ;")
+        for net, layers in self.special.items():
+            routes = " NEW ".join(f"{layer} 100 + SHAPE STRIPE ( 0 0 ) ( 1000 * )" for layer in layers)
+            lines.append(f"    - {net} ( * {net} ) + ROUTED {routes} + USE {'POWER' if net == 'VDD' else 'GROUND'} ;")
+        lines.append("END SPECIALNETS")
+        lines.append(f"NETS {len(self.nets)} ;")
+        for net, connections in self.nets.items():
+            text = f"    - {net} " + " ".join(f"( {instance} {pin} )" for instance, pin in connections)
+            if net in self.routed:
+                text += f" + ROUTED {self.routed[net]} ( 1000 1000 ) ( 5000 * )"
+            lines.append(text + " ;")
+        lines.append("END NETS")
+        lines.append("END DESIGN")
+        return "\n".join(lines) + "\n"
+
+
+# ----------------------------------------------------------------------------
+# Tests
+# ----------------------------------------------------------------------------
+class CheckFloorplanTest(unittest.TestCase):
+    def run_check(self, layout, settings=SETTINGS):
+        with tempfile.TemporaryDirectory() as folder:
+            paths = {}
+            for name, text in (("cells.lef", LEF), ("settings.tcl", settings),
+                               ("floorplan.def", layout.text(placed=False)), ("placed.def", layout.text())):
+                paths[name] = os.path.join(folder, name)
+                with open(paths[name], "w") as handle:
+                    handle.write(text)
+            result = subprocess.run(
+                [sys.executable, CHECK, "--settings", paths["settings.tcl"], "--floorplan", paths["floorplan.def"],
+                 "--placed", paths["placed.def"], "--lef", paths["cells.lef"]],
+                capture_output=True, text=True, check=False)
+        return result.returncode, result.stdout + result.stderr
+
+    def assert_fails(self, layout, check, reason, settings=SETTINGS):
+        code, output = self.run_check(layout, settings)
+        self.assertEqual(code, 1, output)
+        self.assertIn(f"FAIL {check}", output)
+        self.assertIn(reason, output)
+        failed = [line for line in output.splitlines() if line.startswith("FAIL ")]
+        self.assertEqual(len(failed), 1, output)
+
+    def test_good_layout_passes(self):
+        code, output = self.run_check(Layout())
+        self.assertEqual(code, 0, output)
+        self.assertIn("6 passed, 0 failed", output)
+
+    def test_utilization_off_target(self):
+        layout = Layout()
+        layout.core_scale = 1.1
+        self.assert_fails(layout, "utilization", "utilization 48.")
+
+    def test_utilization_setting(self):
+        self.assert_fails(Layout(), "utilization", "start_utilization is 0.60", SETTINGS.replace("0.54", "0.60"))
+
+    def test_missing_blockage(self):
+        layout = Layout()
+        layout.blockages.pop(3)
+        self.assert_fails(layout, "keepouts", "not surrounded by a placement blockage")
+
+    def test_cell_in_keepout(self):
+        layout = Layout()
+        macro = next(name for name, c in layout.components.items() if c[0] == "RAM")
+        x, y = layout.components[macro][2:4]
+        layout.components["u_intruder"] = ["TAP", "PLACED", x - 540, y + 2700, "N", None]
+        self.assert_fails(layout, "keepouts", "u_intruder lies in the keep-out")
+
+    def test_pin_on_wrong_side(self):
+        layout = Layout()
+        layout.pins["s_axis_tdata[3]"] = (0, 20000, "M4", False)
+        self.assert_fails(layout, "pin_sides", "s_axis_tdata[3] is on the west edge")
+
+    def test_unknown_port(self):
+        layout = Layout()
+        layout.pins["debug_out"] = (0, 30000, "M4", True)
+        self.assert_fails(layout, "pin_sides", "debug_out belongs to sides []")
+
+    def test_even_sram_not_mirrored(self):
+        layout = Layout()
+        name = next(name for name in layout.components if "g_slot\\[2\\].g_phase\\[0\\]" in name)
+        layout.components[name][4] = "N"
+        self.assert_fails(layout, "macros", "slot 2 even phase is N")
+
+    def test_missing_chain(self):
+        layout = Layout()
+        driver = "scan_out_driver_5"
+        layout.nets["scan_out[5]"].remove((driver, "Y"))
+        self.assert_fails(layout, "scan", "chain 5 ends at []")
+
+    def test_unbalanced_chains(self):
+        layout = Layout()
+        first, second = layout.chains[0], layout.chains[1]
+        moved = first[-3:]
+        del layout.nets[f"{first[-4]}_q"][1:]
+        layout.connect(f"{first[-4]}_q", "scan_out_driver_0", "A")
+        layout.nets[f"{first[-1]}_q"].remove(("scan_out_driver_0", "A"))
+        layout.nets[f"scan_in[1]"].remove((second[0], "SI"))
+        layout.connect("scan_in[1]", moved[0], "SI")
+        layout.connect(f"{first[-1]}_q", second[0], "SI")
+        self.assert_fails(layout, "scan", "chains differ by 46.2 %")
+
+    def test_chain_ends_on_first_stage(self):
+        layout = Layout()
+        last = layout.chains[3][-1]
+        renamed = "u_request_sync.first_stage"
+        layout.components[renamed] = layout.components.pop(last)
+        for net, connections in layout.nets.items():
+            layout.nets[net] = [(renamed if instance == last else instance, pin) for instance, pin in connections]
+        layout.nets[f"{renamed}_q"] = layout.nets.pop(f"{last}_q")
+        self.assert_fails(layout, "scan", "chain 3 ends on the synchronizer stage")
+
+    def test_chain_mixes_clocks(self):
+        layout = Layout()
+        flop = layout.chains[15][4]
+        layout.nets["ring_clk"].remove((flop, "CLK"))
+        layout.connect("core_clk", flop, "CLK")
+        self.assert_fails(layout, "scan", "chain 15 mixes clocks")
+
+    def test_flop_left_unswapped(self):
+        layout = Layout()
+        layout.components["u_lane.sum_reg"] = ["PLAINFF", "PLACED", 20000, 3000, "N", None]
+        self.assert_fails(layout, "scan", "u_lane.sum_reg (PLAINFF) is not a scan flop")
+
+    def test_scan_enable_without_tree(self):
+        layout = Layout()
+        for group in range(8):
+            loads = layout.nets.pop(f"scan_enable_0_{group}")
+            layout.nets["scan_en"].remove((f"scan_enable_0_{group}_buffer", "A"))
+            layout.nets["scan_en"] += [load for load in loads if load[1] == "SE"]
+            del layout.components[f"scan_enable_0_{group}_buffer"]
+        self.assert_fails(layout, "scan", "drives 180 flops, over 24")
+
+    def test_signal_routed_on_m8(self):
+        layout = Layout()
+        layout.routed["scan_in[2]"] = "M8"
+        self.assert_fails(layout, "layers", "net scan_in[2] routed on ['M8']")
+
+    def test_supply_without_m9(self):
+        layout = Layout()
+        layout.special["VSS"] = ["M1", "M2", "M5", "M6", "M8"]
+        self.assert_fails(layout, "layers", "VSS has no straps on ['M9']")
+
+    def test_signal_layer_setting(self):
+        self.assert_fails(Layout(), "layers", "signal layers", SETTINGS.replace("{M2 M7}", "{M2 M8}"))
+
+    def test_unreadable_settings(self):
+        code, output = self.run_check(Layout(), SETTINGS.replace("set scan_chains", "set scan_chain_list"))
+        self.assertEqual(code, 1, output)
+        self.assertIn("FAIL inputs", output)
+
+
+if __name__ == "__main__":
+    unittest.main()
