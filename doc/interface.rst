@@ -141,8 +141,8 @@ ring write to a staging register while  refused with ERROR, register unchanged
 a commit is pending
 COMMIT write while a commit is pending  refused with ERROR
 STATUS write while a clear is running   RESPONSE, no further effect
-synchronized commit request and a       the commit is applied first, the beat waits
-tuser beat in one cycle                 and starts its frame with the new settings
+synchronized commit request and a       the frame starts with the old settings and
+tuser beat in one cycle                 the commit is applied after its end
 commit request during a frame           applied after the frame's last slot has been
                                         issued and the frame has passed the
                                         requantizer

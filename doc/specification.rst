@@ -93,8 +93,8 @@ the units, one module per file.
 ==================  =========  ===================================================
 Module              Instances  Function
 ==================  =========  ===================================================
-``stream_ingress``  1          Input register at the port, frame and row checks
-``sequencer``       1          Position counter, slot schedule, all selects
+``stream_ingress``  1          Input register at the port, ready, zero pixels
+``sequencer``       1          Position counter, frame checks, slot schedule
 ``row_memory``      1          Ten ``row_sram`` as five row slots by two phases
 ``window_crossbar`` 1          Rotates slots onto kernel rows, holds the window
 ``channel_lane``    LANES      Tap select, mask, nine products, adder tree, bias
@@ -217,9 +217,10 @@ row index of A's padding row b, and B's rows below d are WRITE_ONLY. A
 beat of B's row b is written in a slot while A is in padding row p (A's
 last row's PAD_COLUMN slots count as p = -1) when b <= p, or when b = p+1
 and A's slot is a PAD_COLUMN slot. A's padding slots run at the slot rate
-whether or not B's beats arrive. B's row d waits until A's last padding
-slot has been issued, after which B is the current frame and the counter
-continues from B's position.
+whether or not B's beats arrive. B's row d is a FULL row: its first beats
+share the PAD_COLUMN slots of A's last padding row exactly as at any row
+end, and once A's last padding slot has been issued B is the current frame
+and the counter continues from B's position.
 
 Under this rule every SRAM sees at most one access in each cycle, and a
 row is overwritten only after its last read. The following table gives the
@@ -235,10 +236,9 @@ B's write                N + b          old row read last by row    none
                                         N + b - 5 + 2d <= N + p - 1
 =======================  =============  ==========================  ==========
 
-Each frame boundary costs d + d*d slot times in which no beat can be
-taken, two at d = 1 and six at d = 2. A frame of 16 rows of
-512 pixels therefore runs at 0.9998 (d = 1) or 0.9993 (d = 2) of the slot
-rate.
+Each frame boundary costs d*d slot times in which no beat can be taken,
+one at d = 1 and four at d = 2. A frame of 16 rows of 512 pixels
+therefore runs at 0.9999 (d = 1) or 0.9995 (d = 2) of the slot rate.
 
 4.5 Schedule within a frame
 ---------------------------
@@ -323,6 +323,11 @@ slot that produces an output reserves its entry when it is issued. When the
 buffer has no free entry the sequencer issues no producing slot, and
 back-pressure never stalls the pipeline or overflows the buffer.
 
+The sequencer also holds no more reservations than the pipeline needs at
+the full rate (7 at four lanes, 10 at eight). After an output stall the
+beats queued in the buffer therefore drain before new slots fill it again,
+and the latency returns to L instead of staying at L plus the queue.
+
 6. Throughput
 =============
 
@@ -401,8 +406,10 @@ the COMMIT write until the ring sees the acknowledge low again.
 
 A frame is in progress from the acceptance of its tuser beat until its last
 slot has been issued. A frame that follows a commit is accepted only after
-the copy. When the synchronized request and a tuser beat arrive in one
-cycle, the commit is applied first.
+the copy. The sequencer sees the synchronized request one cycle after the
+synchronizer, so a tuser beat taken in that cycle starts its frame with the
+old settings and the commit waits for that frame's end. From outside this
+is the same as one more synchronizer stage.
 
 While a commit is pending, ring writes to staging registers and to COMMIT
 are refused and answered with an error packet, and the registers keep

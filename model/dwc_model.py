@@ -501,6 +501,7 @@ class SlotPlan:
     own_pixel: bool = False
     shared:    bool = False
     following: bool = False
+    following_full: bool = False
 
     @property
     def takes_pixel(self):
@@ -580,7 +581,12 @@ class SlotFrame:
             self.next_row += 1
 
     def resume(self):
-        if self.next_row < self.height:
+        # A row d that was taken whole in the previous frame's row-end slots
+        # still owes its own row-end slots
+        finished = self.next_row - 1
+        if self.next_column == 0 and finished >= self.dilation:
+            self.step = ("pad", finished, self.first_pad)
+        elif self.next_row < self.height:
             self.step = ("column", self.next_row, self.next_column)
         else:
             self.step = ("column", self.height, 0)
@@ -783,8 +789,12 @@ class Schedule:
         # The early switch exists only for tests. It lets the next frame write
         # one row too soon, so that a test can see the conflict check fail.
         early = 1 if self.early_next_frame else 0
-        if row >= self.config.dilation:
+        if row > self.config.dilation:
             return False
+        if row == self.config.dilation:
+            # Row d is a FULL row and shares only the last padding row's
+            # row-end slots, as at any row end
+            return form == "pad" and padding_row == self.config.dilation - 1
         return row <= padding_row + early or (row == padding_row + 1 + early and form == "pad")
 
     def _plan(self, current, following, pixel, free):
@@ -808,6 +818,7 @@ class Schedule:
             plan.shared = current.shared_position() == (pixel.row, pixel.column)
         elif following is not None and pixel.frame == following.number:
             plan.following = self._may_write_following(current, pixel.row)
+            plan.following_full = plan.following and pixel.row == self.config.dilation
         return plan
 
     def _accepting(self, cycle):
@@ -852,7 +863,11 @@ class Schedule:
             frame.shared += 1
             kinds.append(FULL)
 
-        if plan.following:
+        if plan.following_full:
+            self._shift(self.following, pixel.row, pixel.column, pixel)
+            frame.shared += 1
+            kinds.append(FULL)
+        elif plan.following:
             self._write(self.following, pixel)
             kinds.append(WRITE_ONLY)
 

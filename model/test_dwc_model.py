@@ -352,7 +352,7 @@ class ScheduleTest(unittest.TestCase):
             else:
                 result.check_latency()
 
-    def test_back_to_back_frames_lose_d_plus_d_squared_slots(self):
+    def test_back_to_back_frames_lose_d_squared_slots(self):
         rng = random.Random(7)
         for lanes in LANES:
             for dilation in (1, 2):
@@ -363,7 +363,7 @@ class ScheduleTest(unittest.TestCase):
                     period = 8 // lanes
                     slots = result.beat_slots
                     span = (slots[-1] - slots[0]) // period + 1
-                    self.assertEqual(span - len(slots), 2 * (dilation + dilation ** 2))
+                    self.assertEqual(span - len(slots), 2 * dilation ** 2)
 
     def test_next_frame_pauses_after_column_99(self):
         rng = random.Random(8)
@@ -588,9 +588,10 @@ class CaseFileTest(unittest.TestCase):
             lines = handle.read().splitlines()
         self.assertIn("PAD_COLUMN+WRITE_ONLY", "\n".join(lines))
 
-        # steps of two frames, less pixels that share padding slots
+        # steps of two frames, less pixels that share padding slots; at the
+        # frame boundary the second frame's row d shares the last two
         steps = 2 * (8 * 17 + 6 * 2)
-        shared = 2 * 3 * 2 + 2 * 17
+        shared = 2 * 3 * 2 + 2 * 17 + 2
         self.assertEqual(len(lines), 1 + steps - shared)
 
 
