@@ -31,7 +31,7 @@ R1   high      Width 6, stride 1, d = 1, continuous stream.     The zero mask is
                beat (4,0), which lies inside the frame, so      window column came from (specification 3.3).
                x(2,0), x(3,0) and x(4,0) leak into output
                (2,5) and row 3's column 5 into output (3,0).
-R2   high      Width 6, d = 2. Beat (4,0) shares the first      Replaced by the column offset of specification   test=review, test=modes
+R2   high      Width 6, d = 2. Beat (4,0) shares the first      Replaced by the column offset of specification   test=corners, test=modes
                row-end slot, then a bubble runs the second      4.3: a row-end slot never shifts the window, a
                one empty, and the zero column lands between     shared beat does, and the taps move by the
                (4,0) and (4,1).                                 offset, so the next row's columns stay adjacent
@@ -42,7 +42,7 @@ R3   high      Output stalled at a frame's last beat: the       Every producing 
                8-entry buffer.
 R4   medium    Eight lanes, one-cycle slots, registered         The buffer holds 2 x LANES beats, 16 at eight    test=workload
                ready: 8 entries carry 0.89 beats a cycle.       lanes (specification 5.3).
-R5   medium    Width 6, six rows, d = 2, frames back to back:   Frames of one configuration overlap: the next    test=workload, test=review
+R5   medium    Width 6, six rows, d = 2, frames back to back:   Frames of one configuration overlap: the next    test=workload, test=boundary
                the stream stops for the bottom padding rows     frame's first d rows are written during the
                and runs at 0.34 of the rate.                    previous frame's padding (specification 4.4,
                                                                 changed by S1).
@@ -72,20 +72,20 @@ The second reading found the following cases.
 ===  ========  ===============================================  ===============================================  ===========================
 ID   Severity  Failing case                                     Fix                                              Covered by
 ===  ========  ===============================================  ===============================================  ===========================
-S1   high      Stride 1, d = 1, width 512, frame B shares       Padding rows run at the slot rate without        test=review, model schedule
+S1   high      Stride 1, d = 1, width 512, frame B shares       Padding rows run at the slot rate without        test=corners, model schedule
                frame A's bottom padding row and pauses after    waiting. B's rows below d only write, at their   tests
                column 99. If padding runs on, B's pixels land   own position, and B's row d waits for the end
                at wrong columns. If it waits, A's last output   of A's padding (specification 4.4). The SRAM
                row is held until B resumes.                     schedule under this rule is proved in a table
                                                                 there and checked by the reference model.
-S2   high      Four lanes, d = 2: the next row's first beat     The row-end slots never wait. A slot without a   test=review, model schedule
+S2   high      Four lanes, d = 2: the next row's first beat     The row-end slots never wait. A slot without a   test=corners, model schedule
                shares the first row-end slot, then the source   beat holds the window and takes the taps one     tests
                pauses for 40 cycles. The second row-end slot    column newer with the right tap masked
                may not run empty, so the row's last output      (specification 4.3).
                leaves at cycle 49 against a bound of 14. At
                width 1 the second beat never comes.
 S3   high      Bias 8,388,607, nine products of 16,384,         The rounding row and the carry-propagate adder   requantizer unit test,
-               M = 65,535, S = 40: adding 2^39 overflows the    are 42 bits wide, and every shift above 40       test=review, test=cases
+               M = 65,535, S = 40: adding 2^39 overflows the    are 42 bits wide, and every shift above 40       test=corners, test=cases
                41-bit adder and gives -1 instead of +1. At      gives zero (specification 2.1).
                S = 41 a product of +1 gives -1 instead of 0.
 S4   medium    A commit is copied by the core, and a core       Specified: a commit already copied is lost in a  test=config, ring unit tests
