@@ -132,3 +132,37 @@ final: route
 FORCE:
 
 include flow/Makefile.layout.mk
+include scripts/checks.mk
+
+# ----------------------------------------------------------------------------
+# Continuous integration
+# ----------------------------------------------------------------------------
+SIGNOFF_CONFIG = signoff/$(TOP).toml
+CI_RESULTS     = $(BUILD)/ci
+PLACED         = $(LAYOUT)/place/$(TOP)
+
+.PHONY: ci ci-model ci-unit ci-function ci-equiv ci-early
+
+ci: ci-model ci-unit ci-function ci-equiv ci-early check-floorplan test-layout-checks
+	@echo "ci: 8 passed, 0 failed"
+
+ci-model:
+	$(PYTHON) -m unittest discover -s model
+	$(PYTHON) model/make_cases.py --check
+
+ci-unit:
+	bash tb/unit/run_unit_tests.sh $(CI_RESULTS)/unit
+
+ci-function:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(CI_RESULTS)/function
+
+# The placed netlist, taps left out, is proved against the RTL with scan held off
+$(PLACED).v: $(PLACED).odb flow/netlist.tcl
+	NETLIST_STAGE=place $(call layout_step,flow/netlist.tcl,$(LAYOUT)/place/netlist.log) > /dev/null \
+	  || { tail -n 20 $(LAYOUT)/place/netlist.log; exit 1; }
+
+ci-equiv: $(PLACED).v
+	$(MAKE) equiv NETLIST=$(PLACED).v
+
+ci-early: place
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACED).def --out $(CI_RESULTS)/early

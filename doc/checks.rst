@@ -1,0 +1,288 @@
+.. ============================================================================
+.. checks.rst
+.. Scan shift, reset and Vt mix checks
+.. ============================================================================
+
+==================================
+dwc_engine: project's own checks
+==================================
+
+1. Description
+==============
+
+Three short checks cover targets of the engine that the sign-off command
+does not measure. The scan shift check simulates every chain of a stitched
+netlist in scan shift. The four-state reset check simulates the RTL and the
+synthesized netlist from an unknown start through both resets. The Vt mix
+check counts the cells of a layout by threshold flavour. Each check is a make
+target defined in ``scripts/checks.mk`` and fails with a non-zero exit code.
+
+The simulations run in the simulator named in tools/, in four states, on the
+platform's cell models with their specify blocks left out. The platform
+models only the RVT cells. Every LVT and SLVT cell name (``_L`` and ``_SL``)
+is therefore simulated through a shell module around its RVT model, which
+has the same function. The shells are generated into
+``build/checks/models/flavour_cells.v`` and are never committed. Taps, fill
+and decaps are taken from the platform's file of empty modules. The SRAMs
+use the testbench's model ``tb/models/fakeram_256x64.sv``.
+
+Verilator was tried on the same models and is not used here. The platform's
+flop and latch models are built on sequential UDP tables, and on the test
+netlist ``tests/checks/scan_chains.v`` Verilator 5.046 shifted two chains of
+four flops as chains of two.
+
+A check that cannot run fails. A missing netlist, a simulation that ends
+with an error or after ``CHECK_SECONDS`` (900 s), a missing result line and
+a line of the log or layout that cannot be read all count as failures.
+
+2. Scan shift
+=============
+
+2.1 Trace
+---------
+
+``scripts/scan_bench.py`` reads the flat netlist and walks back from each
+``scan_out[k]`` to ``scan_in[k]``. The walk passes buffers, inverters and the
+QN to SI arc of every scan flop. The scan flop ``SDFHx1_ASAP7_75t_*`` has
+only QN, so a chain inverts at every flop and at every inverter on its path,
+and the trace records the parity. The clock pin of every flop is traced back
+through buffers, inverters and clock gates to a clock port, which gives the
+chain's domain. Every cell with an SI pin must lie on exactly one chain.
+
+2.2 Simulation
+--------------
+
+The generated testbench holds ``scan_en`` and ``scan_mode`` high and both
+resets released, ties every other input low, and runs both clocks at the
+shift period of 10 ns, the ring clock 3.1 ns behind the core clock. Each
+domain drives its chains on the falling edge of its own clock and samples
+``scan_out`` there. With L the longest chain and N the number of chains,
+every chain receives the following patterns in order.
+
+==============  ==============  ==================================================
+Pattern         Edges           Content
+==============  ==============  ==================================================
+Walking one     2L + N          zeros with a single one at edge L + k on chain k
+Alternating     2L              0 and 1 by turns, phase set by the chain index
+Random          2L              bits drawn from a hash of chain and edge
+==============  ==============  ==================================================
+
+The walking one gives the measured length and the inversion of each chain
+independently of the trace. Because it is placed one edge later on each
+chain, two chains crossed at their ports show a wrong length. From the edge
+at which the first bit reaches ``scan_out[k]`` on, every sample is compared
+with the driven pattern, delayed by the traced length and inverted by the
+traced parity.
+
+2.3 Pass rule
+-------------
+
+``scripts/scan_shift.py`` reads the trace and the log. The check passes only
+when all of the following hold.
+
+* Every ``scan_out[k]`` traces back to ``scan_in[k]`` over buffers,
+  inverters and scan flops, and no chain is tied, open or crossed.
+* Every scan flop lies on one chain, and every chain lies in one clock
+  domain.
+* The measured length and inversion of every chain equal the traced ones.
+* No sample is wrong or unknown.
+* No chain is more than 10% longer than another, taken as the longest
+  length over the shortest.
+
+The report ``build/checks/scan_<stage>/scan_shift.rpt`` gives each chain's
+domain, traced and measured length, inversion and bit errors.
+
+2.4 Not covered
+---------------
+
+The simulation has no delays, so shift timing, hold on the chain and clock
+skew between chain neighbours are left to static timing in the shift mode.
+Capture and the functional logic in scan mode are not simulated, and no test
+patterns are generated. The reset synchronizer flops and every other flop
+without a scan twin are outside the chains and outside this check.
+
+3. Four-state reset
+===================
+
+3.1 Sequence
+------------
+
+``scripts/reset_check_tb.sv`` instantiates ``dwc_engine`` from an all-X
+start with every data and handshake input idle, ``scan_en`` and
+``scan_mode`` low, ``core_clk`` at 943 ps and ``ring_clk`` at 10 ns. The
+bench runs the following steps.
+
+1. Both resets are asserted 0.3 ns after the start, ahead of the first edge.
+2. After six ring edges ``ring_rst_n`` is released, and two ring edges later
+   ``core_rst_n``.
+3. Once both domains have run eight edges out of reset, every output is
+   judged from then on.
+4. Ten ring cycles later the core reset is asserted alone for three ring
+   cycles, and after ten more the ring reset alone.
+
+Outputs are sampled 1 ps after every clock edge and every reset change.
+The same bench runs on the RTL and on a netlist.
+
+3.2 Pass rule
+-------------
+
+The control outputs of each domain must be known at every sample from the
+second edge of its clock with its reset asserted until the end of the run.
+Every other output must be known from step 3 on, with the exceptions listed
+below. The simulation must end without an error or failed assertion, and
+``m_axis_tuser`` or ``m_axis_tlast`` must have been unknown before the first
+reset edge, which shows that the run started from X.
+
+The control outputs of each domain are given in the following table.
+
+==============  ==========================================================
+Domain          Control outputs
+==============  ==========================================================
+``core_clk``    ``s_axis_tready``, ``m_axis_tvalid``, ``m_axis_tuser``,
+                ``m_axis_tlast``
+``ring_clk``    ``ring_out_valid``, ``ring_out_kind``, ``ring_out_hop``
+==============  ==========================================================
+
+Two outputs may be unknown by design, as the following table gives.
+
+================  ===========================================================
+Output            Reason
+================  ===========================================================
+``m_axis_tdata``  The output data register has no reset and is loaded only
+                  with a beat. It is judged only while ``m_axis_tvalid`` is
+                  high, which never happens in this idle run.
+``scan_out``      In a stitched netlist it shows the last flop of a chain,
+                  which may be a data flop without a reset. The scan shift
+                  check covers it.
+================  ===========================================================
+
+3.3 Not covered
+---------------
+
+No traffic or ring packet is applied, so the check says nothing about
+outputs while data flows, and ``m_axis_tdata`` is in effect unchecked.
+Resets asserted in mid-traffic and the first access after a reset are
+tested by the testbench runs ``test=core_reset`` and ``test=ring_reset``.
+The run has no delays, so glitches on the reset gates of the valid and
+ready outputs are not seen.
+
+4. Vt mix
+=========
+
+``scripts/vt_mix.py`` counts the components of a DEF, or the instances of a
+flat netlist, by the suffix of their master: ``_R`` (RVT), ``_L`` (LVT) and
+``_SL`` (SLVT). Taps, fill, decaps and the SRAM macros are set aside and
+reported apart. Every other cell is counted, clock tree buffers, tie cells
+and scan flops included. The check fails when SLVT cells are more than 25%
+of the counted cells, when a master has no flavour suffix, or when the DEF's
+component count disagrees with its list. The shares are by count, not by
+area or leakage.
+
+5. Running the checks
+=====================
+
+The make targets are given in the following table.
+
+=======================  ====================================================
+Target                   Runs
+=======================  ====================================================
+``checks``               the three checks on the current placed design, each
+                         run even when one before it fails
+``check-scan``           scan shift of ``SCAN_NETLIST``
+``check-reset``          ``check-reset-rtl`` and ``check-reset-netlist``
+``check-reset-rtl``      reset check of the RTL files in design.json
+``check-reset-netlist``  reset check of ``RESET_NETLIST``
+``check-vt``             Vt mix of ``VT_LAYOUT``
+``test-checks``          the good and faulty inputs of section 6
+=======================  ====================================================
+
+The inputs are set on the make command line, and their defaults are given
+in the following table. Once the layout is routed, ``SCAN_NETLIST`` and
+``VT_LAYOUT`` are pointed at ``build/layout/final``.
+
+==================  =======================================
+Variable            Default
+==================  =======================================
+``SCAN_NETLIST``    ``build/layout/place/dwc_engine.v``
+``RESET_NETLIST``   ``build/synth/dwc_engine.v``
+``VT_LAYOUT``       ``build/layout/place/dwc_engine.def``
+==================  =======================================
+
+6. Tests of the checks
+======================
+
+``tests/checks/test_checks.py`` runs the scan and reset checks through their
+make targets, and the Vt mix script directly, on small inputs. The good
+inputs are ``tests/checks/scan_chains.v``, two chains of four kit flops with
+a buffer, an inverter, a clock gate and a tap, and
+``tests/checks/reset_engine.sv``, the engine's ports on a few registers. The
+faulty inputs are edited copies written under ``build/checks/tests``. Each
+fault and the failure it must give are listed in the following table.
+
+=============================================  ==================================
+Fault                                          Failure
+=============================================  ==================================
+One flop's scan enable tied low                wrong bits
+Clock gate of a chain held closed              unknown bits
+NAND gate in place of a chain inverter         chain passes through a gate
+``scan_out[0]`` driven by a tie cell           missing chain
+Chain 1 fed from ``scan_in[0]``                chain reaches the wrong port
+One chain five flops long, the other four      chains differ by 25%
+Trace altered to one flop more than simulated  measured length differs
+Netlist file missing                           make stops
+``m_axis_tuser`` register without reset        unknown control output
+``ring_out_data`` never loaded                 unknown output after release
+Reset netlist file missing                     make stops
+SLVT at 33% of cells                           share over 25%
+Master without flavour suffix                  unknown cell
+DEF with one component fewer than declared     unread layout
+=============================================  ==================================
+
+7. Results
+==========
+
+The last results, measured on the current placed design and synthesized
+netlist, are given in the following table. No routed netlist or DEF has been
+checked yet.
+
+================  =========================================  ====================================
+Check             Input                                      Result
+================  =========================================  ====================================
+Scan shift        ``build/layout/place/dwc_engine.v``        fails on chain balance only
+Reset, RTL        design.json files                          passes, 1158 samples
+Reset, netlist    ``build/synth/dwc_engine.v``               passes, 1158 samples
+Reset, netlist    ``build/layout/place/dwc_engine.v``        passes, 1158 samples
+Vt mix            ``build/layout/place/dwc_engine.def``      passes, SLVT 10.4%
+Vt mix            ``build/synth/dwc_engine.v``               passes, SLVT 11.2%
+================  =========================================  ====================================
+
+The placed netlist holds 5232 scan flops on 18 chains. Every chain shifted
+1818 edges with no wrong or unknown bit, and every measured length and
+inversion equals the trace. The chains are given by domain in the following
+table.
+
+============  ======  =====  ==============
+Domain        Chains  Flops  Flops a chain
+============  ======  =====  ==============
+``core_clk``  14      4193   299 to 300
+``ring_clk``  4       1039   259 to 260
+============  ======  =====  ==============
+
+The longest chain (300 flops) is 15.8% longer than the shortest (259 flops),
+against the specification's limit of 10%, so the check fails. With 4193
+core and 1039 ring flops, no split of the 18 chains between the two domains
+meets the limit, and 14 and 4 is the closest.
+
+The placed DEF counts as follows.
+
+=========  =====  =====
+Flavour    Cells  Share
+=========  =====  =====
+RVT        16688  59.3%
+LVT        8551   30.4%
+SLVT       2914   10.4%
+All        28153
+=========  =====  =====
+
+The 3023 taps and the ten SRAMs are set aside. The synthesized netlist holds
+2919 SLVT cells of 26146.

@@ -1,0 +1,103 @@
+# ============================================================================
+# checks.mk
+# Scan shift, four-state reset and Vt mix checks
+# ============================================================================
+
+.PHONY: checks check-scan check-reset check-reset-rtl check-reset-netlist check-vt test-checks
+
+CHECKS         = $(BUILD)/checks
+CHECK_SECONDS ?= 900
+CELL_MODEL_DIR = $(PLATFORM_DIR)/verilog/stdcell
+CELL_MODELS    = $(wildcard $(CELL_MODEL_DIR)/asap7sc7p5t_*.v) $(CELL_MODEL_DIR)/empty.v
+FLAVOUR_MODELS = $(CHECKS)/models/flavour_cells.v
+SRAM_MODEL     = tb/models/fakeram_256x64.sv
+
+# ----------------------------------------------------------------------------
+# Cell models
+# ----------------------------------------------------------------------------
+# The platform models only the RVT cells. Every LVT and SLVT cell name gets a
+# shell around its RVT model, which has the same function. Taps, fill and
+# decaps come as empty modules, for netlists that keep them.
+$(FLAVOUR_MODELS): scripts/gate_netlist.py $(CELL_MODELS)
+	@mkdir -p $(dir $@)
+	$(PYTHON) scripts/gate_netlist.py --models $(CELL_MODEL_DIR) --out $@
+
+# ----------------------------------------------------------------------------
+# Scan shift
+# ----------------------------------------------------------------------------
+# make check-scan SCAN_NETLIST=path shifts through the chains of that netlist
+SCAN_NETLIST ?= $(LAYOUT)/place/$(TOP).v
+SCAN_WORK    ?= $(CHECKS)/scan_$(notdir $(patsubst %/,%,$(dir $(SCAN_NETLIST))))
+
+# Resets are active low and held released, since scan_mode takes them past
+# their synchronizers
+SCAN_HOLDS = scan_en=1 scan_mode=1 $(addsuffix =1,$(RESET_PORTS))
+
+check-scan: $(SCAN_NETLIST) $(FLAVOUR_MODELS) scripts/scan_bench.py scripts/scan_shift.py
+	@rm -rf $(SCAN_WORK)
+	@mkdir -p $(SCAN_WORK)
+	$(PYTHON) scripts/scan_bench.py --netlist $(SCAN_NETLIST) --top $(TOP) --models $(CELL_MODEL_DIR) \
+	  $(addprefix --clock ,$(CLOCK_PORTS)) $(addprefix --hold ,$(SCAN_HOLDS)) --out $(SCAN_WORK)
+	@printf '%s\n' $(SCAN_NETLIST) $(SRAM_MODEL) $(CELL_MODELS) $(FLAVOUR_MODELS) \
+	  $(SCAN_WORK)/scan_shift_tb.sv > $(SCAN_WORK)/files.f
+	@status=0; \
+	  timeout $(CHECK_SECONDS) $(call simulate_cells,$(SCAN_WORK)/files.f,scan_shift_tb,1) \
+	    > $(SCAN_WORK)/simulation.log 2>&1 || status=$$?; \
+	  $(PYTHON) scripts/scan_shift.py --chains $(SCAN_WORK)/chains.json --log $(SCAN_WORK)/simulation.log \
+	    --status $$status --report $(SCAN_WORK)/scan_shift.rpt
+
+# ----------------------------------------------------------------------------
+# Four-state reset
+# ----------------------------------------------------------------------------
+# make check-reset-netlist RESET_NETLIST=path runs the bench on that netlist
+RESET_NETLIST ?= $(SYNTH)/$(TOP).v
+RESET_WORK    ?= $(CHECKS)/reset
+RESET_BENCH    = scripts/reset_check_tb.sv
+
+# $(call reset_run,NAME,FILES)
+define reset_run
+	@mkdir -p $(RESET_WORK)
+	@printf '%s\n' $(2) $(SRAM_MODEL) $(CELL_MODELS) $(RESET_BENCH) > $(RESET_WORK)/$(1).f
+	@status=0; \
+	  timeout $(CHECK_SECONDS) $(call simulate_cells,$(RESET_WORK)/$(1).f,reset_check_tb,1) \
+	    > $(RESET_WORK)/$(1).log 2>&1 || status=$$?; \
+	  $(PYTHON) scripts/reset_check.py --name $(1) --log $(RESET_WORK)/$(1).log --status $$status
+endef
+
+check-reset: check-reset-rtl check-reset-netlist
+
+check-reset-rtl: $(RTL_FILES) $(RESET_BENCH) scripts/reset_check.py
+	$(call reset_run,rtl,$(RTL_FILES))
+
+check-reset-netlist: $(RESET_NETLIST) $(FLAVOUR_MODELS) $(RESET_BENCH) scripts/reset_check.py
+	$(call reset_run,netlist,$(RESET_NETLIST) $(FLAVOUR_MODELS))
+
+# ----------------------------------------------------------------------------
+# Vt mix
+# ----------------------------------------------------------------------------
+# make check-vt VT_LAYOUT=path counts a DEF or a netlist (.v)
+VT_LAYOUT ?= $(LAYOUT)/place/$(TOP).def
+
+$(LAYOUT)/place/$(TOP).def: $(LAYOUT)/place/$(TOP).odb ;
+
+check-vt: $(VT_LAYOUT) scripts/vt_mix.py
+	@mkdir -p $(CHECKS)
+	$(PYTHON) scripts/vt_mix.py $(VT_LAYOUT) --top $(TOP) --report $(CHECKS)/vt_mix.rpt
+
+# ----------------------------------------------------------------------------
+# All checks
+# ----------------------------------------------------------------------------
+# Each check runs even when one before it has failed
+checks:
+	@failed=""; \
+	  for target in check-scan check-reset check-vt; do \
+	    $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory $$target || failed="$$failed $$target"; \
+	  done; \
+	  if [ -n "$$failed" ]; then echo "checks: failed:$$failed"; exit 1; fi; \
+	  echo "checks: all passed"
+
+# Good and faulty inputs of the three checks, each run through the targets
+# above with this make command
+test-checks: $(FLAVOUR_MODELS)
+	CHECK_MAKE="$(MAKE) -f $(firstword $(MAKEFILE_LIST))" \
+	  $(PYTHON) -m unittest discover -s tests/checks -p 'test_*.py'
