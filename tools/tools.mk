@@ -52,3 +52,7 @@ layout_step = $(LAYOUT_TOOL) -no_init -no_splash -exit -threads $(THREADS) -log 
 # ----------------------------------------------------------------------------
 # $(call simulate,FILE_LIST,TOP,SEED)
 simulate = $(SIMULATOR) sim -f $(1) --top $(2) --seed $(3)
+
+# $(call simulate_cells,FILE_LIST,TOP,SEED): a run on the kit's cell models,
+# with their specify blocks left out
+simulate_cells = $(SIMULATOR) sim -nospecify --threads $(THREADS) -f $(1) --top $(2) --seed $(3)
