@@ -13,6 +13,8 @@ module channel_lane
   input  logic                                                             scan_en,
 
   input  logic [WINDOW_ROWS-1:0][WINDOW_COLUMNS-1:0][SLOT_CYCLES-1:0][7:0] window,
+  input  logic [WINDOW_ROWS-1:0][SLOT_CYCLES-1:0][7:0]                     column_in,
+  input  logic                                                             window_shift,
   input  logic                                                             early_valid,
   input  logic [HALF_BITS-1:0]                                             early_half,
   input  logic [8:0]                                                       early_mask,
@@ -24,40 +26,81 @@ module channel_lane
 
   output logic                                                             sum_valid,
   output logic [HALF_BITS-1:0]                                             sum_half,
-  output logic signed [SUM_BITS-1:0]                                       sum_value
+  output logic signed [SUM_BITS-1:0]                                       sum_value,
+  output logic signed [SUM_BITS-1:0]                                       sum_value_copy
 );
 
   localparam int TAPS         = 9;
   localparam int PRODUCT_BITS = 16;
+  localparam int SOURCES      = WINDOW_COLUMNS + 1;
 
   // --------------------------------------------------------------------------
   // Window stage
   // --------------------------------------------------------------------------
 
-  // The tap selects are decoded to one-hot and masked ahead of the window
-  // register, so that the product stage starts with a plain AND-OR.
-  logic [WINDOW_ROWS-1:0][3:0] left_select;
-  logic [WINDOW_ROWS-1:0][2:0] middle_select;
-  logic [WINDOW_ROWS-1:0]      right_select;
+  // The taps are taken from the window as it stands after this edge, so that
+  // the product stage starts from registers. Source 0 is the column that
+  // enters on a shift and source k is held column k-1. Tap column j of the
+  // next window is source j on a shift and source j+1 otherwise.
+  logic [WINDOW_ROWS-1:0][SOURCES-1:0][SLOT_CYCLES-1:0][7:0] sources;
 
   always_comb begin
     for (int row = 0; row < WINDOW_ROWS; row++) begin
-      for (int column = 1; column <= 4; column++) begin
-        left_select[row][column-1] = early_mask[3*row] && (early_left == 3'(column));
+      sources[row][0] = column_in[row];
+      for (int column = 0; column < WINDOW_COLUMNS; column++) begin
+        sources[row][column+1] = window[row][column];
       end
-      for (int column = 0; column <= 2; column++) begin
-        middle_select[row][column] = early_mask[3*row+1] && (early_middle == 2'(column));
-      end
-      right_select[row] = early_mask[3*row+2];
     end
   end
 
-  logic                        win_clk;
-  logic                        win_valid;
-  logic [HALF_BITS-1:0]        win_half;
-  logic [WINDOW_ROWS-1:0][3:0] win_left_select;
-  logic [WINDOW_ROWS-1:0][2:0] win_middle_select;
-  logic [WINDOW_ROWS-1:0]      win_right_select;
+  logic [2:0]                          left_source;
+  logic [2:0]                          middle_source;
+  logic [2:0]                          right_source;
+  logic [WINDOW_ROWS-1:0][SOURCES-1:0] left_select;
+  logic [WINDOW_ROWS-1:0][SOURCES-1:0] middle_select;
+  logic [WINDOW_ROWS-1:0][SOURCES-1:0] right_select;
+
+  assign left_source   = early_left + 3'(!window_shift);
+  assign middle_source = 3'(early_middle) + 3'(!window_shift);
+  assign right_source  = 3'(!window_shift);
+
+  // Left taps lie in columns 1 to 4, middle taps in 0 to 2, right taps in 0
+  always_comb begin
+    left_select   = '0;
+    middle_select = '0;
+    right_select  = '0;
+    for (int row = 0; row < WINDOW_ROWS; row++) begin
+      for (int source = 1; source <= 5; source++) begin
+        left_select[row][source] = early_mask[3*row] && (left_source == 3'(source));
+      end
+      for (int source = 0; source <= 3; source++) begin
+        middle_select[row][source] = early_mask[3*row+1] && (middle_source == 3'(source));
+      end
+      for (int source = 0; source <= 1; source++) begin
+        right_select[row][source] = early_mask[3*row+2] && (right_source == 3'(source));
+      end
+    end
+  end
+
+  logic [SLOT_CYCLES-1:0][TAPS-1:0][7:0] selected_taps;
+
+  always_comb begin
+    selected_taps = '0;
+    for (int half = 0; half < SLOT_CYCLES; half++) begin
+      for (int row = 0; row < WINDOW_ROWS; row++) begin
+        for (int source = 0; source < SOURCES; source++) begin
+          selected_taps[half][3*row]   |= {8{left_select[row][source]}}   & sources[row][source][half];
+          selected_taps[half][3*row+1] |= {8{middle_select[row][source]}} & sources[row][source][half];
+          selected_taps[half][3*row+2] |= {8{right_select[row][source]}}  & sources[row][source][half];
+        end
+      end
+    end
+  end
+
+  logic                 win_clk;
+  logic                 win_valid;
+  logic [HALF_BITS-1:0] win_half;
+  logic [TAPS-1:0][7:0] win_taps;
 
   clock_gate u_win_gate (
     .clk         (clk),
@@ -74,82 +117,66 @@ module channel_lane
     end
   end
 
-  // Each lane registers its own copy of these selects to cut their fanout
   always_ff @(posedge win_clk) begin
-    win_half          <= early_half;
-    win_left_select   <= left_select;
-    win_middle_select <= middle_select;
-    win_right_select  <= right_select;
+    win_half <= early_half;
   end
 
-  // Tap columns in range
+  // Tap columns in range, window still for the rest of a slot
   always_ff @(posedge clk) begin
     if (rst_n && early_valid) begin
       assert (early_left >= 3'd1 && early_left <= 3'd4 && early_middle <= 2'd2)
         else $error("channel_lane %0d: tap columns %0d and %0d out of range", LANE, early_left, early_middle);
+      assert (early_half == '0 || !window_shift)
+        else $error("channel_lane %0d: window shifted in the middle of a slot", LANE);
     end
   end
 
   // --------------------------------------------------------------------------
-  // Half and tap select
+  // Taps and weights of each channel half
   // --------------------------------------------------------------------------
 
-  logic [WINDOW_ROWS-1:0][WINDOW_COLUMNS-1:0][7:0] half_window;
-  logic [TAPS-1:0][7:0]                             half_weights;
-  logic [BIAS_BITS-1:0]                             half_bias;
+  logic [TAPS-1:0][7:0] half_weights;
+  logic [BIAS_BITS-1:0] half_bias;
 
   if (SLOT_CYCLES > 1) begin : g_half_select
-    logic [SLOT_CYCLES-1:0] win_half_select;
+    // The window shifts only at a slot start and the tap selects hold for
+    // the whole slot, so each cycle of the slot takes its channel half's
+    // taps from the same window.
+    always_ff @(posedge win_clk) begin
+      win_taps <= selected_taps[early_half];
+    end
+
+    // Each tap's weight and the bias get their own copy of the half select,
+    // to keep its fanout off the multipliers.
+    logic [TAPS-1:0][SLOT_CYCLES-1:0] win_weight_select;
+    logic [SLOT_CYCLES-1:0]           win_bias_select;
 
     always_ff @(posedge win_clk) begin
       for (int half = 0; half < SLOT_CYCLES; half++) begin
-        win_half_select[half] <= early_half == HALF_BITS'(half);
+        for (int tap = 0; tap < TAPS; tap++) begin
+          win_weight_select[tap][half] <= early_half == HALF_BITS'(half);
+        end
+        win_bias_select[half] <= early_half == HALF_BITS'(half);
       end
     end
 
     always_comb begin
-      half_window  = '0;
       half_weights = '0;
       half_bias    = '0;
       for (int half = 0; half < SLOT_CYCLES; half++) begin
-        for (int row = 0; row < WINDOW_ROWS; row++) begin
-          for (int column = 0; column < WINDOW_COLUMNS; column++) begin
-            half_window[row][column] |= {8{win_half_select[half]}} & window[row][column][half];
-          end
-        end
         for (int tap = 0; tap < TAPS; tap++) begin
-          half_weights[tap] |= {8{win_half_select[half]}} & weights[half][tap];
+          half_weights[tap] |= {8{win_weight_select[tap][half]}} & weights[half][tap];
         end
-        half_bias |= {BIAS_BITS{win_half_select[half]}} & biases[half];
+        half_bias |= {BIAS_BITS{win_bias_select[half]}} & biases[half];
       end
     end
   end else begin : g_single_half
-    always_comb begin
-      for (int row = 0; row < WINDOW_ROWS; row++) begin
-        for (int column = 0; column < WINDOW_COLUMNS; column++) begin
-          half_window[row][column] = window[row][column][0];
-        end
-      end
+    always_ff @(posedge win_clk) begin
+      win_taps <= selected_taps[0];
     end
 
     assign half_weights = weights[0];
     assign half_bias    = biases[0];
-  end
-
-  logic [TAPS-1:0][7:0] tap_pixels;
-
-  always_comb begin
-    for (int row = 0; row < WINDOW_ROWS; row++) begin
-      tap_pixels[3*row]   = '0;
-      tap_pixels[3*row+1] = '0;
-      for (int column = 1; column <= 4; column++) begin
-        tap_pixels[3*row] |= {8{win_left_select[row][column-1]}} & half_window[row][column];
-      end
-      for (int column = 0; column <= 2; column++) begin
-        tap_pixels[3*row+1] |= {8{win_middle_select[row][column]}} & half_window[row][column];
-      end
-      tap_pixels[3*row+2] = {8{win_right_select[row]}} & half_window[row][0];
-    end
   end
 
   // --------------------------------------------------------------------------
@@ -160,7 +187,7 @@ module channel_lane
 
   always_comb begin
     for (int tap = 0; tap < TAPS; tap++) begin
-      products[tap] = $signed(half_weights[tap]) * $signed(tap_pixels[tap]);
+      products[tap] = $signed(half_weights[tap]) * $signed(win_taps[tap]);
     end
   end
 
@@ -221,9 +248,12 @@ module channel_lane
     end
   end
 
+  // The requantizer's upper partial product rows read the copy, which
+  // halves the fanout of each sum bit
   always_ff @(posedge sum_clk) begin
-    sum_half  <= prod_half;
-    sum_value <= total;
+    sum_half       <= prod_half;
+    sum_value      <= total;
+    sum_value_copy <= total;
   end
 
 endmodule

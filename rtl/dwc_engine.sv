@@ -66,6 +66,25 @@ module dwc_engine
     .rst_n       (ring_reset_n)
   );
 
+  // The ready and valid gates of the stream ports take resets of their own,
+  // so that the core reset tree stays off these outputs
+  logic input_port_reset_n;
+  logic output_port_reset_n;
+
+  reset_sync u_input_port_reset (
+    .clk         (core_clk),
+    .async_rst_n (core_rst_n),
+    .scan_mode   (scan_mode),
+    .rst_n       (input_port_reset_n)
+  );
+
+  reset_sync u_output_port_reset (
+    .clk         (core_clk),
+    .async_rst_n (core_rst_n),
+    .scan_mode   (scan_mode),
+    .rst_n       (output_port_reset_n)
+  );
+
   // --------------------------------------------------------------------------
   // Register ring and configuration
   // --------------------------------------------------------------------------
@@ -103,6 +122,7 @@ module dwc_engine
   ring_node u_ring_node (
     .ring_clk            (ring_clk),
     .rst_n               (ring_reset_n),
+    .scan_en             (scan_en),
     .ring_in_valid       (ring_in_valid),
     .ring_in_kind        (ring_in_kind),
     .ring_in_hop         (ring_in_hop),
@@ -180,6 +200,7 @@ module dwc_engine
   stream_ingress u_stream_ingress (
     .clk           (core_clk),
     .rst_n         (core_reset_n),
+    .port_rst_n    (input_port_reset_n),
     .s_axis_tdata  (s_axis_tdata),
     .s_axis_tvalid (s_axis_tvalid),
     .s_axis_tready (s_axis_tready),
@@ -268,6 +289,8 @@ module dwc_engine
 
   logic [ROW_SLOTS-1:0][1:0][PIXEL_BITS-1:0]                                     read_data;
   logic [LANES-1:0][WINDOW_ROWS-1:0][WINDOW_COLUMNS-1:0][SLOT_CYCLES-1:0][7:0]  window;
+  logic [LANES-1:0][WINDOW_ROWS-1:0][SLOT_CYCLES-1:0][7:0]                      column_in;
+  logic [LANES-1:0]                                                             lane_shift;
 
   row_memory u_row_memory (
     .clk           (core_clk),
@@ -293,7 +316,9 @@ module dwc_engine
     .shift         (window_shift),
     .select_top    (select_top),
     .select_middle (select_middle),
-    .window        (window)
+    .window        (window),
+    .column_in     (column_in),
+    .window_shift  (lane_shift)
   );
 
   // --------------------------------------------------------------------------
@@ -312,6 +337,7 @@ module dwc_engine
     logic                                   sum_valid;
     logic [HALF_BITS-1:0]                   sum_half;
     logic [SUM_BITS-1:0]                    sum_value;
+    logic [SUM_BITS-1:0]                    sum_value_copy;
 
     for (genvar half = 0; half < SLOT_CYCLES; half++) begin : g_half
       assign lane_weights[half] = active_weights[lane+LANES*half];
@@ -323,35 +349,39 @@ module dwc_engine
     channel_lane #(
       .LANE (lane)
     ) u_channel_lane (
-      .clk          (core_clk),
-      .rst_n        (core_reset_n),
-      .scan_en      (scan_en),
-      .window       (window[lane]),
-      .early_valid  (early_valid),
-      .early_half   (early_half),
-      .early_mask   (early_mask),
-      .early_left   (early_left),
-      .early_middle (early_middle),
-      .weights      (lane_weights),
-      .biases       (lane_biases),
-      .sum_valid    (sum_valid),
-      .sum_half     (sum_half),
-      .sum_value    (sum_value)
+      .clk            (core_clk),
+      .rst_n          (core_reset_n),
+      .scan_en        (scan_en),
+      .window         (window[lane]),
+      .column_in      (column_in[lane]),
+      .window_shift   (lane_shift[lane]),
+      .early_valid    (early_valid),
+      .early_half     (early_half),
+      .early_mask     (early_mask),
+      .early_left     (early_left),
+      .early_middle   (early_middle),
+      .weights        (lane_weights),
+      .biases         (lane_biases),
+      .sum_valid      (sum_valid),
+      .sum_half       (sum_half),
+      .sum_value      (sum_value),
+      .sum_value_copy (sum_value_copy)
     );
 
     requantizer u_requantizer (
-      .clk          (core_clk),
-      .rst_n        (core_reset_n),
-      .scan_en      (scan_en),
-      .sum_valid    (sum_valid),
-      .sum_half     (sum_half),
-      .sum_value    (sum_value),
-      .scales       (lane_scales),
-      .shifts       (lane_shifts),
-      .zero_point   (active_zero_point),
-      .result_valid (result_valid[lane]),
-      .result_half  (result_half[lane]),
-      .result_byte  (result_bytes[lane])
+      .clk            (core_clk),
+      .rst_n          (core_reset_n),
+      .scan_en        (scan_en),
+      .sum_valid      (sum_valid),
+      .sum_half       (sum_half),
+      .sum_value      (sum_value),
+      .sum_value_copy (sum_value_copy),
+      .scales         (lane_scales),
+      .shifts         (lane_shifts),
+      .zero_point     (active_zero_point),
+      .result_valid   (result_valid[lane]),
+      .result_half    (result_half[lane]),
+      .result_byte    (result_bytes[lane])
     );
   end
 
@@ -372,6 +402,7 @@ module dwc_engine
   output_buffer u_output_buffer (
     .clk             (core_clk),
     .rst_n           (core_reset_n),
+    .port_rst_n      (output_port_reset_n),
     .scan_en         (scan_en),
     .reserve         (reserve),
     .space_available (space_available),

@@ -8,6 +8,7 @@ module output_buffer
 (
   input  logic                        clk,
   input  logic                        rst_n,
+  input  logic                        port_rst_n,
   input  logic                        scan_en,
 
   input  logic                        reserve,
@@ -217,10 +218,11 @@ module output_buffer
     end
   end
 
-  // The reset asserts asynchronously, so gating tvalid with it stops a
-  // handshake before the synchronous reset reaches the head.
+  // The port reset asserts asynchronously, so gating tvalid with it stops a
+  // handshake before the synchronous reset reaches the head. It comes from a
+  // synchronizer of its own at the port, off the core reset tree.
   assign m_axis_tdata  = out_head_data;
-  assign m_axis_tvalid = head_valid && rst_n;
+  assign m_axis_tvalid = head_valid && port_rst_n;
   assign m_axis_tuser  = out_head_first;
   assign m_axis_tlast  = out_head_last;
 

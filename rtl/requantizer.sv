@@ -13,6 +13,7 @@ module requantizer
   input  logic                                   sum_valid,
   input  logic [HALF_BITS-1:0]                   sum_half,
   input  logic signed [SUM_BITS-1:0]             sum_value,
+  input  logic signed [SUM_BITS-1:0]             sum_value_copy,
 
   input  logic [SLOT_CYCLES-1:0][SCALE_BITS-1:0] scales,
   input  logic [SLOT_CYCLES-1:0][SHIFT_BITS-1:0] shifts,
@@ -79,8 +80,14 @@ module requantizer
     logic [SUM_BITS-1:0] multiple;
     logic [SUM_BITS:0]   row;
 
+    // The upper rows read the lane's copy of the sum, which halves the
+    // fanout of each sum bit
     for (int bit_index = 0; bit_index < SCALE_BITS; bit_index++) begin
-      multiple = scale[bit_index] ? sum_value : '0;
+      if (bit_index < SCALE_BITS / 2) begin
+        multiple = scale[bit_index] ? sum_value : '0;
+      end else begin
+        multiple = scale[bit_index] ? sum_value_copy : '0;
+      end
       if (bit_index == 0) begin
         row = {~multiple[SUM_BITS-1], multiple};
       end else begin
@@ -178,29 +185,21 @@ module requantizer
   logic signed [ROUND_BITS-1:0] rounded;
   logic signed [ROUND_BITS-1:0] shifted;
   logic                         overflow;
-  logic signed [CLAMP_BITS-1:0] clamped;
 
   assign rounded = rq1_partial_sum + rq1_partial_carry;
   assign shifted = rounded >>> rq1_shift;
 
-  // Anything outside [-256, 255] saturates whatever the zero point is
+  // Anything outside [-256, 255] saturates whatever the zero point is. The
+  // clamp is applied in the next stage, which has time to spare.
   assign overflow = (shifted[ROUND_BITS-1:CLAMP_BITS-1] != '0)
                   && (shifted[ROUND_BITS-1:CLAMP_BITS-1] != '1);
-
-  always_comb begin
-    if (!overflow) begin
-      clamped = shifted[CLAMP_BITS-1:0];
-    end else if (shifted[ROUND_BITS-1]) begin
-      clamped = {1'b1, {(CLAMP_BITS-1){1'b0}}};
-    end else begin
-      clamped = {1'b0, {(CLAMP_BITS-1){1'b1}}};
-    end
-  end
 
   logic                         rq2_clk;
   logic                         rq2_valid;
   logic [HALF_BITS-1:0]         rq2_half;
   logic signed [CLAMP_BITS-1:0] rq2_value;
+  logic                         rq2_overflow;
+  logic                         rq2_negative;
 
   clock_gate u_rq2_gate (
     .clk         (clk),
@@ -218,8 +217,10 @@ module requantizer
   end
 
   always_ff @(posedge rq2_clk) begin
-    rq2_half  <= rq1_half;
-    rq2_value <= clamped;
+    rq2_half     <= rq1_half;
+    rq2_value    <= shifted[CLAMP_BITS-1:0];
+    rq2_overflow <= overflow;
+    rq2_negative <= shifted[ROUND_BITS-1];
   end
 
   // --------------------------------------------------------------------------
@@ -230,8 +231,11 @@ module requantizer
 
   assign offset = (CLAMP_BITS+1)'(rq2_value) + (CLAMP_BITS+1)'(zero_point);
 
+  // A value that overflowed nine bits saturates for every zero point
   always_comb begin
-    if (offset > 10'sd127) begin
+    if (rq2_overflow) begin
+      result_byte = rq2_negative ? -8'sd128 : 8'sd127;
+    end else if (offset > 10'sd127) begin
       result_byte = 8'sd127;
     end else if (offset < -10'sd128) begin
       result_byte = -8'sd128;

@@ -8,6 +8,7 @@ module ring_node
 (
   input  logic                                ring_clk,
   input  logic                                rst_n,
+  input  logic                                scan_en,
 
   input  logic                                ring_in_valid,
   input  logic [1:0]                          ring_in_kind,
@@ -141,34 +142,56 @@ module ring_node
   // Staging registers
   // --------------------------------------------------------------------------
 
-  always_ff @(posedge ring_clk) begin
-    for (int channel = 0; channel < CHANNELS; channel++) begin
-      for (int tap = 0; tap < TAPS; tap++) begin
-        if (word_select[WEIGHT_WORDS*channel + tap/4]) begin
-          staging_weights[channel][tap] <= ring_in_data[8*(tap%4) +: 8];
-        end
+  // Each register word has its own clock gate, opened by a write to it
+  logic [ADDRESS_GEOMETRY:0] word_clk;
+
+  for (genvar word = 0; word <= ADDRESS_GEOMETRY; word++) begin : g_word_gate
+    clock_gate u_gate (
+      .clk         (ring_clk),
+      .enable      (word_select[word]),
+      .test_enable (scan_en),
+      .gated_clk   (word_clk[word])
+    );
+  end
+
+  for (genvar channel = 0; channel < CHANNELS; channel++) begin : g_channel
+    for (genvar tap = 0; tap < TAPS; tap++) begin : g_tap
+      logic [7:0] staging_weight;
+
+      always_ff @(posedge word_clk[WEIGHT_WORDS*channel + tap/4]) begin
+        staging_weight <= ring_in_data[8*(tap%4) +: 8];
       end
 
-      if (word_select[ADDRESS_BIAS + channel]) begin
-        staging_biases[channel] <= ring_in_data[BIAS_BITS-1:0];
-      end
-
-      if (word_select[ADDRESS_SCALE + channel]) begin
-        staging_scales[channel] <= ring_in_data[SCALE_BITS-1:0];
-        staging_shifts[channel] <= ring_in_data[16 +: SHIFT_BITS];
-      end
+      assign staging_weights[channel][tap] = staging_weight;
     end
 
-    if (word_select[ADDRESS_MODE]) begin
-      staging_stride2    <= ring_in_data[0];
-      staging_dilation2  <= ring_in_data[1];
-      staging_zero_point <= ring_in_data[15:8];
+    logic [BIAS_BITS-1:0]  staging_bias;
+    logic [SCALE_BITS-1:0] staging_scale;
+    logic [SHIFT_BITS-1:0] staging_shift;
+
+    always_ff @(posedge word_clk[ADDRESS_BIAS + channel]) begin
+      staging_bias <= ring_in_data[BIAS_BITS-1:0];
     end
 
-    if (word_select[ADDRESS_GEOMETRY]) begin
-      staging_last_column <= ring_in_data[COLUMN_BITS-1:0];
-      staging_last_row    <= ring_in_data[16 +: ROW_BITS];
+    always_ff @(posedge word_clk[ADDRESS_SCALE + channel]) begin
+      staging_scale <= ring_in_data[SCALE_BITS-1:0];
+      staging_shift <= ring_in_data[16 +: SHIFT_BITS];
     end
+
+    assign staging_biases[channel] = staging_bias;
+    assign staging_scales[channel] = staging_scale;
+    assign staging_shifts[channel] = staging_shift;
+  end
+
+  always_ff @(posedge word_clk[ADDRESS_MODE]) begin
+    staging_stride2    <= ring_in_data[0];
+    staging_dilation2  <= ring_in_data[1];
+    staging_zero_point <= ring_in_data[15:8];
+  end
+
+  always_ff @(posedge word_clk[ADDRESS_GEOMETRY]) begin
+    staging_last_column <= ring_in_data[COLUMN_BITS-1:0];
+    staging_last_row    <= ring_in_data[16 +: ROW_BITS];
   end
 
   // --------------------------------------------------------------------------

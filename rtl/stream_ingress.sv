@@ -8,6 +8,7 @@ module stream_ingress
 (
   input  logic                  clk,
   input  logic                  rst_n,
+  input  logic                  port_rst_n,
 
   input  logic [PIXEL_BITS-1:0] s_axis_tdata,
   input  logic                  s_axis_tvalid,
@@ -41,9 +42,10 @@ module stream_ingress
     end
   end
 
-  // The reset asserts asynchronously, so the gate stops a handshake before
-  // the synchronous reset reaches the ready register.
-  assign s_axis_tready = port_ready && rst_n;
+  // The port reset asserts asynchronously, so the gate stops a handshake
+  // before the synchronous reset reaches the ready register. It comes from a
+  // synchronizer of its own at the port, off the core reset tree.
+  assign s_axis_tready = port_ready && port_rst_n;
 
   assign arrival       = s_axis_tvalid && s_axis_tready;
   assign arrival_first = s_axis_tuser;

@@ -16,7 +16,9 @@ module window_crossbar
   input  logic [SRAM_COUNT-1:0]                                                select_top,
   input  logic [SRAM_COUNT-1:0]                                                select_middle,
 
-  output logic [LANES-1:0][WINDOW_ROWS-1:0][WINDOW_COLUMNS-1:0][SLOT_CYCLES-1:0][7:0] window
+  output logic [LANES-1:0][WINDOW_ROWS-1:0][WINDOW_COLUMNS-1:0][SLOT_CYCLES-1:0][7:0] window,
+  output logic [LANES-1:0][WINDOW_ROWS-1:0][SLOT_CYCLES-1:0][7:0]                     column_in,
+  output logic [LANES-1:0]                                                            window_shift
 );
 
   // Each lane has its own slice of the window, with its own copy of the
@@ -103,7 +105,9 @@ module window_crossbar
       win_column[2][0] <= mem_bypass;
     end
 
-    assign window[lane] = win_column;
+    assign window[lane]       = win_column;
+    assign column_in[lane]    = {mem_bypass, middle_bytes, top_bytes};
+    assign window_shift[lane] = mem_shift;
   end
 
 endmodule

@@ -14,6 +14,8 @@ module channel_lane_tb;
   logic                                                             rst_n = 1'b0;
   logic                                                             scan_en = 1'b0;
   logic [WINDOW_ROWS-1:0][WINDOW_COLUMNS-1:0][SLOT_CYCLES-1:0][7:0] window;
+  logic [WINDOW_ROWS-1:0][SLOT_CYCLES-1:0][7:0]                     column_in;
+  logic                                                             window_shift;
   logic                                                             early_valid = 1'b0;
   logic [HALF_BITS-1:0]                                             early_half;
   logic [8:0]                                                       early_mask;
@@ -24,24 +26,28 @@ module channel_lane_tb;
   logic                                                             sum_valid;
   logic [HALF_BITS-1:0]                                             sum_half;
   logic signed [SUM_BITS-1:0]                                       sum_value;
+  logic signed [SUM_BITS-1:0]                                       sum_value_copy;
 
   channel_lane #(
     .LANE (LANE)
   ) dut (
-    .clk          (clk),
-    .rst_n        (rst_n),
-    .scan_en      (scan_en),
-    .window       (window),
-    .early_valid  (early_valid),
-    .early_half   (early_half),
-    .early_mask   (early_mask),
-    .early_left   (early_left),
-    .early_middle (early_middle),
-    .weights      (weights),
-    .biases       (biases),
-    .sum_valid    (sum_valid),
-    .sum_half     (sum_half),
-    .sum_value    (sum_value)
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .scan_en        (scan_en),
+    .window         (window),
+    .column_in      (column_in),
+    .window_shift   (window_shift),
+    .early_valid    (early_valid),
+    .early_half     (early_half),
+    .early_mask     (early_mask),
+    .early_left     (early_left),
+    .early_middle   (early_middle),
+    .weights        (weights),
+    .biases         (biases),
+    .sum_valid      (sum_valid),
+    .sum_half       (sum_half),
+    .sum_value      (sum_value),
+    .sum_value_copy (sum_value_copy)
   );
 
   always #5 clk = ~clk;
@@ -71,19 +77,26 @@ module channel_lane_tb;
     return 8'($urandom);
   endfunction
 
-  task automatic drive_data();
+  function automatic logic [7:0] mode_byte();
+    case (mode)
+      MODE_EXTREME_HIGH: return 8'h80;
+      MODE_EXTREME_LOW:  return 8'h7f;
+      default:           return random_byte();
+    endcase
+  endfunction
+
+  task automatic drive_window();
     for (int row = 0; row < WINDOW_ROWS; row++) begin
-      for (int column = 0; column < WINDOW_COLUMNS; column++) begin
-        for (int half = 0; half < SLOT_CYCLES; half++) begin
-          case (mode)
-            MODE_EXTREME_HIGH: window[row][column][half] = 8'h80;
-            MODE_EXTREME_LOW:  window[row][column][half] = 8'h7f;
-            default:           window[row][column][half] = random_byte();
-          endcase
+      for (int half = 0; half < SLOT_CYCLES; half++) begin
+        for (int column = 0; column < WINDOW_COLUMNS; column++) begin
+          window[row][column][half] = mode_byte();
         end
+        column_in[row][half] = mode_byte();
       end
     end
+  endtask
 
+  task automatic drive_weights();
     for (int half = 0; half < SLOT_CYCLES; half++) begin
       for (int tap = 0; tap < 9; tap++) begin
         weights[half][tap] = (mode == MODE_EXTREME_HIGH || mode == MODE_EXTREME_LOW) ? 8'h80 : random_byte();
@@ -96,6 +109,7 @@ module channel_lane_tb;
     end
   endtask
 
+  // The window shifts only at the start of a slot
   task automatic drive_controls();
     early_valid  = ($urandom_range(0, 9) < 7);
     early_half   = HALF_BITS'($urandom_range(0, SLOT_CYCLES - 1));
@@ -110,6 +124,7 @@ module channel_lane_tb;
       early_valid = 1'b1;
       early_mask  = 9'h1ff;
     end
+    window_shift = (early_half == '0 || !early_valid) && $urandom_range(0, 1) == 1;
   endtask
 
   // --------------------------------------------------------------------------
@@ -125,14 +140,35 @@ module channel_lane_tb;
 
   expected_t expected [$];
 
+  typedef logic [WINDOW_ROWS-1:0][WINDOW_COLUMNS-1:0][SLOT_CYCLES-1:0][7:0] window_t;
+
   logic                 pending_valid = 1'b0;
   logic [HALF_BITS-1:0] pending_half;
   logic [8:0]           pending_mask;
   logic [2:0]           pending_left;
   logic [1:0]           pending_middle;
+  window_t              pending_window;
 
-  function automatic int reference_sum(input logic [HALF_BITS-1:0] half, input logic [8:0] mask,
-                                       input logic [2:0] left, input logic [1:0] middle);
+  // The window as it stands after the edge that takes the taps
+  function automatic window_t next_window();
+    window_t result;
+    for (int row = 0; row < WINDOW_ROWS; row++) begin
+      for (int column = 0; column < WINDOW_COLUMNS; column++) begin
+        if (!window_shift) begin
+          result[row][column] = window[row][column];
+        end else if (column == 0) begin
+          result[row][column] = column_in[row];
+        end else begin
+          result[row][column] = window[row][column-1];
+        end
+      end
+    end
+    return result;
+  endfunction
+
+  function automatic int reference_sum(input window_t taps_window, input logic [HALF_BITS-1:0] half,
+                                       input logic [8:0] mask, input logic [2:0] left,
+                                       input logic [1:0] middle);
     int total;
     int column;
     int pixel;
@@ -147,7 +183,7 @@ module channel_lane_tb;
         end else begin
           column = 0;
         end
-        pixel  = mask[3*row+tap_column] ? int'($signed(window[row][column][half])) : 0;
+        pixel  = mask[3*row+tap_column] ? int'($signed(taps_window[row][column][half])) : 0;
         weight = int'($signed(weights[half][3*row+tap_column]));
         total  = total + weight * pixel;
       end
@@ -192,24 +228,30 @@ module channel_lane_tb;
                  cycle, sum_half, sum_value, entry.half, entry.value);
           errors++;
         end
+        if (sum_value_copy !== sum_value) begin
+          $error("cycle %0d: sum copy %0d differs from sum %0d", cycle, sum_value_copy, sum_value);
+          errors++;
+        end
       end
     end
 
-    // Data for the product edge of the controls given one cycle ago
-    drive_data();
+    // Weights for the product edge of the taps taken one cycle ago
+    drive_weights();
     entry.valid = pending_valid;
     entry.half  = pending_half;
-    entry.value = pending_valid ? reference_sum(pending_half, pending_mask, pending_left, pending_middle) : 0;
+    entry.value = pending_valid ? reference_sum(pending_window, pending_half, pending_mask, pending_left, pending_middle) : 0;
     entry.due   = cycle + 2;
     expected.push_back(entry);
 
-    // Controls for the next edge
+    // Controls and window for the next edge
     drive_controls();
+    drive_window();
     pending_valid  = early_valid;
     pending_half   = early_half;
     pending_mask   = early_mask;
     pending_left   = early_left;
     pending_middle = early_middle;
+    pending_window = next_window();
 
     scan_en = (mode == MODE_SCAN_ENABLE) ? 1'($urandom_range(0, 1)) : 1'b0;
 

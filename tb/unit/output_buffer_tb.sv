@@ -28,9 +28,11 @@ module output_buffer_tb;
   logic                  m_axis_tuser;
   logic                  m_axis_tlast;
 
+  // In the engine both resets come from synchronizers of the same input
   output_buffer dut (
     .clk             (clk),
     .rst_n           (rst_n),
+    .port_rst_n      (rst_n),
     .scan_en         (scan_en),
     .reserve         (reserve),
     .space_available (space_available),

@@ -14,6 +14,7 @@ module requantizer_tb;
   logic                                   sum_valid = 1'b0;
   logic [HALF_BITS-1:0]                   sum_half;
   logic signed [SUM_BITS-1:0]             sum_value;
+  logic signed [SUM_BITS-1:0]             sum_value_copy;
   logic [SLOT_CYCLES-1:0][SCALE_BITS-1:0] scales;
   logic [SLOT_CYCLES-1:0][SHIFT_BITS-1:0] shifts;
   logic signed [7:0]                      zero_point;
@@ -21,19 +22,23 @@ module requantizer_tb;
   logic [HALF_BITS-1:0]                   result_half;
   logic signed [7:0]                      result_byte;
 
+  // The lane registers the copy from the same sum
+  assign sum_value_copy = sum_value;
+
   requantizer dut (
-    .clk          (clk),
-    .rst_n        (rst_n),
-    .scan_en      (scan_en),
-    .sum_valid    (sum_valid),
-    .sum_half     (sum_half),
-    .sum_value    (sum_value),
-    .scales       (scales),
-    .shifts       (shifts),
-    .zero_point   (zero_point),
-    .result_valid (result_valid),
-    .result_half  (result_half),
-    .result_byte  (result_byte)
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .scan_en        (scan_en),
+    .sum_valid      (sum_valid),
+    .sum_half       (sum_half),
+    .sum_value      (sum_value),
+    .sum_value_copy (sum_value_copy),
+    .scales         (scales),
+    .shifts         (shifts),
+    .zero_point     (zero_point),
+    .result_valid   (result_valid),
+    .result_half    (result_half),
+    .result_byte    (result_byte)
   );
 
   always #5 clk = ~clk;

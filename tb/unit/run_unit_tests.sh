@@ -25,7 +25,7 @@ channel_lane_tb  rtl/clock_gate.sv rtl/channel_lane.sv
 requantizer_tb   rtl/clock_gate.sv rtl/requantizer.sv
 output_buffer_tb rtl/clock_gate.sv rtl/output_buffer.sv
 wrappers_tb      rtl/clock_gate.sv rtl/bit_sync.sv rtl/reset_sync.sv rtl/row_sram.sv tb/models/fakeram_256x64.sv
-ring_node_tb     rtl/bit_sync.sv rtl/ring_node.sv
+ring_node_tb     rtl/clock_gate.sv rtl/bit_sync.sv rtl/ring_node.sv
 ring_config_tb   rtl/clock_gate.sv rtl/bit_sync.sv rtl/reset_sync.sv rtl/ring_node.sv rtl/config_active.sv
 control_smoke_tb rtl/clock_gate.sv rtl/bit_sync.sv rtl/reset_sync.sv rtl/row_sram.sv rtl/row_memory.sv rtl/stream_ingress.sv rtl/sequencer.sv rtl/window_crossbar.sv rtl/channel_lane.sv rtl/requantizer.sv rtl/output_buffer.sv rtl/ring_node.sv rtl/config_active.sv rtl/dwc_engine.sv tb/models/fakeram_256x64.sv
 "
