@@ -71,6 +71,12 @@ set_dont_touch $clock_gates
 
 read_sdc -read_dir /opt/signoff $sdc
 
+# Synthesis keeps no margin of its own. Its late derates are set 5% over
+# those of the constraints, the SRAM's included, to leave room for what
+# placement adds (wires, buffers and the slower scan flops).
+set_timing_derate -late 1.10 -cell_delay
+set_timing_derate -late 1.15 -cell_delay [get_lib_cells */fakeram_256x64]
+
 # ----------------------------------------------------------------------------
 # Synthesis
 # ----------------------------------------------------------------------------
