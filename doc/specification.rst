@@ -263,16 +263,23 @@ Edge  Stage      Registers
 ====  =========  ================================================================
 0     ingress    input beat at the port
 1     SRAM       SRAM access, address and data from the ingress register
-2     win        window column (read data through the crossbar, bypass row)
-3     prod       nine products, channel half 0
+2     win        window column (read data through the crossbar, bypass row),
+                 and in each lane the nine taps of half 0 selected from the
+                 window as it stands after this edge
+3     prod       nine products, channel half 0 (taps of half 1 selected)
 4     sum        sum with bias, half 0 (products of half 1)
 5     rq1        product of sum and multiplier in carry-save form, with the
                  rounding constant as an extra row
-6     rq2        42-bit carry-propagate add and right shift
+6     rq2        42-bit carry-propagate add and right shift, kept as nine
+                 bits with overflow and sign flags
 7     out        zero point and saturation, bytes 0 to 3 into the buffer
 8     out        bytes 4 to 7 (half 1), beat complete in the output buffer
 9     port       output handshake
 ====  =========  ================================================================
+
+The window registers shift only at the start of a slot, and the column
+selects of a slot hold for the whole slot, so the taps of every half can
+be taken from the window in the cycle before their product.
 
 The pipeline latency L of an interior window is therefore 9 cycles at four
 lanes, 8 at eight lanes (all eight bytes at edge 7) and 11 at two lanes.
