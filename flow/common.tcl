@@ -7,13 +7,23 @@ source [file join [file dirname [info script]] settings.tcl]
 
 set_thread_count $thread_count
 
-proc read_libraries {} {
+# With no corners named, the session times the slow corner alone
+proc read_libraries {{corners {}}} {
   read_lef $::tech_lef
   foreach lef [concat $::cell_lefs $::macro_lefs] {
     read_lef $lef
   }
-  foreach liberty $::liberty_files {
-    read_liberty $liberty
+  if {[llength $corners] == 0} {
+    foreach liberty $::liberty_files {
+      read_liberty $liberty
+    }
+    return
+  }
+  define_corners {*}$corners
+  foreach corner $corners {
+    foreach liberty [corner_liberty_files $corner] {
+      read_liberty -corner $corner $liberty
+    }
   }
 }
 
@@ -74,8 +84,8 @@ proc check_macros {insts} {
 }
 
 # A stage starts from the database of the stage before it
-proc load_stage {previous} {
-  read_libraries
+proc load_stage {previous {corners {}}} {
+  read_libraries $corners
   read_db [file join $::results_dir $previous $::design_name.odb]
   set_layout_context
 }
@@ -164,4 +174,216 @@ proc remove_dead_cells {inst} {
       remove_dead_cells $driver
     }
   }
+}
+
+# ----------------------------------------------------------------------------
+# Stage reports
+# ----------------------------------------------------------------------------
+# Cells are counted without taps and fillers, and utilization counts
+# cells, taps and macros over the core, as in the sign-off placement check.
+proc design_figures {} {
+  set block [ord::get_db_block]
+  set cells 0
+  set cell_area 0.0
+  set tap_area 0.0
+  set macro_area 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
+    if {[$master isBlock]} {
+      set macro_area [expr {$macro_area + $area}]
+    } elseif {[$master getType] eq "CORE_WELLTAP"} {
+      set tap_area [expr {$tap_area + $area}]
+    } elseif {[$master getType] ne "CORE_SPACER"} {
+      incr cells
+      set cell_area [expr {$cell_area + $area}]
+    }
+  }
+  set core [$block getCoreArea]
+  set core_area [expr {[microns [$core dx]] * [microns [$core dy]]}]
+  return [dict create cells $cells cell_area $cell_area macro_area $macro_area \
+    utilization [expr {100.0 * ($cell_area + $tap_area + $macro_area) / $core_area}]]
+}
+
+proc report_stage {stage corners} {
+  set folder [file join $::results_dir $stage]
+  file mkdir $folder
+  set figures [design_figures]
+  set lines {}
+  lappend lines [format "%-24s %d" placed_cells [dict get $figures cells]]
+  lappend lines [format "%-24s %.1f um2" cell_area [dict get $figures cell_area]]
+  lappend lines [format "%-24s %.1f %%" utilization [dict get $figures utilization]]
+  foreach corner $corners {
+    foreach side {max min} check {setup hold} {
+      lappend lines [format "%-24s %.1f ps" ${check}_worst_slack_$corner [worst_slack -$side -corner $corner]]
+      lappend lines [format "%-24s %.1f ps" ${check}_tns_$corner [total_negative_slack -$side -corner $corner]]
+    }
+    report_checks -path_delay max -corner $corner -group_path_count 5 -sort_by_slack \
+      -fields {slew cap fanout} -digits 1 > [file join $folder timing_setup_$corner.rpt]
+    report_checks -path_delay min -corner $corner -group_path_count 5 -sort_by_slack \
+      -digits 1 > [file join $folder timing_hold_$corner.rpt]
+  }
+  report_clock_skew -digits 1 > [file join $folder clock_skew.rpt]
+  report_clock_latency -digits 1 > [file join $folder clock_latency.rpt]
+  report_check_types -max_slew -max_capacitance -max_fanout -violators \
+    > [file join $folder electrical.rpt]
+
+  set channel [open [file join $folder summary.rpt] w]
+  puts $channel [join $lines \n]
+  close $channel
+  puts [join $lines \n]
+}
+
+# ----------------------------------------------------------------------------
+# Clock arrivals
+# ----------------------------------------------------------------------------
+# The rising arrival at a clock pin, midway between early and late, as the
+# port budgets take it
+proc clock_arrival_at {pin clock corner} {
+  set head "($clock ^) r "
+  with_output_to_variable text [list report_arrival -scene $corner -digits 3 $pin]
+  set at [string first $head $text]
+  if {$at < 0 || [scan [string range $text [expr {$at + [string length $head]}] end] %f:%f early late] != 2} {
+    error "no rising arrival of $clock at [get_full_name $pin] in $corner"
+  }
+  return [expr {($early + $late) / 2.0}]
+}
+
+# The clock gate that a clock pin sits behind, or the port that clocks it
+proc clock_branch {iterm} {
+  set net [$iterm getNet]
+  while {[llength [$net getBTerms]] == 0} {
+    set driver ""
+    foreach pin [$net getITerms] {
+      if {[$pin isOutputSignal]} {
+        set driver [$pin getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return "undriven [$net getName]"
+    }
+    foreach pattern $::clock_gate_masters {
+      if {[string match $pattern [[$driver getMaster] getName]]} {
+        return [$driver getName]
+      }
+    }
+    set inputs {}
+    foreach pin [$driver getITerms] {
+      if {[$pin isInputSignal] && [$pin getNet] ne "NULL"} {
+        lappend inputs [$pin getNet]
+      }
+    }
+    if {[llength $inputs] != 1} {
+      return [$driver getName]
+    }
+    set net [lindex $inputs 0]
+  }
+  return [[lindex [$net getBTerms] 0] getName]
+}
+
+# Arrivals of every branch of each clock, the SRAMs and the port registers
+# against the mean of all registers. Returns the worst distance of an SRAM
+# and of a port register from that mean.
+proc report_clock_sinks {file corners} {
+  set block [ord::get_db_block]
+  set port_cells [concat \
+    [get_fanout -from [all_inputs -no_clocks] -endpoints_only -only_cells] \
+    [get_fanin -to [all_outputs] -startpoints_only -only_cells]]
+  set port_registers [dict create]
+  foreach cell $port_cells {
+    dict set port_registers [get_full_name $cell] 1
+  }
+
+  set lines [list [format "%-8s %-10s %-56s %6s %8s %8s %8s" \
+    corner clock branch sinks min mean max]]
+  set worst [dict create sram 0.0 port 0.0]
+  foreach clock [get_clocks *] {
+    set clock_name [get_name $clock]
+    set sinks {}
+    foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
+      set inst [$block findInst [get_full_name [$pin instance]]]
+      if {[[$inst getMaster] isBlock]} {
+        set branch "SRAM"
+      } else {
+        set iterm [$inst findITerm [get_property $pin lib_pin_name]]
+        set branch [clock_branch $iterm]
+      }
+      lappend sinks [list $pin $branch [get_full_name [$pin instance]]]
+    }
+    foreach corner $corners {
+      set arrivals [dict create]
+      set registers {}
+      set timed {}
+      foreach sink $sinks {
+        lassign $sink pin branch name
+        set arrival [clock_arrival_at $pin $clock_name $corner]
+        lappend timed [list $branch $name $arrival]
+        dict lappend arrivals $branch $arrival
+        if {$branch ne "SRAM"} {
+          lappend registers $arrival
+        }
+      }
+      set mean [expr {[tcl::mathop::+ {*}$registers] / [llength $registers]}]
+      dict for {branch values} $arrivals {
+        lappend lines [format "%-8s %-10s %-56s %6d %8.1f %8.1f %8.1f" $corner $clock_name $branch \
+          [llength $values] [tcl::mathfunc::min {*}$values] \
+          [expr {[tcl::mathop::+ {*}$values] / [llength $values]}] [tcl::mathfunc::max {*}$values]]
+      }
+      foreach sink $timed {
+        lassign $sink branch name arrival
+        set offset [expr {abs($arrival - $mean)}]
+        if {$branch eq "SRAM"} {
+          dict set worst sram [expr {max([dict get $worst sram], $offset)}]
+        } elseif {[dict exists $port_registers $name]} {
+          dict set worst port [expr {max([dict get $worst port], $offset)}]
+        }
+      }
+      lappend lines [format "%-8s %-10s %-56s %6d %8s %8.1f" $corner $clock_name "all registers" \
+        [llength $registers] "" $mean]
+    }
+  }
+  lappend lines [format "SRAM clock pins lie up to %.1f ps from the mean register arrival" [dict get $worst sram]]
+  lappend lines [format "port registers lie up to %.1f ps from the mean register arrival" [dict get $worst port]]
+  set channel [open $file w]
+  puts $channel [join $lines \n]
+  close $channel
+  return $worst
+}
+
+# ----------------------------------------------------------------------------
+# Scan enable tree
+# ----------------------------------------------------------------------------
+# scan_en is held by case analysis in every mode, so no repair sees a
+# reason to keep its buffer tree and timing repair takes most of it out.
+# The tree's buffers and nets are therefore marked dont_touch from the
+# clock tree on.
+proc keep_scan_enable_tree {} {
+  set block [ord::get_db_block]
+  set buffers 0
+  foreach inst [$block getInsts] {
+    if {[string match scan_enable_*_buffer [$inst getName]]} {
+      $inst setDoNotTouch 1
+      incr buffers
+    }
+  }
+  foreach net [$block getNets] {
+    if {[string match scan_enable_* [$net getName]]} {
+      $net setDoNotTouch 1
+    }
+  }
+  if {$buffers == 0} {
+    error "no scan enable tree to keep"
+  }
+  puts "scan enable tree of $buffers buffers kept"
+}
+
+# Total length of the signal and clock wires, in microns
+proc routed_wire_length {} {
+  set length 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+      set length [expr {$length + [[$net getWire] getLength]}]
+    }
+  }
+  return [microns $length]
 }

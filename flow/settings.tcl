@@ -28,21 +28,28 @@ set cell_lefs       [list \
   $platform_dir/lef/asap7sc7p5t_28_SL_1x_220121a.lef]
 set macro_lefs      [list $platform_dir/lef/fakeram_256x64.lef]
 
-# Slow corner only: the placed timing report is read at SS
+# Cell libraries by corner. The stages up to placement time the slow corner
+# alone. The SRAM has only a typical view, which serves every corner.
 set liberty_groups {
-  AO_%s_SS_nldm_211120.lib.gz
-  INVBUF_%s_SS_nldm_220122.lib.gz
-  OA_%s_SS_nldm_211120.lib.gz
-  SEQ_%s_SS_nldm_220123.lib
-  SIMPLE_%s_SS_nldm_211120.lib.gz
+  AO_%s_%s_nldm_211120.lib.gz
+  INVBUF_%s_%s_nldm_220122.lib.gz
+  OA_%s_%s_nldm_211120.lib.gz
+  SEQ_%s_%s_nldm_220123.lib
+  SIMPLE_%s_%s_nldm_211120.lib.gz
 }
-set liberty_files {}
-foreach vt {RVT LVT SLVT} {
-  foreach group $liberty_groups {
-    lappend liberty_files $platform_dir/lib/NLDM/asap7sc7p5t_[format $group $vt]
+set macro_liberty   $platform_dir/lib/NLDM/fakeram_256x64.lib
+
+proc corner_liberty_files {corner} {
+  set files {}
+  foreach vt {RVT LVT SLVT} {
+    foreach group $::liberty_groups {
+      lappend files $::platform_dir/lib/NLDM/asap7sc7p5t_[format $group $vt $corner]
+    }
   }
+  lappend files $::macro_liberty
+  return $files
 }
-lappend liberty_files $platform_dir/lib/NLDM/fakeram_256x64.lib
+set liberty_files   [corner_liberty_files SS]
 
 set rc_script       $platform_dir/setRC.tcl
 set tracks_script   $platform_dir/openRoad/make_tracks.tcl
@@ -147,3 +154,72 @@ set supply_voltage         0.63
 set sram_power             0.0015
 set m8_resistance          8.4e-3
 set m9_resistance          8.9e-3
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+# From the clock tree on, setup and hold are repaired with both corners
+# loaded. Clock wires are estimated as routed on M5, whose resistance is
+# under half of the platform's default clock estimate. Times in ps.
+set timing_corners         {SS FF}
+set clock_wire_layer       M5
+set clock_buffers          {BUFx12f_ASAP7_75t_L}
+set clock_root_buffer      BUFx16f_ASAP7_75t_L
+set clock_max_skew         30
+set sram_clock_window      30
+set clock_gate_masters     {ICG*}
+
+# Hold is repaired to 10 ps of slack, on top of the 8 ps uncertainty.
+# Placement estimates miss the extracted wires by a few ps, and the block's
+# hold reads 4 to 6 ps worse when it is timed flat inside the NPU.
+set setup_margin           0
+set hold_margin            10
+
+# ----------------------------------------------------------------------------
+# Global routing
+# ----------------------------------------------------------------------------
+# The block is four times as wide as tall, so its long nets run east and
+# west. At a flat 0.25 the congestion map showed overflow on horizontal
+# edges only (M2 154, M4 242 and M6 251 edges, in the lanes either side of
+# the centre), while the vertical layers stayed under a fifth full (M3 20 %,
+# M5 and M7 7 %). The horizontal layers therefore keep back less for the
+# detailed router. M2 keeps more than M4 and M6 for access to cell pins.
+set layer_adjustments      {M2 0.20 M3 0.25 M4 0.10 M5 0.25 M6 0.10 M7 0.25}
+set congestion_iterations  50
+
+# Detailed routing starts only when the worst setup slack at global
+# routing is no worse than this, in ps at SS
+set route_setup_floor      -10
+
+# ----------------------------------------------------------------------------
+# Detailed routing and fill
+# ----------------------------------------------------------------------------
+# Plain fillers only: decap cells placed after routing can break spacing to
+# the wires above them.
+set fill_cells             {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
+set route_seed             0
+
+# ----------------------------------------------------------------------------
+# Final reports and views
+# ----------------------------------------------------------------------------
+# The platform has one set of extraction rules, which serves every corner
+set rcx_rules              $platform_dir/rcx_patterns.rules
+set report_corners         {SS TT FF}
+
+# ----------------------------------------------------------------------------
+# Stream out
+# ----------------------------------------------------------------------------
+# The platform ships no layout of the SRAM, which stays an empty cell.
+# Every other cell must come with a layout.
+set layer_map_tech         $platform_dir/KLayout/asap7.lyt
+set cell_gds               [list \
+  $platform_dir/gds/asap7sc7p5t_28_R_220121a.gds \
+  $platform_dir/gds/asap7sc7p5t_28_L_220121a.gds \
+  $platform_dir/gds/asap7sc7p5t_28_SL_220121a.gds]
+set macro_gds              {}
+set empty_cells            {fakeram_256x64}
+
+# ----------------------------------------------------------------------------
+# Pictures
+# ----------------------------------------------------------------------------
+set picture_width          1200
