@@ -17,6 +17,7 @@ EQUIVALENCE_BUDGET ?= 1800
 
 SYNTHESIS_VERSION   := $(shell $(SYNTHESIS_TOOL) --version)
 EQUIVALENCE_VERSION := $(shell $(EQUIVALENCE_TOOL) --version)
+LAYOUT_VERSION      := $(shell $(LAYOUT_TOOL) -version)
 
 # ----------------------------------------------------------------------------
 # Synthesis
