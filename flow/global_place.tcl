@@ -8,6 +8,6 @@ source [file join [file dirname [info script]] common.tcl]
 load_stage scan_swap
 read_constraints $sdc_file
 
-global_placement -timing_driven -density $place_density -random_seed $place_seed
+global_placement -timing_driven -routability_driven -density $place_density -random_seed $place_seed
 
 save_stage global_place

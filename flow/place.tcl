@@ -14,7 +14,7 @@ check_constrained
 # ----------------------------------------------------------------------------
 # Global placement and repair
 # ----------------------------------------------------------------------------
-global_placement -incremental -timing_driven -density $place_density -random_seed $place_seed
+global_placement -incremental -timing_driven -routability_driven -density $place_density -random_seed $place_seed
 
 estimate_parasitics -placement
 buffer_ports -buffer_cell $port_buffer
