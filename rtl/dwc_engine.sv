@@ -52,18 +52,32 @@ module dwc_engine
   logic core_reset_n;
   logic ring_reset_n;
 
-  reset_sync u_core_reset (
+  reset_sync #(
+    .RETIMED     (1'b1)
+  ) u_core_reset (
     .clk         (core_clk),
     .async_rst_n (core_rst_n),
     .scan_mode   (scan_mode),
     .rst_n       (core_reset_n)
   );
 
-  reset_sync u_ring_reset (
+  reset_sync #(
+    .RETIMED     (1'b1)
+  ) u_ring_reset (
     .clk         (ring_clk),
     .async_rst_n (ring_rst_n),
     .scan_mode   (scan_mode),
     .rst_n       (ring_reset_n)
+  );
+
+  // The ring output gate must close at once when the ring reset asserts
+  logic ring_port_reset_n;
+
+  reset_sync u_ring_port_reset (
+    .clk         (ring_clk),
+    .async_rst_n (ring_rst_n),
+    .scan_mode   (scan_mode),
+    .rst_n       (ring_port_reset_n)
   );
 
   // The ready and valid gates of the stream ports take resets of their own,
@@ -122,6 +136,7 @@ module dwc_engine
   ring_node u_ring_node (
     .ring_clk            (ring_clk),
     .rst_n               (ring_reset_n),
+    .port_rst_n          (ring_port_reset_n),
     .scan_en             (scan_en),
     .ring_in_valid       (ring_in_valid),
     .ring_in_kind        (ring_in_kind),

@@ -3,7 +3,9 @@
 // Reset synchronizer with scan bypass
 // ============================================================================
 
-module reset_sync (
+module reset_sync #(
+  parameter bit RETIMED = 1'b0
+) (
   input  logic clk,
   input  logic async_rst_n,
   input  logic scan_mode,
@@ -12,6 +14,7 @@ module reset_sync (
 
   logic first_stage;
   logic second_stage;
+  logic synchronized;
 
   // Assert at once, release on the second edge
   always_ff @(posedge clk or negedge async_rst_n) begin
@@ -24,7 +27,22 @@ module reset_sync (
     end
   end
 
+  // A reset for synchronous-reset flops is retimed by one more plain flop,
+  // so that its assertion also comes on a clock edge and no flop samples an
+  // asynchronous edge at its data input. Port gates take the unretimed one.
+  if (RETIMED) begin : g_retimed
+    logic third_stage;
+
+    always_ff @(posedge clk) begin
+      third_stage <= second_stage;
+    end
+
+    assign synchronized = third_stage;
+  end else begin : g_direct
+    assign synchronized = second_stage;
+  end
+
   // Test controls the reset directly in scan mode
-  assign rst_n = scan_mode ? async_rst_n : second_stage;
+  assign rst_n = scan_mode ? async_rst_n : synchronized;
 
 endmodule

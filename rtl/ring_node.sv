@@ -8,6 +8,7 @@ module ring_node
 (
   input  logic                                ring_clk,
   input  logic                                rst_n,
+  input  logic                                port_rst_n,
   input  logic                                scan_en,
 
   input  logic                                ring_in_valid,
@@ -301,6 +302,6 @@ module ring_node
 
   // The reset asserts asynchronously, so gating the valid with it drops a
   // packet at once, even before the next ring edge or with the clock stopped.
-  assign ring_out_valid = packet_valid && rst_n;
+  assign ring_out_valid = packet_valid && port_rst_n;
 
 endmodule

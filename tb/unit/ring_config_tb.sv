@@ -116,6 +116,7 @@ module ring_config_tb #(
   ring_node u_ring (
     .ring_clk            (ring_clk),
     .rst_n               (ring_rst_n),
+    .port_rst_n          (ring_rst_n),
     .scan_en             (1'b0),
     .ring_in_valid       (packet_in.valid),
     .ring_in_kind        (packet_in.kind),

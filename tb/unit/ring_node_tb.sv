@@ -58,6 +58,7 @@ module ring_node_tb;
   ring_node u_dut (
     .ring_clk            (ring_clk),
     .rst_n               (rst_n),
+    .port_rst_n          (rst_n),
     .scan_en             (1'b0),
     .ring_in_valid       (packet_in.valid),
     .ring_in_kind        (packet_in.kind),
