@@ -445,13 +445,16 @@ clocks, with 5% on-chip variation on cells and nets.
 ----------
 
 ``core_rst_n`` and ``ring_rst_n`` are active low. Each is asserted
-asynchronously and released synchronously by its domain's reset
-synchronizer, which ``scan_mode`` bypasses. Every other flop uses a
-synchronous reset. ``s_axis_tready``, ``m_axis_tvalid`` and
-``ring_out_valid`` are each ANDed after their register with their domain's
-synchronized reset, which asserts asynchronously, so that no port completes
-a transfer while the logic behind it is in reset, even with the clock
-stopped.
+asynchronously and released synchronously by reset synchronizers of two
+asynchronous flops, which ``scan_mode`` bypasses. Every other flop uses a
+synchronous reset, taken from its domain's synchronizer through one more
+plain flop, so that it asserts and releases on a clock edge and no flop
+samples an asynchronous edge. ``s_axis_tready``, ``m_axis_tvalid`` and
+``ring_out_valid`` are each ANDed after their register with a synchronized
+reset of their own, which asserts asynchronously, so that no port
+completes a transfer while the logic behind it is in reset, even with the
+clock stopped. The flops behind a port therefore enter reset up to two
+clock edges after the port has closed.
 
 The effect of each reset alone is as follows.
 
@@ -512,8 +515,8 @@ scan flop ``SDFHx1_ASAP7_75t_R`` after the floorplan and stitched by
 location after the first global placement. Each chain stays in one clock
 domain. The chains are shared between ``core_clk`` and ``ring_clk`` in
 proportion to their flop counts, no chain is more than 10% longer than
-another, and no chain ends on a synchronizer's first stage. The two reset
-synchronizers have asynchronous flops and are not scanned. Clock gates are
+another, and no chain ends on a synchronizer's first stage. The five
+reset synchronizers have asynchronous flops and are not scanned. Clock gates are
 the kit's ``ICGx1_ASAP7_75t_R`` behind the ``clock_gate`` wrapper, with
 their test enable on ``scan_en``. In RTL the scan outputs are tied low and
 the scan inputs are unused until the chains are stitched.
