@@ -166,3 +166,26 @@ ci-equiv: $(PLACED).v
 
 ci-early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED).def --out $(CI_RESULTS)/early
+
+# ----------------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------------
+# make signoff builds the routed design and its views, runs the sign-off
+# command and then the project's own checks on the same database, and fails
+# if either failed.
+FINAL = $(LAYOUT)/final/$(TOP)
+
+.PHONY: signoff own-checks
+
+signoff: final gds views handoff picture
+	@status=0; \
+	  signoff run $(SIGNOFF_CONFIG) || status=1; \
+	  $(MAKE) own-checks || status=1; \
+	  exit $$status
+
+own-checks: final
+	@status=0; \
+	  $(PYTHON) scripts/stage_spread.py $(LAYOUT)/final/stage_slack.rpt || status=1; \
+	  $(MAKE) checks SCAN_NETLIST=$(FINAL).v RESET_NETLIST=$(FINAL).v VT_LAYOUT=$(FINAL).def || status=1; \
+	  $(MAKE) check-floorplan || status=1; \
+	  exit $$status
