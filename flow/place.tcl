@@ -18,6 +18,22 @@ global_placement -incremental -timing_driven -routability_driven -density $place
 
 estimate_parasitics -placement
 buffer_ports -buffer_cell $port_buffer
+
+# Later repairs would move a port's loads back onto the port net, so the
+# nets between the data input ports and their buffers are kept as they are
+set clock_sources {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend clock_sources [get_full_name $source]
+  }
+}
+foreach bterm [[ord::get_db_block] getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] eq "INPUT" && [$bterm getName] ni $clock_sources && $net ne "NULL"} {
+    $net setDoNotTouch 1
+  }
+}
+
 repair_design
 
 # ----------------------------------------------------------------------------

@@ -217,13 +217,29 @@ proc split_by_location {loads fanout} {
                  [split_by_location [lrange $sorted $half end] $fanout]]
 }
 
+# The clock gates' test enables join the tree too, so that no enable pin is
+# left on the buffers that synthesis drew, which no later repair times.
 set tree_cell [[ord::get_db] findMaster $scan_tree_buffer]
 set loads {}
+set old_drivers {}
 foreach inst [$block getInsts] {
-  if {[$inst findITerm SI] ne "NULL"} {
-    lassign [$inst getLocation] x y
-    lappend loads [list $x $y [$inst findITerm SE]]
+  set enable_pin [$inst findITerm SE]
+  if {$enable_pin eq "NULL"} {
+    continue
   }
+  if {[$inst findITerm SI] eq "NULL" && ![string match $clock_gate_masters [[$inst getMaster] getName]]} {
+    continue
+  }
+  set old_net [$enable_pin getNet]
+  if {$old_net ne "NULL"} {
+    foreach pin [$old_net getITerms] {
+      if {[$pin isOutputSignal]} {
+        lappend old_drivers [$pin getInst]
+      }
+    }
+  }
+  lassign [$inst getLocation] x y
+  lappend loads [list $x $y $enable_pin]
 }
 set tree_objects {}
 set level 0
@@ -262,5 +278,25 @@ foreach load $loads {
 foreach object $tree_objects {
   $object setDoNotTouch 1
 }
+
+# Buffers that drove only enable pins now drive nothing
+set removed 0
+foreach driver [lsort -unique $old_drivers] {
+  if {[string match scan_enable_* [$driver getName]]} {
+    continue
+  }
+  set output_net ""
+  foreach pin [$driver getITerms] {
+    if {[$pin isOutputSignal]} {
+      set output_net [$pin getNet]
+    }
+  }
+  if {$output_net ne "" && $output_net ne "NULL" && [llength [$output_net getITerms]] == 1
+      && [llength [$output_net getBTerms]] == 0} {
+    remove_dead_cells $driver
+    incr removed
+  }
+}
+puts "scan_stitch: $removed old enable buffers removed"
 
 save_stage scan_stitch

@@ -140,7 +140,10 @@ set scan_band_height       4.32
 # ----------------------------------------------------------------------------
 # Placement
 # ----------------------------------------------------------------------------
-set place_density          0.65
+# The lanes' tap selection packs one or two gcells in lane 3 beyond what
+# detailed routing can fill at a target density of 0.65, so the placer
+# spreads the cells nearly to the block's own utilization.
+set place_density          0.60
 set place_seed             3
 set port_buffer            BUFx4_ASAP7_75t_L
 

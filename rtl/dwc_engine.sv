@@ -296,8 +296,6 @@ module dwc_engine
     .status_events   (status_events)
   );
 
-  assign output_taken = m_axis_tvalid && m_axis_tready;
-
   // --------------------------------------------------------------------------
   // Row memory and window
   // --------------------------------------------------------------------------
@@ -430,7 +428,8 @@ module dwc_engine
     .m_axis_tvalid   (m_axis_tvalid),
     .m_axis_tready   (m_axis_tready),
     .m_axis_tuser    (m_axis_tuser),
-    .m_axis_tlast    (m_axis_tlast)
+    .m_axis_tlast    (m_axis_tlast),
+    .beat_leaves     (output_taken)
   );
 
 endmodule

@@ -24,7 +24,9 @@ module output_buffer
   output logic                        m_axis_tvalid,
   input  logic                        m_axis_tready,
   output logic                        m_axis_tuser,
-  output logic                        m_axis_tlast
+  output logic                        m_axis_tlast,
+
+  output logic                        beat_leaves
 );
 
   localparam int HALF_WIDTH    = 8 * LANES;
@@ -223,6 +225,11 @@ module output_buffer
   // synchronizer of its own at the port, off the core reset tree.
   assign m_axis_tdata  = out_head_data;
   assign m_axis_tvalid = head_valid && port_rst_n;
+
+  // The core counts a beat as gone by the valid register alone, so that the
+  // port reset's asynchronous edge never reaches a flop; the core reset that
+  // follows clears the buffer anyway.
+  assign beat_leaves   = pop;
   assign m_axis_tuser  = out_head_first;
   assign m_axis_tlast  = out_head_last;
 

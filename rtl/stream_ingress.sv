@@ -47,7 +47,10 @@ module stream_ingress
   // synchronizer of its own at the port, off the core reset tree.
   assign s_axis_tready = port_ready && port_rst_n;
 
-  assign arrival       = s_axis_tvalid && s_axis_tready;
+  // The core counts a beat by the ready register alone, so that the port
+  // reset's asynchronous edge never reaches a flop. A beat counted in the
+  // cycle or two before the core reset follows is dropped with the rest.
+  assign arrival       = s_axis_tvalid && port_ready;
   assign arrival_first = s_axis_tuser;
 
   // --------------------------------------------------------------------------

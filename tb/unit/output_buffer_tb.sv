@@ -45,7 +45,8 @@ module output_buffer_tb;
     .m_axis_tvalid   (m_axis_tvalid),
     .m_axis_tready   (m_axis_tready),
     .m_axis_tuser    (m_axis_tuser),
-    .m_axis_tlast    (m_axis_tlast)
+    .m_axis_tlast    (m_axis_tlast),
+    .beat_leaves     ()
   );
 
   always #5 clk = ~clk;
