@@ -123,8 +123,8 @@ define layout_picture
 $(LAYOUT)/$(1)/$(TOP).png: $(call layout_db,$(1)) flow/picture.tcl
 	PICTURE_STAGE=$(1) QT_QPA_PLATFORM=offscreen timeout 600 \
 	  $(OPENROAD) -no_init -no_splash -gui -log $(LAYOUT)/$(1)/picture.log flow/picture.tcl > /dev/null \
+	  && test -s $$@ \
 	  || { tail -n 30 $(LAYOUT)/$(1)/picture.log; exit 1; }
-	@test -s $$@
 endef
 
 $(eval $(call layout_picture,place))
