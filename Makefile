@@ -90,22 +90,24 @@ $(SYNTH)/$(TOP).v: $(SYNTH)/inputs.sha256
 # ----------------------------------------------------------------------------
 # Equivalence
 # ----------------------------------------------------------------------------
-# make equiv NETLIST=path proves that netlist against the RTL
-STAGES ?= $(SYNTH)/stages
-EQUIV   = $(BUILD)/equiv/$(notdir $(basename $(NETLIST)))
+# make equiv EQUIV_NETLIST=path proves that netlist against the RTL. It has
+# a name of its own because NETLIST is also the layout's input.
+STAGES        ?= $(SYNTH)/stages
+EQUIV_NETLIST ?= $(NETLIST)
+EQUIV          = $(BUILD)/equiv/$(notdir $(basename $(EQUIV_NETLIST)))
 
-EQUIV_INPUTS   = $(NETLIST) $(RTL_FILES) tools/equiv_job.py tools/tools.mk
+EQUIV_INPUTS   = $(EQUIV_NETLIST) $(RTL_FILES) tools/equiv_job.py tools/tools.mk
 EQUIV_SETTINGS = $(TOP) $(CLOCK_PORTS) $(SCAN_OUTPUTS) $(FUNCTIONAL_HOLDS) $(CELL_LIBS) $(FIXED_LIBS) $(MACRO_LIBS) $(EQUIVALENCE_VERSION)
 
 equiv: $(EQUIV)/passed
 
-$(EQUIV)/inputs.sha256: FORCE $(NETLIST)
+$(EQUIV)/inputs.sha256: FORCE $(EQUIV_NETLIST)
 	$(call content_stamp,$@,$(EQUIV_INPUTS),$(EQUIV_SETTINGS))
 
 $(EQUIV)/passed: $(EQUIV)/inputs.sha256
 	rm -f $@
-	@echo "equivalence of $(NETLIST) with the RTL, log in $(EQUIV)/run.log"
-	@$(call equivalence_job,$(TOP),$(NETLIST),$(STAGES),$(EQUIV),$(addprefix --include ,$(INCLUDE_DIRS)) $(RTL_FILES))
+	@echo "equivalence of $(EQUIV_NETLIST) with the RTL, log in $(EQUIV)/run.log"
+	@$(call equivalence_job,$(TOP),$(EQUIV_NETLIST),$(STAGES),$(EQUIV),$(addprefix --include ,$(INCLUDE_DIRS)) $(RTL_FILES))
 	@$(call prove_equal,$(EQUIV)) || { tail -n 5 $(EQUIV)/run.log; exit 1; }
 	@tail -n 1 $(EQUIV)/run.log | tee $@
 
@@ -162,7 +164,7 @@ $(PLACED).v: $(PLACED).odb flow/netlist.tcl
 	  || { tail -n 20 $(LAYOUT)/place/netlist.log; exit 1; }
 
 ci-equiv: $(PLACED).v
-	$(MAKE) equiv NETLIST=$(PLACED).v
+	$(MAKE) equiv EQUIV_NETLIST=$(PLACED).v
 
 ci-early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED).def --out $(CI_RESULTS)/early
