@@ -11,6 +11,8 @@ import re
 import subprocess
 import sys
 
+from pending import PENDING, listed_keys
+
 # ----------------------------------------------------------------------------
 # Targets
 # ----------------------------------------------------------------------------
@@ -26,6 +28,7 @@ SRAM_SLOTS = 5
 CHANNEL_RANGE = (8.0, 12.0)
 SCAN_CHAINS = 18
 SCAN_BALANCE = 0.10
+BALANCE_PROBLEM = "longest chain longer than the shortest by"
 SIGNAL_TOP_LAYER = 7
 SUPPLY_ONLY_LAYERS = {"M8", "M9"}
 SUPPLY_NETS = {"VDD", "VSS"}
@@ -629,9 +632,9 @@ def check_scan(settings, placed, masters):
     if missing:
         problems.append(f"{len(missing)} scan flops are in no chain")
     if lengths:
-        balance = (max(lengths) - min(lengths)) / max(lengths)
+        balance = max(lengths) / min(lengths) - 1.0
         if balance > SCAN_BALANCE:
-            problems.append(f"chains differ by {100 * balance:.1f} %")
+            problems.append(f"{BALANCE_PROBLEM} {100 * balance:.1f} %")
     else:
         balance = 0.0
 
@@ -699,6 +702,7 @@ def main():
     parser.add_argument("--floorplan", required=True, help="DEF of the floorplan stage")
     parser.add_argument("--placed", required=True, help="DEF of the placed design")
     parser.add_argument("--lef", action="append", help="LEF files, technology first (default: the settings' own)")
+    parser.add_argument("--pending", default=PENDING, help="open items; a listed own key turns its miss into OPEN")
     arguments = parser.parse_args()
 
     checks = [
@@ -710,6 +714,7 @@ def main():
         ("layers", lambda: check_layers(settings, placed)),
     ]
     failed = 0
+    listed = listed_keys(arguments.pending)
     try:
         settings = read_settings(arguments.settings)
         lefs = arguments.lef or settings["tech_lef"] + settings["cell_lefs"] + settings["macro_lefs"]
@@ -725,7 +730,10 @@ def main():
             problems, detail = check()
         except (CheckError, KeyError, ValueError, IndexError, ZeroDivisionError) as error:
             problems, detail = [f"could not run: {error!r}"], ""
-        if problems:
+        if name == "scan" and problems and "scan_chain_balance" in listed \
+                and all(problem.startswith(BALANCE_PROBLEM) for problem in problems):
+            print(f"OPEN {name}: {detail}, listed in signoff/pending as scan_chain_balance")
+        elif problems:
             failed += 1
             print(f"FAIL {name}: {detail}")
             for problem in problems[:20]:

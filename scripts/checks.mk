@@ -27,6 +27,7 @@ $(FLAVOUR_MODELS): scripts/gate_netlist.py $(CELL_MODELS)
 # ----------------------------------------------------------------------------
 # make check-scan SCAN_NETLIST=path shifts through the chains of that netlist
 SCAN_NETLIST ?= $(LAYOUT)/place/$(TOP).v
+SCAN_PENDING ?= signoff/pending
 SCAN_WORK    ?= $(CHECKS)/scan_$(notdir $(patsubst %/,%,$(dir $(SCAN_NETLIST))))
 
 # Resets are active low and held released, since scan_mode takes them past
@@ -44,7 +45,7 @@ check-scan: $(SCAN_NETLIST) $(FLAVOUR_MODELS) scripts/scan_bench.py scripts/scan
 	  timeout $(CHECK_SECONDS) $(call simulate_cells,$(SCAN_WORK)/files.f,scan_shift_tb,1) \
 	    > $(SCAN_WORK)/simulation.log 2>&1 || status=$$?; \
 	  $(PYTHON) scripts/scan_shift.py --chains $(SCAN_WORK)/chains.json --log $(SCAN_WORK)/simulation.log \
-	    --status $$status --report $(SCAN_WORK)/scan_shift.rpt
+	    --status $$status --report $(SCAN_WORK)/scan_shift.rpt --pending $(SCAN_PENDING)
 
 # ----------------------------------------------------------------------------
 # Four-state reset

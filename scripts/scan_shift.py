@@ -9,6 +9,8 @@ import json
 import re
 import sys
 
+from pending import PENDING, listed_keys
+
 BALANCE_LIMIT = 0.10
 
 CHAIN_LINE = re.compile(
@@ -98,6 +100,7 @@ def main():
     parser.add_argument("--log", required=True, help="simulation log")
     parser.add_argument("--status", type=int, required=True, help="exit code of the simulation")
     parser.add_argument("--report", help="report file to write")
+    parser.add_argument("--pending", default=PENDING, help="open items; a listed own key turns its miss into OPEN")
     args = parser.parse_args()
 
     try:
@@ -128,14 +131,19 @@ def main():
     if balance_line:
         lines.append(balance_line)
     lines += bits[:5]
-    lines += [f"FAIL {problem}" for problem in problems]
-    lines.append(f"scan_shift: {'FAIL' if problems else 'PASS'}, {len(problems)} problems")
+    verdict = "FAIL" if problems else "PASS"
+    if problems and problems == balance_problems and "scan_chain_balance" in listed_keys(args.pending):
+        verdict = "OPEN"
+        lines += [f"OPEN {problem}, listed in signoff/pending as scan_chain_balance" for problem in problems]
+    else:
+        lines += [f"FAIL {problem}" for problem in problems]
+    lines.append(f"scan_shift: {verdict}, {len(problems)} problems")
     text = "\n".join(lines) + "\n"
     print(text, end="")
     if args.report:
         with open(args.report, "w") as handle:
             handle.write(text)
-    return 1 if problems else 0
+    return 1 if verdict == "FAIL" else 0
 
 
 if __name__ == "__main__":

@@ -8,6 +8,8 @@ import argparse
 import re
 import sys
 
+from pending import PENDING, listed_keys
+
 STAGES = ("win", "prod", "sum", "rq1", "rq2", "out")
 
 
@@ -41,6 +43,7 @@ def main(argv=None):
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("report", help="stage_slack.rpt of a routed stage")
     parser.add_argument("--limit", type=float, default=140.0, help="largest spread in ps")
+    parser.add_argument("--pending", default=PENDING, help="open items; a listed own key turns its miss into OPEN")
     arguments = parser.parse_args(argv)
 
     try:
@@ -53,9 +56,11 @@ def main(argv=None):
     worst = min(slacks, key=slacks.get)
     best = max(slacks, key=slacks.get)
     verdict = "PASS" if spread <= arguments.limit else "FAIL"
+    if verdict == "FAIL" and "stage_slack_spread" in listed_keys(arguments.pending):
+        verdict = "OPEN"
     print(f"{verdict}: stage spread {spread:.1f} ps (limit {arguments.limit:.0f} ps), "
           f"{worst} {slacks[worst]:+.1f} ps to {best} {slacks[best]:+.1f} ps, {arguments.report}")
-    return 0 if verdict == "PASS" else 1
+    return 1 if verdict == "FAIL" else 0
 
 
 if __name__ == "__main__":

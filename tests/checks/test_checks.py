@@ -52,7 +52,8 @@ def variant(source, name, edits):
 class ScanShift(unittest.TestCase):
 
     def scan(self, name, netlist):
-        return make("check-scan", SCAN_NETLIST=netlist, SCAN_WORK=os.path.join(WORK, name))
+        return make("check-scan", SCAN_NETLIST=netlist, SCAN_WORK=os.path.join(WORK, name),
+                    SCAN_PENDING=os.path.join(WORK, "no_open_items"))
 
     def assert_fails(self, name, edits, message):
         status, output = self.scan(name, variant(SCAN_NETLIST, name, edits))

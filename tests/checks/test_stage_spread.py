@@ -22,14 +22,16 @@ spread 100.9 ps over 6 stages (limit 140 ps)
 """
 
 
-def run(text):
-    with tempfile.NamedTemporaryFile("w", suffix=".rpt", delete=False) as handle:
-        handle.write(text)
-    try:
-        return subprocess.run([sys.executable, SCRIPT, handle.name],
+def run(text, pending=""):
+    with tempfile.TemporaryDirectory() as folder:
+        report = os.path.join(folder, "stage_slack.rpt")
+        listed = os.path.join(folder, "pending")
+        with open(report, "w") as handle:
+            handle.write(text)
+        with open(listed, "w") as handle:
+            handle.write(pending)
+        return subprocess.run([sys.executable, SCRIPT, report, "--pending", listed],
                               capture_output=True, text=True)
-    finally:
-        os.unlink(handle.name)
 
 
 class StageSpreadTest(unittest.TestCase):
@@ -43,6 +45,12 @@ class StageSpreadTest(unittest.TestCase):
         result = run(text)
         self.assertEqual(result.returncode, 1)
         self.assertIn("FAIL: stage spread 300.9 ps", result.stdout)
+
+    def test_listed_spread_is_open(self):
+        text = GOOD.replace("106.2", "306.2").replace("spread 100.9", "spread 300.9")
+        result = run(text, pending="stage_slack_spread   listed for the test\n")
+        self.assertEqual(result.returncode, 0, result.stdout)
+        self.assertIn("OPEN: stage spread 300.9 ps", result.stdout)
 
     def test_missing_stage_fails(self):
         text = "\n".join(line for line in GOOD.splitlines() if not line.startswith("rq2"))
@@ -58,7 +66,8 @@ class StageSpreadTest(unittest.TestCase):
         self.assertEqual(run(GOOD.replace("spread 100.9", "spread 10.9")).returncode, 1)
 
     def test_missing_report_fails(self):
-        result = subprocess.run([sys.executable, SCRIPT, "/nonexistent/stage_slack.rpt"],
+        result = subprocess.run([sys.executable, SCRIPT, "/nonexistent/stage_slack.rpt",
+                                 "--pending", "/nonexistent/pending"],
                                 capture_output=True, text=True)
         self.assertEqual(result.returncode, 1)
 

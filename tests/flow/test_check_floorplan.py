@@ -244,9 +244,12 @@ class Layout:
 # Tests
 # ----------------------------------------------------------------------------
 class CheckFloorplanTest(unittest.TestCase):
-    def run_check(self, layout, settings=SETTINGS):
+    def run_check(self, layout, settings=SETTINGS, pending=""):
         with tempfile.TemporaryDirectory() as folder:
             paths = {}
+            paths["pending"] = os.path.join(folder, "pending")
+            with open(paths["pending"], "w") as handle:
+                handle.write(pending)
             for name, text in (("cells.lef", LEF), ("settings.tcl", settings),
                                ("floorplan.def", layout.text(placed=False)), ("placed.def", layout.text())):
                 paths[name] = os.path.join(folder, name)
@@ -254,7 +257,7 @@ class CheckFloorplanTest(unittest.TestCase):
                     handle.write(text)
             result = subprocess.run(
                 [sys.executable, CHECK, "--settings", paths["settings.tcl"], "--floorplan", paths["floorplan.def"],
-                 "--placed", paths["placed.def"], "--lef", paths["cells.lef"]],
+                 "--placed", paths["placed.def"], "--lef", paths["cells.lef"], "--pending", paths["pending"]],
                 capture_output=True, text=True, check=False)
         return result.returncode, result.stdout + result.stderr
 
@@ -323,7 +326,12 @@ class CheckFloorplanTest(unittest.TestCase):
         layout.nets[f"scan_in[1]"].remove((second[0], "SI"))
         layout.connect("scan_in[1]", moved[0], "SI")
         layout.connect(f"{first[-1]}_q", second[0], "SI")
-        self.assert_fails(layout, "scan", "chains differ by 46.2 %")
+        self.assert_fails(layout, "scan", "longest chain longer than the shortest by 85.7 %")
+
+        # A listed miss is reported as open and does not fail the run
+        code, output = self.run_check(layout, pending="scan_chain_balance   listed for the test\n")
+        self.assertEqual(code, 0, output)
+        self.assertIn("OPEN scan", output)
 
     def test_chain_ends_on_first_stage(self):
         layout = Layout()
