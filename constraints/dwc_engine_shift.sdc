@@ -62,11 +62,11 @@ set_output_delay {*}$core_outside -min 0    $stream_outputs
 # ----------------------------------------------------------------------------
 # Scan ports
 # ----------------------------------------------------------------------------
-# Each chain shifts in one clock domain: chains 0 to 13 in core_clk and
-# chains 14 to 17 in ring_clk. Scan stitching must keep this order. Scan
+# Each chain shifts in one clock domain: chains 0 to 14 in core_clk and
+# chains 15 to 17 in ring_clk. Scan stitching must keep this order. Scan
 # enable and scan mode are held by case analysis and need no delay.
-set core_chains {0 1 2 3 4 5 6 7 8 9 10 11 12 13}
-set ring_chains {14 15 16 17}
+set core_chains {0 1 2 3 4 5 6 7 8 9 10 11 12 13 14}
+set ring_chains {15 16 17}
 
 set core_scan_in  [get_ports [lmap chain $core_chains {format scan_in\[%d\] $chain}]]
 set core_scan_out [get_ports [lmap chain $core_chains {format scan_out\[%d\] $chain}]]

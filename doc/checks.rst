@@ -271,7 +271,9 @@ Domain        Chains  Flops  Flops a chain
 The longest chain (300 flops) is 15.8% longer than the shortest (259 flops),
 against the specification's limit of 10%, so the check fails. With 4193
 core and 1039 ring flops, no split of the 18 chains between the two domains
-meets the limit, and 14 and 4 is the closest.
+meets the limit, and 14 and 4 is the closest. The design has since grown
+to 4,566 core and 1,040 ring scan flops, which the chains share as 15 and 3
+(304 to 347 flops, 14.1%); the miss stands in signoff/pending.
 
 The placed DEF counts as follows.
 

@@ -131,8 +131,9 @@ set scan_tree_buffer       BUFx4f_ASAP7_75t_R
 set scan_tree_fanout       24
 
 # Chains are numbered in this order, core_clk from scan_in[0] on, as the
-# scan ports are constrained
-set scan_chains            {core_clk 14 ring_clk 4}
+# scan ports are constrained. 4,578 core_clk and 1,040 ring_clk flops share
+# the 18 chains most evenly as 15 and 3 (305 and 347 flops a chain).
+set scan_chains            {core_clk 15 ring_clk 3}
 set scan_chain_balance     0.10
 set scan_sync_first_stage  {*first_stage*}
 set scan_band_height       4.32

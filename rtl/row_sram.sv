@@ -30,10 +30,12 @@ module row_sram
     .rd_out  (read_data)
   );
 
-  // One access per cycle
+  // One access per cycle. The enables are unknown in a four-state run until
+  // the retimed reset has reached the sequencer, one edge after power-up, so
+  // only enables that are both known to be high count as two accesses.
   always_ff @(posedge clk) begin
     if (!scan_en) begin
-      assert (!(read_enable && write_enable))
+      assert (!(read_enable === 1'b1 && write_enable === 1'b1))
         else $error("row_sram: read and write in one cycle at address %0d", address);
     end
   end

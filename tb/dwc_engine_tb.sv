@@ -738,8 +738,8 @@ module dwc_engine_tb;
       engine_may_be_configured = commit_outstanding;
       #1ps;
       if (s_axis_tready !== 1'b0 || m_axis_tvalid !== 1'b0) begin
-        report_error($sformatf("core reset asserted but s_axis_tready %b, m_axis_tvalid %b",
-                               s_axis_tready, m_axis_tvalid));
+        report_error($sformatf("core reset asserted but s_axis_tready %b, m_axis_tvalid %b (scan_mode %b)",
+                               s_axis_tready, m_axis_tvalid, scan_mode));
       end
     end
   end
@@ -750,8 +750,22 @@ module dwc_engine_tb;
       ring_reset_seen = 1'b1;
       #1ps;
       if (ring_out_valid !== 1'b0) begin
-        report_error("ring reset asserted but ring_out_valid high");
+        report_error($sformatf("ring reset asserted but ring_out_valid high (scan_mode %b)", scan_mode));
       end
+    end
+  end
+
+  // Gates held closed for the whole reset
+  always @(posedge s_axis_tready or posedge m_axis_tvalid) begin
+    if (checks_enabled && !core_rst_n) begin
+      report_error($sformatf("s_axis_tready %b, m_axis_tvalid %b raised while core_rst_n is low (scan_mode %b)",
+                             s_axis_tready, m_axis_tvalid, scan_mode));
+    end
+  end
+
+  always @(posedge ring_out_valid) begin
+    if (checks_enabled && !ring_rst_n) begin
+      report_error($sformatf("ring_out_valid raised while ring_rst_n is low (scan_mode %b)", scan_mode));
     end
   end
 
@@ -1341,6 +1355,68 @@ module dwc_engine_tb;
   // Run: core reset alone in mid-traffic
   // ==========================================================================
 
+  // scan_en stays low, because on a stitched netlist it would shift the
+  // chains. The reset falls in a cycle in which the port under test is open,
+  // so that only its gate can close it at once.
+  task automatic scan_core_reset(int tag, int variant);
+    int waited;
+    logic [31:0] status;
+    for (int frame = 0; frame < 3; frame++) push_frame(tag, GAPS_NONE);
+    wait_cycles(reference::random_range(100, 300));
+    @(negedge core_clk);
+    scan_mode = 1'b1;
+    wait_cycles(2);
+
+    // Input port open, or output port open with its beat stalled
+    if (variant > 0) ready_hold = 400;
+    waited = 0;
+    do begin
+      @(posedge core_clk);
+      #10ps;
+      waited++;
+    end while (((variant == 0) ? s_axis_tready : m_axis_tvalid) !== 1'b1 && waited < 300);
+    if (waited >= 300) begin
+      report_error($sformatf("scan mode: %s never high before the reset",
+                             (variant == 0) ? "s_axis_tready" : "m_axis_tvalid"));
+    end
+
+    if (variant == 2) begin
+      @(negedge core_clk);
+      core_clock_run = 1'b0;
+      #(reference::random_range(200, 2000) * 1ps);
+      core_rst_n = 1'b0;
+      #5ns;
+      if (s_axis_tready !== 1'b0 || m_axis_tvalid !== 1'b0) begin
+        report_error($sformatf("scan mode, clock stopped: s_axis_tready %b, m_axis_tvalid %b in reset",
+                               s_axis_tready, m_axis_tvalid));
+      end
+
+      // Run the clock before the release, because in scan mode no
+      // synchronizer edge resets the flops behind the ports
+      core_clock_run = 1'b1;
+    end else begin
+      #(reference::random_range(0, core_high_ps + core_low_ps - 200) * 1ps);
+      core_rst_n = 1'b0;
+    end
+
+    // A frame offered from the first cycle after the reset
+    wait_cycles(reference::random_range(3, 12));
+    push_frame(tag, GAPS_NONE);
+    core_reset_release();
+    wait_cycles(6);
+    @(negedge core_clk);
+    scan_mode = 1'b0;
+
+    // Functional mode again, with a new commit
+    wait_cycles(20);
+    ring_read(ADDRESS_STATUS, status);
+    if (status[STATUS_CONFIG_VALID]) begin
+      report_error("STATUS shows a configuration after a core reset in scan mode");
+    end
+    commit_config();
+    wait_idle();
+  endtask
+
   task automatic test_core_reset();
     int tag;
     logic [31:0] status;
@@ -1387,6 +1463,11 @@ module dwc_engine_tb;
       wait_idle();
     end
     ready_burst_percent = 0;
+
+    // Scan mode, open input port, open output port, clock stopped
+    for (int variant = 0; variant < 3; variant++) begin
+      scan_core_reset(tag, variant);
+    end
     push_frame(tag, GAPS_NONE);
     wait_idle();
   endtask
@@ -1411,14 +1492,29 @@ module dwc_engine_tb;
     end
   endtask
 
-  // The reset falls at a random time, whatever the ring carries. Reads of
-  // IDENT then go in every ring cycle across the release, the first ones
-  // while the packet stage is still held in reset.
-  task automatic ring_reset_pulse();
+  // The reset falls at a random time, whatever the ring carries, or with a
+  // packet leaving when asked. Reads of IDENT then go in every ring cycle
+  // across the release, the first ones while the packet stage is still held
+  // in reset.
+  task automatic ring_reset_pulse(bit packet_out = 1'b0);
+    if (packet_out) begin
+      ring_lock();
+      repeat (2) begin
+        @(negedge ring_clk);
+        ring_in_valid <= 1'b1;
+        ring_in_kind  <= KIND_READ;
+        ring_in_hop   <= 3'd0;
+        ring_in_addr  <= 6'(ADDRESS_IDENT);
+        ring_in_data  <= reference::random_word();
+      end
+    end
     @(posedge ring_clk);
     #(reference::random_range(300, 9700) * 1ps);
+    if (packet_out && ring_out_valid !== 1'b1) begin
+      report_error("no packet leaving in the ring cycle after an IDENT read");
+    end
     ring_rst_n = 1'b0;
-    ring_lock();
+    if (!packet_out) ring_lock();
     repeat (reference::random_range(1, 3)) begin
       @(negedge ring_clk);
       ring_in_valid <= 1'b1;
@@ -1476,6 +1572,20 @@ module dwc_engine_tb;
       wait_idle();
     end
 
+    // Ring reset in scan mode, where ring_rst_n acts without its synchronizers
+    for (int frame = 0; frame < 2; frame++) push_frame(tag, GAPS_RANDOM);
+    wait_cycles(reference::random_range(100, 300));
+    scan_mode = 1'b1;
+    ring_reset_pulse(1'b1);
+    wait_ring_cycles(6);
+    scan_mode = 1'b0;
+    wait_ring_cycles(2);
+    check_staging_kept();
+    wait_idle();
+    commit_config();
+    push_frame(tag, GAPS_NONE);
+    wait_idle();
+
     // A commit cancelled by a ring reset before the core could take it
     use_config(reference::reshape(config_table[tag], 1, 1, 512, 6), long_tag);
     other = add_config(reference::reshape(config_table[tag], 2, 2, 512, 6));
@@ -1506,6 +1616,91 @@ module dwc_engine_tb;
   // ==========================================================================
   // Run: configuration changes and commits
   // ==========================================================================
+
+  // The tail of each frame is held back until COMMIT has been written at a
+  // known ring edge, and is offered 4 to 34 core cycles after that edge,
+  // followed at once by the next frame. The request is then synchronized
+  // before the next frame's tuser beat can be taken, so that frame uses the
+  // new configuration, and the copy falls on the first cycle that the frame
+  // end allows. The new configuration differs in every coefficient and in
+  // the zero point, so an early copy changes the last outputs.
+  task automatic commit_at_frame_end(config_words_t previous);
+    int shapes [6][4] = '{'{1, 1, 1, 3}, '{1, 1, 2, 3}, '{1, 1, 3, 4}, '{1, 1, 4, 2},
+                          '{2, 1, 3, 3}, '{1, 2, 2, 3}};
+    int delays [7] = '{0, 1, 2, 3, 5, 8, 30};
+    config_words_t words;
+    input_beat_t held [$];
+    int tag;
+    int next;
+    int tail;
+    int width;
+    int mark;
+    longint gap;
+    longint gap_min;
+    longint gap_max;
+
+    mark    = 100;
+    gap_min = 1 << 30;
+    gap_max = -1;
+    for (int shape = 0; shape < 6; shape++) begin
+      width = shapes[shape][2];
+      words = reference::moderate_config(previous, shapes[shape][0], shapes[shape][1], width,
+                                         shapes[shape][3]);
+      use_config(words, tag);
+      push_frame(tag, GAPS_NONE);
+      held.delete();
+      held.push_front(input_queue.pop_back());
+
+      for (int step = 0; step < 7; step++) begin
+        words = reference::moderate_config(words, shapes[shape][0], shapes[shape][1], width,
+                                           shapes[shape][3]);
+        next = add_config(words);
+        load_config(words);
+        wait_input_done();
+
+        // COMMIT at a known ring edge
+        ring_lock();
+        @(negedge ring_clk);
+        ring_in_valid <= 1'b1;
+        ring_in_kind  <= KIND_WRITE;
+        ring_in_hop   <= 3'd0;
+        ring_in_addr  <= 6'(ADDRESS_COMMIT);
+        ring_in_data  <= 32'd1;
+        @(posedge ring_clk);
+        fork
+          begin
+            @(negedge ring_clk);
+            ring_idle_inputs();
+            ring_busy = 1'b0;
+          end
+          begin
+            repeat (4 + delays[step]) @(posedge core_clk);
+
+            // Tail of this frame, then the next frame with its own tail held
+            held[held.size() - 1].mark = mark;
+            foreach (held[index]) input_queue.push_back(held[index]);
+            push_frame(next, GAPS_NONE, mark + 1);
+            tail = (step % 3 == 0) ? 1 : width * (step % 3);
+            if (tail > width * shapes[shape][3] - 1) tail = width * shapes[shape][3] - 1;
+            held.delete();
+            repeat (tail) held.push_front(input_queue.pop_back());
+          end
+        join
+
+        wait_commit_done();
+        wait_mark(mark + 1);
+        gap = mark_cycle[mark + 1] - mark_cycle[mark];
+        if (gap < gap_min) gap_min = gap;
+        if (gap > gap_max) gap_max = gap;
+        mark += 2;
+        tag = next;
+      end
+      foreach (held[index]) input_queue.push_back(held[index]);
+      wait_idle();
+    end
+    $display("config: tuser beat after a pending commit taken %0d to %0d cycles after the last beat before it",
+             gap_min, gap_max);
+  endtask
 
   task automatic test_config();
     int first;
@@ -1591,6 +1786,9 @@ module dwc_engine_tb;
       wait_idle();
     end
     $display("config: %0d of 28 commits lost to a core reset and made again", lost_copies);
+
+    // Commit pending at a frame end, next frame right after the last beat
+    commit_at_frame_end(config_table[fourth]);
 
     // STATUS write while no commit is pending, and COMMIT with bit 0 clear
     write_expect(ADDRESS_COMMIT, 32'hFFFF_FFFE, KIND_RESPONSE);

@@ -271,6 +271,38 @@ package dwc_reference_pkg;
       return with_geometry(words, width, rows);
     endfunction
 
+    // Scales of 2.4e-4 to 4.8e-4 and small biases keep outputs clear of
+    // saturation, so that a zero point or coefficient taken from the wrong
+    // configuration changes every byte. Every coefficient and the zero point
+    // differ from the previous configuration.
+    static function automatic config_words_t moderate_config(config_words_t previous, int stride,
+                                                             int dilation, int width, int rows);
+      config_words_t words;
+      int weight;
+      int bias;
+      int shift;
+      int multiplier;
+      int zero_point;
+      words = '0;
+      for (int channel = 0; channel < 8; channel++) begin
+        for (int tap = 0; tap < 9; tap++) begin
+          do weight = random_range(-128, 127);
+          while (weight == weight_of(previous, channel, tap));
+          words = with_weight(words, channel, tap, weight);
+        end
+        do bias = random_range(-40000, 40000);
+        while (bias == bias_of(previous, channel));
+        shift = 24 + (shift_of(previous, channel) + random_range(1, 3)) % 4;
+        do multiplier = random_range((1 << shift) / 4200, (1 << shift) / 2100);
+        while (multiplier == multiplier_of(previous, channel));
+        words = with_bias(words, channel, bias);
+        words = with_scale(words, channel, multiplier, shift);
+      end
+      zero_point = (zero_point_of(previous) >= 0) ? random_range(-40, -24) : random_range(24, 40);
+      words = with_mode(words, stride, dilation, zero_point);
+      return with_geometry(words, width, rows);
+    endfunction
+
   endclass
 
 endpackage
