@@ -20,7 +20,9 @@ estimate_parasitics -placement
 buffer_ports -buffer_cell $port_buffer
 
 # Later repairs would move a port's loads back onto the port net, so the
-# nets between the data input ports and their buffers are kept as they are
+# net between an input port and the buffer that it got is kept as it is.
+# Inputs that case analysis holds (the scan controls) get no port buffer
+# and stay free for repair, and the clock ports are left to the tree.
 set clock_sources {}
 foreach clock [all_clocks] {
   foreach source [get_property $clock sources] {
@@ -29,7 +31,11 @@ foreach clock [all_clocks] {
 }
 foreach bterm [[ord::get_db_block] getBTerms] {
   set net [$bterm getNet]
-  if {[$bterm getIoType] eq "INPUT" && [$bterm getName] ni $clock_sources && $net ne "NULL"} {
+  if {[$bterm getIoType] ne "INPUT" || [$bterm getName] in $clock_sources || $net eq "NULL"} {
+    continue
+  }
+  set loads [$net getITerms]
+  if {[llength $loads] == 1 && [string match $port_buffer [[[lindex $loads 0] getInst] getMaster] getName]]} {
     $net setDoNotTouch 1
   }
 }
