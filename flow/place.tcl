@@ -35,7 +35,11 @@ foreach bterm [[ord::get_db_block] getBTerms] {
     continue
   }
   set loads [$net getITerms]
-  if {[llength $loads] == 1 && [string match $port_buffer [[[lindex $loads 0] getInst] getMaster] getName]]} {
+  if {[llength $loads] != 1} {
+    continue
+  }
+  set load_master [[[lindex $loads 0] getInst] getMaster]
+  if {[string match $port_buffer [$load_master getName]]} {
     $net setDoNotTouch 1
   }
 }
