@@ -141,10 +141,11 @@ set scan_band_height       4.32
 # ----------------------------------------------------------------------------
 # Placement
 # ----------------------------------------------------------------------------
-# The lanes' tap selection packs one or two gcells in lane 3 beyond what
-# detailed routing can fill at a target density of 0.65, so the placer
-# spreads the cells nearly to the block's own utilization.
-set place_density          0.60
+# The lanes' tap selection packs one or two gcells in the lanes beyond
+# what detailed routing can fill at a target density of 0.65, and at 0.60
+# one edge on M2, M4 or M6 still overflowed as the placement moved, so the
+# placer spreads the cells to the block's own utilization of about 58%.
+set place_density          0.58
 set place_seed             3
 set port_buffer            BUFx4_ASAP7_75t_L
 
