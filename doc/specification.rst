@@ -531,7 +531,23 @@ The outline is four times as wide as it is tall. The core area is the
 synthesized area of cells and macros divided by the starting utilization
 of 54%, so the core height is the square root of a quarter of that area
 and the width four times the height, both rounded up to the row and track
-grid. The outline is fixed at RTL freeze.
+grid. The outline is fixed at RTL freeze (section 13).
+
+The following table gives the derivation at freeze.
+
+=================================  ====================================
+Quantity                           Value
+=================================  ====================================
+Cells, synthesized                 3,879 um2
+SRAMs (10 x 16.72 x 42.0 um)       7,022 um2
+Sum at 54%                         20,187 um2
+Core height, sqrt(20,187 / 4)      71.04 um, rounded up to 264 rows of
+                                   0.27 um: 71.28 um
+Core width, 4 x 71.28              285.12 um (a multiple of the 0.054 um
+                                   site)
+Core area, utilization             20,323 um2, 53.6%
+Die, 1.08 um margin on each side   287.28 x 73.44 um, 21,098 um2
+=================================  ====================================
 
 11.2 Placement of units
 -----------------------
@@ -546,6 +562,18 @@ lanes fill the south band side by side, and the output buffer and the
 output pins sit at the centre of the south edge. The ring node, the staging
 registers and the clock, reset and scan entry sit at the west end, with
 all their pins on the west edge.
+
+As built, the SRAM pairs, the input pins and the lanes in the south band
+follow this plan, with the lanes placed in the order 3, 2, 0, 1 from west
+to east by the placer. Only the ring's port registers and reset
+synchronizer are held at the west end. The staging registers sit with the
+active configuration among the lanes, because the 979 staging bits are
+copied into active registers that drive every lane, and holding them at
+the west end added 56% of wire length and overflowed global routing. The
+output buffer was left where the placer put it, at the east end beside
+lane 1's requantizer: holding it at the south centre cost 562 ps of setup
+slack at placement. Its port registers then reach the south-centre pins
+over about 130 um, within the output budget.
 
 11.3 Power
 ----------
@@ -562,3 +590,14 @@ are at most 25% of all cells.
 The lane count follows from trial synthesis: four lanes as planned, two if
 trial synthesis runs high (two lanes are excluded by section 5.2), eight
 if it lands under half of the estimate of about 50,000 placed cells.
+Trial synthesis of the four-lane engine gave 26,146 cells (run 001),
+above half of the estimate, so ``LANES`` is 4. The routed engine has
+about 29,400 placed cells.
+
+13. RTL freeze
+==============
+
+The RTL is frozen at the commit that holds this section, with four lanes,
+and the outline of section 11.1 is fixed with it. A later change of the
+RTL needs a reason from a report, a review or a failing test, and is
+recorded with that reason in runs/.

@@ -183,7 +183,9 @@ module channel_lane
   // Product stage
   // --------------------------------------------------------------------------
 
-  logic signed [PRODUCT_BITS-1:0] products [TAPS];
+  // Packed, so that the product registers keep the same bit names in the
+  // RTL and in the netlist for the register-by-register comparison
+  logic [TAPS-1:0][PRODUCT_BITS-1:0] products;
 
   always_comb begin
     for (int tap = 0; tap < TAPS; tap++) begin
@@ -195,7 +197,7 @@ module channel_lane
   logic                           prod_valid;
   logic [HALF_BITS-1:0]           prod_half;
   logic signed [BIAS_BITS-1:0]    prod_bias;
-  logic signed [PRODUCT_BITS-1:0] prod_products [TAPS];
+  logic [TAPS-1:0][PRODUCT_BITS-1:0] prod_products;
 
   clock_gate u_prod_gate (
     .clk         (clk),
@@ -227,7 +229,7 @@ module channel_lane
   always_comb begin
     total = SUM_BITS'(prod_bias);
     for (int tap = 0; tap < TAPS; tap++) begin
-      total = total + SUM_BITS'(prod_products[tap]);
+      total = total + SUM_BITS'($signed(prod_products[tap]));
     end
   end
 
