@@ -63,8 +63,10 @@ R9   high      Requantizer split over rq1 and rq2 leaves each   rq1 is the whole
                by 60 ps: a spread near 500 ps.                  the carry-propagate add and shift, out the       layouts
                                                                 zero point and saturation.
 R10  medium    16 core and 2 ring chains: ring chains about     Chains shared between the domains in             scan shift script, floorplan
-               545 flops against 256, each load 1.9 times       proportion to their flop counts, all within      and scan check in CI
-               longer than balanced.                            10% of the longest.
+               545 flops against 256, each load 1.9 times       proportion to their flop counts, 15 and 3 as     and scan check in CI
+               longer than balanced.                            built. With 4,566 and 1,040 scan flops no split
+                                                                of 18 chains comes within 10%: 304 to 347
+                                                                flops, 14.1%, listed as open.
 ===  ========  ===============================================  ===============================================  ===========================
 
 The second reading found the following cases.

@@ -44,16 +44,16 @@ For every output pixel and every channel c the engine computes::
 
 with these operands.
 
-==========  =====================  =========================================
-Operand     Type                   Scope
-==========  =====================  =========================================
-x           signed 8 bits          input pixel, one byte per channel
-W[c][t]     signed 8 bits          weight of tap t = 3i+j, per channel
-B[c]        signed 24 bits         bias, per channel
-M[c]        unsigned 16 bits       multiplier, per channel
-S[c]        unsigned 6 bits        right shift, per channel
-Z           signed 8 bits          output zero point, per engine
-==========  =====================  =========================================
+=======  ================  ===================================
+Operand  Type              Scope
+=======  ================  ===================================
+x        signed 8 bits     input pixel, one byte per channel
+W[c][t]  signed 8 bits     weight of tap t = 3i+j, per channel
+B[c]     signed 24 bits    bias, per channel
+M[c]     unsigned 16 bits  multiplier, per channel
+S[c]     unsigned 6 bits   right shift, per channel
+Z        signed 8 bits     output zero point, per engine
+=======  ================  ===================================
 
 The sum needs 25 signed bits and never overflows them. The product
 sum * M[c] needs 41 signed bits. ``round`` rounds to the nearest integer
@@ -90,23 +90,23 @@ did (section 7).
 Data flow from the north edge to the south edge. The following table lists
 the units, one module per file.
 
-==================  =========  ===================================================
-Module              Instances  Function
-==================  =========  ===================================================
-``stream_ingress``  1          Input register at the port, ready, zero pixels
-``sequencer``       1          Position counter, frame checks, slot schedule
-``row_memory``      1          Ten ``row_sram`` as five row slots by two phases
-``window_crossbar`` 1          Rotates slots onto kernel rows, holds the window
-``channel_lane``    LANES      Tap select, mask, nine products, adder tree, bias
-``requantizer``     LANES      Scale, rounding shift, zero point, saturation
-``output_buffer``   1          Beat assembly, reservations, output register
-``ring_node``       1          Ring packet stage, staging registers, status
-``config_active``   1          Active configuration, commit and status crossings
-``row_sram``        10         Wrapper of one ``fakeram_256x64``
-``clock_gate``      many       Wrapper of the kit's integrated clock gate
-``bit_sync``        several    Two-flop synchronizer
-``reset_sync``      2          Reset synchronizer with scan bypass
-==================  =========  ===================================================
+===================  =========  =================================================
+Module               Instances  Function
+===================  =========  =================================================
+``stream_ingress``   1          Input register at the port, ready, zero pixels
+``sequencer``        1          Position counter, frame checks, slot schedule
+``row_memory``       1          Ten ``row_sram`` as five row slots by two phases
+``window_crossbar``  1          Rotates slots onto kernel rows, holds the window
+``channel_lane``     LANES      Tap select, mask, nine products, adder tree, bias
+``requantizer``      LANES      Scale, rounding shift, zero point, saturation
+``output_buffer``    1          Beat assembly, reservations, output register
+``ring_node``        1          Ring packet stage, staging registers, status
+``config_active``    1          Active configuration, commit and status crossings
+``row_sram``         10         Wrapper of one ``fakeram_256x64``
+``clock_gate``       many       Wrapper of the kit's integrated clock gate
+``bit_sync``         several    Two-flop synchronizer
+``reset_sync``       5          Reset synchronizer with scan bypass
+===================  =========  =================================================
 
 3.1 Slots and lanes
 -------------------
@@ -161,17 +161,17 @@ P, and section III-A).
 Each row r of a frame (0 <= r < R + d) is processed as a sequence of
 slots. The slot kinds follow from the row and column.
 
-==============  ======================  ==========================================  =================
-Kind            Where                   Memory and window                           Output
-==============  ======================  ==========================================  =================
-WRITE_ONLY      r < d, x < W            pixel written, no read, no window shift     none
-FULL            d <= r < R, x < W       pixel written, rows a-d and a-2d read,      (r-d, x-d) if x >= d
-                                        window shifted
-PAD_ROW         R <= r < R+d, x < W     no write, rows a-d and a-2d read,           (r-d, x-d) if x >= d
-                                        window shifted
-PAD_COLUMN      r >= d, after x = W-1   no access, window held                      (r-d, W-1-d+j)
-                j = 1 .. d                                                          if >= 0
-==============  ======================  ==========================================  =================
+==========  =====================  =======================================  ====================
+Kind        Where                  Memory and window                        Output
+==========  =====================  =======================================  ====================
+WRITE_ONLY  r < d, x < W           pixel written, no read, no window shift  none
+FULL        d <= r < R, x < W      pixel written, rows a-d and a-2d read,   (r-d, x-d) if x >= d
+                                   window shifted
+PAD_ROW     R <= r < R+d, x < W    no write, rows a-d and a-2d read,        (r-d, x-d) if x >= d
+                                   window shifted
+PAD_COLUMN  r >= d, after x = W-1  no access, window held                   (r-d, W-1-d+j)
+            j = 1 .. d                                                      if >= 0
+==========  =====================  =======================================  ====================
 
 Rows r < d have no PAD_COLUMN slots and produce no outputs. A PAD_COLUMN
 slot whose output column would be negative (j < d + 1 - W, at widths below
@@ -227,14 +227,14 @@ row is overwritten only after its last read. The following table gives the
 three accesses of a slot in which both frames are active (indices modulo
 5, N is the index of A's first padding row).
 
-=======================  =============  ==========================  ==========
-Access                   Row index      Distinct from the others    Hazard
-=======================  =============  ==========================  ==========
-A's read, kernel row 0   N + p - 2d     b - p + 2d in 2 .. 4        none
-A's read, kernel row 1   N + p - d      b - p + d in 1 .. 2         none
-B's write                N + b          old row read last by row    none
-                                        N + b - 5 + 2d <= N + p - 1
-=======================  =============  ==========================  ==========
+======================  ==========  ===========================  ======
+Access                  Row index   Distinct from the others     Hazard
+======================  ==========  ===========================  ======
+A's read, kernel row 0  N + p - 2d  b - p + 2d in 2 .. 4         none
+A's read, kernel row 1  N + p - d   b - p + d in 1 .. 2          none
+B's write               N + b       old row read last by row     none
+                                    N + b - 5 + 2d <= N + p - 1
+======================  ==========  ===========================  ======
 
 Each frame boundary costs d*d slot times in which no beat can be taken,
 one at d = 1 and four at d = 2. A frame of 16 rows of 512 pixels
@@ -258,24 +258,24 @@ cycle, and the reference model checks it in every cycle of every test.
 The pipeline at four lanes is given below. Edge 0 is the clock edge that
 completes the input handshake of a beat.
 
-====  =========  ================================================================
-Edge  Stage      Registers
-====  =========  ================================================================
-0     ingress    input beat at the port
-1     SRAM       SRAM access, address and data from the ingress register
-2     win        window column (read data through the crossbar, bypass row),
-                 and in each lane the nine taps of half 0 selected from the
-                 window as it stands after this edge
-3     prod       nine products, channel half 0 (taps of half 1 selected)
-4     sum        sum with bias, half 0 (products of half 1)
-5     rq1        product of sum and multiplier in carry-save form, with the
-                 rounding constant as an extra row
-6     rq2        42-bit carry-propagate add and right shift, kept as nine
-                 bits with overflow and sign flags
-7     out        zero point and saturation, bytes 0 to 3 into the buffer
-8     out        bytes 4 to 7 (half 1), beat complete in the output buffer
-9     port       output handshake
-====  =========  ================================================================
+====  =======  ===========================================================
+Edge  Stage    Registers
+====  =======  ===========================================================
+0     ingress  input beat at the port
+1     SRAM     SRAM access, address and data from the ingress register
+2     win      window column (read data through the crossbar, bypass row),
+               and in each lane the nine taps of half 0 selected from the
+               window as it stands after this edge
+3     prod     nine products, channel half 0 (taps of half 1 selected)
+4     sum      sum with bias, half 0 (products of half 1)
+5     rq1      product of sum and multiplier in carry-save form, with the
+               rounding constant as an extra row
+6     rq2      42-bit carry-propagate add and right shift, kept as nine
+               bits with overflow and sign flags
+7     out      zero point and saturation, bytes 0 to 3 into the buffer
+8     out      bytes 4 to 7 (half 1), beat complete in the output buffer
+9     port     output handshake
+====  =======  ===========================================================
 
 The window registers shift only at the start of a slot, and the column
 selects of a slot hold for the whole slot, so the taps of every half can
@@ -298,13 +298,13 @@ right edge (x + d > W - 1) it is the last beat of row y+d, and the output
 leaves j slots later than an interior one, where j (1 to d) is its
 PAD_COLUMN slot.
 
-=====  ==========  ===================  ==============
-Lanes  Interior L  Right edge, d = 2    Bound
-=====  ==========  ===================  ==============
-8      8           10                   13
-4      9           13                   14
-2      11          19                   16 (missed)
-=====  ==========  ===================  ==============
+=====  ==========  =================  ===========
+Lanes  Interior L  Right edge, d = 2  Bound
+=====  ==========  =================  ===========
+8      8           10                 13
+4      9           13                 14
+2      11          19                 16 (missed)
+=====  ==========  =================  ===========
 
 At two lanes a right-edge window at dilation 2 misses the bound, so two
 lanes is not a valid choice for this engine.
@@ -358,17 +358,17 @@ rows against the programmed geometry, and the programmed geometry governs.
 
 Each case below sets a sticky bit in the STATUS register.
 
-=============  ======================================  =======================================
-Bit            Case                                    Action
-=============  ======================================  =======================================
-SHORT_ROW      tlast on a beat before column W-1       row completed with zero pixels
-LONG_ROW       beat at column W-1 without tlast        that beat is kept, later beats dropped
-                                                       up to and including the next tlast
-SHORT_FRAME    tuser beat before the frame's last      current row and missing rows completed
-               row is complete                         with zero pixels, the beat starts the
-                                                       new frame
-STRAY_BEAT     beat without tuser between frames       beat dropped
-=============  ======================================  =======================================
+===========  ==================================  ======================================
+Bit          Case                                Action
+===========  ==================================  ======================================
+SHORT_ROW    tlast on a beat before column W-1   row completed with zero pixels
+LONG_ROW     beat at column W-1 without tlast    that beat is kept, later beats dropped
+                                                 up to and including the next tlast
+SHORT_FRAME  tuser beat before the frame's last  current row and missing rows completed
+             row is complete                     with zero pixels, the beat starts the
+                                                 new frame
+STRAY_BEAT   beat without tuser between frames   beat dropped
+===========  ==================================  ======================================
 
 A frame is complete once its last row's last column is taken. Zero pixels
 are issued at the slot rate without input, while the beat that caused them
@@ -381,9 +381,9 @@ A tuser beat always wins. It ends a long row's dropping, completes an
 unfinished frame and starts the new frame, and is never dropped as an extra
 beat. When cases meet on one beat the bits are set as follows.
 
-=============================================  ==================================
+=============================================  =====================================
 Beat                                           Bits set
-=============================================  ==================================
+=============================================  =====================================
 tuser in a frame, mid-row                      SHORT_FRAME only
 tuser while dropping a long row, frame done    none (LONG_ROW was set before)
 tuser while dropping a long row, rows missing  SHORT_FRAME
@@ -394,7 +394,7 @@ beat at column W-1 without tlast, last row     LONG_ROW; extra beats up to tlast
                                                as stray beats
 beat without tuser after a long row's tlast,   STRAY_BEAT
 frame complete
-=============================================  ==================================
+=============================================  =====================================
 
 8. Configuration
 ================
@@ -458,42 +458,42 @@ clock edges after the port has closed.
 
 The effect of each reset alone is as follows.
 
-==========  ================================================================
-Reset       Effect
-==========  ================================================================
-core        Clears the sequencer, ingress, pipeline, output buffer, active
-            configuration valid flag, acknowledge and sticky status bits.
-            Holds ``s_axis_tready`` and ``m_axis_tvalid`` low. A beat in
-            flight is lost, and the output stream may end mid-frame. A
-            commit that the core has not yet copied survives and is applied
-            once the reset ends. A commit that the core had already copied
-            is lost: the ring may still see the old acknowledge and clear
-            its request. Software therefore checks STATUS.CONFIG_VALID once
-            no commit is pending and commits again if it is 0.
-ring        Drops the packet in the ring stage and holds ``ring_out_valid``
-            low. Clears a pending commit that the core has not taken and a
-            status clear in progress. The core may still take a commit
-            whose request it sampled in the two core cycles before the ring
-            reset reached it. Staging registers keep their values.
-==========  ================================================================
+=====  ===============================================================
+Reset  Effect
+=====  ===============================================================
+core   Clears the sequencer, ingress, pipeline, output buffer, active
+       configuration valid flag, acknowledge and sticky status bits.
+       Holds ``s_axis_tready`` and ``m_axis_tvalid`` low. A beat in
+       flight is lost, and the output stream may end mid-frame. A
+       commit that the core has not yet copied survives and is applied
+       once the reset ends. A commit that the core had already copied
+       is lost: the ring may still see the old acknowledge and clear
+       its request. Software therefore checks STATUS.CONFIG_VALID once
+       no commit is pending and commits again if it is 0.
+ring   Drops the packet in the ring stage and holds ``ring_out_valid``
+       low. Clears a pending commit that the core has not taken and a
+       status clear in progress. The core may still take a commit
+       whose request it sampled in the two core cycles before the ring
+       reset reached it. Staging registers keep their values.
+=====  ===============================================================
 
 9.3 Crossings
 -------------
 
 The following signals cross between the domains.
 
-====================  ===========  ===================================  ======================
-Signal                Direction    Scheme                               Bound
-====================  ===========  ===================================  ======================
-commit request        ring->core   two-flop synchronizer                one core period
-status clear request  ring->core   two-flop synchronizer                one core period
-staging registers     ring->core   held stable while the request is     one core period
-                                   high, copied by the core
-commit acknowledge    core->ring   two-flop synchronizer                one core period
-status clear echo     core->ring   two-flop synchronizer                one core period
-status bits           core->ring   two-flop synchronizer per bit        one core period
-                                   (independent sticky levels)
-====================  ===========  ===================================  ======================
+====================  ==========  ================================  ===============
+Signal                Direction   Scheme                            Bound
+====================  ==========  ================================  ===============
+commit request        ring->core  two-flop synchronizer             one core period
+status clear request  ring->core  two-flop synchronizer             one core period
+staging registers     ring->core  held stable while the request is  one core period
+                                  high, copied by the core
+commit acknowledge    core->ring  two-flop synchronizer             one core period
+status clear echo     core->ring  two-flop synchronizer             one core period
+status bits           core->ring  two-flop synchronizer per bit     one core period
+                                  (independent sticky levels)
+====================  ==========  ================================  ===============
 
 Every crossing path is bounded by ``set_max_delay -ignore_clock_latency``
 of one core period with its hold check removed. No clock groups or full
@@ -535,19 +535,19 @@ grid. The outline is fixed at RTL freeze (section 13).
 
 The following table gives the derivation at freeze.
 
-=================================  ====================================
-Quantity                           Value
-=================================  ====================================
-Cells, synthesized                 3,879 um2
-SRAMs (10 x 16.72 x 42.0 um)       7,022 um2
-Sum at 54%                         20,187 um2
-Core height, sqrt(20,187 / 4)      71.04 um, rounded up to 264 rows of
-                                   0.27 um: 71.28 um
-Core width, 4 x 71.28              285.12 um (a multiple of the 0.054 um
-                                   site)
-Core area, utilization             20,323 um2, 53.6%
-Die, 1.08 um margin on each side   287.28 x 73.44 um, 21,098 um2
-=================================  ====================================
+================================  =====================================
+Quantity                          Value
+================================  =====================================
+Cells, synthesized                3,879 um2
+SRAMs (10 x 16.72 x 42.0 um)      7,022 um2
+Sum at 54%                        20,187 um2
+Core height, sqrt(20,187 / 4)     71.04 um, rounded up to 264 rows of
+                                  0.27 um: 71.28 um
+Core width, 4 x 71.28             285.12 um (a multiple of the 0.054 um
+                                  site)
+Core area, utilization            20,323 um2, 53.6%
+Die, 1.08 um margin on each side  287.28 x 73.44 um, 21,098 um2
+================================  =====================================
 
 11.2 Placement of units
 -----------------------

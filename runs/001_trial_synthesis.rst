@@ -22,12 +22,12 @@ The following table gives the synthesized figures. The four-lane row is
 ``make synth`` on the RTL of commit 7576ff8; the eight-lane row is the same
 RTL with ``LANES = 8`` in a scratch copy of the package.
 
-=====  ======  ===============  =========  =========  =====  ================
+=====  ======  ================  =========  =========  =====  ================
 Lanes  Cells   No buffer or tie  Registers  Area, um2  SLVT   Worst core slack
-=====  ======  ===============  =========  =========  =====  ================
-4      26,146  26,126           5,236      3,828      11.2%  -56 ps, ideal
-8      41,319  not counted      7,050      5,326      -      not timed
-=====  ======  ===============  =========  =========  =====  ================
+=====  ======  ================  =========  =========  =====  ================
+4      26,146  26,126            5,236      3,828      11.2%  -56 ps, ideal
+8      41,319  not counted       7,050      5,326      -      not timed
+=====  ======  ================  =========  =========  =====  ================
 
 The SRAMs add 6,880 um2 in both cases.
 
