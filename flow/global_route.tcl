@@ -18,8 +18,10 @@ dict for {layer adjustment} $layer_adjustments {
 }
 
 # The router's final congestion table is read back from its log. A run
-# without that table counts as a failure, as does any overflow.
-proc route_globally {pass} {
+# without that table counts as a failure, as does any overflow in the pass
+# that detailed routing starts from. The first pass only guides the repair,
+# which moves cells again, so its overflow is reported and not judged.
+proc route_globally {pass {judged 1}} {
   set log [file join $::report_dir global_route_$pass.log]
   file delete $log
   tee -quiet -file $log [list global_route -verbose -congestion_iterations $::congestion_iterations]
@@ -36,7 +38,7 @@ proc route_globally {pass} {
     error "global_route: no wire length in $log"
   }
   puts "global_route: $pass pass, overflow $overflow, usage $usage %, wire length $wire_length um"
-  if {$overflow > 0} {
+  if {$overflow > 0 && $judged} {
     error "global_route: $overflow gcell edges overflow after the $pass pass"
   }
   return [list $overflow $wire_length]
@@ -45,7 +47,7 @@ proc route_globally {pass} {
 # ----------------------------------------------------------------------------
 # First routes and repair
 # ----------------------------------------------------------------------------
-route_globally first
+route_globally first 0
 estimate_parasitics -global_routing
 report_stage global_route/before_repair $timing_corners
 

@@ -107,7 +107,10 @@ set pin_layer_vertical     M5
 # ----------------------------------------------------------------------------
 set rail_width             0.018
 set m5_strap               {width 0.216 spacing 0.072 pitch 2.160 offset 0.300}
-set m6_strap               {width 0.288 spacing 0.096 pitch 5.400 offset 0.513}
+# M6 runs with the block's long east-west nets and was the layer that
+# overflowed in the lanes, while the grid dropped well under its limit, so
+# its straps stand 10.8 um apart
+set m6_strap               {width 0.288 spacing 0.096 pitch 10.800 offset 0.513}
 set sram_m5_strap          {width 0.120 spacing 0.072 pitch 2.160 offset 0.540}
 set m7_strap               {width 0.544 spacing 0.544 pitch 10.000 offset 2.000}
 set m8_strap               {width 1.600 spacing 1.600 pitch 16.000 offset 4.000}
@@ -127,7 +130,9 @@ set scan_swap_masters      {DFFHQNx* DFFHQx*}
 set scan_keep_masters      {DFFASRHQNx*}
 set scan_inverter          INVx1_ASAP7_75t_R
 set scan_buffer            BUFx2_ASAP7_75t_R
-set scan_tree_buffer       BUFx4f_ASAP7_75t_R
+# BUFx6f, since a BUFx4f leaf left a clock gate's test enable at 356 ps of
+# slew against the 320 ps limit, and no repair times this constant net
+set scan_tree_buffer       BUFx6f_ASAP7_75t_R
 set scan_tree_fanout       24
 
 # Chains are numbered in this order, core_clk from scan_in[0] on, as the
@@ -177,7 +182,9 @@ set clock_gate_masters     {ICG*}
 # Hold is repaired to 10 ps of slack, on top of the 8 ps uncertainty.
 # Placement estimates miss the extracted wires by a few ps, and the block's
 # hold reads 4 to 6 ps worse when it is timed flat inside the NPU.
-set setup_margin           0
+# The timing repairs aim at 30 ps of setup slack, so that the stages that
+# bind the clock sit near the others and the stage spread keeps its limit
+set setup_margin           30
 set hold_margin            10
 
 # ----------------------------------------------------------------------------
