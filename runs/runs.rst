@@ -1,0 +1,30 @@
+.. ============================================================================
+.. runs.rst
+.. Table of the runs that decided something
+.. ============================================================================
+
+====
+Runs
+====
+
+Each run below has a record in this folder under its number. Slacks are
+SS setup and the worst hold in ps, by the flow's own timing unless the
+stage says sign-off; overflow counts global-route edges, DRC the router's
+violations. The picture layout.png is written by ``make picture``
+(flow/picture.tcl) from the routed DEF of the last run and copied here.
+
+===  =======  ===================  ========  =======  =======  ========  ===  ===========================
+Run  Commit   Stage                WNS       TNS      Hold     Overflow  DRC  Area
+===  =======  ===================  ========  =======  =======  ========  ===  ===========================
+001  7576ff8  synthesis            -56       -        -        -         -    3,828 um2 cells, 26,146 cells
+002  7576ff8  placement            -80.4     -2,528   +27.5    0         -    57.0%, 28,288 cells
+003  80e4a94  placement            -0.5      -0.5     +29.9    -         -    27,631 cells
+004  d2a7401  routed, sign-off     +14.2     0        +6.2     0         0    57.8%, 29,565 cells
+005  dc197db  routed               +16.2     0        +9.9     0         0    58.0%, 29,186 cells
+006  b5856ae  routed, sign-off     +31.3     0        +7.6     0         0    58.2%, 29,603 cells
+007  4d52748  routed, sign-off     +56.0     0        +9.0     0         0    58.4%, 30,121 cells
+===  =======  ===================  ========  =======  =======  ========  ===  ===========================
+
+Run 004 timed the netlist synthesized before run 003. Run 005 is the
+routed layout after the reset retiming and the crossing fixes; its own
+sign-off groups were not run whole.
