@@ -95,5 +95,18 @@ that miss stands in signoff/pending.
 The SRAM has only a typical view, so its paths are estimates. The kit has
 no SRAM layout, so the GDS holds the SRAM as an empty cell. The stage
 spread varied between 85 and 146 ps over the runs of this session with
-small changes of the placement, so its margin is thin. This run was made
-on the build folder kept through the session, not from a clean checkout.
+small changes of the placement, so its margin is thin.
+
+5. Clean rebuild
+================
+
+``make signoff`` on a fresh clone of commit 6c0c0e5 with an empty build
+folder, outside the project's shared folder (so the lock check had nothing
+to compare), rebuilt the routed DEF byte for byte equal to this run's and
+ended in 12 min 58 s with::
+
+    SIGNOFF PASS dwc_engine: 28 passed; not applicable: lock, frozen,
+    antenna, rebuilt, levels, faults
+    PASS: stage spread 121.7 ps (limit 140 ps)
+    OPEN chain balance: longest chain 17 (347 flops) is 14.1 % longer
+    than chain 0 (304 flops), limit 10 %, listed in signoff/pending
