@@ -11,7 +11,9 @@ Each run below has a record in this folder under its number. Slacks are
 SS setup and the worst hold in ps, by the flow's own timing unless the
 stage says sign-off; overflow counts global-route edges, DRC the router's
 violations. The picture layout.png is written by ``make picture``
-(flow/picture.tcl) from the routed DEF of the last run and copied here.
+(flow/picture.tcl) from the routed DEF of the last run and copied here, and
+signoff.csv holds the main figures that ``signoff run --record`` wrote in
+run 007, against which every later sign-off run is compared.
 
 ===  =======  ===================  ========  =======  =======  ========  ===  ===========================
 Run  Commit   Stage                WNS       TNS      Hold     Overflow  DRC  Area
