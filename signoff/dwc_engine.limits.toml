@@ -94,3 +94,10 @@ min = 0.999
 figure = "latency_over_lane_bound"
 value = "bench_max_latency_cycles - 8 / bench_lanes"
 max = 12
+
+# Outline fixed at RTL freeze from the 54% starting utilization: core
+# 285.12 x 71.28 um inside a die of 287.28 x 73.44 um (4:1), 21,098 um2.
+[[goal]]
+figure = "die_area_um2"
+min = 20900
+max = 21100
