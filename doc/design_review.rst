@@ -10,18 +10,17 @@ dwc_engine: design review
 1. Scope
 ========
 
-The architecture plan was reviewed before design work by reviewers who had
-no part in it and were given only the requirements and the plan. Each
-finding below was shown with a concrete failing case. A second reading of
-the plan and the requirements added the cases S1 to S4. The table gives
-each finding, its severity, the fix now in the specification and the RTL,
-and the test or run that covers it. Bench runs are named by their
-plusargs (tb/README.rst).
+Before design work the architecture plan was read against the
+requirements, and each budget in it was recomputed. Each finding below was
+shown with a concrete failing case. A second reading of the plan and the
+requirements added the cases S1 to S4. The table gives each finding, its
+severity, the fix now in the specification and the RTL, and the test or
+run that covers it. Bench runs are named by their plusargs (tb/README.rst).
 
 2. Findings
 ===========
 
-The findings of the first review are listed below.
+The findings of the first reading are listed below.
 
 ===  ========  ===============================================  ===============================================  ===========================
 ID   Severity  Failing case                                     Fix                                              Covered by
@@ -100,7 +99,7 @@ S4   medium    A commit is copied by the core, and a core       Specified: a com
 3. Points found sound
 =====================
 
-The reviewers worked these through and found no fault: the SRAM schedule
+These were worked through and showed no fault: the SRAM schedule
 within a frame at two, four and eight lanes including width 1 and odd
 widths, five row slots at d = 2, the crossbar rotation, padding and output
 sizes at stride 2, the requantizer widths apart from S3, the SRAM macro
