@@ -66,16 +66,19 @@ set_output_delay {*}$core_outside -min 0   $stream_outputs
 # ----------------------------------------------------------------------------
 # Scan ports
 # ----------------------------------------------------------------------------
-# Each chain shifts in one clock domain: chains 0 to 14 in core_clk and
-# chains 15 to 17 in ring_clk. Scan stitching must keep this order. Scan
-# enable and scan mode are held by case analysis and need no delay.
-set core_chains {0 1 2 3 4 5 6 7 8 9 10 11 12 13 14}
-set ring_chains {15 16 17}
+# Chains 0 to 13 shift in core_clk and chains 15 to 17 in ring_clk. Chain 14
+# starts in core_clk and passes into ring_clk through its lockup latch, so
+# its input belongs to core_clk and its output to ring_clk. Scan enable and
+# scan mode are held by case analysis and need no delay.
+set core_in_chains  {0 1 2 3 4 5 6 7 8 9 10 11 12 13 14}
+set core_out_chains {0 1 2 3 4 5 6 7 8 9 10 11 12 13}
+set ring_in_chains  {15 16 17}
+set ring_out_chains {14 15 16 17}
 
-set core_scan_in  [get_ports [lmap chain $core_chains {format scan_in\[%d\] $chain}]]
-set core_scan_out [get_ports [lmap chain $core_chains {format scan_out\[%d\] $chain}]]
-set ring_scan_in  [get_ports [lmap chain $ring_chains {format scan_in\[%d\] $chain}]]
-set ring_scan_out [get_ports [lmap chain $ring_chains {format scan_out\[%d\] $chain}]]
+set core_scan_in  [get_ports [lmap chain $core_in_chains {format scan_in\[%d\] $chain}]]
+set core_scan_out [get_ports [lmap chain $core_out_chains {format scan_out\[%d\] $chain}]]
+set ring_scan_in  [get_ports [lmap chain $ring_in_chains {format scan_in\[%d\] $chain}]]
+set ring_scan_out [get_ports [lmap chain $ring_out_chains {format scan_out\[%d\] $chain}]]
 
 set_input_delay  {*}$core_outside -max 425 $core_scan_in
 set_input_delay  {*}$core_outside -min 0   $core_scan_in
@@ -86,6 +89,16 @@ set_input_delay  {*}$ring_outside -max 425 $ring_scan_in
 set_input_delay  {*}$ring_outside -min 0   $ring_scan_in
 set_output_delay {*}$ring_outside -max 380 $ring_scan_out
 set_output_delay {*}$ring_outside -min 0   $ring_scan_out
+
+# The lockup latch of chain 14 exists once the chains are stitched
+set lockup_outputs [get_pins -quiet scan_lockup_*/Q]
+if {[llength $lockup_outputs] > 0} {
+    # The latch feeds only the scan input of a ring_clk flop, which is never
+    # selected while scan_en is 0, so the path is bounded like the other
+    # crossings and its hold check is removed
+    set_max_delay 943 -ignore_clock_latency -through $lockup_outputs -to [get_clocks ring_clk]
+    set_false_path -hold -through $lockup_outputs -to [get_clocks ring_clk]
+}
 
 # ----------------------------------------------------------------------------
 # Resets

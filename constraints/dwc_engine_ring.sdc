@@ -19,6 +19,11 @@ set_output_delay {*}$ring_outside -min 0    $ring_outputs
 # ----------------------------------------------------------------------------
 # The two clocks are asynchronous. Each crossing below is held to one core
 # period without clock latency, and its hold check is removed.
+#
+# Scan test drives both clocks from one test clock, and these bounds stay.
+# A capture across them depends on the skew between two separate clock
+# trees, so test patterns must take the first synchronizer stages and the
+# active configuration as unknown after a capture.
 set core_stages    [get_pins -hierarchical *u_config_active*first_stage*/D]
 set ring_stages    [get_pins -hierarchical *u_ring_node*first_stage*/D]
 set staging_starts [get_pins -hierarchical *u_ring_node*staging_*/CLK]

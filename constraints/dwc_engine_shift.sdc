@@ -7,8 +7,11 @@
 # Clocks
 # ----------------------------------------------------------------------------
 # Times in ps, loads in fF
-create_clock -name core_clk -period 10000 [get_ports core_clk]
-create_clock -name ring_clk -period 10000 [get_ports ring_clk]
+# The tester drives both clock ports from one test clock, so the two clocks
+# share period and waveform and are timed together. This times the lockup
+# crossing of the mixed chain like any other path.
+create_clock -name core_clk -period 10000 -waveform {0 5000} [get_ports core_clk]
+create_clock -name ring_clk -period 10000 -waveform {0 5000} [get_ports ring_clk]
 
 set_clock_uncertainty -setup 28 [all_clocks]
 set_clock_uncertainty -hold  8  [all_clocks]
@@ -20,8 +23,9 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 # ----------------------------------------------------------------------------
 # Mode
 # ----------------------------------------------------------------------------
-# Scan shift: chains shift and the reset synchronizers are bypassed
-set_case_analysis 1 [get_ports {scan_en scan_mode}]
+# Scan test with the reset synchronizers bypassed. scan_en is left free, so
+# that its tree, the shift and the capture are timed together.
+set_case_analysis 1 [get_ports scan_mode]
 
 # ----------------------------------------------------------------------------
 # On-chip variation
@@ -62,16 +66,18 @@ set_output_delay {*}$core_outside -min 0    $stream_outputs
 # ----------------------------------------------------------------------------
 # Scan ports
 # ----------------------------------------------------------------------------
-# Each chain shifts in one clock domain: chains 0 to 14 in core_clk and
-# chains 15 to 17 in ring_clk. Scan stitching must keep this order. Scan
-# enable and scan mode are held by case analysis and need no delay.
-set core_chains {0 1 2 3 4 5 6 7 8 9 10 11 12 13 14}
-set ring_chains {15 16 17}
+# Chains 0 to 13 shift in core_clk and chains 15 to 17 in ring_clk. Chain 14
+# starts in core_clk and passes into ring_clk through its lockup latch, so
+# its input belongs to core_clk and its output to ring_clk.
+set core_in_chains  {0 1 2 3 4 5 6 7 8 9 10 11 12 13 14}
+set core_out_chains {0 1 2 3 4 5 6 7 8 9 10 11 12 13}
+set ring_in_chains  {15 16 17}
+set ring_out_chains {14 15 16 17}
 
-set core_scan_in  [get_ports [lmap chain $core_chains {format scan_in\[%d\] $chain}]]
-set core_scan_out [get_ports [lmap chain $core_chains {format scan_out\[%d\] $chain}]]
-set ring_scan_in  [get_ports [lmap chain $ring_chains {format scan_in\[%d\] $chain}]]
-set ring_scan_out [get_ports [lmap chain $ring_chains {format scan_out\[%d\] $chain}]]
+set core_scan_in  [get_ports [lmap chain $core_in_chains {format scan_in\[%d\] $chain}]]
+set core_scan_out [get_ports [lmap chain $core_out_chains {format scan_out\[%d\] $chain}]]
+set ring_scan_in  [get_ports [lmap chain $ring_in_chains {format scan_in\[%d\] $chain}]]
+set ring_scan_out [get_ports [lmap chain $ring_out_chains {format scan_out\[%d\] $chain}]]
 
 set_input_delay  {*}$core_outside -max 4500 $core_scan_in
 set_input_delay  {*}$core_outside -min 0    $core_scan_in
@@ -82,6 +88,10 @@ set_input_delay  {*}$ring_outside -max 4500 $ring_scan_in
 set_input_delay  {*}$ring_outside -min 0    $ring_scan_in
 set_output_delay {*}$ring_outside -max 4500 $ring_scan_out
 set_output_delay {*}$ring_outside -min 0    $ring_scan_out
+
+# scan_en reaches both domains, which share the test clock
+set_input_delay  {*}$core_outside -max 4500 [get_ports scan_en]
+set_input_delay  {*}$core_outside -min 0    [get_ports scan_en]
 
 # ----------------------------------------------------------------------------
 # Resets

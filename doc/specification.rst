@@ -512,14 +512,64 @@ read its old value for up to four ring cycles after the write.
 The design is fully scanned with 18 chains shifted at 100 MHz with
 ``scan_en`` high and ``scan_mode`` high. Flops are replaced by the kit's
 scan flop ``SDFHx1_ASAP7_75t_R`` after the floorplan and stitched by
-location after the first global placement. Each chain stays in one clock
-domain. The chains are shared between ``core_clk`` and ``ring_clk`` in
-proportion to their flop counts, no chain is more than 10% longer than
-another, and no chain ends on a synchronizer's first stage. The five
-reset synchronizers have asynchronous flops and are not scanned. Clock gates are
-the kit's ``ICGx1_ASAP7_75t_R`` behind the ``clock_gate`` wrapper, with
-their test enable on ``scan_en``. In RTL the scan outputs are tied low and
-the scan inputs are unused until the chains are stitched.
+location after the first global placement. The five reset synchronizers
+have asynchronous flops and are not scanned. Clock gates are the kit's
+``ICGx1_ASAP7_75t_R`` behind the ``clock_gate`` wrapper, with their test
+enable on ``scan_en``. In RTL the scan outputs are tied low and the scan
+inputs are unused until the chains are stitched.
+
+10.1 Chains
+-----------
+
+The scan flops of both domains are taken as one sequence, ``core_clk``
+first, and cut into 18 chains of equal length, so that no chain is more
+than 10% longer than another. The chain that holds the last ``core_clk``
+flops and the first ``ring_clk`` flops passes between the domains through
+a lockup latch. Each domain is ordered along x so that the two meet near
+the west end, where the latch is placed. No chain ends on a
+synchronizer's first stage.
+
+The following table gives the chains at four lanes (4,566 ``core_clk`` and
+1,040 ``ring_clk`` flops).
+
+=========  =================  ==================  ===============================
+Chains     ``scan_in`` clock  ``scan_out`` clock  Flops a chain
+=========  =================  ==================  ===============================
+0 to 13    ``core_clk``       ``core_clk``        311 or 312
+14         ``core_clk``       ``ring_clk``        311 (206 ``core_clk``, then
+                                                  105 ``ring_clk``)
+15 to 17   ``ring_clk``       ``ring_clk``        311 or 312
+=========  =================  ==================  ===============================
+
+The lockup latch of chain 14 (``scan_lockup_14_1``, a
+``DLLx1_ASAP7_75t_R``) is clocked by the clock of the last ``core_clk``
+flop before it and is open while that clock is low. A bit launched at a
+rising edge passes the latch at the falling edge and is taken by the first
+``ring_clk`` flop at the next rising edge, so the latch adds no shift
+cycle and the crossing has half a period of hold margin. The latch is the
+only latch in the design.
+
+10.2 Scan timing
+----------------
+
+In scan test both clock ports are driven from one test clock of 10 ns.
+``core_clk`` and ``ring_clk`` then have the same waveform and are timed
+together, which covers the lockup crossing like any other path.
+``scan_mode`` is held high by case analysis. ``scan_en`` is left free and
+timed as an input against the test clock with the mode's port budget of 0
+to 4.5 ns, so the shift paths, the capture paths and the ``scan_en`` tree
+to every scan flop's SE pin and every clock gate's test enable are all
+timed at 100 MHz.
+
+The crossings of section 9.3 keep their bound of one core period without
+a hold check in scan test as well. A capture across them depends on the
+skew between two separate clock trees, so test patterns must take the
+first synchronizer stages and the active configuration as unknown after a
+capture.
+
+In functional mode ``scan_en`` and ``scan_mode`` are held low. The lockup
+latch then feeds only a scan input that is not selected, and its path into
+``ring_clk`` is bounded like the crossings of section 9.3.
 
 11. Floorplan and clocking
 ==========================

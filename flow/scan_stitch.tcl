@@ -47,8 +47,26 @@ proc clock_root {iterm} {
   error "scan_stitch: clock of [[$iterm getInst] getName] does not reach a port"
 }
 
+# ----------------------------------------------------------------------------
+# Chain domains
+# ----------------------------------------------------------------------------
+# The setting lists the chains in port order, each with the domains that it
+# shifts through. The domains are taken in the order that they first appear.
+set chain_domains {}
+set domain_order {}
+foreach {clocks count} $scan_chains {
+  for {set chain 0} {$chain < $count} {incr chain} {
+    lappend chain_domains $clocks
+  }
+  foreach domain $clocks {
+    if {$domain ni $domain_order} {
+      lappend domain_order $domain
+    }
+  }
+}
+
 set domains [dict create]
-foreach domain [dict keys $scan_chains] {
+foreach domain $domain_order {
   dict set domains $domain {}
 }
 foreach inst [$block getInsts] {
@@ -64,51 +82,54 @@ foreach inst [$block getInsts] {
 }
 
 # ----------------------------------------------------------------------------
-# Chain balance
+# Chain split
 # ----------------------------------------------------------------------------
-# The split of chains between the domains is fixed by the scan port
-# constraints. The balance that it gives is printed beside that of the best
-# split. A balance over the target is left for the floorplan check to fail,
-# so that the rest of the flow can still be run.
-proc chain_balance {counts split} {
-  set longest 0
-  set shortest inf
-  foreach domain [dict keys $split] {
-    set flops [dict get $counts $domain]
-    set chains [dict get $split $domain]
-    set longest [expr {max($longest, ($flops + $chains - 1) / $chains)}]
-    set shortest [expr {min($shortest, $flops / $chains)}]
+# Each domain is sorted along x, in turn east to west and west to east, so
+# that consecutive domains meet at the same end. The sequence is cut into
+# chains of equal length, and a chain that spans two domains passes through
+# a lockup latch. The split must be the one that the scan ports are
+# constrained for, else the stage stops with the split that the flop counts
+# give.
+set sequence {}
+set direction -decreasing
+foreach domain $domain_order {
+  foreach flop [lsort -integer -index 0 $direction [dict get $domains $domain]] {
+    lappend sequence [list $domain {*}$flop]
   }
-  return [expr {double($longest - $shortest) / $longest}]
+  set direction [expr {$direction eq "-decreasing" ? "-increasing" : "-decreasing"}]
 }
 
-set counts [dict map {domain flops} $domains {llength $flops}]
-set chain_total [tcl::mathop::+ {*}[dict values $scan_chains]]
-lassign [dict keys $scan_chains] first_domain second_domain
-set best_split {}
-set best_balance inf
-for {set first 1} {$first < $chain_total} {incr first} {
-  set split [dict create $first_domain $first $second_domain [expr {$chain_total - $first}]]
-  set balance [chain_balance $counts $split]
-  if {$balance < $best_balance} {
-    set best_balance $balance
-    set best_split $split
+set chain_total [llength $chain_domains]
+set total [llength $sequence]
+set segments {}
+set found {}
+for {set chain 0} {$chain < $chain_total} {incr chain} {
+  set from [expr {$chain * $total / $chain_total}]
+  set to [expr {($chain + 1) * $total / $chain_total - 1}]
+  set parts [dict create]
+  foreach item [lrange $sequence $from $to] {
+    dict lappend parts [lindex $item 0] [lrange $item 1 end]
+  }
+  lappend segments $parts
+  set keys [dict keys $parts]
+  if {[llength $found] > 0 && [lindex $found end-1] eq $keys} {
+    lset found end [expr {[lindex $found end] + 1}]
+  } else {
+    lappend found $keys 1
   }
 }
-set balance [chain_balance $counts $scan_chains]
-puts [format "scan_stitch: flops %s, chains %s differ by %.1f %% (best split %s, %.1f %%)" \
-  $counts $scan_chains [expr {100 * $balance}] $best_split [expr {100 * $best_balance}]]
-if {$balance > $scan_chain_balance} {
-  puts [format "scan_stitch: chains differ by %.1f %%, over the target of %.1f %%" \
-    [expr {100 * $balance}] [expr {100 * $scan_chain_balance}]]
+set counts [dict map {domain flops} $domains {llength $flops}]
+puts [format "scan_stitch: flops %s, %d chains of %d to %d flops, split %s" $counts $chain_total \
+  [expr {$total / $chain_total}] [expr {($total + $chain_total - 1) / $chain_total}] $found]
+if {$found ne $scan_chains} {
+  error "scan_stitch: the flop counts give the split {$found}, the scan ports are constrained for {$scan_chains}"
 }
 
 # ----------------------------------------------------------------------------
 # Chain order
 # ----------------------------------------------------------------------------
-# Each domain is cut into vertical stripes of equal flop count, and each
-# stripe is walked in bands that alternate direction.
-proc order_stripe {flops band} {
+# Each part of a chain is walked in bands that alternate direction.
+proc order_by_bands {flops band} {
   set keyed {}
   foreach flop $flops {
     lassign $flop x y
@@ -123,17 +144,14 @@ proc order_stripe {flops band} {
   return $ordered
 }
 
-set chains {}
 set band [dbu $scan_band_height]
-foreach domain [dict keys $scan_chains] {
-  set flops [lsort -integer -index 0 [dict get $domains $domain]]
-  set count [dict get $scan_chains $domain]
-  set total [llength $flops]
-  for {set chain 0} {$chain < $count} {incr chain} {
-    set from [expr {$chain * $total / $count}]
-    set to [expr {($chain + 1) * $total / $count - 1}]
-    lappend chains [list $domain [order_stripe [lrange $flops $from $to] $band]]
+set chains {}
+foreach parts $segments {
+  set chain {}
+  dict for {domain flops} $parts {
+    lappend chain $domain [order_by_bands $flops $band]
   }
+  lappend chains $chain
 }
 
 # ----------------------------------------------------------------------------
@@ -142,9 +160,10 @@ foreach domain [dict keys $scan_chains] {
 # No chain may end on the first stage of a synchronizer. Where one would, the
 # last flop that is not a first stage moves to the end of the chain.
 set buffer_cell [[ord::get_db] findMaster $scan_buffer]
+set latch_cell [[ord::get_db] findMaster $scan_lockup_latch]
 set index 0
 foreach chain $chains {
-  lassign $chain domain flops
+  set flops [lindex $chain end]
   set last [expr {[llength $flops] - 1}]
   for {set position $last} {$position >= 0} {incr position -1} {
     if {![string match $scan_sync_first_stage [[lindex $flops $position] getName]]} {
@@ -152,23 +171,46 @@ foreach chain $chains {
     }
   }
   if {$position < 0} {
-    error "scan_stitch: chain $index holds only synchronizer first stages"
+    error "scan_stitch: chain $index ends in a part of only synchronizer first stages"
   }
   if {$position != $last} {
     set end [lindex $flops $position]
     set flops [lreplace $flops $position $position]
     lappend flops $end
+    lset chain end $flops
   }
 
-  set scan_in_net [[$block findBTerm "scan_in\[$index\]"] getNet]
-  set previous_net $scan_in_net
-  foreach flop $flops {
-    [$flop findITerm SI] connect $previous_net
-    set output [$flop findITerm QN]
-    if {[$output getNet] eq "NULL"} {
-      $output connect [odb::dbNet_create $block "[$flop getName]_scan_out"]
+  set previous_net [[$block findBTerm "scan_in\[$index\]"] getNet]
+  set previous_flop ""
+  set part 0
+  set described {}
+  foreach {domain flops} $chain {
+    # The latch takes the launching flop's clock and is placed halfway to
+    # the first flop of the next domain.
+    if {$previous_flop ne ""} {
+      set latch [odb::dbInst_create $block $latch_cell "scan_lockup_${index}_$part"]
+      set latch_net [odb::dbNet_create $block "scan_lockup_${index}_${part}_out"]
+      [$latch findITerm D] connect $previous_net
+      [$latch findITerm CLK] connect [[$previous_flop findITerm CLK] getNet]
+      [$latch findITerm Q] connect $latch_net
+      lassign [$previous_flop getLocation] x1 y1
+      lassign [[lindex $flops 0] getLocation] x2 y2
+      $latch setLocation [expr {($x1 + $x2) / 2}] [expr {($y1 + $y2) / 2}]
+      $latch setPlacementStatus PLACED
+      set previous_net $latch_net
+      lappend described "lockup latch [$latch getName]"
     }
-    set previous_net [$output getNet]
+    foreach flop $flops {
+      [$flop findITerm SI] connect $previous_net
+      set output [$flop findITerm QN]
+      if {[$output getNet] eq "NULL"} {
+        $output connect [odb::dbNet_create $block "[$flop getName]_scan_out"]
+      }
+      set previous_net [$output getNet]
+    }
+    set previous_flop [lindex $flops end]
+    lappend described "[llength $flops] flops in $domain"
+    incr part
   }
 
   # The port's old driver (a tie through a buffer) gives way to a buffer
@@ -187,11 +229,11 @@ foreach chain $chains {
   set driver [odb::dbInst_create $block $buffer_cell "scan_out_driver_$index"]
   [$driver findITerm A] connect $previous_net
   [$driver findITerm Y] connect $scan_out_net
-  lassign [[lindex $flops end] getLocation] x y
+  lassign [$previous_flop getLocation] x y
   $driver setLocation $x $y
   $driver setPlacementStatus PLACED
 
-  puts "scan_stitch: chain $index in $domain, [llength $flops] flops, ends on [[lindex $flops end] getName]"
+  puts "scan_stitch: chain $index, [join $described {, }], ends on [$previous_flop getName]"
   incr index
 }
 

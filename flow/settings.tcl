@@ -135,10 +135,14 @@ set scan_buffer            BUFx2_ASAP7_75t_R
 set scan_tree_buffer       BUFx6f_ASAP7_75t_R
 set scan_tree_fanout       24
 
-# Chains are numbered in this order, core_clk from scan_in[0] on, as the
-# scan ports are constrained. 4,578 core_clk and 1,040 ring_clk flops share
-# the 18 chains most evenly as 15 and 3 (305 and 347 flops a chain).
-set scan_chains            {core_clk 15 ring_clk 3}
+# Chains in port order from scan_in[0], each with the clock domains that it
+# shifts through, as the scan ports are constrained. 4,566 core_clk and
+# 1,040 ring_clk flops make 18 chains of 311 or 312 flops, and chain 14
+# takes the last core_clk flops and the first ring_clk flops.
+set scan_chains            {core_clk 14 {core_clk ring_clk} 1 ring_clk 3}
+# The latch is open while the launching clock is low, so a bit crosses
+# half a cycle after it is launched and stays until the next falling edge
+set scan_lockup_latch      DLLx1_ASAP7_75t_R
 set scan_chain_balance     0.10
 set scan_sync_first_stage  {*first_stage*}
 set scan_band_height       4.32

@@ -38,8 +38,11 @@ SETTINGS = [
     "sram_name_pattern", "sram_slots", "signal_layers", "clock_layers",
     "pin_layer_horizontal", "pin_layer_vertical", "north_pins", "south_pins",
     "west_pins", "scan_chains", "scan_chain_balance", "scan_sync_first_stage",
-    "scan_tree_fanout", "scan_keep_masters", "tech_lef", "cell_lefs", "macro_lefs",
+    "scan_tree_fanout", "scan_keep_masters", "scan_lockup_latch", "tech_lef", "cell_lefs", "macro_lefs",
 ]
+
+# A drive or threshold twin of the lockup latch also counts as one
+LATCH_DRIVE = re.compile(r"x\d.*$")
 
 
 class CheckError(Exception):
@@ -77,6 +80,10 @@ def read_settings(path):
     missing = [name for name in SETTINGS if name not in settings]
     if missing:
         raise CheckError(f"settings lack {', '.join(missing)}")
+    # The chain split is a list of domain lists and counts
+    line = next(line for line in result.stdout.splitlines() if line.startswith("scan_chains\t"))
+    settings["scan_chains"] = [braced or bare for braced, bare in
+                               re.findall(r"\{([^{}]*)\}|(\S+)", line.partition("\t")[2])]
     return settings
 
 
@@ -319,9 +326,10 @@ def placed_box(design, masters, name):
 # Connectivity
 # ----------------------------------------------------------------------------
 class Netlist:
-    def __init__(self, design, masters):
+    def __init__(self, design, masters, latch_pattern=None):
         self.design = design
         self.masters = masters
+        self.latch_pattern = latch_pattern
         self.net_of = {}
         for net, connections in design.nets.items():
             for instance, pin in connections:
@@ -335,6 +343,10 @@ class Netlist:
         if master is None:
             raise CheckError(f"master {component['master']} is in no LEF")
         return master
+
+    def is_latch(self, instance):
+        master = self.design.components[instance]["master"]
+        return self.latch_pattern is not None and fnmatch.fnmatchcase(master, self.latch_pattern)
 
     def driver(self, net):
         drivers = []
@@ -366,7 +378,7 @@ class Netlist:
         raise CheckError(f"net {net} loops")
 
     def reached(self, net):
-        """Pins reached from a net, past buffers and inverters."""
+        """Pins reached from a net, past buffers and inverters, up to latches."""
         found = []
         pending = [net]
         seen = set()
@@ -382,7 +394,7 @@ class Netlist:
                 master = self.master(instance)
                 if master.pins.get(pin, ("",))[0] != "INPUT":
                     continue
-                if master.passes_through():
+                if master.passes_through() and not self.is_latch(instance):
                     output = self.net_of.get((instance, master.signal_pins("OUTPUT")[0]))
                     if output:
                         pending.append(output)
@@ -562,52 +574,66 @@ def check_macros(settings, placed, masters, sites):
 
 def check_scan(settings, placed, masters):
     problems = []
-    netlist = Netlist(placed, masters)
     split = settings["scan_chains"]
-    domains = split[0::2]
-    counts = [int(count) for count in split[1::2]]
-    if sum(counts) != SCAN_CHAINS:
-        problems.append(f"scan_chains setting has {sum(counts)} chains")
+    expected_domains = []
+    for domains, count in zip(split[0::2], split[1::2]):
+        expected_domains += [domains.split()] * int(count)
+    if len(expected_domains) != SCAN_CHAINS:
+        problems.append(f"scan_chains setting has {len(expected_domains)} chains")
     if float(single(settings, "scan_chain_balance")) > SCAN_BALANCE:
         problems.append(f"scan_chain_balance is {single(settings, 'scan_chain_balance')}")
     first_stage = single(settings, "scan_sync_first_stage")
     keep = settings["scan_keep_masters"]
     fanout = int(single(settings, "scan_tree_fanout"))
+    latch_pattern = LATCH_DRIVE.sub("x*", single(settings, "scan_lockup_latch"))
+    netlist = Netlist(placed, masters, latch_pattern)
 
     scan_flops = set()
+    latches = set()
     for name, component in placed.components.items():
         master = masters[component["master"]]
         if master.is_scan_flop():
             scan_flops.add(name)
+        elif netlist.is_latch(name):
+            latches.add(name)
         elif master.is_flop() and not any(fnmatch.fnmatchcase(master.name, k) for k in keep):
             problems.append(f"{plain(name)} ({master.name}) is not a scan flop")
     if not scan_flops:
         return problems + ["no scan flop"], "no chain"
 
-    expected_domain = []
-    for domain, count in zip(domains, counts):
-        expected_domain += [domain] * count
+    def clock_of(instance):
+        return netlist.source(netlist.net_of.get((instance, "CLK")), through_clock_gates=True)
+
     lengths = []
     chained = set()
+    latched = set()
     for index in range(SCAN_CHAINS):
         scan_in, scan_out = f"scan_in[{index}]", f"scan_out[{index}]"
         if scan_in not in placed.pins or scan_out not in placed.pins:
             problems.append(f"chain {index} has no port")
             continue
+
+        # Walk from the input port, flop by flop, noting each latch by the
+        # number of flops ahead of it
         net = placed.pins[scan_in]["net"]
         chain = []
+        chain_latches = []
         ended = None
         while net is not None and len(chain) <= len(scan_flops):
             reached = netlist.reached(net)
-            shifts = [(inst, pin) for inst, pin in reached if inst != "PIN" and pin == "SI" and inst in scan_flops]
+            shifts = [inst for inst, pin in reached if inst != "PIN" and pin == "SI" and inst in scan_flops]
+            holds = [inst for inst, pin in reached if inst != "PIN" and pin == "D" and inst in latches]
             outputs = [pin for inst, pin in reached if inst == "PIN" and pin.startswith("scan_out[")]
-            if len(shifts) > 1:
+            if len(shifts) + len(holds) > 1:
                 problems.append(f"chain {index} forks after {len(chain)} flops")
                 break
             if shifts:
-                flop = shifts[0][0]
-                chain.append(flop)
-                net = netlist.net_of.get((flop, "QN"))
+                chain.append(shifts[0])
+                net = netlist.net_of.get((shifts[0], "QN"))
+                continue
+            if holds:
+                chain_latches.append((holds[0], len(chain)))
+                net = netlist.net_of.get((holds[0], "Q"))
                 continue
             ended = outputs
             break
@@ -620,17 +646,37 @@ def check_scan(settings, placed, masters):
         if repeated:
             problems.append(f"chain {index} repeats {len(repeated)} flops")
         chained |= set(chain)
-        roots = {netlist.source(netlist.net_of.get((flop, "CLK")), through_clock_gates=True) for flop in chain}
-        if len(roots) != 1:
-            problems.append(f"chain {index} mixes clocks {sorted(roots)}")
-        elif index < len(expected_domain) and roots != {expected_domain[index]}:
-            problems.append(f"chain {index} is clocked by {roots.pop()}, not {expected_domain[index]}")
+        latched |= {latch for latch, _ in chain_latches}
+
+        # Domains in shift order, with a latch at every change and nowhere else
+        roots = [clock_of(flop) for flop in chain]
+        latch_at = dict((ahead, latch) for latch, ahead in chain_latches)
+        domains = [roots[0]]
+        for position in range(1, len(chain)):
+            launch, capture = roots[position - 1], roots[position]
+            latch = latch_at.pop(position, None)
+            if launch != capture:
+                domains.append(capture)
+                if latch is None:
+                    problems.append(f"chain {index} passes from {launch} to {capture} without a lockup latch")
+                elif clock_of(latch) != launch:
+                    problems.append(f"lockup latch {plain(latch)} of chain {index} is clocked by "
+                                    f"{clock_of(latch)}, not {launch}")
+            elif latch is not None:
+                problems.append(f"chain {index} has lockup latch {plain(latch)} between two {launch} flops")
+        for latch in latch_at.values():
+            problems.append(f"chain {index} has lockup latch {plain(latch)} outside its flops")
+        if index < len(expected_domains) and domains != expected_domains[index]:
+            problems.append(f"chain {index} is clocked by {' then '.join(domains)}, "
+                            f"not {' then '.join(expected_domains[index])}")
         if fnmatch.fnmatchcase(plain(chain[-1]), first_stage):
             problems.append(f"chain {index} ends on the synchronizer stage {plain(chain[-1])}")
 
     missing = scan_flops - chained
     if missing:
         problems.append(f"{len(missing)} scan flops are in no chain")
+    for latch in sorted(latches - latched):
+        problems.append(f"latch {plain(latch)} is in no chain")
     if lengths:
         balance = max(lengths) / min(lengths) - 1.0
         if balance > SCAN_BALANCE:
@@ -654,7 +700,7 @@ def check_scan(settings, placed, masters):
         problems.append(f"a scan enable net drives {widest} flops, over {fanout}")
 
     detail = (f"{len(lengths)} chains of {min(lengths or [0])} to {max(lengths or [0])} flops "
-              f"({100 * balance:.1f} %), {len(scan_flops)} scan flops, "
+              f"({100 * balance:.1f} %), {len(scan_flops)} scan flops, {len(latched)} lockup latches, "
               f"scan enable on {len(enable_loads)} nets of at most {widest}")
     return problems, detail
 

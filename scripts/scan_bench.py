@@ -7,12 +7,16 @@
 import argparse
 import json
 import os
+import re
 import sys
 
-from gate_netlist import CellModels, Netlist, NetlistError, cell_kind, model_files
+from gate_netlist import CELL_NAME, CellModels, Netlist, NetlistError, cell_kind, model_files
 
 SHIFT_PERIOD_NS = 10.0
-SECOND_CLOCK_DELAY_NS = 3.1
+
+# Latches open while the clock is low, and those open while it is high
+LOW_LATCH = re.compile(r"^DLLx\d+$")
+HIGH_LATCH = re.compile(r"^DHLx\d+$")
 
 
 # ----------------------------------------------------------------------------
@@ -21,6 +25,16 @@ SECOND_CLOCK_DELAY_NS = 3.1
 def is_scan_flop(netlist, models, instance):
     directions = models.directions(netlist.cell(instance))
     return directions is not None and "SI" in directions and "QN" in directions
+
+
+def latch_phase(cell):
+    match = CELL_NAME.match(cell)
+    base = match.group("base") if match else cell
+    if LOW_LATCH.match(base):
+        return "low"
+    if HIGH_LATCH.match(base):
+        return "high"
+    return None
 
 
 def clock_root(netlist, instance, cache):
@@ -58,9 +72,10 @@ def clock_root(netlist, instance, cache):
 
 def trace_chain(netlist, models, index, scan_in, scan_out):
     """Walks back from scan_out[index] to scan_in[index] over buffers,
-    inverters and the QN to SI arcs of scan flops."""
+    inverters, lockup latches and the QN to SI arcs of scan flops."""
     net = f"{scan_out}[{index}]"
     flops = []
+    latches = []
     inversions = 0
     seen = set()
     while True:
@@ -94,13 +109,55 @@ def trace_chain(netlist, models, index, scan_in, scan_out):
             flops.append(source)
             inversions += 1
             net = netlist.net(source, "SI")
+        elif pin == "Q" and latch_phase(cell):
+            # Counted from the chain's end, turned around below
+            latches.append((source, len(flops)))
+            net = netlist.net(source, "D")
         else:
             return None, (f"chain {index} passes through {source} ({cell}), "
                           f"{len(flops)} flops before {scan_out}[{index}]")
         if net is None:
             return None, f"chain {index} is open at an input of {source} ({cell})"
     flops.reverse()
-    return {"flops": flops, "inverting": inversions % 2 == 1}, None
+    # Each latch by the number of flops ahead of it
+    latches = [(name, len(flops) - after) for name, after in reversed(latches)]
+    return {"flops": flops, "latches": latches, "inverting": inversions % 2 == 1}, None
+
+
+def check_crossings(netlist, index, chain, roots, clock_cache):
+    """Domains of a chain in shift order, and the faults of its crossings:
+    every change of clock passes through exactly one latch that the
+    launching clock opens on its low phase, and no latch stands elsewhere."""
+    problems = []
+    flops = chain["flops"]
+    latch_at = {}
+    for name, ahead in chain["latches"]:
+        latch_at.setdefault(ahead, []).append(name)
+    domains = [roots[0]]
+    for position in range(1, len(flops)):
+        launch, capture = roots[position - 1], roots[position]
+        latches = latch_at.pop(position, [])
+        if launch != capture:
+            domains.append(capture)
+            if not latches:
+                problems.append(f"chain {index} passes from {launch} to {capture} after {flops[position - 1]} "
+                                f"without a lockup latch")
+        elif latches:
+            problems.append(f"chain {index} has lockup latch {latches[0]} between two {launch} flops")
+        if len(latches) > 1:
+            problems.append(f"chain {index} has {len(latches)} latches in a row after {flops[position - 1]}")
+        for latch in latches[:1]:
+            phase = latch_phase(netlist.cell(latch))
+            if phase != "low":
+                problems.append(f"lockup latch {latch} of chain {index} is open while its clock is {phase}")
+            latch_root = clock_root(netlist, latch, clock_cache)
+            if latch_root != launch:
+                problems.append(f"lockup latch {latch} of chain {index} is clocked by {latch_root}, "
+                                f"not by the launching {launch}")
+    for ahead, names in sorted(latch_at.items()):
+        place = "ahead of the first flop" if ahead == 0 else "after the last flop"
+        problems.append(f"chain {index} has lockup latch {names[0]} {place}")
+    return domains, problems
 
 
 def trace(netlist, models, scan_in, scan_out):
@@ -114,23 +171,27 @@ def trace(netlist, models, scan_in, scan_out):
     on_chain = {}
     for index in range(len(outputs)):
         chain, problem = trace_chain(netlist, models, index, scan_in, scan_out)
-        entry = {"index": index, "length": 0, "inverting": False, "domain": None,
-                 "first": None, "last": None}
+        entry = {"index": index, "length": 0, "inverting": False, "domain": None, "domains": [],
+                 "flops_by_domain": {}, "latches": [], "first": None, "last": None}
         if problem:
             problems.append(problem)
         elif not chain["flops"]:
             problems.append(f"chain {index} holds no flop")
         else:
             flops = chain["flops"]
-            roots = sorted({clock_root(netlist, flop, clock_cache) for flop in flops})
-            if len(roots) != 1:
-                problems.append(f"chain {index} mixes clocks {', '.join(roots)}")
+            roots = [clock_root(netlist, flop, clock_cache) for flop in flops]
+            domains, crossing_problems = check_crossings(netlist, index, chain, roots, clock_cache)
+            problems += crossing_problems
             for flop in flops:
                 if flop in on_chain:
                     problems.append(f"{flop} is on chains {on_chain[flop]} and {index}")
                 on_chain[flop] = index
-            entry.update(length=len(flops), inverting=chain["inverting"], domain=roots[0],
-                         first=flops[0], last=flops[-1])
+            by_domain = {}
+            for root in roots:
+                by_domain[root] = by_domain.get(root, 0) + 1
+            entry.update(length=len(flops), inverting=chain["inverting"], domain="+".join(domains),
+                         domains=domains, flops_by_domain=by_domain,
+                         latches=[name for name, _ in chain["latches"]], first=flops[0], last=flops[-1])
         chains.append(entry)
     scan_flops = [name for name in netlist.instances if is_scan_flop(netlist, models, name)]
     missing = [name for name in scan_flops if name not in on_chain]
@@ -149,12 +210,10 @@ def sv_list(values):
 def write_bench(path, netlist, chains, clocks, holds, scan_in, scan_out, bench_top):
     count = len(chains)
     longest = max([chain["length"] for chain in chains] + [1])
-    domain_index = {clock: position for position, clock in enumerate(clocks)}
     for chain in chains:
-        if chain["domain"] is not None and chain["domain"] not in domain_index:
-            raise NetlistError(f"chain {chain['index']} is clocked by {chain['domain']}, which is no shift clock")
-    # A broken chain has no traced clock and is shifted by the first one
-    chain_domains = [domain_index.get(chain["domain"], 0) for chain in chains]
+        for domain in chain["domains"]:
+            if domain not in clocks:
+                raise NetlistError(f"chain {chain['index']} is clocked by {domain}, which is no shift clock")
 
     lines = []
     add = lines.append
@@ -170,14 +229,19 @@ def write_bench(path, netlist, chains, clocks, holds, scan_in, scan_out, bench_t
     add("  localparam int WALK     = 2 * LONGEST + CHAINS;")
     add("  localparam int SEGMENT  = 2 * LONGEST;")
     add("  localparam int EDGES    = WALK + 2 * SEGMENT;")
-    add(f"  localparam int DOMAINS  = {len(clocks)};")
     add("")
     add(f"  localparam int TRACED_LENGTH [CHAINS] = {sv_list(str(chain['length']) for chain in chains)};")
     add(f"  localparam bit INVERTING [CHAINS]     = {sv_list(str(int(chain['inverting'])) for chain in chains)};")
-    add(f"  localparam int DOMAIN [CHAINS]        = {sv_list(str(value) for value in chain_domains)};")
     add("")
 
-    # Ports
+    # Every clock port follows one test clock, as on the tester
+    add("  // Test clock")
+    add("  logic test_clock = 1'b0;")
+    add("  initial begin")
+    add(f"    forever #{SHIFT_PERIOD_NS / 2:.1f}ns test_clock = ~test_clock;")
+    add("  end")
+    add("")
+
     add("  // Ports")
     for port in netlist.port_order:
         direction = netlist.ports[port]
@@ -188,7 +252,7 @@ def write_bench(path, netlist, chains, clocks, holds, scan_in, scan_out, bench_t
         if direction == "output":
             add(f"  wire  {width}{port};")
         elif port in clocks:
-            add(f"  logic {width}{port} = 1'b0;")
+            add(f"  wire  {width}{port} = test_clock;")
         elif port == scan_in:
             add(f"  logic {width}{port} = '0;")
         else:
@@ -201,20 +265,8 @@ def write_bench(path, netlist, chains, clocks, holds, scan_in, scan_out, bench_t
     add("  );")
     add("")
 
-    # Clocks
-    add("  // Shift clocks")
-    for position, clock in enumerate(clocks):
-        delay = position * SECOND_CLOCK_DELAY_NS
-        add("  initial begin")
-        if delay:
-            add(f"    #{delay:.1f}ns;")
-        add(f"    forever #{SHIFT_PERIOD_NS / 2:.1f}ns {clock} = ~{clock};")
-        add("  end")
-    add("")
-
     add(BENCH_BODY.replace("SCAN_IN", scan_in).replace("SCAN_OUT", scan_out))
-    for position, clock in enumerate(clocks):
-        add(f"  always @(negedge {clock}) shift_step({position});")
+    add("  always @(negedge test_clock) shift_step();")
     add("")
     add("endmodule")
     with open(path, "w") as handle:
@@ -246,7 +298,7 @@ BENCH_BODY = """\
   endfunction
 
   // Shift and compare
-  int  edges_done    [DOMAINS];
+  int  edges_done    = 0;
   int  wrong_bits    [CHAINS];
   int  unknown_bits  [CHAINS];
   int  measured      [CHAINS];
@@ -265,9 +317,9 @@ BENCH_BODY = """\
   // then shows the bit driven before edge (shifted - length + 1)
   bit finished = 1'b0;
 
-  task automatic shift_step(int domain);
+  task automatic shift_step();
     int shifted;
-    shifted = edges_done[domain];
+    shifted = edges_done;
     if (shifted >= EDGES) begin
       return;
     end
@@ -276,9 +328,6 @@ BENCH_BODY = """\
       logic expected;
       int   length;
       int   inject;
-      if (DOMAIN[chain] != domain) begin
-        continue;
-      end
       observed = SCAN_OUT[chain];
       length = TRACED_LENGTH[chain];
       inject = LONGEST + chain;
@@ -309,13 +358,8 @@ BENCH_BODY = """\
 
       SCAN_IN[chain] = pattern(chain, shifted + 1);
     end
-    edges_done[domain] = shifted + 1;
-    finished = 1'b1;
-    for (int other = 0; other < DOMAINS; other++) begin
-      if (edges_done[other] < EDGES) begin
-        finished = 1'b0;
-      end
-    end
+    edges_done = shifted + 1;
+    finished = edges_done >= EDGES;
   endtask
 
   // Results
@@ -340,7 +384,7 @@ def main():
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--top", required=True)
     parser.add_argument("--models", required=True, help="folder of the kit's cell models")
-    parser.add_argument("--clock", action="append", required=True, help="shift clock port, in chain order")
+    parser.add_argument("--clock", action="append", required=True, help="clock port, every one driven by the test clock")
     parser.add_argument("--hold", action="append", default=[], help="PORT=VALUE held through the shift")
     parser.add_argument("--scan-in", default="scan_in")
     parser.add_argument("--scan-out", default="scan_out")

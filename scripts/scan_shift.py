@@ -118,16 +118,20 @@ def main():
     problems += chain_problems + balance_problems
 
     lines = [f"Scan shift of {record['netlist']}, {record['scan_flops']} scan flops", ""]
-    lines.append(f"{'chain':>5}  {'domain':<10} {'traced':>6} {'measured':>8} {'inverts':>7} {'wrong':>5} {'unknown':>7}")
+    lines.append(f"{'chain':>5}  {'domain':<18} {'traced':>6} {'measured':>8} {'inverts':>7} {'wrong':>5} {'unknown':>7}")
     for row in rows:
-        lines.append(f"{row[0]:>5}  {row[1]:<10} {row[2]:>6} {row[3]:>8} {row[4]:>7} {row[5]:>5} {row[6]:>7}")
+        lines.append(f"{row[0]:>5}  {row[1]:<18} {row[2]:>6} {row[3]:>8} {row[4]:>7} {row[5]:>5} {row[6]:>7}")
     lines.append("")
     domains = {}
     for chain in record["chains"]:
-        if chain["domain"]:
-            domains.setdefault(chain["domain"], []).append(chain["length"])
-    for domain, lengths in sorted(domains.items()):
-        lines.append(f"{domain}: {len(lengths)} chains, {sum(lengths)} flops, {min(lengths)} to {max(lengths)} a chain")
+        for domain, flops in chain["flops_by_domain"].items():
+            domains.setdefault(domain, []).append(flops)
+    for domain, counts in sorted(domains.items()):
+        lines.append(f"{domain}: {sum(counts)} flops on {len(counts)} chains")
+    for chain in record["chains"]:
+        crossings = zip(chain["latches"], chain["domains"], chain["domains"][1:])
+        for latch, launch, capture in crossings:
+            lines.append(f"chain {chain['index']} crosses from {launch} to {capture} through lockup latch {latch}")
     if balance_line:
         lines.append(balance_line)
     lines += bits[:5]

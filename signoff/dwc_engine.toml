@@ -39,6 +39,11 @@ ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
 
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_14_1"]
+reason = "lockup latch of the scan chain that passes from core_clk to ring_clk, open while core_clk is low"
+
 # ----------------------------------------------------------------------------
 # Clock-domain crossings
 # ----------------------------------------------------------------------------

@@ -15,6 +15,7 @@ ROOT = os.path.abspath(os.path.join(os.path.dirname(__file__), "..", ".."))
 HERE = os.path.join(ROOT, "tests", "checks")
 WORK = os.path.join(ROOT, "build", "checks", "tests")
 SCAN_NETLIST = os.path.join(HERE, "scan_chains.v")
+LOCKUP_NETLIST = os.path.join(HERE, "scan_lockup.v")
 RESET_ENGINE = os.path.join(HERE, "reset_engine.sv")
 
 # make test-checks passes its own make command, so that the checks run with
@@ -120,6 +121,48 @@ class ScanShift(unittest.TestCase):
     def test_missing_netlist_fails(self):
         status, output = self.scan("scan_no_netlist", os.path.join(WORK, "no_such_netlist.v"))
         self.assertNotEqual(status, 0, output)
+
+
+# ----------------------------------------------------------------------------
+# Scan shift across a lockup latch
+# ----------------------------------------------------------------------------
+class ScanLockup(unittest.TestCase):
+
+    def scan(self, name, netlist):
+        return make("check-scan", SCAN_NETLIST=netlist, SCAN_WORK=os.path.join(WORK, name),
+                    SCAN_PENDING=os.path.join(WORK, "no_open_items"))
+
+    def assert_fails(self, name, edits, message):
+        status, output = self.scan(name, variant(LOCKUP_NETLIST, name, edits))
+        self.assertNotEqual(status, 0, output)
+        self.assertIn(message, output)
+
+    def test_crossing_through_latch_passes(self):
+        status, output = self.scan("lockup_good", LOCKUP_NETLIST)
+        self.assertEqual(status, 0, output)
+        self.assertIn("scan_shift: PASS", output)
+        self.assertRegex(output, r"1  core_clk\+ring_clk +4 +4 +no +0 +0")
+        self.assertIn("chain 1 crosses from core_clk to ring_clk through lockup latch lockup_latch", output)
+        self.assertIn("core_clk: 6 flops on 2 chains", output)
+
+    def test_crossing_without_latch_fails(self):
+        self.assert_fails("lockup_missing", [(".SI(lockup_q)", ".SI(core_q5)")],
+                          "chain 1 passes from core_clk to ring_clk after core_flop_5 without a lockup latch")
+
+    def test_latch_on_capture_clock_fails(self):
+        self.assert_fails("lockup_ring_clock", [(".CLK(core_gated),\n    .D(core_q5)", ".CLK(ring_buffered),\n    .D(core_q5)")],
+                          "lockup latch lockup_latch of chain 1 is clocked by ring_clk, not by the launching core_clk")
+
+    def test_latch_open_while_high_fails(self):
+        self.assert_fails("lockup_high_phase", [("DLLx1_ASAP7_75t_R lockup_latch", "DHLx1_ASAP7_75t_R lockup_latch")],
+                          "lockup latch lockup_latch of chain 1 is open while its clock is high")
+
+    def test_latch_inside_one_domain_fails(self):
+        self.assert_fails("lockup_same_domain",
+                          [(".SI(lockup_q)", ".SI(core_q5)"),
+                           (".SI(core_q4),\n    .QN(core_q5)", ".SI(lockup_q),\n    .QN(core_q5)"),
+                           (".D(core_q5),\n    .Q(lockup_q)", ".D(core_q4),\n    .Q(lockup_q)")],
+                          "chain 1 has lockup latch lockup_latch between two core_clk flops")
 
 
 # ----------------------------------------------------------------------------

@@ -42,6 +42,7 @@ LEF = "\n".join([
     macro("ASYNCFF", "1.35 BY 0.27", signals(["CLK", "D", "RESETN"], ["QN"])),
     macro("PLAINFF", "1.08 BY 0.27", signals(["CLK", "D"], ["QN"])),
     macro("BUF", "0.216 BY 0.27", signals(["A"], ["Y"])),
+    macro("LATCHx1", "0.81 BY 0.27", [("CLK", "INPUT", "CLOCK", None)] + signals(["D"], ["Q"])),
     macro("GATE", "0.432 BY 0.27", signals(["CLK", "ENA", "SE"], ["GCLK"])),
     macro("TAP", "0.108 BY 0.27", [], "CORE WELLTAP"),
     macro("RAM", "16.72 BY 42.0", [
@@ -65,7 +66,8 @@ set pin_layer_vertical     M5
 set north_pins             {s_axis_*}
 set south_pins             {m_axis_*}
 set west_pins              {ring_* core_clk core_rst_n ring_clk ring_rst_n scan_*}
-set scan_chains            {core_clk 14 ring_clk 4}
+set scan_chains            {core_clk 13 {core_clk ring_clk} 1 ring_clk 4}
+set scan_lockup_latch      LATCHx1
 set scan_chain_balance     0.10
 set scan_sync_first_stage  {*first_stage*}
 set scan_tree_fanout       24
@@ -116,7 +118,7 @@ class Layout:
     def build(self):
         # Outline from the area at 54 %
         flops = 180
-        area = 10 * 16.72 * 42.0 + flops * 1.35 * 0.27 + 2 * 1.35 * 0.27 + 18 * 0.216 + 8 * 0.216 + 0.432
+        area = 10 * 16.72 * 42.0 + flops * 1.35 * 0.27 + 2 * 1.35 * 0.27 + 18 * 0.216 + 8 * 0.216 + 0.432 + 0.81 * 0.27
         height = math.ceil(math.sqrt(area / 0.54 / 4.0) / 0.27) * ROW
         width = math.ceil(4.0 * height / UNITS / 0.054) * SITE
         self.core = (1080, 1080, 1080 + width, 1080 + height)
@@ -136,15 +138,16 @@ class Layout:
                 self.components[name] = ["RAM", "FIXED", x, bottom, orient, 1080]
                 self.blockages.append((x - 1080, bottom - 1080, x + ram_width + 1080, y2))
 
-        # Scan flops in the south band, 14 core chains and 4 ring chains
+        # Scan flops in the south band: 13 core chains, chain 13 from core to
+        # ring through a lockup latch, and 4 ring chains
         self.components["u_gate.u_icg"] = ["GATE", "PLACED", x1 + 5000, y1 + ROW, "N", None]
         self.connect("core_clk", "u_gate.u_icg", "CLK")
         self.connect("gated_clk", "u_gate.u_icg", "GCLK")
         self.chains = []
         for chain in range(18):
-            domain = "core_clk" if chain < 14 else "ring_clk"
             members = []
             for position in range(10):
+                domain = "core_clk" if chain < 13 or (chain == 13 and position < 5) else "ring_clk"
                 name = f"stage_{chain}_reg\\[{position}\\]"
                 x = x1 + 2000 + chain * 12000 + position * 1080
                 self.components[name] = ["SCANFF", "PLACED", x, y1 + 10 * ROW, "N", None]
@@ -153,11 +156,19 @@ class Layout:
                 self.connect(f"{name}_q", name, "QN")
                 members.append(name)
             self.chains.append(members)
+        self.components["scan_lockup_13_1"] = ["LATCHx1", "PLACED", x1 + 2000 + 13 * 12000 + 5000, y1 + 11 * ROW,
+                                               "N", None]
+        self.connect("core_clk", "scan_lockup_13_1", "CLK")
         for chain, members in enumerate(self.chains):
             self.connect(f"scan_in[{chain}]", "PIN", f"scan_in[{chain}]")
             self.connect(f"scan_in[{chain}]", members[0], "SI")
             for previous, flop in zip(members, members[1:]):
-                self.connect(f"{previous}_q", flop, "SI")
+                if chain == 13 and flop == members[5]:
+                    self.connect(f"{previous}_q", "scan_lockup_13_1", "D")
+                    self.connect("scan_lockup_13_1_q", "scan_lockup_13_1", "Q")
+                    self.connect("scan_lockup_13_1_q", flop, "SI")
+                else:
+                    self.connect(f"{previous}_q", flop, "SI")
             driver = f"scan_out_driver_{chain}"
             self.components[driver] = ["BUF", "PLACED", x1 + 500, y1 + 20 * ROW + chain * ROW, "N", None]
             self.connect(f"{members[-1]}_q", driver, "A")
@@ -348,7 +359,24 @@ class CheckFloorplanTest(unittest.TestCase):
         flop = layout.chains[15][4]
         layout.nets["ring_clk"].remove((flop, "CLK"))
         layout.connect("core_clk", flop, "CLK")
-        self.assert_fails(layout, "scan", "chain 15 mixes clocks")
+        self.assert_fails(layout, "scan", "chain 15 passes from ring_clk to core_clk without a lockup latch")
+
+    def test_crossing_without_latch(self):
+        layout = Layout()
+        launch, capture = layout.chains[13][4], layout.chains[13][5]
+        del layout.nets["scan_lockup_13_1_q"]
+        layout.nets[f"{launch}_q"] = [(launch, "QN"), (capture, "SI")]
+        self.assert_fails(layout, "scan", "chain 13 passes from core_clk to ring_clk without a lockup latch")
+
+    def test_latch_on_capture_clock(self):
+        layout = Layout()
+        layout.nets["core_clk"].remove(("scan_lockup_13_1", "CLK"))
+        layout.connect("ring_clk", "scan_lockup_13_1", "CLK")
+        self.assert_fails(layout, "scan", "lockup latch scan_lockup_13_1 of chain 13 is clocked by ring_clk, not core_clk")
+
+    def test_split_against_the_setting(self):
+        settings = SETTINGS.replace("{core_clk 13 {core_clk ring_clk} 1 ring_clk 4}", "{core_clk 14 ring_clk 4}")
+        self.assert_fails(Layout(), "scan", "chain 13 is clocked by core_clk then ring_clk, not core_clk", settings)
 
     def test_flop_left_unswapped(self):
         layout = Layout()
