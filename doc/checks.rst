@@ -279,3 +279,41 @@ does not fail the run, when its key stands in signoff/pending: the scan
 shift and floorplan checks under ``scan_chain_balance``, the stage spread
 under ``stage_slack_spread``. Their tests pass an empty list, so each check
 is still seen to fail on its bad inputs.
+
+9. Planted faults
+=================
+
+The sign-off configuration plants one fault for each own check in a copy of
+the project and its build. A fault damages a built netlist or DEF, or
+patches a design input, and the check must pass on the clean copy and fail
+on the faulty one with a given message. The scripts and patches are kept in
+``tests/faults``, and every patch opens with the words ``deliberate test
+bug``. All faults run in about 40 s by ``signoff run
+signoff/dwc_engine.toml --only faults``.
+
+The faults are listed in the following table.
+
+================  ===========================================  ===========================================
+Check             Planted fault                                What it shows
+================  ===========================================  ===========================================
+Stage spread      Functional SDC gives the ``rq2`` registers   The spread is taken from a fresh timing
+                  two cycles for setup, and the routed         run, so a wrong exception moves it (941 ps)
+                  database is timed again
+Chain balance     Routed netlist with the last 104 flops of    A pure length fault, with every flop still
+                  chain 0 moved ahead of chain 1 (200 and      on one chain and every bit shifted
+                  408 flops)                                   correctly
+Chain balance     Flow setting ``scan_chain_balance`` raised   The settings cannot loosen the 10% target
+                  to 0.20
+Vt mix            Every LVT cell of the routed DEF made SLVT   A share over 25% is found (42.2%)
+Utilization       ``DFFHQNx1`` and ``INVx1`` upsized to x3 in  Utilization follows the cells' LEF area
+                  the floorplan DEF                            (55.31%)
+Scan shift        Scan enable of flop 150 of chain 5 tied low  The simulation, not the trace, finds a chain
+                  in the routed netlist                        that does not shift (wrong bits)
+Four-state reset  Reset of ``ring_out_hop`` removed from       A ring control output left unknown after
+                  ``ring_node.sv``                             reset
+================  ===========================================  ===========================================
+
+Note that the chain splice is caught only while signoff/pending lists no
+chain balance miss. A listed miss turns every balance failure into OPEN,
+however large, so the splice then passes as open and the faults check fails
+on it.
