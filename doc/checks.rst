@@ -317,3 +317,94 @@ Note that the chain splice is caught only while signoff/pending lists no
 chain balance miss. A listed miss turns every balance failure into OPEN,
 however large, so the splice then passes as open and the faults check fails
 on it.
+
+10. Mutant survivors
+====================
+
+The sign-off mutants check runs every testbench run on single mutants of
+the RTL. With the default draw the testbench catches 27 of the 30 mutants
+drawn over all modules and all 20 of the control draw. The three survivors
+cannot change any output of the engine. Each argument below was also
+checked in simulation, by an assertion added to a scratch copy of the
+module and run through all twelve testbench runs. That is evidence, not a
+proof, and the assertions are not part of the RTL.
+
+The survivors are listed in the following table, by their number in the
+draw.
+
+======  ==============================  =========================================
+Number  Place                           Change
+======  ==============================  =========================================
+13      ``output_buffer``, clock gate   ``write_stored`` stuck at 1, so entry 6
+        enable of entry 6               loads in every cycle in which the write
+                                        pointer is 6
+22      ``row_memory``, read select of  phase term stuck at 1, so SRAM 8 (slot 4,
+        slot 4, phase 0                 even phase) is read and addressed
+                                        whenever slot 4 is a read slot
+34      ``sequencer``, drain counter    bit 1 inverted at the register output
+======  ==============================  =========================================
+
+10.1 Output buffer entry at the write pointer
+---------------------------------------------
+
+The stored beats occupy the entries from the read pointer up to the one
+before the write pointer, so the entry at the write pointer holds a waiting
+beat only when all seven entries are full. That cannot happen at four
+lanes. The sequencer holds at most seven reservations, every beat in the
+port register or the store keeps its reservation until it leaves the port,
+and a beat is stored only behind a valid port register, so at most six
+beats are stored. Entry 6 is therefore free in every cycle in which the
+write pointer is 6, and the extra loads of the mutant only change a free
+entry. The beat that is finally stored into entry 6 is loaded in the same
+cycle in both designs, because the enable is high then in both, and the
+pointer moves on at once. The scratch assertion found at most six stored
+beats (in the ``backpressure`` run) and never seven.
+
+10.2 Extra reads of one SRAM
+----------------------------
+
+The mutant changes only the chip enable and the address of SRAM 8. A write
+to SRAM 8 takes its address from the write port only while slot 4 is not a
+read slot. The read slots of a slot follow the position of its write, or
+in padding rows the main position, which section 4.4 of the specification
+keeps one to four rows away from the row that the slot writes, so slot 4
+is never a read slot when it is written. The writes are therefore the same. The
+extra reads change only the read data of SRAM 8. The window crossbar
+takes read data only in the cycle after a read, under the selects
+registered with that read, and the lanes take the entering column only in
+that cycle. SRAM 8's data is therefore used only after a read of SRAM 8 at
+the even phase, which both designs make at the same edge, and an extra read
+never falls on that edge because it needs the odd phase. The scratch
+assertion found no write to a row slot that was a read slot in the same
+cycle.
+
+10.3 Drain counter
+------------------
+
+The drain counter is loaded with 7 at every issued slot and counts down to
+0, and only the value 0 is used, to allow a configuration load. With bit 1
+inverted at the register output, the value seen after a load runs 5, 6, 7,
+4, 1, 2, 3, 0, so it reaches 0 in the same cycle as 7 to 0 does, and a new
+load restarts both alike. The two differ only after a core reset, where
+the mutant reads 2 and then 3 in the first two cycles and 0 from the third,
+against 0 at once. A load also needs the commit request to have been seen
+one cycle after its synchronizer, and the synchronizer and that register
+are cleared by the same reset. The first cycle in which a load can happen
+is therefore the fourth after the release, when both counters read 0.
+The check cuts instances out of its proof, which frees the synchronized
+commit request, so its proof cannot show this. The scratch assertion found
+both counters at 0 together in every cycle from the third after a core
+reset, and in every cycle with the commit request seen.
+
+10.4 Synchronizer reset
+-----------------------
+
+A fourth survivor of the earlier draw is now caught. It removes the reset
+of the first stage of the ``ring_clk`` synchronizer of CONFIG_VALID, which
+then samples the core's level throughout a ring reset, so the second STATUS
+read answered after the release shows bit 8 set. The specification gives
+the reset value of the synchronizer stages (section 9.3) and the interface
+description the STATUS reads after a ring reset (section 2.2). The
+``ring_reset`` run reads STATUS in every ring cycle across three ring
+resets with STRAY_BEAT and CONFIG_VALID set, and fails on this mutant (20
+of 20 seeds on a scratch copy of the RTL, and in the mutants check).

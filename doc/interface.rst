@@ -128,6 +128,11 @@ bits are set in the core clock domain and read through synchronizers, so
 STATUS shows an event a few ring cycles after it happened. The GEOMETRY
 fields hold the last column and row, so every value is legal.
 
+After a ring reset the engine answers packets again from some ring cycle
+after the release. A STATUS read in that first answered cycle or the next
+returns 0 in bits 8 and 3..0, whatever the core holds. From the third
+answered cycle on, STATUS follows the core's bits as at any other time.
+
 3. Requests that meet
 =====================
 

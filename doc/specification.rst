@@ -499,6 +499,12 @@ Every crossing path is bounded by ``set_max_delay -ignore_clock_latency``
 of one core period with its hold check removed. No clock groups or full
 false paths are used.
 
+Both stages of every synchronizer are reset to 0 by the reset of the
+domain that receives the level. A ring reset therefore clears the ring's
+copies of the sticky bits, CONFIG_VALID and the acknowledge, and STATUS
+reads the sticky bits and CONFIG_VALID as 0 until the synchronizers have
+refilled (interface description, section 2.2).
+
 The status clear is a four-phase handshake of its own. A STATUS write
 raises the clear request, the core clears the sticky bits on the
 synchronized rising edge and echoes the request, and the ring drops the

@@ -36,6 +36,9 @@ STRAY_BEAT       = 0x8
 
 STATUS_NAMES     = {SHORT_ROW: "SHORT_ROW", LONG_ROW: "LONG_ROW",
                     SHORT_FRAME: "SHORT_FRAME", STRAY_BEAT: "STRAY_BEAT"}
+CONFIG_VALID     = 0x100
+STATUS_SYNCED    = CONFIG_VALID | SHORT_ROW | LONG_ROW | SHORT_FRAME | STRAY_BEAT
+SYNC_STAGES      = 2
 
 # interior window latency and latency bound, by lane count
 PIPELINE_LATENCY = {8: 8, 4: 9, 2: 11}
@@ -962,6 +965,33 @@ class Schedule:
         record.completing_beat = beat
         if beat is not None and record.handshake_cycle is not None:
             record.latency = record.handshake_cycle - accepted[beat]
+
+
+# ============================================================================
+# Status seen from the ring
+# ============================================================================
+
+class StatusView:
+    """STATUS bits that the ring reads through the two-flop synchronizers."""
+
+    def __init__(self):
+        self.stages = [0] * SYNC_STAGES
+
+    def ring_reset(self):
+        self.stages = [0] * SYNC_STAGES
+
+    def answer(self, core_status):
+        """Value of a read answered in this ring cycle, before the stages move."""
+        value = self.stages[-1]
+        self.stages = [core_status & STATUS_SYNCED] + self.stages[:-1]
+        return value
+
+
+def status_after_ring_reset(core_status, cycles):
+    """STATUS of reads in the first answered ring cycles after a ring reset."""
+    view = StatusView()
+    view.ring_reset()
+    return [view.answer(core_status) for _ in range(cycles)]
 
 
 # ============================================================================

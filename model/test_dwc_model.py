@@ -13,10 +13,11 @@ from contextlib import redirect_stdout
 
 import dwc_model as model
 import make_cases
-from dwc_model import (LATENCY_BOUND, PAD_ROW, PIPELINE_LATENCY, WRITE_ONLY, Beat,
-                       Config, RandomGaps, RowMemory, RowOverwrite, Schedule, ScheduleError,
-                       SramConflict, WindowError, expected_outputs, frames_from_stream,
-                       requantize, unpack_pixel)
+from dwc_model import (CONFIG_VALID, LATENCY_BOUND, PAD_ROW, PIPELINE_LATENCY, SHORT_ROW,
+                       STRAY_BEAT, WRITE_ONLY, Beat, Config, RandomGaps, RowMemory,
+                       RowOverwrite, Schedule, ScheduleError, SramConflict, StatusView,
+                       WindowError, expected_outputs, frames_from_stream, requantize,
+                       status_after_ring_reset, unpack_pixel)
 
 LANES = (2, 4, 8)
 
@@ -516,6 +517,37 @@ class ScheduleTest(unittest.TestCase):
         config = random_config(rng, 1, 1, 6, 4)
         with self.assertRaises(WindowError):
             NoOffset(config, 4).run(frame_beats(rng, config))
+
+
+# ============================================================================
+# Status seen from the ring
+# ============================================================================
+
+class StatusViewTest(unittest.TestCase):
+
+    def test_first_two_answers_after_a_ring_reset_show_no_status(self):
+        core = CONFIG_VALID | STRAY_BEAT
+        self.assertEqual(status_after_ring_reset(core, 5), [0, 0, core, core, core])
+
+    def test_view_holds_only_sticky_bits_and_config_valid(self):
+        self.assertEqual(status_after_ring_reset(0x200 | CONFIG_VALID, 3),
+                         [0, 0, CONFIG_VALID])
+
+    def test_core_change_is_read_two_answers_later(self):
+        view = StatusView()
+        answers = [view.answer(status) for status in
+                   (CONFIG_VALID, CONFIG_VALID, CONFIG_VALID | SHORT_ROW, CONFIG_VALID, 0, 0)]
+        self.assertEqual(answers, [0, 0, CONFIG_VALID, CONFIG_VALID,
+                                   CONFIG_VALID | SHORT_ROW, CONFIG_VALID])
+
+    def test_first_stage_without_reset_breaks_the_rule(self):
+        core = CONFIG_VALID | STRAY_BEAT
+        view = StatusView()
+        for _ in range(3):
+            view.answer(core)
+        view.stages[-1] = 0
+        answers = [view.answer(core) for _ in range(3)]
+        self.assertNotEqual(answers, status_after_ring_reset(core, 3))
 
 
 # ============================================================================

@@ -1515,7 +1515,9 @@ module dwc_engine_tb;
     end
     ring_rst_n = 1'b0;
     if (!packet_out) ring_lock();
-    repeat (reference::random_range(1, 3)) begin
+
+    // In scan mode the reset acts only on a ring edge, so it spans one
+    repeat (reference::random_range(scan_mode ? 2 : 1, 3)) begin
       @(negedge ring_clk);
       ring_in_valid <= 1'b1;
       ring_in_kind  <= KIND_READ;
@@ -1546,6 +1548,59 @@ module dwc_engine_tb;
     end
     read_expect(ADDRESS_COMMIT, 32'h1, 32'h0);
     read_expect(ADDRESS_STATUS, 32'h300, 32'h100);
+  endtask
+
+  // STATUS is read in every ring cycle across the reset. The first answers
+  // after the release come from synchronizers that restart from zero.
+  task automatic status_across_ring_reset();
+    logic [31:0] want;
+    logic [31:0] answers [$];
+    logic [31:0] seen;
+
+    want = 32'h100 | 32'(model_status);
+    read_expect(ADDRESS_STATUS, 32'h30F, want);
+
+    ring_lock();
+    @(posedge ring_clk);
+    #(reference::random_range(300, 9700) * 1ps);
+    ring_rst_n = 1'b0;
+    fork
+      begin
+        repeat (reference::random_range(scan_mode ? 2 : 1, 3)) @(negedge ring_clk);
+        #(reference::random_range(100, 4800) * 1ps);
+        ring_rst_n = 1'b1;
+      end
+      begin
+        repeat (12) begin
+          @(negedge ring_clk);
+          if (ring_out_valid === 1'b1) answers.push_back(ring_out_data);
+          ring_in_valid <= 1'b1;
+          ring_in_kind  <= KIND_READ;
+          ring_in_hop   <= 3'd0;
+          ring_in_addr  <= 6'(ADDRESS_STATUS);
+          ring_in_data  <= reference::random_word();
+        end
+      end
+    join
+    @(negedge ring_clk);
+    if (ring_out_valid === 1'b1) answers.push_back(ring_out_data);
+    ring_idle_inputs();
+    @(negedge ring_clk);
+    ring_busy = 1'b0;
+
+    if (answers.size() < STATUS_RESTART_CYCLES + 2) begin
+      report_error($sformatf("ring reset: %0d STATUS reads answered after the release", answers.size()));
+    end
+    foreach (answers[index]) begin
+      seen = answers[index] & 32'h30F;
+      if (index < STATUS_RESTART_CYCLES && (seen & 32'h10F) !== 32'd0) begin
+        report_error($sformatf("ring reset: STATUS answer %0d after the release reads %h, expected no status bits",
+                               index + 1, seen));
+      end else if (index >= STATUS_RESTART_CYCLES && seen !== want) begin
+        report_error($sformatf("ring reset: STATUS answer %0d after the release reads %h, expected %h",
+                               index + 1, seen, want));
+      end
+    end
   endtask
 
   task automatic test_ring_reset();
@@ -1611,6 +1666,18 @@ module dwc_engine_tb;
     commit_config();
     push_frame(config_table.size() - 1, GAPS_RANDOM);
     wait_idle();
+
+    // Status across ring resets, with a sticky bit set, also in scan mode
+    push_row(config_table.size() - 1, 2, 1'b0, 1'b1);
+    wait_idle();
+    wait_ring_cycles(8);
+    status_across_ring_reset();
+    scan_mode = 1'b1;
+    status_across_ring_reset();
+    wait_ring_cycles(2);
+    scan_mode = 1'b0;
+    wait_ring_cycles(2);
+    status_across_ring_reset();
   endtask
 
   // ==========================================================================

@@ -32,6 +32,9 @@ package dwc_reference_pkg;
 
   localparam logic [23:0] IDENT_UPPER = 24'hDC3301;
 
+  // Answered ring cycles after a ring reset in which STATUS shows no status
+  localparam int STATUS_RESTART_CYCLES = 2;
+
   // Input gaps and pixel values of generated frames
   localparam int GAPS_NONE      = 0;
   localparam int GAPS_RANDOM    = 1;
