@@ -135,6 +135,7 @@ FORCE:
 
 include flow/Makefile.layout.mk
 include scripts/checks.mk
+include scripts/docs.mk
 
 # ----------------------------------------------------------------------------
 # Continuous integration

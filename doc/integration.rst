@@ -7,70 +7,360 @@
 dwc_engine: integration notes
 =============================
 
-1. Views
+1. Macro and views
+==================
+
+The depthwise convolution engine is a hard macro with a 4:1 outline, and the
+NPU places four of them between the ISP back end (north) and the vector
+cluster (south). The input stream enters on the north edge, the output
+stream leaves on the south edge, and the ring, clocks, resets and scan ports
+are on the west edge. Signals use M1 to M7, and M8 and M9 carry power and
+form the supply pins. The abstract obstructs M1 to M9 over the whole
+outline, so the top routes no signal across the macro.
+
+The figures below come from run 007, the signed-off layout. The tables
+under ``doc/generated`` are written by ``make integration-tables`` from the
+final layout, and each names the file and checksum it was read from, so
+that they are refreshed with every new layout.
+
+1.1 Views
+---------
+
+``make handoff`` builds every view from the routed database into
+build/handoff, together with a SHA256SUMS file. The small views are also
+kept in the repository under ``views/``, and the large ones are built only.
+The following table lists them.
+
+============  ==============================  =========  =======================================
+View          Files                           Kept in    Content
+============  ==============================  =========  =======================================
+LEF           dwc_engine.lef                  views/     abstract with the pins, the supply
+                                                         straps on M8 and M9 and obstructions
+                                                         on M1 to M9
+Liberty       dwc_engine_SS.lib, _TT, _FF     views/     timing models, each written with only
+                                                         its own corner loaded
+Constraints   dwc_engine_func.sdc, _shift,    views/     functional and scan constraints, and
+              dwc_engine_ring.sdc                        the ring ports and crossings they share
+GDS           dwc_engine.gds                  built      routed layout with the cell layouts
+                                                         merged, SRAMs as empty cells (section 7)
+Netlist       dwc_engine.v                    built      final netlist, scan stitched, without
+                                                         taps and fillers
+SPEF          dwc_engine_SS.spef, _TT, _FF    built      extracted parasitics. The kit has one
+                                                         set of extraction rules, so the three
+                                                         files hold the same values
+============  ==============================  =========  =======================================
+
+2. Pin map
+==========
+
+Every signal pin is placed by the pin placer inside the span that the
+floorplan gives its edge, so the bits of a bus are not in order along the
+edge. The pin map below is generated from the routed abstract.
+
+.. include:: generated/pin_map.rst
+
+3. Clocks
+=========
+
+``core_clk`` runs at 943 ps and ``ring_clk`` at 10 ns, and the two are
+asynchronous in functional mode. Each has its own clock tree inside the
+engine, and the SRAMs are balanced with the registers of ``core_clk``.
+
+.. include:: generated/clock_insertion.rst
+
+For balancing, the top treats each clock pin of the engine as one sink
+whose insertion delay is the mean at the registers in the table above. The
+top's registers that exchange data with the engine then see the same edge
+as the engine's own registers, which is the edge that the port budgets of
+section 4 count from. The Liberty models carry the same delays in their
+arcs, so timing at the top needs no extra latency.
+
+The engine was signed off with every input, the clock pins included, driven
+by a ``BUFx2_ASAP7_75t_R``. The top must drive each clock pin at least as
+sharply as the transitions given above, because a slower edge lengthens the
+engine's insertion delay and takes from the hold margin of section 10.
+
+4. Port budgets
+===============
+
+The engine was signed off against the budgets below, so the top must meet
+them. Every time counts from the clock edge as it arrives at the engine's
+registers, which is the mean insertion delay of section 3 after the edge at
+the clock pin. An input delay is the time after that edge by which the top
+has the input stable at the pin (maximum), and before which it must not
+change it (minimum). An output delay is the part of the cycle before the
+next edge that the top takes for its wire and its capturing register
+(maximum), and the hold that the top may ask of the engine (minimum).
+Every input was timed as driven by a ``BUFx2_ASAP7_75t_R``, and every output
+with a load of 10 fF.
+
+The following table gives the budgets in functional mode.
+
+==============================================  =========  ============  ============
+Ports                                           Clock      Input delay   Output delay
+==============================================  =========  ============  ============
+``s_axis_tdata``, ``s_axis_tvalid``,            core_clk   425 / 0 ps    -
+``s_axis_tuser``, ``s_axis_tlast``,
+``m_axis_tready``
+``s_axis_tready``, ``m_axis_tdata``,            core_clk   -             380 / 0 ps
+``m_axis_tvalid``, ``m_axis_tuser``,
+``m_axis_tlast``
+``ring_in_*``                                   ring_clk   4.5 / 0 ns    -
+``ring_out_*``                                  ring_clk   -             4.5 / 0 ns
+``scan_in[0]`` to ``scan_in[14]``               core_clk   425 / 0 ps    -
+``scan_in[15]`` to ``scan_in[17]``              ring_clk   425 / 0 ps    -
+``scan_out[0]`` to ``scan_out[13]``             core_clk   -             380 / 0 ps
+``scan_out[14]`` to ``scan_out[17]``            ring_clk   -             380 / 0 ps
+``scan_en``, ``scan_mode``                      -          held low      -
+``core_rst_n``, ``ring_rst_n``                  -          asynchronous  -
+==============================================  =========  ============  ============
+
+Of each 943 ps cycle, the stream inputs therefore leave the top 425 ps for
+its register and wire, and the stream outputs leave it 380 ps. In
+functional mode the top holds the scan inputs steady, which meets their
+budgets. Both resets may be asserted at any time. Each reaches its
+synchronizers within one core period inside the engine and is released
+synchronously there, so the top needs no reset synchronizer of its own.
+
+In scan mode (section 9) both clocks run at 10 ns. Every port but
+``scan_mode`` then has 4.5 ns as its maximum input and output delay and 0 as
+its minimum, against the clock of the table above. ``core_rst_n`` and
+``scan_en`` count against ``core_clk``, and ``ring_rst_n`` against
+``ring_clk``. ``scan_mode`` is held high.
+
+The windows below are measured on the signed-off layout. They show where
+the engine's ports actually switch, and how much of each budget the engine
+leaves unused.
+
+.. include:: generated/port_timing.rst
+
+5. Register ring across four engines
+====================================
+
+5.1 Connection
+--------------
+
+The four engines form one ring. The ``ring_out_*`` pins of each engine
+connect to the ``ring_in_*`` pins of the next with no logic between them,
+and the host drives the first engine's inputs and reads the last engine's
+outputs. Each engine adds one ``ring_clk`` cycle, so a request returns four
+cycles after it entered the first engine. A request with hop count n is
+carried out by engine n, counted from 0 at the first engine, and the 3-bit
+hop count serves up to eight engines. No pin selects an engine's position,
+so the four engines are identical.
+
+5.2 Timing between engines
+--------------------------
+
+Each hop carries 44 wires (valid, kind, hop, address and data). The ring
+pins lie on the west edge, so with the engines side by side each hop
+crosses the width of one engine and needs repeaters. At 100 MHz with
+4.5 ns allowed each way, setup leaves ample room for this. A hop, together
+with the ``ring_clk`` skew between its two engines, may take the ring
+inputs' latest time at SS less the ring outputs' latest time (section 4),
+about 8 ns in run 007.
+
+Hold sets the real limit. The ``ring_clk`` pin of the receiving engine may
+lag that of the sending engine by no more than the ring outputs' earliest
+time at FF less the ring inputs' earliest time, about 98 ps in run 007,
+plus the hop's own minimum delay. The top therefore balances ``ring_clk``
+across the four engines and times every hop with the engines' Liberty
+models at SS and FF.
+
+5.3 Reset and configuration order
+---------------------------------
+
+The staging registers have no reset, and a frame is accepted only after a
+commit. The ring is brought up as follows.
+
+1. Both resets of every engine are asserted together. The four engines
+   may share one ``core_rst_n`` and one ``ring_rst_n``.
+2. After ``ring_rst_n`` rises, the host sends no packet during the first
+   three ``ring_clk`` edges, because a packet that enters then may be
+   dropped or answered.
+3. The host writes every staging register (0x00 to 0x29) of every engine,
+   since their content is undefined after power-up.
+4. The host writes COMMIT of every engine and reads COMMIT until bit 0 is
+   0 on each of them, then reads STATUS and checks that CONFIG_VALID is 1.
+5. The first frame is sent. Until step 4 has been applied, an engine holds
+   ``s_axis_tready`` low.
+
+A later configuration takes effect at each engine's next frame start. For
+all four engines to change at the same frame, the host commits on every
+engine and waits until none has a commit pending before the first beat of
+that frame. A commit that meets a ``tuser`` beat in the same cycle waits
+for the end of that frame.
+
+Every packet passes through the ring stage of each engine before it, so a
+ring reset of one engine drops the packets bound for the engines behind
+it. The top resets the ring of all four engines together, and the host
+repeats every request that has no answer. A core reset of one engine clears
+its active configuration and leaves its staging registers, so the host
+only commits again on that engine. Its output stream may end in mid-frame.
+
+6. Supply
+=========
+
+The supply pins are the engine's M8 and M9 straps. The M8 straps run east
+to west across the whole macro and the M9 straps run north to south across
+it, and the two are joined inside the engine.
+
+.. include:: generated/supply_pins.rst
+
+The static IR drop of a rail is the sum of the drops in every level, and the
+specification limits that sum to 2% per rail. The engine's own analysis
+holds every M9 strap at the supply along its whole length. In run 007 it
+found a worst drop of 0.75% on VDD (5.24 mV) and 0.76% on VSS (5.34 mV)
+against 0.7 V. The top's grid must therefore keep its own drop at the
+engine's M9 straps below 1.25% on VDD (8.76 mV) and 1.24% on VSS
+(8.66 mV). The top feeds each
+M9 strap along its length (for example by V9 vias from a grid on the Pad
+layer). Feeding the straps only at their ends is not covered by the
+engine's figure.
+
+The analysis used the power of the sustained workload at TT, 62.9 mW for
+one engine, or about 90 mA at 0.7 V. Of that, 45.1 mW is the SRAMs' power
+by their typical model (section 7), about three times the 1.5 mW per SRAM
+of the specification, so the figure is conservative for the SRAMs.
+Four engines draw about 250 mW.
+
+7. SRAMs
 ========
 
-The macro is handed over as the views listed below, all built by
-``make handoff`` into build/handoff from the routed database.
+The engine contains ten ``fakeram_256x64`` instances, five facing pairs in
+a band along the north edge. The kit ships no layout of this SRAM, so the
+engine's GDS holds it as an empty cell named ``fakeram_256x64``, placed ten
+times. The top supplies the SRAM's layout at its own GDS merge, by cell
+name, so that the ten placements in the engine take it up. The engine's DRC
+and LVS ran with the empty cell and do not cover the SRAM's layout, which
+the top's full-chip checks must.
 
-==============  ================================================================
-View            Content
-==============  ================================================================
-GDS             routed layout with the SRAM and cell layouts merged
-LEF             abstract with pins, obstructions on M1 to M7 and supply pins
-Liberty         timing models at SS, TT and FF, each written with one corner
-                loaded
-Netlist         final Verilog netlist, scan stitched
-SPEF            extracted parasitics at each corner
-SDC             functional and scan shift constraints
-==============  ================================================================
+The SRAM has only a typical Liberty view, so sign-off derates it by 10% at
+every corner. Every timing figure that rests on an SRAM path, and the
+SRAMs' power, is an estimate until the SRAM has slow and fast views.
 
-Figures that rest on the SRAM's typical Liberty view are estimates, since
-the kit gives no slow or fast view of ``fakeram_256x64``. Sign-off derates
-that view by 10%.
-
-2. Placement in the NPU
-=======================
-
-The outline is four times as wide as it is tall. The input stream pins
-face north towards the ISP back end, the output stream pins face south
-towards the vector cluster, and the ring, clocks, resets and scan pins are
-on the west edge. Signals use M1 to M7, and the top level must not route
-signals over the macro on M8 or M9, which carry its power straps and form
-its supply pins.
-
-The block owner's static IR-drop limit of 2% per rail is the sum of the
-drops of every level. The engine's own drop is measured with its supply
-pins held at the nominal voltage, so the NPU's grid must keep its own
-drop at the macro's pins within what is left of the 2%.
-
-3. Clocks and resets
-====================
-
-``core_clk`` (943 ps) and ``ring_clk`` (10 ns) are asynchronous. Both
-resets may be asserted at any time and are released synchronously inside
-the engine, so the NPU needs no reset synchronizer of its own for them.
-The effect of each reset alone is given in the specification, section 9.2.
-
-In scan shift both clocks run at 10 ns, ``scan_en`` and ``scan_mode`` are
-high, and chains 0 to 14 shift on ``core_clk`` and chains 15 to 17 on
-``ring_clk``.
-
-4. Register ring
-================
-
-Engines chain ``ring_out_*`` to the next engine's ``ring_in_*`` with no
-logic between them. A request with hop count n reaches the (n+1)-th
-engine, and the 3-bit hop count serves chains of up to eight engines.
-Each engine adds one ``ring_clk`` cycle. Port budgets are 4.5 ns each way.
-
-5. Stream latency
+8. Output latency
 =================
 
-Without output back-pressure, an output beat leaves 9 cycles after the
-input beat that completes its window (four lanes). A window at the right
-edge of a row leaves up to 2 slots later at dilation 2, at most 13 cycles
-after the row's last beat. In a continuous stream every output therefore
-follows its input by a fixed number of beats, which the pointwise engine
-uses to align its skip stream. The windows of a frame's bottom padding
-rows leave one per slot after the frame's last beat.
+8.1 Window latency
+------------------
+
+A slot is two core cycles at four lanes, and the pipeline latency L of an
+interior window is 9 cycles at every stride and dilation. Latency counts
+from the clock edge that completes the handshake of the beat that completes
+a window to the edge that completes the handshake of its output beat,
+without back-pressure. The following table gives it for every kind of
+window, with W the row width, R the row count and d the dilation.
+
+==========================  ============================  ===========================
+Window                      Counted from                  Cycles
+==========================  ============================  ===========================
+Interior                    input (y+d, x+d)              9
+Right edge, padding         the row's last beat           9 + 2j, so 11 (j = 1) and
+column j = 1 to d                                         13 (j = 2)
+Bottom padding row i,       the frame's last beat         9 + 2n, with n = iW + x + 1
+i = 0 to d-1, column x                                    + d(i + 2)
+==========================  ============================  ===========================
+
+The bound of 14 cycles holds for interior and right-edge windows. The bottom padding rows
+leave one per slot after the frame's last beat, which no engine with one
+output per slot can avoid, so they have no bound. Their last window leaves
+9 + 2d(W + d + 1) cycles after that beat, 1037 at W = 512 and d = 1 and
+2069 at d = 2. In run 007 the testbench measured these figures: a largest
+window latency of 13 cycles over all runs, 11 in the sustained stride-1
+workload at d = 1, and bottom padding latencies up to 1037 (d = 1) and 2069
+(d = 2) at W = 512.
+
+8.2 Skip stream alignment
+-------------------------
+
+In a continuous stride-1 stream without back-pressure, output pixel (y, x)
+completes its handshake 2d(W + 1) + 9 cycles after input pixel (y, x), which
+is 1035 cycles at W = 512 and d = 1. The pointwise engine aligns its skip
+stream by this delay. The following rows leave later.
+
+===========================================  ===================
+Output rows                                  Extra cycles
+===========================================  ===================
+Last d rows of a frame, row R - d + i        2d(i + 1)
+First d rows of a frame that follows the     2d(d - y)
+previous one without a gap, row y
+===========================================  ===================
+
+These delays follow from the slot schedule of the specification. They were
+checked on the reference model's cycle schedule for widths 16 and 512 at
+d = 1 and 2 over three frames back to back, and are not measured by the
+testbench. Back-pressure or gaps in the input stream move them, and the
+delay returns to the figure above once the output buffer has drained.
+
+9. Test
+=======
+
+9.1 Modes
+---------
+
+The engine is fully scanned, and every clock gate opens while ``scan_en``
+is high. In test, the top drives ``core_clk`` and ``ring_clk`` from one
+test clock at 100 MHz, and the two clocks are timed together. The following
+table gives the modes.
+
+============  =============  ===========  ==========================================
+Mode          ``scan_mode``  ``scan_en``  Clocks
+============  =============  ===========  ==========================================
+Functional    0              0            943 ps and 10 ns, asynchronous
+Scan shift    1              1            one test clock, 10 ns
+Scan capture  1              0            one test clock, 10 ns
+============  =============  ===========  ==========================================
+
+``scan_mode`` takes the reset synchronizers out of the reset path, so both
+resets act directly on their domains and are timed as inputs. ``scan_en``
+is timed as an input in scan mode, so it may switch between shift and
+capture at the test clock's rate. A capture across the crossings between
+the two domains depends on the skew between two clock trees, so test
+patterns must take the first synchronizer stages and the active
+configuration as unknown after a capture.
+
+9.2 Chains
+----------
+
+The 18 chains are balanced to within 10% of each other. Chains 0 to 13
+shift in ``core_clk`` and chains 15 to 17 in ``ring_clk``. Chain 14 starts
+in ``core_clk`` and passes into ``ring_clk`` through a lockup latch, which
+``core_clk`` opens while it is low, so that the skew between the two clock
+trees in test cannot make a bit skip a flop. Its ``scan_in`` is therefore
+timed against ``core_clk`` and its ``scan_out`` against ``ring_clk``. The
+chains are built from ``SDFHx1_ASAP7_75t_R`` flops, whose output is
+inverted, so some chains invert their data.
+
+The chain lengths are to be filled from the final layout, from which the
+table below is generated. The table now in place was generated from run 007,
+which was built before the lockup latch and still has 15 ``core_clk`` and
+3 ``ring_clk`` chains.
+
+.. include:: generated/scan_chains.rst
+
+10. Hold margin for flat timing
+===============================
+
+The top may time the engine flat inside the NPU, with the engine's netlist
+and SPEF. That analysis can read the engine's internal hold paths worse than
+the engine's own sign-off did, and such a miss cannot be repaired from the
+top. The following table gives the figures that bound it.
+
+==============================================  ===========
+Figure                                          Value
+==============================================  ===========
+Hold uncertainty in every mode                  8 ps
+Hold slack that the flow repairs to             10 ps
+Worst hold slack at sign-off, FF (run 007)      +9.0 ps
+Worst hold slack at sign-off, TT / SS           +15.7 / +26.6 ps
+Hold loss of a similar block timed flat         4 to 6 ps
+==============================================  ===========
+
+The top may take at most 9.0 ps from the engine's internal hold paths at
+FF, on top of the 8 ps uncertainty. Flat timing of a similar block inside
+its top lost 4 to 6 ps, which would leave 3 to 5 ps. The top keeps within
+this by driving the clock pins as sharply as section 3 requires, and by
+timing the engine flat at FF with the engine's own SPEF before it signs
+off. A hold miss inside the engine goes back to the engine's database as
+an ECO.
