@@ -577,6 +577,53 @@ In functional mode ``scan_en`` and ``scan_mode`` are held low. The lockup
 latch then feeds only a scan input that is not selected, and its path into
 ``ring_clk`` is bounded like the crossings of section 9.3.
 
+10.3 Threshold voltage of the scan flops
+----------------------------------------
+
+Synthesis maps the logic to LVT and SLVT cells, but the scan flop master
+is the RVT cell. Timing repair swaps a scan flop to its LVT or SLVT version
+where a setup path misses its margin, and the routed engine of run 007
+holds 3,623 RVT, 1,573 LVT and 410 SLVT scan flops.
+
+The following table gives the kit's figures for the three versions of
+``SDFHx1`` at 20 ps clock and data slew and 1.44 fF load, in ps.
+
+===================  =====  =====  =====
+Figure               RVT    LVT    SLVT
+===================  =====  =====  =====
+Clock to QN, SS      85.6   63.1   51.2
+Setup of D, SS       36.1   24.1   20.7
+Setup of SI, SS      28.1   19.3   17.0
+Clock to QN, FF      42.2   34.3   29.6
+Hold of D, FF        1.3    5.6    6.9
+Hold of SI, FF       7.0    6.7    7.9
+===================  =====  =====  =====
+
+Between two LVT flops a path gains 34.5 ps of setup at SS, but loses
+12.2 ps of hold at FF through D and 7.6 ps through SI. Most scan hops join
+one flop's QN straight to the next flop's SI, so their hold rests on the
+clock to QN and the clock skew alone. Of the 4,455 such hops in run 007,
+the worst has 9.0 ps of hold slack at FF and 1,005 have less than 17.6 ps,
+which an LVT master would take under the 10 ps that hold repair keeps.
+Paths into D have at least 19.0 ps, and only 19 of them lie under 22.2 ps.
+
+The following table gives the hold buffers that repair inserted in run 007,
+by the pin that each chain of buffers drives.
+
+===============  =======
+Pin driven       Buffers
+===============  =======
+Scan input, SI   1,141
+Data input, D    248
+SRAM input       66
+Other logic      25
+Total            1,480
+===============  =======
+
+An LVT master would need hold buffers on about 1,000 more scan hops, while
+run 007 meets setup at SS with 56.0 ps to spare and repair already takes
+the faster flop where a path needs it. The master therefore stays RVT.
+
 11. Floorplan and clocking
 ==========================
 

@@ -125,6 +125,9 @@ set sram_grid_halo         0.54
 # ----------------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------------
+# RVT, because most scan hops run straight from QN to SI, and the faster
+# LVT clock to QN would put about 1,000 more of them under the hold margin
+# at FF. Timing repair swaps a flop to LVT or SLVT where setup needs it.
 set scan_master            SDFHx1_ASAP7_75t_R
 set scan_swap_masters      {DFFHQNx* DFFHQx*}
 set scan_keep_masters      {DFFASRHQNx*}

@@ -86,6 +86,53 @@ check-vt: $(VT_LAYOUT) scripts/vt_mix.py
 	$(PYTHON) scripts/vt_mix.py $(VT_LAYOUT) --top $(TOP) --report $(CHECKS)/vt_mix.rpt
 
 # ----------------------------------------------------------------------------
+# Path excerpts
+# ----------------------------------------------------------------------------
+# The worst path of each pipeline stage and port group of the routed DEF,
+# setup at SS and hold at FF, as tables for the run records. The DEF is
+# timed on the parasitics that the last whole sign-off run extracted, in
+# OpenROAD, so that the slacks are the sign-off's. The layout tool's own
+# timer derates the clock latency of the port budgets' reference register
+# both ways, which put the port paths 5 to 55 ps below the sign-off's.
+EXCERPT_WORK     ?= $(BUILD)/paths
+EXCERPT_SPEF_DIR ?= $(BUILD)/signoff/$(TOP)/parasitics
+EXCERPT_DEF       = $(LAYOUT)/final/$(TOP).def
+EXCERPT_SESSIONS  = SS:func SS:shift FF:func FF:shift
+
+# The kit's clock gates carry a condition on their clock arc, which OpenROAD
+# takes as false in scan shift, so that no clock passes a gate. The excerpts
+# read copies of the sequential libraries without that condition.
+EXCERPT_LIBERTY  = $(EXCERPT_WORK)/liberty
+EXCERPT_SEQ_LIBS = $(foreach corner,SS FF,$(foreach vt,RVT LVT SLVT, \
+                     $(EXCERPT_LIBERTY)/asap7sc7p5t_SEQ_$(vt)_$(corner)_nldm_220123.lib))
+
+$(EXCERPT_LIBERTY)/%.lib: $(LIB_DIR)/%.lib
+	@mkdir -p $(dir $@)
+	@sed '/timing_type : combinational_/{n;/when : "(ENA) + (!ENA \* SE)";/d}' $< > $@
+	@! cmp -s $< $@ || { rm -f $@; echo "no clock gate condition in $<"; exit 1; }
+
+.PHONY: path-excerpt
+
+path-excerpt: $(LAYOUT)/final/$(TOP).odb $(EXCERPT_SEQ_LIBS) scripts/path_excerpt.tcl
+	@mkdir -p $(EXCERPT_WORK)
+	@rm -f $(EXCERPT_WORK)/path_excerpt.rst
+	@for session in $(EXCERPT_SESSIONS); do \
+	  corner=$${session%:*}; mode=$${session#*:}; name=$${corner}_$$mode; \
+	  spef=$(EXCERPT_SPEF_DIR)/$$corner.spef; \
+	  sdc=$(FUNC_SDC); test $$mode = func || sdc=$(SHIFT_SDC); \
+	  test $$spef -nt $(EXCERPT_DEF) \
+	    || { echo "path-excerpt: $$spef is missing or older than $(EXCERPT_DEF)"; exit 1; }; \
+	  echo "path excerpt at $$corner in $$mode mode, log in $(EXCERPT_WORK)/$$name.log"; \
+	  EXCERPT_CORNER=$$corner EXCERPT_MODE=$$mode EXCERPT_SDC=$$sdc EXCERPT_SPEF=$$spef \
+	  EXCERPT_LIBERTY=$(EXCERPT_LIBERTY) EXCERPT_TABLE=$(EXCERPT_WORK)/$$name.rst timeout $(CHECK_SECONDS) \
+	    $(OPENROAD) -no_init -no_splash -exit scripts/path_excerpt.tcl > $(EXCERPT_WORK)/$$name.log 2>&1 \
+	    || { tail -n 20 $(EXCERPT_WORK)/$$name.log; exit 1; }; \
+	done
+	@cat $(foreach session,$(subst :,_,$(EXCERPT_SESSIONS)),$(EXCERPT_WORK)/$(session).rst) \
+	  > $(EXCERPT_WORK)/path_excerpt.rst
+	@cat $(EXCERPT_WORK)/path_excerpt.rst
+
+# ----------------------------------------------------------------------------
 # All checks
 # ----------------------------------------------------------------------------
 # Each check runs even when one before it has failed
