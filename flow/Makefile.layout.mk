@@ -11,7 +11,7 @@ HANDOFF     ?= $(BUILD)/handoff
 OPENROAD    ?= openroad
 layout_step ?= $(error layout_step is not defined: tools/tools.mk gives the command that runs a layout script)
 
-LAYOUT_SETTINGS = flow/settings.tcl flow/common.tcl
+LAYOUT_SETTINGS = flow/settings.tcl flow/common.tcl $(LAYOUT_TRIAL)
 LAYOUT_SDCS     = $(FUNC_SDC) $(SHIFT_SDC) $(SHARED_SDC) /opt/signoff/sdc.tcl
 layout_db       = $(LAYOUT)/$(1)/$(TOP).odb
 layout_stamp    = $(LAYOUT)/$(1)/inputs.sha256

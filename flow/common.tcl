@@ -205,6 +205,36 @@ proc design_figures {} {
     utilization [expr {100.0 * ($cell_area + $tap_area + $macro_area) / $core_area}]]
 }
 
+# The D pins of the registers of each named pipeline stage, found by the
+# stage prefix of the register's own name
+proc stage_endpoints {prefixes} {
+  set pins {}
+  foreach cell [all_registers -cells] {
+    set base [lindex [split [lindex [split [string map {\\ {}} [get_full_name $cell]] /] end] .] end]
+    foreach prefix $prefixes {
+      if {[string match "${prefix}_*" $base]} {
+        lappend pins {*}[get_pins -quiet -of_objects $cell -filter "lib_pin_name == D"]
+        break
+      }
+    }
+  }
+  if {[llength $pins] == 0} {
+    error "no register of the stages $prefixes"
+  }
+  return $pins
+}
+
+# Setup and hold repair. The middle stages of the pipeline are given a
+# period shorter by stage_repair_margin for the repair alone, so that they
+# end with about the slack of the window and output stages.
+proc repair_stages {} {
+  set period [get_property [get_clocks $::core_clock] period]
+  set pins [stage_endpoints $::stage_repair_stages]
+  set_max_delay [expr {$period - $::stage_repair_margin}] -to $pins
+  repair_timing -setup_margin $::setup_margin -hold_margin $::hold_margin
+  unset_path_exceptions -to $pins
+}
+
 proc report_stage {stage corners} {
   set folder [file join $::results_dir $stage]
   file mkdir $folder
@@ -227,6 +257,9 @@ proc report_stage {stage corners} {
   report_clock_latency -digits 1 > [file join $folder clock_latency.rpt]
   report_check_types -max_slew -max_capacitance -max_fanout -violators \
     > [file join $folder electrical.rpt]
+
+  uplevel #0 [list set stage_slack_report [file join $folder stage_slack.rpt]]
+  uplevel #0 [list source [file join [file dirname [info script]] .. scripts stage_slack.tcl]]
 
   set channel [open [file join $folder summary.rpt] w]
   puts $channel [join $lines \n]

@@ -40,7 +40,7 @@ report_stage cts/before_repair $timing_corners
 # ----------------------------------------------------------------------------
 # Setup and hold repair
 # ----------------------------------------------------------------------------
-repair_timing -setup_margin $setup_margin -hold_margin $hold_margin
+repair_stages
 
 detailed_placement
 check_placement -verbose

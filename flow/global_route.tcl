@@ -24,7 +24,9 @@ dict for {layer adjustment} $layer_adjustments {
 proc route_globally {pass {judged 1}} {
   set log [file join $::report_dir global_route_$pass.log]
   file delete $log
-  tee -quiet -file $log [list global_route -verbose -congestion_iterations $::congestion_iterations]
+  set congestion [file join $::report_dir congestion_$pass.rpt]
+  tee -quiet -file $log [list global_route -verbose -congestion_iterations $::congestion_iterations \
+    -congestion_report_file $congestion]
   set channel [open $log]
   set text [read $channel]
   close $channel
@@ -52,7 +54,7 @@ estimate_parasitics -global_routing
 report_stage global_route/before_repair $timing_corners
 
 repair_design
-repair_timing -setup_margin $setup_margin -hold_margin $hold_margin
+repair_stages
 detailed_placement
 check_placement -verbose
 

@@ -132,6 +132,142 @@ if {$members == 0} {
 puts "macros: $members cells held to the west end"
 
 # ----------------------------------------------------------------------------
+# Unit regions
+# ----------------------------------------------------------------------------
+# Each entry holds a unit to boxes given in fractions of the core, as
+# {name {{left bottom right top} ...} register_patterns}. The netlist is flat, so
+# a unit is found by its registers' names, and a gate joins the unit when
+# every register that its output reaches belongs to that unit alone. The
+# placer closes a region to every other cell.
+proc sequential {inst} {
+  set master [$inst getMaster]
+  return [expr {[$master isBlock] || [$master findMTerm CLK] ne "NULL"}]
+}
+
+set unit_of [dict create]
+foreach {name boxes patterns} $unit_regions {
+  foreach inst [$block getInsts] {
+    if {[$inst getGroup] ne "NULL" || ![sequential $inst]} {
+      continue
+    }
+    foreach pattern $patterns {
+      if {[string match $pattern [$inst getName]]} {
+        dict set unit_of [$inst getName] $name
+        break
+      }
+    }
+  }
+}
+
+# Walk back from each register through gates, marking every gate and
+# register reached with the unit of the register the walk started from
+# ("free" for a register of no unit). A gate reached from one unit alone
+# joins it. A free register that feeds one unit alone joins it too, which
+# brings the unit's configuration and crossbar registers along, and the
+# walk is repeated for them.
+proc mark_fan_in {inst unit} {
+  upvar #0 gate_units gate_units source_units source_units
+  set pending [list $inst]
+  while {[llength $pending] > 0} {
+    set current [lindex $pending end]
+    set pending [lrange $pending 0 end-1]
+    foreach iterm [$current getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+        continue
+      }
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL"} {
+        continue
+      }
+      set gate [$driver getInst]
+      set key [$gate getName]
+      if {[sequential $gate]} {
+        if {![dict exists $source_units $key] || $unit ni [dict get $source_units $key]} {
+          dict lappend source_units $key $unit
+        }
+        continue
+      }
+      if {![dict exists $gate_units $key]} {
+        dict set gate_units $key [list $unit]
+        lappend pending $gate
+      } elseif {$unit ni [dict get $gate_units $key]} {
+        dict lappend gate_units $key $unit
+        lappend pending $gate
+      }
+    }
+  }
+}
+
+for {set pass 0} {$pass < $region_passes} {incr pass} {
+  set gate_units [dict create]
+  set source_units [dict create]
+  foreach inst [$block getInsts] {
+    if {![sequential $inst] || [[$inst getMaster] isBlock]} {
+      continue
+    }
+    set name [$inst getName]
+    set unit [expr {[dict exists $unit_of $name] ? [dict get $unit_of $name] : "free"}]
+    mark_fan_in $inst $unit
+  }
+  if {$pass == $region_passes - 1} {
+    break
+  }
+  set joined 0
+  dict for {name units} $source_units {
+    if {![dict exists $unit_of $name] && [llength $units] == 1 && $units ne "free"
+        && ![[[$block findInst $name] getMaster] isBlock]} {
+      dict set unit_of $name $units
+      incr joined
+    }
+  }
+  puts "macros: pass $pass, $joined registers join the unit that they feed"
+}
+
+foreach {name boxes patterns} $unit_regions {
+  set region [odb::dbRegion_create $block $name]
+  set box_area 0.0
+  foreach fractions $boxes {
+    lassign $fractions left bottom right top
+    set box_left [expr {[$core xMin] + round($left * [$core dx])}]
+    set box_bottom [expr {[$core yMin] + round($bottom * [$core dy])}]
+    set box_right [expr {[$core xMin] + round($right * [$core dx])}]
+    set box_top [expr {[$core yMin] + round($top * [$core dy])}]
+    odb::dbBox_create $region $box_left $box_bottom $box_right $box_top
+    set box_area [expr {$box_area + [microns [expr {$box_right - $box_left}]] * [microns [expr {$box_top - $box_bottom}]]}]
+  }
+  $region setRegionType INCLUSIVE
+  set group [odb::dbGroup_create $region $name]
+  set registers 0
+  set gates 0
+  set area 0.0
+  foreach inst [$block getInsts] {
+    if {[$inst getGroup] ne "NULL"} {
+      continue
+    }
+    set key [$inst getName]
+    if {[dict exists $unit_of $key] && [dict get $unit_of $key] eq $name} {
+      incr registers
+    } elseif {[dict exists $gate_units $key] && [dict get $gate_units $key] eq [list $name]} {
+      incr gates
+    } else {
+      continue
+    }
+    $group addInst $inst
+    set master [$inst getMaster]
+    set area [expr {$area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+  }
+  if {$registers == 0} {
+    error "macros: no register matches the region $name patterns {$patterns}"
+  }
+  puts [format "macros: region %s holds %d registers and %d gates, %.0f um2 in a box of %.0f um2" \
+    $name $registers $gates $area $box_area]
+}
+
+# ----------------------------------------------------------------------------
 # Tap cells
 # ----------------------------------------------------------------------------
 # Endcaps are tap cells too, so the short rows of the channels keep their

@@ -80,6 +80,15 @@ set macro_halo             1.08
 # Cells held to the strip west of the SRAM band, by instance name
 set west_end_instances     {u_ring_node.ring_out_* u_ring_node.packet_* u_ring_reset.*}
 
+# Units may be held to boxes of the core, each entry given as
+# {name {{left bottom right top} ...} register_patterns} in fractions of the
+# core. None is held: the plan's lanes, requantizers and output buffer in
+# boxes along the data flow (flow/trials/plan_data_flow.tcl) left 15% of
+# the die beyond what detailed routing can fill, because the placer closes
+# a region to all other cells.
+set unit_regions           {}
+set region_passes          1
+
 # SRAMs sit on a 0.048 um grid in y, which keeps their M4 pins on the M4
 # tracks, and on 0.432 um in x, a multiple of both the site and M5 pitch.
 set macro_y_grid           0.048
@@ -133,10 +142,12 @@ set scan_swap_masters      {DFFHQNx* DFFHQx*}
 set scan_keep_masters      {DFFASRHQNx*}
 set scan_inverter          INVx1_ASAP7_75t_R
 set scan_buffer            BUFx2_ASAP7_75t_R
-# BUFx6f, since a BUFx4f leaf left a clock gate's test enable at 356 ps of
-# slew against the 320 ps limit, and no repair times this constant net
+# No repair times this net, which functional mode holds constant. A BUFx4f
+# leaf left a clock gate's test enable at 356 ps of slew against the 320 ps
+# limit, and a BUFx6f leaf of 24 loads at 322 ps, so leaves are BUFx6f with
+# at most 16 loads.
 set scan_tree_buffer       BUFx6f_ASAP7_75t_R
-set scan_tree_fanout       24
+set scan_tree_fanout       16
 
 # Chains in port order from scan_in[0], each with the clock domains that it
 # shifts through, as the scan ports are constrained. 4,566 core_clk and
@@ -189,10 +200,18 @@ set clock_gate_masters     {ICG*}
 # Hold is repaired to 10 ps of slack, on top of the 8 ps uncertainty.
 # Placement estimates miss the extracted wires by a few ps, and the block's
 # hold reads 4 to 6 ps worse when it is timed flat inside the NPU.
-# The timing repairs aim at 30 ps of setup slack, so that the stages that
-# bind the clock sit near the others and the stage spread keeps its limit
+# Setup is repaired to 30 ps of slack.
 set setup_margin           30
 set hold_margin            10
+
+# The window and output stages end 130 to 200 ps above their target
+# whatever it is, while repair holds the four middle stages near it. For
+# the repair alone, those stages get a period shorter by this margin, so
+# that all six end within about 80 ps of each other. At 80 ps the SLVT
+# share passed its 25% limit.
+set core_clock             core_clk
+set stage_repair_stages    {prod sum rq1 rq2}
+set stage_repair_margin    60
 
 # ----------------------------------------------------------------------------
 # Global routing
@@ -242,3 +261,11 @@ set empty_cells            {fakeram_256x64}
 # Pictures
 # ----------------------------------------------------------------------------
 set picture_width          900
+
+# ----------------------------------------------------------------------------
+# Trials
+# ----------------------------------------------------------------------------
+# A trial run names a file of settings in LAYOUT_TRIAL, read last
+if {[info exists ::env(LAYOUT_TRIAL)] && $::env(LAYOUT_TRIAL) ne ""} {
+  source $::env(LAYOUT_TRIAL)
+}
