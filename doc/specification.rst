@@ -436,10 +436,10 @@ content is undefined after power-up and unchanged by either reset.
 9.1 Clocks
 ----------
 
-``core_clk`` runs at 943 ps in functional mode and 10 ns in scan shift.
-``ring_clk`` runs at 10 ns in both modes and is asynchronous to
-``core_clk``. Setup uncertainty is 28 ps and hold uncertainty 8 ps on both
-clocks, with 5% on-chip variation on cells and nets.
+``core_clk`` runs at 943 ps in functional mode and ``ring_clk`` at 10 ns,
+asynchronous to ``core_clk``. In scan test both run at 10 ns from one test
+clock (section 10.2). Setup uncertainty is 28 ps and hold uncertainty 8 ps
+on both clocks, with 5% on-chip variation on cells and nets.
 
 9.2 Resets
 ----------
@@ -667,16 +667,42 @@ registers and the clock, reset and scan entry sit at the west end, with
 all their pins on the west edge.
 
 As built, the SRAM pairs, the input pins and the lanes in the south band
-follow this plan, with the lanes placed in the order 3, 2, 0, 1 from west
-to east by the placer. Only the ring's port registers and reset
-synchronizer are held at the west end. The staging registers sit with the
-active configuration among the lanes, because the 979 staging bits are
-copied into active registers that drive every lane, and holding them at
-the west end added 56% of wire length and overflowed global routing. The
-output buffer was left where the placer put it, at the east end beside
-lane 1's requantizer: holding it at the south centre cost 562 ps of setup
-slack at placement. Its port registers then reach the south-centre pins
-over about 130 um, within the output budget.
+follow this plan, and the placer chooses the lane order. Only the ring's
+port registers and reset synchronizer are held at the west end. The
+staging registers sit with the active configuration among the lanes,
+because the 979 staging bits are copied into active registers that drive
+every lane, and holding them at the west end added 56% of wire length and
+overflowed global routing. The requantizers and the output buffer are
+left where the placer puts them, near the east end, and the output port
+registers reach the south-centre pins over about 130 um, within the
+output budget.
+
+The plan's data flow was tried at placement and global routing (run 008).
+The placer closes a region to every cell outside it, so a unit is held to
+its box with the gates that feed its registers alone. The following table
+compares the trials with the free placement of the same flow.
+
+===========================  ===========  ==============  ================
+Figure                       Free         Output buffer   Lanes, requanti-
+                                          at centre       zers and buffer
+                                                          along data flow
+===========================  ===========  ==============  ================
+Placed setup slack, SS       -28.2 ps     -35.1 ps        -21.2 ps
+Stage spread after the tree  51.6 ps      69.6 ps         74.0 ps
+Global route wire length     366,693 um   390,884 um      478,517 um
+Edges overflowing            0            10              6
+Die beyond routable fill     0.9%         2.6%            14.0%
+===========================  ===========  ==============  ================
+
+Holding the units along the data flow costs little timing, but every
+other cell must then fit into the strips left between the boxes and the
+SRAM band, and the crossbar and configuration wires that reach all four
+lanes run around the boxes. Global routing then overflows, so the plan's
+data flow is not adopted. The figure of 562 ps quoted for the output
+buffer at the south centre in earlier versions of this document came from
+a flow before routability-driven placement and is not reproduced: held
+alone at the centre, the buffer costs 7 ps at placement, where the worst
+path stays in a lane's first requantizer stage, and 10 overflowing edges.
 
 11.3 Power
 ----------

@@ -25,8 +25,10 @@ Run  Commit   Stage                WNS       TNS      Hold     Overflow  DRC  Ar
 005  dc197db  routed               +16.2     0        +9.9     0         0    58.0%, 29,186 cells
 006  b5856ae  routed, sign-off     +31.3     0        +7.6     0         0    58.2%, 29,603 cells
 007  4d52748  routed, sign-off     +56.0     0        +9.0     0         0    58.4%, 30,121 cells
+008  3c41aee  global route, trial  -21.2     -37.4    -        6         -    57.3%, plan's data flow
 ===  =======  ===================  ========  =======  =======  ========  ===  ===========================
 
 Run 004 timed the netlist synthesized before run 003. Run 005 is the
 routed layout after the reset retiming and the crossing fixes; its own
-sign-off groups were not run whole.
+sign-off groups were not run whole. Run 008 gives the placed slack of the
+data-flow trial, whose global routing overflowed.
