@@ -3,7 +3,7 @@
 # Layout stages from the floorplan to the hand-off views
 # ============================================================================
 
-.PHONY: floorplan place cts route final gds views handoff picture \
+.PHONY: floorplan place cts route final gds views handoff check-views views-commit picture \
         check-floorplan test-layout-checks test-layout-faults
 
 LAYOUT      ?= $(BUILD)/layout
@@ -84,36 +84,92 @@ $(FINAL_GDS): $(LAYOUT)/gds/inputs.sha256
 # Timing views
 # ----------------------------------------------------------------------------
 # One session a corner, each with only that corner's libraries loaded
+VIEWS        = $(LAYOUT)/views
 VIEW_CORNERS = SS TT FF
-VIEW_LIBS    = $(foreach corner,$(VIEW_CORNERS),$(LAYOUT)/views/$(TOP)_$(corner).lib)
-VIEW_INPUTS  = $(call layout_db,final) $(LAYOUT)/final/$(TOP).spef flow/views.tcl \
-               $(LAYOUT_SETTINGS) $(LAYOUT_SDCS)
+VIEW_MODES   = func shift
+VIEW_LIBS    = $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(TOP)_$(corner).lib)
+VIEW_SDCS    = $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(TOP)_$(mode)_$(corner).sdc))
+VIEW_INPUTS  = $(call layout_db,final) $(LAYOUT)/final/$(TOP).v $(LAYOUT)/final/$(TOP).spef \
+               flow/views.tcl flow/views_sdc.tcl $(LAYOUT_SETTINGS) $(LAYOUT_SDCS)
+STA         ?= sta
 
-views: $(VIEW_LIBS)
+mode_sdc     = $(if $(filter shift,$(1)),$(SHIFT_SDC),$(FUNC_SDC))
 
-$(LAYOUT)/views/inputs.sha256: FORCE $(call layout_db,final)
+views: $(VIEW_LIBS) $(VIEW_SDCS)
+
+$(VIEWS)/inputs.sha256: FORCE $(call layout_db,final)
 	$(call content_stamp,$@,$(VIEW_INPUTS),$(LAYOUT_STAGE_SETTINGS))
 
-$(LAYOUT)/views/$(TOP)_%.lib: $(LAYOUT)/views/inputs.sha256
+# Stand-alone constraints, each mode at each corner. The layout tool's
+# timer takes an output delay's reference pin at its early arrival with
+# reconvergence credit, where the sign-off's OpenSTA takes the late arrival
+# without, so the port delays are resolved in OpenSTA. A fresh session that
+# reads the written file alone must find the same worst slacks.
+$(VIEWS)/$(TOP)_%.sdc: $(VIEWS)/inputs.sha256
+	@echo "constraints $* stand-alone"
+	@export VIEW_MODE=$(word 1,$(subst _, ,$*)) VIEW_CORNER=$(word 2,$(subst _, ,$*)) \
+	  VIEW_SDC_OUT=$@ VIEW_FIGURES=$(VIEWS)/$*.slack; \
+	  VIEW_STEP=write VIEW_SDC=$(call mode_sdc,$(word 1,$(subst _, ,$*))) \
+	    $(STA) -no_init -exit flow/views_sdc.tcl > $(VIEWS)/sdc_$*.log 2>&1 \
+	    && test -s $@ && grep -q "slack figures kept" $(VIEWS)/sdc_$*.log \
+	  || { grep -E "^Error|views_sdc" $(VIEWS)/sdc_$*.log | tail -n 20; rm -f $@; exit 1; }; \
+	  VIEW_STEP=read VIEW_SDC=$@ \
+	    $(STA) -no_init -exit flow/views_sdc.tcl > $(VIEWS)/sdc_$*_read.log 2>&1 \
+	    && grep -q "reads back alone" $(VIEWS)/sdc_$*_read.log \
+	  || { grep -E "^Error|views_sdc" $(VIEWS)/sdc_$*_read.log | tail -n 20; rm -f $@; exit 1; }
+	@grep "reads back alone" $(VIEWS)/sdc_$*_read.log
+
+# Liberty models describe the functional mode
+$(VIEWS)/$(TOP)_%.lib: $(VIEWS)/$(TOP)_func_%.sdc
 	@echo "timing view at $*"
-	@VIEW_CORNER=$* $(call layout_step,flow/views.tcl,$(LAYOUT)/views/views_$*.log) > /dev/null \
-	  || { tail -n 30 $(LAYOUT)/views/views_$*.log; exit 1; }
+	@VIEW_CORNER=$* VIEW_SDC=$< $(call layout_step,flow/views.tcl,$(VIEWS)/views_$*.log) > /dev/null \
+	  || { tail -n 30 $(VIEWS)/views_$*.log; exit 1; }
 	@test -s $@
 
 # ----------------------------------------------------------------------------
 # Hand-off
 # ----------------------------------------------------------------------------
 # The platform has one set of extraction rules, so the SPEF of every corner
-# holds the same parasitics.
-handoff: $(FINAL_GDS) $(VIEW_LIBS)
+# holds the same parasitics. The writers' stamp lines are left out of the
+# LEF and Liberty, which are committed under views/.
+HANDOFF_SMALL = $(TOP).lef $(notdir $(VIEW_LIBS) $(VIEW_SDCS))
+COMMITTED     = views
+
+without_stamp = sed -e '1{/generated-by/d}' $(1) > $(2) && test -s $(2)
+
+handoff: $(FINAL_GDS) $(VIEW_LIBS) $(VIEW_SDCS)
 	@rm -rf $(HANDOFF)
 	@mkdir -p $(HANDOFF)
-	cp $(FINAL_GDS) $(LAYOUT)/final/$(TOP).lef $(LAYOUT)/final/$(TOP).v $(HANDOFF)/
-	cp $(VIEW_LIBS) $(HANDOFF)/
+	cp $(FINAL_GDS) $(LAYOUT)/final/$(TOP).v $(HANDOFF)/
+	$(call without_stamp,$(LAYOUT)/final/$(TOP).lef,$(HANDOFF)/$(TOP).lef)
+	$(foreach lib,$(VIEW_LIBS),$(call without_stamp,$(lib),$(HANDOFF)/$(notdir $(lib)));)
+	cp $(VIEW_SDCS) $(HANDOFF)/
 	$(foreach corner,$(VIEW_CORNERS),cp $(LAYOUT)/final/$(TOP).spef $(HANDOFF)/$(TOP)_$(corner).spef;)
-	cp $(FUNC_SDC) $(SHIFT_SDC) $(SHARED_SDC) $(HANDOFF)/
 	@cd $(HANDOFF) && sha256sum * > SHA256SUMS
-	@ls $(HANDOFF)
+	@ls -l $(HANDOFF)
+
+# make check-views times one input and one output arc of the SS and FF
+# models against the sign-off's own timing. The slack check runs only to
+# extract the sign-off's parasitics, so its verdict is not this check's,
+# and the script fails if the reports it needs are missing. A whole
+# sign-off run's folder can stand in (VIEW_SIGNOFF=build/signoff/dwc_engine).
+VIEW_CHECK   = $(BUILD)/views_check
+VIEW_SIGNOFF =
+
+check-views: handoff
+	@mkdir -p $(VIEW_CHECK)
+	$(if $(VIEW_SIGNOFF),,-signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only slack \
+	  --out $(VIEW_CHECK)/signoff > $(VIEW_CHECK)/signoff.log 2>&1)
+	$(PYTHON) scripts/view_arcs.py --signoff $(or $(VIEW_SIGNOFF),$(VIEW_CHECK)/signoff) \
+	  --views $(HANDOFF) --netlist $(HANDOFF)/$(TOP).v --sdc $(FUNC_SDC) \
+	  --limits signoff/$(TOP).limits.toml --work $(VIEW_CHECK)/arcs --corner SS --corner FF
+
+# make views-commit copies the views that are kept in the repository
+views-commit: handoff
+	@mkdir -p $(COMMITTED)
+	@rm -f $(filter-out $(COMMITTED)/README.rst,$(wildcard $(COMMITTED)/*))
+	cp $(addprefix $(HANDOFF)/,$(HANDOFF_SMALL)) $(COMMITTED)/
+	@ls -l $(COMMITTED)
 
 # ----------------------------------------------------------------------------
 # Pictures

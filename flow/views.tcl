@@ -8,9 +8,11 @@ source [file join [file dirname [info script]] common.tcl]
 # Each corner is written in a session of its own. With several corners
 # loaded, every model would take the slow corner's clock to output, which
 # hides hold misses at the top level.
-set corner [setting_from_env VIEW_CORNER ""]
-if {$corner ni $report_corners} {
-  error "views: VIEW_CORNER is '$corner', not one of $report_corners"
+set corner  [setting_from_env VIEW_CORNER ""]
+set sdc_in  [setting_from_env VIEW_SDC ""]
+if {$corner ni $report_corners || ![file exists $sdc_in]} {
+  error "views: VIEW_CORNER is '$corner' and VIEW_SDC is '$sdc_in'; a corner of $report_corners\
+    and the corner's stand-alone functional constraints are needed"
 }
 load_stage final [list $corner]
 
@@ -21,30 +23,32 @@ file mkdir $view_dir
 # Constraints without driving cells
 # ----------------------------------------------------------------------------
 # A driving cell on the clock port would be counted into every arc of the
-# model, and the top level adds its own, so those lines are left out of
-# copies of the constraint files.
-set removed 0
-foreach source_file [glob [file join [file dirname $sdc_file] *.sdc]] {
-  set channel [open $source_file]
-  set lines [split [read $channel] \n]
-  close $channel
-  set kept {}
-  foreach line $lines {
-    if {[regexp {^\s*set_driving_cell\s} $line]} {
-      incr removed
-    } else {
-      lappend kept $line
-    }
-  }
-  set channel [open [file join $view_dir [file tail $source_file]] w]
-  puts -nonewline $channel [join $kept \n]
-  close $channel
-}
-puts "views: $removed set_driving_cell lines left out"
+# model, and the top level adds its own, so the model is written from a copy
+# of the stand-alone constraints without them. That file sources nothing,
+# and the constraints as read back must still hold no driving cell.
+set channel [open $sdc_in]
+set lines [split [read $channel] \n]
+close $channel
+set kept [lsearch -all -inline -not -regexp $lines {^\s*set_driving_cell\s}]
+puts "views: [expr {[llength $lines] - [llength $kept]}] set_driving_cell lines left out"
+
+set model_sdc [file join $view_dir ${design_name}_model_$corner.sdc]
+set channel [open $model_sdc w]
+puts -nonewline $channel [join $kept \n]
+close $channel
 
 set ::clock_tree_built 1
-read_constraints [file join $view_dir [file tail $sdc_file]]
+read_constraints $model_sdc
 read_spef [file join $results_dir final $design_name.spef]
+
+set read_back [file join $view_dir ${design_name}_model_$corner.read_back.sdc]
+write_sdc $read_back
+set channel [open $read_back]
+set text [read $channel]
+close $channel
+if {[regexp {set_driving_cell|set_input_transition} $text]} {
+  error "views: the model's constraints still give a port a driving cell or transition"
+}
 
 # ----------------------------------------------------------------------------
 # Model
