@@ -174,16 +174,19 @@ ci-early: place
 # Sign-off
 # ----------------------------------------------------------------------------
 # make signoff builds the routed design and its views, runs the sign-off
-# command and then the project's own checks on the same database, and fails
-# if either failed.
-FINAL = $(LAYOUT)/final/$(TOP)
+# command, the project's own checks on the same database and the path
+# excerpts for the run record, and fails if any of them failed.
+# SIGNOFF_ARGS=--record renews runs/signoff.csv.
+FINAL        = $(LAYOUT)/final/$(TOP)
+SIGNOFF_ARGS =
 
 .PHONY: signoff own-checks
 
 signoff: final gds views handoff picture
 	@status=0; \
-	  signoff run $(SIGNOFF_CONFIG) || status=1; \
+	  signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) || status=1; \
 	  $(MAKE) own-checks || status=1; \
+	  $(MAKE) path-excerpt || status=1; \
 	  exit $$status
 
 own-checks: final

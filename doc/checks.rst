@@ -54,15 +54,18 @@ QN to SI arc of every scan flop. The scan flop ``SDFHx1_ASAP7_75t_*`` has
 only QN, so a chain inverts at every flop and at every inverter on its path,
 and the trace records the parity. The clock pin of every flop is traced back
 through buffers, inverters and clock gates to a clock port, which gives the
-chain's domain. Every cell with an SI pin must lie on exactly one chain.
+domain of each flop. Where a chain changes domain, the walk passes the D to
+Q arc of a lockup latch, which must be clocked by the launching domain and
+open while its clock is low. Every cell with an SI pin must lie on exactly
+one chain.
 
 2.2 Simulation
 --------------
 
 The generated testbench holds ``scan_en`` and ``scan_mode`` high and both
-resets released, ties every other input low, and runs both clocks at the
-shift period of 10 ns, the ring clock 3.1 ns behind the core clock. Each
-domain drives its chains on the falling edge of its own clock and samples
+resets released, ties every other input low, and drives both clock ports
+from one test clock at the shift period of 10 ns, as the tester does. It
+drives every chain on the falling edge of the test clock and samples
 ``scan_out`` there. With L the longest chain and N the number of chains,
 every chain receives the following patterns in order.
 
@@ -89,8 +92,9 @@ when all of the following hold.
 
 * Every ``scan_out[k]`` traces back to ``scan_in[k]`` over buffers,
   inverters and scan flops, and no chain is tied, open or crossed.
-* Every scan flop lies on one chain, and every chain lies in one clock
-  domain.
+* Every scan flop lies on one chain, and a chain changes clock domain only
+  through a lockup latch clocked by the launching domain and open while
+  that clock is low. No other latch lies on a chain.
 * The measured length and inversion of every chain equal the traced ones.
 * No sample is wrong or unknown.
 * No chain is more than 10% longer than another, taken as the longest
@@ -235,6 +239,10 @@ NAND gate in place of a chain inverter         chain passes through a gate
 ``scan_out[0]`` driven by a tie cell           missing chain
 Chain 1 fed from ``scan_in[0]``                chain reaches the wrong port
 One chain five flops long, the other four      chains differ by 25%
+Domain change without a lockup latch           crossing without a latch
+Lockup latch on the capturing clock            latch on the wrong clock
+Lockup latch open while its clock is high      latch open on the wrong phase
+Latch inside one domain                        latch inside a domain
 Trace altered to one flop more than simulated  measured length differs
 Netlist file missing                           make stops
 ``m_axis_tuser`` register without reset        unknown control output
