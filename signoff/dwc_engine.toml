@@ -81,6 +81,21 @@ to     = ["u_ring_reset.first_stage", "u_ring_reset.second_stage",
 reason = "the ring reset enters the ring's reset synchronizers only"
 
 # ----------------------------------------------------------------------------
+# Committed hand-off views
+# ----------------------------------------------------------------------------
+[[rebuilt]]
+committed = "views/dwc_engine.lef"
+built     = "build/handoff/dwc_engine.lef"
+
+[[rebuilt]]
+committed = "views/dwc_engine_*.lib"
+built     = "build/handoff/dwc_engine_*.lib"
+
+[[rebuilt]]
+committed = "views/dwc_engine_*.sdc"
+built     = "build/handoff/dwc_engine_*.sdc"
+
+# ----------------------------------------------------------------------------
 # Planted faults
 # ----------------------------------------------------------------------------
 # Each fault damages a netlist or DEF in the copy's build, or patches a
