@@ -4,19 +4,19 @@ dwc_engine,bench_latency_cycles,11
 dwc_engine,bench_padding_latency_cycles,1037
 dwc_engine,bench_stride1_in_rate,0.499936
 dwc_engine,bench_stride1_out_rate,0.499878
-dwc_engine,cell_area_um2,4749.6
+dwc_engine,cell_area_um2,4862.49
 dwc_engine,core_area_um2,20323.4
 dwc_engine,die_area_um2,21097.8
-dwc_engine,excepted_endpoints,3982
-dwc_engine,exceptions,11
-dwc_engine,hold_slack_ns,0.009026
+dwc_engine,excepted_endpoints,3984
+dwc_engine,exceptions,13
+dwc_engine,hold_slack_ns,0.009274
 dwc_engine,latency_over_lane_bound,11
 dwc_engine,max_delays_ns,0.943
 dwc_engine,period_ns,0.943
-dwc_engine,power_mw,62.869
-dwc_engine,setup_slack_ns,0.055955
+dwc_engine,power_mw,63.548
+dwc_engine,setup_slack_ns,0.070779
 dwc_engine,stride1_input_rate_ratio,0.999872
 dwc_engine,stride1_output_rate_ratio,0.999756
 dwc_engine,synth_cells,26021
-dwc_engine,timed_endpoints,24328
-dwc_engine,wire_length_um,296733
+dwc_engine,timed_endpoints,30026
+dwc_engine,wire_length_um,297063

@@ -135,6 +135,7 @@ if {$mode eq "func"} {
   lappend groups "scan in"    [list -from [ports_of scan_in* input]]
   lappend groups "scan out"   [list -to   [ports_of scan_out* output]]
   lappend groups "scan chain" [list -from [all_registers -clock_pins] -to $scan_data_pins]
+  lappend groups "scan enable" [list -from [get_ports scan_en]]
 }
 lappend groups "all" {}
 
