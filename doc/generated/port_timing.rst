@@ -3,7 +3,7 @@
 .. Port timing windows at the slow and fast corners
 .. ============================================================================
 .. Written by make integration-tables, not by hand.
-.. Source: build/layout/final/dwc_engine.spef (SHA-256 5f6e4f4cf086)
+.. Source: build/layout/final/dwc_engine.spef (SHA-256 4b89a259e1e0)
 
 The following table gives the switching window of each interface at the pins,
 in ps after the clock edge at the macro's own clock pin that launches the
@@ -14,12 +14,12 @@ against the port budgets.
 ==============  ====  ======  =====  ======  ===========  ==========
 Interface       Pins  Corner  From   To      Setup slack  Hold slack
 ==============  ====  ======  =====  ======  ===========  ==========
-stream inputs   68    SS      178.1  799.3   62.7         86.0
-stream inputs   68    FF      131.7  882.8   278.3        22.1
-stream outputs  68    SS      446.6  661.8   151.8        147.1
-stream outputs  68    FF      251.7  357.9   339.3        72.6
-ring inputs     44    SS      166.4  8496.8  3739.3       49.0
-ring inputs     44    FF      108.2  9278.7  4627.2       19.8
-ring outputs    44    SS      365.7  504.6   5197.1       114.5
-ring outputs    44    FF      205.9  274.7   5333.1       54.3
+stream inputs   68    SS      201.1  824.2   70.0         76.9
+stream inputs   68    FF      143.5  897.0   276.7        23.4
+stream outputs  68    SS      458.6  675.9   147.6        132.6
+stream outputs  68    FF      256.6  358.7   348.5        66.8
+ring inputs     44    SS      186.4  8493.4  3722.9       38.4
+ring inputs     44    FF      121.0  9266.4  4608.5       12.3
+ring outputs    44    SS      378.5  513.4   5197.8       114.2
+ring outputs    44    FF      215.8  282.7   5330.7       58.0
 ==============  ====  ======  =====  ======  ===========  ==========
