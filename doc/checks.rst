@@ -256,28 +256,27 @@ DEF with one component fewer than declared     unread layout
 7. Results
 ==========
 
-The results below were measured by ``make own-checks`` on the routed
-design of run 007 (build/layout/final), beside the stage spread, which the
-routed stage reports.
+The results below were measured by ``make signoff`` on the routed design
+of run 009 (build/layout/final), which runs ``make own-checks`` after the
+sign-off command.
 
 ================  ======================================  ========================================
 Check             Input                                   Result
 ================  ======================================  ========================================
-Stage spread      routed stage's slack report             passes, 121.7 ps (rq2 +48.0, out +169.7)
-Scan shift        routed netlist                          open, balance 14.1% (listed)
-Reset, RTL        design.json files                       passes, 1158 samples
-Reset, netlist    routed netlist                          passes, 1158 samples
-Vt mix            routed DEF                              passes, SLVT 11.7% of 30,121 cells
-Floorplan, scan   floorplan and placed DEF                5 pass, scan balance open (listed)
+Stage spread      routed stage's slack report             passes, 38.3 ps (rq2 +109.6, out +147.9)
+Scan shift        routed netlist                          passes, 0 problems
+Reset, RTL        design.json files                       passes, 0 problems
+Reset, netlist    routed netlist                          passes, 0 problems
+Vt mix            routed DEF                              passes, SLVT 16.3% of 31,045 cells
+Floorplan, scan   floorplan and placed DEF                6 pass, chains 0.3% apart
 ================  ======================================  ========================================
 
-The routed netlist holds 5,606 scan flops on 18 chains, 15 in ``core_clk``
-(304 to 305 flops) and 3 in ``ring_clk`` (346 to 347 flops). Every chain
-shifted with no wrong or unknown bit, and every measured length and
-inversion equals the trace. The longest chain is 14.1% longer than the
-shortest, against the specification's limit of 10%. With 4,566 core and
-1,040 ring scan flops no split of 18 single-domain chains meets the limit,
-15 and 3 is the closest, and the miss stands in signoff/pending.
+The routed netlist holds 5,606 scan flops on 18 chains of 311 or 312
+flops. Chains 0 to 13 are in ``core_clk`` and chains 15 to 17 in
+``ring_clk``, and chain 14 holds 206 ``core_clk`` flops, the lockup latch
+``scan_lockup_14_1`` and 105 ``ring_clk`` flops. Every chain shifted with
+no wrong or unknown bit, and every measured length and inversion equals
+the trace.
 
 8. Open items
 =============
@@ -286,7 +285,7 @@ A check that finds a miss reports it as ``OPEN`` instead of ``FAIL``, and
 does not fail the run, when its key stands in signoff/pending: the scan
 shift and floorplan checks under ``scan_chain_balance``, the stage spread
 under ``stage_slack_spread``. Their tests pass an empty list, so each check
-is still seen to fail on its bad inputs.
+is still seen to fail on its bad inputs. The pending list is empty.
 
 9. Planted faults
 =================
@@ -323,8 +322,8 @@ Four-state reset  Reset of ``ring_out_hop`` removed from       A ring control ou
 
 Note that the chain splice is caught only while signoff/pending lists no
 chain balance miss. A listed miss turns every balance failure into OPEN,
-however large, so the splice then passes as open and the faults check fails
-on it.
+however large. In run 009 the list is empty and all seven faults are
+caught.
 
 10. Mutant survivors
 ====================

@@ -18,7 +18,7 @@ are on the west edge. Signals use M1 to M7, and M8 and M9 carry power and
 form the supply pins. The abstract obstructs M1 to M9 over the whole
 outline, so the top routes no signal across the macro.
 
-The figures below come from run 007, the signed-off layout. The tables
+The figures below come from run 009, the signed-off layout. The tables
 under ``doc/generated`` are written by ``make integration-tables`` from the
 final layout, and each names the file and checksum it was read from, so
 that they are refreshed with every new layout.
@@ -158,11 +158,11 @@ crosses the width of one engine and needs repeaters. At 100 MHz with
 4.5 ns allowed each way, setup leaves ample room for this. A hop, together
 with the ``ring_clk`` skew between its two engines, may take the ring
 inputs' latest time at SS less the ring outputs' latest time (section 4),
-about 8 ns in run 007.
+about 8 ns in run 009.
 
 Hold sets the real limit. The ``ring_clk`` pin of the receiving engine may
 lag that of the sending engine by no more than the ring outputs' earliest
-time at FF less the ring inputs' earliest time, about 98 ps in run 007,
+time at FF less the ring inputs' earliest time, about 95 ps in run 009,
 plus the hop's own minimum delay. The top therefore balances ``ring_clk``
 across the four engines and times every hop with the engines' Liberty
 models at SS and FF.
@@ -209,16 +209,16 @@ it, and the two are joined inside the engine.
 
 The static IR drop of a rail is the sum of the drops in every level, and the
 specification limits that sum to 2% per rail. The engine's own analysis
-holds every M9 strap at the supply along its whole length. In run 007 it
-found a worst drop of 0.75% on VDD (5.24 mV) and 0.76% on VSS (5.34 mV)
+holds every M9 strap at the supply along its whole length. In run 009 it
+found a worst drop of 0.75% on VDD (5.25 mV) and 0.76% on VSS (5.34 mV)
 against 0.7 V. The top's grid must therefore keep its own drop at the
-engine's M9 straps below 1.25% on VDD (8.76 mV) and 1.24% on VSS
+engine's M9 straps below 1.25% on VDD (8.75 mV) and 1.24% on VSS
 (8.66 mV). The top feeds each
 M9 strap along its length (for example by V9 vias from a grid on the Pad
 layer). Feeding the straps only at their ends is not covered by the
 engine's figure.
 
-The analysis used the power of the sustained workload at TT, 62.9 mW for
+The analysis used the power of the sustained workload at TT, 63.5 mW for
 one engine, or about 90 mA at 0.7 V. Of that, 45.1 mW is the SRAMs' power
 by their typical model (section 7), about three times the 1.5 mW per SRAM
 of the specification, so the figure is conservative for the SRAMs.
@@ -266,7 +266,7 @@ The bound of 14 cycles holds for interior and right-edge windows. The bottom pad
 leave one per slot after the frame's last beat, which no engine with one
 output per slot can avoid, so they have no bound. Their last window leaves
 9 + 2d(W + d + 1) cycles after that beat, 1037 at W = 512 and d = 1 and
-2069 at d = 2. In run 007 the testbench measured these figures: a largest
+2069 at d = 2. In run 009 the testbench measured these figures: a largest
 window latency of 13 cycles over all runs, 11 in the sustained stride-1
 workload at d = 1, and bottom padding latencies up to 1037 (d = 1) and 2069
 (d = 2) at W = 512.
@@ -332,10 +332,7 @@ timed against ``core_clk`` and its ``scan_out`` against ``ring_clk``. The
 chains are built from ``SDFHx1_ASAP7_75t_R`` flops, whose output is
 inverted, so some chains invert their data.
 
-The chain lengths are to be filled from the final layout, from which the
-table below is generated. The table now in place was generated from run 007,
-which was built before the lockup latch and still has 15 ``core_clk`` and
-3 ``ring_clk`` chains.
+The chain lengths are generated from the final netlist.
 
 .. include:: generated/scan_chains.rst
 
@@ -352,14 +349,14 @@ Figure                                          Value
 ==============================================  ===========
 Hold uncertainty in every mode                  8 ps
 Hold slack that the flow repairs to             10 ps
-Worst hold slack at sign-off, FF (run 007)      +9.0 ps
-Worst hold slack at sign-off, TT / SS           +15.7 / +26.6 ps
+Worst hold slack at sign-off, FF (run 009)      +9.3 ps
+Worst hold slack at sign-off, TT / SS           +14.9 / +19.6 ps
 Hold loss of a similar block timed flat         4 to 6 ps
 ==============================================  ===========
 
-The top may take at most 9.0 ps from the engine's internal hold paths at
+The top may take at most 9.3 ps from the engine's internal hold paths at
 FF, on top of the 8 ps uncertainty. Flat timing of a similar block inside
-its top lost 4 to 6 ps, which would leave 3 to 5 ps. The top keeps within
+its top lost 4 to 6 ps, which would leave 3.3 to 5.3 ps. The top keeps within
 this by driving the clock pins as sharply as section 3 requires, and by
 timing the engine flat at FF with the engine's own SPEF before it signs
 off. A hold miss inside the engine goes back to the engine's database as

@@ -721,7 +721,7 @@ trial synthesis runs high (two lanes are excluded by section 5.2), eight
 if it lands under half of the estimate of about 50,000 placed cells.
 Trial synthesis of the four-lane engine gave 26,146 cells (run 001),
 above half of the estimate, so ``LANES`` is 4. The routed engine has
-about 29,400 placed cells.
+31,045 placed cells (run 009).
 
 13. RTL freeze
 ==============

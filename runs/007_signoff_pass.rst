@@ -110,3 +110,23 @@ ended in 12 min 58 s with::
     PASS: stage spread 121.7 ps (limit 140 ps)
     OPEN chain balance: longest chain 17 (347 flops) is 14.1 % longer
     than chain 0 (304 flops), limit 10 %, listed in signoff/pending
+
+3. Stage slacks on the sign-off's parasitics
+============================================
+
+``make path-excerpt``, written after this run, was later run on this
+layout with the sign-off's own parasitics. It reproduced the record's
+worst setup (+56.0 ps, in rq2), shift setup (+509.5 ps) and FF hold
+(+9.0 ps, a scan hop) and gave the stage slacks below. The per-path tables
+of that run were not kept. Run 009's record gives them for its layout.
+
+=====  ===============  ===================
+Stage  Flow SPEF (ps)   Sign-off SPEF (ps)
+=====  ===============  ===================
+win    +148.9           +169.7
+prod   +52.3            +56.3
+sum    +49.6            +58.4
+rq1    +65.6            +76.1
+rq2    +48.0            +56.0
+out    +169.7           +179.2
+=====  ===============  ===================

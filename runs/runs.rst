@@ -13,7 +13,7 @@ stage says sign-off; overflow counts global-route edges, DRC the router's
 violations. The picture layout.png is written by ``make picture``
 (flow/picture.tcl) from the routed DEF of the last run and copied here, and
 signoff.csv holds the main figures that ``signoff run --record`` wrote in
-run 007, against which every later sign-off run is compared.
+run 009, against which every later sign-off run is compared.
 
 ===  =======  ===================  ========  =======  =======  ========  ===  ===========================
 Run  Commit   Stage                WNS       TNS      Hold     Overflow  DRC  Area
@@ -26,6 +26,7 @@ Run  Commit   Stage                WNS       TNS      Hold     Overflow  DRC  Ar
 006  b5856ae  routed, sign-off     +31.3     0        +7.6     0         0    58.2%, 29,603 cells
 007  4d52748  routed, sign-off     +56.0     0        +9.0     0         0    58.4%, 30,121 cells
 008  3c41aee  global route, trial  -21.2     -37.4    -        6         -    57.3%, plan's data flow
+009  368c359  routed, sign-off     +70.8     0        +9.3     0         0    58.9%, 31,045 cells
 ===  =======  ===================  ========  =======  =======  ========  ===  ===========================
 
 Run 004 timed the netlist synthesized before run 003. Run 005 is the
