@@ -27,9 +27,11 @@ Run  Commit   Stage                WNS       TNS      Hold     Overflow  DRC  Ar
 007  4d52748  routed, sign-off     +56.0     0        +9.0     0         0    58.4%, 30,121 cells
 008  3c41aee  global route, trial  -21.2     -37.4    -        6         -    57.3%, plan's data flow
 009  368c359  routed, sign-off     +70.8     0        +9.3     0         0    58.9%, 31,045 cells
+010  88d0b83  release, sign-off    +70.8     0        +9.3     0         0    58.9%, 31,045 cells
 ===  =======  ===================  ========  =======  =======  ========  ===  ===========================
 
 Run 004 timed the netlist synthesized before run 003. Run 005 is the
 routed layout after the reset retiming and the crossing fixes; its own
 sign-off groups were not run whole. Run 008 gives the placed slack of the
-data-flow trial, whose global routing overflowed.
+data-flow trial, whose global routing overflowed. Run 010 is the release
+run of version 1.0 from a clean checkout, and rebuilt run 009's layout.
