@@ -6,7 +6,7 @@
 include tools/tools.mk
 
 .DELETE_ON_ERROR:
-.PHONY: all synth equiv floorplan place cts route final FORCE
+.PHONY: all synth equiv floorplan place cts route eco final FORCE
 
 all: synth
 
@@ -28,6 +28,21 @@ SHARED_SDC   = constraints/$(TOP)_ring.sdc
 
 SCAN_OUTPUTS     = scan_out
 FUNCTIONAL_HOLDS = scan_en=0
+
+# ----------------------------------------------------------------------------
+# Speed bins
+# ----------------------------------------------------------------------------
+# One layout serves the base bin and the overdrive bin. Synthesis keeps the
+# base bin's period, so that the netlist and its starting utilization stay
+# those that fixed the outline, and the layout is repaired at the overdrive
+# period, which the same die must also meet. The constraints read the
+# period from CORE_PERIOD_PS.
+BASE_PERIOD_PS      = 943
+OVERDRIVE_PERIOD_PS = 833
+SYNTH_PERIOD_PS    ?= $(BASE_PERIOD_PS)
+LAYOUT_PERIOD_PS   ?= $(OVERDRIVE_PERIOD_PS)
+
+export CORE_PERIOD_PS = $(LAYOUT_PERIOD_PS)
 
 # ----------------------------------------------------------------------------
 # Kit
@@ -68,7 +83,7 @@ SYNTH    = $(BUILD)/synth
 NETLIST ?= $(SYNTH)/$(TOP).v
 
 SYNTH_INPUTS   = $(RTL_FILES) $(FUNC_SDC) $(SHARED_SDC) tools/synth.tcl tools/tools.mk
-SYNTH_SETTINGS = $(TOP) $(RESET_PORTS) $(INCLUDE_DIRS) $(CELL_LIBS) $(FIXED_LIBS) $(MACRO_LIBS) $(SYNTHESIS_VERSION)
+SYNTH_SETTINGS = $(TOP) $(SYNTH_PERIOD_PS) $(RESET_PORTS) $(INCLUDE_DIRS) $(CELL_LIBS) $(FIXED_LIBS) $(MACRO_LIBS) $(SYNTHESIS_VERSION)
 
 synth: $(SYNTH)/$(TOP).v
 
@@ -79,7 +94,7 @@ $(SYNTH)/inputs.sha256: FORCE
 $(SYNTH)/$(TOP).v: $(SYNTH)/inputs.sha256
 	rm -rf $@ $(SYNTH)/stages $(SYNTH)/reports
 	@echo "synthesis of $(TOP), log in $(SYNTH)/synth.log"
-	@$(call synthesize,$(TOP),$(SYNTH),$(FUNC_SDC),$(RTL_FILES)) \
+	@CORE_PERIOD_PS=$(SYNTH_PERIOD_PS) $(call synthesize,$(TOP),$(SYNTH),$(FUNC_SDC),$(RTL_FILES)) \
 	  > $(SYNTH)/synth.log 2>&1 \
 	  || { grep -E "^(ERROR|Warning)" $(SYNTH)/synth.log; tail -n 3 $(SYNTH)/synth.log; exit 1; }
 	cp $(FUNC_SDC) $(SYNTH)/$(TOP).sdc
@@ -121,6 +136,7 @@ LAYOUT = $(BUILD)/layout
 
 export LAYOUT_NETLIST = $(NETLIST)
 export LAYOUT_SDC     = $(FUNC_SDC)
+export LAYOUT_SHIFT_SDC = $(SHIFT_SDC)
 export LAYOUT_RESULTS = $(LAYOUT)
 export LAYOUT_THREADS = $(THREADS)
 export PLATFORM_DIR
@@ -129,7 +145,8 @@ floorplan: synth
 place: floorplan
 cts: place
 route: cts
-final: route
+eco: route
+final: eco
 
 FORCE:
 
@@ -140,9 +157,14 @@ include scripts/docs.mk
 # ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
-SIGNOFF_CONFIG = signoff/$(TOP).toml
-CI_RESULTS     = $(BUILD)/ci
-PLACED         = $(LAYOUT)/place/$(TOP)
+# Each speed bin has a sign-off configuration of its own. Function, coverage
+# and mutants do not depend on the bin, so CI runs them once.
+SIGNOFF_CONFIG  = signoff/$(TOP).toml
+SIGNOFF_BINS    = $(TOP):$(BASE_PERIOD_PS) $(TOP)_od:$(OVERDRIVE_PERIOD_PS)
+bin_name        = $(word 1,$(subst :, ,$(1)))
+bin_period      = $(word 2,$(subst :, ,$(1)))
+CI_RESULTS      = $(BUILD)/ci
+PLACED          = $(LAYOUT)/place/$(TOP)
 
 .PHONY: ci ci-model ci-unit ci-function ci-equiv ci-early
 
@@ -168,30 +190,44 @@ ci-equiv: $(PLACED).v
 	$(MAKE) equiv EQUIV_NETLIST=$(PLACED).v
 
 ci-early: place
-	signoff run $(SIGNOFF_CONFIG) --early $(PLACED).def --out $(CI_RESULTS)/early
+	@status=0; \
+	  for bin in $(SIGNOFF_BINS); do \
+	    name=$${bin%:*}; \
+	    signoff run signoff/$$name.toml --early $(PLACED).def --out $(CI_RESULTS)/early_$$name || status=1; \
+	  done; \
+	  exit $$status
 
 # ----------------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------------
 # make signoff builds the routed design and its views, runs the sign-off
-# command, the project's own checks on the same database and the path
-# excerpts for the run record, and fails if any of them failed.
+# command for each speed bin, the project's own checks on the same database
+# and the path excerpts for the run record, and fails if any of them failed.
 # SIGNOFF_ARGS=--record renews runs/signoff.csv.
 FINAL        = $(LAYOUT)/final/$(TOP)
 SIGNOFF_ARGS =
 
 .PHONY: signoff own-checks
 
-signoff: final gds views handoff picture
+# The stage slack reports are built first, because a planted fault of the
+# sign-off reads them
+STAGE_SLACK_REPORTS = $(foreach bin,$(SIGNOFF_BINS),$(call stage_slack_report,$(call bin_period,$(bin))))
+
+signoff: final gds views handoff picture $(STAGE_SLACK_REPORTS)
 	@status=0; \
-	  signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) || status=1; \
+	  for bin in $(SIGNOFF_BINS); do \
+	    signoff run signoff/$${bin%:*}.toml $(SIGNOFF_ARGS) || status=1; \
+	  done; \
 	  $(MAKE) own-checks || status=1; \
 	  $(MAKE) path-excerpt || status=1; \
 	  exit $$status
 
-own-checks: final
+# The stage spread is judged on the routed database timed at each bin's period
+own-checks: final $(STAGE_SLACK_REPORTS)
 	@status=0; \
-	  $(PYTHON) scripts/stage_spread.py $(LAYOUT)/final/stage_slack.rpt || status=1; \
+	  for bin in $(SIGNOFF_BINS); do \
+	    $(PYTHON) scripts/stage_spread.py $(LAYOUT)/final/stage_slack_$${bin#*:}.rpt || status=1; \
+	  done; \
 	  $(MAKE) checks SCAN_NETLIST=$(FINAL).v RESET_NETLIST=$(FINAL).v VT_LAYOUT=$(FINAL).def || status=1; \
 	  $(MAKE) check-floorplan || status=1; \
 	  exit $$status

@@ -7,7 +7,15 @@
 # Clocks
 # ----------------------------------------------------------------------------
 # Times in ps, loads in fF
-create_clock -name core_clk -period 943   [get_ports core_clk]
+# The core period is the speed bin's (943 ps in the base bin, 833 ps in the
+# overdrive bin), given by the build and by the sign-off configuration. It
+# also sets every crossing and reset bound, in both modes.
+if {![info exists ::env(CORE_PERIOD_PS)]} {
+    error "CORE_PERIOD_PS is not set"
+}
+set core_period $::env(CORE_PERIOD_PS)
+
+create_clock -name core_clk -period $core_period [get_ports core_clk]
 create_clock -name ring_clk -period 10000 [get_ports ring_clk]
 
 set_clock_uncertainty -setup 28 [all_clocks]
@@ -96,7 +104,7 @@ if {[llength $lockup_outputs] > 0} {
     # The latch feeds only the scan input of a ring_clk flop, which is never
     # selected while scan_en is 0, so the path is bounded like the other
     # crossings and its hold check is removed
-    set_max_delay 943 -ignore_clock_latency -through $lockup_outputs -to [get_clocks ring_clk]
+    set_max_delay $core_period -ignore_clock_latency -through $lockup_outputs -to [get_clocks ring_clk]
     set_false_path -hold -through $lockup_outputs -to [get_clocks ring_clk]
 }
 
@@ -110,7 +118,7 @@ set reset_clears [get_pins -hierarchical *_stage*/RESET*]
 # the clear pins of their reset synchronizers. The bound brings every
 # synchronizer into reset within one core period, and removal is not checked
 # because the synchronizers release the reset on their own clock.
-set_max_delay 943 -ignore_clock_latency -from $reset_ports -to $reset_clears
+set_max_delay $core_period -ignore_clock_latency -from $reset_ports -to $reset_clears
 set_false_path -hold -from $reset_ports -to $reset_clears
 
 # ----------------------------------------------------------------------------

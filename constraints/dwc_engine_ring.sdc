@@ -30,16 +30,16 @@ set staging_starts [get_pins -hierarchical *u_ring_node*staging_*/CLK]
 set active_ends    [get_pins -hierarchical *u_config_active*active_*/D]
 
 # Commit and clear requests enter two-flop synchronizers in the core domain
-set_max_delay 943 -ignore_clock_latency -from [get_clocks ring_clk] -to $core_stages
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks ring_clk] -to $core_stages
 set_false_path -hold -from [get_clocks ring_clk] -to $core_stages
 
 # Acknowledge, clear echo, valid configuration and sticky status levels enter
 # two-flop synchronizers in the ring domain
-set_max_delay 943 -ignore_clock_latency -from [get_clocks core_clk] -to $ring_stages
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks core_clk] -to $ring_stages
 set_false_path -hold -from [get_clocks core_clk] -to $ring_stages
 
 # Staging registers are copied into the active configuration only after the
 # commit request has passed its synchronizer, and the ring node refuses writes
 # to them until the acknowledge has returned, so they are stable at the copy
-set_max_delay 943 -ignore_clock_latency -from $staging_starts -to $active_ends
+set_max_delay $core_period -ignore_clock_latency -from $staging_starts -to $active_ends
 set_false_path -hold -from $staging_starts -to $active_ends

@@ -7,6 +7,13 @@
 # Clocks
 # ----------------------------------------------------------------------------
 # Times in ps, loads in fF
+# The shift clock is the tester's. The functional core period of the speed
+# bin, given as CORE_PERIOD_PS, still bounds the crossings.
+if {![info exists ::env(CORE_PERIOD_PS)]} {
+    error "CORE_PERIOD_PS is not set"
+}
+set core_period $::env(CORE_PERIOD_PS)
+
 # The tester drives both clock ports from one test clock, so the two clocks
 # share period and waveform and are timed together. This times the lockup
 # crossing of the mixed chain like any other path.

@@ -86,6 +86,20 @@ check-vt: $(VT_LAYOUT) scripts/vt_mix.py
 	$(PYTHON) scripts/vt_mix.py $(VT_LAYOUT) --top $(TOP) --report $(CHECKS)/vt_mix.rpt
 
 # ----------------------------------------------------------------------------
+# Stage slack
+# ----------------------------------------------------------------------------
+# The routed database timed again at one bin's core period, on the flow's
+# extraction. $(call stage_slack_report,PERIOD) names the report.
+stage_slack_report = $(LAYOUT)/final/stage_slack_$(1).rpt
+
+$(LAYOUT)/final/stage_slack_%.rpt: $(LAYOUT)/final/$(TOP).odb scripts/stage_slack_routed.tcl scripts/stage_slack.tcl $(LAYOUT_SDCS)
+	@echo "stage slack of the routed database at $* ps"
+	@CORE_PERIOD_PS=$* STAGE_SLACK_REPORT=$@ \
+	  $(call layout_step,scripts/stage_slack_routed.tcl,$(LAYOUT)/final/stage_slack_$*.log) > /dev/null \
+	  || { tail -n 20 $(LAYOUT)/final/stage_slack_$*.log; exit 1; }
+	@cat $@
+
+# ----------------------------------------------------------------------------
 # Path excerpts
 # ----------------------------------------------------------------------------
 # The worst path of each pipeline stage and port group of the routed DEF,
@@ -95,7 +109,7 @@ check-vt: $(VT_LAYOUT) scripts/vt_mix.py
 # timer derates the clock latency of the port budgets' reference register
 # both ways, which put the port paths 5 to 55 ps below the sign-off's.
 EXCERPT_WORK     ?= $(BUILD)/paths
-EXCERPT_SPEF_DIR ?= $(BUILD)/signoff/$(TOP)/parasitics
+EXCERPT_SPEF_DIR ?= $(BUILD)/signoff
 EXCERPT_DEF       = $(LAYOUT)/final/$(TOP).def
 EXCERPT_SESSIONS  = SS:func SS:shift FF:func FF:shift
 
@@ -113,24 +127,27 @@ $(EXCERPT_LIBERTY)/%.lib: $(LIB_DIR)/%.lib
 
 .PHONY: path-excerpt
 
+# One table a speed bin, each timed at the bin's period on its own run's
+# parasitics
 path-excerpt: $(LAYOUT)/final/$(TOP).odb $(EXCERPT_SEQ_LIBS) scripts/path_excerpt.tcl
-	@mkdir -p $(EXCERPT_WORK)
-	@rm -f $(EXCERPT_WORK)/path_excerpt.rst
-	@for session in $(EXCERPT_SESSIONS); do \
-	  corner=$${session%:*}; mode=$${session#*:}; name=$${corner}_$$mode; \
-	  spef=$(EXCERPT_SPEF_DIR)/$$corner.spef; \
-	  sdc=$(FUNC_SDC); test $$mode = func || sdc=$(SHIFT_SDC); \
-	  test $$spef -nt $(EXCERPT_DEF) \
-	    || { echo "path-excerpt: $$spef is missing or older than $(EXCERPT_DEF)"; exit 1; }; \
-	  echo "path excerpt at $$corner in $$mode mode, log in $(EXCERPT_WORK)/$$name.log"; \
-	  EXCERPT_CORNER=$$corner EXCERPT_MODE=$$mode EXCERPT_SDC=$$sdc EXCERPT_SPEF=$$spef \
-	  EXCERPT_LIBERTY=$(EXCERPT_LIBERTY) EXCERPT_TABLE=$(EXCERPT_WORK)/$$name.rst timeout $(CHECK_SECONDS) \
-	    $(OPENROAD) -no_init -no_splash -exit scripts/path_excerpt.tcl > $(EXCERPT_WORK)/$$name.log 2>&1 \
-	    || { tail -n 20 $(EXCERPT_WORK)/$$name.log; exit 1; }; \
+	@for bin in $(SIGNOFF_BINS); do \
+	  name=$${bin%:*}; period=$${bin#*:}; work=$(EXCERPT_WORK)/$$name; \
+	  mkdir -p $$work; rm -f $$work/path_excerpt.rst; \
+	  for session in $(EXCERPT_SESSIONS); do \
+	    corner=$${session%:*}; mode=$${session#*:}; table=$$work/$${corner}_$$mode; \
+	    spef=$(EXCERPT_SPEF_DIR)/$$name/parasitics/$$corner.spef; \
+	    sdc=$(FUNC_SDC); test $$mode = func || sdc=$(SHIFT_SDC); \
+	    test $$spef -nt $(EXCERPT_DEF) \
+	      || { echo "path-excerpt: $$spef is missing or older than $(EXCERPT_DEF)"; exit 1; }; \
+	    echo "path excerpt of $$name at $$corner in $$mode mode, log in $$table.log"; \
+	    CORE_PERIOD_PS=$$period EXCERPT_CORNER=$$corner EXCERPT_MODE=$$mode EXCERPT_SDC=$$sdc \
+	    EXCERPT_SPEF=$$spef EXCERPT_LIBERTY=$(EXCERPT_LIBERTY) EXCERPT_TABLE=$$table.rst \
+	      timeout $(CHECK_SECONDS) $(OPENROAD) -no_init -no_splash -exit scripts/path_excerpt.tcl \
+	      > $$table.log 2>&1 || { tail -n 20 $$table.log; exit 1; }; \
+	    cat $$table.rst >> $$work/path_excerpt.rst; \
+	  done; \
+	  echo "path excerpt of $$name at $$period ps in $$work/path_excerpt.rst"; \
 	done
-	@cat $(foreach session,$(subst :,_,$(EXCERPT_SESSIONS)),$(EXCERPT_WORK)/$(session).rst) \
-	  > $(EXCERPT_WORK)/path_excerpt.rst
-	@cat $(EXCERPT_WORK)/path_excerpt.rst
 
 # ----------------------------------------------------------------------------
 # All checks

@@ -182,20 +182,22 @@ def clock_lines(corners, timing, command, sources, file_name):
     return lines
 
 
-def port_lines(corners, timing, command, sources, file_name):
+def port_lines(corners, bins, command, sources, file_name):
+    """bins holds (period, timing by corner) for each speed bin, the base bin first."""
     lines = banner(file_name, "Port timing windows at the slow and fast corners", command, sources)
     lines += paragraph("The following table gives the switching window of each interface at the "
                        "pins, in ps after the clock edge at the macro's own clock pin that launches "
-                       "the data. The top must change an input only inside its window, and the engine "
-                       "changes an output only inside its window. The slacks are the engine's worst "
-                       "against the port budgets.") + [""]
+                       "the data, for each speed bin by its core period. The top must change an input "
+                       "only inside its window, and the engine changes an output only inside its "
+                       "window. The slacks are the engine's worst against the port budgets.") + [""]
     rows = []
     for group, direction in PORT_GROUPS:
-        for corner in corners:
-            port = timing[corner][1][group]
-            rows.append([GROUP_NAMES[group], port["count"], corner, ps(port["from"]), ps(port["to"]),
-                         ps(port["setup"]), ps(port["hold"])])
-    lines += table(["Interface", "Pins", "Corner", "From", "To", "Setup slack", "Hold slack"], rows)
+        for name, timing in bins:
+            for corner in corners:
+                port = timing[corner][1][group]
+                rows.append([GROUP_NAMES[group], port["count"], name, corner, ps(port["from"]),
+                             ps(port["to"]), ps(port["setup"]), ps(port["hold"])])
+    lines += table(["Interface", "Pins", "Period", "Corner", "From", "To", "Setup slack", "Hold slack"], rows)
     return lines
 
 
@@ -229,18 +231,26 @@ def chain_lines(chains, command, sources, file_name):
 # Commands
 # ----------------------------------------------------------------------------
 def timing_command(args):
+    bins = []
     corners = []
-    timing = {}
     for item in args.report:
-        corner, _, path = item.partition("=")
-        if not path:
-            raise TableError(f"--report {item} is not CORNER=FILE")
-        corners.append(corner)
-        timing[corner] = read_timing(corner, path)
-    write(args.clock_out, clock_lines(corners, timing, args.command, args.source, os.path.basename(args.clock_out)))
-    write(args.port_out, port_lines(corners, timing, args.command, args.source, os.path.basename(args.port_out)))
-    print(f"integration_tables: clock and port tables at {', '.join(corners)} written to "
-          f"{args.clock_out} and {args.port_out}")
+        label, _, path = item.partition("=")
+        name, _, corner = label.rpartition(":")
+        if not path or not name or not corner:
+            raise TableError(f"--report {item} is not BIN:CORNER=FILE")
+        if name not in [entry[0] for entry in bins]:
+            bins.append((name, {}))
+        if corner not in corners:
+            corners.append(corner)
+        dict(bins)[name][corner] = read_timing(corner, path)
+    for name, timing in bins:
+        if sorted(timing) != sorted(corners):
+            raise TableError(f"bin {name} has reports at {', '.join(sorted(timing))}, not at {', '.join(corners)}")
+    base = bins[0][1]
+    write(args.clock_out, clock_lines(corners, base, args.command, args.source, os.path.basename(args.clock_out)))
+    write(args.port_out, port_lines(corners, bins, args.command, args.source, os.path.basename(args.port_out)))
+    print(f"integration_tables: clock and port tables of {', '.join(name for name, _ in bins)} at "
+          f"{', '.join(corners)} written to {args.clock_out} and {args.port_out}")
 
 
 def chains_command(args):
@@ -256,7 +266,8 @@ def main():
     commands = parser.add_subparsers(dest="table", required=True)
 
     timing = commands.add_parser("timing", help="clock insertion delay and port windows")
-    timing.add_argument("--report", action="append", required=True, help="CORNER=FILE, one a corner")
+    timing.add_argument("--report", action="append", required=True,
+                        help="BIN:CORNER=FILE, one a corner of each speed bin, the base bin first")
     timing.add_argument("--source", action="append", default=[], help="layout file named in the heads")
     timing.add_argument("--clock-out", required=True)
     timing.add_argument("--port-out", required=True)
