@@ -3,7 +3,7 @@
 # Layout stages from the floorplan to the hand-off views
 # ============================================================================
 
-.PHONY: floorplan place cts route final gds views handoff check-views views-commit picture \
+.PHONY: floorplan place cts route eco final gds views handoff check-views views-commit picture \
         check-floorplan test-layout-checks test-layout-faults
 
 LAYOUT      ?= $(BUILD)/layout
@@ -11,7 +11,7 @@ HANDOFF     ?= $(BUILD)/handoff
 OPENROAD    ?= openroad
 layout_step ?= $(error layout_step is not defined: tools/tools.mk gives the command that runs a layout script)
 
-LAYOUT_SETTINGS = flow/settings.tcl flow/common.tcl $(LAYOUT_TRIAL)
+LAYOUT_SETTINGS = flow/settings.tcl flow/common.tcl $(LAYOUT_HOOKS) $(LAYOUT_TRIAL)
 LAYOUT_SDCS     = $(FUNC_SDC) $(SHIFT_SDC) $(SHARED_SDC) /opt/signoff/sdc.tcl
 layout_db       = $(LAYOUT)/$(1)/$(TOP).odb
 layout_stamp    = $(LAYOUT)/$(1)/inputs.sha256
@@ -20,7 +20,7 @@ layout_stamp    = $(LAYOUT)/$(1)/inputs.sha256
 # stage before it, its script, the settings, the platform and the layout
 # tool's version. The thread count is left out, because runs at 4 and 8
 # threads wrote the same databases.
-LAYOUT_STAGE_SETTINGS = $(TOP) $(PLATFORM_DIR) $(LAYOUT_VERSION)
+LAYOUT_STAGE_SETTINGS = $(TOP) $(LAYOUT_PERIOD_PS) $(PLATFORM_DIR) $(LAYOUT_VERSION)
 
 # ----------------------------------------------------------------------------
 # Stages
@@ -51,12 +51,15 @@ $(eval $(call layout_stage,place,$(call layout_db,scan_stitch) $(LAYOUT_SDCS) sc
 $(eval $(call layout_stage,cts,$(call layout_db,place) $(LAYOUT_SDCS)))
 $(eval $(call layout_stage,global_route,$(call layout_db,cts) $(LAYOUT_SDCS)))
 $(eval $(call layout_stage,route,$(call layout_db,global_route) $(LAYOUT_SDCS)))
-$(eval $(call layout_stage,final,$(call layout_db,route) $(LAYOUT_SDCS) scripts/stage_slack.tcl))
+$(eval $(call layout_stage,eco_shift,$(call layout_db,route) $(LAYOUT_SDCS)))
+$(eval $(call layout_stage,eco,$(call layout_db,eco_shift) $(LAYOUT_SDCS)))
+$(eval $(call layout_stage,final,$(call layout_db,eco) $(LAYOUT_SDCS) scripts/stage_slack.tcl))
 
 floorplan: $(call layout_db,scan_swap)
 place: $(call layout_db,place)
 cts: $(call layout_db,cts)
 route: $(call layout_db,route)
+eco: $(call layout_db,eco)
 final: $(call layout_db,final)
 
 # ----------------------------------------------------------------------------
@@ -83,46 +86,64 @@ $(FINAL_GDS): $(LAYOUT)/gds/inputs.sha256
 # ----------------------------------------------------------------------------
 # Timing views
 # ----------------------------------------------------------------------------
-# One session a corner, each with only that corner's libraries loaded
+# One session a corner, each with only that corner's libraries loaded. The
+# base bin's views lie in $(VIEWS) and the overdrive bin's constraints,
+# timed at its own period, in $(VIEWS)/od. The Liberty models do not depend
+# on the period (written at both, the SS and FF models were equal and the
+# TT model differed by 0.06 fs in one value), so both bins share them.
 VIEWS        = $(LAYOUT)/views
 VIEW_CORNERS = SS TT FF
 VIEW_MODES   = func shift
-VIEW_LIBS    = $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(TOP)_$(corner).lib)
-VIEW_SDCS    = $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(TOP)_$(mode)_$(corner).sdc))
 VIEW_INPUTS  = $(call layout_db,final) $(LAYOUT)/final/$(TOP).v $(LAYOUT)/final/$(TOP).spef \
                flow/views.tcl flow/views_sdc.tcl $(LAYOUT_SETTINGS) $(LAYOUT_SDCS)
 STA         ?= sta
 
 mode_sdc     = $(if $(filter shift,$(1)),$(SHIFT_SDC),$(FUNC_SDC))
 
+# $(call bin_view_libs,FOLDER,NAME) and $(call bin_view_sdcs,FOLDER,NAME)
+bin_view_libs = $(foreach corner,$(VIEW_CORNERS),$(1)/$(2)_$(corner).lib)
+bin_view_sdcs = $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(1)/$(2)_$(mode)_$(corner).sdc))
+
+VIEW_LIBS    = $(call bin_view_libs,$(VIEWS),$(TOP))
+VIEW_SDCS    = $(call bin_view_sdcs,$(VIEWS),$(TOP)) $(call bin_view_sdcs,$(VIEWS)/od,$(TOP)_od)
+
 views: $(VIEW_LIBS) $(VIEW_SDCS)
 
 $(VIEWS)/inputs.sha256: FORCE $(call layout_db,final)
-	$(call content_stamp,$@,$(VIEW_INPUTS),$(LAYOUT_STAGE_SETTINGS))
+	$(call content_stamp,$@,$(VIEW_INPUTS),$(LAYOUT_STAGE_SETTINGS) $(BASE_PERIOD_PS) $(OVERDRIVE_PERIOD_PS))
 
+# $(call bin_view_sdc_rule,FOLDER,NAME,PERIOD)
 # Stand-alone constraints, each mode at each corner. The layout tool's
 # timer takes an output delay's reference pin at its early arrival with
 # reconvergence credit, where the sign-off's OpenSTA takes the late arrival
 # without, so the port delays are resolved in OpenSTA. A fresh session that
 # reads the written file alone must find the same worst slacks.
-$(VIEWS)/$(TOP)_%.sdc: $(VIEWS)/inputs.sha256
-	@echo "constraints $* stand-alone"
-	@export VIEW_MODE=$(word 1,$(subst _, ,$*)) VIEW_CORNER=$(word 2,$(subst _, ,$*)) \
-	  VIEW_SDC_OUT=$@ VIEW_FIGURES=$(VIEWS)/$*.slack; \
-	  VIEW_STEP=write VIEW_SDC=$(call mode_sdc,$(word 1,$(subst _, ,$*))) \
-	    $(STA) -no_init -exit flow/views_sdc.tcl > $(VIEWS)/sdc_$*.log 2>&1 \
-	    && test -s $@ && grep -q "slack figures kept" $(VIEWS)/sdc_$*.log \
-	  || { grep -E "^Error|views_sdc" $(VIEWS)/sdc_$*.log | tail -n 20; rm -f $@; exit 1; }; \
-	  VIEW_STEP=read VIEW_SDC=$@ \
-	    $(STA) -no_init -exit flow/views_sdc.tcl > $(VIEWS)/sdc_$*_read.log 2>&1 \
-	    && grep -q "reads back alone" $(VIEWS)/sdc_$*_read.log \
-	  || { grep -E "^Error|views_sdc" $(VIEWS)/sdc_$*_read.log | tail -n 20; rm -f $@; exit 1; }
-	@grep "reads back alone" $(VIEWS)/sdc_$*_read.log
+define bin_view_sdc_rule
+$(1)/$(2)_%.sdc: $(VIEWS)/inputs.sha256
+	@mkdir -p $(1)
+	@echo "constraints $(2)_$$* stand-alone at $(3) ps"
+	@export CORE_PERIOD_PS=$(3) VIEW_MODE=$$(word 1,$$(subst _, ,$$*)) VIEW_CORNER=$$(word 2,$$(subst _, ,$$*)) \
+	  VIEW_SDC_OUT=$$@ VIEW_FIGURES=$(1)/$$*.slack; \
+	  VIEW_STEP=write VIEW_SDC=$$(call mode_sdc,$$(word 1,$$(subst _, ,$$*))) \
+	    $$(STA) -no_init -exit flow/views_sdc.tcl > $(1)/sdc_$$*.log 2>&1 \
+	    && test -s $$@ && grep -q "slack figures kept" $(1)/sdc_$$*.log \
+	  || { grep -E "^Error|views_sdc" $(1)/sdc_$$*.log | tail -n 20; rm -f $$@; exit 1; }; \
+	  VIEW_STEP=read VIEW_SDC=$$@ \
+	    $$(STA) -no_init -exit flow/views_sdc.tcl > $(1)/sdc_$$*_read.log 2>&1 \
+	    && grep -q "reads back alone" $(1)/sdc_$$*_read.log \
+	  || { grep -E "^Error|views_sdc" $(1)/sdc_$$*_read.log | tail -n 20; rm -f $$@; exit 1; }
+	@grep "reads back alone" $(1)/sdc_$$*_read.log
+
+endef
+
+$(eval $(call bin_view_sdc_rule,$(VIEWS)/od,$(TOP)_od,$(OVERDRIVE_PERIOD_PS)))
+$(eval $(call bin_view_sdc_rule,$(VIEWS),$(TOP),$(BASE_PERIOD_PS)))
 
 # Liberty models describe the functional mode
 $(VIEWS)/$(TOP)_%.lib: $(VIEWS)/$(TOP)_func_%.sdc
 	@echo "timing view at $*"
-	@VIEW_CORNER=$* VIEW_SDC=$< $(call layout_step,flow/views.tcl,$(VIEWS)/views_$*.log) > /dev/null \
+	@CORE_PERIOD_PS=$(BASE_PERIOD_PS) VIEW_CORNER=$* VIEW_SDC=$< VIEW_LIB=$@ \
+	  $(call layout_step,flow/views.tcl,$(VIEWS)/views_$*.log) > /dev/null \
 	  || { tail -n 30 $(VIEWS)/views_$*.log; exit 1; }
 	@test -s $@
 
@@ -132,44 +153,58 @@ $(VIEWS)/$(TOP)_%.lib: $(VIEWS)/$(TOP)_func_%.sdc
 # The platform has one set of extraction rules, so the SPEF of every corner
 # holds the same parasitics. The writers' stamp lines are left out of the
 # LEF and Liberty, which are committed under views/.
-HANDOFF_SMALL = $(TOP).lef $(notdir $(VIEW_LIBS) $(VIEW_SDCS))
+HANDOFF_SMALL = $(TOP).lef $(notdir $(call bin_view_libs,$(VIEWS),$(TOP)) $(call bin_view_sdcs,$(VIEWS),$(TOP)))
+HANDOFF_OD    = $(notdir $(call bin_view_sdcs,$(VIEWS)/od,$(TOP)_od))
 COMMITTED     = views
 
 without_stamp = sed -e '1{/generated-by/d}' $(1) > $(2) && test -s $(2)
 
+# The layout, netlist, parasitics and Liberty models serve both bins. Each
+# bin has its own constraints, the overdrive bin's in a folder od.
 handoff: $(FINAL_GDS) $(VIEW_LIBS) $(VIEW_SDCS)
 	@rm -rf $(HANDOFF)
-	@mkdir -p $(HANDOFF)
+	@mkdir -p $(HANDOFF)/od
 	cp $(FINAL_GDS) $(LAYOUT)/final/$(TOP).v $(HANDOFF)/
 	$(call without_stamp,$(LAYOUT)/final/$(TOP).lef,$(HANDOFF)/$(TOP).lef)
-	$(foreach lib,$(VIEW_LIBS),$(call without_stamp,$(lib),$(HANDOFF)/$(notdir $(lib)));)
-	cp $(VIEW_SDCS) $(HANDOFF)/
+	$(foreach lib,$(call bin_view_libs,$(VIEWS),$(TOP)),$(call without_stamp,$(lib),$(HANDOFF)/$(notdir $(lib)));)
+	cp $(call bin_view_sdcs,$(VIEWS),$(TOP)) $(HANDOFF)/
+	cp $(call bin_view_sdcs,$(VIEWS)/od,$(TOP)_od) $(HANDOFF)/od/
 	$(foreach corner,$(VIEW_CORNERS),cp $(LAYOUT)/final/$(TOP).spef $(HANDOFF)/$(TOP)_$(corner).spef;)
-	@cd $(HANDOFF) && sha256sum * > SHA256SUMS
-	@ls -l $(HANDOFF)
+	@cd $(HANDOFF) && sha256sum *.* od/* > SHA256SUMS
+	@ls -l $(HANDOFF) $(HANDOFF)/od
 
 # make check-views times one input and one output arc of the SS and FF
-# models against the sign-off's own timing. The slack check runs only to
-# extract the sign-off's parasitics, so its verdict is not this check's,
-# and the script fails if the reports it needs are missing. A whole
-# sign-off run's folder can stand in (VIEW_SIGNOFF=build/signoff/dwc_engine).
+# models against the sign-off's own timing, at each bin's period. The slack
+# check runs only to extract the sign-off's parasitics, so its verdict is
+# not this check's, and the script fails if the reports it needs are
+# missing. The folder of whole sign-off runs can stand in
+# (VIEW_SIGNOFF=build/signoff, which holds one folder a bin).
 VIEW_CHECK   = $(BUILD)/views_check
 VIEW_SIGNOFF =
 
 check-views: handoff
 	@mkdir -p $(VIEW_CHECK)
-	$(if $(VIEW_SIGNOFF),,-signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only slack \
-	  --out $(VIEW_CHECK)/signoff > $(VIEW_CHECK)/signoff.log 2>&1)
-	$(PYTHON) scripts/view_arcs.py --signoff $(or $(VIEW_SIGNOFF),$(VIEW_CHECK)/signoff) \
-	  --views $(HANDOFF) --netlist $(HANDOFF)/$(TOP).v --sdc $(FUNC_SDC) \
-	  --limits signoff/$(TOP).limits.toml --work $(VIEW_CHECK)/arcs --corner SS --corner FF
+	@status=0; \
+	  for bin in $(SIGNOFF_BINS); do \
+	    name=$${bin%:*}; period=$${bin#*:}; \
+	    signoff_dir=$(or $(VIEW_SIGNOFF),$(VIEW_CHECK)/signoff)/$$name; \
+	    $(if $(VIEW_SIGNOFF),,signoff run signoff/$$name.toml -j $(THREADS) --only slack \
+	      --out $$signoff_dir > $(VIEW_CHECK)/signoff_$$name.log 2>&1;) \
+	    echo "models against the sign-off of $$name at $$period ps"; \
+	    CORE_PERIOD_PS=$$period $(PYTHON) scripts/view_arcs.py --signoff $$signoff_dir \
+	      --views $(HANDOFF) --netlist $(HANDOFF)/$(TOP).v --sdc $(FUNC_SDC) \
+	      --limits signoff/$$name.limits.toml --work $(VIEW_CHECK)/arcs_$$name --corner SS --corner FF \
+	      || status=1; \
+	  done; \
+	  exit $$status
 
 # make views-commit copies the views that are kept in the repository
 views-commit: handoff
-	@mkdir -p $(COMMITTED)
-	@rm -f $(filter-out $(COMMITTED)/README.rst,$(wildcard $(COMMITTED)/*))
+	@mkdir -p $(COMMITTED)/od
+	@rm -f $(filter-out $(COMMITTED)/README.rst,$(wildcard $(COMMITTED)/*.* $(COMMITTED)/od/*))
 	cp $(addprefix $(HANDOFF)/,$(HANDOFF_SMALL)) $(COMMITTED)/
-	@ls -l $(COMMITTED)
+	cp $(addprefix $(HANDOFF)/od/,$(HANDOFF_OD)) $(COMMITTED)/od/
+	@ls -l $(COMMITTED) $(COMMITTED)/od
 
 # ----------------------------------------------------------------------------
 # Pictures

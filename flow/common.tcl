@@ -5,6 +5,12 @@
 
 source [file join [file dirname [info script]] settings.tcl]
 
+# Options that only the layout tool in use knows come from its hooks file
+set hold_repair_options {}
+if {[info exists ::env(LAYOUT_HOOKS)] && $::env(LAYOUT_HOOKS) ne ""} {
+  source $::env(LAYOUT_HOOKS)
+}
+
 set_thread_count $thread_count
 
 # With no corners named, the session times the slow corner alone
@@ -419,4 +425,66 @@ proc routed_wire_length {} {
     }
   }
   return [microns $length]
+}
+
+# ----------------------------------------------------------------------------
+# Repair on routed wires
+# ----------------------------------------------------------------------------
+# The routed design is extracted, timing repair runs with the given options,
+# and detailed routing mends the nets that the incremental session touched.
+# Hold is then read again on a fresh extraction, and the stage stops if a
+# corner stays under the floor. Reports go to the stage's folder.
+proc routed_parasitics {file} {
+  extract_parasitics -ext_model_file $::rcx_rules
+  write_spef $file
+  read_spef $file
+}
+
+proc repair_routed {stage repair_options floor} {
+  set folder [file join $::results_dir $stage]
+  file mkdir $folder
+
+  routed_parasitics [file join $folder before.spef]
+  set before {}
+  foreach corner $::timing_corners {
+    lappend before $corner [worst_slack -min -corner $corner]
+  }
+  report_stage $stage/before_repair $::timing_corners
+
+  remove_fillers
+  global_route -start_incremental
+  repair_timing {*}$repair_options
+  detailed_placement
+  check_placement -verbose
+  global_route -end_incremental
+
+  set drc_report [file join $folder drc.rpt]
+  file delete $drc_report
+  detailed_route -output_drc $drc_report -or_seed $::route_seed -verbose 1
+  set violations [detailed_route_num_drvs]
+  puts "$stage: $violations violations after detailed routing"
+  if {$violations > 0} {
+    error "$stage: $violations violations left, listed in $drc_report"
+  }
+
+  filler_placement $::fill_cells
+  check_placement -verbose
+
+  routed_parasitics [file join $folder after.spef]
+  report_stage $stage $::timing_corners
+  set channel [open [file join $folder summary.rpt] a]
+  puts $channel [format "%-24s %d" router_violations $violations]
+  puts $channel [format "%-24s %.0f um" wire_length [routed_wire_length]]
+  foreach {corner slack} $before {
+    puts $channel [format "%-24s %.1f ps" hold_before_repair_$corner $slack]
+  }
+  close $channel
+
+  foreach corner $::timing_corners {
+    set slack [worst_slack -min -corner $corner]
+    if {$slack < $floor} {
+      error [format "%s: worst hold slack at %s is %.1f ps after repair, under %.1f ps" \
+        $stage $corner $slack $floor]
+    }
+  }
 }

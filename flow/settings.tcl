@@ -16,6 +16,7 @@ proc setting_from_env {name default} {
 set design_name     dwc_engine
 set netlist_file    [setting_from_env LAYOUT_NETLIST build/synth/$design_name.v]
 set sdc_file        [setting_from_env LAYOUT_SDC constraints/${design_name}_func.sdc]
+set shift_sdc_file  [setting_from_env LAYOUT_SHIFT_SDC constraints/${design_name}_shift.sdc]
 set results_dir     [setting_from_env LAYOUT_RESULTS build/layout]
 set thread_count    [setting_from_env LAYOUT_THREADS 4]
 set flow_home       [setting_from_env FLOW_HOME /opt/orfs/flow]
@@ -204,14 +205,16 @@ set clock_gate_masters     {ICG*}
 set setup_margin           30
 set hold_margin            10
 
-# The window and output stages end 130 to 200 ps above their target
+# The window and output stages end 100 to 200 ps above their target
 # whatever it is, while repair holds the four middle stages near it. For
-# the repair alone, those stages get a period shorter by this margin, so
-# that all six end within about 80 ps of each other. At 80 ps the SLVT
-# share passed its 25% limit.
+# the repair alone, those stages may get a period shorter by this margin,
+# to bring the six closer together. At 943 ps a margin of 60 ps kept the
+# spread under 40 ps. Repaired at 833 ps, the same margin and one of 30 ps
+# both took the SLVT share to 30%, over its 25% limit, while no margin left
+# 21% and a spread of 97 ps.
 set core_clock             core_clk
 set stage_repair_stages    {prod sum rq1 rq2}
-set stage_repair_margin    60
+set stage_repair_margin    0
 
 # ----------------------------------------------------------------------------
 # Global routing
@@ -236,6 +239,18 @@ set route_setup_floor      -10
 # the wires above them.
 set fill_cells             {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
 set route_seed             0
+
+# ----------------------------------------------------------------------------
+# Hold repair on the routed design
+# ----------------------------------------------------------------------------
+# The repair before routing times estimated wires, and a few ends, most of
+# them scan inputs behind a port, came out 3 to 9 ps under its margin once
+# the routes were extracted. The overdrive bin asks for 6 ps of hold at the
+# worst corner, so the routed design is repaired again on its own
+# extraction, for hold in scan shift and then for setup and hold in
+# functional mode, and a stage stops if any corner stays under the floor.
+set eco_hold_margin        10
+set eco_hold_floor         8
 
 # ----------------------------------------------------------------------------
 # Final reports and views

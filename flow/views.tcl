@@ -10,13 +10,14 @@ source [file join [file dirname [info script]] common.tcl]
 # hides hold misses at the top level.
 set corner  [setting_from_env VIEW_CORNER ""]
 set sdc_in  [setting_from_env VIEW_SDC ""]
-if {$corner ni $report_corners || ![file exists $sdc_in]} {
-  error "views: VIEW_CORNER is '$corner' and VIEW_SDC is '$sdc_in'; a corner of $report_corners\
-    and the corner's stand-alone functional constraints are needed"
+set lib_out [setting_from_env VIEW_LIB ""]
+if {$corner ni $report_corners || ![file exists $sdc_in] || $lib_out eq ""} {
+  error "views: VIEW_CORNER is '$corner', VIEW_SDC is '$sdc_in' and VIEW_LIB is '$lib_out'; a corner\
+    of $report_corners, the corner's stand-alone functional constraints and the model's file are needed"
 }
 load_stage final [list $corner]
 
-set view_dir [file join $results_dir views]
+set view_dir [file dirname $lib_out]
 file mkdir $view_dir
 
 # ----------------------------------------------------------------------------
@@ -53,7 +54,6 @@ if {[regexp {set_driving_cell|set_input_transition} $text]} {
 # ----------------------------------------------------------------------------
 # Model
 # ----------------------------------------------------------------------------
-write_timing_model -library_name ${design_name}_$corner -cell_name $design_name \
-  [file join $view_dir ${design_name}_$corner.lib]
+write_timing_model -library_name ${design_name}_$corner -cell_name $design_name $lib_out
 report_worst_slack -max
 report_worst_slack -min
