@@ -45,6 +45,9 @@ prove_equal = (cd "$$(realpath $(1))" && $(EQUIVALENCE_TOOL) --config job.yaml >
 # ----------------------------------------------------------------------------
 # Layout
 # ----------------------------------------------------------------------------
+# The layout scripts read the tool's own options from the hooks file
+export LAYOUT_HOOKS = tools/layout_hooks.tcl
+
 # $(call layout_step,SCRIPT,LOG)
 layout_step = $(LAYOUT_TOOL) -no_init -no_splash -exit -threads $(THREADS) -log $(2) $(1)
 
