@@ -16,10 +16,13 @@ netlist in scan shift. The four-state reset check simulates the RTL and the
 synthesized netlist from an unknown start through both resets. The Vt mix
 check counts the cells of a layout by threshold flavour. Each check is a make
 target defined in ``scripts/checks.mk`` and fails with a non-zero exit code.
-Two more checks stand beside them. ``scripts/stage_spread.py`` reads the
-routed stage's slack report (written by ``scripts/stage_slack.tcl`` on the
-routed database with its own extraction) and fails when the worst setup
-slacks of the stages from ``win`` to ``out`` spread over 140 ps, and
+Two more checks stand beside them. ``scripts/stage_spread.py`` reads a
+slack report of the routed database, timed with the flow's extraction at
+one speed bin's core period (``scripts/stage_slack_routed.tcl``, which
+writes ``build/layout/final/stage_slack_943.rpt`` and
+``stage_slack_833.rpt``), and fails when the worst setup slacks of the
+stages from ``win`` to ``out`` spread over 140 ps. ``make own-checks`` runs
+it once for each bin, and
 ``scripts/check_floorplan.py`` holds the placed design and the flow settings
 to the floorplan and scan targets. ``make own-checks`` runs all five on the
 routed design.
@@ -257,19 +260,21 @@ DEF with one component fewer than declared     unread layout
 ==========
 
 The results below were measured by ``make signoff`` on the routed design
-of run 009 (build/layout/final), which runs ``make own-checks`` after the
-sign-off command.
+of run 012 (build/layout/final), which runs ``make own-checks`` after the
+sign-off command of both bins. The layout is one, so every check but the
+stage spread runs once.
 
-================  ======================================  ========================================
-Check             Input                                   Result
-================  ======================================  ========================================
-Stage spread      routed stage's slack report             passes, 38.3 ps (rq2 +109.6, out +147.9)
-Scan shift        routed netlist                          passes, 0 problems
-Reset, RTL        design.json files                       passes, 0 problems
-Reset, netlist    routed netlist                          passes, 0 problems
-Vt mix            routed DEF                              passes, SLVT 16.3% of 31,045 cells
-Floorplan, scan   floorplan and placed DEF                6 pass, chains 0.3% apart
-================  ======================================  ========================================
+====================  =========================  ========================================
+Check                 Input                      Result
+====================  =========================  ========================================
+Stage spread, 943 ps  routed database at 943 ps  passes, 96.9 ps (sum +150.2, win +247.1)
+Stage spread, 833 ps  routed database at 833 ps  passes, 96.9 ps (sum +40.2, win +137.1)
+Scan shift            routed netlist             passes, 0 problems
+Reset, RTL            design.json files          passes, 0 problems
+Reset, netlist        routed netlist             passes, 0 problems
+Vt mix                routed DEF                 passes, SLVT 21.3% of 31,056 cells
+Floorplan, scan       floorplan and placed DEF   6 pass, chains 0.3% apart
+====================  =========================  ========================================
 
 The routed netlist holds 5,606 scan flops on 18 chains of 311 or 312
 flops. Chains 0 to 13 are in ``core_clk`` and chains 15 to 17 in
@@ -295,8 +300,9 @@ the project and its build. A fault damages a built netlist or DEF, or
 patches a design input, and the check must pass on the clean copy and fail
 on the faulty one with a given message. The scripts and patches are kept in
 ``tests/faults``, and every patch opens with the words ``deliberate test
-bug``. All faults run in about 40 s by ``signoff run
-signoff/dwc_engine.toml --only faults``.
+bug``. The faults are part of the settings that both bins' configurations
+include, so each bin's sign-off plants them. All faults run in about 40 s
+by ``signoff run signoff/dwc_engine.toml --only faults``.
 
 The faults are listed in the following table.
 
@@ -304,8 +310,8 @@ The faults are listed in the following table.
 Check             Planted fault                                What it shows
 ================  ===========================================  ===========================================
 Stage spread      Functional SDC gives the ``rq2`` registers   The spread is taken from a fresh timing
-                  two cycles for setup, and the routed         run, so a wrong exception moves it (941 ps)
-                  database is timed again
+                  two cycles for setup, and the routed         run, so a wrong exception moves it (943 ps)
+                  database is timed again at 943 ps
 Chain balance     Routed netlist with the last 104 flops of    A pure length fault, with every flop still
                   chain 0 moved ahead of chain 1 (200 and      on one chain and every bit shifted
                   408 flops)                                   correctly
@@ -322,8 +328,8 @@ Four-state reset  Reset of ``ring_out_hop`` removed from       A ring control ou
 
 Note that the chain splice is caught only while signoff/pending lists no
 chain balance miss. A listed miss turns every balance failure into OPEN,
-however large. In run 009 the list is empty and all seven faults are
-caught.
+however large. In run 012 the list is empty and all seven faults are
+caught in both bins' runs.
 
 10. Mutant survivors
 ====================

@@ -96,7 +96,44 @@ S4   medium    A commit is copied by the core, and a core       Specified: a com
                configuration.                                   pending (specification 8.2, 9.2).
 ===  ========  ===============================================  ===============================================  ===========================
 
-3. Points found sound
+3. Overdrive bin
+================
+
+The plan for the overdrive bin (section 14 of the specification) was read
+once against its budgets and limits before they were fixed, in the same
+way. The findings are listed below.
+
+===  ========  ===============================================  ===============================================  ===========================
+ID   Severity  Failing case                                     Fix                                              Covered by
+===  ========  ===============================================  ===============================================  ===========================
+O1   high      Stream budgets scaled with the period (375 and   The budgets stay 425 and 380 ps, because the     port groups of
+               336 ps) would hand the top 50 and 44 ps less.    top's registers and wires do not shrink with     ``dwc_engine_od``, runs 011
+               ``m_axis_tready`` to ``outstanding`` and         the period.                                      and 012
+               ``s_axis_tvalid`` to the ingress head would
+               pass while 36 and 16 ps short of the real
+               budgets.
+O2   high      With hold only at least 0, a layout at +2 ps at  The bin's hold goal is 6 ps at the worst corner  goal ``hold_slack_ns`` of
+               FF passes both bins and fails when the top       and mode, and the routed design is repaired to   ``dwc_engine_od``, run 012
+               times it flat, where internal hold loses 4 to    it on its own extraction.
+               6 ps. One die serves both bins.
+O3   high      An RTL change said to add no stage can still     Only restructuring within a stage and copies of  no RTL change was needed
+               move logic across a register, which is           high-fanout registers, each proved equal to its  (run 012)
+               repipelining, and would reach both bins          1.0 module, where an undecided proof counts as
+               unproved.                                        none.
+O4   medium    Power and IR judged with the workload at 943 ps  The bin's workload runs ``core_clk`` at 833 ps,  power and ir of
+               while the bin is signed off at 833 ps, and the   and each SRAM counts 1.7 mW (1.5 x 943 / 833).   ``dwc_engine_od``, run 012
+               SRAMs taken at the 943 ps figure.
+O5   medium    A pending row under the base bin would let       Nothing is listed under ``dwc_engine``, and      release run of 1.1
+               release 1.0's configuration go open while CI     both configurations run with ``--release``.
+               stays green.
+===  ========  ===============================================  ===============================================  ===========================
+
+The crossing and reset bounds follow the bin's period in both modes, the
+stage spread is read from a report timed at each bin's period, and the
+clock insertion and port windows of the integration notes are published
+again from the new layout.
+
+4. Points found sound
 =====================
 
 These were worked through and showed no fault: the SRAM schedule

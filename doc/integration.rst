@@ -18,7 +18,8 @@ are on the west edge. Signals use M1 to M7, and M8 and M9 carry power and
 form the supply pins. The abstract obstructs M1 to M9 over the whole
 outline, so the top routes no signal across the macro.
 
-The figures below come from run 009, the signed-off layout. The tables
+The figures below come from run 012, the layout signed off in both speed
+bins (section 1.2). The tables
 under ``doc/generated`` are written by ``make integration-tables`` from the
 final layout, and each names the file and checksum it was read from, so
 that they are refreshed with every new layout.
@@ -31,24 +32,52 @@ build/handoff, together with a SHA256SUMS file. The small views are also
 kept in the repository under ``views/``, and the large ones are built only.
 The following table lists them.
 
-============  ==============================  =========  =======================================
-View          Files                           Kept in    Content
-============  ==============================  =========  =======================================
-LEF           dwc_engine.lef                  views/     abstract with the pins, the supply
-                                                         straps on M8 and M9 and obstructions
-                                                         on M1 to M9
-Liberty       dwc_engine_SS.lib, _TT, _FF     views/     timing models, each written with only
-                                                         its own corner loaded
-Constraints   dwc_engine_func.sdc, _shift,    views/     functional and scan constraints, and
-              dwc_engine_ring.sdc                        the ring ports and crossings they share
-GDS           dwc_engine.gds                  built      routed layout with the cell layouts
-                                                         merged, SRAMs as empty cells (section 7)
-Netlist       dwc_engine.v                    built      final netlist, scan stitched, without
-                                                         taps and fillers
-SPEF          dwc_engine_SS.spef, _TT, _FF    built      extracted parasitics. The kit has one
-                                                         set of extraction rules, so the three
-                                                         files hold the same values
-============  ==============================  =========  =======================================
+=================  ====================================  =========  =================================
+View               Files                                 Kept in    Content
+=================  ====================================  =========  =================================
+LEF                ``dwc_engine.lef``                    views/     abstract with the pins, the
+                                                                    supply straps on M8 and M9 and
+                                                                    obstructions on M1 to M9
+Liberty            ``dwc_engine_SS.lib``, ``_TT``,       views/     timing models, each written with
+                   ``_FF``                                          only its own corner loaded
+SDC, 943 ps        ``dwc_engine_func_SS.sdc`` and the    views/     stand-alone functional and scan
+                   other five of ``func``, ``shift``                shift constraints at 943 ps, one
+                   by ``SS``, ``TT``, ``FF``                        file a mode and corner
+SDC, 833 ps        ``od/dwc_engine_od_func_SS.sdc``      views/od/  the same for the overdrive bin
+                   and the other five
+GDS                ``dwc_engine.gds``                    built      routed layout with the cell
+                                                                    layouts merged, SRAMs as empty
+                                                                    cells (section 7)
+Netlist            ``dwc_engine.v``                      built      final netlist, scan stitched,
+                                                                    without taps and fillers
+SPEF               ``dwc_engine_SS.spef``, ``_TT``,      built      one extraction written three
+                   ``_FF``                                          times (section 1.3)
+=================  ====================================  =========  =================================
+
+1.2 Speed bins
+--------------
+
+One die serves two speed bins. The base bin runs ``core_clk`` at 943 ps
+(1.06 GHz) and the overdrive bin at 833 ps (1.20 GHz), both at SS, 0.63 V,
+100 C (specification, section 14). The top selects a bin by the period at
+which it clocks and signs off the engine. Nothing in the engine selects
+it, and the ring, the scan test and the port budgets in ps are the same in
+both. The LEF, GDS, netlist, SPEF and Liberty models serve both bins,
+because the Liberty models do not depend on the period (written at both
+periods, the SS and FF models were equal and the TT model differed by
+0.06 fs in one value). Only the stand-alone constraints belong to a bin:
+the files in ``views/`` to the base bin and those in ``views/od/`` to the
+overdrive bin. They differ in the period of ``core_clk`` and in the
+bound of every crossing and reset path, which is one core period.
+
+1.3 Parasitics
+--------------
+
+The platform has one set of extraction rules, so the three SPEF files of
+the hand-off are one extraction written three times, and the slow and fast
+corners differ only in their cell libraries. The same files serve both
+bins. The sign-off command extracts the layout again with its own via
+resistances, and its figures are the ones given in these notes.
 
 2. Pin map
 ==========
@@ -62,8 +91,9 @@ edge. The pin map below is generated from the routed abstract.
 3. Clocks
 =========
 
-``core_clk`` runs at 943 ps and ``ring_clk`` at 10 ns, and the two are
-asynchronous in functional mode. Each has its own clock tree inside the
+``core_clk`` runs at 943 ps in the base bin and at 833 ps in the overdrive
+bin, and ``ring_clk`` at 10 ns. The two are asynchronous in functional
+mode. Each has its own clock tree inside the
 engine, and the SRAMs are balanced with the registers of ``core_clk``.
 
 .. include:: generated/clock_insertion.rst
@@ -115,8 +145,10 @@ Ports                                           Clock      Input delay   Output 
 ``core_rst_n``, ``ring_rst_n``                  -          asynchronous  -
 ==============================================  =========  ============  ============
 
-Of each 943 ps cycle, the stream inputs therefore leave the top 425 ps for
-its register and wire, and the stream outputs leave it 380 ps. In
+The budgets are the same in ps in both speed bins. Of each 943 ps or
+833 ps cycle, the stream inputs therefore leave the top 425 ps for its
+register and wire, and the stream outputs leave it 380 ps, and the engine
+takes the rest, which is 110 ps less in the overdrive bin. In
 functional mode the top holds the scan inputs steady, which meets their
 budgets. Both resets may be asserted at any time. Each reaches its
 synchronizers within one core period inside the engine and is released
@@ -158,11 +190,11 @@ crosses the width of one engine and needs repeaters. At 100 MHz with
 4.5 ns allowed each way, setup leaves ample room for this. A hop, together
 with the ``ring_clk`` skew between its two engines, may take the ring
 inputs' latest time at SS less the ring outputs' latest time (section 4),
-about 8 ns in run 009.
+about 8 ns in run 012.
 
 Hold sets the real limit. The ``ring_clk`` pin of the receiving engine may
 lag that of the sending engine by no more than the ring outputs' earliest
-time at FF less the ring inputs' earliest time, about 95 ps in run 009,
+time at FF less the ring inputs' earliest time, about 96 ps in run 012,
 plus the hop's own minimum delay. The top therefore balances ``ring_clk``
 across the four engines and times every hop with the engines' Liberty
 models at SS and FF.
@@ -209,20 +241,29 @@ it, and the two are joined inside the engine.
 
 The static IR drop of a rail is the sum of the drops in every level, and the
 specification limits that sum to 2% per rail. The engine's own analysis
-holds every M9 strap at the supply along its whole length. In run 009 it
-found a worst drop of 0.75% on VDD (5.25 mV) and 0.76% on VSS (5.34 mV)
-against 0.7 V. The top's grid must therefore keep its own drop at the
-engine's M9 straps below 1.25% on VDD (8.75 mV) and 1.24% on VSS
-(8.66 mV). The top feeds each
-M9 strap along its length (for example by V9 vias from a grid on the Pad
-layer). Feeding the straps only at their ends is not covered by the
-engine's figure.
+holds every M9 strap at the supply along its whole length, at the power of
+the bin's workload. The following table gives the engine's worst drop in
+each bin against 0.7 V, as the sign-off states it, and the share that is
+left to the top's grid at the engine's M9 straps.
 
-The analysis used the power of the sustained workload at TT, 63.5 mW for
-one engine, or about 90 mA at 0.7 V. Of that, 45.1 mW is the SRAMs' power
-by their typical model (section 7), about three times the 1.5 mW per SRAM
-of the specification, so the figure is conservative for the SRAMs.
-Four engines draw about 250 mW.
+=================  ================  ================  ================  ================
+Bin                Engine, VDD       Engine, VSS       Top, VDD          Top, VSS
+=================  ================  ================  ================  ================
+Base, 943 ps       0.751% (5.26 mV)  0.762% (5.34 mV)  1.249% (8.74 mV)  1.238% (8.66 mV)
+Overdrive, 833 ps  0.847% (5.93 mV)  0.860% (6.02 mV)  1.153% (8.07 mV)  1.140% (7.98 mV)
+=================  ================  ================  ================  ================
+
+A top that runs the overdrive bin keeps its own drop under the smaller
+share. The top feeds each M9 strap along its length (for example by V9
+vias from a grid on the Pad layer). Feeding the straps only at their ends
+is not covered by the engine's figure.
+
+The analysis used the power of the sustained workload at TT: 63.5 mW for
+one engine at 943 ps, about 90 mA at 0.7 V, and 72.0 mW at 833 ps. Of that,
+45.1 mW and 50.9 mW are the SRAMs' power by their typical model
+(section 7), about three times the 1.5 mW and 1.7 mW per SRAM of the
+specification, so the figures are conservative for the SRAMs. Four
+engines draw about 250 mW in the base bin and 290 mW in the overdrive bin.
 
 7. SRAMs
 ========
@@ -262,14 +303,15 @@ Bottom padding row i,       the frame's last beat         9 + 2n, with n = iW + 
 i = 0 to d-1, column x                                    + d(i + 2)
 ==========================  ============================  ===========================
 
-The bound of 14 cycles holds for interior and right-edge windows. The bottom padding rows
-leave one per slot after the frame's last beat, which no engine with one
-output per slot can avoid, so they have no bound. Their last window leaves
-9 + 2d(W + d + 1) cycles after that beat, 1037 at W = 512 and d = 1 and
-2069 at d = 2. In run 009 the testbench measured these figures: a largest
-window latency of 13 cycles over all runs, 11 in the sustained stride-1
-workload at d = 1, and bottom padding latencies up to 1037 (d = 1) and 2069
-(d = 2) at W = 512.
+Latency counts cycles and is the same in both speed bins, so 13 cycles take
+12.3 ns at 943 ps and 10.8 ns at 833 ps. The bound of 14 cycles holds for
+interior and right-edge windows. The bottom padding rows leave one per slot
+after the frame's last beat, which no engine with one output per slot can
+avoid, so they have no bound. Their last window leaves 9 + 2d(W + d + 1)
+cycles after that beat, 1037 at W = 512 and d = 1 and 2069 at d = 2. In run
+012 the testbench measured these figures: a largest window latency of 13
+cycles over all runs, 11 in the sustained stride-1 workload at d = 1, and
+bottom padding latencies up to 1037 (d = 1) and 2069 (d = 2) at W = 512.
 
 8.2 Skip stream alignment
 -------------------------
@@ -307,7 +349,7 @@ table gives the modes.
 ============  =============  ===========  ==========================================
 Mode          ``scan_mode``  ``scan_en``  Clocks
 ============  =============  ===========  ==========================================
-Functional    0              0            943 ps and 10 ns, asynchronous
+Functional    0              0            943 or 833 ps and 10 ns, asynchronous
 Scan shift    1              1            one test clock, 10 ns
 Scan capture  1              0            one test clock, 10 ns
 ============  =============  ===========  ==========================================
@@ -344,19 +386,22 @@ and SPEF. That analysis can read the engine's internal hold paths worse than
 the engine's own sign-off did, and such a miss cannot be repaired from the
 top. The following table gives the figures that bound it.
 
-==============================================  ===========
-Figure                                          Value
-==============================================  ===========
-Hold uncertainty in every mode                  8 ps
-Hold slack that the flow repairs to             10 ps
-Worst hold slack at sign-off, FF (run 009)      +9.3 ps
-Worst hold slack at sign-off, TT / SS           +14.9 / +19.6 ps
-Hold loss of a similar block timed flat         4 to 6 ps
-==============================================  ===========
+==================================================  ================
+Figure                                              Value
+==================================================  ================
+Hold uncertainty in every mode                      8 ps
+Hold slack that the flow repairs to, routed wires   10 ps
+Worst hold slack at sign-off, FF (run 012)          +9.7 ps
+Worst hold slack at sign-off, TT / SS               +14.9 / +18.6 ps
+Hold goal of the overdrive bin, any corner          6 ps
+Hold loss of a similar block timed flat             4 to 6 ps
+==================================================  ================
 
-The top may take at most 9.3 ps from the engine's internal hold paths at
-FF, on top of the 8 ps uncertainty. Flat timing of a similar block inside
-its top lost 4 to 6 ps, which would leave 3.3 to 5.3 ps. The top keeps within
+The figures are the same in both speed bins, since hold does not depend
+on the period. The top may take at most 9.7 ps from the engine's internal
+hold paths at FF, on top of the 8 ps uncertainty. Flat timing of a similar
+block inside its top lost 4 to 6 ps, which would leave 3.7 to 5.7 ps. The
+overdrive bin's goal of 6 ps is the largest such loss. The top keeps within
 this by driving the clock pins as sharply as section 3 requires, and by
 timing the engine flat at FF with the engine's own SPEF before it signs
 off. A hold miss inside the engine goes back to the engine's database as

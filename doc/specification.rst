@@ -18,7 +18,9 @@ result is scaled by a per-channel multiplier and right shift, rounded,
 offset by a zero point and saturated to INT8.
 
 The engine is a hard macro for the ASAP7 kit. It runs from a core clock of
-943 ps (1.06 GHz) at the SS corner (0.63 V, 100 C). Pixels arrive and leave
+943 ps (1.06 GHz) at the SS corner (0.63 V, 100 C), and the same layout is
+also signed off at 833 ps (1.20 GHz) as the overdrive bin (section 14).
+Pixels arrive and leave
 on 64-bit AXI4-Stream interfaces. Coefficients, mode and frame geometry
 arrive over a daisy-chained register ring on a separate 100 MHz clock and
 take effect at the next frame start. Ten 256x64 single-port SRAMs hold the
@@ -436,8 +438,9 @@ content is undefined after power-up and unchanged by either reset.
 9.1 Clocks
 ----------
 
-``core_clk`` runs at 943 ps in functional mode and ``ring_clk`` at 10 ns,
-asynchronous to ``core_clk``. In scan test both run at 10 ns from one test
+``core_clk`` runs at 943 ps in functional mode, or at 833 ps in the
+overdrive bin (section 14), and ``ring_clk`` at 10 ns, asynchronous to
+``core_clk``. In scan test both run at 10 ns from one test
 clock (section 10.2). Setup uncertainty is 28 ps and hold uncertainty 8 ps
 on both clocks, with 5% on-chip variation on cells and nets.
 
@@ -496,7 +499,8 @@ status bits           core->ring  two-flop synchronizer per bit     one core per
 ====================  ==========  ================================  ===============
 
 Every crossing path is bounded by ``set_max_delay -ignore_clock_latency``
-of one core period with its hold check removed. No clock groups or full
+of one functional core period of the speed bin, in scan shift too, with
+its hold check removed. No clock groups or full
 false paths are used.
 
 Both stages of every synchronizer are reset to 0 by the reset of the
@@ -667,7 +671,8 @@ registers and the clock, reset and scan entry sit at the west end, with
 all their pins on the west edge.
 
 As built, the SRAM pairs, the input pins and the lanes in the south band
-follow this plan, and the placer chooses the lane order. Only the ring's
+follow this plan, and the placer chooses the lane order, which is 3, 0, 2,
+1 from west to east in run 012 as in run 009. Only the ring's
 port registers and reset synchronizer are held at the west end. The
 staging registers sit with the active configuration among the lanes,
 because the 979 staging bits are copied into active registers that drive
@@ -710,7 +715,8 @@ path stays in a lane's first requantizer stage, and 10 overflowing edges.
 Signals route on M1 to M7. The power grid uses M1 and M2 rails, M5 and M6
 straps, M5 straps over each SRAM crossing its M4 supply pins, and M8 and
 M9 straps that carry power across the block and form its supply pins.
-Static IR drop is held under 2% per rail with 1.5 mW per SRAM. SLVT cells
+Static IR drop is held under 2% per rail with 1.5 mW per SRAM, or 1.7 mW
+in the overdrive bin. SLVT cells
 are at most 25% of all cells.
 
 12. Sizing
@@ -721,7 +727,7 @@ trial synthesis runs high (two lanes are excluded by section 5.2), eight
 if it lands under half of the estimate of about 50,000 placed cells.
 Trial synthesis of the four-lane engine gave 26,146 cells (run 001),
 above half of the estimate, so ``LANES`` is 4. The routed engine has
-31,045 placed cells (run 009).
+31,056 placed cells (run 012).
 
 13. RTL freeze
 ==============
@@ -730,3 +736,104 @@ The RTL is frozen at the commit that holds this section, with four lanes,
 and the outline of section 11.1 is fixed with it. A later change of the
 RTL needs a reason from a report, a review or a failing test, and is
 recorded with that reason in runs/.
+
+14. Overdrive bin
+=================
+
+14.1 Targets
+------------
+
+A later bin of the NPU raises the core clock without repipelining, which
+is why section 5.1 holds every stage's setup slack within 140 ps of the
+others. The overdrive bin is that clock, 833 ps (1.20 GHz) at SS, met by
+the same layout, netlist and RTL as the base bin. The two bins differ only
+in the figures of the following table. Everything else is common to both:
+four lanes, the latency in cycles, the stride-1 rate in beats per cycle,
+the stage spread, the Vt mix, the IR drop limit, the outline, the pins,
+the SRAMs and the scan chains.
+
+=======================================  ============  ==============
+Figure                                   Base bin      Overdrive bin
+=======================================  ============  ==============
+Core clock at SS, 0.63 V, 100 C          943 ps        833 ps
+Bound of every crossing and reset path   943 ps        833 ps
+Power of each SRAM, for power and IR     1.5 mW        1.7 mW
+Worst hold slack, any mode and corner    >= 0          >= 6 ps
+Sign-off configuration                   dwc_engine    dwc_engine_od
+=======================================  ============  ==============
+
+The port budgets stay in ps as in the base bin (integration notes,
+section 4): 425 ps for the stream inputs, 380 ps for the
+stream outputs and 4.5 ns each way on the ring. They are set by the top's
+registers and wires, which do not get faster with the engine's clock, so
+the stream paths inside the engine lose the full 110 ps. The SRAM power is
+scaled with the clock (1.5 mW x 943 / 833). The hold goal of 6 ps is the
+largest loss of a block's internal hold that flat timing at a top has
+shown, and the die of both bins must keep it, because the top may time
+the engine flat (integration notes, section 10). Latency stays 13 cycles
+against the bound of 14, which is 10.8 ns at 833 ps.
+
+14.2 Constraints
+----------------
+
+Both modes' constraints read the core period from ``CORE_PERIOD_PS``, and
+every crossing and reset bound follows it, in scan shift as well. The
+sign-off configuration of each bin sets the variable for both modes, and
+its testbench workload for power runs ``core_clk`` at the bin's period.
+Scan shift keeps its 10 ns test clock in both bins.
+
+14.3 Implementation
+-------------------
+
+Synthesis keeps the base bin's period, so that the netlist and its
+starting utilization stay those that fixed the outline (section 13). The
+layout is repaired at 833 ps from global placement on, which meets the
+base bin with the same margin plus 110 ps. The following settings differ
+from the release that met only the base bin.
+
+===================================  =============  ======================  =================
+Setting                              Base bin only  Both bins               Reason
+===================================  =============  ======================  =================
+Repair period of the layout          943 ps         833 ps                  the faster bin
+Shorter period of the middle stages  60 ps          0                       SLVT share (14.4)
+Hold repair on the routed wires      none           shift, then functional  hold goal (14.4)
+===================================  =============  ======================  =================
+
+The middle stages are ``prod``, ``sum``, ``rq1`` and ``rq2``.
+
+14.4 Results and reasons
+------------------------
+
+Run 011 timed the release 1.0 layout at 833 ps. No pipeline stage
+failed. The 31 failing endpoints were the sequencer's SRAM selects, the
+reservation count behind ``m_axis_tready`` and the ingress head register
+behind ``s_axis_tvalid``, all single-cycle paths that the repair had left
+at 943 ps less its 30 ps margin. Repairing the layout at 833 ps closed
+them without a change of the RTL.
+
+Repaired at 833 ps, the 60 ps shorter period of the middle stages took
+the SLVT share to 30%, and so did 30 ps, against the limit of 25%. With
+no shorter period the share is 21.3% and the stage spread 96.9 ps, which
+the window and output stages set with their own spare slack (run 012).
+
+The repair before routing works on estimated wires, and the extraction
+of the routed design put a few ends, most of them scan inputs behind a
+port, 3 to 9 ps under its 10 ps margin. The routed design is therefore
+repaired for hold on its own extraction, first in scan shift, where
+``scan_en`` reaches the SRAM enables, then in functional mode. Only the
+ends under the margin get cells, because the shift repair cannot see what
+a cell costs a functional path.
+
+The following table gives the sign-off figures of both bins on the one
+layout of run 012.
+
+==================================  ========================  =======================
+Figure                              Base bin, 943 ps          Overdrive bin, 833 ps
+==================================  ========================  =======================
+Setup slack, SS / TT / FF (ps)      +156.7 / +260.1 / +316.6  +46.7 / +150.1 / +206.6
+Hold slack, SS / TT / FF (ps)       +18.6 / +14.9 / +9.7      +18.6 / +14.9 / +9.7
+Stage spread, flow extraction (ps)  96.9                      96.9
+Power, sustained workload at TT     63.5 mW                   72.0 mW
+Static IR drop, worst rail          0.76% (5.34 mV)           0.86% (6.02 mV)
+SLVT share, placed cells            21.3%, 31,056             21.3%, 31,056
+==================================  ========================  =======================

@@ -13,7 +13,8 @@ stage says sign-off; overflow counts global-route edges, DRC the router's
 violations. The picture layout.png is written by ``make picture``
 (flow/picture.tcl) from the routed DEF of the last run and copied here, and
 signoff.csv holds the main figures that ``signoff run --record`` wrote in
-run 009, against which every later sign-off run is compared.
+run 012 for both sign-off configurations, against which every later
+sign-off run is compared.
 
 ===  =======  ===================  ========  =======  =======  ========  ===  ===========================
 Run  Commit   Stage                WNS       TNS      Hold     Overflow  DRC  Area
@@ -28,9 +29,15 @@ Run  Commit   Stage                WNS       TNS      Hold     Overflow  DRC  Ar
 008  3c41aee  global route, trial  -21.2     -37.4    -        6         -    57.3%, plan's data flow
 009  368c359  routed, sign-off     +70.8     0        +9.3     0         0    58.9%, 31,045 cells
 010  88d0b83  release, sign-off    +70.8     0        +9.3     0         0    58.9%, 31,045 cells
+011  88d0b83  833 ps, sign-off     -39.2     -437.0   +9.3     -         -    58.9%, 31,045 cells
+012  a9372c3  routed, sign-off     +46.7     0        +9.7     0         0    58.9%, 31,056 cells
 ===  =======  ===================  ========  =======  =======  ========  ===  ===========================
 
-Run 004 timed the netlist synthesized before run 003. Run 005 is the
+From run 011 on, the setup figures are those at the overdrive bin's
+833 ps, and run 012 has +156.7 ps at the base bin's 943 ps. Run 011
+timed the layout of release 1.0 at 833 ps without a rebuild, and run 012
+is the one layout signed off in both bins. Run 004 timed the netlist
+synthesized before run 003. Run 005 is the
 routed layout after the reset retiming and the crossing fixes; its own
 sign-off groups were not run whole. Run 008 gives the placed slack of the
 data-flow trial, whose global routing overflowed. Run 010 is the release

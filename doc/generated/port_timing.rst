@@ -3,23 +3,31 @@
 .. Port timing windows at the slow and fast corners
 .. ============================================================================
 .. Written by make integration-tables, not by hand.
-.. Source: build/layout/final/dwc_engine.spef (SHA-256 4b89a259e1e0)
+.. Source: build/layout/final/dwc_engine.spef (SHA-256 03c2eca0f5cc)
 
 The following table gives the switching window of each interface at the pins,
 in ps after the clock edge at the macro's own clock pin that launches the
-data. The top must change an input only inside its window, and the engine
-changes an output only inside its window. The slacks are the engine's worst
-against the port budgets.
+data, for each speed bin by its core period. The top must change an input only
+inside its window, and the engine changes an output only inside its window.
+The slacks are the engine's worst against the port budgets.
 
-==============  ====  ======  =====  ======  ===========  ==========
-Interface       Pins  Corner  From   To      Setup slack  Hold slack
-==============  ====  ======  =====  ======  ===========  ==========
-stream inputs   68    SS      201.1  824.2   70.0         76.9
-stream inputs   68    FF      143.5  897.0   276.7        23.4
-stream outputs  68    SS      458.6  675.9   147.6        132.6
-stream outputs  68    FF      256.6  358.7   348.5        66.8
-ring inputs     44    SS      186.4  8493.4  3722.9       38.4
-ring inputs     44    FF      121.0  9266.4  4608.5       12.3
-ring outputs    44    SS      378.5  513.4   5197.8       114.2
-ring outputs    44    FF      215.8  282.7   5330.7       58.0
-==============  ====  ======  =====  ======  ===========  ==========
+==============  ====  ======  ======  =====  ======  ===========  ==========
+Interface       Pins  Period  Corner  From   To      Setup slack  Hold slack
+==============  ====  ======  ======  =====  ======  ===========  ==========
+stream inputs   68    943     SS      213.4  882.0   157.5        38.4
+stream inputs   68    943     FF      136.1  915.2   311.1        16.3
+stream inputs   68    833     SS      213.4  772.0   47.5         38.4
+stream inputs   68    833     FF      136.1  805.2   201.1        16.3
+stream outputs  68    943     SS      421.0  591.4   218.4        136.5
+stream outputs  68    943     FF      235.9  335.8   364.7        62.0
+stream outputs  68    833     SS      421.0  591.4   108.4        136.5
+stream outputs  68    833     FF      235.9  335.8   254.7        62.0
+ring inputs     44    943     SS      152.3  8484.2  3740.5       50.7
+ring inputs     44    943     FF      99.8   9248.6  4609.3       18.1
+ring inputs     44    833     SS      152.3  8484.2  3740.5       50.7
+ring inputs     44    833     FF      99.8   9248.6  4609.3       18.1
+ring outputs    44    943     SS      352.4  493.8   5196.8       114.6
+ring outputs    44    943     FF      196.1  265.9   5331.6       56.3
+ring outputs    44    833     SS      352.4  493.8   5196.8       114.6
+ring outputs    44    833     FF      196.1  265.9   5331.6       56.3
+==============  ====  ======  ======  =====  ======  ===========  ==========

@@ -3,7 +3,7 @@
 .. Scan chain lengths of the final netlist
 .. ============================================================================
 .. Written by make integration-tables, not by hand.
-.. Source: build/layout/final/dwc_engine.v (SHA-256 93f8ca551daf)
+.. Source: build/layout/final/dwc_engine.v (SHA-256 7d12ab33a0bb)
 
 The following table gives each chain in the final netlist, with its clock
 domains in shift order and its length in flops. An inverting chain
