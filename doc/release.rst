@@ -7,7 +7,88 @@
 dwc_engine: release notes
 =============================
 
-1. Release 1.0
+1. Release 1.1
+==============
+
+Release 1.1 adds the overdrive bin: the engine of release 1.0, with the
+same RTL, ports, registers, latency in cycles, outline and pins, on one
+new layout that is signed off at 943 ps (``dwc_engine``) and at 833 ps
+(``dwc_engine_od``). It is commit 152eec1. It was built from a clean
+checkout with an empty build folder by ``make signoff``, and then judged
+by ``signoff run --release`` on each bin's configuration (run 013). Every
+check of the sign-off command passed in both bins with nothing listed in
+signoff/pending, the project's own checks passed on the one layout, and
+the block owner's three exit criteria hold in both bins on this one
+build.
+
+The layout differs from release 1.0, so a top that used release 1.0 takes
+the new views of both kinds. The following changed for it.
+
+* The layout is repaired at 833 ps and its hold repaired again on the
+  routed wires. Setup at SS in the base bin rose from +70.8 to +156.7 ps,
+  and the worst hold at FF from +9.3 to +9.7 ps.
+* The ``core_clk`` insertion delay is 279.4 ps at SS and 163.5 ps at FF,
+  about 24 ps shorter than in release 1.0 (integration notes, section 3).
+* The stand-alone constraints of the overdrive bin are new, in views/od.
+  The LEF is unchanged, and one set of Liberty models serves both bins.
+
+1.1 Views
+---------
+
+The views are written by ``make handoff`` into build/handoff. The LEF, the
+Liberty models and both bins' constraints are also kept in views/, and
+each bin's sign-off compares them with the ones it has just built. The
+netlist, the GDS and the SPEF are not kept in the repository and are
+rebuilt by ``make handoff``. The following table gives each view of the
+release build with the first 16 digits of its SHA-256 checksum. The full
+checksums are in build/handoff/SHA256SUMS.
+
+=================================  ================  =====================
+View                               SHA-256 (start)   Kept in
+=================================  ================  =====================
+``dwc_engine.gds``                 ee93cd144bf1aa50  build only, both bins
+``dwc_engine.lef``                 4ec00b0ae15a9102  views/, both bins
+``dwc_engine.v``                   7d12ab33a0bbed45  build only, both bins
+``dwc_engine_FF.lib``              938b7a4ccc6395f0  views/, both bins
+``dwc_engine_FF.spef``             03c2eca0f5ccbd1c  build only, both bins
+``dwc_engine_SS.lib``              7bcf1f581447a8e2  views/, both bins
+``dwc_engine_SS.spef``             03c2eca0f5ccbd1c  build only, both bins
+``dwc_engine_TT.lib``              637f35cfcb5cf04f  views/, both bins
+``dwc_engine_TT.spef``             03c2eca0f5ccbd1c  build only, both bins
+``dwc_engine_func_FF.sdc``         84ea56c25289ebce  views/
+``dwc_engine_func_SS.sdc``         0094f0c5da25c798  views/
+``dwc_engine_func_TT.sdc``         0cc2873a48ec9acd  views/
+``dwc_engine_shift_FF.sdc``        a7e66cb56562381b  views/
+``dwc_engine_shift_SS.sdc``        bc854fe62a4e7fc4  views/
+``dwc_engine_shift_TT.sdc``        c68497247741fadf  views/
+``od/dwc_engine_od_func_FF.sdc``   d11bc00486c205f6  views/od/
+``od/dwc_engine_od_func_SS.sdc``   c64b031a3af0597b  views/od/
+``od/dwc_engine_od_func_TT.sdc``   da4d9df27db3f3b5  views/od/
+``od/dwc_engine_od_shift_FF.sdc``  dd714664b5878c45  views/od/
+``od/dwc_engine_od_shift_SS.sdc``  c75a0bc0864e6006  views/od/
+``od/dwc_engine_od_shift_TT.sdc``  ba0051764f87f7af  views/od/
+=================================  ================  =====================
+
+The three SPEF files are one extraction of the one layout, since the
+platform has one set of extraction rules, and they serve both bins. The
+views of the release build are identical, byte for byte, to those of
+run 012.
+
+1.2 Run records
+---------------
+
+The following records stand behind release 1.1, beside those of release
+1.0.
+
+==========================  =======================================================
+Record                      Content
+==========================  =======================================================
+011_overdrive_baseline.rst  release 1.0 layout timed at 833 ps
+012_overdrive_closure.rst   trials, routed hold repair, whole sign-off of both bins
+013_release_1_1.rst         release run of both bins from a clean checkout
+==========================  =======================================================
+
+2. Release 1.0
 ==============
 
 Release 1.0 is the routed engine of commit 88d0b83, with four lanes, a
@@ -18,12 +99,13 @@ Every check of the sign-off command passed with nothing listed in
 signoff/pending, the project's own checks passed, and all three exit
 criteria of the block owner hold on this one build.
 
-2. Views
-========
+2.1 Views
+---------
 
-The views are written by ``make handoff`` into build/handoff. The LEF, the
-Liberty models and the constraints are also kept in views/, and the
-sign-off compares them with the ones it has just built. The netlist, the
+The views of release 1.0 were those of run 009, which views/ held until
+release 1.1. They were written by ``make handoff`` into build/handoff. The
+LEF, the Liberty models and the constraints were also kept in views/, and
+the sign-off compared them with the ones it had just built. The netlist, the
 GDS and the SPEF are not kept in the repository and are rebuilt by
 ``make handoff``. The following table gives each view of the release
 build with the first 16 digits of its SHA-256 checksum. The full checksums
@@ -54,8 +136,8 @@ of extraction rules. The views of the release build are identical, byte
 for byte, to those of run 009, which was built in a working folder from
 the same commit's flow.
 
-3. Run records
-==============
+2.2 Run records
+---------------
 
 The runs that decided the design are recorded in runs/, and the table in
 runs/runs.rst gives their figures. The following records stand behind
@@ -70,7 +152,7 @@ Record                                  Content
 010_release.rst                         release run from a clean checkout
 ======================================  =====================================================
 
-4. Known limits
+3. Known limits
 ===============
 
 The kit's SRAM has a typical timing view only and no layout. Every figure
@@ -83,4 +165,7 @@ overflowed global routing (run 008). Three mutants of the RTL survive the
 testbench, and the checks document argues that none of them can change
 an output. No test patterns were generated, so capture across the clock
 domain crossings in scan test is covered by a rule for pattern generation
-only.
+only. The stage spread of the common layout is 96.9 ps, within its limit
+of 140 ps but more than the 38.3 ps of release 1.0, because the middle
+stages are no longer repaired to a shorter period, which at 833 ps would
+break the SLVT limit (run 012).

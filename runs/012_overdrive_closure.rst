@@ -56,9 +56,9 @@ against 887 in trial d. Trial i's SLVT share was not counted.
 
 * **SLVT.** Only trials without a stage margin stayed under 25%. A margin
   of 15 ps already reached 28.0%, so the margin is 0. The spread then
-  grows to 96.9 ps, because the window and output stages keep 80 to
-  100 ps more slack than the middle stages, whatever the target. It is
-  still 43 ps inside the limit of 140 ps.
+  grows to 96.9 ps, because the window and output stages keep 70 to
+  100 ps more slack than the middle stages, which the repair holds near
+  its target. It is still 43 ps inside the limit of 140 ps.
 * **Hold.** Without a repair on the routed wires, the worst hold at FF
   came out 3 to 9 ps under the 10 ps margin of the repair, and a larger
   margin did not help: at 12 ps the worst end, ``scan_in[6]`` into a
@@ -132,7 +132,9 @@ and every own check passed::
     6 passed, 0 failed (floorplan and scan check)
 
 The overdrive bin's workload ran at 833 ps (``run workload, seed 1, core
-period 833 ps`` in its log). The main figures are given below beside
+period 833 ps`` in its log). ``make equiv`` proved the routed netlist,
+with the cells of both routed repairs, equal to the RTL with ``scan_en``
+held at 0 (exit 0, 17 s). The main figures are given below beside
 those of run 009, the layout of release 1.0.
 
 ========================================  =======================  ========================  =======================
