@@ -256,6 +256,15 @@ Master without flavour suffix                  unknown cell
 DEF with one component fewer than declared     unread layout
 =============================================  ==================================
 
+The layout stages carry checks of their own, which stop a stage.
+``make test-layout-faults`` tries them on the built layout with
+``tests/flow/flow_faults.tcl`` on the placed database (constraints that
+name nothing, an unconstrained endpoint, an open supply pin, overlapping
+SRAMs) and ``tests/flow/routed_faults.tcl`` on the routed one. The second
+runs the routed hold repair once with the flow's floor of 8 ps, which the
+layout meets, and once with a floor of 1 ns, which it must refuse with the
+floor's message. On run 012's layout all ten cases behaved as expected.
+
 7. Results
 ==========
 

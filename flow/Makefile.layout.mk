@@ -233,9 +233,13 @@ check-floorplan: $(call layout_db,place)
 test-layout-checks:
 	$(PYTHON) -m unittest discover -s tests/flow -p 'test_*.py'
 
-# The stage checks refuse faulty inputs, tried on the placed database
-test-layout-faults: $(call layout_db,place)
+# The stage checks refuse faulty inputs, tried on the placed database, and
+# the routed repair's hold floor on the routed one
+test-layout-faults: $(call layout_db,place) $(call layout_db,final)
 	@mkdir -p $(LAYOUT)/faults
 	@$(call layout_step,tests/flow/flow_faults.tcl,$(LAYOUT)/faults/faults.log) > /dev/null \
 	  || { tail -n 30 $(LAYOUT)/faults/faults.log; exit 1; }
 	@grep -E "^(PASS|FAIL)|passed" $(LAYOUT)/faults/faults.log
+	@$(call layout_step,tests/flow/routed_faults.tcl,$(LAYOUT)/faults/routed_faults.log) > /dev/null \
+	  || { tail -n 30 $(LAYOUT)/faults/routed_faults.log; exit 1; }
+	@grep -E "^(PASS|FAIL)|passed" $(LAYOUT)/faults/routed_faults.log

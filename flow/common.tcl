@@ -3,7 +3,8 @@
 # Procedures shared by the layout stages
 # ============================================================================
 
-source [file join [file dirname [info script]] settings.tcl]
+set flow_dir [file dirname [file normalize [info script]]]
+source [file join $flow_dir settings.tcl]
 
 # Options that only the layout tool in use knows come from its hooks file
 set hold_repair_options {}
@@ -265,7 +266,7 @@ proc report_stage {stage corners} {
     > [file join $folder electrical.rpt]
 
   uplevel #0 [list set stage_slack_report [file join $folder stage_slack.rpt]]
-  uplevel #0 [list source [file join [file dirname [info script]] .. scripts stage_slack.tcl]]
+  uplevel #0 [list source [file join $::flow_dir .. scripts stage_slack.tcl]]
 
   set channel [open [file join $folder summary.rpt] w]
   puts $channel [join $lines \n]
