@@ -19,10 +19,9 @@ form the supply pins. The abstract obstructs M1 to M9 over the whole
 outline, so the top routes no signal across the macro.
 
 The figures below come from run 012, the layout signed off in both speed
-bins (section 1.2). The tables
-under ``doc/generated`` are written by ``make integration-tables`` from the
-final layout, and each names the file and checksum it was read from, so
-that they are refreshed with every new layout.
+bins (section 1.2). The tables under ``doc/generated`` are written by ``make
+integration-tables`` from the final layout, and each names the file and
+checksum it was read from, so that they are refreshed with every new layout.
 
 1.1 Views
 ---------
@@ -68,7 +67,9 @@ periods, the SS and FF models were equal and the TT model differed by
 0.06 fs in one value). Only the stand-alone constraints belong to a bin:
 the files in ``views/`` to the base bin and those in ``views/od/`` to the
 overdrive bin. They differ in the period of ``core_clk`` and in the
-bound of every crossing and reset path, which is one core period.
+bound of every crossing and reset path, which is one core period. The
+port windows of section 4 and the IR share of section 6 also differ
+between the bins, and both are given for each.
 
 1.3 Parasitics
 --------------

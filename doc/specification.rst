@@ -287,7 +287,9 @@ The pipeline latency L of an interior window is therefore 9 cycles at four
 lanes, 8 at eight lanes (all eight bytes at edge 7) and 11 at two lanes.
 It is the same at every stride and dilation. Registers of the stages from
 ``win`` to ``out`` carry the stage name as a prefix so that the slack of
-each stage can be read from the layout.
+each stage can be read from the layout. The worst setup slacks of these
+stages at SS must lie within 140 ps of each other, so that a faster speed
+bin needs no new stage (section 14).
 
 5.2 Latency
 -----------
@@ -762,16 +764,16 @@ Worst hold slack, any mode and corner    >= 0          >= 6 ps
 Sign-off configuration                   dwc_engine    dwc_engine_od
 =======================================  ============  ==============
 
-The port budgets stay in ps as in the base bin (integration notes,
-section 4): 425 ps for the stream inputs, 380 ps for the
-stream outputs and 4.5 ns each way on the ring. They are set by the top's
-registers and wires, which do not get faster with the engine's clock, so
-the stream paths inside the engine lose the full 110 ps. The SRAM power is
-scaled with the clock (1.5 mW x 943 / 833). The hold goal of 6 ps is the
-largest loss of a block's internal hold that flat timing at a top has
-shown, and the die of both bins must keep it, because the top may time
-the engine flat (integration notes, section 10). Latency stays 13 cycles
-against the bound of 14, which is 10.8 ns at 833 ps.
+The port budgets stay in ps as in the base bin (integration notes, section
+4): 425 ps for the stream inputs, 380 ps for the stream outputs and 4.5 ns
+each way on the ring. They are set by the top's registers and wires, which
+do not get faster with the engine's clock, so the stream paths inside the
+engine lose the full 110 ps. The SRAM power is scaled with the clock (1.5
+mW x 943 / 833). The hold goal of 6 ps is the largest loss of a block's
+internal hold that flat timing at a top has shown, and the die of both
+bins must keep it, because the top may time the engine flat (integration
+notes, section 10). Latency stays 13 cycles, 10.8 ns at 833 ps, against
+the bound of 14 cycles.
 
 14.2 Constraints
 ----------------

@@ -57,7 +57,9 @@ sustained workload, 31,056 placed cells with 21.3% SLVT, mutants 90% and
 100%, coverage 99.9% and 99.1%.
 
 On the same commit, .ci/run passed on a fresh clone with an empty home
-folder in 9 min 56 s.
+folder in 9 min 56 s. Commit a1cec12 later changed how the layout scripts
+find the stage slack script. The layout and all 21 hand-off files rebuilt
+from it equal those of the release build byte for byte.
 
 3. Not checked
 ==============
