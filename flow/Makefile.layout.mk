@@ -173,7 +173,7 @@ handoff: $(FINAL_GDS) $(VIEW_LIBS) $(VIEW_SDCS)
 	@cd $(HANDOFF) && sha256sum *.* od/* > SHA256SUMS
 	@ls -l $(HANDOFF) $(HANDOFF)/od
 
-# make check-views times one input and one output arc of the SS and FF
+# make check-views times one input and one output arc of the SS, TT and FF
 # models against the sign-off's own timing, at each bin's period. The slack
 # check runs only to extract the sign-off's parasitics, so its verdict is
 # not this check's, and the script fails if the reports it needs are
@@ -193,7 +193,7 @@ check-views: handoff
 	    echo "models against the sign-off of $$name at $$period ps"; \
 	    CORE_PERIOD_PS=$$period $(PYTHON) scripts/view_arcs.py --signoff $$signoff_dir \
 	      --views $(HANDOFF) --netlist $(HANDOFF)/$(TOP).v --sdc $(FUNC_SDC) \
-	      --limits signoff/$$name.limits.toml --work $(VIEW_CHECK)/arcs_$$name --corner SS --corner FF \
+	      --limits signoff/$$name.limits.toml --work $(VIEW_CHECK)/arcs_$$name --corner SS --corner TT --corner FF \
 	      || status=1; \
 	  done; \
 	  exit $$status
