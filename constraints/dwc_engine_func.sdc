@@ -28,12 +28,8 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 # ----------------------------------------------------------------------------
 # Mode
 # ----------------------------------------------------------------------------
-# A layout run may set ::scan_pins_free to 1, so that the shift paths of the
-# same database get their hold repair.
-if {![info exists ::scan_pins_free] || !$::scan_pins_free} {
-    # Functional mode: chains do not shift and the reset bypass is off
-    set_case_analysis 0 [get_ports {scan_en scan_mode}]
-}
+# Chains do not shift and the reset bypass is off
+set_case_analysis 0 [get_ports {scan_en scan_mode}]
 
 # ----------------------------------------------------------------------------
 # On-chip variation
