@@ -219,7 +219,7 @@ signoff: final gds views handoff picture $(STAGE_SLACK_REPORTS)
 	    signoff run signoff/$${bin%:*}.toml $(SIGNOFF_ARGS) || status=1; \
 	  done; \
 	  $(MAKE) own-checks || status=1; \
-	  $(MAKE) path-excerpt || status=1; \
+	  $(MAKE) stage-spread-signoff || status=1; \
 	  exit $$status
 
 # The stage spread is judged on the routed database timed at each bin's period

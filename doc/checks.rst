@@ -17,15 +17,18 @@ synthesized netlist from an unknown start through both resets. The Vt mix
 check counts the cells of a layout by threshold flavour. Each check is a make
 target defined in ``scripts/checks.mk`` and fails with a non-zero exit code.
 Two more checks stand beside them. ``scripts/stage_spread.py`` reads a
-slack report of the routed database, timed with the flow's extraction at
-one speed bin's core period (``scripts/stage_slack_routed.tcl``, which
-writes ``build/layout/final/stage_slack_943.rpt`` and
-``stage_slack_833.rpt``), and fails when the worst setup slacks of the
-stages from ``win`` to ``out`` spread over 140 ps. ``make own-checks`` runs
-it once for each bin, and
-``scripts/check_floorplan.py`` holds the placed design and the flow settings
-to the floorplan and scan targets. ``make own-checks`` runs all five on the
-routed design.
+slack report of the routed database at one speed bin's core period, and
+fails when the worst setup slacks of the stages from ``win`` to ``out``
+spread over 140 ps. Each bin has two such reports. The first is timed with
+the flow's extraction by ``scripts/stage_slack_routed.tcl``, which writes
+``build/layout/final/stage_slack_943.rpt`` and ``stage_slack_833.rpt``.
+The second is timed in OpenROAD on the parasitics that the bin's sign-off
+run extracted, by the setup session of the path excerpts, which writes
+``build/paths/NAME/stage_slack.rpt``. ``make own-checks`` judges the first
+pair, and ``make stage-spread-signoff`` the second, after the sign-off
+command. ``scripts/check_floorplan.py`` holds the placed design and the
+flow settings to the floorplan and scan targets. ``make own-checks`` runs
+the other four and the first stage spread on the routed design.
 
 The simulations run in the simulator named in tools/, in four states, on the
 platform's cell models with their specify blocks left out. The platform
@@ -269,21 +272,23 @@ floor's message. On run 012's layout all ten cases behaved as expected.
 ==========
 
 The results below were measured by ``make signoff`` on the routed design
-of run 012 (build/layout/final), which runs ``make own-checks`` after the
-sign-off command of both bins. The layout is one, so every check but the
-stage spread runs once.
+of run 012 (build/layout/final), which runs ``make own-checks`` and ``make
+stage-spread-signoff`` after the sign-off command of both bins. The layout
+is one, so every check but the stage spread runs once.
 
-====================  =========================  ========================================
+====================  =========================  =========================================
 Check                 Input                      Result
-====================  =========================  ========================================
-Stage spread, 943 ps  routed database at 943 ps  passes, 96.9 ps (sum +150.2, win +247.1)
-Stage spread, 833 ps  routed database at 833 ps  passes, 96.9 ps (sum +40.2, win +137.1)
+====================  =========================  =========================================
+Stage spread, 943 ps  flow RC, 943 ps            passes, 96.9 ps (sum +150.2, win +247.1)
+Stage spread, 833 ps  flow RC, 833 ps            passes, 96.9 ps (sum +40.2, win +137.1)
+Stage spread, 943 ps  sign-off RC, 943 ps        passes, 104.6 ps (sum +156.7, win +261.3)
+Stage spread, 833 ps  sign-off RC, 833 ps        passes, 104.6 ps (sum +46.7, win +151.3)
 Scan shift            routed netlist             passes, 0 problems
 Reset, RTL            design.json files          passes, 0 problems
 Reset, netlist        routed netlist             passes, 0 problems
 Vt mix                routed DEF                 passes, SLVT 21.3% of 31,056 cells
 Floorplan, scan       floorplan and placed DEF   6 pass, chains 0.3% apart
-====================  =========================  ========================================
+====================  =========================  =========================================
 
 The routed netlist holds 5,606 scan flops on 18 chains of 311 or 312
 flops. Chains 0 to 13 are in ``core_clk`` and chains 15 to 17 in

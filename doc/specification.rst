@@ -835,6 +835,7 @@ Figure                              Base bin, 943 ps          Overdrive bin, 833
 Setup slack, SS / TT / FF (ps)      +156.7 / +260.1 / +316.6  +46.7 / +150.1 / +206.6
 Hold slack, SS / TT / FF (ps)       +18.6 / +14.9 / +9.7      +18.6 / +14.9 / +9.7
 Stage spread, flow extraction (ps)  96.9                      96.9
+Stage spread, sign-off RC (ps)      104.6                     104.6
 Power, sustained workload at TT     63.5 mW                   72.0 mW
 Static IR drop, worst rail          0.76% (5.34 mV)           0.86% (6.02 mV)
 SLVT share, placed cells            21.3%, 31,056             21.3%, 31,056

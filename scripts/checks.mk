@@ -125,7 +125,7 @@ $(EXCERPT_LIBERTY)/%.lib: $(LIB_DIR)/%.lib
 	@sed '/timing_type : combinational_/{n;/when : "(ENA) + (!ENA \* SE)";/d}' $< > $@
 	@! cmp -s $< $@ || { rm -f $@; echo "no clock gate condition in $<"; exit 1; }
 
-.PHONY: path-excerpt
+.PHONY: path-excerpt stage-spread-signoff
 
 # One table a speed bin, each timed at the bin's period on its own run's
 # parasitics
@@ -148,6 +148,15 @@ path-excerpt: $(LAYOUT)/final/$(TOP).odb $(EXCERPT_SEQ_LIBS) scripts/path_excerp
 	  done; \
 	  echo "path excerpt of $$name at $$period ps in $$work/path_excerpt.rst"; \
 	done
+
+# The stage spread once more, on the sign-off's parasitics, from the stage
+# slack that each bin's setup session above writes
+stage-spread-signoff: path-excerpt
+	@status=0; \
+	  for bin in $(SIGNOFF_BINS); do \
+	    $(PYTHON) scripts/stage_spread.py $(EXCERPT_WORK)/$${bin%:*}/stage_slack.rpt || status=1; \
+	  done; \
+	  exit $$status
 
 # ----------------------------------------------------------------------------
 # All checks

@@ -91,6 +91,17 @@ if {[llength $unannotated] > 0} {
 }
 
 # ----------------------------------------------------------------------------
+# Stage slack
+# ----------------------------------------------------------------------------
+# The setup session also writes each stage's worst slack on these
+# parasitics, for the stage spread check of the signed-off database
+if {$corner eq "SS" && $mode eq "func"} {
+  set stage_slack_report [file join [file dirname $excerpt_table] stage_slack.rpt]
+  file delete $stage_slack_report
+  source [file join [file dirname [info script]] stage_slack.tcl]
+}
+
+# ----------------------------------------------------------------------------
 # Groups
 # ----------------------------------------------------------------------------
 # Each group is a label and the find_timing_paths options that select it.
