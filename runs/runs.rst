@@ -32,14 +32,17 @@ Run  Commit   Stage                WNS       TNS      Hold     Overflow  DRC  Ar
 011  88d0b83  833 ps, sign-off     -39.2     -437.0   +9.3     -         -    58.9%, 31,045 cells
 012  a9372c3  routed, sign-off     +46.7     0        +9.7     0         0    58.9%, 31,056 cells
 013  152eec1  release, sign-off    +46.7     0        +9.7     0         0    58.9%, 31,056 cells
+014  a0a6ab4  routed, sign-off     +46.7     0        +9.7     0         0    58.9%, 31,056 cells
 ===  =======  ===================  ========  =======  =======  ========  ===  ===========================
 
 From run 011 on, the setup figures are those at the overdrive bin's
 833 ps, and run 012 has +156.7 ps at the base bin's 943 ps. Run 011
 timed the layout of release 1.0 at 833 ps without a rebuild, and run 012
 is the one layout signed off in both bins. Run 013 is the release run of
-version 1.1 from a clean checkout, and rebuilt run 012's layout. Run 004 timed the netlist
-synthesized before run 003. Run 005 is the
+version 1.1 from a clean checkout, and rebuilt run 012's layout. Run 014
+rebuilt it once more after a change of the constraints, and added the TT
+model and the stage spread on the sign-off's parasitics to the checks.
+Run 004 timed the netlist synthesized before run 003. Run 005 is the
 routed layout after the reset retiming and the crossing fixes; its own
 sign-off groups were not run whole. Run 008 gives the placed slack of the
 data-flow trial, whose global routing overflowed. Run 010 is the release
