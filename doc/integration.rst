@@ -405,5 +405,7 @@ block inside its top lost 4 to 6 ps, which would leave 3.7 to 5.7 ps. The
 overdrive bin's goal of 6 ps is the largest such loss. The top keeps within
 this by driving the clock pins as sharply as section 3 requires, and by
 timing the engine flat at FF with the engine's own SPEF before it signs
-off. A hold miss inside the engine goes back to the engine's database as
+off. The Liberty models give the ``ring_clk`` scan inputs up to 4.4 ps more
+hold slack at FF than the engine's sign-off, so the top either keeps that
+margin on them or times them flat. A hold miss inside the engine goes back to the engine's database as
 an ECO.

@@ -173,14 +173,20 @@ handoff: $(FINAL_GDS) $(VIEW_LIBS) $(VIEW_SDCS)
 	@cd $(HANDOFF) && sha256sum *.* od/* > SHA256SUMS
 	@ls -l $(HANDOFF) $(HANDOFF)/od
 
-# make check-views times one input and one output arc of the SS, TT and FF
-# models against the sign-off's own timing, at each bin's period. The slack
-# check runs only to extract the sign-off's parasitics, so its verdict is
-# not this check's, and the script fails if the reports it needs are
-# missing. The folder of whole sign-off runs can stand in
-# (VIEW_SIGNOFF=build/signoff, which holds one folder a bin).
+# make check-views times input and output arcs of the SS, TT and FF models
+# against the sign-off's own timing, at each bin's period: a stream pair, a
+# core_clk scan pair and a ring_clk scan pair. The slack check runs only to
+# extract the sign-off's parasitics, so its verdict is not this check's,
+# and the script fails if the reports it needs are missing. The folder of
+# whole sign-off runs can stand in (VIEW_SIGNOFF=build/signoff, which holds
+# one folder a bin).
 VIEW_CHECK   = $(BUILD)/views_check
 VIEW_SIGNOFF =
+
+# Input, output, clock and the constraint variable of its port delays
+VIEW_ARC_SETS = s_axis_tdata[0],m_axis_tdata[0],core_clk,core_outside \
+                scan_in[0],scan_out[0],core_clk,core_outside \
+                scan_in[15],scan_out[15],ring_clk,ring_outside
 
 check-views: handoff
 	@mkdir -p $(VIEW_CHECK)
@@ -190,11 +196,16 @@ check-views: handoff
 	    signoff_dir=$(or $(VIEW_SIGNOFF),$(VIEW_CHECK)/signoff)/$$name; \
 	    $(if $(VIEW_SIGNOFF),,signoff run signoff/$$name.toml -j $(THREADS) --only slack \
 	      --out $$signoff_dir > $(VIEW_CHECK)/signoff_$$name.log 2>&1;) \
-	    echo "models against the sign-off of $$name at $$period ps"; \
-	    CORE_PERIOD_PS=$$period $(PYTHON) scripts/view_arcs.py --signoff $$signoff_dir \
-	      --views $(HANDOFF) --netlist $(HANDOFF)/$(TOP).v --sdc $(FUNC_SDC) \
-	      --limits signoff/$$name.limits.toml --work $(VIEW_CHECK)/arcs_$$name --corner SS --corner TT --corner FF \
-	      || status=1; \
+	    for arcs in $(VIEW_ARC_SETS); do \
+	      input=$${arcs%%,*}; arcs=$${arcs#*,}; output=$${arcs%%,*}; arcs=$${arcs#*,}; \
+	      clock=$${arcs%%,*}; outside=$${arcs#*,}; \
+	      echo "models against the sign-off of $$name at $$period ps, $$input and $$output"; \
+	      CORE_PERIOD_PS=$$period $(PYTHON) scripts/view_arcs.py --signoff $$signoff_dir \
+	        --views $(HANDOFF) --netlist $(HANDOFF)/$(TOP).v --sdc $(FUNC_SDC) \
+	        --limits signoff/$$name.limits.toml --work $(VIEW_CHECK)/arcs_$${name}_$${input%%\[*}_$$clock \
+	        --input "$$input" --output "$$output" --clock $$clock --outside-variable $$outside \
+	        --corner SS --corner TT --corner FF || status=1; \
+	    done; \
 	  done; \
 	  exit $$status
 

@@ -18,7 +18,9 @@ the layout scripts.
   routed shift-mode hold repair reads the shift constraints. Both ports are
   now held at 0 unconditionally.
 * ``make check-views`` compares the TT Liberty model with the sign-off's
-  TT timing as well as SS and FF, which run 012 had left out.
+  TT timing as well as SS and FF, and times a ``core_clk`` and a
+  ``ring_clk`` scan pair beside the stream pair. Run 012 had compared only
+  the stream pair at SS and FF.
 * The setup session of the path excerpts also writes the worst slack of
   each pipeline stage, on the parasitics that each bin's sign-off run
   extracted, and ``make stage-spread-signoff`` holds that report to the
@@ -50,12 +52,13 @@ A copy of the report with the ``win`` slack raised by 40 ps failed at
 144.6 ps, and a copy cut short after its first stages failed with no slack
 for the missing ones.
 
-3. Models at TT
-===============
+3. Models
+=========
 
-``make check-views`` on the same build gave the TT rows below in ps, the
-same in both bins apart from the setup slack, which is 110 ps lower at
-833 ps. Every figure of the three corners lies within 5.7 ps of sign-off.
+``make check-views`` on the same build gave the stream pair's TT rows
+below in ps, the same in both bins apart from the setup slack, which is
+110 ps lower at 833 ps. Every figure of the stream pair lies within 5.7 ps
+of sign-off at the three corners.
 
 =====================================  ========  =====  ==========
 Figure                                 Sign-off  Model  Difference
@@ -72,9 +75,19 @@ session with only its corner's libraries loaded, so the fast model does
 not carry the slow corner's delays, which would hide hold misses at the
 top.
 
+The scan pairs passed within 8.3 ps (``scan_in[0]``, ``scan_out[0]``) and
+9.2 ps (``scan_in[15]``, ``scan_out[15]``), with the same differences in
+both bins. Two are worth the top's attention, and the views' notes and the
+integration notes now give them: the ``ring_clk`` scan input's hold slack
+is 7.7 ps better in the model than at sign-off at SS and 4.4 ps better at
+FF, and ``scan_out[0]`` leaves up to 8.3 ps earlier in the model. The
+whole tables are in the views' notes, section 5. The run took 18 min 40 s
+on four threads, with the sign-off parasitics of the ``make signoff`` run
+above.
+
 4. Not checked
 ==============
 
-The scan ports of the models are still not compared with sign-off. What
-run 012 left unchecked stands: the SRAM's typical-only view and missing
+Only one port of each group was compared with sign-off. What run 012 left
+unchecked stands: the SRAM's typical-only view and missing
 layout, the delay-free shift simulation and the absence of test patterns.

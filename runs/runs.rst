@@ -41,7 +41,8 @@ timed the layout of release 1.0 at 833 ps without a rebuild, and run 012
 is the one layout signed off in both bins. Run 013 is the release run of
 version 1.1 from a clean checkout, and rebuilt run 012's layout. Run 014
 rebuilt it once more after a change of the constraints, and added the TT
-model and the stage spread on the sign-off's parasitics to the checks.
+model, two scan port pairs and the stage spread on the sign-off's
+parasitics to the checks.
 Run 004 timed the netlist synthesized before run 003. Run 005 is the
 routed layout after the reset retiming and the crossing fixes; its own
 sign-off groups were not run whole. Run 008 gives the placed slack of the
