@@ -153,6 +153,7 @@ FORCE:
 include flow/Makefile.layout.mk
 include scripts/checks.mk
 include scripts/docs.mk
+include eco/eco.mk
 
 # ----------------------------------------------------------------------------
 # Continuous integration
