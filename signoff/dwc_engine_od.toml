@@ -5,6 +5,13 @@
 
 include = ["signoff/dwc_engine_od.limits.toml", "signoff/engine.toml"]
 
+design = "design.json"
+
+[files]
+synth = "build/synth/dwc_engine.v"
+def   = "build/layout/final/dwc_engine.def"
+gds   = "build/layout/final/dwc_engine.gds"
+
 # ----------------------------------------------------------------------------
 # Modes
 # ----------------------------------------------------------------------------

@@ -1,15 +1,9 @@
 # ============================================================================
 # engine.toml
-# Sign-off settings shared by both speed bins
+# Sign-off settings shared by every configuration
 # ============================================================================
 
-design  = "design.json"
 patience = 3
-
-[files]
-synth = "build/synth/dwc_engine.v"
-def   = "build/layout/final/dwc_engine.def"
-gds   = "build/layout/final/dwc_engine.gds"
 
 # ----------------------------------------------------------------------------
 # Macros
