@@ -143,3 +143,64 @@ sizes at stride 2, the requantizer widths apart from S3, the SRAM macro
 facts, the outline of about 316 x 79 um at 54%, the SRAM to window stage,
 the port budgets against port registers, pin counts per edge, channel
 routing, the static IR estimate and the SLVT estimate of about 4% of cells.
+
+5. Output activation clamp ECO
+==============================
+
+The plan of the activation clamp of release 1.2 (specification, section
+15) was read once against the requirements, the specification of release
+1.1 and the released layout, for faults in normal operation, at resets and
+configuration changes, and in the budgets. The findings are listed below.
+
+===  ========  ===============================================  ===============================================  ===========================
+ID   Severity  Failing case                                     Fix                                              Covered by
+===  ========  ===============================================  ===============================================  ===========================
+E1   high      The released testbench's ring run writes a       Compatibility is promised only to a host that    the released testbench run
+               random word to every address, 0x2D included,     writes the addresses mapped in release 1.1       on the ECO's RTL and
+               and expects ERROR there. With the clamp a        (interface description, section 2.4). The        netlist by ``make
+               write of 0x1234 is carried out (ACT_MIN 52,      released testbench's expected differences are    eco-released-bench``,
+               ACT_MAX 18), the next commit copies it, and      IDENT's revision, 0x2D answered, and the frames  every run passing except
+               every output byte of the frame after it is       that follow a random write to 0x2D, each listed  the listed differences
+               0x12. Only 0x7F80 leaves the clamp inert, so     by name with that cause.
+               the premise that a host of release 1.1 never
+               writes 0x2D fails on the project's own bench.
+E2   high      The plan hung every new flop under the clock     Staging ACTIVATION is on ``ring_clk`` behind a   crossings and structure
+               gate of the active configuration, which is on    word clock gate of its own, opened by a write    checks of
+               ``core_clk`` and opens only at the copy.         to 0x2D and by the default load. The active      ``dwc_engine_eco`` and
+               Staging ACTIVATION would then never capture a    copy stays under the existing active gate. New   ``dwc_engine_od_eco``; scan
+               ring write, would sample ring data at the copy   ``ring_clk`` flops join ``ring_clk`` chains and  shift through every chain
+               over a crossing that nothing lists, and would    new ``core_clk`` flops ``core_clk`` chains       of the ECO netlist; the
+               never load its defaults.                         (specification 15.4).                            clamp run writing 0x2D
+                                                                                                                 after a ring reset
+E3   medium    A host of release 1.2 writes 0x00 to 0x29 with   The reset table says that a ring reset returns   the ring_reset run of the
+               zero point -10 and ACTIVATION 0x7FF6 (ReLU at    ACTIVATION to its defaults while every other     patched testbench:
+               Z = -10), commits during a frame, and a ring     staging register keeps its value                 ACTIVATION written, ring
+               reset cancels the commit. The specification of   (specification 9.2 and 15.3), and the            reset before and during a
+               release 1.1 says that staging registers keep     integration notes tell the host to write 0x2D    pending commit, commit
+               their values, so the host commits again          again before it commits (integration notes,      again with and without
+               without writing 0x2D, and the layer runs         section 11).                                     rewriting 0x2D
+               unclamped with nothing flagged.
+E4   medium    A [frozen] table that starts from the routed     The start is the routed DEF of release 1.1. The  the frozen check of
+               database of release 1.1 cannot be read, since    exceptions list the new clock gate and sinks,    ``dwc_engine_eco`` and
+               the check reads its start with OpenROAD, which   and any start cell that the ECO removes or       ``dwc_engine_od_eco``
+               cannot read the layout tool's database. An       resizes, each with its reason.
+               exception naming the cut-in cells matches no
+               change, because added cells are not placement
+               changes, and fails, while the real changes,
+               the new clock gate and sinks, stay unlisted.
+===  ========  ===============================================  ===============================================  ===========================
+
+The same reading found no fault in the following: the clamp's identity at
+the defaults and its result of ACT_MAX when ACT_MIN is above ACT_MAX, a
+commit during a frame (the drain covers the ``out`` stage, which holds the
+zero point and the clamp), the default load at least one ring period after
+the commit request falls, chain balance (at worst 328 against 311 flops,
+5.5%), the SLVT share, the latency, the crossing constraints, which match
+``staging_*`` and ``active_*`` by name, and the lock, which passes a
+configuration that includes the released limits. The budget of the ``out``
+stage holds as well. Its worst path at 833 ps, +120.9 ps, is a port path,
+so a clamp of 90 ps on the saturation path still leaves about +31 ps, and
+the stage spread stays at most about 106 ps on the flow's extraction and
+120 ps on the sign-off parasitics. Whether the layout tool can carry a
+functional ECO had not been tried on this machine at the time of the
+reading.

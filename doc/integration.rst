@@ -212,7 +212,8 @@ commit. The ring is brought up as follows.
    three ``ring_clk`` edges, because a packet that enters then may be
    dropped or answered.
 3. The host writes every staging register (0x00 to 0x29) of every engine,
-   since their content is undefined after power-up.
+   since their content is undefined after power-up. From release 1.2 it
+   also writes ACTIVATION (0x2D) where a layer needs a clamp (section 11).
 4. The host writes COMMIT of every engine and reads COMMIT until bit 0 is
    0 on each of them, then reads STATUS and checks that CONFIG_VALID is 1.
 5. The first frame is sent. Until step 4 has been applied, an engine holds
@@ -230,6 +231,8 @@ it. The top resets the ring of all four engines together, and the host
 repeats every request that has no answer. A core reset of one engine clears
 its active configuration and leaves its staging registers, so the host
 only commits again on that engine. Its output stream may end in mid-frame.
+From release 1.2 a ring reset returns ACTIVATION to its defaults, so the
+host writes 0x2D again before its next commit (section 11.2).
 
 6. Supply
 =========
@@ -409,3 +412,63 @@ off. The Liberty models give the ``ring_clk`` scan inputs up to 4.4 ps more
 hold slack at FF than the engine's sign-off, so the top either keeps that
 margin on them or times them flat. A hold miss inside the engine goes back to the engine's database as
 an ECO.
+
+11. Activation clamp (release 1.2)
+==================================
+
+11.1 Programming ACTIVATION
+---------------------------
+
+From release 1.2 the engine clamps every result to the range from ACT_MIN
+to ACT_MAX of the ACTIVATION register (0x2D) after the zero point and the
+saturation (specification, section 15). The bounds are codes of the
+layer's output quantization, whose zero point Z is set in MODE. The
+following table gives the usual settings.
+
+=============  ============  =============  =====================================
+Activation     ACT_MIN       ACT_MAX        Example word
+=============  ============  =============  =====================================
+none           -128          127            0x0000_7F80, the defaults
+ReLU           Z             127            0x0000_7FF6 at Z = -10
+ReLU6-like     Z             code of 6      0x0000_6EF6 at Z = -10 and an output
+                                            scale of 0.05, where 6 is code 110
+=============  ============  =============  =====================================
+
+The code of 6 is Z + round(6 / scale), and a code above 127 is written as
+127. A layer whose output range is already 0 to 6, such as a scale of
+6/255 with Z = -128, needs no clamp beyond the saturation. ACT_MIN above
+ACT_MAX sets every result to ACT_MAX and has no use.
+
+ACTIVATION is written with the other staging registers before a commit,
+under the same rules. A write while a commit is pending is refused, and
+the new bounds apply from the first frame after the commit. The bounds are
+the same for all eight channels.
+
+11.2 Ring reset
+---------------
+
+A ring reset returns ACTIVATION to 0x0000_7F80 and keeps every other
+staging register. The active configuration is not touched, so frames keep
+the bounds of the last commit until the next one. After any ring reset the
+host writes 0x2D again before it commits, or that commit applies the
+defaults and the layer runs unclamped with nothing flagged. This holds for
+a commit that a ring reset cut off as well. A core reset leaves ACTIVATION
+as it was, and after a core reset the host only commits again.
+
+11.3 Hosts of release 1.1
+-------------------------
+
+A host written for release 1.1 that writes only the addresses mapped in
+release 1.1 (0x00 to 0x2C) gets the results of release 1.1, because the
+ring reset of step 1 in section 5.3 leaves ACTIVATION at its defaults. It
+sees two differences on the ring. IDENT reads 0xDC33_02xx instead of
+0xDC33_01xx, and a read of 0x2D is answered with RESPONSE instead of
+ERROR. A host that checks the revision byte of IDENT against 0x01 must
+accept 0x02.
+
+A host that writes 0x2D, as a test of every address may do, now gets
+RESPONSE instead of ERROR, and its word clamps every frame after its next
+commit. A random word of 0x0000_1234, for example, sets every output byte
+to 0x12. Such a host writes 0x0000_7F80 to 0x2D, or resets the ring, before
+that commit. The interface description, section 2.4, lists every answer
+that differs between the releases.

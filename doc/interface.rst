@@ -98,7 +98,8 @@ request whose hop count exceeds the chain returns as a request.
 
 Addresses are word addresses. Reads of bits not listed return zero, and
 writes to them are ignored. Registers 0x00 to 0x29 are staging registers,
-copied into the active configuration by a commit.
+copied into the active configuration by a commit. From release 1.2
+ACTIVATION (0x2D) is a staging register as well.
 
 ==========  ===========  ======  =================================================
 Address     Name         Access  Content
@@ -119,8 +120,12 @@ Address     Name         Access  Content
 0x2B        STATUS       RW      read: bit 0 SHORT_ROW, 1 LONG_ROW, 2 SHORT_FRAME,
                                  3 STRAY_BEAT (sticky), bit 8 CONFIG_VALID, bit 9
                                  commit pending. Any write clears bits 3..0
-0x2C        IDENT        RO      0xDC33_01xx, xx = LANES
-0x2D-0x3F   -            -       unmapped
+0x2C        IDENT        RO      0xDC33_01xx in release 1.1 and 0xDC33_02xx from
+                                 release 1.2, xx = LANES
+0x2D        ACTIVATION   RW      from release 1.2: bits 7..0 ACT_MIN, bits 15..8
+                                 ACT_MAX, both signed (section 2.3). Unmapped in
+                                 release 1.1
+0x2E-0x3F   -            -       unmapped (0x2D-0x3F in release 1.1)
 ==========  ===========  ======  =================================================
 
 A COMMIT write with bit 0 clear is answered and does nothing. The sticky
@@ -132,6 +137,57 @@ After a ring reset the engine answers packets again from some ring cycle
 after the release. A STATUS read in that first answered cycle or the next
 returns 0 in bits 8 and 3..0, whatever the core holds. From the third
 answered cycle on, STATUS follows the core's bits as at any other time.
+
+2.3 ACTIVATION (release 1.2)
+----------------------------
+
+From release 1.2 the register at 0x2D holds the bounds of the output
+clamp, which the specification gives in section 15.1. The following table
+gives its fields.
+
+======  =======  ======  ================  ===============================
+Bits    Field    Access  After ring reset  Content
+======  =======  ======  ================  ===============================
+7..0    ACT_MIN  RW      0x80 (-128)       lower bound, signed
+15..8   ACT_MAX  RW      0x7F (127)        upper bound, signed
+31..16  -        -       0                 read as 0, writes ignored
+======  =======  ======  ================  ===============================
+
+ACTIVATION is undefined after power-up until the first ring reset. A ring
+reset loads 0x0000_7F80 and leaves every other staging register as it
+was. In functional mode the load lands at least one ring period after the
+commit request fell and before the reset ends, so a read of 0x2D in the first answered cycle
+after the reset returns 0x0000_7F80. A core reset leaves ACTIVATION
+unchanged. As for every staging register, a write while a commit is
+pending is refused with ERROR, and a commit copies the register into the
+active configuration for the next frame. A read returns the staging value.
+
+2.4 Hosts of release 1.1
+------------------------
+
+A host written for release 1.1 that writes only addresses mapped in
+release 1.1 (0x00 to 0x2C) gets the results of release 1.1 from an engine
+of release 1.2, because the ring reset of every bring-up leaves ACTIVATION
+at its defaults. The following table gives the answers that differ between
+the releases.
+
+============================  ======================  =========================================
+Request                       Release 1.1             Release 1.2
+============================  ======================  =========================================
+READ IDENT                    RESPONSE, 0xDC33_01xx   RESPONSE, 0xDC33_02xx
+READ 0x2D                     ERROR, data 0           RESPONSE, data = ACTIVATION
+WRITE 0x2D, no commit         ERROR, data 0           RESPONSE, data = write data, and bits
+pending                                               15..0 set the bounds of the frames after
+                                                      the next commit
+WRITE 0x2D, commit pending    ERROR, data 0           ERROR, data 0
+============================  ======================  =========================================
+
+A host that writes 0x2D, as a test of every address does with random
+words, may therefore clamp its following frames. A write of 0x0000_1234,
+for example, sets ACT_MIN to 52 and ACT_MAX to 18, and after the next
+commit every output byte is 0x12. Such a host restores the results of
+release 1.1 by writing 0x0000_7F80 to 0x2D, or by a ring reset, before its
+next commit.
 
 3. Requests that meet
 =====================
@@ -168,4 +224,13 @@ core reset and commit copy in one       the copy is lost, CONFIG_VALID reads 0, 
 period of the acknowledge               pending commit may be cleared by the ring
 ring reset while the core copies        the core may complete the copy. The ring sees
                                         no acknowledge and no commit pending
+ring write to 0x2D and the default      never in one cycle. A write is carried out only
+load of ACTIVATION (release 1.2)        outside ring reset and the load only in it, so
+                                        every write answered after a ring reset lands
+                                        after the load
+ring reset while a commit is pending,   a copy that the core still takes applies the
+ACTIVATION written (release 1.2)        written ACTIVATION, since the defaults load at
+                                        least one ring period after the request fell.
+                                        A later commit without a new write to 0x2D
+                                        applies the defaults
 ======================================  ==============================================

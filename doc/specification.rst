@@ -15,7 +15,8 @@ channels on a stream of pixels. Each pixel is one 64-bit beat holding eight
 signed INT8 channels. Rows are up to 512 pixels wide and are padded with
 zeros at every edge. The stride and the dilation are each 1 or 2. Every
 result is scaled by a per-channel multiplier and right shift, rounded,
-offset by a zero point and saturated to INT8.
+offset by a zero point and saturated to INT8. From release 1.2 it is then
+clamped to a programmable range (section 15).
 
 The engine is a hard macro for the ASAP7 kit. It runs from a core clock of
 943 ps (1.06 GHz) at the SS corner (0.63 V, 100 C), and the same layout is
@@ -64,6 +65,9 @@ the product is used as it is. Because the magnitude of the product is
 always below 2^40, every shift of 41 or more gives zero. A shift of 40
 can still give +1 or -1 (bias 8,388,607, all nine products 16,384,
 M = 65,535 and S = 40 give +1).
+
+From release 1.2 the saturated result is clamped to the range of the
+ACTIVATION register (section 15.1).
 
 2.2 Geometry
 ------------
@@ -274,7 +278,8 @@ Edge  Stage    Registers
                rounding constant as an extra row
 6     rq2      42-bit carry-propagate add and right shift, kept as nine
                bits with overflow and sign flags
-7     out      zero point and saturation, bytes 0 to 3 into the buffer
+7     out      zero point and saturation (from release 1.2 also the clamp),
+               bytes 0 to 3 into the buffer
 8     out      bytes 4 to 7 (half 1), beat complete in the output buffer
 9     port     output handshake
 ====  =======  ===========================================================
@@ -432,7 +437,9 @@ their values. Reads are always answered.
 After a core reset the engine holds no active configuration
 (STATUS.CONFIG_VALID is 0) and accepts no beat (``s_axis_tready`` low)
 until a commit has been applied. Staging registers have no reset, so their
-content is undefined after power-up and unchanged by either reset.
+content is undefined after power-up and unchanged by either reset. From
+release 1.2 ACTIVATION is the one exception, which a ring reset returns to
+its defaults (section 15.3).
 
 9. Clocks, resets and crossings
 ===============================
@@ -480,6 +487,12 @@ ring   Drops the packet in the ring stage and holds ``ring_out_valid``
        status clear in progress. The core may still take a commit
        whose request it sampled in the two core cycles before the ring
        reset reached it. Staging registers keep their values.
+       From release 1.2 staging ACTIVATION is the exception. It returns
+       to its defaults, at least one ring period after the commit
+       request fell, while every other staging register keeps its value
+       and the active configuration is unchanged. A host must therefore
+       write 0x2D again after a ring reset before it commits, or the
+       commit applies the defaults (section 15.3).
 =====  ===============================================================
 
 9.3 Crossings
@@ -541,8 +554,9 @@ a lockup latch. Each domain is ordered along x so that the two meet near
 the west end, where the latch is placed. No chain ends on a
 synchronizer's first stage.
 
-The following table gives the chains at four lanes (4,566 ``core_clk`` and
-1,040 ``ring_clk`` flops).
+The following table gives the chains of release 1.1 at four lanes (4,566
+``core_clk`` and 1,040 ``ring_clk`` flops). Release 1.2 adds the flops of
+section 15.4 to these chains.
 
 =========  =================  ==================  ===============================
 Chains     ``scan_in`` clock  ``scan_out`` clock  Flops a chain
@@ -840,3 +854,173 @@ Power, sustained workload at TT     63.5 mW                   72.0 mW
 Static IR drop, worst rail          0.76% (5.34 mV)           0.86% (6.02 mV)
 SLVT share, placed cells            21.3%, 31,056             21.3%, 31,056
 ==================================  ========================  =======================
+
+15. Output activation clamp (release 1.2)
+=========================================
+
+Release 1.2 clamps every result to an engine-wide range after the
+saturation, so that the NPU can fuse the activation of a depthwise layer
+(ReLU, ReLU6 and their quantized forms) into the convolution. Sections 1 to
+14 describe release 1.1 and hold for release 1.2 as well, except where a
+passage marked as from release 1.2 says otherwise.
+
+15.1 Function
+-------------
+
+From release 1.2 each result of section 2.1 is::
+
+    result = min(max(saturate(scaled + Z, -128, 127), ACT_MIN), ACT_MAX)
+
+where ACT_MIN and ACT_MAX are the signed INT8 fields of the ACTIVATION
+register, common to all channels. The clamp applies to every output pixel,
+including those of padding rows and columns and of rows completed with
+zero pixels. When ACT_MIN is above ACT_MAX, every result is ACT_MAX. The
+defaults, ACT_MIN = -128 and ACT_MAX = 127, leave every saturated value as
+it is, so the engine then gives the results of release 1.1 bit for bit. No
+status bit records a clamp, and a result at a bound does not show whether
+it was saturated or clamped.
+
+15.2 Register
+-------------
+
+ACTIVATION is a staging register at ring address 0x2D (interface
+description, section 2.3). The following table gives its fields.
+
+=======  =======  ========  =======  ===============================
+Bits     Field    Type      Default  Function
+=======  =======  ========  =======  ===============================
+7..0     ACT_MIN  signed 8  -128     lower bound of every result
+15..8    ACT_MAX  signed 8  127      upper bound of every result
+31..16   -        -         0        read as 0, writes ignored
+=======  =======  ========  =======  ===============================
+
+At its defaults the register reads 0x0000_7F80. It follows the rules of
+every staging register (section 8.1). A write while a commit is pending is
+refused with ERROR, a commit copies the register into the active
+configuration, and the copy takes effect at the next frame start, so a
+frame always runs with one pair of bounds. The unused bits of MODE keep no
+function, because a host written for release 1.1 may write anything there.
+
+IDENT's revision byte (bits 15..8) is 0x02 from release 1.2, so IDENT
+reads 0xDC33_0204 at four lanes. No other address, field, packet or error
+rule changes.
+
+15.3 Defaults and resets
+------------------------
+
+The staging registers of release 1.1 are undefined after power-up, and a
+host writes them all before its first commit. A host written for release
+1.1 never writes 0x2D, so ACTIVATION needs a defined value that leaves the
+results unchanged. The ring reset therefore loads the defaults into
+staging ACTIVATION, and into no other staging register.
+
+The load must not change a staging bit while the core can still copy it
+(section 9.3), and the core may take a commit whose request it sampled in
+the two core cycles before the ring reset reached it (section 9.2). The
+defaults are therefore loaded only in a ring reset cycle in which the
+commit request was already low at the previous ring edge, so the load
+lands at least one ring period (10 ns) after the request fell. The
+internal ring reset lasts at least two ring cycles, because its
+synchronizer releases on the second edge, so the defaults are always
+loaded, and the first read of 0x2D that the engine answers after a ring
+reset returns 0x0000_7F80. With ``scan_mode`` high the synchronizer is
+bypassed, and the defaults are loaded only when ``ring_rst_n`` is low at
+two rising ring edges, or at one if the commit request was already low.
+
+A core reset leaves staging ACTIVATION unchanged. The active copy behaves
+as the rest of the active configuration. A core reset leaves it in place
+but not valid, and only a commit replaces it. A ring reset does not touch
+the active copy either, so frames keep the bounds of the last commit. The
+following table gives both copies after each event.
+
+====================================  ======================  ========================
+Event                                 Staging ACTIVATION      Active ACTIVATION
+====================================  ======================  ========================
+power-up                              undefined               undefined
+ring reset, no commit pending         0x0000_7F80             unchanged
+ring reset while a commit is pending  0x0000_7F80, at least   the written value if the
+                                      one ring period after   core still takes the
+                                      the request fell        commit, else unchanged
+core reset                            unchanged               unchanged, unused until
+                                                              the next commit
+write to 0x2D, no commit pending      bits 15..0 written      unchanged
+commit applied                        unchanged               the staging value
+====================================  ======================  ========================
+
+A ring reset therefore returns ACTIVATION to its defaults while every other
+staging register keeps its value. A host must write 0x2D again after a ring
+reset before it commits, or the commit applies the defaults and the layer
+runs unclamped (reset table of section 9.2, integration notes, section 11).
+
+15.4 Clocks and scan
+--------------------
+
+The 16 staging ACTIVATION flops are ``ring_clk`` flops. Like every other
+staging word they sit behind a word clock gate of their own on
+``ring_clk``, which a write to 0x2D and the default load open. The active
+copy is clocked by ``core_clk`` under the existing clock gate of the active
+configuration, which the commit opens. Its path from the staging flops is
+one more staging crossing of section 9.3, held stable and bounded like the
+others. The 28 flops of the clamp limits (section 15.5) are ``core_clk``
+flops on the ungated tree.
+
+The new ``ring_clk`` flops join scan chains among ``ring_clk`` flops, and
+the new ``core_clk`` flops among ``core_clk`` flops, so the lockup latch of
+chain 14 stays the only place where a chain passes between the domains. No
+chain is more than 10% longer than another.
+
+15.5 Pipeline
+-------------
+
+The clamp joins the ``out`` stage (edges 7 and 8 at four lanes), and its
+result goes into the output buffer as before. Because both bounds lie
+within INT8, clamping the unsaturated value to them gives the same result
+as saturating first and clamping after, so the saturation becomes part of
+the clamp. Each requantizer compares its nine-bit value before the zero
+point with two limits, the lower and upper bound less the zero point, and
+the compares run beside the zero point's add instead of after it. The
+result is the upper bound where the value lies above the upper limit, the
+floor value where it lies below the lower limit, and the sum of the value
+and the zero point otherwise. The floor value is the upper bound where
+ACT_MIN lies above ACT_MAX and ACT_MIN otherwise. A value that overflowed
+nine bits lies beyond one of the limits by its sign.
+
+The following table gives the registers that hold the clamp's operands.
+
+=======================  ====  ==========  =====================================
+Register                 Bits  Clock       Loaded
+=======================  ====  ==========  =====================================
+``active_activation``    16    gated       by the commit, as the other active
+                                           registers
+``active_lower_limit``   10    free        ACT_MIN less the zero point, every
+                                           cycle
+``active_upper_limit``   10    free        ACT_MAX less the zero point, every
+                                           cycle
+``active_floor``         8     free        the floor value, every cycle
+=======================  ====  ==========  =====================================
+
+The limit registers follow the active registers one cycle late. A new
+configuration is copied only between frames, after the previous frame has
+passed the requantizers, and the first result of the next frame reaches
+the clamp at least nine cycles after its first beat, so the limits are
+always settled when a result is clamped. No timing exception is needed for
+them, and no adder of configuration bits lies on the ``out`` stage's
+paths. No ``ring_clk`` flop reaches the pipeline, and no logic moves
+across a register.
+
+The latency in cycles (section 5.2), the rate (section 6) and every port
+are unchanged, because the NPU aligns its skip stream by the fixed
+latency. The worst SS setup slacks of the stages from ``win`` to ``out``,
+the ``out`` stage with the clamp included, must still lie within 140 ps of
+each other in both speed bins (section 5.1).
+
+15.6 Implementation
+-------------------
+
+Release 1.2 is made as an ECO. The RTL, testbench, reference model, replay
+cases and flow scripts of release 1.1 stay as they are, so that make still
+rebuilds the database of release 1.1. The changes of release 1.2 are
+patches in ``eco/`` (RTL, reference model, testbench and replay cases,
+applied in that order), which make applies to a copy of the sources. The
+layout of release 1.2 is a scripted stage on the routed database of
+release 1.1 (section 16).
