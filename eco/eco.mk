@@ -87,6 +87,9 @@ endef
 
 eco_db = $(ECO_LAYOUT)/$(1)/$(TOP).odb
 
+# The release's rules called again on the ECO's folder (below) must not see
+# these rules, which share some of their targets
+ifneq ($(LAYOUT),$(ECO_LAYOUT))
 $(eval $(call eco_stage,scan_map,$(ECO_SCRIPTS)/scan_map.tcl,$(ECO_LAYOUT)/scan_map.tcl,$(ECO_START)))
 $(eval $(call eco_stage,cones,$(ECO_SCRIPTS)/cones.tcl,$(ECO_LAYOUT)/patch.tcl,$(ECO_LAYOUT)/scan_map.tcl $(ECO_SYNTH)/$(TOP).v))
 $(eval $(call eco_stage,target,$(ECO_SCRIPTS)/target.tcl,$(ECO_LAYOUT)/target.odb,$(ECO_LAYOUT)/patch.tcl $(LAYOUT)/final/$(TOP).v))
@@ -96,6 +99,7 @@ $(eval $(call eco_stage,route,$(ECO_SCRIPTS)/route.tcl,$(call eco_db,route),$(ca
 $(eval $(call eco_stage,eco_shift,$(ECO_SCRIPTS)/hold_shift.tcl,$(call eco_db,eco_shift),$(call eco_db,route) $(LAYOUT_SDCS)))
 $(eval $(call eco_stage,eco,$(ECO_SCRIPTS)/hold.tcl,$(call eco_db,eco),$(call eco_db,eco_shift) $(LAYOUT_SDCS)))
 $(eval $(call eco_stage,final,flow/final.tcl,$(call eco_db,final),$(call eco_db,eco) $(LAYOUT_SDCS) scripts/stage_slack.tcl))
+endif
 
 .PHONY: eco-layout eco-handoff eco-views-commit
 
@@ -132,3 +136,46 @@ eco-views-commit: $(call eco_db,final)
 eco-frozen: $(call eco_db,final) scripts/frozen_except.py
 	$(PYTHON) scripts/frozen_except.py --start $(LAYOUT)/final/$(TOP).def \
 	  --final $(ECO_LAYOUT)/final/$(TOP).def --out signoff/eco_frozen.toml --command "make eco-frozen"
+
+# ----------------------------------------------------------------------------
+# Equivalence
+# ----------------------------------------------------------------------------
+# The ECO's routed netlist against the patched RTL, guided by the patched
+# synthesis's stages
+.PHONY: eco-equiv
+
+eco-equiv: $(call eco_db,final) $(ECO_SYNTH)/$(TOP).v
+	$(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(ECO_LAYOUT)/final/$(TOP).v \
+	  RTL_FILES="$(ECO_RTL_FILES)" STAGES=$(ECO_SYNTH)/stages EQUIV=$(ECO)/equiv/final
+
+# ----------------------------------------------------------------------------
+# Own checks of the ECO's database
+# ----------------------------------------------------------------------------
+# The release's checks on the ECO's database: the stage spread at each
+# bin's period, scan shift through every chain, the four-state reset check
+# of the patched RTL and the ECO's netlist, the Vt mix, the floorplan and
+# scan targets (against the release's floorplan, which the ECO keeps) and
+# the equivalence proof.
+.PHONY: eco-checks eco-stage-slack
+
+ECO_FINAL = $(ECO_LAYOUT)/final/$(TOP)
+
+eco-stage-slack: $(call eco_db,final)
+	$(ECO_MAKE) $(foreach bin,$(ECO_BINS),$(ECO_LAYOUT)/final/stage_slack_$(call bin_period,$(bin)).rpt)
+
+eco-checks: eco-stage-slack
+	@status=0; \
+	  for bin in $(ECO_BINS); do \
+	    $(PYTHON) scripts/stage_spread.py $(ECO_LAYOUT)/final/stage_slack_$${bin#*:}.rpt || status=1; \
+	  done; \
+	  $(ECO_MAKE) checks SCAN_NETLIST=$(ECO_FINAL).v RESET_NETLIST=$(ECO_FINAL).v VT_LAYOUT=$(ECO_FINAL).def \
+	    SCAN_WORK=$(ECO)/checks/scan RESET_WORK=$(ECO)/checks/reset || status=1; \
+	  $(PYTHON) scripts/check_floorplan.py --settings flow/settings.tcl \
+	    --floorplan $(LAYOUT)/floorplan/$(TOP).def --placed $(ECO_FINAL).def || status=1; \
+	  $(MAKE) --no-print-directory eco-equiv || status=1; \
+	  exit $$status
+
+# ----------------------------------------------------------------------------
+# Released testbench on the ECO
+# ----------------------------------------------------------------------------
+include eco/released_bench.mk

@@ -47,3 +47,15 @@ max = 0
 [[goal]]
 figure = "nets_rerouted"
 max = 1200
+
+# ----------------------------------------------------------------------------
+# Planted faults
+# ----------------------------------------------------------------------------
+# The released bench on the ECO's RTL must see more than the differences
+# that the ECO explains, if the patched RTL loads a wrong default
+[[fault]]
+name    = "activation_default_zero"
+patch   = "tests/faults/activation_default_zero.patch"
+build   = "make eco-src"
+command = "make eco-released-bench"
+says    = "unexpected difference"

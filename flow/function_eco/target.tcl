@@ -142,18 +142,23 @@ puts "target: patch cut in, [dict size $cone_names] cone cells, [dict size $new_
 # Scan enable of the new cells
 # ----------------------------------------------------------------------------
 # Each new flop and gate takes the enable leaf of the nearest scan flop
-proc nearest_scan_flop {x y {domain ""}} {
+# whose leaf still has room under the tree's fanout
+proc nearest_enable_leaf {x y} {
   set best ""
   dict for {other entry} $::scan_map {
-    lassign $entry source_kind source latches other_domain other_x other_y
-    if {$domain ne "" && $other_domain ne $domain} {
+    set net [[[$::block findInst $other] findITerm SE] getNet]
+    if {[llength [$net getITerms]] > $::scan_tree_fanout} {
       continue
     }
+    lassign $entry source_kind source latches other_domain other_x other_y
     set distance [expr {abs($other_x - $x) + abs($other_y - $y)}]
     if {$best eq "" || $distance < $best_distance} {
-      set best $other
+      set best $net
       set best_distance $distance
     }
+  }
+  if {$best eq ""} {
+    error "target: no scan enable leaf has room near ($x, $y)"
   }
   return $best
 }
@@ -167,10 +172,8 @@ dict for {name _} $new_sequential {
   }
 }
 foreach iterm $scan_enable_pins {
-  set name [[$iterm getInst] getName]
-  lassign [expected_place $name] x y
-  set leaf [[[$block findInst [nearest_scan_flop $x $y]] findITerm SE] getNet]
-  $iterm connect $leaf
+  lassign [expected_place [[$iterm getInst] getName]] x y
+  $iterm connect [nearest_enable_leaf $x $y]
 }
 
 # ----------------------------------------------------------------------------
