@@ -17,3 +17,18 @@ vars = { CORE_PERIOD_PS = "943" }
 name = "shift"
 sdc  = ["constraints/dwc_engine_shift.sdc"]
 vars = { CORE_PERIOD_PS = "943" }
+
+# ----------------------------------------------------------------------------
+# Committed hand-off views
+# ----------------------------------------------------------------------------
+[[rebuilt]]
+committed = "views/eco/dwc_engine.lef"
+built     = "build/eco/handoff/dwc_engine.lef"
+
+[[rebuilt]]
+committed = "views/eco/dwc_engine_*.lib"
+built     = "build/eco/handoff/dwc_engine_*.lib"
+
+[[rebuilt]]
+committed = "views/eco/dwc_engine_*.sdc"
+built     = "build/eco/handoff/dwc_engine_*.sdc"
