@@ -120,7 +120,7 @@ ECO_MAKE     = $(MAKE) --no-print-directory -o $(call eco_db,final) LAYOUT=$(ECO
                RTL_FILES="$(ECO_RTL_FILES)"
 
 eco-handoff: $(call eco_db,final)
-	$(ECO_MAKE) gds views handoff picture
+	$(ECO_MAKE) gds views handoff $(ECO_LAYOUT)/final/$(TOP).png
 
 eco-views-commit: $(call eco_db,final)
 	$(ECO_MAKE) views-commit
@@ -179,3 +179,17 @@ eco-checks: eco-stage-slack
 # Released testbench on the ECO
 # ----------------------------------------------------------------------------
 include eco/released_bench.mk
+
+# ----------------------------------------------------------------------------
+# Own checks after the sign-off
+# ----------------------------------------------------------------------------
+# The stage spread once more on the sign-off's parasitics of each ECO bin,
+# and the released bench on the patched RTL and on the ECO's netlist
+.PHONY: eco-own-checks
+
+eco-own-checks: eco-checks
+	@status=0; \
+	  $(ECO_MAKE) stage-spread-signoff || status=1; \
+	  $(MAKE) --no-print-directory eco-released-bench || status=1; \
+	  $(MAKE) --no-print-directory eco-released-bench-netlist NETLIST=$(ECO_FINAL).v || status=1; \
+	  exit $$status
