@@ -204,3 +204,50 @@ the stage spread stays at most about 106 ps on the flow's extraction and
 120 ps on the sign-off parasitics. Whether the layout tool can carry a
 functional ECO had not been tried on this machine at the time of the
 reading.
+
+5.1 Implementation of the clamp
+-------------------------------
+
+The implementation of the clamp departs from the plan in how the out stage
+computes it (specification, section 15.5): the saturation is folded into
+the clamp, and the compares use limits held in free-running registers one
+cycle behind the active configuration. The change was read once more, by
+working cases through the specification without the RTL, and the
+arithmetic was compared with the function of section 15.1 over every zero
+point, every pair of bounds and values from -700 to 700 and at the
+overflow limits, with no mismatch. The findings are listed below.
+
+===  ========  ===============================================  ===============================================  ===========================
+ID   Severity  Failing case                                     Fix                                              Covered by
+===  ========  ===============================================  ===============================================  ===========================
+C1   medium    The host sets Z = -10 and ACTIVATION             The integration notes tell a host that does not  integration notes, section
+               0x0000_7FF6 and commits. The top resets the      order the ring resets itself to read 0x2D back   11.2; no test, since the
+               ring while it is idle, and for the next layer    after each commit and to commit again if it      engine's behaviour is as
+               the host writes only 0x00 to 0x29 and commits,   reads the defaults. A sticky status bit of the   specified
+               as the staging rules allow. Every answer is      default load would need a larger ECO and is not
+               RESPONSE, but the commit applies the defaults,   made.
+               and a result of -40 comes out as -50 where the
+               ReLU would give -10, with nothing flagged.
+C2   low       ``core_clk`` stops after the core's              The integration notes state the clock-ratio      integration notes, section
+               synchronizer has taken the commit request; a     assumption and tell the top to assert            11.2
+               ring reset then loads the defaults, and when     ``core_rst_n`` with ``ring_rst_n`` where it may
+               the clock restarts the core copies them, or a    stop or slow ``core_clk`` while a commit is
+               mix of old and new bits, instead of the written  pending.
+               bounds. The margin of one ring period covers
+               about five core periods only while ``core_clk``
+               runs at 2 ns or less.
+C3   low       Section 15.6 of the specification cites a        Section 16 of the specification describes the    specification, section 16
+               section 16 that did not exist.                   ECO's layout stages.
+C4   low       The limits are 10 bits, but a bound less the     None. Two flops and their compare bits cost
+               zero point always lies in [-255, 255], so bit    less than a further change of the patch.
+               9 always equals bit 8.
+===  ========  ===============================================  ===============================================  ===========================
+
+The same reading found sound: the one-cycle lag of the limits, since a
+configuration is copied only after the previous frame has passed the
+requantizers and the next frame's first result reaches the clamp at least
+nine cycles later, also for a commit during a frame, a commit that meets
+``tuser``, frames back to back with and without a change and a core reset;
+the default load at ring reset; the crossing constraints, which match the
+new staging and active names; and the register facts and flop counts
+across the documents.

@@ -455,6 +455,23 @@ defaults and the layer runs unclamped with nothing flagged. This holds for
 a commit that a ring reset cut off as well. A core reset leaves ACTIVATION
 as it was, and after a core reset the host only commits again.
 
+The ring keeps no record of a reset once its status synchronizers have
+refilled, so a host that does not itself order the ring resets cannot
+know that one happened between its write of 0x2D and its commit. Such a
+host writes 0x2D with every configuration that needs a clamp, and reads
+0x2D back once the commit has completed (COMMIT reads 0) and before the
+frame's first beat. If it reads 0x0000_7F80 where it wrote other bounds,
+it writes 0x2D and commits again.
+
+The default load comes at least one ring period (10 ns) after the commit
+request fell, and the core can still copy the staging registers for about
+five core periods after that (two synchronizer stages, the request
+register, the copy and the crossing bound), 4.7 ns at 943 ps. The margin
+holds only while ``core_clk`` runs at a period of 2 ns or less. A top that
+stops or slows ``core_clk`` while a commit may be pending must assert
+``core_rst_n`` together with ``ring_rst_n``, or reset the ring only with
+``core_clk`` running.
+
 11.3 Hosts of release 1.1
 -------------------------
 
