@@ -10,7 +10,7 @@ import sys
 
 COMPONENT = re.compile(r"^\s*-\s+(\S+)\s+(\S+)\s*(.*?)\s*;?\s*$")
 PLACED = re.compile(r"\+\s+(?:PLACED|FIXED|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*(\S+)")
-CLOCK_SINK = re.compile(r"^(SDF|DFF|ICG|DLL)")
+NET_PIN = re.compile(r"\(\s*(\S+)\s+\S+\s*\)")
 FILL = re.compile(r"^(FILLER|DECAP|TAPCELL)")
 
 
@@ -43,6 +43,33 @@ def components(path):
     raise ValueError(f"{path}: no COMPONENTS section")
 
 
+def clock_cells(path):
+    """Every component with a pin on a net that the DEF marks as a clock."""
+    cells = set()
+    inside = False
+    pending = ""
+    with open(path) as handle:
+        for line in handle:
+            if line.startswith("NETS"):
+                inside = True
+                continue
+            if line.startswith("END NETS"):
+                return cells
+            if not inside:
+                continue
+            stripped = line.strip()
+            if stripped.startswith("- "):
+                pending = stripped
+            elif pending:
+                pending += " " + stripped
+            if pending and stripped.endswith(";"):
+                if "+ USE CLOCK" in pending:
+                    head = pending.split("+", 1)[0]
+                    cells.update(name.replace("\\", "") for name in NET_PIN.findall(head) if name != "PIN")
+                pending = ""
+    raise ValueError(f"{path}: no NETS section")
+
+
 def toml_list(names):
     return "[\n" + "".join(f'  "{name}",\n' for name in names) + "]"
 
@@ -57,6 +84,7 @@ def main():
     try:
         start = components(args.start)
         final = components(args.final)
+        clocked = clock_cells(args.final)
     except (OSError, ValueError) as error:
         print(f"frozen_except: {error}", file=sys.stderr)
         return 1
@@ -66,7 +94,7 @@ def main():
     resized = sorted(name for name, cell in kept.items() if name in final and final[name][0] != cell[0])
     moved = sorted(name for name, cell in kept.items()
                    if name in final and final[name][0] == cell[0] and final[name][1] != cell[1])
-    sinks = sorted(name for name, cell in final.items() if name not in start and CLOCK_SINK.match(cell[0]))
+    sinks = sorted(name for name in clocked if name not in start)
 
     if moved:
         print(f"frozen_except: FAIL {len(moved)} start cells moved, such as {moved[0]}", file=sys.stderr)
@@ -89,8 +117,9 @@ def main():
         'keep   = ["ports", "clock_tree", "placement", "pins", "pin_order", "outline"]',
         f"except = {toml_list(sinks + removed + resized)}",
         "reason = \"" + " ".join([
-            f"{len(sinks)} new clock sinks: the scan flops of staging and active ACTIVATION and of",
-            "the clamp limits, and the ACTIVATION word clock gate, each hung on the existing tree;",
+            f"{len(sinks)} new cells on the clock nets: the scan flops of staging and active ACTIVATION",
+            "and of the clamp limits, each hung on the existing tree, and the ACTIVATION word clock gate",
+            "with its leaf buffer;",
             f"{len(removed)} start cells removed, the gates of the saturation and ring read cones that the",
             "patch replaced and that then drove nothing",
         ] + ([f"; {len(resized)} start cells resized on the patched paths"] if resized else [])) + "\"",
@@ -98,7 +127,7 @@ def main():
     ]
     with open(args.out, "w") as handle:
         handle.write("\n".join(lines))
-    print(f"frozen_except: {len(sinks)} new sinks, {len(removed)} removed and {len(resized)} resized "
+    print(f"frozen_except: {len(sinks)} new clock cells, {len(removed)} removed and {len(resized)} resized "
           f"start cells written to {args.out}")
     return 0
 

@@ -58,4 +58,4 @@ name    = "activation_default_zero"
 patch   = "tests/faults/activation_default_zero.patch"
 build   = "make eco-src"
 command = "make eco-released-bench"
-says    = "unexpected difference"
+says    = "runs with an unexpected difference"

@@ -71,6 +71,7 @@ except = [
   "u_ring_node.staging_activation[8]$_DFF_P_",
   "u_ring_node.staging_activation[9]$_DFF_P_",
   "u_ring_node.u_activation_gate.u_cell",
+  "u_ring_node.u_activation_gate.u_cell_leaf_buffer",
   "_31921_",
   "_31922_",
   "_31923_",
@@ -134,4 +135,4 @@ except = [
   "rebuffer4813",
   "rebuffer4930",
 ]
-reason = "61 new clock sinks: the scan flops of staging and active ACTIVATION and of the clamp limits, and the ACTIVATION word clock gate, each hung on the existing tree; 62 start cells removed, the gates of the saturation and ring read cones that the patch replaced and that then drove nothing"
+reason = "62 new cells on the clock nets: the scan flops of staging and active ACTIVATION and of the clamp limits, each hung on the existing tree, and the ACTIVATION word clock gate with its leaf buffer; 62 start cells removed, the gates of the saturation and ring read cones that the patch replaced and that then drove nothing"

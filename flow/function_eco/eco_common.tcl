@@ -41,6 +41,9 @@ set release_netlist [setting_from_env ECO_RELEASE_NETLIST build/layout/final/$de
 # ----------------------------------------------------------------------------
 # Scan of the new flops
 # ----------------------------------------------------------------------------
+# A new clock gate's leaf buffer is routed by the clock tree's rule
+set eco_clock_rule        CTS_NDR_0
+
 set scan_hop_masters      {BUF* HB*}
 set scan_inverter_masters {INV*}
 set scan_out_driver       $scan_buffer

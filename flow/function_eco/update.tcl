@@ -33,13 +33,43 @@ if {[info procs take_on_netlist] eq ""} {
   error "update: the layout tool's hooks give no command that takes on a netlist"
 }
 set changed_nets [take_on_netlist [file join $eco_results target.odb]]
+puts "update: $changed_nets nets have other pins"
+
+# The update may hang new loads on an input port's net, which carries the
+# same signal as its port buffer's output. They are moved behind the port
+# buffer, so that every port still meets a buffer alone.
+set moved_loads 0
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] ne "INPUT"} {
+    continue
+  }
+  set net [$bterm getNet]
+  set port_buffer ""
+  foreach pin [$net getITerms] {
+    if {[string match BUF* [[[$pin getInst] getMaster] getName]]} {
+      set port_buffer [$pin getInst]
+    }
+  }
+  if {$port_buffer eq ""} {
+    continue
+  }
+  set buffered [[$port_buffer findITerm Y] getNet]
+  foreach pin [$net getITerms] {
+    if {[$pin getInst] ne $port_buffer} {
+      $pin disconnect
+      $pin connect $buffered
+      incr moved_loads
+    }
+  }
+}
+puts "update: $moved_loads new loads moved behind port buffers"
+
 foreach name $kept_nets {
   set net [$block findNet $name]
   if {$net ne "NULL"} {
     $net setDoNotTouch 1
   }
 }
-puts "update: $changed_nets nets have other pins"
 
 set new_cells [new_cells]
 set masters {}
@@ -120,6 +150,54 @@ foreach inst $new_cells {
     $inst setDoNotTouch 1
   }
 }
+
+# ----------------------------------------------------------------------------
+# Leaf buffer of a new clock gate
+# ----------------------------------------------------------------------------
+# Every gate of the release drives its registers through one clock buffer
+# that the tree builder put at their middle. A new gate gets the same: a
+# buffer of the tree's kind amid its registers, on nets of the clock's kind
+# with the tree's routing rule.
+set clock_rule [$block findNonDefaultRule $eco_clock_rule]
+if {$clock_rule eq "NULL"} {
+  error "update: no routing rule $eco_clock_rule in the start database"
+}
+set buffer_master [[ord::get_db] findMaster [lindex $clock_buffers 0]]
+foreach gate $new_cells {
+  if {![matches_any [[$gate getMaster] getName] $clock_gate_masters]} {
+    continue
+  }
+  set gated_net [[$gate findITerm GCLK] getNet]
+  set sinks {}
+  foreach pin [$gated_net getITerms] {
+    if {[$pin getInst] ne $gate} {
+      lappend sinks $pin
+    }
+  }
+  set name [$gate getName]
+  set buffer [odb::dbInst_create $block $buffer_master "${name}_leaf_buffer"]
+  set leaf [odb::dbNet_create $block "${name}_leaf"]
+  set xs {}
+  set ys {}
+  foreach pin $sinks {
+    lassign [[$pin getInst] getLocation] x y
+    lappend xs $x
+    lappend ys $y
+    $pin disconnect
+    $pin connect $leaf
+  }
+  [$buffer findITerm A] connect $gated_net
+  [$buffer findITerm Y] connect $leaf
+  $buffer setLocation [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+  $buffer setPlacementStatus PLACED
+  $buffer setDoNotTouch 1
+  foreach net [list $gated_net $leaf] {
+    $net setSigType CLOCK
+    $net setNonDefaultRule $clock_rule
+  }
+  puts "update: $name drives its [llength $sinks] registers through [$buffer getName]"
+}
+legalize_new_cells
 
 global_route -end_incremental
 
