@@ -119,7 +119,12 @@ ECO_MAKE     = $(MAKE) --no-print-directory -o $(call eco_db,final) LAYOUT=$(ECO
                EXCERPT_WORK=$(ECO)/paths VIEW_CHECK=$(ECO)/views_check CHECKS=$(ECO)/checks \
                RTL_FILES="$(ECO_RTL_FILES)"
 
+# Taken as made, the final database no longer dates what is built from it,
+# so a report or picture older than it is removed first
+stale_after_final = for file in $(1); do test ! -e $$file -o $$file -nt $(call eco_db,final) || rm -f $$file; done
+
 eco-handoff: $(call eco_db,final)
+	@$(call stale_after_final,$(ECO_LAYOUT)/final/$(TOP).png)
 	$(ECO_MAKE) gds views handoff $(ECO_LAYOUT)/final/$(TOP).png
 
 eco-views-commit: $(call eco_db,final)
@@ -161,6 +166,7 @@ eco-equiv: $(call eco_db,final) $(ECO_SYNTH)/$(TOP).v
 ECO_FINAL = $(ECO_LAYOUT)/final/$(TOP)
 
 eco-stage-slack: $(call eco_db,final)
+	@$(call stale_after_final,$(foreach bin,$(ECO_BINS),$(ECO_LAYOUT)/final/stage_slack_$(call bin_period,$(bin)).rpt))
 	$(ECO_MAKE) $(foreach bin,$(ECO_BINS),$(ECO_LAYOUT)/final/stage_slack_$(call bin_period,$(bin)).rpt)
 
 eco-checks: eco-stage-slack
