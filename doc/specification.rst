@@ -1024,3 +1024,53 @@ patches in ``eco/`` (RTL, reference model, testbench and replay cases,
 applied in that order), which make applies to a copy of the sources. The
 layout of release 1.2 is a scripted stage on the routed database of
 release 1.1 (section 16).
+
+16. Layout of release 1.2
+=========================
+
+The layout of release 1.2 is the routed database of release 1.1 changed by
+a scripted ECO (``make eco-layout``, scripts in ``flow/function_eco``).
+Every cell of release 1.1 that the patch leaves in use keeps its master,
+place and wires, and the ports, pins and outline are unchanged, which the
+sign-off's frozen check holds against the routed DEF of release 1.1.
+
+16.1 Stages
+-----------
+
+Each stage writes its database under build/eco/layout. The following table
+gives the stages in order.
+
+=========  =========================================================================
+Stage      Work
+=========  =========================================================================
+scan_map   Traces every scan input of the start database to its source and notes
+           each flop's clock domain and place
+cones      Takes the input cones of the changed registers (the output buffer's
+           data registers and the ring's packet registers) and of every new
+           register and clock gate from the synthesized patched netlist
+target     Cuts those cones into the routed netlist of release 1.1; new flops
+           become scan flops, each joining the chain of its own domain after the
+           nearest flop, at most 16 to a chain, on a scan enable leaf with room
+update     The layout takes on that netlist; new cells are placed next to their
+           pins with every start cell locked; new clock pins hang on the leaf of
+           the nearest register behind the same gate; the new word gate drives
+           its registers through a leaf buffer of the tree's kind
+repair     Slew, capacitance and setup repair at 833 ps on the ECO's own cells
+           and nets, start cells kept and locked, at global routing
+route      Detailed routing of the nets without wires, and fill
+eco_shift  Hold repair of the routed layout in scan shift, ends under the margin
+eco        Setup and hold repair of the routed layout in functional mode
+final      The release's final stage: DEF, netlist, abstract, parasitics, reports
+=========  =========================================================================
+
+16.2 Changes
+------------
+
+The ECO of run 016 adds 620 cells, removes 62 and moves none, and 1,076
+nets are routed anew. The new cells are the 60 scan flops and the word
+gate with its leaf buffer, the gates of the new cones and the buffers and
+hold cells of the repairs. The removed cells are the gates of the old
+saturation and read cones that drive nothing any more. The chains hold 311
+to 328 flops (5.5% apart). The bounds on these figures are set in the
+sign-off configurations from the netlist update's own figures (411 cells
+brought, 62 retired, 590 nets changed).
