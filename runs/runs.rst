@@ -13,8 +13,9 @@ stage says sign-off; overflow counts global-route edges, DRC the router's
 violations. The picture layout.png is written by ``make picture``
 (flow/picture.tcl) from the routed DEF of the last run and copied here, and
 signoff.csv holds the main figures that ``signoff run --record`` wrote in
-run 012 for both sign-off configurations, against which every later
-sign-off run is compared.
+run 012 for both sign-off configurations of release 1.1 and in run 016
+for both of release 1.2, against which every later sign-off run is
+compared.
 
 ===  =======  ===================  ========  =======  =======  ========  ===  ===========================
 Run  Commit   Stage                WNS       TNS      Hold     Overflow  DRC  Area
@@ -33,6 +34,8 @@ Run  Commit   Stage                WNS       TNS      Hold     Overflow  DRC  Ar
 012  a9372c3  routed, sign-off     +46.7     0        +9.7     0         0    58.9%, 31,056 cells
 013  152eec1  release, sign-off    +46.7     0        +9.7     0         0    58.9%, 31,056 cells
 014  a0a6ab4  routed, sign-off     +46.7     0        +9.7     0         0    58.9%, 31,056 cells
+015  -        ECO, global route    +29.0     0        -37.6    0         -    59.2%, 31,595 cells
+016  c1a633c  ECO, sign-off        +38.4     0        +9.7     0         0    59.2%, 31,614 cells
 ===  =======  ===================  ========  =======  =======  ========  ===  ===========================
 
 From run 011 on, the setup figures are those at the overdrive bin's
@@ -43,6 +46,11 @@ version 1.1 from a clean checkout, and rebuilt run 012's layout. Run 014
 rebuilt it once more after a change of the constraints, and added the TT
 model, two scan port pairs and the stage spread on the sign-off's
 parasitics to the checks.
+Runs 015 and 016 are the output activation clamp of release 1.2, an ECO
+on the routed layout of release 1.1. Run 015 gives the last of its trials
+at global routing, before routing and the hold repairs, in a working
+folder ahead of commit 3f9dbaa. Run 016 is the whole sign-off of both ECO
+configurations, with +148.4 ps of setup at 943 ps.
 Run 004 timed the netlist synthesized before run 003. Run 005 is the
 routed layout after the reset retiming and the crossing fixes; its own
 sign-off groups were not run whole. Run 008 gives the placed slack of the
