@@ -199,3 +199,18 @@ eco-own-checks: eco-checks
 	  $(MAKE) --no-print-directory eco-released-bench || status=1; \
 	  $(MAKE) --no-print-directory eco-released-bench-netlist NETLIST=$(ECO_FINAL).v || status=1; \
 	  exit $$status
+
+# ----------------------------------------------------------------------------
+# Picture of the ECO's cells
+# ----------------------------------------------------------------------------
+# The new cells of the ECO over the SRAM outlines: cells with a clock pin
+# in red, the others in yellow
+.PHONY: eco-picture
+
+eco-picture: $(ECO_LAYOUT)/final/eco_cells.png
+
+$(ECO_LAYOUT)/final/eco_cells.png: $(call eco_db,final) $(ECO_SCRIPTS)/picture.tcl
+	LAYOUT_RESULTS=$(ECO_LAYOUT) QT_QPA_PLATFORM=offscreen timeout 600 \
+	  $(OPENROAD) -no_init -no_splash -gui -log $(ECO_LAYOUT)/final/eco_picture.log $(ECO_SCRIPTS)/picture.tcl > /dev/null \
+	  && test -s $@ \
+	  || { tail -n 30 $(ECO_LAYOUT)/final/eco_picture.log; exit 1; }

@@ -89,6 +89,16 @@ of the patched RTL and the ECO's netlist, the Vt mix, the floorplan and
 scan targets, the equivalence proof (``make eco-equiv``, exit 0) and the
 released bench on the patched RTL and the ECO's netlist.
 
+The picture 016_eco_cells.png (``make eco-picture``, from the routed DEF
+of this run) shows where the ECO's cells lie: the new flops and the leaf
+buffer in red, the other new cells in yellow. Most sit at the east end,
+with the requantizers, the output buffer, the active configuration and
+the staging registers, and the others are spread along the south band
+and near the north centre.
+
+.. image:: 016_eco_cells.png
+   :width: 900
+
 4. Not checked
 ==============
 

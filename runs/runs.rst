@@ -11,7 +11,8 @@ Each run below has a record in this folder under its number. Slacks are
 SS setup and the worst hold in ps, by the flow's own timing unless the
 stage says sign-off; overflow counts global-route edges, DRC the router's
 violations. The picture layout.png is written by ``make picture``
-(flow/picture.tcl) from the routed DEF of the last run and copied here, and
+(flow/picture.tcl) from the routed DEF of the last run, since release 1.2
+by ``make eco-handoff`` from the ECO's, and copied here, and
 signoff.csv holds the main figures that ``signoff run --record`` wrote in
 run 012 for both sign-off configurations of release 1.1 and in run 016
 for both of release 1.2, against which every later sign-off run is
