@@ -229,6 +229,7 @@ signoff: final gds views handoff picture $(STAGE_SLACK_REPORTS) eco-handoff eco-
 	  $(MAKE) own-checks || status=1; \
 	  $(MAKE) stage-spread-signoff || status=1; \
 	  $(MAKE) eco-own-checks || status=1; \
+	  $(MAKE) prove-survivors || status=1; \
 	  exit $$status
 
 # The stage spread is judged on the routed database timed at each bin's period
@@ -240,3 +241,10 @@ own-checks: final $(STAGE_SLACK_REPORTS)
 	  $(MAKE) checks SCAN_NETLIST=$(FINAL).v RESET_NETLIST=$(FINAL).v VT_LAYOUT=$(FINAL).def || status=1; \
 	  $(MAKE) check-floorplan || status=1; \
 	  exit $$status
+
+# ----------------------------------------------------------------------------
+# Proofs on the surviving mutants
+# ----------------------------------------------------------------------------
+# The fragment turns on secondary expansion, so it comes after every rule
+# above. make signoff runs the proofs with the own checks.
+include tests/proofs/proofs.mk

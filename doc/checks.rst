@@ -211,6 +211,13 @@ Target                   Runs
 ``check-reset-netlist``  reset check of ``RESET_NETLIST``
 ``check-vt``             Vt mix of ``VT_LAYOUT``
 ``test-checks``          the good and faulty inputs of section 6
+``prove-survivors``      the proofs on the surviving mutants (section 10)
+``refute-proofs``        the same proofs on their bad inputs (section 10.7)
+``eco-checks``           the checks on the ECO's database (section 11.2)
+``eco-own-checks``       ``eco-checks`` and the checks after the ECO's
+                         sign-off (section 11.2)
+``eco-released-bench``   the released testbench on the patched RTL
+                         (section 11.1)
 =======================  ====================================================
 
 The inputs are set on the make command line, and their defaults are given
@@ -350,80 +357,249 @@ caught in both bins' runs.
 
 The sign-off mutants check runs every testbench run on single mutants of
 the RTL. With the default draw the testbench catches 27 of the 30 mutants
-drawn over all modules and all 20 of the control draw. The three survivors
-cannot change any output of the engine. Each argument below was also
-checked in simulation, by an assertion added to a scratch copy of the
-module and run through all twelve testbench runs. That is evidence, not a
-proof, and the assertions are not part of the RTL.
+drawn over all modules and all 20 of the control draw. Two of the three
+survivors are proved to change no output of the engine. The third changes
+``s_axis_tready`` and needs a test, which is described in section 10.5.
 
 The survivors are listed in the following table, by their number in the
 draw.
 
-======  ==============================  =========================================
-Number  Place                           Change
-======  ==============================  =========================================
-13      ``output_buffer``, clock gate   ``write_stored`` stuck at 1, so entry 6
-        enable of entry 6               loads in every cycle in which the write
-                                        pointer is 6
-22      ``row_memory``, read select of  phase term stuck at 1, so SRAM 8 (slot 4,
-        slot 4, phase 0                 even phase) is read and addressed
-                                        whenever slot 4 is a read slot
-34      ``sequencer``, drain counter    bit 1 inverted at the register output
-======  ==============================  =========================================
+======  ==========================  ========================================  ====================
+Number  Place                       Change                                    Result
+======  ==========================  ========================================  ====================
+13      ``output_buffer``, clock    ``write_stored`` stuck at 1, so entry 6   proved to change no
+        gate enable of entry 6      loads in every cycle in which the write   output
+                                    pointer is 6
+22      ``row_memory``, read        phase term stuck at 1, so SRAM 8 (slot    proved to change no
+        select of slot 4, phase 0   4, even phase) is read and addressed      output
+                                    whenever slot 4 is a read slot
+34      ``sequencer``, drain        bit 1 inverted at the flop output, for    changes
+        counter                     every reader of the flop                  ``s_axis_tready``
+======  ==========================  ========================================  ====================
 
-10.1 Output buffer entry at the write pointer
----------------------------------------------
+10.1 Method
+-----------
 
-The stored beats occupy the entries from the read pointer up to the one
-before the write pointer, so the entry at the write pointer holds a waiting
-beat only when all seven entries are full. That cannot happen at four
-lanes. The sequencer holds at most seven reservations, every beat in the
-port register or the store keeps its reservation until it leaves the port,
-and a beat is stored only behind a valid port register, so at most six
-beats are stored. Entry 6 is therefore free in every cycle in which the
-write pointer is 6, and the extra loads of the mutant only change a free
-entry. The beat that is finally stored into entry 6 is loaded in the same
-cycle in both designs, because the enable is high then in both, and the
-pointer moves on at once. The scratch assertion found at most six stored
-beats (in the ``backpressure`` run) and never seven.
+Each proof compares the released RTL with a copy to which one mutant is
+applied. The mutants are written as patches of the RTL
+(``tests/proofs/survivor13.patch``, ``survivor22.patch`` and
+``survivor34.patch``), taken from the place and change in the sign-off's
+table and read against the sign-off's mutated netlist, in which every
+mutant is a select input. That reading showed that the mutant of survivor
+34 reaches the hold path of its flop as well. Both designs are read by Yosys (``read_slang``,
+assertions ignored) and joined by ``tests/proofs/pair_designs.py`` into
+one model in which the two copies share every input. The joined model is
+built as follows.
 
-10.2 Extra reads of one SRAM
-----------------------------
+* Every clock gate becomes an enable on its flops. The gate latches
+  ``ENA | SE`` while the clock is low, so its flops load exactly when an
+  enable flop with that enable loads.
+* Both copies start from one power-up state, which may be any state and is
+  the same in both. The core reset is held low in the first cycle, and from
+  then on every input, the reset included, is free.
+* ``scan_en`` is held at 0, so the proofs cover the functional mode.
+* Every value that the RTL leaves as x takes any value, separately in each
+  copy.
+* The ring node and the reset synchronizers are cut out. Their outputs
+  become inputs shared by both copies, and their inputs become outputs that
+  are compared. The ring node is the same in both copies, so its outputs
+  stay equal as long as its inputs do, at any phase of ``ring_clk``, and
+  free inputs cover every sequence that it and the synchronizers can
+  drive. A proof on part of the engine cuts further modules in the same
+  way.
 
-The mutant changes only the chip enable and the address of SRAM 8. A write
-to SRAM 8 takes its address from the write port only while slot 4 is not a
-read slot. The read slots of a slot follow the position of its write, or
-in padding rows the main position, which section 4.4 of the specification
-keeps one to four rows away from the row that the slot writes, so slot 4
-is never a read slot when it is written. The writes are therefore the same. The
-extra reads change only the read data of SRAM 8. The window crossbar
-takes read data only in the cycle after a read, under the selects
-registered with that read, and the lanes take the entering column only in
-that cycle. SRAM 8's data is therefore used only after a read of SRAM 8 at
-the even phase, which both designs make at the same edge, and an extra read
-never falls on that edge because it needs the odd phase. The scratch
-assertion found no write to a row slot that was a read slot in the same
-cycle.
+The proofs judge every output in every cycle, valid or not, as the sign-off
+does. A proof on part of the engine judges the outputs of that part, the
+inputs of the cut modules included.
 
-10.3 Drain counter
-------------------
+10.2 SRAM model
+---------------
 
-The drain counter is loaded with 7 at every issued slot and counts down to
-0, and only the value 0 is used, to allow a configuration load. With bit 1
-inverted at the register output, the value seen after a load runs 5, 6, 7,
-4, 1, 2, 3, 0, so it reaches 0 in the same cycle as 7 to 0 does, and a new
-load restarts both alike. The two differ only after a core reset, where
-the mutant reads 2 and then 3 in the first two cycles and 0 from the third,
-against 0 at once. A load also needs the commit request to have been seen
-one cycle after its synchronizer, and the synchronizer and that register
-are cleared by the same reset. The first cycle in which a load can happen
-is therefore the fourth after the release, when both counters read 0.
-The check cuts instances out of its proof, which frees the synchronized
-commit request, so its proof cannot show this. The scratch assertion found
-both counters at 0 together in every cycle from the third after a core
-reset, and in every cycle with the commit request seen.
+The row memory proof leaves out the contents of the ten SRAMs, and each
+SRAM is modelled by its output word alone. After an access that both copies
+make alike (same chip enable, write enable, address and data) both copies
+see one shared word, which may be any word. After a cycle without an access
+each copy sees a word of its own, and in the power-up cycle both see the
+same word. In every cycle in which no SRAM is written on a read slot the
+proof checks that both copies write alike and that every access of the
+released copy is made alike by the mutant, which may only add reads. The
+row select proof of section 10.4 shows that no SRAM is ever written on a
+read slot, so both memories hold the same contents at every time.
 
-10.4 Synchronizer reset
+This is sound for the real memory as long as its output word after an
+access depends only on its contents and that access. The kit's model and
+the testbench's model both return the addressed word of the old contents
+on every access, and an unknown word after a cycle without one. Any word
+that such a macro returns is one of the words that the model allows, so a
+proof on the model holds for the macro.
+
+10.3 Survivor 13
+----------------
+
+The mutant loads entry 6 while the write pointer stands at 6, also when no
+beat is stored. Entry 6 then holds no waiting beat unless all seven entries
+are full, so the survivor rests on the store never holding seven beats.
+This is proved on the engine, and the output buffer is then proved on its
+own with that bound assumed for the released copy.
+
+The reservation proof cuts the ring node, the reset synchronizers, the row
+memory, the window crossbar, the active configuration and the ingress, and
+shows that ``stored_count`` never exceeds 6 after the first reset edge. The
+sequencer, the lanes, the requantizers and the output buffer are in the
+model, so the proof covers the path from a reservation to the beat that
+leaves the port.
+
+The output buffer proof takes every input of the buffer as free and
+assumes the bound for the released copy. It proves, by induction over two
+cycles, that both copies give the same outputs, with the following
+invariants, which are proved with it.
+
+* Every flop of the mutant but entry 6 holds its released value.
+* Both pointers are below 7, and the write pointer is the read pointer plus
+  ``stored_count``, modulo 7.
+* The store is empty whenever the port register is empty.
+* Entry 6 of the two copies differs only while it holds no stored beat.
+
+The bound is needed. A bounded search on the output buffer alone without
+it, run once, finds a difference in cycle 18, after seven beats are stored
+with both pointers at 6 and the mutant's load has overwritten the oldest.
+
+10.4 Survivor 22
+----------------
+
+The mutant reads SRAM 8 also in read cycles of the odd phase, and
+addresses it with the read address whenever slot 4 is a read slot. Its
+writes are unchanged as long as no SRAM is written in a cycle in which its
+row slot is read. The row select proof shows, on the sequencer with the
+active configuration and the ingress and every other module cut out, that
+``write_enable`` is never high while ``write_slot`` and ``read_slots`` share
+a bit. It is proved by induction over four cycles with the following
+invariants of the position counter, which are proved with it.
+
+* ``main_slot`` and ``write_slot`` are one-hot, and outside ``MAIN_IDLE``
+  the write slot is the main slot moved forward by ``write_lead``.
+* Outside ``MAIN_IDLE`` the write row, counted in the current frame's rows
+  with the next frame's row 0 in place of the first padding row, is the
+  main row plus the lead.
+* The lead is 0 in ``MAIN_IDLE`` and ``MAIN_COLUMN``, 1 or 2 in the padding
+  columns of a frame row, 0 or 1 in a padding row and 0 to 2 in its padding
+  columns. The lower bound is -1 on the second padding row at dilation 2.
+* In ``MAIN_COLUMN`` the main column is the write column and the frame is
+  open. A padding row has ``main_padding`` set and stands at the last row
+  plus 1, or plus 2 for the second at dilation 2.
+* Rows and columns stay within the programmed geometry while a frame is
+  written, and a closed frame leaves no fill and column 0.
+
+The row memory proof takes the whole engine except the ring node and the
+reset synchronizers, with the SRAM model of section 10.2. It shows that
+both copies give the same outputs and hold the same flops in every cycle,
+that the mutant repeats every access of the released copy, and that in
+every cycle in which the row select property holds both copies write
+alike. ABC's signal correspondence with induction over two cycles
+(``scorr -F 2``) merges every flop of the mutant with its released twin and
+leaves every check constant, which is an unbounded proof. The extra reads
+of SRAM 8 and its address in idle cycles therefore change no output, and
+the word that an extra read returns is never used.
+
+10.5 Survivor 34
+----------------
+
+The mutant inverts bit 1 of the drain counter at the flop output, for every
+reader. In the sign-off's mutant the readers include the hold path of the
+flop's own data, which the earlier written argument left out. After a load
+of 7 the mutant reaches the value 0 in the same cycle as the released
+counter, but it does not stay there. While no slot is issued it reads 2,
+3, 0 and repeats, and after a core reset it reads 2, 3, 0 from the first
+cycle on. A configuration load needs the value 0, so a load that the
+released design makes at once can come up to two cycles later.
+
+The following stimulus kills the mutant. MODE, GEOMETRY and COMMIT are
+written over the ring while ``core_rst_n`` is held low, so the commit is
+still pending when the core reset ends. ``core_rst_n`` is released with a
+``tuser`` beat waiting on the input stream. With the released RTL
+``s_axis_tready`` goes high at the 8th rising edge of ``core_clk`` after
+the release, and with the mutant at the 10th. A check that the first ready
+comes a fixed number of cycles after a core reset that ends with a commit
+pending belongs in the patched testbench. It is not written here.
+
+The difference was seen twice. A scratch bench, not kept in the project,
+ran the whole engine with the ring node in the simulator named in tools/,
+with the release at three successive core cycles, and gave the counts above
+each time. A bounded search on the sequencer and the active configuration
+finds the first difference in cycle 6, at the commit acknowledge, and
+``s_axis_tready`` differs in cycle 7. The same search with the released
+sequencer on both sides finds no difference within 10 cycles.
+
+10.6 Results
+------------
+
+The proofs are run by ``make -f tests/proofs/proofs.mk prove-survivors``,
+which fails unless every proof passes. The checks of each proof are kept in
+``tests/proofs/NAME_checks.sv`` and its prover settings in ``NAME.sby``,
+except for the row memory proof, whose model is written for ABC by
+``tests/proofs/aiger.ys``. The tools are Yosys 0.69 with
+``read_slang``, SymbiYosys 0.68 with Yices, and ABC as built into Yosys.
+Every proof is unbounded. The results of one run with ``-j 4`` (312 s in
+all) are given in the following table, with the time of the prover alone.
+
+=================  ========================  ====================================  ========
+Proof              Part                      Prover                                Time (s)
+=================  ========================  ====================================  ========
+``reservation``    engine, 6 modules cut     ABC property directed reachability          35
+``output_buffer``  output buffer             SymbiYosys, induction over 2 cycles          3
+``row_select``     sequencer, configuration  SymbiYosys, induction over 4 cycles          9
+                   and ingress
+``row_memory``     engine, 2 modules cut     ABC signal correspondence, induction       259
+                                             over 2 cycles
+=================  ========================  ====================================  ========
+
+10.7 Tests of the proofs
+------------------------
+
+Each proof is also run on a bad input, on which it must fail with a
+counterexample, by ``make -f tests/proofs/proofs.mk refute-proofs``. The
+bad inputs are patches in tests/proofs that open with the words
+``deliberate test bug``. The checks of the first three proofs are searched
+to 64, 24 and 24 cycles, and the row memory checks by the same prover run
+as their proof. The results of one run (305 s in all) are given in the
+following table.
+
+=================  ==================================  ==================================  ========
+Proof              Bad input                           Counterexample                      Time (s)
+=================  ==================================  ==================================  ========
+``reservation``    sequencer takes up to eight         seven beats stored, cycle 28              22
+                   reservations
+``output_buffer``  entry 6 returns its beat with bit   ``m_axis_tdata`` differs in cycle          2
+                   0 inverted                          2, loaded from entry 6 during the
+                                                       power-up reset
+``row_select``     middle kernel row read from the     write on a read slot, cycle 8              4
+                   row slot being written, at
+                   dilation 1
+``row_memory``     sign-off mutant 6 (caught by the    SRAM 0 written by the released           251
+                   bench), SRAM 0 never written        copy only, cycle 8
+=================  ==================================  ==================================  ========
+
+``make -f tests/proofs/proofs.mk show-survivor34`` repeats the bounded
+search of section 10.5 and the same search without the mutant (79 s).
+
+10.8 Not covered
+----------------
+
+The proofs cover the RTL in functional mode. Scan shift and the netlists
+are not covered. The ring node and the reset synchronizers are outside the
+models and are covered only by the argument of section 10.1. The SRAM model
+rests on the macro's output word after an access depending only on its
+contents and that access, as the models do. The mutant patches were read
+against the sign-off's mutated netlist and were not proved equal to it.
+
+The equivalence checker named in tools/ was tried first, in its sequential
+mode from reset, on the whole engine with survivor 13 and with an early
+form of survivor 34 that left out the hold path. Both runs ended undecided
+when their budget of 600 s ran out. It compares the SRAMs at their pins,
+which survivor 22 changes, so Yosys, SymbiYosys and ABC stand in for this
+step.
+
+10.9 Synchronizer reset
 -----------------------
 
 A fourth survivor of the earlier draw is now caught. It removes the reset
@@ -435,3 +611,63 @@ description the STATUS reads after a ring reset (section 2.2). The
 ``ring_reset`` run reads STATUS in every ring cycle across three ring
 resets with STRAY_BEAT and CONFIG_VALID set, and fails on this mutant (20
 of 20 seeds on a scratch copy of the RTL, and in the mutants check).
+
+11. Checks of release 1.2
+=========================
+
+11.1 Released testbench on the ECO
+----------------------------------
+
+``make eco-released-bench`` runs the twelve runs of the released testbench,
+unchanged, on the patched RTL of release 1.2 (``scripts/released_bench.py``,
+``eco/released_bench.mk``), and ``make eco-released-bench-netlist
+NETLIST=path`` runs them on a gate netlist with ``scan_en`` and
+``scan_mode`` held at 0. A host of release 1.1 that writes only mapped
+addresses sees release 1.1, so every run must end in BENCH PASS except
+where its only differences are those that the ECO explains. The script
+sorts every ERROR line of the bench into one of the following causes and
+fails on any line that fits none of them.
+
+=========================  ===============================================================
+Difference                 Cause
+=========================  ===============================================================
+``ident_revision``         IDENT reads revision 0x02 where release 1.1 reads 0x01
+``activation_answered``    0x2D holds ACTIVATION, so a read or write there is answered
+                           with RESPONSE where release 1.1 answers ERROR
+``clamped_frames``         the ring run writes a random word to 0x2D, and the next
+                           commit copies it, so the following frame is clamped to that
+                           word's bounds; each such beat must equal release 1.1's beat
+                           clamped by the written word
+=========================  ===============================================================
+
+A control run of the same harness on the released RTL comes first and
+must show no difference at all. The released bench stops a run after 20
+errors. The ring run stops so, after its expected differences alone, and
+the report then names what the stop left unseen: the rest of the last
+frame (7 of the control's 27 beats were compared), the STATUS check at the
+end and the latency figures. Any other ERROR line, a line of output that
+cannot be read, a crash, a failed assertion, a time-out, a run with no
+BENCH line, an IDENT without revision 0x02 and a refused 0x2D all fail
+the check. The planted fault ``activation_default_zero`` loads ACTIVATION
+with 0x0000 in the patched RTL, and the check then fails 11 of the 12
+runs, every output byte being 0.
+
+11.2 Own checks of the ECO's database
+-------------------------------------
+
+``make eco-checks`` runs the checks of sections 2 to 4 and the stage
+spread on the ECO's database at each bin's period, the floorplan and scan
+targets of ``scripts/check_floorplan.py`` on the ECO's routed DEF against
+the floorplan of release 1.1, which the ECO keeps, and the equivalence
+proof of the ECO's routed netlist with the patched RTL. ``make
+eco-own-checks`` adds the stage spread on the sign-off's parasitics of both
+ECO bins and the released testbench on the patched RTL and on the ECO's
+routed netlist. ``make signoff`` runs both after the sign-off command of
+the four configurations.
+
+``scripts/frozen_except.py`` (``make eco-frozen``) writes the frozen table
+of the ECO's sign-off from the routed DEF of release 1.1 and that of the
+ECO: every new cell on a clock net, and every start cell that the ECO
+removed or resized. It stops if any start cell has moved. The table is
+committed, so a rebuild that adds, removes or resizes other cells fails
+the sign-off's frozen check.
