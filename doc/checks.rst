@@ -356,10 +356,11 @@ caught in both bins' runs.
 ====================
 
 The sign-off mutants check runs every testbench run on single mutants of
-the RTL. With the default draw the testbench catches 27 of the 30 mutants
-drawn over all modules and all 20 of the control draw. Two of the three
-survivors are proved to change no output of the engine. The third changes
-``s_axis_tready`` and needs a test, which is described in section 10.5.
+the RTL. With the default draw the released testbench catches 27 of the
+30 mutants drawn over all modules and all 20 of the control draw. Two of
+the three survivors are proved to change no output of the engine. The
+third changes ``s_axis_tready``, and the patched testbench of release 1.2
+now catches it (section 10.5), so the ECO's sign-off catches 28 of 30.
 
 The survivors are listed in the following table, by their number in the
 draw.
@@ -373,8 +374,8 @@ Number  Place                       Change                                    Re
 22      ``row_memory``, read        phase term stuck at 1, so SRAM 8 (slot    proved to change no
         select of slot 4, phase 0   4, even phase) is read and addressed      output
                                     whenever slot 4 is a read slot
-34      ``sequencer``, drain        bit 1 inverted at the flop output, for    changes
-        counter                     every reader of the flop                  ``s_axis_tready``
+34      ``sequencer``, drain        bit 1 inverted at the flop output, for    caught by the patched
+        counter                     every reader of the flop                  bench's ``core_reset``
 ======  ==========================  ========================================  ====================
 
 10.1 Method
@@ -518,9 +519,16 @@ written over the ring while ``core_rst_n`` is held low, so the commit is
 still pending when the core reset ends. ``core_rst_n`` is released with a
 ``tuser`` beat waiting on the input stream. With the released RTL
 ``s_axis_tready`` goes high at the 8th rising edge of ``core_clk`` after
-the release, and with the mutant at the 10th. A check that the first ready
-comes a fixed number of cycles after a core reset that ends with a commit
-pending belongs in the patched testbench. It is not written here.
+the release, and with the mutant at the 10th. The specification now gives
+the rule (section 9.2), and the ``core_reset`` run of the patched testbench
+of release 1.2 checks it twice, with the release early in the high phase
+of ``core_clk`` and late in its low phase, each after MODE, GEOMETRY, a
+new zero point, two biases and COMMIT were written during the reset. On
+the mutant both checks fail ("s_axis_tready rose at core edge 10 after a
+reset with a commit pending, expected edge 8"), and the mutants check of
+``dwc_engine_eco`` then catches 28 of 30 mutants and 20 of 20 in control
+logic. The released testbench is locked and keeps no such check, so the
+mutant still survives the sign-off of release 1.1.
 
 The difference was seen twice. A scratch bench, not kept in the project,
 ran the whole engine with the ring node in the simulator named in tools/,

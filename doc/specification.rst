@@ -495,6 +495,14 @@ ring   Drops the packet in the ring stage and holds ``ring_out_valid``
        commit applies the defaults (section 15.3).
 =====  ===============================================================
 
+A commit that survives a core reset is applied at a fixed time. When the
+commit request is already high in the ring domain while ``core_rst_n`` is
+low, the core copies the configuration, and ``s_axis_tready`` rises at the
+eighth rising edge of ``core_clk`` after the rising edge of ``core_rst_n``
+and at no other edge. The count holds with a beat waiting on the input
+stream, so the first beat of a frame offered at the release is taken
+then.
+
 9.3 Crossings
 -------------
 

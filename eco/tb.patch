@@ -58,7 +58,20 @@ diff -ruN a/tb/README.rst b/tb/README.rst
  ``backpressure``    Stalls at output row ends, from a frame's last beat (also
                      at stride 2 and width 512), during short-row and
                      missing-row completion, and random stalls
-@@ -166,7 +173,15 @@
+@@ -152,6 +159,12 @@
+                     first cycle after each. Either a commit made during the
+                     reset is applied, or the beat must wait 60 cycles with
+                     STATUS showing no configuration until a new commit.
++                    The two commits follow new MODE, GEOMETRY and bias
++                    words, and their resets end a quarter into the high
++                    phase and three quarters into the low phase with a
++                    tuser beat waiting. ``s_axis_tready`` must then rise at
++                    the eighth rising edge of ``core_clk`` after the
++                    release, by the rule of the specification, section 9.2.
+                     Then three core resets in scan mode, each in a cycle in
+                     which ``s_axis_tready`` or a stalled ``m_axis_tvalid``
+                     is high, the last with the clock stopped, each followed
+@@ -166,7 +179,15 @@
                      configuration. Three ring resets with STRAY_BEAT set
                      and STATUS read in every ring cycle across the
                      release, one in scan mode, checked by the rule of the
@@ -75,7 +88,7 @@ diff -ruN a/tb/README.rst b/tb/README.rst
  ``config``          A commit during a frame, applied at the next frame.
                      Writes to staging and COMMIT refused while it is
                      pending, reads answered, STATUS bits 8 and 9. A commit
-@@ -176,17 +191,24 @@
+@@ -176,17 +197,24 @@
                      CONFIG_VALID, commits again if it is 0 and checks a
                      frame. Commits pending at the end of short frames at
                      seven phases, with the next frame offered right after
@@ -103,7 +116,7 @@ diff -ruN a/tb/README.rst b/tb/README.rst
  ``corners``         A frame's last output row completed while the next frame
                      pauses after column 99, the next frame starting when the
                      padding row is at column 37, row ends at dilation 2
-@@ -194,10 +216,26 @@
+@@ -194,10 +222,26 @@
                      frames, and the requantizer at shifts 39 to 63 with
                      zero points 0, 127 and -128
  ``random``          Sixteen configurations of random mode, width 1 to 512
@@ -131,7 +144,7 @@ diff -ruN a/tb/README.rst b/tb/README.rst
  In scan mode the reset synchronizers are bypassed, so a reset falling with
  the clock stopped reaches the ports through their gates but no flop. The
  scan-mode resets therefore run the clock for a few cycles before the
-@@ -212,9 +250,9 @@
+@@ -212,9 +256,9 @@
  the core before that frame's tuser beat can be taken, so the frame uses the
  new configuration and the copy falls on the first cycle that the frame end
  allows. Each new configuration differs from the old one in every weight,
@@ -144,7 +157,7 @@ diff -ruN a/tb/README.rst b/tb/README.rst
  
  5. Build and run
  ================
-@@ -227,8 +265,10 @@
+@@ -227,8 +271,10 @@
          tb/dwc_engine_tb.sv --top-module dwc_engine_tb -Mdir build/bench/obj
      build/bench/obj/Vdwc_engine_tb +test=workload +period_ns=0.943
  
@@ -160,7 +173,27 @@ diff -ruN a/tb/README.rst b/tb/README.rst
 diff -ruN a/tb/dwc_engine_tb.sv b/tb/dwc_engine_tb.sv
 --- a/tb/dwc_engine_tb.sv
 +++ b/tb/dwc_engine_tb.sv
-@@ -801,6 +801,13 @@
+@@ -769,6 +769,19 @@
+     end
+   end
+ 
++  // Core edges since the release at the first rise of s_axis_tready
++  int ready_rise_edge = -1;
++
++  always @(negedge core_rst_n) begin
++    ready_rise_edge = -1;
++  end
++
++  always @(posedge s_axis_tready) begin
++    if (core_rst_n === 1'b1 && s_axis_tready === 1'b1 && ready_rise_edge < 0) begin
++      ready_rise_edge = core_edges_since_release;
++    end
++  end
++
+   // A time inside the core clock's low or high phase, never at an edge
+   task automatic wait_random_phase();
+     @(posedge core_clk);
+@@ -801,6 +814,13 @@
    bit     ring_busy             = 1'b0;
    int     ring_lanes_seen       = 0;
  
@@ -174,7 +207,7 @@ diff -ruN a/tb/dwc_engine_tb.sv b/tb/dwc_engine_tb.sv
    function automatic void check_ring_output(ring_packet_t request, ring_packet_t seen,
                                              bit droppable);
      ring_packet_t want;
-@@ -858,7 +865,7 @@
+@@ -858,7 +878,7 @@
      if (request.kind == KIND_WRITE) begin
        if (seen.data !== request.data) report_error({text, ": write answered with other data"});
        if (request.address == ADDRESS_STATUS) model_status = 4'b0000;
@@ -183,7 +216,7 @@ diff -ruN a/tb/dwc_engine_tb.sv b/tb/dwc_engine_tb.sv
          ring_model[request.address] = request.data & reference::readable_mask(request.address);
          ring_known[request.address] = 1'b1;
        end
-@@ -876,7 +883,7 @@
+@@ -876,7 +896,7 @@
        ring_lanes_seen = seen.data[7:0];
      end else if ((seen.data & ~mask) !== 32'd0) begin
        report_error($sformatf("%s: bits outside the register read %h", text, seen.data));
@@ -192,7 +225,7 @@ diff -ruN a/tb/dwc_engine_tb.sv b/tb/dwc_engine_tb.sv
                   && seen.data !== ring_model[request.address]) begin
        report_error($sformatf("%s: staging register reads %h, written %h", text, seen.data,
                               ring_model[request.address]));
-@@ -1034,7 +1041,8 @@
+@@ -1034,7 +1054,8 @@
  
    // Staging writes of the words that differ from what the ring holds
    task automatic serve_load_config(config_words_t words);
@@ -202,7 +235,7 @@ diff -ruN a/tb/dwc_engine_tb.sv b/tb/dwc_engine_tb.sv
        if (!ring_known[address] || ring_model[address] !== words[address]) begin
          write_expect(address, words[address], KIND_RESPONSE);
        end
-@@ -1197,6 +1205,8 @@
+@@ -1197,6 +1218,8 @@
        ring_known[address] = 1'b0;
        ring_model[address] = 32'd0;
      end
@@ -211,7 +244,7 @@ diff -ruN a/tb/dwc_engine_tb.sv b/tb/dwc_engine_tb.sv
      wait_ring_cycles(1);
      wait_cycles(3);
      checks_enabled = 1'b1;
-@@ -1234,6 +1244,8 @@
+@@ -1234,6 +1257,8 @@
      end
      $display("%0d output beats compared, %0d inputs, %0d windows measured for latency",
               matched_total, inputs_total, latency_count);
@@ -220,7 +253,87 @@ diff -ruN a/tb/dwc_engine_tb.sv b/tb/dwc_engine_tb.sv
      $display("FIGURE lanes %0d", lanes);
      $display("FIGURE latency_cycles %0d", latency_max);
      $display("FIGURE padding_latency_cycles %0d", padding_latency_max);
-@@ -1478,11 +1490,17 @@
+@@ -1417,10 +1442,31 @@
+     wait_idle();
+   endtask
+ 
++  // A commit pending across a core reset is copied at a fixed time, and
++  // s_axis_tready rises at this core edge after the release
++  localparam int COMMIT_READY_EDGE = 8;
++
++  task automatic check_commit_ready(longint reset_cycles, int offset_ps);
++    repeat (COMMIT_READY_EDGE + 8) @(posedge core_clk);
++    $display("core_reset: commit pending through a reset of %0d core cycles, released %0d ps after a rising edge, s_axis_tready rose at edge %0d",
++             reset_cycles, offset_ps, ready_rise_edge);
++    if (ready_rise_edge < 0) begin
++      report_error($sformatf("s_axis_tready still low %0d core edges after a reset with a commit pending, expected its rise at edge %0d",
++                             COMMIT_READY_EDGE + 8, COMMIT_READY_EDGE));
++    end else if (ready_rise_edge != COMMIT_READY_EDGE) begin
++      report_error($sformatf("s_axis_tready rose at core edge %0d after a reset with a commit pending, expected edge %0d",
++                             ready_rise_edge, COMMIT_READY_EDGE));
++    end
++  endtask
++
+   task automatic test_core_reset();
+     int tag;
++    int offset_ps;
++    longint reset_cycle;
++    config_words_t words;
+     logic [31:0] status;
+-    use_config(reference::random_config(1, 2, 24, 6), tag);
++    words = reference::random_config(1, 2, 24, 6);
++    use_config(words, tag);
+     ready_burst_percent = 2;
+     ready_burst_max     = 12;
+ 
+@@ -1437,14 +1483,44 @@
+         #7ns core_rst_n = 1'b1;
+         push_frame(tag, GAPS_NONE);
+         #4ns core_clock_run = 1'b1;
+-      end else begin
++      end else if (round % 3 == 1) begin
+         core_reset_assert();
+         wait_cycles(reference::random_range(2, 20));
+-        if (round % 3 == 0) write_expect(ADDRESS_COMMIT, 32'd1, KIND_RESPONSE);
+ 
+         // A frame offered from the first cycle after the reset
+         push_frame(tag, GAPS_NONE);
+         core_reset_release();
++      end else begin
++        // New mode, geometry, zero point and biases, committed in the reset
++        core_reset_assert();
++        reset_cycle = core_cycle;
++        wait_cycles((round == 0) ? 3 : 17);
++        words = reference::with_mode(words, (round == 0) ? 2 : 1, (round == 0) ? 1 : 2,
++                                     reference::random_range(-128, 127));
++        words = reference::with_geometry(words, (round == 0) ? 21 : 24, (round == 0) ? 5 : 6);
++        words = reference::with_bias(words, 1 + round, reference::random_range(-131072, 131071));
++        words = reference::with_bias(words, 4 + round, reference::random_range(-131072, 131071));
++        tag = add_config(words);
++        load_config(words);
++        write_expect(ADDRESS_COMMIT, 32'd1, KIND_RESPONSE);
++
++        // The frame's tuser beat is waiting at the release, once early in
++        // the high phase and once late in the low phase
++        push_frame(tag, GAPS_NONE);
++        wait_cycles(2);
++        if (round == 0) begin
++          offset_ps = core_high_ps / 4;
++          #(core_high_ps / 4 * 1ps);
++        end else begin
++          offset_ps = core_high_ps + core_low_ps * 3 / 4;
++          @(negedge core_clk);
++          #(core_low_ps * 3 / 4 * 1ps);
++        end
++        core_rst_n = 1'b1;
++        if (s_axis_tvalid !== 1'b1 || s_axis_tuser !== 1'b1) begin
++          report_error("bench: no tuser beat offered at the release of the core reset");
++        end
++        check_commit_ready(core_cycle - reset_cycle, offset_ps);
+       end
+ 
+       if (round % 3 == 0) begin
+@@ -1478,11 +1554,17 @@
  
    bit ring_traffic_run = 1'b0;
  
@@ -239,7 +352,7 @@ diff -ruN a/tb/dwc_engine_tb.sv b/tb/dwc_engine_tb.sv
          1: ring_transfer(KIND_READ, 3'(reference::random_range(1, 7)), 6'(reference::random_range(0, 63)),
                           reference::random_word(), response);
          2: ring_transfer(KIND_RESPONSE, 3'(reference::random_range(0, 7)), 6'(reference::random_range(0, 63)),
-@@ -1493,10 +1511,10 @@
+@@ -1493,10 +1575,10 @@
    endtask
  
    // The reset falls at a random time, whatever the ring carries, or with a
@@ -254,7 +367,7 @@ diff -ruN a/tb/dwc_engine_tb.sv b/tb/dwc_engine_tb.sv
      if (packet_out) begin
        ring_lock();
        repeat (2) begin
-@@ -1504,7 +1522,7 @@
+@@ -1504,7 +1586,7 @@
          ring_in_valid <= 1'b1;
          ring_in_kind  <= KIND_READ;
          ring_in_hop   <= 3'd0;
@@ -263,7 +376,7 @@ diff -ruN a/tb/dwc_engine_tb.sv b/tb/dwc_engine_tb.sv
          ring_in_data  <= reference::random_word();
        end
      end
-@@ -1522,7 +1540,7 @@
+@@ -1522,7 +1604,7 @@
        ring_in_valid <= 1'b1;
        ring_in_kind  <= KIND_READ;
        ring_in_hop   <= 3'd0;
@@ -272,7 +385,7 @@ diff -ruN a/tb/dwc_engine_tb.sv b/tb/dwc_engine_tb.sv
        ring_in_data  <= reference::random_word();
      end
      #(reference::random_range(100, 4800) * 1ps);
-@@ -1532,7 +1550,7 @@
+@@ -1532,7 +1614,7 @@
        ring_in_valid <= 1'b1;
        ring_in_kind  <= KIND_READ;
        ring_in_hop   <= 3'(cycle % 2);
@@ -281,7 +394,7 @@ diff -ruN a/tb/dwc_engine_tb.sv b/tb/dwc_engine_tb.sv
        ring_in_data  <= reference::random_word();
      end
      @(negedge ring_clk);
-@@ -1543,8 +1561,8 @@
+@@ -1543,8 +1625,8 @@
  
    task automatic check_staging_kept();
      logic [31:0] data;
@@ -292,7 +405,7 @@ diff -ruN a/tb/dwc_engine_tb.sv b/tb/dwc_engine_tb.sv
      end
      read_expect(ADDRESS_COMMIT, 32'h1, 32'h0);
      read_expect(ADDRESS_STATUS, 32'h300, 32'h100);
-@@ -1608,6 +1626,9 @@
+@@ -1608,6 +1690,9 @@
      int long_tag;
      int other;
      int closed_before;
@@ -302,7 +415,7 @@ diff -ruN a/tb/dwc_engine_tb.sv b/tb/dwc_engine_tb.sv
      use_config(reference::random_config(1, 1, 48, 5), tag);
  
      // Random resets with the stream running and packets on the ring
-@@ -1678,6 +1699,74 @@
+@@ -1678,6 +1763,74 @@
      scan_mode = 1'b0;
      wait_ring_cycles(2);
      status_across_ring_reset();
@@ -377,7 +490,7 @@ diff -ruN a/tb/dwc_engine_tb.sv b/tb/dwc_engine_tb.sv
    endtask
  
    // ==========================================================================
-@@ -1981,6 +2070,7 @@
+@@ -1981,6 +2134,7 @@
  
    task automatic test_ring();
      ring_packet_t response;
@@ -385,7 +498,7 @@ diff -ruN a/tb/dwc_engine_tb.sv b/tb/dwc_engine_tb.sv
      logic [31:0] data;
      logic [1:0]  want;
      int tag;
-@@ -1997,7 +2087,7 @@
+@@ -1997,7 +2151,7 @@
        if (!response.valid || response.kind != (reference::is_mapped(address) ? KIND_RESPONSE : KIND_ERROR)) begin
          report_error($sformatf("read of %h answered with %h", address, response));
        end
@@ -394,7 +507,7 @@ diff -ruN a/tb/dwc_engine_tb.sv b/tb/dwc_engine_tb.sv
          report_error($sformatf("register %h reads %h after writing %h", address, response.data,
                                 data));
        end
-@@ -2044,8 +2134,12 @@
+@@ -2044,8 +2198,12 @@
      write_expect(ADDRESS_STATUS, 32'hFFFF_FFFF, KIND_RESPONSE);
      read_expect(ADDRESS_STATUS, 32'hFFFF_FFFF, 32'h0);
  
@@ -409,7 +522,7 @@ diff -ruN a/tb/dwc_engine_tb.sv b/tb/dwc_engine_tb.sv
      push_frame(tag, GAPS_NONE);
      wait_idle();
    endtask
-@@ -2082,13 +2176,27 @@
+@@ -2082,13 +2240,27 @@
      end
      foreach (case_config[index]) case_config[index] = 'x;
      $readmemh({path, ".cfg.hex"}, case_config);
@@ -438,7 +551,7 @@ diff -ruN a/tb/dwc_engine_tb.sv b/tb/dwc_engine_tb.sv
      use_config(words, tag);
  
      // Expected beats of the reference model
-@@ -2215,6 +2323,7 @@
+@@ -2215,6 +2387,7 @@
  
      // Requantizer at large shifts
      words = '0;
@@ -446,7 +559,7 @@ diff -ruN a/tb/dwc_engine_tb.sv b/tb/dwc_engine_tb.sv
      for (int channel = 0; channel < 8; channel++) begin
        for (int tap = 0; tap < 9; tap++) begin
          words = reference::with_weight(words, channel, tap, (channel % 6 < 3) ? -128 : 127);
-@@ -2294,6 +2403,8 @@
+@@ -2294,6 +2467,8 @@
      int width;
      int rows;
      int pick;
@@ -455,7 +568,7 @@ diff -ruN a/tb/dwc_engine_tb.sv b/tb/dwc_engine_tb.sv
      config_words_t words;
      words = reference::random_config(1, 1, 1, 1);
      for (int round = 0; round < 16; round++) begin
-@@ -2308,6 +2419,13 @@
+@@ -2308,6 +2483,13 @@
        for (int address = 0; address < STAGING_WORDS; address++) begin
          words[address] &= reference::readable_mask(address);
        end
@@ -469,7 +582,7 @@ diff -ruN a/tb/dwc_engine_tb.sv b/tb/dwc_engine_tb.sv
        use_config(words, tag);
        ready_percent       = reference::random_chance(50) ? 100 : reference::random_range(50, 100);
        ready_burst_percent = reference::random_chance(30) ? 3 : 0;
-@@ -2324,6 +2442,141 @@
+@@ -2324,6 +2506,141 @@
    endtask
  
    // ==========================================================================
@@ -611,7 +724,7 @@ diff -ruN a/tb/dwc_engine_tb.sv b/tb/dwc_engine_tb.sv
    // Main sequence and watchdog
    // ==========================================================================
  
-@@ -2341,7 +2594,10 @@
+@@ -2341,7 +2658,10 @@
  
      case (test_name)
        "workload":     test_workload();
@@ -623,7 +736,7 @@ diff -ruN a/tb/dwc_engine_tb.sv b/tb/dwc_engine_tb.sv
        "boundary":     test_boundary();
        "backpressure": test_backpressure();
        "core_reset":   test_core_reset();
-@@ -2352,6 +2608,7 @@
+@@ -2352,6 +2672,7 @@
        "cases":        test_cases();
        "corners":      test_corners();
        "random":       test_random();
