@@ -7,7 +7,107 @@
 dwc_engine: release notes
 =============================
 
-1. Release 1.1
+1. Releases
+===========
+
+The engine has had three releases, given in the following table. Each
+was built from a clean checkout with an empty build folder and judged by
+the sign-off command's release bars. The subsections of each release are
+titled without numbers, so that no section number reads as a release.
+
+=======  =======  ==================================================  ==================
+Release  Commit   Content                                             Release run
+=======  =======  ==================================================  ==================
+1.2      7fb6f95  activation clamp as an ECO on release 1.1's layout  run 017
+1.1      152eec1  overdrive bin, one layout at 943 ps and 833 ps      run 013
+1.0      88d0b83  first signed-off layout at 943 ps                   run 010
+=======  =======  ==================================================  ==================
+
+2. Release 1.2
+==============
+
+Release 1.2 adds the output activation clamp to release 1.1: every
+result is clamped to the range of the new ACTIVATION register at 0x2D
+after the zero point and the saturation, and IDENT's revision byte reads
+0x02. Ports, pins, pin order, outline, latency in cycles, rate and port
+budgets are those of release 1.1, and a host of release 1.1 that writes
+only the addresses mapped there gets release 1.1's results (integration
+notes, section 11). It is commit 7fb6f95. The change is an ECO:
+the RTL, bench and scripts of release 1.1 stay as they are, the changes
+are patches in eco/, and the layout is a scripted stage on the routed
+database of release 1.1 (specification, sections 15 and 16). It was built
+from a clean checkout with an empty build folder by ``make signoff
+SIGNOFF_ARGS=--release``, which runs the sign-off command with the release
+bars on both bins of release 1.1 and both of release 1.2 (run 017). All
+four ended in SIGNOFF PASS with nothing listed in signoff/pending, and
+the project's own checks passed on both layouts.
+
+A top that used release 1.1 takes the new views of release 1.2 in
+views/eco. The following changed for it.
+
+* The LEF is the same file as release 1.1's.
+* Setup at SS is +148.4 ps at 943 ps and +38.4 ps at 833 ps (release 1.1:
+  +156.7 and +46.7 ps), and the worst hold at FF is +9.7 ps as before.
+* The ``core_clk`` insertion delay at SS is 280.0 ps (279.4 ps in release
+  1.1).
+* The host writes ACTIVATION with the other staging registers, again after
+  every ring reset, and reads it back where it does not order the ring
+  resets itself (integration notes, section 11.2).
+
+Views of release 1.2
+--------------------
+
+The views are written by ``make eco-handoff`` into build/eco/handoff. The
+LEF, the Liberty models and both bins' constraints are also kept in
+views/eco, and the sign-off of each ECO configuration compares them with
+the ones it has just built. The following table gives each view of the
+release build with the first 16 digits of its SHA-256 checksum. The full
+checksums are in build/eco/handoff/SHA256SUMS.
+
+=================================  ================  =====================
+View                               SHA-256 (start)   Kept in
+=================================  ================  =====================
+``dwc_engine.gds``                 05fbba64cd6beb16  build only, both bins
+``dwc_engine.lef``                 4ec00b0ae15a9102  views/eco/, both bins
+``dwc_engine.v``                   a91e2ab5ce3eaa47  build only, both bins
+``dwc_engine_FF.lib``              66d47eafca9b77aa  views/eco/, both bins
+``dwc_engine_FF.spef``             0766d4cb1bcade05  build only, both bins
+``dwc_engine_SS.lib``              50349c843a528323  views/eco/, both bins
+``dwc_engine_SS.spef``             0766d4cb1bcade05  build only, both bins
+``dwc_engine_TT.lib``              8c550c5d1ccb75d8  views/eco/, both bins
+``dwc_engine_TT.spef``             0766d4cb1bcade05  build only, both bins
+``dwc_engine_func_FF.sdc``         e05846e1f8bfa57a  views/eco/
+``dwc_engine_func_SS.sdc``         7079afd20b339b33  views/eco/
+``dwc_engine_func_TT.sdc``         0cb7a04b92a687ee  views/eco/
+``dwc_engine_shift_FF.sdc``        a747c65b8168efbf  views/eco/
+``dwc_engine_shift_SS.sdc``        a941449bf21404cf  views/eco/
+``dwc_engine_shift_TT.sdc``        c59af5ec728508d4  views/eco/
+``od/dwc_engine_od_func_FF.sdc``   9bd4f99b53e8b031  views/eco/od/
+``od/dwc_engine_od_func_SS.sdc``   ee3dbec915cb2400  views/eco/od/
+``od/dwc_engine_od_func_TT.sdc``   bee16534f07f7e6f  views/eco/od/
+``od/dwc_engine_od_shift_FF.sdc``  f0790c7965689b08  views/eco/od/
+``od/dwc_engine_od_shift_SS.sdc``  e61655d49fc634a1  views/eco/od/
+``od/dwc_engine_od_shift_TT.sdc``  acbac9775b1ce28e  views/eco/od/
+=================================  ================  =====================
+
+The three SPEF files are one extraction of the one layout. The views of
+the release build are identical, byte for byte, to those of run 016, and
+the release build also rebuilt the views of release 1.1 byte for byte.
+
+Run records of release 1.2
+--------------------------
+
+The following records stand behind release 1.2.
+
+===========================  ======================================================
+Record                       Content
+===========================  ======================================================
+015_clamp_eco_trials.rst     ECO trials of the clamp and the netlist update
+016_clamp_eco_signoff.rst    whole sign-off of both ECO bins, with the ECO's cells
+017_release_1_2.rst          release run of all four configurations
+===========================  ======================================================
+
+3. Release 1.1
 ==============
 
 Release 1.1 adds the overdrive bin: the engine of release 1.0, with the
@@ -32,8 +132,8 @@ the new views of both kinds. The following changed for it.
 * The stand-alone constraints of the overdrive bin are new, in views/od.
   The LEF is unchanged, and one set of Liberty models serves both bins.
 
-1.1 Views
----------
+Views of release 1.1
+--------------------
 
 The views are written by ``make handoff`` into build/handoff. The LEF, the
 Liberty models and both bins' constraints are also kept in views/, and
@@ -74,8 +174,8 @@ platform has one set of extraction rules, and they serve both bins. The
 views of the release build are identical, byte for byte, to those of
 run 012.
 
-1.2 Run records
----------------
+Run records of release 1.1
+--------------------------
 
 The following records stand behind release 1.1, beside those of release
 1.0.
@@ -88,7 +188,7 @@ Record                      Content
 013_release_1_1.rst         release run of both bins from a clean checkout
 ==========================  =======================================================
 
-2. Release 1.0
+4. Release 1.0
 ==============
 
 Release 1.0 is the routed engine of commit 88d0b83, with four lanes, a
@@ -99,8 +199,8 @@ Every check of the sign-off command passed with nothing listed in
 signoff/pending, the project's own checks passed, and all three exit
 criteria of the block owner hold on this one build.
 
-2.1 Views
----------
+Views of release 1.0
+--------------------
 
 The views of release 1.0 were those of run 009, which views/ held until
 release 1.1. They were written by ``make handoff`` into build/handoff. The
@@ -136,8 +236,8 @@ of extraction rules. The views of the release build are identical, byte
 for byte, to those of run 009, which was built in a working folder from
 the same commit's flow.
 
-2.2 Run records
----------------
+Run records of release 1.0
+--------------------------
 
 The runs that decided the design are recorded in runs/, and the table in
 runs/runs.rst gives their figures. The following records stand behind
@@ -152,7 +252,7 @@ Record                                  Content
 010_release.rst                         release run from a clean checkout
 ======================================  =====================================================
 
-3. Known limits
+5. Known limits
 ===============
 
 The kit's SRAM has a typical timing view only and no layout. Every figure
@@ -162,8 +262,9 @@ level fills when it merges their layout (integration notes, section 7).
 The requantizers and the output buffer sit near the east end rather than
 beside their lanes and at the south centre, because the plan's placement
 overflowed global routing (run 008). Three mutants of the RTL survive the
-testbench, and the checks document argues that none of them can change
-an output. No test patterns were generated, so capture across the clock
+released testbench. Two are proved to change no output, and the third
+is caught by a check that the patched bench gained after the release
+build of 1.2, in commit 177f0fb (checks document, section 10). No test patterns were generated, so capture across the clock
 domain crossings in scan test is covered by a rule for pattern generation
 only. The stage spread of the common layout is 96.9 ps, within its limit
 of 140 ps but more than the 38.3 ps of release 1.0, because the middle

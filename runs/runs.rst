@@ -37,6 +37,7 @@ Run  Commit   Stage                WNS       TNS      Hold     Overflow  DRC  Ar
 014  a0a6ab4  routed, sign-off     +46.7     0        +9.7     0         0    58.9%, 31,056 cells
 015  -        ECO, global route    +29.0     0        -37.6    0         -    59.2%, 31,595 cells
 016  c1a633c  ECO, sign-off        +38.4     0        +9.7     0         0    59.2%, 31,614 cells
+017  7fb6f95  release, sign-off    +38.4     0        +9.7     0         0    59.2%, 31,614 cells
 ===  =======  ===================  ========  =======  =======  ========  ===  ===========================
 
 From run 011 on, the setup figures are those at the overdrive bin's
@@ -51,7 +52,10 @@ Runs 015 and 016 are the output activation clamp of release 1.2, an ECO
 on the routed layout of release 1.1. Run 015 gives the last of its trials
 at global routing, before routing and the hold repairs, in a working
 folder ahead of commit 3f9dbaa. Run 016 is the whole sign-off of both ECO
-configurations, with +148.4 ps of setup at 943 ps.
+configurations, with +148.4 ps of setup at 943 ps. Run 017 is the release
+run of version 1.2 from a clean checkout, which rebuilt the layouts of
+runs 012 and 016 and signed off all four configurations with the release
+bars.
 Run 004 timed the netlist synthesized before run 003. Run 005 is the
 routed layout after the reset retiming and the crossing fixes; its own
 sign-off groups were not run whole. Run 008 gives the placed slack of the
