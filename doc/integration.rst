@@ -22,6 +22,12 @@ The figures below come from run 012, the layout signed off in both speed
 bins (section 1.2). The tables under ``doc/generated`` are written by ``make
 integration-tables`` from the final layout, and each names the file and
 checksum it was read from, so that they are refreshed with every new layout.
+They describe release 1.1. Release 1.2 keeps its pins and supply pins,
+and differs in the lengths of four scan chains (311 to 328 flops) and in
+the mean ``core_clk`` insertion delay at SS, 280.0 ps against 279.4 ps
+(run 016). The tables were not regenerated for release 1.2, so its port
+windows are not given here, and its timing models in views/eco give its
+port timing (section 11).
 
 1.1 Views
 ---------
