@@ -679,3 +679,27 @@ ECO: every new cell on a clock net, and every start cell that the ECO
 removed or resized. It stops if any start cell has moved. The table is
 committed, so a rebuild that adds, removes or resizes other cells fails
 the sign-off's frozen check.
+
+11.3 Another draw of mutants
+----------------------------
+
+One more draw of the patched design (``--seed 2``, run with the patched
+bench before its check of section 10.5) was taken as a probe. The
+testbench caught 26 of 30 mutants and 19 of 20 in control logic, above
+both bars. Its survivors lie in logic of release 1.1 and are listed below.
+They have no test or proof yet.
+
+======  =====================================================================
+Number  Change
+======  =====================================================================
+9       ``row_memory``: write phase term stuck at 1 in the write select of
+        slot 4, phase 1
+13      ``requantizer`` of lane 0: bit 0 of the shift inverted in the
+        compare that places the rounding bit of a positive sum
+14      ``requantizer`` of lane 3: one carry-save operand bit stuck at 1 in
+        the second level of the product tree
+26      ``requantizer`` of lane 2: bit 1 of the constant inverted in the
+        same compare as number 13
+106     ``output_buffer``: the read pointer's match of one entry stuck at 0
+        in the choice of ``oldest_first`` (control draw)
+======  =====================================================================
