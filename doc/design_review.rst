@@ -151,6 +151,9 @@ The plan of the activation clamp of release 1.2 (specification, section
 15) was read once against the requirements, the specification of release
 1.1 and the released layout, for faults in normal operation, at resets and
 configuration changes, and in the budgets. The findings are listed below.
+The make targets, patched testbench and ECO configurations named in them
+belong to the release commit of release 1.2. From release 1.3 the clamp is
+in the sources, and its runs are runs of the testbench.
 
 ===  ========  ===============================================  ===============================================  ===========================
 ID   Severity  Failing case                                     Fix                                              Covered by
@@ -251,3 +254,61 @@ nine cycles later, also for a commit during a frame, a commit that meets
 the default load at ring reset; the crossing constraints, which match the
 new staging and active names; and the register facts and flop counts
 across the documents.
+
+Release 1.3 adds the status bit that C1 set aside, as STATUS bit 10
+(section 6, finding P1).
+
+6. Production respin
+====================
+
+The plan of release 1.3 (specification, section 17) was read once against
+the requirements, the specification and layout of release 1.2 and the
+checks of the sign-off command, for faults in normal operation, at resets
+and configuration changes, and in the budgets. The findings are listed
+below.
+
+===  ========  ===============================================  ===============================================  ===========================
+ID   Severity  Failing case                                     Fix                                              Covered by
+===  ========  ===============================================  ===============================================  ===========================
+P1   high      The host writes 0x2D = 0x7FF6. The top resets    The host clears STATUS before its first staging  test=ring_reset: ring
+               the ring while it is idle, which returns         write of a layer and reads bit 10 once the       resets before and after the
+               ACTIVATION to 0x7F80 and sets bit 10. The host   commit has been taken (COMMIT reads 0), before   STATUS clear and during a
+               then clears STATUS just before its commit, as    the frame that uses it starts. With bit 10 set   pending commit, with the
+               the first draft ordered, commits, reads bit 10   it writes 0x2D again and commits again. A host   model checking bit 10 and
+               as 0, and the layer runs unclamped. A ring       that starts that frame earlier learns one frame  the outputs
+               reset between the clear and a commit made        late (specification 17.3, integration notes,
+               during frame N also lets frame N+1 start with    section 12).
+               the defaults before the host looks.
+P2   medium    With SDF timing checks on, a gate-level          None in release 1.3. Gate-level simulation with  listed as open in the
+               simulation goes unknown at the first stage of    SDF is left out of this release and stays an     README and the checks
+               every two-flop synchronizer and at the release   open item (specification 17.9).                  document
+               of each reset synchronizer, so its short frame
+               fails at random. The kit has no timed cell
+               models to carry the SDF.
+P3   medium    The kit's decap cells are spacers like the       Decap goes in with the last fill, after the      drc check of the release
+               fillers, so the filler removal before each       last routed repair, and stays only if DRC of     layout; decap capacitance
+               routed repair deletes them. Placing them after   that layout is clean. Otherwise fillers stay     read from the final DEF
+               routing instead is what the flow's settings      and the run that showed it is recorded
+               already record as breaking the spacing to the    (specification 17.6).
+               wires.
+P4   medium    The rehearsal's promise that nothing below the   The [frozen] table keeps base_layers with        frozen and goals checks of
+               first metal changes rested on a GDS compare of   placement and clock_tree, with no exception,     ``dwc_engine_metal`` and
+               the project's own, which repeats what the        and the goals hold cells resized at 0 beside     ``dwc_engine_od_metal``
+               sign-off's frozen check does with base_layers.   cells added, removed and moved. The project
+               Cells resized were not bounded.                  keeps no GDS compare of its own (specification
+                                                                17.8).
+P5   medium    Ring-domain spares only beside the ring node at  Each group's spare flops take the domain of the  spare-cell picture and
+               the west end serve no fix of the staging         registers placed nearest the group, read from a  group table in the run
+               registers, which the placer spreads along the    first placement (specification 17.5).            record; the rehearsal's
+               lanes and to the east end, where the ring flops                                                   change uses a spare flop
+               of release 1.2's ECO went. A ``core_clk`` spare
+               near them would need its clock moved to a
+               ``ring_clk`` leaf, a change of the clock tree.
+===  ========  ===============================================  ===============================================  ===========================
+
+The same reading found sound the logic of bit 10 against the ring node and
+the ring domain's reset synchronizers, and the area of the clamp and the
+spare cells, about 54.1% of the outline fixed at RTL freeze. The command's
+help does not state how the equivalence checks take spare flops that
+match no register of the RTL, so that is read on the first placed netlist
+(specification 17.5).

@@ -22,12 +22,15 @@ The figures below come from run 012, the layout signed off in both speed
 bins (section 1.2). The tables under ``doc/generated`` are written by ``make
 integration-tables`` from the final layout, and each names the file and
 checksum it was read from, so that they are refreshed with every new layout.
-They describe release 1.1. Release 1.2 keeps its pins and supply pins,
-and differs in the lengths of four scan chains (311 to 328 flops) and in
-the mean ``core_clk`` insertion delay at SS, 280.0 ps against 279.4 ps
-(run 016). The tables were not regenerated for release 1.2, so its port
-windows are not given here, and its timing models in views/eco give its
-port timing (section 11).
+The tables in this checkout were generated from the layout of release 1.1.
+Release 1.2 kept its pins and supply pins, and differed in the lengths of
+four scan chains (311 to 328 flops) and in the mean ``core_clk`` insertion
+delay at SS, 280.0 ps against 279.4 ps (run 016). The tables were not
+regenerated for release 1.2, whose port timing is given by the timing
+models in the views of its release commit. Release 1.3 is a new layout
+with the pins, supply pins, pin order and outline of release 1.2
+(specification, section 17.9). Its clock insertion, port windows and chain
+lengths are its own and are read from its final layout.
 
 1.1 Views
 ---------
@@ -220,8 +223,11 @@ commit. The ring is brought up as follows.
 3. The host writes every staging register (0x00 to 0x29) of every engine,
    since their content is undefined after power-up. From release 1.2 it
    also writes ACTIVATION (0x2D) where a layer needs a clamp (section 11).
+   From release 1.3 it first writes STATUS of every engine, which clears
+   the RING_RESET bit that the reset of step 1 set (section 12).
 4. The host writes COMMIT of every engine and reads COMMIT until bit 0 is
-   0 on each of them, then reads STATUS and checks that CONFIG_VALID is 1.
+   0 on each of them, then reads STATUS and checks that CONFIG_VALID is 1
+   and, from release 1.3, that RING_RESET (bit 10) is 0 (section 12.1).
 5. The first frame is sent. Until step 4 has been applied, an engine holds
    ``s_axis_tready`` low.
 
@@ -238,7 +244,8 @@ repeats every request that has no answer. A core reset of one engine clears
 its active configuration and leaves its staging registers, so the host
 only commits again on that engine. Its output stream may end in mid-frame.
 From release 1.2 a ring reset returns ACTIVATION to its defaults, so the
-host writes 0x2D again before its next commit (section 11.2).
+host writes 0x2D again before its next commit (section 11.2). From release
+1.3 STATUS bit 10 shows the host that a ring reset happened (section 12).
 
 6. Supply
 =========
@@ -461,13 +468,15 @@ defaults and the layer runs unclamped with nothing flagged. This holds for
 a commit that a ring reset cut off as well. A core reset leaves ACTIVATION
 as it was, and after a core reset the host only commits again.
 
-The ring keeps no record of a reset once its status synchronizers have
-refilled, so a host that does not itself order the ring resets cannot
-know that one happened between its write of 0x2D and its commit. Such a
-host writes 0x2D with every configuration that needs a clamp, and reads
-0x2D back once the commit has completed (COMMIT reads 0) and before the
-frame's first beat. If it reads 0x0000_7F80 where it wrote other bounds,
-it writes 0x2D and commits again.
+In release 1.2 the ring keeps no record of a reset once its status
+synchronizers have refilled, so a host that does not itself order the
+ring resets cannot know that one happened between its write of 0x2D and
+its commit. Such a host writes 0x2D with every configuration that needs a
+clamp, and reads 0x2D back once the commit has completed (COMMIT reads 0)
+and before the frame's first beat. If it reads 0x0000_7F80 where it wrote
+other bounds, it writes 0x2D and commits again. From release 1.3 STATUS
+bit 10 records every ring reset, and the host uses it as section 12
+describes.
 
 The default load comes at least one ring period (10 ns) after the commit
 request fell, and the core can still copy the staging registers for about
@@ -494,4 +503,66 @@ RESPONSE instead of ERROR, and its word clamps every frame after its next
 commit. A random word of 0x0000_1234, for example, sets every output byte
 to 0x12. Such a host writes 0x0000_7F80 to 0x2D, or resets the ring, before
 that commit. The interface description, section 2.4, lists every answer
-that differs between the releases.
+that differs between the releases. An engine of release 1.3 gives such a
+host the answers of release 1.2 with the two differences of section 12.3.
+
+12. Ring reset flag (release 1.3)
+=================================
+
+12.1 Host sequence
+------------------
+
+From release 1.3 STATUS bit 10, RING_RESET, reads 1 from the first
+answered cycle after every ring reset until the host writes STATUS
+(interface description, section 2.5). A ring reset returns ACTIVATION to
+its defaults (section 11.2), and may cancel a commit that the core has not
+taken, after which COMMIT reads 0 with nothing applied. The host therefore
+configures each layer of each engine as follows.
+
+1. Before its first staging write of the layer, the host writes STATUS.
+   This clears bit 10, and the sticky bits with it, so the host reads
+   any sticky bits that it needs from the previous layer first.
+2. The host writes the layer's staging registers, ACTIVATION (0x2D)
+   included where the layer needs a clamp, and writes COMMIT.
+3. The host reads COMMIT until bit 0 is 0, and then reads STATUS, before
+   the frame that uses the commit starts.
+4. If bit 10 is 1, ACTIVATION may hold its defaults or the commit may
+   have been cancelled. The host writes STATUS, writes 0x2D again, writes
+   COMMIT again and returns to step 3.
+
+The clear belongs before the first staging write and not just before the
+commit. A ring reset between the write of 0x2D and a later clear would
+have returned ACTIVATION to its defaults, and that clear would then erase
+the only record of it. A ring reset before step 1 needs no action,
+because the host writes 0x2D after it. A ring reset after the commit has
+been taken also sets bit 10, and the second commit then applies the same
+configuration again, which changes no result.
+
+With four engines on one ring the host runs these steps on every engine.
+The top resets the ring of all four together (section 5.3), so after a
+ring reset bit 10 reads 1 on each of them.
+
+12.2 Reading bit 10 late
+------------------------
+
+A host that commits during frame N and lets frame N+1 start before its
+read of step 3 learns of a ring reset one frame late. Frame N+1 then runs
+with what the engine holds, the default bounds or, after a cancelled
+commit, the previous layer's configuration, and the commit of step 4 takes
+effect at frame N+2. A host that cannot hold the next frame back for the
+read accepts that the frame after a ring reset may run with the wrong
+settings, and learns of it from bit 10 at its read.
+
+12.3 Hosts of release 1.2
+-------------------------
+
+A host written for release 1.2 gets the results of release 1.2 from an
+engine of release 1.3, because no setting, default or rule of release 1.2
+changes. It sees two differences on the ring. STATUS reads show bit 10 set
+from every ring reset until the next STATUS write, and IDENT reads
+0xDC33_03xx instead of 0xDC33_02xx. A host that compares whole STATUS
+words with expected values masks bit 10, and a host that checks the
+revision byte of IDENT against 0x02 must accept 0x03. A host of release
+1.2 that reads 0x2D back after each commit, as section 11.2 describes,
+keeps working unchanged. The interface description, section 2.6, lists
+the answers that differ.

@@ -119,9 +119,12 @@ Address     Name         Access  Content
                                  while a commit is pending
 0x2B        STATUS       RW      read: bit 0 SHORT_ROW, 1 LONG_ROW, 2 SHORT_FRAME,
                                  3 STRAY_BEAT (sticky), bit 8 CONFIG_VALID, bit 9
-                                 commit pending. Any write clears bits 3..0
-0x2C        IDENT        RO      0xDC33_01xx in release 1.1 and 0xDC33_02xx from
-                                 release 1.2, xx = LANES
+                                 commit pending, and from release 1.3 bit 10
+                                 RING_RESET (section 2.5). Any write clears bits
+                                 3..0, and from release 1.3 bit 10
+0x2C        IDENT        RO      0xDC33_01xx in release 1.1, 0xDC33_02xx in
+                                 release 1.2 and 0xDC33_03xx from release 1.3,
+                                 xx = LANES
 0x2D        ACTIVATION   RW      from release 1.2: bits 7..0 ACT_MIN, bits 15..8
                                  ACT_MAX, both signed (section 2.3). Unmapped in
                                  release 1.1
@@ -137,6 +140,8 @@ After a ring reset the engine answers packets again from some ring cycle
 after the release. A STATUS read in that first answered cycle or the next
 returns 0 in bits 8 and 3..0, whatever the core holds. From the third
 answered cycle on, STATUS follows the core's bits as at any other time.
+From release 1.3 bit 10 reads 1 from the first answered cycle on, until a
+STATUS write.
 
 2.3 ACTIVATION (release 1.2)
 ----------------------------
@@ -189,6 +194,54 @@ commit every output byte is 0x12. Such a host restores the results of
 release 1.1 by writing 0x0000_7F80 to 0x2D, or by a ring reset, before its
 next commit.
 
+An engine of release 1.3 gives such a host the same answers as release
+1.2, except for the two differences of section 2.6.
+
+2.5 RING_RESET (release 1.3)
+----------------------------
+
+From release 1.3 bit 10 of STATUS records that the ring was reset since
+the host last wrote STATUS. The following table gives the bit.
+
+====  ==========  ======  ================  ==========================================
+Bit   Field       Access  After ring reset  Content
+====  ==========  ======  ================  ==========================================
+10    RING_RESET  R       1                 1 from the first answered cycle after
+                                            each ring reset, 0 after the next STATUS
+                                            write
+====  ==========  ======  ================  ==========================================
+
+The bit is a ``ring_clk`` flop that the ring domain's internal reset sets.
+Every assertion of ``ring_rst_n`` sets it, however short, and in scan mode
+it is set at each rising ring edge at which ``ring_rst_n`` is low. Any
+STATUS write clears it, whatever its data, at the edge that answers the
+write, so a STATUS read that follows the write on the ring reads 0 unless
+a ring reset came between. This holds also while a clear of bits 3..0 is
+still running, when the write has no further effect on those bits. A core reset, a read
+or a write to any other address leaves the bit unchanged. The specification
+gives the host sequence that uses the bit (section 17.3).
+
+2.6 Hosts of release 1.2
+------------------------
+
+A host written for release 1.2 gets the results of release 1.2 from an
+engine of release 1.3. The following table gives the answers that differ
+between the releases.
+
+============================  ======================  =========================================
+Request                       Release 1.2             Release 1.3
+============================  ======================  =========================================
+READ IDENT                    RESPONSE, 0xDC33_02xx   RESPONSE, 0xDC33_03xx
+READ STATUS                   RESPONSE, bit 10 is 0   RESPONSE, bit 10 is 1 from the first
+                                                      answered cycle after a ring reset until
+                                                      the next STATUS write
+============================  ======================  =========================================
+
+Every other request, every write included, is answered as in release 1.2,
+and a STATUS write still clears bits 3..0 as before. A host that compares
+whole STATUS words with expected values must mask bit 10, and a host that
+checks the revision byte of IDENT against 0x02 must accept 0x03.
+
 3. Requests that meet
 =====================
 
@@ -201,7 +254,8 @@ Case                                    Outcome
 ring write to a staging register while  refused with ERROR, register unchanged
 a commit is pending
 COMMIT write while a commit is pending  refused with ERROR
-STATUS write while a clear is running   RESPONSE, no further effect
+STATUS write while a clear is running   RESPONSE, no further effect on bits 3..0. From
+                                        release 1.3 the write clears bit 10
 synchronized commit request and a       the frame starts with the old settings and
 tuser beat in one cycle                 the commit is applied after its end
 commit request during a frame           applied after the frame's last slot has been
@@ -224,6 +278,9 @@ core reset and commit copy in one       the copy is lost, CONFIG_VALID reads 0, 
 period of the acknowledge               pending commit may be cleared by the ring
 ring reset while the core copies        the core may complete the copy. The ring sees
                                         no acknowledge and no commit pending
+STATUS write and ring reset in one      the write is not carried out, so bit 10 is set
+cycle (release 1.3)                     and stays 1 until a STATUS write answered after
+                                        the reset
 ring write to 0x2D and the default      never in one cycle. A write is carried out only
 load of ACTIVATION (release 1.2)        outside ring reset and the load only in it, so
                                         every write answered after a ring reset lands

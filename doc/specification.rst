@@ -16,7 +16,9 @@ signed INT8 channels. Rows are up to 512 pixels wide and are padded with
 zeros at every edge. The stride and the dilation are each 1 or 2. Every
 result is scaled by a per-channel multiplier and right shift, rounded,
 offset by a zero point and saturated to INT8. From release 1.2 it is then
-clamped to a programmable range (section 15).
+clamped to a programmable range (section 15). Release 1.3 adds a status
+bit that records ring resets and a layout that takes late fixes in metal
+(section 17).
 
 The engine is a hard macro for the ASAP7 kit. It runs from a core clock of
 943 ps (1.06 GHz) at the SS corner (0.63 V, 100 C), and the same layout is
@@ -112,6 +114,8 @@ Module               Instances  Function
 ``clock_gate``       many       Wrapper of the kit's integrated clock gate
 ``bit_sync``         several    Two-flop synchronizer
 ``reset_sync``       5          Reset synchronizer with scan bypass
+``revision_tie``     8          Tie cell pair of one revision bit of IDENT, from
+                                release 1.3 (section 17.4)
 ===================  =========  =================================================
 
 3.1 Slots and lanes
@@ -492,7 +496,8 @@ ring   Drops the packet in the ring stage and holds ``ring_out_valid``
        request fell, while every other staging register keeps its value
        and the active configuration is unchanged. A host must therefore
        write 0x2D again after a ring reset before it commits, or the
-       commit applies the defaults (section 15.3).
+       commit applies the defaults (section 15.3). From release 1.3
+       the ring reset also sets STATUS bit 10 (section 17.2).
 =====  ===============================================================
 
 A commit that survives a core reset is applied at a fixed time. When the
@@ -536,8 +541,10 @@ The status clear is a four-phase handshake of its own. A STATUS write
 raises the clear request, the core clears the sticky bits on the
 synchronized rising edge and echoes the request, and the ring drops the
 request on the echo. A STATUS write while a clear is in progress is
-answered normally and has no further effect. A status bit may therefore
-read its old value for up to four ring cycles after the write.
+answered normally and has no further effect on the sticky bits. A status
+bit may therefore read its old value for up to four ring cycles after the
+write. From release 1.3 every answered STATUS write also clears bit 10,
+whether or not a clear is in progress (section 17.2).
 
 10. Test
 ========
@@ -563,8 +570,10 @@ the west end, where the latch is placed. No chain ends on a
 synchronizer's first stage.
 
 The following table gives the chains of release 1.1 at four lanes (4,566
-``core_clk`` and 1,040 ``ring_clk`` flops). Release 1.2 adds the flops of
-section 15.4 to these chains.
+``core_clk`` and 1,040 ``ring_clk`` flops). Release 1.2 added the flops of
+section 15.4 to these chains. Release 1.3 is stitched anew from its own
+placement, with the clamp's flops, the flop of STATUS bit 10 and the spare
+flops (section 17.5), under the same rules.
 
 =========  =================  ==================  ===============================
 Chains     ``scan_in`` clock  ``scan_out`` clock  Flops a chain
@@ -870,7 +879,9 @@ Release 1.2 clamps every result to an engine-wide range after the
 saturation, so that the NPU can fuse the activation of a depthwise layer
 (ReLU, ReLU6 and their quantized forms) into the convolution. Sections 1 to
 14 describe release 1.1 and hold for release 1.2 as well, except where a
-passage marked as from release 1.2 says otherwise.
+passage marked as from release 1.2 says otherwise. Release 1.2 was made as
+an ECO on the layout of release 1.1. From release 1.3 the clamp is part of
+the sources and is synthesized with the rest of the engine (section 17).
 
 15.1 Function
 -------------
@@ -909,9 +920,9 @@ configuration, and the copy takes effect at the next frame start, so a
 frame always runs with one pair of bounds. The unused bits of MODE keep no
 function, because a host written for release 1.1 may write anything there.
 
-IDENT's revision byte (bits 15..8) is 0x02 from release 1.2, so IDENT
+IDENT's revision byte (bits 15..8) is 0x02 in release 1.2, so IDENT
 reads 0xDC33_0204 at four lanes. No other address, field, packet or error
-rule changes.
+rule changes. Release 1.3 sets the revision to 0x03 (section 17.1).
 
 15.3 Defaults and resets
 ------------------------
@@ -1025,27 +1036,32 @@ each other in both speed bins (section 5.1).
 15.6 Implementation
 -------------------
 
-Release 1.2 is made as an ECO. The RTL, testbench, reference model, replay
-cases and flow scripts of release 1.1 stay as they are, so that make still
-rebuilds the database of release 1.1. The changes of release 1.2 are
-patches in ``eco/`` (RTL, reference model, testbench and replay cases,
-applied in that order), which make applies to a copy of the sources. The
-layout of release 1.2 is a scripted stage on the routed database of
-release 1.1 (section 16).
+Release 1.2 was made as an ECO. The RTL, testbench, reference model,
+replay cases and flow scripts of release 1.1 stayed as they were, so that
+make still rebuilt the database of release 1.1. The changes of release 1.2
+were patches in ``eco/`` (RTL, reference model, testbench and replay
+cases, applied in that order), which make applied to a copy of the
+sources, and the layout of release 1.2 was a scripted stage on the routed
+database of release 1.1 (section 16). From release 1.3 these patches are
+applied in the sources themselves, and ``eco/`` and the ECO's make rules
+and sign-off configurations are gone. Release 1.2 is rebuilt from its
+release commit.
 
 16. Layout of release 1.2
 =========================
 
 The layout of release 1.2 is the routed database of release 1.1 changed by
-a scripted ECO (``make eco-layout``, scripts in ``flow/function_eco``).
-Every cell of release 1.1 that the patch leaves in use keeps its master,
-place and wires, and the ports, pins and outline are unchanged, which the
-sign-off's frozen check holds against the routed DEF of release 1.1.
+a scripted ECO (``make eco-layout`` and the scripts in
+``flow/function_eco`` of release 1.2's commit, both removed from release
+1.3 on). Every cell of release 1.1 that the patch leaves in use keeps its
+master, place and wires, and the ports, pins and outline are unchanged,
+which the sign-off's frozen check held against the routed DEF of release
+1.1. Release 1.3 does not build on this layout (section 17.7).
 
 16.1 Stages
 -----------
 
-Each stage writes its database under build/eco/layout. The following table
+Each stage wrote its database under build/eco/layout. The following table
 gives the stages in order.
 
 =========  =========================================================================
@@ -1074,11 +1090,320 @@ final      The release's final stage: DEF, netlist, abstract, parasitics, report
 16.2 Changes
 ------------
 
-The ECO of run 016 adds 620 cells, removes 62 and moves none, and 1,076
-nets are routed anew. The new cells are the 60 scan flops and the word
+The ECO of run 016 added 620 cells, removed 62 and moved none, and 1,076
+nets were routed anew. The new cells are the 60 scan flops and the word
 gate with its leaf buffer, the gates of the new cones and the buffers and
 hold cells of the repairs. The removed cells are the gates of the old
 saturation and read cones that drive nothing any more. The chains hold 311
-to 328 flops (5.5% apart). The bounds on these figures are set in the
+to 328 flops (5.5% apart). The bounds on these figures were set in the
 sign-off configurations from the netlist update's own figures (411 cells
 brought, 62 retired, 590 nets changed).
+
+17. Production respin (release 1.3)
+===================================
+
+Release 1.3 is a new layout of release 1.2's function, built from
+synthesis on with the clamp in the sources. It records ring resets in a
+status bit and carries a new revision in IDENT. Its layout can take a
+late fix in metal alone, because the revision is driven by tie cells and
+groups of spare cells stand across the standard-cell area. Sections 1 to
+16 hold for release 1.3 except where this section says otherwise.
+
+17.1 Function
+-------------
+
+Release 1.3 computes the results of release 1.2, the clamp of section 15
+included, from the same registers, packets and error rules. Two things
+change on the ring. STATUS gains bit 10, RING_RESET, which shows that the
+ring was reset since the host last wrote STATUS (section 17.2). IDENT's
+revision byte (bits 15..8) becomes 0x03, so IDENT reads 0xDC33_0304 at four
+lanes. All other addresses, fields, defaults and rules are those of
+release 1.2. A host of release 1.2 therefore gets the results of release
+1.2, and sees bit 10 in its STATUS reads and the new revision in IDENT
+(interface description, section 2.6).
+
+17.2 Ring reset flag
+--------------------
+
+RING_RESET is held by one ``ring_clk`` flop in the ring node
+(``ring_reset_flag``). The following table gives the new bit of STATUS.
+
+===  ==========  ======  =============================  =====================================
+Bit  Field       Access  Set by                         Cleared by
+===  ==========  ======  =============================  =====================================
+10   RING_RESET  R       the internal reset of the      any STATUS write that is answered,
+                         ring domain                    whatever its data
+===  ==========  ======  =============================  =====================================
+
+The flop is set at every ring edge at which the ring domain's internal
+reset is asserted. Writes are not carried out in that reset, so the bit
+reads 1 from the first answered cycle after every ring reset until the
+host writes STATUS. In functional mode every assertion of ``ring_rst_n``,
+however short, holds the internal reset over at least two ring edges, so
+no ring reset is missed. With ``scan_mode`` high the bit is set at each
+rising ring edge at which ``ring_rst_n`` is low.
+
+The following table gives the bit after each event.
+
+=======================================  =================================================
+Event                                    Bit 10 after it
+=======================================  =================================================
+ring reset                               1, from the first answered cycle
+STATUS write, no clear running           0, and a clear of bits 3..0 starts (section 9.3)
+STATUS write while a clear of bits 3..0  0, and bits 3..0 see no further effect
+is running
+core reset                               unchanged
+any other read or write                  unchanged
+=======================================  =================================================
+
+The bit lives in the ring domain alone, so it adds no crossing to section
+9.3, and its flop joins a ``ring_clk`` scan chain. After a ring reset,
+bits 8 and 3..0 read 0 until their synchronizers have refilled, while bit
+10 reads 1 (interface description, section 2.2).
+
+17.3 Host sequence
+------------------
+
+A ring reset returns staging ACTIVATION to its defaults (section 15.3), and
+no other register shows that it happened. A host finds it by clearing and
+reading bit 10 at the following points of each layer.
+
+1. Before its first staging write of the layer, the host writes STATUS,
+   which clears bit 10 and the sticky bits.
+2. The host writes the layer's staging registers, 0x2D included where the
+   layer needs a clamp, and writes COMMIT.
+3. Once the commit has been taken (COMMIT reads 0) and before the frame
+   that uses it starts, the host reads STATUS.
+4. If bit 10 is 1, ACTIVATION may hold its defaults. The host writes
+   STATUS, writes 0x2D again, commits again and returns to step 3.
+
+A ring reset before step 1 needs no action, because the host writes 0x2D
+after it. Any ring reset after step 1 sets the bit, whether it came before
+the write of 0x2D, between that write and the commit, or while the commit
+was pending. A ring reset that cancels a pending commit also leaves COMMIT
+reading 0 with nothing applied, and bit 10 covers that case as well. The
+clear must come before the first staging write and not just before the
+commit, because a clear after the write of 0x2D would erase the record of
+a ring reset between the two (design review, finding P1).
+
+A host that starts the frame before step 3 learns of lost bounds one frame
+late. That frame runs with what the engine holds, which after a ring reset
+is either the default bounds or, where the reset cancelled the commit, the
+previous configuration, and the second commit takes effect at the frame
+after it.
+
+17.4 Revision ties
+------------------
+
+Each of the eight revision bits of IDENT is driven by a tie cell of its
+own (module ``revision_tie``), a ``TIEHIx1_ASAP7_75t_R`` for a 1 and a
+``TIELOx1_ASAP7_75t_R`` for a 0. Beside each such tie stands a tie of the
+other polarity whose output is left open. Synthesis and the layout keep
+all sixteen ties as they are, and the ties are placed at the read logic of
+IDENT. A revision change then moves each changed bit's connection from its
+tie to the partner beside it, which changes only metal and vias. The
+following table gives the ties of release 1.3.
+
+==========  =====  ===============  ===============
+IDENT bits  Value  Tie in use       Open partner
+==========  =====  ===============  ===============
+9..8        1      ``TIEHIx1``      ``TIELOx1``
+15..10      0      ``TIELOx1``      ``TIEHIx1``
+==========  =====  ===============  ===============
+
+17.5 Spare cells
+----------------
+
+Spare cells let a late fix be made in metal. They stand in groups, and
+each group holds two scan flops, simple gates, inverters and a buffer for
+late fixes, and a tie cell through which their inputs are tied. The mix
+of a group and the number of groups are set by synthesizing three small
+fixes of the kinds that the design reviews produced, among them the
+status bit that finding C1 set aside, so that each fix finds the cells it
+needs in the groups within 30 um of its loads.
+
+The three fixes are the RING_RESET bit of STATUS on ``ring_clk``, a sticky
+flag for an ``s_axis_tvalid`` that falls before its beat is taken, on
+``core_clk``, and a one-cycle hold of ``s_axis_tready`` after the port
+reset releases, also on ``core_clk``. Each changed module was synthesized
+alone before and after its fix with the project's synthesis settings, and
+the difference in cell usage was counted (``make spare-mix``, fixes in
+tests/spare_fixes/). Together they add 4 flops and 12 gates. A fix must
+fit in the two groups nearest its loads, so a group holds 2 flops and more
+than 6 gates, of the kinds that the fixes used. The kit has no 2:1 mux, so
+a mux is built from an AO22 and an inverter. Groups of 14 cells need
+about 320 / 14 = 23 groups for 1% of about 32,000 placed cells, so there
+are 24 groups and 336 spare cells. The following table gives the content
+of one group.
+
+=====================  =====  ==========================================
+Cell                   Count  Use
+=====================  =====  ==========================================
+SDFHx1_ASAP7_75t_R     2      spare flops of the group's domain
+NAND2x1_ASAP7_75t_L    2      AND and OR terms
+NOR2x1_ASAP7_75t_L     2      AND and OR terms
+AOI22x1_ASAP7_75t_L    1      read mux terms, set and clear of a flop
+OAI22x1_ASAP7_75t_L    1      read mux terms, set and clear of a flop
+XOR2x1_ASAP7_75t_L     1      compares
+AO22x1_ASAP7_75t_L     1      2:1 mux, with one inverter on the select
+INVx1_ASAP7_75t_L      2      inversions and the mux select
+BUFx2_ASAP7_75t_L      1      long spare connections
+TIELOx1_ASAP7_75t_R    1      tie of every spare input of the group
+=====================  =====  ==========================================
+
+The groups are placed and fixed after the scan swap and before the
+standard cells are placed. Every point of the standard-cell area must lie
+within 30 um, in a straight line, of the outline of a group. The grid of
+the groups follows from the floorplan of section 11, whose figures the
+following table gives.
+
+=============================  ==============================================
+Quantity                       Value
+=============================  ==============================================
+Core                           285.12 x 71.28 um
+SRAM band                      ten SRAMs of 16.72 x 42.0 um from 29.26 um
+                               above the core's south edge to its north edge,
+                               each with a keep-out of 1.08 um
+South band of standard cells   285.12 x 28.18 um, below the keep-outs
+Channels                       five, one within each SRAM pair, 7.90 um wide
+                               and 43.10 um tall between the keep-outs
+End strips                     west and east of the band, 24.19 and 24.32 um
+                               wide, 43.10 um tall
+Gaps between pairs             blocked whole
+=============================  ==============================================
+
+The channels and end strips rise 43.10 um above the south band, so one row
+of groups cannot serve both ends of the core's height. A group within
+30 um of the top of a channel lies at least 41 um above the core's south
+edge, out of reach of it, and a group in the south band lies more than
+43 um below the channel tops. Reach alone would be met by two rows of
+eight groups, 16 in all, each within 25.2 um of every point of its grid
+cell. The mix above asks for 24 groups, so the groups stand on a grid of
+eight columns and three rows, at a pitch of 285.12 / 8 = 35.64 um across
+and 71.28 / 3 = 23.76 um up the core. Every point of the core then lies
+within the half-diagonal of a grid cell, sqrt(17.82^2 + 11.88^2) = 21.4 um,
+of a grid point, and most points have two groups within 30 um.
+
+The south row stands 11.88 um above the core's south edge, inside the
+south band. Points of the middle and north rows that fall on an SRAM or
+its keep-out move to the nearest point of the standard-cell area, in a
+channel, in an end strip or at the top of the south band. Every channel
+then holds at least one group and the middle channel two. The placement
+of the groups measures the reach from the placed groups' outlines over
+the whole standard-cell area, sampled every 1.08 um along every fourth
+row, and stops if any point lies beyond 30 um. In run 018 the farthest
+point lay 21.5 um from a group.
+
+A group's flops take the clock domain that holds most of the registers
+placed nearest the group in a first global placement of the design
+without spares, which is then undone. ``ring_clk`` spares therefore stand
+where the placer puts the staging registers and the ring node, along the
+lanes as well as at the west end, and a fix of a staging register finds a
+flop of its own domain near it (design review, finding P5). Each spare
+flop is clocked from a leaf of its domain's clock tree and is stitched
+into a scan chain of its domain, so that a fix that uses it changes
+neither the tree nor the chains. The 18 chains stay within 10% of each
+other (section 10.1).
+
+Every input of a spare cell is tied through its group's tie cell, and
+every output is left open, except where a chain passes through a spare
+flop. Spare cells are named ``spare_*`` and are listed in the sign-off's
+allow list for constant outputs and unread inputs, with the reason that
+they are spares. The spare flops match no register of the RTL, so how the
+equivalence, structure and gate simulation checks take them is read on
+the first placed netlist, before the groups are fixed, and recorded with
+that run.
+
+Spares make up about 1% of the placed cells. They serve late fixes only,
+none is added to reach a size, and they are not counted toward the planned
+size of section 12. With the clamp and the spares the cells fill about
+54.1% of the outline fixed at RTL freeze.
+
+17.6 Decap
+----------
+
+The kit's decap cells are spacers like its fillers, so the filler removal
+before each routed repair would remove them too, and decap placed after
+routing can break the spacing to the wires above it. Decap cells are
+therefore placed only with the last fill, after the last routed repair,
+and are kept only if DRC of that layout is clean. Their capacitance is
+then taken from the final DEF. Otherwise the gaps keep plain fillers, and
+the run that showed the DRC errors is recorded.
+
+17.7 Implementation
+-------------------
+
+The patches of release 1.2 are applied in the sources, so the RTL, the
+testbench, the reference model and the replay cases hold release 1.2's
+function with the changes of section 17.1. Releases 1.1 and 1.2 stay
+buildable from their release commits, and the README says how. Release
+1.3 runs every stage from synthesis at 943 ps, with the layout repaired at
+833 ps from global placement on (section 14.3), and places the spare
+groups between the scan swap and global placement. It is signed off as
+``dwc_engine`` and ``dwc_engine_od`` with the same locked limits as
+release 1.2. The clamp sits in the ``out`` stage from synthesis on, and
+the stage spread of section 5.1 must hold with it in both bins.
+
+17.8 Metal-only rehearsal
+-------------------------
+
+A rehearsal change, which is never released, shows that a late fix fits
+into the spare cells and the revision ties. It changes the revision to
+0x04, which moves IDENT bits 8, 9 and 10 to their partner ties, and makes
+a small logic change of the kinds that the design reviews produced, one
+that needs at least one spare flop and several spare gates. The change is
+a patch that make applies to a copy of the sources, as the patches of
+release 1.2 were, and the sources stay those of release 1.3.
+
+A scripted stage on the routed database of release 1.3 makes the change by
+rewiring spare cells and tie cells only. No cell is added, removed, moved
+or resized, and no layer below the first metal changes. The rehearsal is
+signed off in two configurations, ``dwc_engine_metal`` at 943 ps and
+``dwc_engine_od_metal`` at 833 ps. Both include the locked limits of
+their bin and hold a [frozen] table whose start is the routed DEF of
+release 1.3. The following table gives what they hold beyond the limits.
+
+===================================  ==================================================
+Check                                Rule
+===================================  ==================================================
+[frozen]                             ports, pins, pin_order, outline, placement,
+                                     clock_tree and base_layers kept, with no exception
+Goals on cells                       0 added, 0 removed, 0 resized, 0 moved
+Goal on nets rerouted                at most a bound set before the layout is made
+Equivalence                          the rehearsal's netlist against the patched RTL
+Testbench                            the patched testbench on the rehearsal's netlist
+===================================  ==================================================
+
+If no group within 30 um of the change's loads holds a cell that the
+change needs, the mix of release 1.3 is corrected before release 1.3 is
+released.
+
+17.9 Compatibility
+------------------
+
+The NPU takes release 1.3 as a drop-in replacement for release 1.2. The
+following table gives what stays as in release 1.2.
+
+==============================  ==================================================
+Item                            Release 1.3
+==============================  ==================================================
+Outline                         die 287.28 x 73.44 um, core 285.12 x 71.28 um
+Pins, pin order, port names     those of release 1.2
+LEF                             that of release 1.2, except for obstructions
+Latency                         13 cycles at most, against the bound of 14
+Stride-1 rate                   LANES/8 beats per cycle, 0.5 at four lanes
+Port budgets                    425 ps in, 380 ps out, 4.5 ns each way on the ring
+Speed bins                      943 ps and 833 ps, with the same locked limits
+Scan                            18 chains within 10%, the same scan ports
+==============================  ==================================================
+
+The testbench of the release 1.2 commit, with its patches applied as
+released, runs unchanged on the RTL and the final netlist of release 1.3.
+Its only expected differences are IDENT's revision byte and bit 10 in its
+STATUS reads, each listed by name with that cause.
+
+Gate-level simulation with SDF timing is not part of release 1.3 and stays
+open. With its timing checks on, such a simulation goes unknown at the
+first stage of every two-flop synchronizer and at the release of each
+reset synchronizer, and the kit has no timed cell models to carry the SDF
+(design review, finding P2).
