@@ -56,18 +56,21 @@ foreach folder $::env(INCLUDE_DIRS) {
 read_rtl -top $top {*}$includes {*}$sources
 link_design
 
-# Instantiated clock gates stay even where their enable is constant.
-# Registers are skipped by their $_ tag, as they have no library cell yet.
-set clock_gates {}
+# Instantiated clock gates stay even where their enable is constant, and
+# the revision's tie cells stay as cells, so that their constants never
+# reach the read logic. Registers are skipped by their $_ tag, as they have
+# no library cell yet.
+set kept_cells {}
 foreach cell [get_cells -hierarchical *] {
     if {[string match {*$_*} [get_full_name $cell]]} {
         continue
     }
-    if {[string match ICG* [get_property $cell ref_name]]} {
-        lappend clock_gates $cell
+    set kind [get_property $cell ref_name]
+    if {[string match ICG* $kind] || [string match TIE* $kind]} {
+        lappend kept_cells $cell
     }
 }
-set_dont_touch $clock_gates
+set_dont_touch $kept_cells
 
 read_sdc -read_dir /opt/signoff $sdc
 
