@@ -29,6 +29,14 @@ ADDRESS_SCALE    = 0x20
 ADDRESS_MODE     = 0x28
 ADDRESS_GEOMETRY = 0x29
 
+# activation clamp, release 1.2
+ADDRESS_ACTIVATION = 0x2D
+ACT_MIN_DEFAULT    = -128
+ACT_MAX_DEFAULT    = 127
+ACTIVATION_DEFAULT = 0x7F80
+IDENT_BASE         = 0xDC330000
+IDENT_REVISION     = 0x03
+
 SHORT_ROW        = 0x1
 LONG_ROW         = 0x2
 SHORT_FRAME      = 0x4
@@ -37,6 +45,7 @@ STRAY_BEAT       = 0x8
 STATUS_NAMES     = {SHORT_ROW: "SHORT_ROW", LONG_ROW: "LONG_ROW",
                     SHORT_FRAME: "SHORT_FRAME", STRAY_BEAT: "STRAY_BEAT"}
 CONFIG_VALID     = 0x100
+RING_RESET       = 0x400
 STATUS_SYNCED    = CONFIG_VALID | SHORT_ROW | LONG_ROW | SHORT_FRAME | STRAY_BEAT
 SYNC_STAGES      = 2
 
@@ -55,6 +64,10 @@ ZERO_PIXEL       = (0,) * CHANNELS
 def to_signed(value, bits):
     value &= (1 << bits) - 1
     return value - (1 << bits) if value >> (bits - 1) else value
+
+
+def ident(lanes):
+    return IDENT_BASE | IDENT_REVISION << 8 | lanes
 
 
 def status_text(status):
@@ -77,6 +90,8 @@ class Config:
     dilation:    int = 1
     width:       int = 1
     height:      int = 1
+    act_min:     int = ACT_MIN_DEFAULT
+    act_max:     int = ACT_MAX_DEFAULT
 
     def __post_init__(self):
         self.validate()
@@ -101,6 +116,8 @@ class Config:
         check(self.dilation in (1, 2), "dilation must be 1 or 2")
         check(1 <= self.width <= MAX_WIDTH, "width outside 1 to 512")
         check(1 <= self.height <= MAX_HEIGHT, "height outside 1 to 65,536")
+        check(-128 <= self.act_min <= 127, "ACT_MIN outside INT8")
+        check(-128 <= self.act_max <= 127, "ACT_MAX outside INT8")
 
     @classmethod
     def from_registers(cls, words):
@@ -121,12 +138,15 @@ class Config:
 
         mode = words[ADDRESS_MODE]
         geometry = words[ADDRESS_GEOMETRY]
+        activation = words[ADDRESS_ACTIVATION]
         return cls(weights, biases, multipliers, shifts,
                    zero_point=to_signed(mode >> 8, 8),
                    stride=2 if mode & 1 else 1,
                    dilation=2 if mode & 2 else 1,
                    width=(geometry & 0x1FF) + 1,
-                   height=((geometry >> 16) & 0xFFFF) + 1)
+                   height=((geometry >> 16) & 0xFFFF) + 1,
+                   act_min=to_signed(activation, 8),
+                   act_max=to_signed(activation >> 8, 8))
 
     def to_registers(self):
         words = [0] * REGISTER_WORDS
@@ -141,6 +161,7 @@ class Config:
                                | (self.dilation - 1) << 1
                                | (self.zero_point & 0xFF) << 8)
         words[ADDRESS_GEOMETRY] = (self.width - 1) | (self.height - 1) << 16
+        words[ADDRESS_ACTIVATION] = (self.act_min & 0xFF) | (self.act_max & 0xFF) << 8
         return words
 
     @property
@@ -171,9 +192,14 @@ def round_shift(value, shift):
     return magnitude if value >= 0 else -magnitude
 
 
-def requantize(total, multiplier, shift, zero_point):
+def clamp(value, act_min, act_max):
+    return min(max(value, act_min), act_max)
+
+
+def requantize(total, multiplier, shift, zero_point,
+               act_min=ACT_MIN_DEFAULT, act_max=ACT_MAX_DEFAULT):
     scaled = round_shift(total * multiplier, shift)
-    return max(-128, min(127, scaled + zero_point))
+    return clamp(max(-128, min(127, scaled + zero_point)), act_min, act_max)
 
 
 def window_result(config, taps):
@@ -187,7 +213,7 @@ def window_result(config, taps):
                 if pixel is not None:
                     total += weights[3 * i + j] * pixel[c]
         result.append(requantize(total, config.multipliers[c], config.shifts[c],
-                                 config.zero_point))
+                                 config.zero_point, config.act_min, config.act_max))
     return tuple(result)
 
 
@@ -393,8 +419,29 @@ def _read_hex(path, digits):
     return values
 
 
+# Word 0x2D of a case file is zero for the defaults, as in every case of
+# release 1.1. Any other ACTIVATION is stored with bit 31 set, which tells the
+# testbench to write bits 15..0 to 0x2D before the commit.
+CASE_WRITE_BIT = 1 << 31
+
+
+def case_activation(register):
+    return 0 if register == ACTIVATION_DEFAULT else CASE_WRITE_BIT | register
+
+
+def register_activation(word):
+    if word == 0:
+        return ACTIVATION_DEFAULT
+    if not word & CASE_WRITE_BIT or word & ~(CASE_WRITE_BIT | 0xFFFF):
+        raise ValueError(f"word 0x2D is {word:08x}, expected zero or bit 31 with "
+                         f"ACTIVATION in bits 15..0")
+    return word & 0xFFFF
+
+
 def config_text(config):
-    return "".join(f"{word:08x}\n" for word in config.to_registers())
+    words = config.to_registers()
+    words[ADDRESS_ACTIVATION] = case_activation(words[ADDRESS_ACTIVATION])
+    return "".join(f"{word:08x}\n" for word in words)
 
 
 def beats_text(beats):
@@ -406,6 +453,10 @@ def read_config(path):
     words = _read_hex(path, 8)
     if len(words) != REGISTER_WORDS:
         raise ValueError(f"{path}: expected {REGISTER_WORDS} lines, got {len(words)}")
+    try:
+        words[ADDRESS_ACTIVATION] = register_activation(words[ADDRESS_ACTIVATION])
+    except ValueError as error:
+        raise ValueError(f"{path}: {error}") from None
     return Config.from_registers(words)
 
 
@@ -972,19 +1023,41 @@ class Schedule:
 # ============================================================================
 
 class StatusView:
-    """STATUS bits that the ring reads through the two-flop synchronizers."""
+    """STATUS as the ring reads it, with the synchronized core bits and RING_RESET.
+
+    The clear of bits 3..0 is reduced to whether it is running. The core
+    clears the sticky bits itself, so the cleared bits arrive in core_status.
+    """
 
     def __init__(self):
         self.stages = [0] * SYNC_STAGES
+        self.ring_reset_flag = False
+        self.clear_running = False
 
-    def ring_reset(self):
+    def ring_reset(self, echo=False):
+        """With echo set, the core still echoes a clear that the reset cut short
+        (its clock was stopped), so the clear counts as running after the release."""
         self.stages = [0] * SYNC_STAGES
+        self.ring_reset_flag = True
+        self.clear_running = echo
 
     def answer(self, core_status):
         """Value of a read answered in this ring cycle, before the stages move."""
-        value = self.stages[-1]
+        value = self.stages[-1] | (RING_RESET if self.ring_reset_flag else 0)
         self.stages = [core_status & STATUS_SYNCED] + self.stages[:-1]
         return value
+
+    def write(self):
+        """An answered STATUS write, whatever its data. Returns True where it
+        starts a clear of bits 3..0."""
+        self.ring_reset_flag = False
+        if self.clear_running:
+            return False
+        self.clear_running = True
+        return True
+
+    def clear_done(self):
+        self.clear_running = False
 
 
 def status_after_ring_reset(core_status, cycles):
@@ -992,6 +1065,51 @@ def status_after_ring_reset(core_status, cycles):
     view = StatusView()
     view.ring_reset()
     return [view.answer(core_status) for _ in range(cycles)]
+
+
+# ============================================================================
+# Staging ACTIVATION and the commit request
+# ============================================================================
+
+class ActivationStaging:
+    """Staging ACTIVATION of release 1.2 across writes, commits and ring resets.
+
+    The commit handshake is reduced to the request level. copy() stands for
+    the core taking the commit, and the acknowledge phase is left out.
+    """
+
+    def __init__(self):
+        self.value = None
+        self.request = False
+
+    def write(self, value):
+        if self.request:
+            return False
+        self.value = value & 0xFFFF
+        return True
+
+    def commit(self):
+        if self.request:
+            return False
+        self.request = True
+        return True
+
+    def copy(self):
+        self.request = False
+        return self.value
+
+    def reset_edge(self):
+        """One rising ring edge with the ring reset asserted."""
+        # A request still high at this edge keeps the old word for one more
+        # ring period, in which the core may take a commit that it sampled
+        # before the reset reached it.
+        if not self.request:
+            self.value = ACTIVATION_DEFAULT
+        self.request = False
+
+    def ring_reset(self, edges=2):
+        for _ in range(edges):
+            self.reset_edge()
 
 
 # ============================================================================

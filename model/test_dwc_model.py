@@ -13,10 +13,11 @@ from contextlib import redirect_stdout
 
 import dwc_model as model
 import make_cases
-from dwc_model import (CONFIG_VALID, LATENCY_BOUND, PAD_ROW, PIPELINE_LATENCY, SHORT_ROW,
-                       STRAY_BEAT, WRITE_ONLY, Beat, Config, RandomGaps, RowMemory,
-                       RowOverwrite, Schedule, ScheduleError, SramConflict, StatusView,
-                       WindowError, expected_outputs, frames_from_stream, requantize,
+from dwc_model import (ACTIVATION_DEFAULT, CONFIG_VALID, LATENCY_BOUND, PAD_ROW,
+                       PIPELINE_LATENCY, RING_RESET, SHORT_ROW, STRAY_BEAT, WRITE_ONLY,
+                       ActivationStaging, Beat, Config, RandomGaps, RowMemory, RowOverwrite,
+                       Schedule, ScheduleError, SramConflict, StatusView, WindowError, clamp,
+                       expected_outputs, frames_from_stream, requantize,
                        status_after_ring_reset, unpack_pixel)
 
 LANES = (2, 4, 8)
@@ -44,6 +45,17 @@ def frame_beats(rng, config, count=1):
 
 def run(rng, count, first=False, last=True):
     return make_cases.run(rng, count, first, last)
+
+
+def outputs_of(config, beats):
+    return [value for beat in expected_outputs(beats, config)[0]
+            for value in unpack_pixel(beat.data)]
+
+
+def stored_case(name):
+    prefix = os.path.join(make_cases.CASES_DIRECTORY, name)
+    config = model.read_config(prefix + ".cfg.hex")
+    return config, model.read_beats(prefix + ".in.hex"), model.read_beats(prefix + ".out.hex")
 
 
 def schedule_and_compare(test, config, beats, lanes, **options):
@@ -81,7 +93,9 @@ class ConfigTest(unittest.TestCase):
         self.assertEqual(words[0x20], 0x003FABCD)
         self.assertEqual(words[0x28], 0x0000FE03)
         self.assertEqual(words[0x29], 0x00020010)
-        self.assertEqual(words[0x2A:], [0] * 22)
+        self.assertEqual(words[0x2A:0x2D], [0] * 3)
+        self.assertEqual(words[0x2D], ACTIVATION_DEFAULT)
+        self.assertEqual(words[0x2E:], [0] * 18)
 
     def test_out_of_range_values_are_refused(self):
         with self.assertRaises(ValueError):
@@ -133,6 +147,91 @@ class RequantizerTest(unittest.TestCase):
         beats = [Beat(0x8080808080808080, tuser=i == 0, tlast=i % 3 == 2) for i in range(9)]
         outputs, _ = expected_outputs(beats, config)
         self.assertEqual(unpack_pixel(outputs[4].data), (1, 0, 0, 1, 1, 1, 1, 1))
+
+
+class ClampTest(unittest.TestCase):
+
+    def test_defaults_match_the_saturation_of_release_1_1(self):
+        rng = random.Random(20)
+        for _ in range(20000):
+            total = rng.randint(-(1 << 24), (1 << 24) - 1)
+            multiplier, shift = rng.randint(0, 0xFFFF), rng.randint(0, 63)
+            zero_point = rng.randint(-128, 127)
+            released = max(-128, min(127, model.round_shift(total * multiplier, shift)
+                                     + zero_point))
+            self.assertEqual(requantize(total, multiplier, shift, zero_point), released)
+        for value in range(-128, 128):
+            self.assertEqual(clamp(value, -128, 127), value)
+
+    def test_clamp_follows_zero_point_and_saturation(self):
+        self.assertEqual(requantize(100, 1, 0, 100, -128, 100), 100)
+        self.assertEqual(requantize(-200, 1, 0, -100, -50, 127), -50)
+        self.assertEqual(requantize(30, 1, 0, -10, -10, 127), 20)
+        self.assertEqual(requantize(-30, 1, 0, -10, -10, 127), -10)
+        self.assertEqual(requantize(-3, 1, 1, 0, -1, 127), -1)
+
+    def test_act_min_above_act_max_gives_act_max(self):
+        for value in range(-128, 128):
+            self.assertEqual(clamp(value, 52, 18), 18)
+            self.assertEqual(clamp(value, 127, -128), -128)
+
+    def test_clamp_in_the_other_order_breaks_the_rule(self):
+        swapped = lambda value, low, high: max(min(value, high), low)
+        self.assertNotEqual(swapped(0, 52, 18), clamp(0, 52, 18))
+
+    def test_release_1_1_cases_are_unchanged(self):
+        names = [name for name, _, _, _ in make_cases.CASES if "clamp" not in name]
+        self.assertEqual(len(names), 18)
+        for name in names:
+            with self.subTest(case=name):
+                config, beats, stored = stored_case(name)
+                self.assertEqual((config.act_min, config.act_max), (-128, 127))
+                self.assertEqual(expected_outputs(beats, config)[0], stored)
+
+    def test_clamp_cases_reach_both_bounds(self):
+        for name, seed, builder, _ in make_cases.CASES:
+            if "clamp" not in name:
+                continue
+            with self.subTest(case=name):
+                config, beats = builder(random.Random(seed))
+                self.assertNotEqual(config.zero_point, 0)
+                free = Config(**{**vars(config), "act_min": -128, "act_max": 127})
+                pairs = list(zip(outputs_of(free, beats), outputs_of(config, beats)))
+                self.assertTrue(all(after == clamp(before, config.act_min, config.act_max)
+                                    for before, after in pairs))
+                if config.act_min <= config.act_max:
+                    self.assertTrue(any(before < config.act_min for before, _ in pairs))
+                    self.assertTrue(any(before > config.act_max for before, _ in pairs))
+                    self.assertTrue(any(config.act_min < before < config.act_max
+                                        for before, _ in pairs))
+                else:
+                    self.assertEqual({after for _, after in pairs}, {config.act_max})
+
+    def test_schedule_applies_the_clamp(self):
+        for name, seed, builder, _ in make_cases.CASES:
+            if "clamp" not in name:
+                continue
+            for lanes in LANES:
+                with self.subTest(case=name, lanes=lanes):
+                    config, beats = builder(random.Random(seed))
+                    schedule_and_compare(self, config, beats, lanes)
+
+    def test_register_fields(self):
+        config = plain_config()
+        config.act_min, config.act_max = 52, 18
+        words = config.to_registers()
+        self.assertEqual(words[0x2D], 0x1234)
+        self.assertEqual(Config.from_registers(words), config)
+        words[0x2D] = 0x7FF6
+        self.assertEqual(Config.from_registers(words).act_min, -10)
+        self.assertEqual(Config.from_registers(words).act_max, 127)
+        with self.assertRaises(ValueError):
+            Config(**{**vars(config), "act_max": 128})
+
+    def test_ident_revision(self):
+        self.assertEqual(model.ident(4), 0xDC330304)
+        self.assertEqual(model.ident(8), 0xDC330308)
+        self.assertEqual(model.ident(2) >> 8 & 0xFF, 0x03)
 
 
 # ============================================================================
@@ -525,13 +624,14 @@ class ScheduleTest(unittest.TestCase):
 
 class StatusViewTest(unittest.TestCase):
 
-    def test_first_two_answers_after_a_ring_reset_show_no_status(self):
+    def test_first_two_answers_after_a_ring_reset_show_only_ring_reset(self):
         core = CONFIG_VALID | STRAY_BEAT
-        self.assertEqual(status_after_ring_reset(core, 5), [0, 0, core, core, core])
+        self.assertEqual(status_after_ring_reset(core, 5),
+                         [RING_RESET, RING_RESET] + [core | RING_RESET] * 3)
 
     def test_view_holds_only_sticky_bits_and_config_valid(self):
         self.assertEqual(status_after_ring_reset(0x200 | CONFIG_VALID, 3),
-                         [0, 0, CONFIG_VALID])
+                         [RING_RESET, RING_RESET, CONFIG_VALID | RING_RESET])
 
     def test_core_change_is_read_two_answers_later(self):
         view = StatusView()
@@ -546,8 +646,211 @@ class StatusViewTest(unittest.TestCase):
         for _ in range(3):
             view.answer(core)
         view.stages[-1] = 0
+        view.ring_reset_flag = True
         answers = [view.answer(core) for _ in range(3)]
         self.assertNotEqual(answers, status_after_ring_reset(core, 3))
+
+
+# ============================================================================
+# Ring reset flag
+# ============================================================================
+
+class RingResetFlagTest(unittest.TestCase):
+
+    def cleared(self):
+        view = StatusView()
+        view.ring_reset()
+        self.assertTrue(view.write())
+        view.clear_done()
+        return view
+
+    def test_set_from_the_first_answer_until_a_status_write(self):
+        view = self.cleared()
+        self.assertEqual(view.answer(CONFIG_VALID), 0)
+        view.ring_reset()
+        answers = [view.answer(CONFIG_VALID) for _ in range(6)]
+        self.assertEqual(answers[0], RING_RESET)
+        self.assertTrue(all(answer & RING_RESET for answer in answers))
+        view.write()
+        self.assertEqual(view.answer(CONFIG_VALID), CONFIG_VALID)
+
+    def test_every_ring_reset_sets_it_again(self):
+        view = self.cleared()
+        for _ in range(3):
+            view.ring_reset()
+            self.assertEqual(view.answer(0), RING_RESET)
+            view.write()
+            view.clear_done()
+            self.assertEqual(view.answer(0), 0)
+
+    def test_write_during_a_running_clear_clears_it(self):
+        view = self.cleared()
+        self.assertTrue(view.write())
+        view.ring_reset(echo=True)
+        self.assertEqual(view.answer(0), RING_RESET)
+        self.assertFalse(view.write())
+        self.assertEqual(view.answer(0), 0)
+        view.clear_done()
+        self.assertTrue(view.write())
+
+    def test_core_reset_leaves_it(self):
+        view = self.cleared()
+        core = [CONFIG_VALID | SHORT_ROW] * 4 + [0] * 4
+        self.assertFalse(any(view.answer(status) & RING_RESET for status in core))
+        view.ring_reset()
+        self.assertTrue(all(view.answer(status) & RING_RESET for status in core))
+
+    def test_clear_held_off_by_a_running_clear_breaks_the_rule(self):
+        class HeldOff(StatusView):
+            def write(self):
+                if self.clear_running:
+                    return False
+                return super().write()
+
+        view = HeldOff()
+        view.ring_reset()
+        view.write()
+        view.ring_reset(echo=True)
+        view.write()
+        self.assertEqual(view.answer(0), RING_RESET)
+
+
+# ============================================================================
+# Staging ACTIVATION across ring resets
+# ============================================================================
+
+class ActivationStagingTest(unittest.TestCase):
+
+    RELU = 0x7FF6
+
+    def pending(self):
+        staging = ActivationStaging()
+        staging.ring_reset()
+        self.assertTrue(staging.write(self.RELU))
+        self.assertTrue(staging.commit())
+        return staging
+
+    def test_ring_reset_loads_the_defaults(self):
+        staging = ActivationStaging()
+        self.assertIsNone(staging.value)
+        staging.ring_reset()
+        self.assertEqual(staging.value, ACTIVATION_DEFAULT)
+        staging.write(self.RELU)
+        staging.ring_reset()
+        self.assertEqual(staging.value, ACTIVATION_DEFAULT)
+
+    def test_writes_are_refused_while_a_commit_is_pending(self):
+        staging = self.pending()
+        self.assertFalse(staging.write(0x1234))
+        self.assertFalse(staging.commit())
+        self.assertEqual(staging.copy(), self.RELU)
+        self.assertTrue(staging.write(0x1234))
+
+    def test_load_waits_one_edge_after_the_request_falls(self):
+        staging = self.pending()
+        staging.reset_edge()
+        self.assertFalse(staging.request)
+        self.assertEqual(staging.value, self.RELU)
+        self.assertEqual(staging.copy(), self.RELU)
+        staging.reset_edge()
+        self.assertEqual(staging.value, ACTIVATION_DEFAULT)
+
+    def test_one_reset_edge_with_the_request_high_loads_nothing(self):
+        staging = self.pending()
+        staging.ring_reset(edges=1)
+        self.assertEqual(staging.value, self.RELU)
+
+    def test_commit_after_a_ring_reset_needs_0x2d_again(self):
+        rng = random.Random(21)
+        config = random_config(rng, width=6, height=3, zero_point=-10)
+        beats = frame_beats(rng, config)
+
+        def outputs_with(activation):
+            words = config.to_registers()
+            words[0x2D] = activation
+            return outputs_of(Config.from_registers(words), beats)
+
+        staging = self.pending()
+        staging.ring_reset()
+        self.assertTrue(staging.commit())
+        unclamped = outputs_with(staging.copy())
+        self.assertEqual(unclamped, outputs_of(config, beats))
+        self.assertTrue(any(value < -10 for value in unclamped))
+
+        staging.ring_reset()
+        self.assertTrue(staging.write(self.RELU))
+        self.assertTrue(staging.commit())
+        self.assertEqual(outputs_with(staging.copy()),
+                         [max(value, -10) for value in unclamped])
+
+
+# ============================================================================
+# Host sequence around ring resets
+# ============================================================================
+
+class HostSequenceTest(unittest.TestCase):
+
+    RELU = 0x7FF6
+    PREVIOUS = 0x3CC4
+    POINTS = ("before_clear", "before_write", "before_commit", "pending", "after_commit")
+
+    def layer(self, point, clear_first=True):
+        """Bounds that the layer's frames run with, where one ring reset falls at point."""
+        staging = ActivationStaging()
+        view = StatusView()
+        staging.ring_reset()
+        view.ring_reset()
+        staging.write(self.PREVIOUS)
+        staging.commit()
+        active = staging.copy()
+
+        def ring_reset():
+            staging.ring_reset()
+            view.ring_reset()
+
+        # Steps 1 and 2
+        if point == "before_clear":
+            ring_reset()
+        if clear_first:
+            view.write()
+            view.clear_done()
+        if point == "before_write":
+            ring_reset()
+        staging.write(self.RELU)
+        if point == "before_commit":
+            ring_reset()
+        if not clear_first:
+            view.write()
+            view.clear_done()
+        staging.commit()
+        if point == "pending":
+            ring_reset()
+        else:
+            active = staging.copy()
+        if point == "after_commit":
+            ring_reset()
+
+        # Steps 3 and 4
+        rounds = 0
+        while view.answer(0) & RING_RESET:
+            rounds += 1
+            view.write()
+            view.clear_done()
+            self.assertTrue(staging.write(self.RELU))
+            self.assertTrue(staging.commit())
+            active = staging.copy()
+        return active, rounds
+
+    def test_every_ring_reset_ends_with_the_bounds(self):
+        for point in self.POINTS:
+            with self.subTest(point=point):
+                active, rounds = self.layer(point)
+                self.assertEqual(active, self.RELU)
+                self.assertEqual(rounds, 0 if point == "before_clear" else 1)
+
+    def test_a_clear_after_the_write_misses_a_reset(self):
+        self.assertEqual(self.layer("before_commit", clear_first=False),
+                         (ACTIVATION_DEFAULT, 0))
 
 
 # ============================================================================
@@ -603,6 +906,27 @@ class CaseFileTest(unittest.TestCase):
             handle.write("00000000\n")
         with self.assertRaises(ValueError):
             model.read_config(os.path.join(self.directory, "w5_d2.cfg.hex"))
+
+    def test_activation_word_of_a_case_file(self):
+        config = random_config(random.Random(22))
+        self.assertEqual(model.config_text(config).split()[0x2D], "00000000")
+        config.act_min, config.act_max = -20, 20
+        lines = model.config_text(config).split()
+        self.assertEqual(lines[0x2D], "800014ec")
+
+        path = os.path.join(self.directory, "activation.cfg.hex")
+        for word, expected in (("800014ec", (-20, 20)), ("00000000", (-128, 127))):
+            lines[0x2D] = word
+            with open(path, "w") as handle:
+                handle.write("\n".join(lines) + "\n")
+            read = model.read_config(path)
+            self.assertEqual((read.act_min, read.act_max), expected)
+        for word in ("000014ec", "800114ec", "00017f80"):
+            lines[0x2D] = word
+            with open(path, "w") as handle:
+                handle.write("\n".join(lines) + "\n")
+            with self.assertRaises(ValueError):
+                model.read_config(path)
 
     def test_schedule_command(self):
         case = os.path.join(self.directory, "s1_d2")
