@@ -3,6 +3,7 @@
   "files": [
     "rtl/dwc_pkg.sv",
     "rtl/clock_gate.sv",
+    "rtl/revision_tie.sv",
     "rtl/bit_sync.sv",
     "rtl/reset_sync.sv",
     "rtl/row_sram.sv",
@@ -62,10 +63,10 @@
       "+test=config",
       "+test=framing",
       "+test=ring",
-      "+test=cases +cases=err_long_row,err_priority,err_short_frame,err_short_row,err_stray_beat,frames_d2,h1_d2,rq_corners,rq_zero_point,s1_d1,s1_d2,s2_d1,s2_d2,w1_d2,w2_s2_d2,w511_s2_d1,w512_s1_d2,w5_d2",
+      "+test=cases +cases=err_long_row,err_priority,err_short_frame,err_short_row,err_stray_beat,frames_d2,h1_d2,rq_clamp_inverted,rq_clamp_relu6,rq_corners,rq_zero_point,s1_d1,s1_d2,s2_d1,s2_d2,w1_d2,w2_s2_d2,w511_s2_d1,w512_s1_d2,w5_d2",
       "+test=corners",
       "+test=random +seed=1",
-      "+test=boundary"
+      "+test=clamp"
     ]
   },
   "spec": "doc/specification.rst",

@@ -19,6 +19,7 @@ module config_active
   input  logic                                staging_dilation2,
   input  logic [COLUMN_BITS-1:0]              staging_last_column,
   input  logic [ROW_BITS-1:0]                 staging_last_row,
+  input  logic [15:0]                         staging_activation,
 
   input  logic                                commit_request,
   output logic                                commit_acknowledge,
@@ -38,7 +39,11 @@ module config_active
   output logic                                active_stride2,
   output logic                                active_dilation2,
   output logic [COLUMN_BITS-1:0]              active_last_column,
-  output logic [ROW_BITS-1:0]                 active_last_row
+  output logic [ROW_BITS-1:0]                 active_last_row,
+  output logic [15:0]                         active_activation,
+  output logic signed [9:0]                   active_lower_limit,
+  output logic signed [9:0]                   active_upper_limit,
+  output logic signed [7:0]                   active_floor
 );
 
   // --------------------------------------------------------------------------
@@ -113,6 +118,30 @@ module config_active
     active_dilation2   <= staging_dilation2;
     active_last_column <= staging_last_column;
     active_last_row    <= staging_last_row;
+    active_activation  <= staging_activation;
+  end
+
+  // --------------------------------------------------------------------------
+  // Clamp limits
+  // --------------------------------------------------------------------------
+
+  // The requantizers compare their value before the zero point with the
+  // bounds less the zero point. The limits are registered one cycle after
+  // the active registers, which is long before the first result of a new
+  // frame reaches the clamp, so that no adder of configuration bits lies on
+  // the output stage's paths.
+  logic signed [7:0] activation_min;
+  logic signed [7:0] activation_max;
+  logic signed [7:0] zero_point;
+
+  assign activation_min = active_activation[7:0];
+  assign activation_max = active_activation[15:8];
+  assign zero_point     = active_zero_point;
+
+  always_ff @(posedge clk) begin
+    active_lower_limit <= 10'(activation_min) - 10'(zero_point);
+    active_upper_limit <= 10'(activation_max) - 10'(zero_point);
+    active_floor       <= (activation_min > activation_max) ? activation_max : activation_min;
   end
 
   // --------------------------------------------------------------------------

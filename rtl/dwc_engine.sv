@@ -112,6 +112,7 @@ module dwc_engine
   logic                                staging_dilation2;
   logic [COLUMN_BITS-1:0]              staging_last_column;
   logic [ROW_BITS-1:0]                 staging_last_row;
+  logic [15:0]                         staging_activation;
 
   logic                                commit_request;
   logic                                commit_acknowledge;
@@ -132,6 +133,10 @@ module dwc_engine
   logic                                active_dilation2;
   logic [COLUMN_BITS-1:0]              active_last_column;
   logic [ROW_BITS-1:0]                 active_last_row;
+  logic [15:0]                         active_activation;
+  logic signed [9:0]                   active_lower_limit;
+  logic signed [9:0]                   active_upper_limit;
+  logic signed [7:0]                   active_floor;
 
   ring_node u_ring_node (
     .ring_clk            (ring_clk),
@@ -157,6 +162,7 @@ module dwc_engine
     .staging_dilation2   (staging_dilation2),
     .staging_last_column (staging_last_column),
     .staging_last_row    (staging_last_row),
+    .staging_activation  (staging_activation),
     .commit_request      (commit_request),
     .commit_acknowledge  (commit_acknowledge),
     .clear_request       (clear_request),
@@ -178,6 +184,7 @@ module dwc_engine
     .staging_dilation2   (staging_dilation2),
     .staging_last_column (staging_last_column),
     .staging_last_row    (staging_last_row),
+    .staging_activation  (staging_activation),
     .commit_request      (commit_request),
     .commit_acknowledge  (commit_acknowledge),
     .clear_request       (clear_request),
@@ -195,7 +202,11 @@ module dwc_engine
     .active_stride2      (active_stride2),
     .active_dilation2    (active_dilation2),
     .active_last_column  (active_last_column),
-    .active_last_row     (active_last_row)
+    .active_last_row     (active_last_row),
+    .active_activation   (active_activation),
+    .active_lower_limit  (active_lower_limit),
+    .active_upper_limit  (active_upper_limit),
+    .active_floor        (active_floor)
   );
 
   // --------------------------------------------------------------------------
@@ -392,6 +403,10 @@ module dwc_engine
       .scales         (lane_scales),
       .shifts         (lane_shifts),
       .zero_point     (active_zero_point),
+      .activation_max (active_activation[15:8]),
+      .floor_value    (active_floor),
+      .lower_limit    (active_lower_limit),
+      .upper_limit    (active_upper_limit),
       .result_valid   (result_valid[lane]),
       .result_half    (result_half[lane]),
       .result_byte    (result_bytes[lane])

@@ -1,5 +1,6 @@
 rtl/dwc_pkg.sv
 rtl/clock_gate.sv
+rtl/revision_tie.sv
 rtl/bit_sync.sv
 rtl/reset_sync.sv
 rtl/row_sram.sv

@@ -18,6 +18,10 @@ module requantizer
   input  logic [SLOT_CYCLES-1:0][SCALE_BITS-1:0] scales,
   input  logic [SLOT_CYCLES-1:0][SHIFT_BITS-1:0] shifts,
   input  logic signed [7:0]                      zero_point,
+  input  logic signed [7:0]                      activation_max,
+  input  logic signed [7:0]                      floor_value,
+  input  logic signed [9:0]                      lower_limit,
+  input  logic signed [9:0]                      upper_limit,
 
   output logic                                   result_valid,
   output logic [HALF_BITS-1:0]                   result_half,
@@ -224,21 +228,29 @@ module requantizer
   end
 
   // --------------------------------------------------------------------------
-  // Zero point and saturation, registered in the output buffer
+  // Zero point, saturation and activation clamp, registered in the output
+  // buffer
   // --------------------------------------------------------------------------
 
+  // Both bounds lie within INT8, so clamping the unsaturated value to them
+  // gives what saturation followed by the clamp gives. The limits are the
+  // bounds less the zero point, so the compares run beside the zero point's
+  // add. The floor value is the upper bound where the lower one lies above it.
   logic signed [CLAMP_BITS:0] offset;
+  logic                       below;
+  logic                       above;
 
   assign offset = (CLAMP_BITS+1)'(rq2_value) + (CLAMP_BITS+1)'(zero_point);
 
-  // A value that overflowed nine bits saturates for every zero point
+  // A value that overflowed nine bits lies beyond either bound
+  assign below = rq2_overflow ? rq2_negative  : ((CLAMP_BITS+1)'(rq2_value) < lower_limit);
+  assign above = rq2_overflow ? !rq2_negative : ((CLAMP_BITS+1)'(rq2_value) > upper_limit);
+
   always_comb begin
-    if (rq2_overflow) begin
-      result_byte = rq2_negative ? -8'sd128 : 8'sd127;
-    end else if (offset > 10'sd127) begin
-      result_byte = 8'sd127;
-    end else if (offset < -10'sd128) begin
-      result_byte = -8'sd128;
+    if (above) begin
+      result_byte = activation_max;
+    end else if (below) begin
+      result_byte = floor_value;
     end else begin
       result_byte = offset[7:0];
     end

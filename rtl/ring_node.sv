@@ -32,6 +32,7 @@ module ring_node
   output logic                                staging_dilation2,
   output logic [COLUMN_BITS-1:0]              staging_last_column,
   output logic [ROW_BITS-1:0]                 staging_last_row,
+  output logic [15:0]                         staging_activation,
 
   output logic                                commit_request,
   input  logic                                commit_acknowledge,
@@ -52,9 +53,11 @@ module ring_node
   localparam int ADDRESS_COMMIT   = 'h2A;
   localparam int ADDRESS_STATUS   = 'h2B;
   localparam int ADDRESS_IDENT    = 'h2C;
+  localparam int ADDRESS_ACTIVATION = 'h2D;
   localparam int ADDRESS_SPACE    = 64;
 
-  localparam logic [31:0] IDENT_VALUE = 32'hDC33_0100 | 32'(LANES);
+  localparam logic [31:0] IDENT_VALUE = 32'hDC33_0000 | 32'(LANES);
+  localparam logic [7:0]  REVISION    = 8'h03;
 
   // --------------------------------------------------------------------------
   // Core-domain levels
@@ -114,6 +117,7 @@ module ring_node
   logic address_staging;
   logic address_commit;
   logic address_status;
+  logic address_activation;
   logic write_refused;
   logic write_enable;
 
@@ -121,10 +125,11 @@ module ring_node
   assign read_here  = is_request && ring_in_hop == 3'd0 && ring_in_kind == KIND_READ;
   assign write_here = is_request && ring_in_hop == 3'd0 && ring_in_kind == KIND_WRITE;
 
-  assign address_mapped  = ring_in_addr <= 6'(ADDRESS_IDENT);
-  assign address_staging = ring_in_addr <= 6'(ADDRESS_GEOMETRY);
-  assign address_commit  = ring_in_addr == 6'(ADDRESS_COMMIT);
-  assign address_status  = ring_in_addr == 6'(ADDRESS_STATUS);
+  assign address_mapped     = ring_in_addr <= 6'(ADDRESS_ACTIVATION);
+  assign address_activation = ring_in_addr == 6'(ADDRESS_ACTIVATION);
+  assign address_staging    = ring_in_addr <= 6'(ADDRESS_GEOMETRY) || address_activation;
+  assign address_commit     = ring_in_addr == 6'(ADDRESS_COMMIT);
+  assign address_status     = ring_in_addr == 6'(ADDRESS_STATUS);
 
   assign write_refused = !address_mapped
                       || ring_in_addr == 6'(ADDRESS_IDENT)
@@ -196,6 +201,70 @@ module ring_node
   end
 
   // --------------------------------------------------------------------------
+  // Activation bounds
+  // --------------------------------------------------------------------------
+
+  // The ring reset loads the defaults, but only once the commit request has
+  // been low for a ring edge. The core can still copy the staging registers
+  // in the two core cycles after it last saw the request, so the load must
+  // come at least one ring period after the request falls.
+  localparam logic [15:0] ACTIVATION_DEFAULT = 16'h7F80;
+
+  logic activation_default_load;
+  logic activation_enable;
+  logic activation_clk;
+
+  assign activation_default_load = !rst_n && !commit_request;
+  assign activation_enable       = (write_enable && address_activation) || activation_default_load;
+
+  clock_gate u_activation_gate (
+    .clk         (ring_clk),
+    .enable      (activation_enable),
+    .test_enable (scan_en),
+    .gated_clk   (activation_clk)
+  );
+
+  always_ff @(posedge activation_clk) begin
+    if (!rst_n) begin
+      staging_activation <= ACTIVATION_DEFAULT;
+    end else begin
+      staging_activation <= ring_in_data[15:0];
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Ring reset flag
+  // --------------------------------------------------------------------------
+
+  // Set by every internal ring reset and cleared by any answered STATUS
+  // write, whether or not a clear of the sticky bits is still running
+  logic ring_reset_flag;
+
+  always_ff @(posedge ring_clk) begin
+    if (!rst_n) begin
+      ring_reset_flag <= 1'b1;
+    end else if (write_enable && address_status) begin
+      ring_reset_flag <= 1'b0;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Revision
+  // --------------------------------------------------------------------------
+
+  // Each bit comes from a tie cell of its own, so that synthesis keeps it
+  // out of the read logic's constants
+  logic [7:0] revision;
+
+  for (genvar bit_index = 0; bit_index < 8; bit_index++) begin : g_revision
+    revision_tie #(
+      .VALUE (REVISION[bit_index])
+    ) u_tie (
+      .value (revision[bit_index])
+    );
+  end
+
+  // --------------------------------------------------------------------------
   // Commit and status clear requests
   // --------------------------------------------------------------------------
 
@@ -246,7 +315,10 @@ module ring_node
     register_word[ADDRESS_STATUS][3:0]                = sticky_synced;
     register_word[ADDRESS_STATUS][8]                  = config_valid_synced;
     register_word[ADDRESS_STATUS][9]                  = commit_pending;
+    register_word[ADDRESS_STATUS][10]                 = ring_reset_flag;
     register_word[ADDRESS_IDENT]                      = IDENT_VALUE;
+    register_word[ADDRESS_IDENT][15:8]                = revision;
+    register_word[ADDRESS_ACTIVATION][15:0]           = staging_activation;
   end
 
   // --------------------------------------------------------------------------
