@@ -769,6 +769,19 @@ module dwc_engine_tb;
     end
   end
 
+  // Core edges since the release at the first rise of s_axis_tready
+  int ready_rise_edge = -1;
+
+  always @(negedge core_rst_n) begin
+    ready_rise_edge = -1;
+  end
+
+  always @(posedge s_axis_tready) begin
+    if (core_rst_n === 1'b1 && s_axis_tready === 1'b1 && ready_rise_edge < 0) begin
+      ready_rise_edge = core_edges_since_release;
+    end
+  end
+
   // A time inside the core clock's low or high phase, never at an edge
   task automatic wait_random_phase();
     @(posedge core_clk);
@@ -800,6 +813,18 @@ module dwc_engine_tb;
   bit     ring_known [64];
   bit     ring_busy             = 1'b0;
   int     ring_lanes_seen       = 0;
+
+  // STATUS bit 10, and how often each value was read
+  bit     ring_reset_flag       = 1'b0;
+  int     ring_reset_flag_reads [2] = '{0, 0};
+
+  // A ring reset loads the clamp defaults into staging ACTIVATION, keeps
+  // every other staging register and sets STATUS bit 10
+  always @(negedge ring_rst_n) begin
+    ring_model[ADDRESS_ACTIVATION] = ACTIVATION_DEFAULT;
+    ring_known[ADDRESS_ACTIVATION] = 1'b1;
+    ring_reset_flag = 1'b1;
+  end
 
   function automatic void check_ring_output(ring_packet_t request, ring_packet_t seen,
                                             bit droppable);
@@ -857,8 +882,11 @@ module dwc_engine_tb;
 
     if (request.kind == KIND_WRITE) begin
       if (seen.data !== request.data) report_error({text, ": write answered with other data"});
-      if (request.address == ADDRESS_STATUS) model_status = 4'b0000;
-      if (request.address < STAGING_WORDS) begin
+      if (request.address == ADDRESS_STATUS) begin
+        model_status    = 4'b0000;
+        ring_reset_flag = 1'b0;
+      end
+      if (reference::is_staging(request.address)) begin
         ring_model[request.address] = request.data & reference::readable_mask(request.address);
         ring_known[request.address] = 1'b1;
       end
@@ -869,14 +897,20 @@ module dwc_engine_tb;
     if (request.address == ADDRESS_IDENT) begin
       if (seen.data[31:8] !== IDENT_UPPER
           || !(seen.data[7:0] == 2 || seen.data[7:0] == 4 || seen.data[7:0] == 8)) begin
-        report_error($sformatf("%s: IDENT reads %h", text, seen.data));
+        report_error($sformatf("%s: IDENT reads %h, expected %hxx", text, seen.data, IDENT_UPPER));
       end else if (ring_lanes_seen != 0 && seen.data[7:0] != ring_lanes_seen) begin
         report_error($sformatf("%s: IDENT lanes changed to %0d", text, seen.data[7:0]));
       end
       ring_lanes_seen = seen.data[7:0];
     end else if ((seen.data & ~mask) !== 32'd0) begin
       report_error($sformatf("%s: bits outside the register read %h", text, seen.data));
-    end else if (request.address < STAGING_WORDS && ring_known[request.address]
+    end else if (request.address == ADDRESS_STATUS) begin
+      ring_reset_flag_reads[ring_reset_flag]++;
+      if (seen.data[STATUS_RING_RESET] !== ring_reset_flag) begin
+        report_error($sformatf("%s: STATUS reads %h, bit 10 expected %b", text, seen.data,
+                               ring_reset_flag));
+      end
+    end else if (reference::is_staging(request.address) && ring_known[request.address]
                  && seen.data !== ring_model[request.address]) begin
       report_error($sformatf("%s: staging register reads %h, written %h", text, seen.data,
                              ring_model[request.address]));
@@ -1034,7 +1068,8 @@ module dwc_engine_tb;
 
   // Staging writes of the words that differ from what the ring holds
   task automatic serve_load_config(config_words_t words);
-    for (int address = 0; address < STAGING_WORDS; address++) begin
+    for (int address = 0; address < CONFIG_WORDS; address++) begin
+      if (!reference::is_staging(address)) continue;
       if (!ring_known[address] || ring_model[address] !== words[address]) begin
         write_expect(address, words[address], KIND_RESPONSE);
       end
@@ -1197,6 +1232,8 @@ module dwc_engine_tb;
       ring_known[address] = 1'b0;
       ring_model[address] = 32'd0;
     end
+    ring_model[ADDRESS_ACTIVATION] = ACTIVATION_DEFAULT;
+    ring_known[ADDRESS_ACTIVATION] = 1'b1;
     wait_ring_cycles(1);
     wait_cycles(3);
     checks_enabled = 1'b1;
@@ -1215,9 +1252,12 @@ module dwc_engine_tb;
     endcase
     $display("engine IDENT %h, %0d lanes, latency bound %0d cycles", ident, lanes, latency_bound);
     ring_read(ADDRESS_STATUS, status);
-    if (status[STATUS_CONFIG_VALID] || status[3:0] != 4'b0000) begin
+    if (status[STATUS_CONFIG_VALID] || status[3:0] != 4'b0000 || !status[STATUS_RING_RESET]) begin
       report_error($sformatf("STATUS reads %h after reset", status));
     end
+
+    // The host clears bit 10 first, so that every later ring reset shows
+    clear_status();
   endtask
 
   task automatic finish_run();
@@ -1234,6 +1274,10 @@ module dwc_engine_tb;
     end
     $display("%0d output beats compared, %0d inputs, %0d windows measured for latency",
              matched_total, inputs_total, latency_count);
+    $display("clamp: %0d result bytes raised to ACT_MIN, %0d lowered to ACT_MAX",
+             reference::clamped_up, reference::clamped_down);
+    $display("STATUS bit 10: %0d reads of 1 and %0d reads of 0 checked", ring_reset_flag_reads[1],
+             ring_reset_flag_reads[0]);
     $display("FIGURE lanes %0d", lanes);
     $display("FIGURE latency_cycles %0d", latency_max);
     $display("FIGURE padding_latency_cycles %0d", padding_latency_max);
@@ -1417,10 +1461,31 @@ module dwc_engine_tb;
     wait_idle();
   endtask
 
+  // A commit pending across a core reset is copied at a fixed time, and
+  // s_axis_tready rises at this core edge after the release
+  localparam int COMMIT_READY_EDGE = 8;
+
+  task automatic check_commit_ready(longint reset_cycles, int offset_ps);
+    repeat (COMMIT_READY_EDGE + 8) @(posedge core_clk);
+    $display("core_reset: commit pending through a reset of %0d core cycles, released %0d ps after a rising edge, s_axis_tready rose at edge %0d",
+             reset_cycles, offset_ps, ready_rise_edge);
+    if (ready_rise_edge < 0) begin
+      report_error($sformatf("s_axis_tready still low %0d core edges after a reset with a commit pending, expected its rise at edge %0d",
+                             COMMIT_READY_EDGE + 8, COMMIT_READY_EDGE));
+    end else if (ready_rise_edge != COMMIT_READY_EDGE) begin
+      report_error($sformatf("s_axis_tready rose at core edge %0d after a reset with a commit pending, expected edge %0d",
+                             ready_rise_edge, COMMIT_READY_EDGE));
+    end
+  endtask
+
   task automatic test_core_reset();
     int tag;
+    int offset_ps;
+    longint reset_cycle;
+    config_words_t words;
     logic [31:0] status;
-    use_config(reference::random_config(1, 2, 24, 6), tag);
+    words = reference::random_config(1, 2, 24, 6);
+    use_config(words, tag);
     ready_burst_percent = 2;
     ready_burst_max     = 12;
 
@@ -1437,14 +1502,44 @@ module dwc_engine_tb;
         #7ns core_rst_n = 1'b1;
         push_frame(tag, GAPS_NONE);
         #4ns core_clock_run = 1'b1;
-      end else begin
+      end else if (round % 3 == 1) begin
         core_reset_assert();
         wait_cycles(reference::random_range(2, 20));
-        if (round % 3 == 0) write_expect(ADDRESS_COMMIT, 32'd1, KIND_RESPONSE);
 
         // A frame offered from the first cycle after the reset
         push_frame(tag, GAPS_NONE);
         core_reset_release();
+      end else begin
+        // New mode, geometry, zero point and biases, committed in the reset
+        core_reset_assert();
+        reset_cycle = core_cycle;
+        wait_cycles((round == 0) ? 3 : 17);
+        words = reference::with_mode(words, (round == 0) ? 2 : 1, (round == 0) ? 1 : 2,
+                                     reference::random_range(-128, 127));
+        words = reference::with_geometry(words, (round == 0) ? 21 : 24, (round == 0) ? 5 : 6);
+        words = reference::with_bias(words, 1 + round, reference::random_range(-131072, 131071));
+        words = reference::with_bias(words, 4 + round, reference::random_range(-131072, 131071));
+        tag = add_config(words);
+        load_config(words);
+        write_expect(ADDRESS_COMMIT, 32'd1, KIND_RESPONSE);
+
+        // The frame's tuser beat is waiting at the release, once early in
+        // the high phase and once late in the low phase
+        push_frame(tag, GAPS_NONE);
+        wait_cycles(2);
+        if (round == 0) begin
+          offset_ps = core_high_ps / 4;
+          #(core_high_ps / 4 * 1ps);
+        end else begin
+          offset_ps = core_high_ps + core_low_ps * 3 / 4;
+          @(negedge core_clk);
+          #(core_low_ps * 3 / 4 * 1ps);
+        end
+        core_rst_n = 1'b1;
+        if (s_axis_tvalid !== 1'b1 || s_axis_tuser !== 1'b1) begin
+          report_error("bench: no tuser beat offered at the release of the core reset");
+        end
+        check_commit_ready(core_cycle - reset_cycle, offset_ps);
       end
 
       if (round % 3 == 0) begin
@@ -1478,11 +1573,17 @@ module dwc_engine_tb;
 
   bit ring_traffic_run = 1'b0;
 
+  // Staging register number n, with ACTIVATION after GEOMETRY
+  function automatic int staging_address(int number);
+    return (number < STAGING_WORDS) ? number : ADDRESS_ACTIVATION;
+  endfunction
+
   task automatic ring_background();
     ring_packet_t response;
     while (ring_traffic_run) begin
       case (reference::random_range(0, 3))
-        0: ring_transfer(KIND_READ, 3'd0, 6'(reference::random_range(0, STAGING_WORDS - 1)), 32'd0, response);
+        0: ring_transfer(KIND_READ, 3'd0, 6'(staging_address(reference::random_range(0, STAGING_WORDS))),
+                         32'd0, response);
         1: ring_transfer(KIND_READ, 3'(reference::random_range(1, 7)), 6'(reference::random_range(0, 63)),
                          reference::random_word(), response);
         2: ring_transfer(KIND_RESPONSE, 3'(reference::random_range(0, 7)), 6'(reference::random_range(0, 63)),
@@ -1493,10 +1594,10 @@ module dwc_engine_tb;
   endtask
 
   // The reset falls at a random time, whatever the ring carries, or with a
-  // packet leaving when asked. Reads of IDENT then go in every ring cycle
-  // across the release, the first ones while the packet stage is still held
-  // in reset.
-  task automatic ring_reset_pulse(bit packet_out = 1'b0);
+  // packet leaving when asked. Reads of IDENT, or of the register given, then
+  // go in every ring cycle across the release, the first ones while the
+  // packet stage is still held in reset.
+  task automatic ring_reset_pulse(bit packet_out = 1'b0, int address = ADDRESS_IDENT);
     if (packet_out) begin
       ring_lock();
       repeat (2) begin
@@ -1504,7 +1605,7 @@ module dwc_engine_tb;
         ring_in_valid <= 1'b1;
         ring_in_kind  <= KIND_READ;
         ring_in_hop   <= 3'd0;
-        ring_in_addr  <= 6'(ADDRESS_IDENT);
+        ring_in_addr  <= 6'(address);
         ring_in_data  <= reference::random_word();
       end
     end
@@ -1522,7 +1623,7 @@ module dwc_engine_tb;
       ring_in_valid <= 1'b1;
       ring_in_kind  <= KIND_READ;
       ring_in_hop   <= 3'd0;
-      ring_in_addr  <= 6'(ADDRESS_IDENT);
+      ring_in_addr  <= 6'(address);
       ring_in_data  <= reference::random_word();
     end
     #(reference::random_range(100, 4800) * 1ps);
@@ -1532,7 +1633,7 @@ module dwc_engine_tb;
       ring_in_valid <= 1'b1;
       ring_in_kind  <= KIND_READ;
       ring_in_hop   <= 3'(cycle % 2);
-      ring_in_addr  <= 6'(ADDRESS_IDENT);
+      ring_in_addr  <= 6'(address);
       ring_in_data  <= reference::random_word();
     end
     @(negedge ring_clk);
@@ -1543,15 +1644,16 @@ module dwc_engine_tb;
 
   task automatic check_staging_kept();
     logic [31:0] data;
-    for (int address = 0; address < STAGING_WORDS; address++) begin
-      ring_read(address, data);
+    for (int address = 0; address < CONFIG_WORDS; address++) begin
+      if (reference::is_staging(address)) ring_read(address, data);
     end
     read_expect(ADDRESS_COMMIT, 32'h1, 32'h0);
     read_expect(ADDRESS_STATUS, 32'h300, 32'h100);
   endtask
 
   // STATUS is read in every ring cycle across the reset. The first answers
-  // after the release come from synchronizers that restart from zero.
+  // after the release come from synchronizers that restart from zero, while
+  // bit 10 reads 1 from the first answer on.
   task automatic status_across_ring_reset();
     logic [31:0] want;
     logic [31:0] answers [$];
@@ -1592,6 +1694,10 @@ module dwc_engine_tb;
       report_error($sformatf("ring reset: %0d STATUS reads answered after the release", answers.size()));
     end
     foreach (answers[index]) begin
+      if (!answers[index][STATUS_RING_RESET]) begin
+        report_error($sformatf("ring reset: STATUS answer %0d after the release reads %h, without bit 10",
+                               index + 1, answers[index]));
+      end
       seen = answers[index] & 32'h30F;
       if (index < STATUS_RESTART_CYCLES && (seen & 32'h10F) !== 32'd0) begin
         report_error($sformatf("ring reset: STATUS answer %0d after the release reads %h, expected no status bits",
@@ -1603,11 +1709,37 @@ module dwc_engine_tb;
     end
   endtask
 
+  // The host's steps once its commit has been taken and before the frame
+  // that uses it. Bit 10 set means that ACTIVATION may hold its defaults, so
+  // the host clears STATUS, writes 0x2D again and commits again.
+  task automatic host_check_ring_reset(config_words_t words, bit want);
+    logic [31:0] status;
+    ring_read(ADDRESS_STATUS, status);
+    if (status[STATUS_RING_RESET] !== want) begin
+      report_error($sformatf("host sequence: STATUS reads %h once the commit was taken, bit 10 expected %b",
+                             status, want));
+    end
+    if (status[STATUS_RING_RESET]) begin
+      write_expect(ADDRESS_STATUS, 32'h0, KIND_RESPONSE);
+      wait_ring_cycles(6);
+      write_expect(ADDRESS_ACTIVATION, words[ADDRESS_ACTIVATION], KIND_RESPONSE);
+      write_expect(ADDRESS_COMMIT, 32'd1, KIND_RESPONSE);
+      wait_commit_done();
+      read_expect(ADDRESS_STATUS, 32'h0000_0700, 32'h0000_0100);
+    end
+  endtask
+
   task automatic test_ring_reset();
     int tag;
     int long_tag;
     int other;
     int closed_before;
+    int defaults_tag;
+    int clamped_tag;
+    config_words_t relu;
+    config_words_t relu6;
+    config_words_t words;
+    config_words_t layer;
     use_config(reference::random_config(1, 1, 48, 5), tag);
 
     // Random resets with the stream running and packets on the ring
@@ -1618,7 +1750,7 @@ module dwc_engine_tb;
         ring_background();
       join_none
       wait_cycles(reference::random_range(300, 1200));
-      ring_reset_pulse();
+      ring_reset_pulse(1'b0, (round % 2 == 0) ? ADDRESS_IDENT : ADDRESS_STATUS);
       wait_cycles(reference::random_range(100, 400));
       ring_traffic_run = 1'b0;
       wait (!ring_busy);
@@ -1678,6 +1810,191 @@ module dwc_engine_tb;
     scan_mode = 1'b0;
     wait_ring_cycles(2);
     status_across_ring_reset();
+
+    // ACTIVATION written after the host's STATUS clear, then a ring reset
+    // before the commit, with the stream running. The reset loads the clamp
+    // defaults and keeps every other staging register, so the commit takes
+    // the defaults with the new words. This host starts a frame before it
+    // reads bit 10, so that frame runs with the defaults, and the host then
+    // writes 0x2D again and commits again for the frames after it.
+    tag  = config_table.size() - 1;
+    relu = reference::random_config(1, 1, 40, 5);
+    relu = reference::with_activation(reference::with_mode(relu, 1, 1, -10), -10, 127);
+    for (int frame = 0; frame < 2; frame++) push_frame(tag, GAPS_RANDOM);
+    clear_status();
+    load_config(relu);
+    read_expect(ADDRESS_ACTIVATION, 32'hFFFF_FFFF, relu[ADDRESS_ACTIVATION]);
+    ring_reset_pulse(1'b0, ADDRESS_ACTIVATION);
+    wait_ring_cycles(8);
+    check_staging_kept();
+    read_expect(ADDRESS_ACTIVATION, 32'hFFFF_FFFF, ACTIVATION_DEFAULT);
+    wait_idle();
+    words = relu;
+    words[ADDRESS_ACTIVATION] = ACTIVATION_DEFAULT;
+    defaults_tag = add_config(words);
+    commit_config();
+    push_frame(defaults_tag, GAPS_NONE, 40, PIXELS_EXTREME);
+    wait_mark(40);
+    host_check_ring_reset(relu, 1'b1);
+    clamped_tag = add_config(relu);
+    push_frame(clamped_tag, GAPS_RANDOM);
+    push_frame(clamped_tag, GAPS_NONE, 0, PIXELS_EXTREME);
+    wait_idle();
+
+    // A commit with ACTIVATION written, pending during a long frame, cancelled
+    // by a ring reset. The long frames run unclamped in the first round and
+    // clamped in the second, which the reset must leave alone. In the first
+    // round the host commits again without writing 0x2D, so the next frames
+    // run with the defaults until it reads bit 10. In the second round it
+    // reads bit 10 before the next frame, as a host should.
+    relu6 = reference::random_config(2, 1, 33, 5);
+    relu6 = reference::with_activation(reference::with_mode(relu6, 2, 1, 12), 12, 70);
+    for (int round = 0; round < 2; round++) begin
+      words = reference::reshape(relu, 1, 1, 512, 6);
+      if (round == 0) words[ADDRESS_ACTIVATION] = ACTIVATION_DEFAULT;
+      use_config(words, long_tag);
+      push_frame(long_tag, GAPS_NONE, 60 + round);
+      push_frame(long_tag, GAPS_NONE);
+      wait_mark(60 + round);
+      closed_before = frames_closed;
+      clear_status();
+      load_config(relu6);
+      write_expect(ADDRESS_COMMIT, 32'd1, KIND_RESPONSE);
+      read_expect(ADDRESS_COMMIT, 32'h1, 32'h1);
+      ring_reset_pulse(1'b0, (round == 0) ? ADDRESS_ACTIVATION : ADDRESS_STATUS);
+      commit_outstanding = 1'b0;
+      wait_ring_cycles(8);
+      read_expect(ADDRESS_COMMIT, 32'h1, 32'h0);
+      if (frames_closed != closed_before) begin
+        report_error("bench: the frame ended before the ring reset, so the cancelled commit was not tested");
+      end
+      check_staging_kept();
+      wait_idle();
+
+      if (round == 0) begin
+        words = relu6;
+        words[ADDRESS_ACTIVATION] = ACTIVATION_DEFAULT;
+        defaults_tag = add_config(words);
+        commit_config();
+        push_frame(defaults_tag, GAPS_RANDOM);
+        push_frame(defaults_tag, GAPS_NONE, 0, PIXELS_EXTREME);
+        wait_idle();
+      end
+      host_check_ring_reset(relu6, 1'b1);
+      clamped_tag = add_config(relu6);
+      push_frame(clamped_tag, GAPS_RANDOM);
+      push_frame(clamped_tag, GAPS_NONE, 0, PIXELS_EXTREME);
+      wait_idle();
+    end
+
+    // A ring reset before the host's STATUS clear, with the stream running.
+    // The host writes 0x2D with the layer's other words after the clear, so
+    // bit 10 reads 0 once the commit has been taken and the frames are
+    // clamped.
+    words = reference::random_config(1, 2, 36, 6);
+    words = reference::with_activation(reference::with_mode(words, 1, 2, 20), -30, 45);
+    for (int frame = 0; frame < 3; frame++) push_frame(clamped_tag, GAPS_RANDOM);
+    wait_cycles(reference::random_range(100, 600));
+    ring_reset_pulse(1'b0, ADDRESS_STATUS);
+    wait_ring_cycles(4);
+    clear_status();
+    load_config(words);
+    wait_input_done();
+    clamped_tag = add_config(words);
+    commit_config();
+    host_check_ring_reset(words, 1'b0);
+    push_frame(clamped_tag, GAPS_RANDOM);
+    push_frame(clamped_tag, GAPS_NONE, 0, PIXELS_EXTREME);
+    wait_idle();
+
+    // A ring reset after the commit has been taken and before the frame that
+    // uses it. The active bounds are kept, staging ACTIVATION is not, and the
+    // host commits again.
+    words = reference::with_activation(reference::with_geometry(words, 29, 5), -5, 60);
+    clear_status();
+    load_config(words);
+    clamped_tag = add_config(words);
+    commit_config();
+    ring_reset_pulse(1'b0, ADDRESS_STATUS);
+    wait_ring_cycles(4);
+    read_expect(ADDRESS_ACTIVATION, 32'hFFFF_FFFF, ACTIVATION_DEFAULT);
+    host_check_ring_reset(words, 1'b1);
+    push_frame(clamped_tag, GAPS_RANDOM);
+    push_frame(clamped_tag, GAPS_NONE, 0, PIXELS_EXTREME);
+    wait_idle();
+
+    // A ring reset between the host's clear and a commit made during frame N,
+    // with frame N+1 queued right behind it. Frame N+1 runs with the
+    // defaults, the host sees bit 10 once the commit has been taken, and
+    // the commit it makes again during frame N+1 clamps frame N+2.
+    layer = reference::random_config(1, 1, 60, 6);
+    layer = reference::with_activation(reference::with_mode(layer, 1, 1, -25), -25, 100);
+    use_config(reference::reshape(words, 1, 1, 256, 4), long_tag);
+    clear_status();
+    load_config(layer);
+    push_frame(long_tag, GAPS_NONE, 70);
+    wait_mark(70);
+    closed_before = frames_closed;
+    ring_reset_pulse(1'b0, ADDRESS_STATUS);
+    wait_ring_cycles(4);
+    words = layer;
+    words[ADDRESS_ACTIVATION] = ACTIVATION_DEFAULT;
+    defaults_tag = add_config(words);
+    write_expect(ADDRESS_COMMIT, 32'd1, KIND_RESPONSE);
+    push_frame(defaults_tag, GAPS_NONE, 71, PIXELS_EXTREME);
+    if (frames_closed != closed_before) begin
+      report_error("bench: frame N ended before the commit, so the frame after it was not tested");
+    end
+    wait_commit_done();
+    wait_mark(71);
+    host_check_ring_reset(layer, 1'b1);
+    clamped_tag = add_config(layer);
+    push_frame(clamped_tag, GAPS_NONE, 0, PIXELS_EXTREME);
+    push_frame(clamped_tag, GAPS_RANDOM);
+    wait_idle();
+
+    // A STATUS write while a clear of bits 3..0 runs. The core clock stops
+    // once the core has echoed a clear, and a ring reset then cuts the clear
+    // short on the ring side. The echo comes back through its synchronizer
+    // after the release and keeps the clear running, so bit 10 is set while
+    // a clear runs. A stray beat first sets STRAY_BEAT for the clear to take.
+    push_row(clamped_tag, 2, 1'b0, 1'b1);
+    wait_idle();
+    wait_ring_cycles(8);
+    read_expect(ADDRESS_STATUS, 32'h0000_070F, 32'h0000_0108);
+    write_expect(ADDRESS_STATUS, reference::random_word(), KIND_RESPONSE);
+    @(negedge core_clk);
+    core_clock_run = 1'b0;
+    ring_reset_pulse(1'b0, ADDRESS_STATUS);
+    wait_ring_cycles(4);
+    read_expect(ADDRESS_STATUS, 32'h0000_040F, 32'h0000_0400);
+    write_expect(ADDRESS_STATUS, reference::random_word() & ~(32'd1 << STATUS_RING_RESET), KIND_RESPONSE);
+    read_expect(ADDRESS_STATUS, 32'h0000_040F, 32'h0000_0000);
+    core_clock_run = 1'b1;
+    wait_ring_cycles(8);
+    read_expect(ADDRESS_STATUS, 32'h0000_070F, 32'h0000_0100);
+
+    // A core reset alone in mid-traffic leaves bit 10, clear or set
+    words = reference::random_config(1, 2, 24, 6);
+    use_config(words, tag);
+    for (int round = 0; round < 2; round++) begin
+      if (round == 0) begin
+        clear_status();
+      end else begin
+        ring_reset_pulse(1'b0, ADDRESS_STATUS);
+      end
+      for (int frame = 0; frame < 3; frame++) push_frame(tag, GAPS_RANDOM);
+      wait_cycles(reference::random_range(150, 900));
+      core_reset_assert();
+      wait_cycles(reference::random_range(2, 20));
+      core_reset_release();
+      wait_cycles(60);
+      wait_ring_cycles(4);
+      read_expect(ADDRESS_STATUS, 32'h0000_0500, (round == 0) ? 32'h0000_0000 : 32'h0000_0400);
+      commit_config();
+      push_frame(tag, GAPS_NONE);
+      wait_idle();
+    end
   endtask
 
   // ==========================================================================
@@ -1981,6 +2298,7 @@ module dwc_engine_tb;
 
   task automatic test_ring();
     ring_packet_t response;
+    config_words_t words;
     logic [31:0] data;
     logic [1:0]  want;
     int tag;
@@ -1997,7 +2315,7 @@ module dwc_engine_tb;
       if (!response.valid || response.kind != (reference::is_mapped(address) ? KIND_RESPONSE : KIND_ERROR)) begin
         report_error($sformatf("read of %h answered with %h", address, response));
       end
-      if (address < STAGING_WORDS && response.data !== (data & reference::readable_mask(address))) begin
+      if (reference::is_staging(address) && response.data !== (data & reference::readable_mask(address))) begin
         report_error($sformatf("register %h reads %h after writing %h", address, response.data,
                                data));
       end
@@ -2044,8 +2362,12 @@ module dwc_engine_tb;
     write_expect(ADDRESS_STATUS, 32'hFFFF_FFFF, KIND_RESPONSE);
     read_expect(ADDRESS_STATUS, 32'hFFFF_FFFF, 32'h0);
 
-    // A frame after all that
-    use_config(reference::random_config(2, 1, 17, 5), tag);
+    // A frame after all that, clamped by the random word left in ACTIVATION
+    words = reference::random_config(2, 1, 17, 5);
+    words[ADDRESS_ACTIVATION] = ring_model[ADDRESS_ACTIVATION];
+    $display("ring: frame with ACT_MIN %0d and ACT_MAX %0d", reference::activation_min_of(words),
+             reference::activation_max_of(words));
+    use_config(words, tag);
     push_frame(tag, GAPS_NONE);
     wait_idle();
   endtask
@@ -2082,12 +2404,26 @@ module dwc_engine_tb;
     end
     foreach (case_config[index]) case_config[index] = 'x;
     $readmemh({path, ".cfg.hex"}, case_config);
-    for (int address = 0; address < STAGING_WORDS; address++) begin
+    words = '0;
+    for (int address = 0; address < CONFIG_WORDS; address++) begin
+      if (!reference::is_staging(address)) continue;
       if ($isunknown(case_config[address])) begin
         report_error($sformatf("case %s: configuration word %h unreadable", name, address));
         return;
       end
       words[address] = case_config[address];
+    end
+
+    // Word 0x2D is zero in the cases of release 1.1, which leave the clamp
+    // at its defaults, and 0x8000_hhhh where hhhh is written to ACTIVATION
+    if (words[ADDRESS_ACTIVATION] == 32'd0) begin
+      words[ADDRESS_ACTIVATION] = ACTIVATION_DEFAULT;
+    end else if (words[ADDRESS_ACTIVATION][31:16] == 16'h8000) begin
+      words[ADDRESS_ACTIVATION] = {16'h0000, words[ADDRESS_ACTIVATION][15:0]};
+    end else begin
+      report_error($sformatf("case %s: word 2d reads %h, neither zero nor 8000_hhhh", name,
+                             words[ADDRESS_ACTIVATION]));
+      return;
     end
     use_config(words, tag);
 
@@ -2215,6 +2551,7 @@ module dwc_engine_tb;
 
     // Requantizer at large shifts
     words = '0;
+    words[ADDRESS_ACTIVATION] = ACTIVATION_DEFAULT;
     for (int channel = 0; channel < 8; channel++) begin
       for (int tap = 0; tap < 9; tap++) begin
         words = reference::with_weight(words, channel, tap, (channel % 6 < 3) ? -128 : 127);
@@ -2294,6 +2631,8 @@ module dwc_engine_tb;
     int width;
     int rows;
     int pick;
+    int minimum;
+    int maximum;
     config_words_t words;
     words = reference::random_config(1, 1, 1, 1);
     for (int round = 0; round < 16; round++) begin
@@ -2308,6 +2647,13 @@ module dwc_engine_tb;
       for (int address = 0; address < STAGING_WORDS; address++) begin
         words[address] &= reference::readable_mask(address);
       end
+      if (reference::random_chance(35)) begin
+        minimum = reference::random_range(-128, 60);
+        maximum = reference::random_range(minimum - 8, minimum + 90);
+        words = reference::with_activation(words, minimum, (maximum > 127) ? 127 : maximum);
+      end else begin
+        words[ADDRESS_ACTIVATION] = ACTIVATION_DEFAULT;
+      end
       use_config(words, tag);
       ready_percent       = reference::random_chance(50) ? 100 : reference::random_range(50, 100);
       ready_burst_percent = reference::random_chance(30) ? 3 : 0;
@@ -2321,6 +2667,141 @@ module dwc_engine_tb;
     ready_burst_percent = 0;
     push_frame(tag, GAPS_NONE);
     wait_idle();
+  endtask
+
+  // ==========================================================================
+  // Run: output activation clamp
+  // ==========================================================================
+
+  task automatic test_clamp();
+    // Stride, dilation, width, rows, zero point, ACT_MIN, ACT_MAX
+    int shapes [10][7] = '{'{1, 1, 20, 5, -10, -10, 127},
+                           '{2, 1, 19, 6, 23, 23, 127},
+                           '{1, 2, 17, 6, -10, -10, 50},
+                           '{2, 2, 23, 7, 5, 5, 100},
+                           '{1, 1, 16, 4, -128, -128, -60},
+                           '{1, 2, 9, 5, 0, -128, 0},
+                           '{1, 1, 30, 4, 100, -128, 90},
+                           '{1, 1, 12, 4, 0, 40, -20},
+                           '{2, 1, 7, 3, 60, 127, -128},
+                           '{1, 1, 5, 3, -30, 7, 7}};
+    config_words_t base;
+    config_words_t words;
+    config_words_t next;
+    ring_packet_t response;
+    logic [31:0] data;
+    logic [31:0] status;
+    int tag;
+    int second;
+    int closed_before;
+
+    // Defaults after reset, and a host that never writes 0x2D
+    read_expect(ADDRESS_ACTIVATION, 32'hFFFF_FFFF, ACTIVATION_DEFAULT);
+    base = reference::random_config(1, 1, 24, 6);
+    use_config(base, tag);
+    push_frame(tag, GAPS_RANDOM);
+    push_frame(tag, GAPS_NONE, 0, PIXELS_EXTREME);
+    wait_idle();
+    if (reference::clamped_up != 0 || reference::clamped_down != 0) begin
+      report_error("bench: the reference clamped a result at the default bounds");
+    end
+
+    // Register read-back under its mask, and a write forwarded past the engine
+    for (int index = 0; index < 6; index++) begin
+      data = reference::random_word();
+      write_expect(ADDRESS_ACTIVATION, data, KIND_RESPONSE);
+      read_expect(ADDRESS_ACTIVATION, 32'hFFFF_FFFF, data & 32'h0000_FFFF);
+    end
+    write_expect(ADDRESS_ACTIVATION, 32'hFFFF_FFFF, KIND_RESPONSE);
+    ring_transfer(KIND_WRITE, 3'd3, 6'(ADDRESS_ACTIVATION), 32'h0000_0102, response);
+    read_expect(ADDRESS_ACTIVATION, 32'hFFFF_FFFF, 32'h0000_FFFF);
+    for (int address = ADDRESS_ACTIVATION + 1; address < 64; address += 9) begin
+      write_expect(address, reference::random_word(), KIND_ERROR);
+      ring_transfer(KIND_READ, 3'd0, 6'(address), 32'd0, response);
+      if (!response.valid || response.kind != KIND_ERROR) begin
+        report_error($sformatf("read of unmapped register %h answered with %h", address, response));
+      end
+    end
+    write_expect(ADDRESS_ACTIVATION, ACTIVATION_DEFAULT, KIND_RESPONSE);
+
+    // ReLU and ReLU6-like bounds at nonzero zero points, ACT_MIN above
+    // ACT_MAX and ACT_MIN equal to ACT_MAX, with saturation below the clamp
+    foreach (shapes[shape]) begin
+      words = reference::reshape(base, shapes[shape][0], shapes[shape][1], shapes[shape][2],
+                                 shapes[shape][3]);
+      words = reference::with_mode(words, shapes[shape][0], shapes[shape][1], shapes[shape][4]);
+      words = reference::with_activation(words, shapes[shape][5], shapes[shape][6]);
+      use_config(words, tag);
+      push_frame(tag, (shape % 2 == 1) ? GAPS_ROW_START : GAPS_RANDOM);
+      push_frame(tag, GAPS_NONE, 0, PIXELS_EXTREME);
+    end
+    wait_idle();
+
+    // Only the bounds change between frames
+    words = reference::with_mode(reference::reshape(base, 1, 1, 32, 4), 1, 1, 3);
+    for (int step = 0; step < 6; step++) begin
+      next = reference::with_activation(words, reference::random_range(-128, 40),
+                                        reference::random_range(-40, 127));
+      use_config(next, tag);
+      push_frame(tag, GAPS_NONE);
+    end
+    wait_idle();
+
+    // Commit during a frame, with the next frame queued right behind it. The
+    // running frame keeps its bounds and the next one takes the new ones.
+    // Writes of 0x2D are refused while the commit is pending.
+    words = reference::with_activation(reference::reshape(words, 1, 1, 128, 8), -10, 127);
+    use_config(words, tag);
+    next   = reference::with_activation(words, 50, -50);
+    second = add_config(next);
+    closed_before = frames_closed;
+    push_frame(tag, GAPS_NONE, 70);
+    push_frame(second, GAPS_NONE);
+    wait_mark(70);
+    write_expect(ADDRESS_ACTIVATION, next[ADDRESS_ACTIVATION], KIND_RESPONSE);
+    write_expect(ADDRESS_COMMIT, 32'd1, KIND_RESPONSE);
+    write_expect(ADDRESS_ACTIVATION, 32'h0000_1234, KIND_ERROR);
+    read_expect(ADDRESS_ACTIVATION, 32'hFFFF_FFFF, next[ADDRESS_ACTIVATION]);
+    read_expect(ADDRESS_COMMIT, 32'h1, 32'h1);
+    if (frames_closed != closed_before) begin
+      report_error("bench: the frame ended before the pending-commit checks");
+    end
+    wait_commit_done();
+    wait_idle();
+
+    // Core reset in mid-traffic with the clamp active. Staging ACTIVATION
+    // keeps its value, so a commit without a new write brings the bounds back.
+    words = reference::with_mode(reference::reshape(base, 1, 2, 24, 6), 1, 2, -20);
+    words = reference::with_activation(words, -20, 60);
+    use_config(words, tag);
+    for (int round = 0; round < 2; round++) begin
+      for (int frame = 0; frame < 3; frame++) push_frame(tag, GAPS_RANDOM);
+      wait_cycles(reference::random_range(150, 900));
+      core_reset_assert();
+      wait_cycles(reference::random_range(2, 20));
+      if (round == 1) write_expect(ADDRESS_COMMIT, 32'd1, KIND_RESPONSE);
+
+      // A frame offered from the first cycle after the reset
+      push_frame(tag, GAPS_NONE);
+      core_reset_release();
+      read_expect(ADDRESS_ACTIVATION, 32'hFFFF_FFFF, words[ADDRESS_ACTIVATION]);
+      if (round == 1) begin
+        wait_commit_done();
+      end else begin
+        wait_cycles(60);
+        wait_ring_cycles(4);
+        ring_read(ADDRESS_STATUS, status);
+        if (status[STATUS_CONFIG_VALID]) begin
+          report_error($sformatf("STATUS reads %h after a core reset", status));
+        end
+        commit_config();
+      end
+      wait_idle();
+    end
+
+    if (reference::clamped_up == 0 || reference::clamped_down == 0) begin
+      report_error("bench: the clamp run raised or lowered no result byte");
+    end
   endtask
 
   // ==========================================================================
@@ -2341,7 +2822,10 @@ module dwc_engine_tb;
 
     case (test_name)
       "workload":     test_workload();
-      "modes":        test_modes();
+      "modes": begin
+        test_modes();
+        test_boundary();
+      end
       "boundary":     test_boundary();
       "backpressure": test_backpressure();
       "core_reset":   test_core_reset();
@@ -2352,6 +2836,7 @@ module dwc_engine_tb;
       "cases":        test_cases();
       "corners":      test_corners();
       "random":       test_random();
+      "clamp":        test_clamp();
       default:        report_error({"unknown run ", test_name});
     endcase
 

@@ -9,14 +9,16 @@ package dwc_reference_pkg;
   // Register map
   // ==========================================================================
 
-  localparam int STAGING_WORDS    = 42;
-  localparam int ADDRESS_BIAS     = 6'h18;
-  localparam int ADDRESS_SCALE    = 6'h20;
-  localparam int ADDRESS_MODE     = 6'h28;
-  localparam int ADDRESS_GEOMETRY = 6'h29;
-  localparam int ADDRESS_COMMIT   = 6'h2A;
-  localparam int ADDRESS_STATUS   = 6'h2B;
-  localparam int ADDRESS_IDENT    = 6'h2C;
+  localparam int STAGING_WORDS      = 42;
+  localparam int CONFIG_WORDS       = 46;
+  localparam int ADDRESS_BIAS       = 6'h18;
+  localparam int ADDRESS_SCALE      = 6'h20;
+  localparam int ADDRESS_MODE       = 6'h28;
+  localparam int ADDRESS_GEOMETRY   = 6'h29;
+  localparam int ADDRESS_COMMIT     = 6'h2A;
+  localparam int ADDRESS_STATUS     = 6'h2B;
+  localparam int ADDRESS_IDENT      = 6'h2C;
+  localparam int ADDRESS_ACTIVATION = 6'h2D;
 
   localparam logic [1:0] KIND_READ     = 2'd0;
   localparam logic [1:0] KIND_WRITE    = 2'd1;
@@ -29,8 +31,13 @@ package dwc_reference_pkg;
   localparam int STATUS_STRAY_BEAT   = 3;
   localparam int STATUS_CONFIG_VALID = 8;
   localparam int STATUS_PENDING      = 9;
+  localparam int STATUS_RING_RESET   = 10;
 
-  localparam logic [23:0] IDENT_UPPER = 24'hDC3301;
+  localparam logic [7:0]  IDENT_REVISION = 8'h03;
+  localparam logic [23:0] IDENT_UPPER    = {16'hDC33, IDENT_REVISION};
+
+  // ACT_MIN -128 in bits 7..0, ACT_MAX 127 in bits 15..8
+  localparam logic [31:0] ACTIVATION_DEFAULT = 32'h0000_7F80;
 
   // Answered ring cycles after a ring reset in which STATUS shows no status
   localparam int STATUS_RESTART_CYCLES = 2;
@@ -44,8 +51,9 @@ package dwc_reference_pkg;
   localparam int PIXELS_RANDOM  = 0;
   localparam int PIXELS_EXTREME = 1;
 
-  // One configuration as the staging words 0x00 to 0x29
-  typedef logic [STAGING_WORDS-1:0][31:0] config_words_t;
+  // One configuration as the register words 0x00 to 0x2D. Words 0x2A to
+  // 0x2C are not staging registers and stay zero.
+  typedef logic [CONFIG_WORDS-1:0][31:0] config_words_t;
 
   // Static functions, so that every call site shares one compiled copy
   class reference;
@@ -59,17 +67,23 @@ package dwc_reference_pkg;
       if (address < ADDRESS_BIAS) begin
         return (address % 3 == 2) ? 32'h0000_00FF : 32'hFFFF_FFFF;
       end
-      if (address < ADDRESS_SCALE)     return 32'h00FF_FFFF;
-      if (address < ADDRESS_MODE)      return 32'h003F_FFFF;
-      if (address == ADDRESS_MODE)     return 32'h0000_FF03;
-      if (address == ADDRESS_GEOMETRY) return 32'hFFFF_01FF;
-      if (address == ADDRESS_COMMIT)   return 32'h0000_0001;
-      if (address == ADDRESS_STATUS)   return 32'h0000_030F;
+      if (address < ADDRESS_SCALE)       return 32'h00FF_FFFF;
+      if (address < ADDRESS_MODE)        return 32'h003F_FFFF;
+      if (address == ADDRESS_MODE)       return 32'h0000_FF03;
+      if (address == ADDRESS_GEOMETRY)   return 32'hFFFF_01FF;
+      if (address == ADDRESS_COMMIT)     return 32'h0000_0001;
+      if (address == ADDRESS_STATUS)     return 32'h0000_070F;
+      if (address == ADDRESS_ACTIVATION) return 32'h0000_FFFF;
       return 32'hFFFF_FFFF;
     endfunction
 
     static function automatic bit is_mapped(int address);
-      return address <= ADDRESS_IDENT;
+      return address <= ADDRESS_ACTIVATION;
+    endfunction
+
+    // Registers that a commit copies
+    static function automatic bit is_staging(int address);
+      return address < STAGING_WORDS || address == ADDRESS_ACTIVATION;
     endfunction
 
     // ========================================================================
@@ -114,6 +128,14 @@ package dwc_reference_pkg;
       return int'(words[ADDRESS_GEOMETRY][31:16]) + 1;
     endfunction
 
+    static function automatic int activation_min_of(config_words_t words);
+      return int'($signed(words[ADDRESS_ACTIVATION][7:0]));
+    endfunction
+
+    static function automatic int activation_max_of(config_words_t words);
+      return int'($signed(words[ADDRESS_ACTIVATION][15:8]));
+    endfunction
+
     // ========================================================================
     // Field update
     // ========================================================================
@@ -152,6 +174,12 @@ package dwc_reference_pkg;
       return words;
     endfunction
 
+    static function automatic config_words_t with_activation(config_words_t words,
+                                                             int minimum, int maximum);
+      words[ADDRESS_ACTIVATION] = {16'h0000, maximum[7:0], minimum[7:0]};
+      return words;
+    endfunction
+
     // Same coefficients, other mode and geometry
     static function automatic config_words_t reshape(config_words_t words, int stride,
                                                      int dilation, int width, int rows);
@@ -163,9 +191,14 @@ package dwc_reference_pkg;
     // Arithmetic
     // ========================================================================
 
-    // Round to nearest with ties away from zero, then add Z and saturate
+    // Bytes that the clamp has changed, for the clamp run's own coverage
+    static longint clamped_up   = 0;
+    static longint clamped_down = 0;
+
+    // Round to nearest with ties away from zero, add Z, saturate, then clamp
     static function automatic logic [7:0] requantize(longint sum, int multiplier, int shift,
-                                                     int zero_point);
+                                                     int zero_point, int minimum = -128,
+                                                     int maximum = 127);
       longint product;
       longint magnitude;
       longint scaled;
@@ -181,6 +214,16 @@ package dwc_reference_pkg;
       result = scaled + longint'(zero_point);
       if (result > 127)  result = 127;
       if (result < -128) result = -128;
+
+      // With the minimum above the maximum every result is the maximum
+      if (result < longint'(minimum)) begin
+        result = longint'(minimum);
+        clamped_up++;
+      end
+      if (result > longint'(maximum)) begin
+        result = longint'(maximum);
+        clamped_down++;
+      end
       return result[7:0];
     endfunction
 
@@ -196,7 +239,9 @@ package dwc_reference_pkg;
                * longint'($signed(taps[tap][8 * channel +: 8]));
         end
         pixel[8 * channel +: 8] = requantize(sum, multiplier_of(words, channel),
-                                             shift_of(words, channel), zero_point_of(words));
+                                             shift_of(words, channel), zero_point_of(words),
+                                             activation_min_of(words),
+                                             activation_max_of(words));
       end
       return pixel;
     endfunction
@@ -271,13 +316,15 @@ package dwc_reference_pkg;
         words = with_scale(words, channel, random_range(0, 65535), shift);
       end
       words = with_mode(words, stride, dilation, random_range(-128, 127));
+      words[ADDRESS_ACTIVATION] = ACTIVATION_DEFAULT;
       return with_geometry(words, width, rows);
     endfunction
 
     // Scales of 2.4e-4 to 4.8e-4 and small biases keep outputs clear of
     // saturation, so that a zero point or coefficient taken from the wrong
-    // configuration changes every byte. Every coefficient and the zero point
-    // differ from the previous configuration.
+    // configuration changes every byte. Every coefficient, the zero point and
+    // both clamp bounds differ from the previous configuration. The bounds lie
+    // 4 to 30 from the zero point, so that the clamp acts on some bytes.
     static function automatic config_words_t moderate_config(config_words_t previous, int stride,
                                                              int dilation, int width, int rows);
       config_words_t words;
@@ -286,6 +333,8 @@ package dwc_reference_pkg;
       int shift;
       int multiplier;
       int zero_point;
+      int minimum;
+      int maximum;
       words = '0;
       for (int channel = 0; channel < 8; channel++) begin
         for (int tap = 0; tap < 9; tap++) begin
@@ -303,6 +352,11 @@ package dwc_reference_pkg;
       end
       zero_point = (zero_point_of(previous) >= 0) ? random_range(-40, -24) : random_range(24, 40);
       words = with_mode(words, stride, dilation, zero_point);
+      do minimum = zero_point - random_range(4, 30);
+      while (minimum == activation_min_of(previous));
+      do maximum = zero_point + random_range(4, 30);
+      while (maximum == activation_max_of(previous));
+      words = with_activation(words, minimum, maximum);
       return with_geometry(words, width, rows);
     endfunction
 

@@ -21,9 +21,16 @@ module requantizer_tb;
   logic                                   result_valid;
   logic [HALF_BITS-1:0]                   result_half;
   logic signed [7:0]                      result_byte;
+  logic signed [9:0]                      lower_limit;
+  logic signed [9:0]                      upper_limit;
 
   // The lane registers the copy from the same sum
   assign sum_value_copy = sum_value;
+
+  // Clamp at its defaults, which leave plain saturation. The active
+  // configuration gives the limits less the zero point.
+  assign lower_limit = -10'sd128 - 10'(zero_point);
+  assign upper_limit = 10'sd127 - 10'(zero_point);
 
   requantizer dut (
     .clk            (clk),
@@ -36,6 +43,10 @@ module requantizer_tb;
     .scales         (scales),
     .shifts         (shifts),
     .zero_point     (zero_point),
+    .activation_max (8'sd127),
+    .floor_value    (-8'sd128),
+    .lower_limit    (lower_limit),
+    .upper_limit    (upper_limit),
     .result_valid   (result_valid),
     .result_half    (result_half),
     .result_byte    (result_byte)

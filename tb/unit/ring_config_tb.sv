@@ -10,7 +10,7 @@ module ring_config_tb #(
 );
   import dwc_pkg::*;
 
-  localparam int CONFIG_BITS  = 979;
+  localparam int CONFIG_BITS  = 995;
   localparam int STAGING_TOP  = 'h29;
   localparam int CORE_HIGH_PS = CORE_PERIOD_PS / 2;
   localparam int CORE_LOW_PS  = CORE_PERIOD_PS - CORE_HIGH_PS;
@@ -20,7 +20,8 @@ module ring_config_tb #(
   localparam logic [1:0] RESPONSE = 2'd2;
   localparam logic [1:0] ERROR    = 2'd3;
 
-  localparam logic [31:0] IDENT_VALUE = 32'hDC33_0100 | 32'(LANES);
+  localparam logic [31:0] IDENT_VALUE = 32'hDC33_0300 | 32'(LANES);
+  localparam logic [15:0] ACTIVATION_DEFAULT = 16'h7F80;
 
   typedef struct packed {
     logic        valid;
@@ -92,6 +93,7 @@ module ring_config_tb #(
   logic                                staging_dilation2;
   logic [COLUMN_BITS-1:0]              staging_last_column;
   logic [ROW_BITS-1:0]                 staging_last_row;
+  logic [15:0]                         staging_activation;
 
   logic [CHANNELS-1:0][8:0][7:0]       active_weights;
   logic [CHANNELS-1:0][BIAS_BITS-1:0]  active_biases;
@@ -102,6 +104,10 @@ module ring_config_tb #(
   logic                                active_dilation2;
   logic [COLUMN_BITS-1:0]              active_last_column;
   logic [ROW_BITS-1:0]                 active_last_row;
+  logic [15:0]                         active_activation;
+  logic signed [9:0]                   active_lower_limit;
+  logic signed [9:0]                   active_upper_limit;
+  logic signed [7:0]                   active_floor;
 
   logic                                commit_request;
   logic                                commit_acknowledge;
@@ -137,6 +143,7 @@ module ring_config_tb #(
     .staging_dilation2   (staging_dilation2),
     .staging_last_column (staging_last_column),
     .staging_last_row    (staging_last_row),
+    .staging_activation  (staging_activation),
     .commit_request      (commit_request),
     .commit_acknowledge  (commit_acknowledge),
     .clear_request       (clear_request),
@@ -158,6 +165,7 @@ module ring_config_tb #(
     .staging_dilation2   (staging_dilation2),
     .staging_last_column (staging_last_column),
     .staging_last_row    (staging_last_row),
+    .staging_activation  (staging_activation),
     .commit_request      (commit_request),
     .commit_acknowledge  (commit_acknowledge),
     .clear_request       (clear_request),
@@ -175,7 +183,11 @@ module ring_config_tb #(
     .active_stride2      (active_stride2),
     .active_dilation2    (active_dilation2),
     .active_last_column  (active_last_column),
-    .active_last_row     (active_last_row)
+    .active_last_row     (active_last_row),
+    .active_activation   (active_activation),
+    .active_lower_limit  (active_lower_limit),
+    .active_upper_limit  (active_upper_limit),
+    .active_floor        (active_floor)
   );
 
   assign packet_out = {ring_out_valid, ring_out_kind, ring_out_hop, ring_out_addr, ring_out_data};
@@ -184,9 +196,11 @@ module ring_config_tb #(
   logic [CONFIG_BITS-1:0] active_bits;
 
   assign staging_bits = {staging_weights, staging_biases, staging_scales, staging_shifts, staging_zero_point,
-                         staging_stride2, staging_dilation2, staging_last_column, staging_last_row};
+                         staging_stride2, staging_dilation2, staging_last_column, staging_last_row,
+                         staging_activation};
   assign active_bits  = {active_weights, active_biases, active_scales, active_shifts, active_zero_point,
-                         active_stride2, active_dilation2, active_last_column, active_last_row};
+                         active_stride2, active_dilation2, active_last_column, active_last_row,
+                         active_activation};
 
   initial begin
     packet_in = '0;
@@ -304,7 +318,8 @@ module ring_config_tb #(
     end
   end
 
-  // Ring edge: no packet leaves and no staging bit changes in reset
+  // Ring edge: no packet leaves and no staging bit changes in reset, but
+  // ACTIVATION may take its defaults
   always @(posedge ring_clk) begin
     logic                   reset_before;
     logic [CONFIG_BITS-1:0] staging_before;
@@ -315,12 +330,17 @@ module ring_config_tb #(
     if (ring_out_valid && !ring_rst_n) begin
       fail("ring_out_valid high in reset");
     end
-    if (!reset_before && staging_bits !== staging_before) begin
+    if (!reset_before && staging_bits[CONFIG_BITS-1:16] !== staging_before[CONFIG_BITS-1:16]) begin
       fail("staging register written in reset");
+    end
+    if (!reset_before && staging_activation !== staging_before[15:0]
+        && staging_activation !== ACTIVATION_DEFAULT) begin
+      fail($sformatf("ACTIVATION took %h in reset", staging_activation));
     end
   end
 
   always @(negedge ring_rst_n) begin
+    ring_reset_expected = 1'b1;
     #0.002;
     if (ring_out_valid !== 1'b0) begin
       fail("ring_out_valid not gated at once by the reset");
@@ -333,6 +353,7 @@ module ring_config_tb #(
 
   logic [31:0] shadow       [STAGING_TOP + 1];
   bit          shadow_known [STAGING_TOP + 1];
+  logic        ring_reset_expected = 1'b1;
   bit          maybe_pending = 1'b0;
   bit          write_lost    = 1'b0;
   int          dropped       = 0;
@@ -423,6 +444,9 @@ module ring_config_tb #(
     if (address == 'h2B && answer_kind != RESPONSE) begin
       fail("STATUS write refused");
     end
+    if (address == 'h2B) begin
+      ring_reset_expected = 1'b0;
+    end
   endtask
 
   task automatic host_read(input int address, output logic [31:0] value, output bit lost);
@@ -451,8 +475,11 @@ module ring_config_tb #(
         maybe_pending = 1'b0;
       end
     end else if (address == 'h2B) begin
-      if (value[31:10] !== '0 || value[7:4] !== '0) begin
+      if (value[31:11] !== '0 || value[7:4] !== '0) begin
         fail($sformatf("STATUS read %h has unlisted bits", value));
+      end
+      if (value[10] !== ring_reset_expected) begin
+        fail($sformatf("STATUS read %h, bit 10 expected %b", value, ring_reset_expected));
       end
       if (value[9] === 1'b0) begin
         maybe_pending = 1'b0;
@@ -536,7 +563,7 @@ module ring_config_tb #(
     check_write('h2A, 32'd1, RESPONSE, label);
     wait_not_pending(label);
     settle();
-    check_read('h2B, {22'd0, 1'b0, 1'b1, 4'd0, status_sticky}, {label, ", STATUS"});
+    check_read('h2B, {21'd0, ring_reset_expected, 1'b0, 1'b1, 4'd0, status_sticky}, {label, ", STATUS"});
     if (config_valid !== 1'b1 || active_bits !== staging_bits) begin
       fail($sformatf("%s: configuration not applied", label));
     end
@@ -631,7 +658,7 @@ module ring_config_tb #(
     end
 
     settle();
-    check_read('h2B, 32'd0, "STATUS after power-up");
+    check_read('h2B, 32'h0000_0400, "STATUS after power-up");
     check_read('h2A, 32'd0, "COMMIT after power-up");
     check_read('h2C, IDENT_VALUE, "IDENT after power-up");
 
@@ -672,7 +699,7 @@ module ring_config_tb #(
     check_write('h2A, 32'd0, ERROR, "commit with bit 0 clear while pending");
     check_write('h2C, 32'd0, ERROR, "IDENT");
     check_read('h2A, 32'd1, "COMMIT while pending");
-    check_read('h2B, {22'd0, 1'b1, 1'b1, 4'd0, status_sticky}, "STATUS while pending");
+    check_read('h2B, {21'd0, ring_reset_expected, 1'b1, 1'b1, 4'd0, status_sticky}, "STATUS while pending");
     read_all_staging();
 
     // No copy while the sequencer holds the load off
@@ -701,12 +728,13 @@ module ring_config_tb #(
     for (int bit_index = 0; bit_index < 4; bit_index++) begin
       manual_events[bit_index] = 1'b1;
       settle();
-      check_read('h2B, {22'd0, 1'b0, config_valid, 4'd0, 4'd1 << bit_index}, "STATUS after one event");
+      check_read('h2B, {21'd0, ring_reset_expected, 1'b0, config_valid, 4'd0, 4'd1 << bit_index},
+                 "STATUS after one event");
       check_write('h2B, 32'd0, RESPONSE, "STATUS clear");
       check_write('h2B, 32'd0, RESPONSE, "STATUS write while clearing");
       wait_clear_done("clear");
       settle();
-      check_read('h2B, {22'd0, 1'b0, config_valid, 8'd0}, "STATUS after the clear");
+      check_read('h2B, {21'd0, 1'b0, 1'b0, config_valid, 8'd0}, "STATUS after the clear");
     end
 
     // An event on the clear edge survives the clear
@@ -720,7 +748,7 @@ module ring_config_tb #(
         fail("event was not placed on the clear edge");
       end
       settle();
-      check_read('h2B, {22'd0, 1'b0, config_valid, 4'd0, 4'd1 << (round % 4)}, "event on the clear edge");
+      check_read('h2B, {21'd0, 1'b0, 1'b0, config_valid, 4'd0, 4'd1 << (round % 4)}, "event on the clear edge");
       check_write('h2B, 32'd0, RESPONSE, "STATUS clear");
       wait_clear_done("final clear");
     end

@@ -47,6 +47,7 @@ module ring_node_tb;
   logic                                staging_dilation2;
   logic [COLUMN_BITS-1:0]              staging_last_column;
   logic [ROW_BITS-1:0]                 staging_last_row;
+  logic [15:0]                         staging_activation;
 
   logic                                commit_request;
   logic                                commit_acknowledge = 1'b0;
@@ -79,6 +80,7 @@ module ring_node_tb;
     .staging_dilation2   (staging_dilation2),
     .staging_last_column (staging_last_column),
     .staging_last_row    (staging_last_row),
+    .staging_activation  (staging_activation),
     .commit_request      (commit_request),
     .commit_acknowledge  (commit_acknowledge),
     .clear_request       (clear_request),
@@ -108,8 +110,10 @@ module ring_node_tb;
   logic                                model_dilation2;
   logic [COLUMN_BITS-1:0]              model_last_column;
   logic [ROW_BITS-1:0]                 model_last_row;
+  logic [15:0]                         model_activation;
 
   logic       model_commit_request = 1'b0;
+  logic       model_ring_reset     = 1'b0;
   logic       model_clear_request  = 1'b0;
   logic [1:0] model_acknowledge    = 2'd0;
   logic [1:0] model_echo           = 2'd0;
@@ -151,8 +155,9 @@ module ring_node_tb;
         40: value = {16'd0, model_zero_point, 6'd0, model_dilation2, model_stride2};
         41: value = {model_last_row, 7'd0, model_last_column};
         42: value = {31'd0, model_pending()};
-        43: value = {22'd0, model_pending(), model_config_valid[1], 4'd0, model_sticky[1]};
-        44: value = 32'hDC33_0100 + 32'(LANES);
+        43: value = {21'd0, model_ring_reset, model_pending(), model_config_valid[1], 4'd0, model_sticky[1]};
+        44: value = 32'hDC33_0300 + 32'(LANES);
+        45: value = {16'd0, model_activation};
         default: value = '0;
       endcase
     end
@@ -160,10 +165,10 @@ module ring_node_tb;
   endfunction
 
   function automatic logic model_refused(input int address);
-    if (address >= 'h2C) begin
+    if (address == 'h2C || address > 'h2D) begin
       return 1'b1;
     end
-    return model_pending() && address <= 'h2A;
+    return model_pending() && (address <= 'h2A || address == 'h2D);
   endfunction
 
   always @(posedge ring_clk) begin
@@ -172,6 +177,11 @@ module ring_node_tb;
     int      address;
 
     if (!rst_n) begin
+      // ACTIVATION takes its defaults once the request was low at the edge before
+      if (!model_commit_request) begin
+        model_activation <= 16'h7F80;
+      end
+      model_ring_reset     <= 1'b1;
       model_commit_request <= 1'b0;
       model_clear_request  <= 1'b0;
       model_acknowledge    <= 2'd0;
@@ -189,7 +199,7 @@ module ring_node_tb;
         if (packet_in.hop != 3'd0) begin
           answer.hop = packet_in.hop - 3'd1;
         end else if (packet_in.kind == READ) begin
-          answer.kind = (address <= 'h2C) ? RESPONSE : ERROR;
+          answer.kind = (address <= 'h2D) ? RESPONSE : ERROR;
           answer.data = model_register(address);
         end else if (model_refused(address)) begin
           answer.kind = ERROR;
@@ -223,6 +233,12 @@ module ring_node_tb;
       end else if (accepted && address == 41) begin
         model_last_column <= packet_in.data[8:0];
         model_last_row    <= packet_in.data[31:16];
+      end else if (accepted && address == 45) begin
+        model_activation <= packet_in.data[15:0];
+      end
+
+      if (accepted && address == 43) begin
+        model_ring_reset <= 1'b0;
       end
 
       if (accepted && address == 42 && packet_in.data[0]) begin
@@ -288,6 +304,9 @@ module ring_node_tb;
     if (staging_known && staging_bits !== model_bits) begin
       fail("staging registers differ from the model");
     end
+    if (!$isunknown(model_activation) && staging_activation !== model_activation) begin
+      fail($sformatf("staging ACTIVATION %h, model %h", staging_activation, model_activation));
+    end
   end
 
   // --------------------------------------------------------------------------
@@ -337,6 +356,15 @@ module ring_node_tb;
 
   task automatic read_expect(input int addr, input logic [31:0] data);
     expect_answer(make(READ, 0, addr, 32'hFFFF_FFFF), RESPONSE, data, $sformatf("read 0x%02h", addr));
+  endtask
+
+  task automatic expect_ring_reset_bit(input logic expected, input string label);
+    packet_t answer;
+
+    exchange(make(READ, 0, 'h2B, 32'hFFFF_FFFF), answer);
+    if (!answer.valid || answer.kind !== RESPONSE || answer.data[10] !== expected) begin
+      fail($sformatf("%s: STATUS answer %h, bit 10 expected %b", label, answer, expected));
+    end
   endtask
 
   task automatic idle(input int cycles);
@@ -407,16 +435,24 @@ module ring_node_tb;
     read_expect('h28, 32'h0000_8001);
     read_expect('h29, 32'h0000_0000);
 
-    // Identification, read-only and unmapped words
-    read_expect('h2C, 32'hDC33_0100 | 32'(LANES));
+    // ACTIVATION from its defaults
+    read_expect('h2D, 32'h0000_7F80);
+    write_ok('h2D, 32'hFFFF_EC14);
+    if (staging_activation !== 16'hEC14) begin
+      fail($sformatf("ACTIVATION field %h", staging_activation));
+    end
+    read_expect('h2D, 32'h0000_EC14);
+
+    // Identification with revision 0x03, read-only and unmapped words
+    read_expect('h2C, 32'hDC33_0300 | 32'(LANES));
     write_refused('h2C, 32'h1234_5678);
-    read_expect('h2C, 32'hDC33_0100 | 32'(LANES));
-    for (int address = 'h2D; address < 64; address++) begin
+    read_expect('h2C, 32'hDC33_0300 | 32'(LANES));
+    for (int address = 'h2E; address < 64; address++) begin
       expect_answer(make(READ, 0, address, 32'hFFFF_FFFF), ERROR, 32'd0, "unmapped read");
       write_refused(address, 32'hFFFF_FFFF);
     end
     read_expect('h2A, 32'd0);
-    read_expect('h2B, 32'd0);
+    read_expect('h2B, 32'h0000_0400);
   endtask
 
   // --------------------------------------------------------------------------
@@ -495,10 +531,12 @@ module ring_node_tb;
     write_refused('h29, 32'h0);
     write_refused('h2A, 32'h1);
     write_refused('h2A, 32'h0);
+    write_refused('h2D, 32'h0);
     read_expect('h18, old_bias);
     read_expect('h2A, 32'd1);
-    read_expect('h2B, 32'h0000_0200);
+    read_expect('h2B, 32'h0000_0600);
     write_ok('h2B, 32'd0);
+    read_expect('h2B, 32'h0000_0200);
 
     // Acknowledge clears the request, pending holds until it falls
     @(negedge ring_clk);
@@ -613,7 +651,7 @@ module ring_node_tb;
       end
     join
 
-    if (answer !== make(RESPONSE, 0, 'h2C, 32'hDC33_0100 | 32'(LANES))) begin
+    if (answer !== make(RESPONSE, 0, 'h2C, 32'hDC33_0300 | 32'(LANES))) begin
       fail($sformatf("first packet after reset: %h", answer));
     end
     if (staging_bits !== previous_bits) begin
@@ -636,6 +674,27 @@ module ring_node_tb;
     commit_acknowledge = 1'b0;
     idle(3);
     read_expect('h2A, 32'd0);
+
+    // Bit 10 from the first packet after a reset, cleared by any STATUS write
+    pulse_reset(1);
+    expect_ring_reset_bit(1'b1, "first read after a ring reset");
+    write_ok('h2B, 32'h0000_0000);
+    expect_ring_reset_bit(1'b0, "read after a STATUS write");
+
+    // Also by a write while an old echo holds a clear running
+    @(negedge ring_clk);
+    clear_echo = 1'b1;
+    pulse_reset(2);
+    idle(3);
+    expect_ring_reset_bit(1'b1, "read after a ring reset with the echo high");
+    write_ok('h2B, 32'h0000_0000);
+    if (clear_request !== 1'b0) begin
+      fail("STATUS write during a running clear raised the clear request");
+    end
+    expect_ring_reset_bit(1'b0, "read after a STATUS write during a running clear");
+    @(negedge ring_clk);
+    clear_echo = 1'b0;
+    idle(3);
   endtask
 
   // --------------------------------------------------------------------------

@@ -11,13 +11,16 @@ output=$(realpath -m "${1:-$repo/build/unit}")
 shift || true
 lane_counts=${*:-4 8}
 flow_home=${FLOW_HOME:-/opt/orfs/flow}
-cell_models=$flow_home/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+cell_dir=$flow_home/platforms/asap7/verilog/stdcell
+cell_models="$cell_dir/asap7sc7p5t_SEQ_RVT_TT_220101.v $cell_dir/asap7sc7p5t_SIMPLE_RVT_TT_201020.v"
 threads=${THREADS:-3}
 
-if [ ! -f "$cell_models" ]; then
-  echo "FAIL: cell models not found at $cell_models"
-  exit 1
-fi
+for model in $cell_models; do
+  if [ ! -f "$model" ]; then
+    echo "FAIL: cell models not found at $model"
+    exit 1
+  fi
+done
 
 # Testbench and the sources it needs, one per line
 benches="
@@ -25,9 +28,9 @@ channel_lane_tb  rtl/clock_gate.sv rtl/channel_lane.sv
 requantizer_tb   rtl/clock_gate.sv rtl/requantizer.sv
 output_buffer_tb rtl/clock_gate.sv rtl/output_buffer.sv
 wrappers_tb      rtl/clock_gate.sv rtl/bit_sync.sv rtl/reset_sync.sv rtl/row_sram.sv tb/models/fakeram_256x64.sv
-ring_node_tb     rtl/clock_gate.sv rtl/bit_sync.sv rtl/ring_node.sv
-ring_config_tb   rtl/clock_gate.sv rtl/bit_sync.sv rtl/reset_sync.sv rtl/ring_node.sv rtl/config_active.sv
-control_smoke_tb rtl/clock_gate.sv rtl/bit_sync.sv rtl/reset_sync.sv rtl/row_sram.sv rtl/row_memory.sv rtl/stream_ingress.sv rtl/sequencer.sv rtl/window_crossbar.sv rtl/channel_lane.sv rtl/requantizer.sv rtl/output_buffer.sv rtl/ring_node.sv rtl/config_active.sv rtl/dwc_engine.sv tb/models/fakeram_256x64.sv
+ring_node_tb     rtl/clock_gate.sv rtl/revision_tie.sv rtl/bit_sync.sv rtl/ring_node.sv
+ring_config_tb   rtl/clock_gate.sv rtl/revision_tie.sv rtl/bit_sync.sv rtl/reset_sync.sv rtl/ring_node.sv rtl/config_active.sv
+control_smoke_tb rtl/clock_gate.sv rtl/revision_tie.sv rtl/bit_sync.sv rtl/reset_sync.sv rtl/row_sram.sv rtl/row_memory.sv rtl/stream_ingress.sv rtl/sequencer.sv rtl/window_crossbar.sv rtl/channel_lane.sv rtl/requantizer.sv rtl/output_buffer.sv rtl/ring_node.sv rtl/config_active.sv rtl/dwc_engine.sv tb/models/fakeram_256x64.sv
 "
 
 failures=0
@@ -51,7 +54,7 @@ for lanes in $lane_counts; do
     verilator --binary --timing --assert -j "$threads" \
       -Wno-SPECIFYIGN -Wno-TIMESCALEMOD \
       --top-module "$bench" -Mdir "$build" \
-      "$package_dir/dwc_pkg.sv" $sources "$repo/tb/unit/$bench.sv" "$cell_models" \
+      "$package_dir/dwc_pkg.sv" $sources "$repo/tb/unit/$bench.sv" $cell_models \
       > "$log" 2>&1
     if [ $? -ne 0 ]; then
       echo "FAIL: $bench, LANES=$lanes, build (see $log)"
