@@ -43,9 +43,10 @@ endef
 $(eval $(call layout_stage,floorplan,$(NETLIST)))
 $(eval $(call layout_stage,macros,$(call layout_db,floorplan)))
 $(eval $(call layout_stage,pdn,$(call layout_db,macros)))
-$(eval $(call layout_stage,pins,$(call layout_db,pdn)))
+$(eval $(call layout_stage,pins,$(call layout_db,pdn) flow/pin_positions.tcl))
 $(eval $(call layout_stage,scan_swap,$(call layout_db,pins)))
-$(eval $(call layout_stage,global_place,$(call layout_db,scan_swap) $(LAYOUT_SDCS)))
+$(eval $(call layout_stage,spares,$(call layout_db,scan_swap) $(LAYOUT_SDCS)))
+$(eval $(call layout_stage,global_place,$(call layout_db,spares) $(LAYOUT_SDCS)))
 $(eval $(call layout_stage,scan_stitch,$(call layout_db,global_place)))
 $(eval $(call layout_stage,place,$(call layout_db,scan_stitch) $(LAYOUT_SDCS) scripts/stage_slack.tcl))
 $(eval $(call layout_stage,cts,$(call layout_db,place) $(LAYOUT_SDCS)))
@@ -53,7 +54,20 @@ $(eval $(call layout_stage,global_route,$(call layout_db,cts) $(LAYOUT_SDCS)))
 $(eval $(call layout_stage,route,$(call layout_db,global_route) $(LAYOUT_SDCS)))
 $(eval $(call layout_stage,eco_shift,$(call layout_db,route) $(LAYOUT_SDCS)))
 $(eval $(call layout_stage,eco,$(call layout_db,eco_shift) $(LAYOUT_SDCS)))
-$(eval $(call layout_stage,final,$(call layout_db,eco) $(LAYOUT_SDCS) scripts/stage_slack.tcl))
+$(eval $(call layout_stage,fill,$(call layout_db,eco)))
+$(eval $(call layout_stage,final,$(call layout_db,fill) $(LAYOUT_SDCS) scripts/stage_slack.tcl))
+
+# ----------------------------------------------------------------------------
+# Pin table
+# ----------------------------------------------------------------------------
+# The pins stage places every pin as the abstract of release 1.2 has it. The
+# table is generated from that abstract, kept in tests/fixtures, and
+# committed.
+.PHONY: pin-table
+
+pin-table: scripts/pin_table.py tests/fixtures/release_1_2/dwc_engine.lef
+	$(PYTHON) scripts/pin_table.py --lef tests/fixtures/release_1_2/dwc_engine.lef --macro $(TOP) \
+	  --release 1.2 --out flow/pin_positions.tcl
 
 floorplan: $(call layout_db,scan_swap)
 place: $(call layout_db,place)
@@ -232,7 +246,14 @@ endef
 $(eval $(call layout_picture,place))
 $(eval $(call layout_picture,final))
 
-picture: $(LAYOUT)/place/$(TOP).png $(LAYOUT)/final/$(TOP).png
+picture: $(LAYOUT)/place/$(TOP).png $(LAYOUT)/final/$(TOP).png $(LAYOUT)/spares/spare_groups.png
+
+# The spare cell groups of the routed layout, by the domain of their flops
+$(LAYOUT)/spares/spare_groups.png: $(call layout_db,final) flow/spare_picture.tcl
+	QT_QPA_PLATFORM=offscreen timeout 600 \
+	  $(OPENROAD) -no_init -no_splash -gui -log $(LAYOUT)/spares/picture.log flow/spare_picture.tcl > /dev/null \
+	  && test -s $@ \
+	  || { tail -n 30 $(LAYOUT)/spares/picture.log; exit 1; }
 
 # ----------------------------------------------------------------------------
 # Checks

@@ -184,6 +184,45 @@ proc remove_dead_cells {inst} {
 }
 
 # ----------------------------------------------------------------------------
+# Clock domain of a register
+# ----------------------------------------------------------------------------
+# A flop belongs to the clock port that its clock pin traces back to,
+# through buffers, inverters and the CLK pin of clock gates.
+proc clock_root {iterm} {
+  set net [$iterm getNet]
+  for {set depth 0} {$depth < 64} {incr depth} {
+    if {$net eq "NULL"} {
+      error "clock pin [[$iterm getInst] getName]/CLK is not connected"
+    }
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [$bterm getName]
+      }
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      error "clock net [$net getName] has no driver"
+    }
+    set cell [$driver getInst]
+    set inputs {}
+    foreach pin [$cell getITerms] {
+      if {[$pin getIoType] eq "INPUT" && [$pin getSigType] eq "SIGNAL"} {
+        lappend inputs $pin
+      }
+    }
+    set clock_input [$cell findITerm CLK]
+    if {$clock_input ne "NULL"} {
+      set net [$clock_input getNet]
+    } elseif {[llength $inputs] == 1} {
+      set net [[lindex $inputs 0] getNet]
+    } else {
+      error "clock of [[$iterm getInst] getName] passes through [$cell getName]"
+    }
+  }
+  error "clock of [[$iterm getInst] getName] does not reach a port"
+}
+
+# ----------------------------------------------------------------------------
 # Stage reports
 # ----------------------------------------------------------------------------
 # Cells are counted without taps and fillers, and utilization counts

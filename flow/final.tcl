@@ -5,7 +5,7 @@
 
 source [file join [file dirname [info script]] common.tcl]
 
-load_stage eco $report_corners
+load_stage fill $report_corners
 set ::clock_tree_built 1
 read_constraints $sdc_file
 

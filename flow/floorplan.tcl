@@ -9,6 +9,19 @@ read_libraries
 read_verilog $netlist_file
 link_design $design_name
 
+# The revision's tie cells must stay one to a bit, or repair merges ties
+# of equal value and a revision change would need a new cell
+set revision_ties 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match {*.u_tie.g_*.u_*} [$inst getName]]} {
+    $inst setDoNotTouch 1
+    incr revision_ties
+  }
+}
+if {$revision_ties != 16} {
+  error "floorplan: $revision_ties revision tie cells found, 16 expected"
+}
+
 # ----------------------------------------------------------------------------
 # Outline
 # ----------------------------------------------------------------------------

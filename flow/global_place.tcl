@@ -5,7 +5,7 @@
 
 source [file join [file dirname [info script]] common.tcl]
 
-load_stage scan_swap
+load_stage spares
 read_constraints $sdc_file
 
 global_placement -timing_driven -routability_driven -density $place_density -random_seed $place_seed

@@ -35,17 +35,47 @@ foreach bterm [$block getBTerms] {
   dict lappend port_side [lindex $matched 0] $name
 }
 
-# The stream pins sit at the middle of their edge, above the ingress and
-# below the output buffer.
+# ----------------------------------------------------------------------------
+# Positions
+# ----------------------------------------------------------------------------
+# Every pin keeps the shape and place that the abstract of release 1.2 gives
+# it, so that the NPU takes this layout in its place. Release 1.1 placed
+# those pins within the sides above, with the stream pins at the middle of
+# their edges, and release 1.2 kept them.
+source [file join [file dirname [info script]] pin_positions.tcl]
+
 set die [$block getDieArea]
-set centre [expr {([microns [$die xMin]] + [microns [$die xMax]]) / 2.0}]
-set stream_from [expr {$centre - $stream_pin_span / 2.0}]
-set stream_to [expr {$centre + $stream_pin_span / 2.0}]
+set placed [dict create]
+foreach {name layer x1 y1 x2 y2} $pin_positions {
+  if {[$block findBTerm $name] eq "NULL"} {
+    error "pins: the pin table names $name, which is no port"
+  }
+  place_pin -pin_name $name -layer $layer \
+    -location [list [expr {($x1 + $x2) / 2.0}] [expr {($y1 + $y2) / 2.0}]] \
+    -pin_size [list [expr {$x2 - $x1}] [expr {$y2 - $y1}]]
 
-set_io_pin_constraint -pin_names [dict get $port_side north] -region top:$stream_from-$stream_to
-set_io_pin_constraint -pin_names [dict get $port_side south] -region bottom:$stream_from-$stream_to
-set_io_pin_constraint -pin_names [dict get $port_side west] -region left:*
+  if {$y2 >= [microns [$die yMax]]} {
+    set side north
+  } elseif {$y1 <= [microns [$die yMin]]} {
+    set side south
+  } elseif {$x1 <= [microns [$die xMin]]} {
+    set side west
+  } else {
+    set side east
+  }
+  dict set placed $name $side
+}
 
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical
+dict for {side names} $port_side {
+  foreach name $names {
+    if {![dict exists $placed $name]} {
+      error "pins: port $name has no place in the pin table"
+    }
+    if {[dict get $placed $name] ne $side} {
+      error "pins: port $name lies on the [dict get $placed $name] edge, not the $side edge"
+    }
+  }
+}
+puts "pins: [dict size $placed] pins placed as in release 1.2"
 
 save_stage pins

@@ -47,6 +47,31 @@ foreach bterm [[ord::get_db_block] getBTerms] {
 repair_design
 
 # ----------------------------------------------------------------------------
+# Revision ties
+# ----------------------------------------------------------------------------
+# Each revision bit's tie stays where the placer put it, beside the read
+# logic, and its partner of the other polarity is moved next to it, so that
+# a change of the bit is a change of metal only. Both are dont_touch from
+# the floorplan on.
+set partners 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![regexp {^(.*\.u_tie\.g_(high|low))\.u_partner$} [$inst getName] -> prefix]} {
+    continue
+  }
+  set used [[ord::get_db_block] findInst "$prefix.u_used"]
+  if {$used eq "NULL"} {
+    error "place: [$inst getName] has no tie in use beside it"
+  }
+  lassign [$used getLocation] x y
+  $inst setLocation [expr {$x + [[$used getMaster] getWidth]}] $y
+  $inst setPlacementStatus PLACED
+  incr partners
+}
+if {$partners != 8} {
+  error "place: $partners revision tie pairs found, 8 expected"
+}
+
+# ----------------------------------------------------------------------------
 # Legalization
 # ----------------------------------------------------------------------------
 detailed_placement

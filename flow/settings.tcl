@@ -108,7 +108,6 @@ set row_min_width          4.32
 set north_pins             {s_axis_*}
 set south_pins             {m_axis_*}
 set west_pins              {ring_* core_clk core_rst_n ring_clk ring_rst_n scan_*}
-set stream_pin_span        48.0
 set pin_layer_horizontal   M4
 set pin_layer_vertical     M5
 
@@ -161,6 +160,36 @@ set scan_lockup_latch      DLLx1_ASAP7_75t_R
 set scan_chain_balance     0.10
 set scan_sync_first_stage  {*first_stage*}
 set scan_band_height       4.32
+
+# ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+# Groups stand on a grid of 8 by 3 points over the core, each moved to the
+# nearest point of the standard-cell area, so that every such point lies
+# within the reach of a group. A group's flops take the domain of most of
+# the 16 registers nearest it in a first placement. Counted over 8, the
+# ring_clk groups stood only at the west end and beside the first lanes.
+set spare_columns          8
+set spare_rows             3
+set spare_reach            30.0
+set spare_domain_registers 16
+set spare_flop             SDFHx1_ASAP7_75t_R
+set spare_flops            2
+set spare_tie              TIELOx1_ASAP7_75t_R
+set spare_gates            {
+  NAND2x1_ASAP7_75t_L  2
+  NOR2x1_ASAP7_75t_L   2
+  AOI22x1_ASAP7_75t_L  1
+  OAI22x1_ASAP7_75t_L  1
+  XOR2x1_ASAP7_75t_L   1
+  AO22x1_ASAP7_75t_L   1
+  INVx1_ASAP7_75t_L    2
+  BUFx2_ASAP7_75t_L    1
+}
+set spare_sample_step      1.08
+set spare_sample_rows      4
+set spare_row_span         3
+set spare_group_width      6.0
 
 # ----------------------------------------------------------------------------
 # Placement
@@ -235,9 +264,11 @@ set route_setup_floor      -10
 # ----------------------------------------------------------------------------
 # Detailed routing and fill
 # ----------------------------------------------------------------------------
-# Plain fillers only: decap cells placed after routing can break spacing to
-# the wires above them.
+# Fillers after each routed repair. Decap cells, which can break spacing to
+# the wires above them, join only the last fill, and stay only if the
+# router's check passes with them.
 set fill_cells             {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
+set decap_cells            {DECAPx10_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx2_ASAP7_75t_R DECAPx1_ASAP7_75t_R}
 set route_seed             0
 
 # ----------------------------------------------------------------------------

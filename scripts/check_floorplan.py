@@ -32,6 +32,15 @@ BALANCE_PROBLEM = "longest chain longer than the shortest by"
 SIGNAL_TOP_LAYER = 7
 SUPPLY_ONLY_LAYERS = {"M8", "M9"}
 SUPPLY_NETS = {"VDD", "VSS"}
+PHYSICAL_ONLY = ("TAPCELL", "FILLER", "DECAP")
+SPARE_REACH = 30.0
+SPARE_SHARE = (0.8, 1.5)
+SPARE_GROUP = re.compile(r"^(spare_g\d+)_(.*)$")
+REVISION_TIE = re.compile(r"^(.*\.u_tie\.g_(?:high|low))\.u_(used|partner)$")
+REVISION_BITS = 8
+REVISION_GAP = 1.0
+SAMPLE_STEP = 1.08
+SAMPLE_ROWS = 4
 
 SETTINGS = [
     "start_utilization", "outline_aspect", "macro_halo", "sram_master",
@@ -705,6 +714,100 @@ def check_scan(settings, placed, masters):
     return problems, detail
 
 
+def check_spares(settings, placed, masters):
+    problems = []
+    netlist = Netlist(placed, masters)
+    groups = {}
+    cells = 0
+    for name, component in placed.components.items():
+        master = masters[component["master"]]
+        if master.kind == "BLOCK" or any(master.name.startswith(kind) for kind in PHYSICAL_ONLY):
+            continue
+        cells += 1
+        match = SPARE_GROUP.match(plain(name))
+        if match:
+            groups.setdefault(match.group(1), []).append(name)
+    if not groups:
+        return ["no spare cell group"], "no spares"
+    spares = sum(len(members) for members in groups.values())
+    share = 100.0 * spares / cells
+    if not SPARE_SHARE[0] <= share <= SPARE_SHARE[1]:
+        problems.append(f"spares are {share:.2f} % of the cells, not {SPARE_SHARE[0]} to {SPARE_SHARE[1]} %")
+
+    # Every group has flops of one domain and one tie, which holds every
+    # input of its gates and the flops' data
+    boxes = []
+    domains = {}
+    for group, members in sorted(groups.items()):
+        ties = [member for member in members if masters[placed.components[member]["master"]].name.startswith("TIELO")]
+        flops = [member for member in members if masters[placed.components[member]["master"]].is_scan_flop()]
+        if len(ties) != 1:
+            problems.append(f"{group} has {len(ties)} tie cells")
+            continue
+        tie_net = netlist.net_of.get((ties[0], "L"))
+        roots = {netlist.source(netlist.net_of.get((flop, "CLK")), through_clock_gates=True) for flop in flops}
+        if not flops or len(roots) != 1:
+            problems.append(f"{group} has {len(flops)} flops clocked from {sorted(str(root) for root in roots)}")
+        else:
+            domains[group] = roots.pop()
+        for member in members:
+            master = masters[placed.components[member]["master"]]
+            for pin in master.signal_pins("INPUT"):
+                if member in flops and pin in ("CLK", "SI", "SE"):
+                    continue
+                if netlist.net_of.get((member, pin)) != tie_net:
+                    problems.append(f"{plain(member)}/{pin} is not on its group's tie")
+        member_boxes = [placed_box(placed, masters, member) for member in members]
+        boxes.append((min(box[0] for box in member_boxes), min(box[1] for box in member_boxes),
+                      max(box[2] for box in member_boxes), max(box[3] for box in member_boxes)))
+
+    # Reach, sampled along every fourth row outside the hard blockages
+    rows = sorted(placed.rows, key=lambda row: (row[2], row[1]))
+    row_ys = sorted({row[2] for row in rows})
+    step = dbu(placed, SAMPLE_STEP)
+    worst = 0.0
+    worst_point = None
+    for row_y in row_ys[::SAMPLE_ROWS]:
+        for site, x0, y0, width in rows:
+            if y0 != row_y:
+                continue
+            for x in range(x0, x0 + width, step):
+                if any(left <= x < right and bottom <= y0 < top for left, bottom, right, top in placed.blockages):
+                    continue
+                nearest = min(((max(box[0] - x, 0, x - box[2]) ** 2 + max(box[1] - y0, 0, y0 - box[3]) ** 2) ** 0.5
+                               for box in boxes), default=float("inf"))
+                if nearest > worst:
+                    worst, worst_point = nearest, (x, y0)
+    worst = microns(placed, worst)
+    if worst > SPARE_REACH:
+        problems.append(f"the point ({microns(placed, worst_point[0]):.2f}, {microns(placed, worst_point[1]):.2f}) "
+                        f"is {worst:.1f} um from the nearest spare group, over {SPARE_REACH} um")
+
+    # Revision ties in pairs, the partner beside the tie in use
+    pairs = {}
+    for name in placed.components:
+        match = REVISION_TIE.match(plain(name))
+        if match:
+            pairs.setdefault(match.group(1), {})[match.group(2)] = name
+    if len(pairs) != REVISION_BITS:
+        problems.append(f"{len(pairs)} revision tie pairs, {REVISION_BITS} expected")
+    for prefix, pair in sorted(pairs.items()):
+        if set(pair) != {"used", "partner"}:
+            problems.append(f"{prefix} lacks a tie of the pair")
+            continue
+        used = placed_box(placed, masters, pair["used"])
+        partner = placed_box(placed, masters, pair["partner"])
+        gap = microns(placed, max(partner[0] - used[2], used[0] - partner[2], partner[1] - used[3],
+                                  used[1] - partner[3], 0))
+        if gap > REVISION_GAP:
+            problems.append(f"{prefix}: the partner tie stands {gap:.2f} um from the tie in use")
+
+    ring = sum(1 for root in domains.values() if root == "ring_clk")
+    detail = (f"{len(groups)} groups of {spares} cells ({share:.2f} % of {cells}), {ring} of them ring_clk, "
+              f"farthest point {worst:.1f} um from a group, {len(pairs)} revision tie pairs")
+    return problems, detail
+
+
 def check_layers(settings, placed):
     problems = []
     signal = settings["signal_layers"]
@@ -757,6 +860,7 @@ def main():
         ("pin_sides", lambda: check_pins(settings, placed)),
         ("macros", lambda: check_macros(settings, placed, masters, sites)),
         ("scan", lambda: check_scan(settings, placed, masters)),
+        ("spares", lambda: check_spares(settings, placed, masters)),
         ("layers", lambda: check_layers(settings, placed)),
     ]
     failed = 0
