@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 # ============================================================================
 # released_bench.py
-# Released testbench runs on the ECO's RTL or netlist
+# Released testbench of release 1.2 on release 1.3
 # ============================================================================
 
 import argparse
@@ -18,200 +18,153 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import gate_netlist  # noqa: E402
 
 # ----------------------------------------------------------------------------
-# Expected differences of release 1.2
+# Expected differences of release 1.3
 # ----------------------------------------------------------------------------
-# A host of release 1.1 that writes only mapped addresses sees release 1.1.
-# The released bench departs from such a host in these ways alone.
+# A host of release 1.2 sees release 1.2, apart from these differences.
 EXPECTED = {
-    "ident_revision": "IDENT reads revision 0x02 (0xDC33_02xx) where release 1.1 reads 0x01",
-    "activation_answered": "address 0x2D holds ACTIVATION, so a read or write there is "
-                           "answered with RESPONSE where release 1.1 answers ERROR",
-    "clamped_frames": "the ring run writes a random word to 0x2D and its next commit copies "
-                      "it, so the following frame is clamped to that word's ACT_MIN and ACT_MAX",
+    "ident_revision": "IDENT reads revision 0x03 (0xDC33_03xx) where release 1.2 reads 0x02",
+    "status_ring_reset": "a STATUS read shows bit 10 RING_RESET, which every ring reset sets "
+                         "until an answered STATUS write, where release 1.2 reads 0",
 }
 
-IDENT_RELEASED = 0xDC3301
-IDENT_ECO = 0xDC3302
-ADDRESS_ACTIVATION = 0x2D
-ACTIVATION_DEFAULT = 0x7F80
+IDENT_FAMILY = 0xDC33
+REVISION_RELEASED = 0x02
+REVISION_NEW = 0x03
+STATUS_MASK_RELEASED = 0x30F
+STATUS_RING_RESET = 1 << 10
 ERROR_LIMIT = 20
+BENCH_TOP = "dwc_engine_tb"
+NO_LIMIT = "+no_error_limit"
 
 ERROR_LINE = re.compile(r"^ERROR at (\d+) ps \(core cycle (-?\d+)\): (.*)$")
 IDENT_MONITOR = re.compile(
     r"^ring packet kind 0 hop 0 addr 2c data [0-9a-f]{8}: IDENT reads ([0-9a-f]{8})$")
 IDENT_READ = re.compile(
-    r"^read of register 2c reads ([0-9a-f]{8}), expected ([0-9a-f]{8}) under mask ffffffff$")
-ACTIVATION_MONITOR = re.compile(
-    r"^ring packet kind ([01]) hop 0 addr 2d data ([0-9a-f]{8}): "
-    r"unmapped or read-only access answered with RESPONSE$")
-ACTIVATION_WRITE = re.compile(
-    r"^write of ([0-9a-f]{8}) to register 2d answered with valid 1 kind 2, expected kind 3$")
-ACTIVATION_READ = re.compile(r"^read of 0000002d answered with ([0-9a-f]{11})$")
-OUTPUT_BEAT = re.compile(
-    r"^output beat of frame (\d+), output row (\d+), column (\d+) \(cycle (\d+), (\d+) ps\): "
-    r"expected data ([0-9a-f]{16}) tuser ([01]) tlast ([01]), "
-    r"seen data ([0-9a-f]{16}) tuser ([01]) tlast ([01])$")
+    r"^read of register 2c reads ([0-9a-f]{8}), expected ([0-9a-f]{8}) under mask ([0-9a-f]{8})$")
+STATUS_MONITOR = re.compile(
+    r"^ring packet kind 0 hop 0 addr 2b data [0-9a-f]{8}: bits outside the register read "
+    r"([0-9a-f]{8})$")
 
 # Every other line that the released bench prints
 INFO_LINES = [re.compile(pattern) for pattern in (
     r"^run \S+, seed -?\d+, core period \d+ ps$",
     r"^engine IDENT [0-9a-f]{8}, \d+ lanes, latency bound \d+ cycles$",
     r"^\d+ output beats compared, \d+ inputs, \d+ windows measured for latency$",
+    r"^clamp: \d+ result bytes raised to ACT_MIN, \d+ lowered to ACT_MAX$",
     r"^FIGURE \w+ -?[0-9.]+$",
     r"^workload: inputs \d+ and outputs \d+ after cycle -?\d+$",
+    r"^core_reset: commit pending through a reset of \d+ core cycles, released \d+ ps after a "
+    r"rising edge, s_axis_tready rose at edge \d+$",
     r"^config: \d+ of 28 commits lost to a core reset and made again$",
     r"^config: tuser beat after a pending commit taken -?\d+ to -?\d+ cycles after the last "
     r"beat before it$",
+    r"^ring: frame with ACT_MIN -?\d+ and ACT_MAX -?\d+$",
     r"^case \w+: \d+ input beats replayed$",
-    r"^\d+ errors$",
-    r"^BENCH (PASS|FAIL)$",
-    r"^too many errors, run stopped$",
 )]
 ENGINE_IDENT = re.compile(r"^engine IDENT ([0-9a-f]{8}), (\d+) lanes")
-SUMMARY = re.compile(r"^\d+ output beats compared")
+ERROR_COUNT = re.compile(r"^\d+ errors$")
+VERDICT = re.compile(r"^BENCH (PASS|FAIL)$")
+STOP = "too many errors, run stopped"
+HARNESS_END = re.compile(r"^harness: run ended at (\d+) ps$")
 COMPILE_WARNING = re.compile(r"^\S+:\d+: warning: ")
-
-
-def signed_byte(value):
-    return value - 256 if value > 127 else value
-
-
-def clamp_pixel(pixel, activation):
-    minimum = signed_byte(activation & 0xFF)
-    maximum = signed_byte((activation >> 8) & 0xFF)
-    result = 0
-    for channel in range(8):
-        byte = signed_byte((pixel >> (8 * channel)) & 0xFF)
-        result |= (min(max(byte, minimum), maximum) & 0xFF) << (8 * channel)
-    return result
 
 
 # ----------------------------------------------------------------------------
 # Judging one run
 # ----------------------------------------------------------------------------
 class RunResult:
-    def __init__(self, name, plusargs):
+    def __init__(self, name, plusargs, unlimited):
         self.name = name
         self.plusargs = plusargs
+        self.unlimited = unlimited
         self.status = None
         self.timed_out = False
         self.seconds = 0.0
         self.verdict = None
-        self.summary = None
+        self.stopped = False
+        self.stop_ps = None
+        self.end_ps = None
+        self.lanes = None
+        self.printed = []
+        self.printed_equal = None
         self.counts = {key: 0 for key in EXPECTED}
         self.unexpected = []
-        self.notes = []
         self.warnings = 0
-        self.stop_ps = None
-        self.after_stop = 0
 
     def failed(self):
         return bool(self.unexpected)
 
 
-def expected_kind(message, lanes, activation, activation_written):
+def expected_kind(message, lanes):
     """The expected difference that explains one ERROR message, or None."""
+    lane_counts = (lanes,) if lanes else (2, 4, 8)
     ident = IDENT_MONITOR.match(message)
     if ident:
         seen = int(ident.group(1), 16)
-        if seen >> 8 == IDENT_ECO and seen & 0xFF in ((lanes,) if lanes else (2, 4, 8)):
+        if seen >> 8 == (IDENT_FAMILY << 8 | REVISION_NEW) and seen & 0xFF in lane_counts:
             return "ident_revision"
         return None
+
+    # Only a read of the whole word, with revision 0x02 expected
     ident = IDENT_READ.match(message)
     if ident:
-        seen = int(ident.group(1), 16)
-        want = int(ident.group(2), 16)
-        if want >> 8 == IDENT_RELEASED and seen == want ^ 0x300:
+        seen, want, mask = (int(group, 16) for group in ident.groups())
+        if mask == 0xFFFF_FFFF and want >> 8 == (IDENT_FAMILY << 8 | REVISION_RELEASED) \
+                and seen == want ^ ((REVISION_RELEASED ^ REVISION_NEW) << 8):
             return "ident_revision"
         return None
 
-    if ACTIVATION_MONITOR.match(message) or ACTIVATION_WRITE.match(message):
-        return "activation_answered"
-
-    # Valid, RESPONSE, hop 0, address 0x2D and the word last written
-    read = ACTIVATION_READ.match(message)
-    if read:
-        packet = int(read.group(1), 16)
-        fields = (packet >> 43, (packet >> 41) & 0x3, (packet >> 38) & 0x7,
-                  (packet >> 32) & 0x3F, packet & 0xFFFF_FFFF)
-        if fields == (1, 2, 0, ADDRESS_ACTIVATION, activation):
-            return "activation_answered"
-        return None
-
-    # Same marks, and every byte the released result clamped by that word
-    beat = OUTPUT_BEAT.match(message)
-    if beat and activation_written:
-        want = int(beat.group(6), 16)
-        seen = int(beat.group(9), 16)
-        marks_equal = beat.group(7, 8) == beat.group(10, 11)
-        if marks_equal and seen != want and seen == clamp_pixel(want, activation):
-            return "clamped_frames"
+    # Bit 10 alone outside release 1.2's STATUS bits. A read of the whole
+    # STATUS word follows the bench's own STATUS writes, which clear bit 10,
+    # so a difference there is never expected.
+    status = STATUS_MONITOR.match(message)
+    if status:
+        seen = int(status.group(1), 16)
+        if seen & ~STATUS_MASK_RELEASED == STATUS_RING_RESET:
+            return "status_ring_reset"
     return None
 
 
-def classify(result, lines, expect_eco):
-    """Sorts every line of a run into expected, informational or unexpected."""
-    lanes = None
-    activation = ACTIVATION_DEFAULT
-    activation_written = False
-    stopped = False
-    last_error_ps = None
-    idents = set()
+def classify(result, lines, expect_new):
+    """Sorts every line of a run into expected, printed or unexpected."""
     for line in lines:
         match = ERROR_LINE.match(line)
-        if not match:
-            if not any(pattern.match(line) for pattern in INFO_LINES):
-                result.unexpected.append(f"unparsed line: {line}")
-                continue
+        if match:
+            kind = expected_kind(match.group(3), result.lanes) if expect_new else None
+            if kind is None:
+                result.unexpected.append(f"unexpected difference: {line}")
+            else:
+                result.counts[kind] += 1
+            if not result.stopped:
+                result.stop_ps = int(match.group(1))
+            continue
+
+        end = HARNESS_END.match(line)
+        if end:
+            result.end_ps = int(end.group(1))
+        elif VERDICT.match(line):
+            result.verdict = result.verdict or line
+        elif line == STOP:
+            result.stopped = True
+        elif ERROR_COUNT.match(line):
+            pass
+        elif any(pattern.match(line) for pattern in INFO_LINES):
             ident = ENGINE_IDENT.match(line)
             if ident:
-                lanes = int(ident.group(2))
-                if int(ident.group(1), 16) >> 8 != (IDENT_ECO if expect_eco else IDENT_RELEASED):
+                revision = int(ident.group(1), 16) >> 8
+                want = IDENT_FAMILY << 8 | (REVISION_NEW if expect_new else REVISION_RELEASED)
+                if revision != want:
                     result.unexpected.append(f"unexpected IDENT: {line}")
-            if line.startswith("BENCH "):
-                result.verdict = line
-            if SUMMARY.match(line):
-                result.summary = line
-            if line == "too many errors, run stopped" and not stopped:
-                stopped = True
-                result.stop_ps = last_error_ps
-            continue
-
-        last_error_ps = int(match.group(1))
-        if stopped:
-            result.after_stop += 1
-        message = match.group(3)
-        kind = expected_kind(message, lanes, activation, activation_written) if expect_eco else None
-        if kind is None:
-            result.unexpected.append(f"unexpected difference: {line}")
-            continue
-        result.counts[kind] += 1
-        if kind == "ident_revision":
-            idents.add(int(message[-8:], 16) & 0xFF if IDENT_MONITOR.match(message) else lanes)
-
-        # The word written to 0x2D, which the next commit copies
-        written = ACTIVATION_WRITE.match(message)
-        monitor = ACTIVATION_MONITOR.match(message)
-        if written:
-            activation = int(written.group(1), 16) & 0xFFFF
-            activation_written = True
-        elif monitor and monitor.group(1) == "1":
-            activation = int(monitor.group(2), 16) & 0xFFFF
-            activation_written = True
-
-    if idents - {lanes}:
-        result.unexpected.append(f"IDENT lane counts {sorted(idents)} differ from {lanes}")
-    if not expect_eco or result.verdict is None:
-        return
-    if result.counts["ident_revision"] == 0:
-        result.unexpected.append("IDENT never read revision 0x02, so this is not the ECO's design")
-    if result.plusargs.split()[0] == "+test=ring" and result.counts["activation_answered"] == 0:
-        result.unexpected.append("the write to 0x2D was refused, so ACTIVATION is missing")
-    if activation_written and result.counts["clamped_frames"] == 0:
-        result.notes.append("0x2D was written, but no later output beat showed a clamped byte")
+                result.lanes = int(ident.group(2))
+                line = f"engine IDENT, {result.lanes} lanes" + line.split("lanes", 1)[1]
+            result.printed.append(line)
+        else:
+            result.unexpected.append(f"unparsed line: {line}")
+    if not result.stopped:
+        result.stop_ps = None
 
 
-def judge(result, log, errors, expect_eco):
+def judge(result, log, errors, expect_new):
     with open(log, errors="replace") as handle:
         lines = [line.rstrip("\n") for line in handle]
 
@@ -228,43 +181,84 @@ def judge(result, log, errors, expect_eco):
         result.unexpected.append("time-out")
     elif result.status != 0:
         result.unexpected.append(f"crash or failed assertion, exit status {result.status}")
-    classify(result, lines, expect_eco)
+    classify(result, lines, expect_new)
+
+    differences = sum(result.counts.values())
     if result.verdict is None:
         result.unexpected.append("no BENCH line")
-    elif result.verdict == "BENCH PASS" and any(result.counts.values()):
+    elif result.end_ps is None:
+        result.unexpected.append("no end line of the harness")
+    elif result.unlimited:
+        if result.stopped:
+            result.unexpected.append("the bench stopped although its error limit was held off")
+    elif result.verdict == "BENCH PASS" and differences:
         result.unexpected.append("BENCH PASS after error lines")
-    elif result.verdict == "BENCH FAIL" and not any(result.counts.values()) \
-            and not result.unexpected:
+    elif result.verdict == "BENCH FAIL" and not differences and not result.unexpected:
         result.unexpected.append("BENCH FAIL with no error line")
 
+    # A design without either change is not release 1.3's
+    if expect_new and result.verdict is not None:
+        if result.counts["ident_revision"] == 0:
+            result.unexpected.append("IDENT never read revision 0x03")
+        if result.counts["status_ring_reset"] == 0:
+            result.unexpected.append("no STATUS read showed bit 10 after the ring reset")
 
-def control_summary(directory, name):
-    """What the same run reached on release 1.1."""
-    path = os.path.join(directory, f"{name}.log")
-    if not os.path.isfile(path):
+
+def compare_printed(result, control):
+    """A run prints what release 1.2 printed, line for line, up to its stop."""
+    if control is None:
+        return
+    if control.stopped or control.verdict != "BENCH PASS" or control.end_ps is None:
+        result.unexpected.append("the control run of release 1.2 did not pass")
+        return
+    result.printed_equal = False
+    for index, (seen, want) in enumerate(zip(result.printed, control.printed)):
+        if seen != want:
+            result.unexpected.append(f"printed line {index + 1} reads '{seen}', "
+                                     f"release 1.2 printed '{want}'")
+            return
+    if not result.stopped and len(result.printed) != len(control.printed):
+        result.unexpected.append(f"{len(result.printed)} printed lines, release 1.2 printed "
+                                 f"{len(control.printed)}")
+        return
+    result.printed_equal = True
+
+
+def read_control(directory, name):
+    """The same run of the control, judged as release 1.2."""
+    log = os.path.join(directory, f"{name}.log")
+    if not os.path.isfile(log):
         return None
-    with open(path, errors="replace") as handle:
-        for line in handle:
-            if SUMMARY.match(line):
-                return line.strip()
-    return None
+    control = RunResult(name, "", False)
+    with open(log, errors="replace") as handle:
+        classify(control, [line.rstrip("\n") for line in handle], False)
+    return control
+
+
+def microseconds(picoseconds):
+    return f"{picoseconds / 1e6:.3f} us"
 
 
 def describe(result, control):
     counts = ", ".join(f"{key} {count}" for key, count in result.counts.items() if count)
-    lines = [f"{result.verdict or 'no verdict'} in {result.seconds:.1f} s"
+    how = "without the error limit" if result.unlimited else "as released"
+    lines = [f"{how}: {result.verdict or 'no verdict'} in {result.seconds:.1f} s"
              + (f", expected differences: {counts}" if counts else "")]
-    if result.stop_ps is not None:
+    if result.stopped:
         lines.append(f"stopped by the bench's limit of {ERROR_LIMIT} errors at "
-                     f"{result.stop_ps / 1e6:.3f} us, "
+                     f"{microseconds(result.stop_ps)}, "
                      + ("some of them unexpected" if result.unexpected
-                        else "every error before it expected")
-                     + f", {result.after_stop} more printed in the same time step")
-        lines.append("not seen: every check after that time, including the output beats "
-                     "not yet taken, the STATUS check at the end and the latency figures")
-        summary = control_summary(control, result.name) if control else None
-        lines.append(f"on release 1.1 this run ends with: {summary}" if summary
-                     else "no control run of release 1.1 tells how far this run goes")
+                        else "every error before it expected"))
+        if control and control.end_ps:
+            lines.append(f"release 1.2 ends this run at {microseconds(control.end_ps)}")
+    elif result.end_ps is not None:
+        ending = f"ran to its end at {microseconds(result.end_ps)}"
+        if control and control.end_ps:
+            ending += (", as release 1.2 does" if control.end_ps == result.end_ps
+                       else f", release 1.2 at {microseconds(control.end_ps)}")
+        lines.append(ending)
+    if result.printed_equal:
+        lines.append(f"{len(result.printed)} other printed lines equal release 1.2's")
     if result.warnings:
         lines.append(f"compiler warnings: {result.warnings}")
     return lines
@@ -273,6 +267,23 @@ def describe(result, control):
 # ----------------------------------------------------------------------------
 # Sources
 # ----------------------------------------------------------------------------
+def moved(path, moves):
+    """Where a path of the released design description lies now."""
+    for old, new in moves:
+        if path == old or path.startswith(old + "/"):
+            return new + path[len(old):]
+    return path
+
+
+def moved_plusargs(plusargs, moves):
+    words = []
+    for word in plusargs.split():
+        if word.startswith("+case_dir="):
+            word = "+case_dir=" + moved(word[len("+case_dir="):], moves)
+        words.append(word)
+    return " ".join(words)
+
+
 def netlist_sources(netlist, top, holds, work):
     """A copy of the netlist under another name, and a shell of the top's name
     that holds some inputs at a constant."""
@@ -304,8 +315,7 @@ def netlist_sources(netlist, top, holds, work):
     return [shell, copy]
 
 
-def write_file_list(args, design):
-    bench = design["bench"]
+def write_file_list(args, design, bench_files, moves):
     if args.netlist:
         holds = {}
         for hold in args.hold:
@@ -317,13 +327,8 @@ def write_file_list(args, design):
         gate_netlist.write_flavour_wrappers(models, flavours)
         sources += args.cell_models + [flavours]
     else:
-        sources = []
-        for path in design["files"]:
-            if not path.startswith("rtl/"):
-                raise gate_netlist.NetlistError(f"design file {path} is not under rtl/")
-            sources.append(os.path.join(args.rtl_dir, path[len("rtl/"):]))
-        sources += args.cell_models
-    sources += [args.sram_model] + [os.path.join(args.bench_root, path) for path in bench["files"]]
+        sources = [moved(path, moves) for path in design["files"]] + args.cell_models
+    sources += [args.sram_model] + bench_files + [args.harness]
     for path in sources:
         if not os.path.isfile(path):
             raise gate_netlist.NetlistError(f"missing source {path}")
@@ -336,7 +341,7 @@ def write_file_list(args, design):
 # ----------------------------------------------------------------------------
 def run_name(plusargs):
     return ",".join(word.lstrip("+") for word in plusargs.split()
-                    if not word.startswith("+cases="))
+                    if not word.startswith(("+cases=", "+case_dir=")))
 
 
 def simulate(command, plusargs, period_ns, log, errors, timeout):
@@ -353,63 +358,101 @@ def simulate(command, plusargs, period_ns, log, errors, timeout):
     return status, timed_out, time.time() - start
 
 
+def run_once(command, plusargs, period_ns, logs, timeout, expect_new, unlimited):
+    name = run_name(plusargs)
+    result = RunResult(name, plusargs, unlimited)
+    stem = os.path.join(logs, name + (".no_limit" if unlimited else ""))
+    result.status, result.timed_out, result.seconds = simulate(
+        command, plusargs + (" " + NO_LIMIT if unlimited else ""), period_ns,
+        stem + ".log", stem + ".err", timeout)
+    judge(result, stem + ".log", stem + ".err", expect_new)
+    return result
+
+
+def bench_period(path):
+    with open(path) as handle:
+        return json.load(handle)["clocks"][0]["period_ns"]
+
+
 # ----------------------------------------------------------------------------
 # Command line
 # ----------------------------------------------------------------------------
 def main():
-    parser = argparse.ArgumentParser(description="Runs the released bench on the ECO.")
-    parser.add_argument("--design", default="design.json")
-    parser.add_argument("--bench-root", default=".", help="root of the released bench files")
+    parser = argparse.ArgumentParser(description="Runs the released bench of release 1.2.")
+    parser.add_argument("--bench", required=True,
+                        help="released design description, whose bench is run")
+    parser.add_argument("--moved", action="append", default=[], metavar="OLD=NEW",
+                        help="where a folder of the released description lies now")
     source = parser.add_mutually_exclusive_group(required=True)
-    source.add_argument("--rtl-dir", help="folder that replaces rtl/ in the design's file list")
+    source.add_argument("--design", help="design description whose RTL files are run")
     source.add_argument("--netlist", help="gate netlist of the top")
+    parser.add_argument("--top", default="dwc_engine", help="top of the netlist")
     parser.add_argument("--models", help="folder of the kit's cell models, for a netlist")
     parser.add_argument("--cell-models", nargs="*", default=[])
     parser.add_argument("--sram-model", required=True)
+    parser.add_argument("--harness", required=True, help="top module around the bench")
     parser.add_argument("--hold", action="append", default=[], help="PORT=0 or 1, netlist only")
-    parser.add_argument("--expect", choices=("eco", "none"), default="eco",
-                        help="eco: the differences of release 1.2; none: no difference")
-    parser.add_argument("--control", help="logs of the same runs on release 1.1")
+    parser.add_argument("--expect", choices=("release_1_3", "none"), default="release_1_3",
+                        help="release_1_3: the differences of release 1.3; none: no difference")
+    parser.add_argument("--control", help="logs of the same runs on release 1.2")
     parser.add_argument("--work", required=True)
     parser.add_argument("--file-list", required=True, help="source list that --simulate reads")
     parser.add_argument("--simulate", required=True,
-                        help="simulator command that compiles the file list and runs its top, "
-                             "to which each run's plusargs are added")
+                        help="simulator command that compiles the file list and runs the "
+                             "harness, to which each run's plusargs are added")
     parser.add_argument("--run-timeout", type=int, default=600)
     args = parser.parse_args()
     if args.netlist and not args.models:
         parser.error("--netlist needs --models")
-    expect_eco = args.expect == "eco"
+    expect_new = args.expect == "release_1_3"
+    moves = []
+    for move in args.moved:
+        old, separator, new = move.partition("=")
+        if not separator:
+            parser.error(f"--moved {move} is not OLD=NEW")
+        moves.append((old.rstrip("/"), new.rstrip("/")))
     logs = os.path.join(args.work, "logs")
     os.makedirs(logs, exist_ok=True)
 
-    with open(args.design) as handle:
-        design = json.load(handle)
-    bench = design["bench"]
-    period_ns = design["clocks"][0]["period_ns"]
-    digest = hashlib.sha256()
-    for path in bench["files"]:
-        with open(os.path.join(args.bench_root, path), "rb") as handle:
-            digest.update(handle.read())
-    print(f"released bench {' '.join(bench['files'])}, sha256 {digest.hexdigest()[:16]}")
-    print(f"design {args.netlist or args.rtl_dir}, {len(bench['plusargs'])} runs, expecting "
-          + ("the differences of release 1.2" if expect_eco else "no difference"))
     try:
-        write_file_list(args, design)
-    except (gate_netlist.NetlistError, OSError, ValueError) as error:
+        with open(args.bench) as handle:
+            bench = json.load(handle)["bench"]
+        design = {"top": args.top}
+        if args.design:
+            with open(args.design) as handle:
+                design = json.load(handle)
+        period_ns = bench_period(args.bench)
+        if bench["top"] != BENCH_TOP:
+            raise ValueError(f"the harness wraps {BENCH_TOP}, the bench's top is {bench['top']}")
+        bench_files = [moved(path, moves) for path in bench["files"]]
+        digest = hashlib.sha256()
+        for path in bench_files:
+            with open(path, "rb") as handle:
+                digest.update(handle.read())
+        print(f"released bench {' '.join(bench_files)}, sha256 {digest.hexdigest()[:16]}")
+        print(f"design {args.netlist or args.design}, {len(bench['plusargs'])} runs, expecting "
+              + ("the differences of release 1.3" if expect_new else "no difference"))
+        write_file_list(args, design, bench_files, moves)
+    except (gate_netlist.NetlistError, OSError, ValueError, KeyError) as error:
         print(f"released_bench: FAIL, {error}")
         return 1
 
+    # A run that the bench stopped after expected errors alone is run again
+    # without the limit, so that the rest of it is judged too
     results = []
     command = shlex.split(args.simulate)
     for plusargs in bench["plusargs"]:
-        result = RunResult(run_name(plusargs), plusargs)
-        log = os.path.join(logs, f"{result.name}.log")
-        errors = os.path.join(logs, f"{result.name}.err")
-        result.status, result.timed_out, result.seconds = simulate(
-            command, plusargs, period_ns, log, errors, args.run_timeout)
-        judge(result, log, errors, expect_eco)
-        results.append(result)
+        plusargs = moved_plusargs(plusargs, moves)
+        control = read_control(args.control, run_name(plusargs)) if args.control else None
+        result = run_once(command, plusargs, period_ns, logs, args.run_timeout, expect_new, False)
+        compare_printed(result, control)
+        runs = [result]
+        if result.stopped and not result.failed():
+            again = run_once(command, plusargs, period_ns, logs, args.run_timeout, expect_new,
+                             True)
+            compare_printed(again, control)
+            runs.append(again)
+        results.append((runs, control))
 
     print()
     print("Expected differences:")
@@ -417,22 +460,26 @@ def main():
         print(f"  {key:20s} {cause}")
     print()
     failed = 0
-    for result in results:
-        lines = describe(result, args.control)
-        print(f"{'FAIL' if result.failed() else 'PASS'} {result.name}: {lines[0]}")
-        for line in lines[1:] + result.notes + result.unexpected[:10]:
-            print(f"     {line}")
-        if len(result.unexpected) > 10:
-            print(f"     and {len(result.unexpected) - 10} more")
-        failed += result.failed()
+    seconds = 0.0
+    for runs, control in results:
+        run_failed = any(run.failed() for run in runs)
+        print(f"{'FAIL' if run_failed else 'PASS'} {runs[0].name}")
+        for run in runs:
+            lines = describe(run, control)
+            print(f"     {lines[0]}")
+            for line in lines[1:] + run.unexpected[:10]:
+                print(f"       {line}")
+            if len(run.unexpected) > 10:
+                print(f"       and {len(run.unexpected) - 10} more")
+            seconds += run.seconds
+        failed += run_failed
     print()
-    total = sum(result.seconds for result in results)
     if failed:
         print(f"released_bench: FAIL, {failed} of {len(results)} runs with an unexpected "
-              f"difference or fault ({total:.1f} s of runs)")
+              f"difference or fault ({seconds:.1f} s of runs)")
         return 1
     print(f"released_bench: PASS, {len(results)} runs, no unexpected difference "
-          f"({total:.1f} s of runs)")
+          f"({seconds:.1f} s of runs)")
     return 0
 
 

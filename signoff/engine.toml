@@ -22,6 +22,11 @@ stage  = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
 
 [[allow]]
+what   = "constant_output"
+names  = ["spare_*"]
+reason = "spare cells for metal fixes have every input tied through their group's tie cell and their outputs open"
+
+[[allow]]
 what   = "latch"
 names  = ["scan_lockup_14_1"]
 reason = "lockup latch of the scan chain that passes from core_clk to ring_clk, open while core_clk is low"
@@ -41,9 +46,10 @@ scheme = "qualified"
 from   = ["u_ring_node.g_channel[*].g_tap[*].staging_weight", "u_ring_node.g_channel[*].staging_bias",
           "u_ring_node.g_channel[*].staging_scale", "u_ring_node.g_channel[*].staging_shift",
           "u_ring_node.staging_zero_point", "u_ring_node.staging_stride2", "u_ring_node.staging_dilation2",
-          "u_ring_node.staging_last_column", "u_ring_node.staging_last_row"]
+          "u_ring_node.staging_last_column", "u_ring_node.staging_last_row",
+          "u_ring_node.staging_activation"]
 to     = ["u_config_active.active_*"]
-reason = "staging registers are copied under the clock gate that the synchronized commit request opens; the ring refuses staging writes from the request until the acknowledge has fallen, so they are stable at the copy"
+reason = "staging registers are copied under the clock gate that the synchronized commit request opens; the ring refuses staging writes from the request until the acknowledge has fallen, and the ring reset loads ACTIVATION's defaults only a ring period after the request fell, so they are stable at the copy"
 
 [[crossing]]
 scheme = "reset"
@@ -115,3 +121,9 @@ name    = "ring_hop_unreset"
 patch   = "tests/faults/ring_hop_reset.patch"
 command = "make check-reset-rtl"
 says    = "X ring_out_hop"
+
+[[fault]]
+name    = "ring_reset_flag_kept"
+patch   = "tests/faults/ring_reset_flag_kept.patch"
+command = "make released-bench"
+says    = "runs with an unexpected difference"
