@@ -153,7 +153,9 @@ FORCE:
 include flow/Makefile.layout.mk
 include scripts/checks.mk
 include scripts/docs.mk
-include eco/eco.mk
+include scripts/spare_mix.mk
+include scripts/released_bench.mk
+include scripts/decap.mk
 
 # ----------------------------------------------------------------------------
 # Continuous integration
@@ -167,10 +169,10 @@ bin_period      = $(word 2,$(subst :, ,$(1)))
 CI_RESULTS      = $(BUILD)/ci
 PLACED          = $(LAYOUT)/place/$(TOP)
 
-.PHONY: ci ci-model ci-unit ci-function ci-eco-function ci-equiv ci-early
+.PHONY: ci ci-model ci-unit ci-function ci-equiv ci-early
 
-ci: ci-model ci-unit ci-function ci-eco-function ci-equiv ci-early check-floorplan test-layout-checks
-	@echo "ci: 9 passed, 0 failed"
+ci: ci-model ci-unit ci-function ci-equiv ci-early check-floorplan test-layout-checks
+	@echo "ci: 8 passed, 0 failed"
 
 ci-model:
 	$(PYTHON) -m unittest discover -s model
@@ -181,12 +183,6 @@ ci-unit:
 
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(CI_RESULTS)/function
-
-# The ECO's patched sources, bench, coverage and mutants, and the lock of
-# its overdrive configuration, which shares the design
-ci-eco-function: eco-src
-	signoff run signoff/$(TOP)_eco.toml --only lock,design,bench,coverage,mutants --out $(CI_RESULTS)/eco_function
-	signoff run signoff/$(TOP)_od_eco.toml --only lock --out $(CI_RESULTS)/eco_od_lock
 
 # The placed netlist, taps left out, is proved against the RTL with scan held off
 $(PLACED).v: $(PLACED).odb flow/netlist.tcl
@@ -207,11 +203,12 @@ ci-early: place
 # ----------------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------------
-# make signoff builds the routed design and its views, then the clamp ECO on
-# it and the ECO's views, runs the sign-off command for each speed bin of
-# the release and of the ECO, the project's own checks on both databases
-# and the path excerpts for the run records, and fails if any of them
-# failed. SIGNOFF_ARGS=--record renews runs/signoff.csv.
+# make signoff builds the routed design and its views, runs the sign-off
+# command for each speed bin, the project's own checks, the released bench
+# of release 1.2 on the RTL and the routed netlist, the check of the
+# abstract against release 1.2's and the path excerpts for the run records,
+# and fails if any of them failed. SIGNOFF_ARGS=--record renews
+# runs/signoff.csv.
 FINAL        = $(LAYOUT)/final/$(TOP)
 SIGNOFF_ARGS =
 
@@ -221,14 +218,17 @@ SIGNOFF_ARGS =
 # sign-off reads them
 STAGE_SLACK_REPORTS = $(foreach bin,$(SIGNOFF_BINS),$(call stage_slack_report,$(call bin_period,$(bin))))
 
-signoff: final gds views handoff picture $(STAGE_SLACK_REPORTS) eco-handoff eco-stage-slack
+signoff: final gds views handoff picture $(STAGE_SLACK_REPORTS)
 	@status=0; \
-	  for bin in $(SIGNOFF_BINS) $(ECO_BINS); do \
+	  for bin in $(SIGNOFF_BINS); do \
 	    signoff run signoff/$${bin%:*}.toml $(SIGNOFF_ARGS) || status=1; \
 	  done; \
 	  $(MAKE) own-checks || status=1; \
 	  $(MAKE) stage-spread-signoff || status=1; \
-	  $(MAKE) eco-own-checks || status=1; \
+	  $(MAKE) released-bench || status=1; \
+	  $(MAKE) released-bench-netlist NETLIST=$(FINAL).v || status=1; \
+	  $(MAKE) check-lef || status=1; \
+	  $(MAKE) decap-capacitance || status=1; \
 	  $(MAKE) prove-survivors || status=1; \
 	  exit $$status
 
