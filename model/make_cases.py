@@ -10,7 +10,7 @@ import random
 import sys
 
 from dwc_model import (CHANNELS, TAPS, Beat, Config, beats_text, config_text,
-                       expected_outputs)
+                       expected_outputs, frames_from_stream, round_shift)
 
 CASES_DIRECTORY = os.path.normpath(os.path.join(os.path.dirname(os.path.abspath(__file__)),
                                                 "..", "tests", "cases"))
@@ -67,9 +67,12 @@ def frames(rng, config, count):
 # ============================================================================
 
 
-def random_case(stride, dilation, width, height, count, zero_point=None):
+def random_case(stride, dilation, width, height, count, zero_point=None, bounds=None):
     def build(rng):
         config = random_config(rng, stride, dilation, width, height, zero_point)
+        if bounds is not None:
+            config.act_min, config.act_max = bounds
+            config.validate()
         return config, frames(rng, config, count)
     return build
 
@@ -137,6 +140,133 @@ def requantizer_corners(rng):
     return config, beats + frame(rng, config)
 
 
+# Lane k of four computes channels k and k + 4, so channel c takes shift
+# 1 + (2i + c mod 4 + c div 4) mod 40 in rounding case i, and every lane
+# meets every shift from 1 to 40 once over the twenty cases.
+ROUNDING_CASES = 20
+ROUNDING_SHIFTS = 40
+ROUNDING_LANES = 4
+ROUNDING_HITS = 3
+ROUNDING_BOTH_SIGNS = 29
+
+# Typical size of a window's sum of nine random pixels, each times a weight
+# of 1, which is three times the pixels' standard deviation of 74
+WINDOW_SPREAD = 222
+
+
+def rounding_shift(case_index, channel):
+    lane = channel % ROUNDING_LANES
+    half = channel // ROUNDING_LANES
+    return 1 + (2 * case_index + lane + half) % ROUNDING_SHIFTS
+
+
+def rounding_channel(rng, shift):
+    """Multiplier, bias and weights that leave most results unsaturated at
+    this shift, with the rounding bit set in many of them."""
+    top_bias = (1 << 23) - 1
+    largest_products = 9 * 128 * 128
+
+    # Small shifts take a multiplier just below 2^S and sums near the pixel
+    # range, so that the result is about the sum and every carry of the
+    # product tree shows in it
+    if shift <= 16:
+        multiplier = rng.randint(1 << (shift - 1), (1 << shift) - 1)
+        weights = [0] * TAPS
+        weights[4] = rng.choice((-1, 1))
+        return multiplier, rng.randint(-20, 20), weights
+
+    # A result of 1 at shift 40 needs a product of 2^39, which only the
+    # largest multiplier and bias reach
+    if shift == ROUNDING_SHIFTS:
+        return 0xFFFF, top_bias, [127] * TAPS
+
+    # Mid shifts scale the weights so that a typical result is about 40
+    # codes, which spreads the scaled sums over many rounding steps. The
+    # multiplier is large enough that the bias of the large shifts below
+    # leaves room for the products.
+    lowest = max(1 << 15, -(-3 << shift) // (4 * (top_bias - largest_products)))
+    multiplier = rng.randint(lowest, 0xFFFF)
+    spread = 40 * (1 << shift) // multiplier
+    if spread < 128 * WINDOW_SPREAD:
+        amplitude = min(127, max(1, spread // WINDOW_SPREAD))
+        weights = [rng.randint(-amplitude, amplitude) for _ in range(TAPS)]
+        return multiplier, rng.randint(-spread // 4, spread // 4), weights
+
+    # Large shifts cannot spread the results, so the bias puts the scaled
+    # sum three quarters of a step above zero, where the rounding bit of a
+    # positive sum decides the result
+    weights = [rng.randint(-128, 127) for _ in range(TAPS)]
+    return multiplier, (3 << shift) // (4 * multiplier), weights
+
+
+def scaled_sums(config, beats):
+    """Sum times multiplier of every output and channel of one frame."""
+    frames, _ = frames_from_stream(beats, config)
+    pixels = frames[0].pixels
+    products = []
+    for y in range(config.height):
+        for x in range(config.width):
+            window = [(i, j, pixels[y + i - 1][x + j - 1]) for i in range(3) for j in range(3)
+                      if 0 <= y + i - 1 < config.height and 0 <= x + j - 1 < config.width]
+            for channel in range(CHANNELS):
+                total = config.biases[channel]
+                for i, j, pixel in window:
+                    total += config.weights[channel][3 * i + j] * pixel[channel]
+                products.append((channel, total * config.multipliers[channel]))
+    return products
+
+
+def rounding_counts(config, beats):
+    """Unsaturated results of each channel that a set rounding bit decides,
+    of positive and of negative sums."""
+    positive = [0] * CHANNELS
+    negative = [0] * CHANNELS
+    for channel, product in scaled_sums(config, beats):
+        shift = config.shifts[channel]
+        if abs(round_shift(product, shift)) > 127:
+            continue
+        if product >= 0 and product >> (shift - 1) & 1:
+            positive[channel] += 1
+        elif product < 0 and -product >> (shift - 1) & 1:
+            negative[channel] += 1
+    return positive, negative
+
+
+def rounding_case(case_index):
+    def build(rng):
+        # Draw again until every channel has a few results in which its
+        # rounding bit decides, of both signs where the shift allows them
+        while True:
+            weights, biases, multipliers, shifts = [], [], [], []
+            for channel in range(CHANNELS):
+                shift = rounding_shift(case_index, channel)
+                multiplier, bias, taps = rounding_channel(rng, shift)
+                weights.append(taps)
+                biases.append(bias)
+                multipliers.append(multiplier)
+                shifts.append(shift)
+            config = Config(weights, biases, multipliers, shifts, 0, 1, 1, 5, 4)
+            beats = frame(rng, config)
+            positive, negative = rounding_counts(config, beats)
+            if all(positive[channel] >= ROUNDING_HITS
+                   and (shifts[channel] > ROUNDING_BOTH_SIGNS or negative[channel] >= ROUNDING_HITS)
+                   for channel in range(CHANNELS)):
+                return config, beats
+    return build
+
+
+def rounding_cases():
+    cases = []
+    for case_index in range(ROUNDING_CASES):
+        lane_shifts = ", ".join(
+            f"{rounding_shift(case_index, lane)} and {rounding_shift(case_index, lane + ROUNDING_LANES)}"
+            for lane in range(ROUNDING_LANES))
+        cases.append((f"rq_round_{case_index + 1:02d}", 121 + case_index, rounding_case(case_index),
+                      f"Rounding at every shift, part {case_index + 1} of {ROUNDING_CASES}: lanes 0 to 3 "
+                      f"take shifts {lane_shifts} (channels k and k+4), width 5, four rows."))
+    return cases
+
+
 CASES = [
     ("s1_d1", 101, random_case(1, 1, 17, 6, 2),
      "Stride 1 and dilation 1 at width 17, two frames of six rows with random "
@@ -181,7 +311,15 @@ CASES = [
      "and 63, S of 0, ties at -2.5 and 1.5, saturation at both ends."),
     ("rq_zero_point", 118, random_case(1, 1, 7, 4, 1, zero_point=127),
      "Zero point 127 with random coefficients, saturating after the offset."),
-]
+
+    # activation clamp, release 1.2
+    ("rq_clamp_relu6", 119, random_case(1, 2, 9, 5, 2, zero_point=-20, bounds=(-20, 20)),
+     "Release 1.2 clamp as a ReLU6-like range at zero point -20, ACT_MIN -20 and ACT_MAX 20 "
+     "(ACTIVATION 0x14EC), stride 1, dilation 2, width 9, two frames of five rows."),
+    ("rq_clamp_inverted", 120, random_case(2, 1, 7, 5, 2, zero_point=17, bounds=(52, 18)),
+     "Release 1.2 clamp with ACT_MIN 52 above ACT_MAX 18 (ACTIVATION 0x1234) at zero point "
+     "17, stride 2, width 7, two frames of five rows, every output byte 18."),
+] + rounding_cases()
 
 
 def build(name, seed, builder, summary):

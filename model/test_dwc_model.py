@@ -180,7 +180,8 @@ class ClampTest(unittest.TestCase):
         self.assertNotEqual(swapped(0, 52, 18), clamp(0, 52, 18))
 
     def test_release_1_1_cases_are_unchanged(self):
-        names = [name for name, _, _, _ in make_cases.CASES if "clamp" not in name]
+        names = [name for name, _, _, _ in make_cases.CASES
+                 if "clamp" not in name and not name.startswith("rq_round_")]
         self.assertEqual(len(names), 18)
         for name in names:
             with self.subTest(case=name):

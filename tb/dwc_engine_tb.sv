@@ -1378,6 +1378,18 @@ module dwc_engine_tb;
     for (int row = 1; row < 6; row++) push_row(tag, 33, 1'b0, 1'b1);
     wait_idle();
 
+    // Frame starts waiting in every store entry. Each output beat of a
+    // one-pixel frame carries tuser and tlast. The stall lets six of them
+    // fill the store behind the port register, so the pointers move on by
+    // six entries of seven in each round and reach every entry.
+    use_config(reference::reshape(base, 1, 1, 1, 1), tag);
+    for (int round = 0; round < 8; round++) begin
+      push_frame(tag, GAPS_NONE);
+      input_queue[input_queue.size() - 1].stall = 150;
+      for (int frame = 0; frame < 8; frame++) push_frame(tag, GAPS_NONE);
+      wait_idle();
+    end
+
     // Random stalls of every length
     use_config(reference::reshape(base, 1, 2, 40, 6), tag);
     ready_percent       = 70;

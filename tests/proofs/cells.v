@@ -1,6 +1,6 @@
 // ============================================================================
 // cells.v
-// Empty macro and clock gate cells for the proofs
+// Empty macro, clock gate and tie cells for the proofs
 // ============================================================================
 
 (* blackbox *)
@@ -24,5 +24,17 @@ module ICGx1_ASAP7_75t_R (
   input  logic CLK,
   input  logic ENA,
   input  logic SE
+);
+endmodule
+
+(* blackbox *)
+module TIEHIx1_ASAP7_75t_R (
+  output logic H
+);
+endmodule
+
+(* blackbox *)
+module TIELOx1_ASAP7_75t_R (
+  output logic L
 );
 endmodule

@@ -26,6 +26,8 @@ def parse_arguments():
     parser.add_argument("--probe", action="append", default=[], help="internal net shown as an output of each copy")
     parser.add_argument("--different", action="append", default=[],
                         help="start of the names of flops left out of registers_equal")
+    parser.add_argument("--zero", action="append", default=[],
+                        help="start of the names of flops that power up at zero instead of the shared state")
     parser.add_argument("--tie", action="append", default=[], help="INPUT=VALUE held in both copies")
     parser.add_argument("--reset", required=True, help="active-low reset input held low at power-up")
     parser.add_argument("--out", required=True, help="joined model as Yosys JSON")
@@ -336,14 +338,15 @@ def tie_input(pair, name, value):
     pair.replace_bits(dict(zip(port["bits"], constant)))
 
 
-def power_up(pair, flops, reset):
+def power_up(pair, flops, reset, zero):
     """Start both copies from one arbitrary state, in reset.
 
     Cycle 0 is a loading cycle from the all-zero state, in which every flop
     of both copies loads the same bit of the input power_up_state. Cycle 1
     is therefore any power-up state, the same in both copies, and the reset
     is held low in cycles 0 and 1. The output reset_done is high from
-    cycle 2 on, after the first reset edge."""
+    cycle 2 on, after the first reset edge. Flops named by zero load 0
+    instead."""
     port = pair.ports.get(reset)
     if port is None or port["direction"] != "input" or len(port["bits"]) != 1:
         fail(f"no one-bit input {reset} to reset with")
@@ -374,13 +377,26 @@ def power_up(pair, flops, reset):
     pair.add_port("power_up_state", "input", state)
     position = {key: index for index, key in enumerate(keys)}
 
+    # The zeroed flops leave their state bits unread
+    start_state = list(state)
+    zeroed = set()
+    for prefix in zero:
+        matched = {key for key in keys if key[0].startswith(prefix)}
+        if not matched:
+            fail(f"no flop name starts with {prefix}")
+        zeroed |= matched
+    for key in zeroed:
+        start_state[position[key]] = "0"
+    if zero:
+        print(f"pair_designs: {len(zeroed)} flop bits power up at zero")
+
     for label, copy_flops in flops.items():
         if set(copy_flops) != set(keys):
             missing = sorted(set(copy_flops) ^ set(keys))[:4]
             fail(f"the copies have different flops, such as {missing}")
         cells = {}
         for key, (cell_name, index) in copy_flops.items():
-            cells.setdefault(cell_name, {})[index] = state[position[key]]
+            cells.setdefault(cell_name, {})[index] = start_state[position[key]]
         for cell_name, start_bits in cells.items():
             cell = pair.cells[cell_name]
             pins = cell["connections"]
@@ -494,7 +510,7 @@ def main():
     pair.ports["clock"] = pair.ports.pop(arguments.clock)
     for item in arguments.tie:
         tie_input(pair, *item.split("=", 1))
-    power_up(pair, flops, arguments.reset)
+    power_up(pair, flops, arguments.reset, arguments.zero)
 
     if arguments.mutant:
         compare_outputs(pair)

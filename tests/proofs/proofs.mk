@@ -20,10 +20,10 @@ PROOF_SRAM    = fakeram_256x64
 # ----------------------------------------------------------------------------
 
 # Survivor 13 rests on the reservation proof, survivor 22 on the row select
-# proof
-PROOFS = reservation output_buffer row_select row_memory
+# proof. Survivor 9 of the draw with seed 2 has the write phase proof.
+PROOFS = reservation output_buffer row_select row_memory write_phase
 
-prove-survivors: $(foreach proof,$(PROOFS),$(PROOF_BUILD)/$(proof)/passed)
+prove-survivors: $(foreach proof,$(PROOFS),$(PROOF_BUILD)/$(proof)/passed) $(PROOF_BUILD)/write_phase/loads
 	@cat $^
 
 # No more than six beats ever wait in the output buffer's store
@@ -54,14 +54,43 @@ row_memory_PAIR   = --reset cut__u_core_reset__rst_n --tie scan_en=0 --memory $(
                     --probe u_row_memory.write_enable --probe u_row_memory.write_slot \
                     --probe u_row_memory.read_slots
 
+# No word that survivor 9 of the draw with seed 2 changes reaches a tap. The
+# input pixels are tied to zero and the data registers of the port, the
+# bypass and the window start at zero, so that a nonzero tap can only come
+# from a tainted SRAM word. The window columns take their names from the
+# lane's tap sources, and the bypass registers from the crossbar's output
+# column_in. The checks include those of the row select proof.
+LANE_NUMBERS = 0 1 2 3
+
+write_phase_TOP      = dwc_engine
+write_phase_RELEASE  = seed2_survivor9
+write_phase_CUT      = ring_node reset_sync requantizer output_buffer
+write_phase_INCLUDES = row_select_checks.sv
+write_phase_PAIR     = --reset cut__u_core_reset__rst_n --tie scan_en=0 --tie s_axis_tdata=0 \
+                       --memory $(PROOF_SRAM) --zero column_in --zero u_stream_ingress.head_data \
+                       $(foreach net,state dilation2 last_column last_row slot_cycle read_column top_slot middle_slot, \
+                         --probe u_sequencer.$(net)) \
+                       $(foreach net,write_enable write_slot write_phase read_slots,--probe u_row_memory.$(net)) \
+                       --probe read_enable --probe select_top --probe u_stream_ingress.head_data \
+                       $(foreach lane,$(LANE_NUMBERS), \
+                         --probe 'g_lane[$(lane)].u_channel_lane.win_taps' \
+                         --probe 'g_lane[$(lane)].u_channel_lane.sources' \
+                         --probe 'g_lane[$(lane)].u_channel_lane.window_shift' \
+                         --probe 'u_window_crossbar.g_lane[$(lane)].mem_select_top' \
+                         --probe 'u_window_crossbar.g_lane[$(lane)].mem_select_middle' \
+                         --zero 'g_lane[$(lane)].u_channel_lane.win_taps' \
+                         --zero 'g_lane[$(lane)].u_channel_lane.sources')
+
 # ----------------------------------------------------------------------------
 # Bad inputs, on which every proof must fail
 # ----------------------------------------------------------------------------
 
 # Each takes the settings and checks of its proof and changes one input
-REFUTED = reservation_limit output_buffer_data row_select_middle row_memory_slot0
+REFUTED = reservation_limit output_buffer_data row_select_middle row_memory_slot0 write_phase_odd \
+          write_phase_right
 
-refute-proofs: $(foreach proof,$(REFUTED),$(PROOF_BUILD)/$(proof)/refuted)
+refute-proofs: $(foreach proof,$(REFUTED),$(PROOF_BUILD)/$(proof)/refuted) \
+               $(PROOF_BUILD)/write_phase_shift/loads_refuted
 	@cat $^
 
 # Eight reservations let a seventh beat wait in the store
@@ -82,6 +111,40 @@ row_select_middle_JOB     = row_select_bmc
 # Sign-off mutant 6, caught by the bench: SRAM 0 never written
 row_memory_slot0_BASE   = row_memory
 row_memory_slot0_MUTANT = bad_slot0_write
+
+# SRAM 9 written in the even columns only
+write_phase_odd_BASE    = write_phase
+write_phase_odd_RELEASE = bad_odd_write
+write_phase_odd_JOB     = write_phase_bmc
+
+# Right taps that take a word after a cycle without a read
+write_phase_right_BASE    = write_phase
+write_phase_right_RELEASE = bad_right_tap
+write_phase_right_JOB     = write_phase_bmc
+
+# A window shift that an SRAM word can start
+write_phase_shift_BASE    = write_phase
+write_phase_shift_RELEASE = bad_data_shift
+
+# ----------------------------------------------------------------------------
+# Loads of the SRAM words
+# ----------------------------------------------------------------------------
+
+# The write phase proof follows the SRAM words as taint. It rests on the
+# words reaching the windows and the tap registers alone, so that the
+# mutant's control is the released engine's.
+DATA_LOADS = $(PROOF_PYTHON) $(PROOF_DIR)/data_loads.py --design $(@D)/gold.json --top dwc_engine \
+               --net u_row_memory.read_data \
+               $(foreach lane,$(LANE_NUMBERS),--allow 'g_lane[$(lane)].u_channel_lane.sources' \
+                 --stop 'g_lane[$(lane)].u_channel_lane.win_taps')
+
+$(PROOF_BUILD)/%/loads: $(PROOF_BUILD)/%/pair.json $(PROOF_DIR)/data_loads.py
+	@$(DATA_LOADS) > $(@D)/loads.log || { tail -n 3 $(@D)/loads.log; echo "$*: SRAM words reach more than the windows and taps"; exit 1; }
+	@echo "$*: $$(tail -n 1 $(@D)/loads.log)" | tee $@
+
+$(PROOF_BUILD)/%/loads_refuted: $(PROOF_BUILD)/%/pair.json $(PROOF_DIR)/data_loads.py
+	@if $(DATA_LOADS) > $(@D)/loads.log; then echo "$*: expected SRAM words to reach a register or cell outside the windows and taps"; exit 1; fi
+	@echo "$*: $$(grep -m 1 'not allowed' $(@D)/loads.log)" | tee $@
 
 # ----------------------------------------------------------------------------
 # Survivor 34, which changes an output
@@ -160,9 +223,11 @@ $(PROOF_BUILD)/%/pair.json: $(PROOF_BUILD)/src/$$(or $$(call setting,$$*,RELEASE
 
 # SymbiYosys runs every proof but one, from a job file
 $(PROOF_BUILD)/%/verdict: $(PROOF_BUILD)/%/pair.json $(PROOF_DIR)/$$(call checks,$$*)_checks.sv \
-                          $(PROOF_DIR)/$$(call job,$$*).sby
+                          $(PROOF_DIR)/$$(call job,$$*).sby \
+                          $$(addprefix $(PROOF_DIR)/,$$(call setting,$$*,INCLUDES))
 	rm -f $@
-	cp $(PROOF_DIR)/$(call checks,$*)_checks.sv $(PROOF_DIR)/$(call job,$*).sby $(@D)/
+	cp $(PROOF_DIR)/$(call checks,$*)_checks.sv $(PROOF_DIR)/$(call job,$*).sby \
+	  $(addprefix $(PROOF_DIR)/,$(call setting,$*,INCLUDES)) $(@D)/
 	cd $(@D) && { TMPDIR=/tmp /usr/bin/time -q -f %e -o seconds timeout 900 sby -f $(call job,$*).sby > sby.log 2>&1 || true; }
 	grep -o "DONE (.*)" $(@D)/sby.log | sed 's/DONE (\([A-Z]*\).*/\1/' > $@.new || true
 	@test -s $@.new || { tail -n 5 $(@D)/sby.log; echo "$*: the prover gave no verdict"; exit 1; }
