@@ -213,11 +213,14 @@ Target                   Runs
 ``test-checks``          the good and faulty inputs of section 6
 ``prove-survivors``      the proofs on the surviving mutants (section 10)
 ``refute-proofs``        the same proofs on their bad inputs (section 10.7)
-``eco-checks``           the checks on the ECO's database (section 11.2)
-``eco-own-checks``       ``eco-checks`` and the checks after the ECO's
-                         sign-off (section 11.2)
-``eco-released-bench``   the released testbench on the patched RTL
-                         (section 11.1)
+``released-bench``       the testbench of release 1.2 on the RTL
+                         (section 11.1), ``-netlist NETLIST=path`` on a
+                         netlist
+``check-lef``            the built abstract against release 1.2's
+                         (section 11.2)
+``check-floorplan``      floorplan, scan, spare-cell and tie targets
+                         (section 11.3)
+``decap-capacitance``    decap capacitance of the final DEF (section 11.4)
 =======================  ====================================================
 
 The inputs are set on the make command line, and their defaults are given
@@ -278,31 +281,36 @@ floor's message. On run 012's layout all ten cases behaved as expected.
 7. Results
 ==========
 
-The results below were measured by ``make signoff`` on the routed design
-of run 012 (build/layout/final), which runs ``make own-checks`` and ``make
-stage-spread-signoff`` after the sign-off command of both bins. The layout
-is one, so every check but the stage spread runs once.
+The results below were measured on the routed design of run 018
+(build/layout/final), the layout of release 1.3, by ``make own-checks``
+and, after the sign-off command of both bins, ``make
+stage-spread-signoff``. The layout is one, so every check but the stage
+spread runs once.
 
 ====================  =========================  =========================================
 Check                 Input                      Result
 ====================  =========================  =========================================
-Stage spread, 943 ps  flow RC, 943 ps            passes, 96.9 ps (sum +150.2, win +247.1)
-Stage spread, 833 ps  flow RC, 833 ps            passes, 96.9 ps (sum +40.2, win +137.1)
-Stage spread, 943 ps  sign-off RC, 943 ps        passes, 104.6 ps (sum +156.7, win +261.3)
-Stage spread, 833 ps  sign-off RC, 833 ps        passes, 104.6 ps (sum +46.7, win +151.3)
+Stage spread, 943 ps  flow RC, 943 ps            passes, 66.0 ps (rq2 +153.4, win +219.4)
+Stage spread, 833 ps  flow RC, 833 ps            passes, 66.0 ps (rq2 +43.4, win +109.4)
+Stage spread, 943 ps  sign-off RC, 943 ps        passes, 81.6 ps (rq2 +160.8, win +242.4)
+Stage spread, 833 ps  sign-off RC, 833 ps        passes, 81.6 ps (rq2 +50.8, win +132.4)
 Scan shift            routed netlist             passes, 0 problems
 Reset, RTL            design.json files          passes, 0 problems
 Reset, netlist        routed netlist             passes, 0 problems
-Vt mix                routed DEF                 passes, SLVT 21.3% of 31,056 cells
-Floorplan, scan       floorplan and placed DEF   6 pass, chains 0.3% apart
+Vt mix                routed DEF                 passes, SLVT 23.1% of 31,401 cells
+Floorplan, scan       floorplan and placed DEF   7 pass, chains 0.3% apart, spares
+                                                 21.4 um from every point
+Released bench 1.2    RTL and routed netlist     passes, 12 runs, only the listed
+                                                 differences
+Abstract              built LEF                  passes, equal to release 1.2's
 ====================  =========================  =========================================
 
-The routed netlist holds 5,606 scan flops on 18 chains of 311 or 312
-flops. Chains 0 to 13 are in ``core_clk`` and chains 15 to 17 in
-``ring_clk``, and chain 14 holds 206 ``core_clk`` flops, the lockup latch
-``scan_lockup_14_1`` and 105 ``ring_clk`` flops. Every chain shifted with
-no wrong or unknown bit, and every measured length and inversion equals
-the trace.
+The routed netlist holds 5,715 scan flops, 48 of them spares, on 18 chains
+of 317 or 318 flops. Chains 0 to 13 are in ``core_clk`` and chains 15 to
+17 in ``ring_clk``, and chain 14 passes from ``core_clk`` to ``ring_clk``
+through the lockup latch ``scan_lockup_14_1``. Every chain shifted with no
+wrong or unknown bit, and every measured length and inversion equals the
+trace.
 
 8. Open items
 =============
@@ -342,15 +350,18 @@ Vt mix            Every LVT cell of the routed DEF made SLVT   A share over 25% 
 Utilization       ``DFFHQNx1`` and ``INVx1`` upsized to x3 in  Utilization follows the cells' LEF area
                   the floorplan DEF                            (55.31%)
 Scan shift        Scan enable of flop 150 of chain 5 tied low  The simulation, not the trace, finds a chain
-                  in the routed netlist                        that does not shift (wrong bits)
+                  in the routed netlist                        that does not shift (unknown bits in run
+                                                               018, wrong bits before)
+Released bench    A STATUS write leaves bit 10 set             Release 1.2's bench sees a difference that
+                  (``ring_reset_flag_kept``)                   no listed cause explains
 Four-state reset  Reset of ``ring_out_hop`` removed from       A ring control output left unknown after
                   ``ring_node.sv``                             reset
 ================  ===========================================  ===========================================
 
 Note that the chain splice is caught only while signoff/pending lists no
 chain balance miss. A listed miss turns every balance failure into OPEN,
-however large. In run 012 the list is empty and all seven faults are
-caught in both bins' runs.
+however large. In run 018 the list is empty and all eight faults are
+caught.
 
 10. Mutant survivors
 ====================
@@ -361,6 +372,8 @@ the RTL. With the default draw the released testbench catches 27 of the
 the three survivors are proved to change no output of the engine. The
 third changes ``s_axis_tready``, and the patched testbench of release 1.2
 now catches it (section 10.5), so the ECO's sign-off catches 28 of 30.
+The second draw of section 11.5 left five survivors. One of them is proved
+to change no output (section 10.10), and tests catch the other four.
 
 The survivors are listed in the following table, by their number in the
 draw.
@@ -547,19 +560,28 @@ which fails unless every proof passes. The checks of each proof are kept in
 except for the row memory proof, whose model is written for ABC by
 ``tests/proofs/aiger.ys``. The tools are Yosys 0.69 with
 ``read_slang``, SymbiYosys 0.68 with Yices, and ABC as built into Yosys.
-Every proof is unbounded. The results of one run with ``-j 4`` (312 s in
-all) are given in the following table, with the time of the prover alone.
+Every proof is unbounded. The results of one run with ``-j 4`` (415 s in
+all) on the sources of release 1.3 are given in the following table, with
+the time of the prover alone.
 
 =================  ========================  ====================================  ========
 Proof              Part                      Prover                                Time (s)
 =================  ========================  ====================================  ========
-``reservation``    engine, 6 modules cut     ABC property directed reachability          35
-``output_buffer``  output buffer             SymbiYosys, induction over 2 cycles          3
-``row_select``     sequencer, configuration  SymbiYosys, induction over 4 cycles          9
+``reservation``    engine, 6 modules cut     ABC property directed reachability          67
+``output_buffer``  output buffer             SymbiYosys, induction over 2 cycles          5
+``row_select``     sequencer, configuration  SymbiYosys, induction over 4 cycles         13
                    and ingress
-``row_memory``     engine, 2 modules cut     ABC signal correspondence, induction       259
+``row_memory``     engine, 2 modules cut     ABC signal correspondence, induction       336
                                              over 2 cycles
+``write_phase``    engine, 4 modules cut     SymbiYosys, induction over 4 cycles         37
 =================  ========================  ====================================  ========
+
+The same target runs ``tests/proofs/data_loads.py`` on the model of the
+write phase proof. It follows the SRAM read data forward through logic and
+registers and fails if they reach a register, cell or port other than the
+lanes' window columns and tap registers (section 10.10). On the sources of
+release 1.3 they reach exactly those eight registers, the window and the
+taps of each of the four lanes.
 
 10.7 Tests of the proofs
 ------------------------
@@ -567,28 +589,34 @@ Proof              Part                      Prover                             
 Each proof is also run on a bad input, on which it must fail with a
 counterexample, by ``make -f tests/proofs/proofs.mk refute-proofs``. The
 bad inputs are patches in tests/proofs that open with the words
-``deliberate test bug``. The checks of the first three proofs are searched
-to 64, 24 and 24 cycles, and the row memory checks by the same prover run
-as their proof. The results of one run (305 s in all) are given in the
-following table.
+``deliberate test bug``. The checks of the reservation, output buffer and
+row select proofs are searched to 64, 24 and 24 cycles, those of the write
+phase proof to 40, and the row memory checks by the same prover run as
+their proof. The results of one run with ``-j 4`` (407 s in all) are given
+in the following table.
 
 =================  ==================================  ==================================  ========
 Proof              Bad input                           Counterexample                      Time (s)
 =================  ==================================  ==================================  ========
-``reservation``    sequencer takes up to eight         seven beats stored, cycle 28              22
+``reservation``    sequencer takes up to eight         seven beats stored, cycle 28              33
                    reservations
-``output_buffer``  entry 6 returns its beat with bit   ``m_axis_tdata`` differs in cycle          2
+``output_buffer``  entry 6 returns its beat with bit   ``m_axis_tdata`` differs in cycle          3
                    0 inverted                          2, loaded from entry 6 during the
                                                        power-up reset
-``row_select``     middle kernel row read from the     write on a read slot, cycle 8              4
+``row_select``     middle kernel row read from the     write on a read slot, cycle 8              5
                    row slot being written, at
                    dilation 1
-``row_memory``     sign-off mutant 6 (caught by the    SRAM 0 written by the released           251
+``row_memory``     sign-off mutant 6 (caught by the    SRAM 0 written by the released           323
                    bench), SRAM 0 never written        copy only, cycle 8
+``write_phase``    SRAM 9 written in the even columns  a changed word of SRAM 9 inside a        54
+                   only                                row of the current width, cycle 27
+``write_phase``    right taps that take the incoming   nonzero taps in all four lanes,          32
+                   column in both cycles of a slot     cycle 17
 =================  ==================================  ==================================  ========
 
-``make -f tests/proofs/proofs.mk show-survivor34`` repeats the bounded
-search of section 10.5 and the same search without the mutant (79 s).
+The same target runs the load check on a design whose window also shifts
+when bit 0 of an SRAM word is set, and it must fail. It reports that the
+SRAM words reach the window's clock gate in lane 0.
 
 10.8 Not covered
 ----------------
@@ -599,6 +627,9 @@ models and are covered only by the argument of section 10.1. The SRAM model
 rests on the macro's output word after an access depending only on its
 contents and that access, as the models do. The mutant patches were read
 against the sign-off's mutated netlist and were not proved equal to it.
+The write phase proof also rests on the argument of section 10.10 that
+takes the proof from one watched address to all of them, and on the load
+check for the claim that the two engines share their control.
 
 The equivalence checker named in tools/ was tried first, in its sequential
 mode from reset, on the whole engine with survivor 13 and with an early
@@ -620,86 +651,248 @@ description the STATUS reads after a ring reset (section 2.2). The
 resets with STRAY_BEAT and CONFIG_VALID set, and fails on this mutant (20
 of 20 seeds on a scratch copy of the RTL, and in the mutants check).
 
-11. Checks of release 1.2
+10.10 Survivor 9 of the second draw
+-----------------------------------
+
+The mutant holds the write phase term at 1 in the write select of row slot
+4, phase 1 (SRAM 9). Whenever an even column of a row in slot 4 is written,
+SRAM 9 is then written too, at the same address and with the even pixel.
+Within a row the odd column that follows writes that word again, so the
+mutant leaves a changed word only at the last column of a row of odd width.
+That word is read only for a column beyond the row, which no read of the
+same frame reaches. A later frame of greater width does read it, but only
+for the top kernel row of its rows d to 2d-1, which lies above the frame
+and is masked.
+
+The proof (``tests/proofs/seed2_survivor9.patch``,
+``write_phase_checks.sv``) takes the mutant alone, with the ring node, the
+reset synchronizers, the requantizers and the output buffer cut out, and
+follows in one bit of taint each value that may differ from the released
+engine. Every SRAM word carries the taint as its 64 bits. The input pixels
+are tied to zero, and the port register, the bypass registers, the window
+columns and the tap registers start at zero. The crossbar and the tap
+selects only AND data with selects and OR it together, so a tap register
+that is not zero holds a tainted word. The word after a cycle without a
+read is tainted in every SRAM, since each engine may see a word of its own.
+SRAM 9 is followed at one watched address, which may be any address. A flag
+records whether the mutant's word there may differ from the released one:
+a write by the mutant alone sets it and a write by both clears it. The word
+read while the flag is set is tainted, and so is the word after an access
+that the two engines do not share.
+
+Induction over four cycles proves, together with the invariants of the row
+select proof (section 10.4), that the tap registers of all four lanes stay
+zero. The following invariants are proved with it.
+
+* In a padding column the step lies between 1 and the dilation, the shared
+  slots are fewer than the steps, a next row written in padding columns has
+  as many columns written as shared slots, and no write is made at the upper
+  bound of the lead.
+* The registers of the read rows and column hold the position, as the
+  sequencer's own check states.
+* Slot 4 holds a row one to five rows behind the write position. If that
+  row belongs to the current frame, the watched word can differ only at or
+  beyond its last column, and while slot 4 is written only at or beyond the
+  write column.
+* A changed word of SRAM 9 is read only as the top kernel row of a row that
+  lies above the frame.
+* The port register, the bypass registers and the middle and bottom rows of
+  every window stay zero. Reads are made only at slot starts, and a shift
+  takes no word after a cycle without a read.
+* At a slot start the newest columns of each window belong to the row being
+  read, the next row's shared columns first and then the main row's. Such a
+  column is tainted only if its row lies above the frame, and older columns
+  are left to the masks.
+
+The flag covers one address at a time. The taint of a tap is the OR of the
+taint of the words that its selects take, and the selects do not depend on
+any word, so the proof for each watched address covers the words changed at
+all addresses together. That the selects and all other control do not
+depend on the SRAM words is shown by the load check of section 10.6 on the
+same model. The mutant's control is therefore the released engine's, both
+make the same accesses apart from the mutant's extra writes to SRAM 9, and
+both tap registers hold the same values in every cycle. Everything after
+the taps is the same function of the taps and the control in both engines,
+so every output is the same.
+
+Property directed reachability in ABC was tried first on the same checks
+without the invariants, and left the property undecided within 15 minutes.
+
+11. Checks of release 1.3
 =========================
 
-11.1 Released testbench on the ECO
+11.1 Released testbench of release 1.2
+--------------------------------------
+
+The testbench of release 1.2, as its bench patch left it, runs unchanged on
+release 1.3 (``scripts/released_bench.py``, ``scripts/released_bench.mk``).
+Its two files, its design description with the twelve runs, and the RTL of
+release 1.2 are kept in tests/fixtures/release_1_2, and the replay cases
+that the runs name are those in tests/cases, so no run needs the history of
+the repository. ``make check-release-fixtures`` rebuilds the fixtures from
+the last commit of release 1.2 and compares them with the committed ones.
+``make released-bench`` runs the twelve runs on the RTL, and ``make
+released-bench-netlist NETLIST=path`` runs them on a gate netlist. No port
+is held on a netlist, because the bench keeps ``scan_en`` low and raises
+``scan_mode`` itself for its resets in scan mode.
+
+A host of release 1.2 sees release 1.2, except for the differences in the
+following table. The script sorts every ERROR line of the bench into one of
+these causes and fails on any line that fits none of them.
+
+=====================  ============================================================
+Difference             Cause
+=====================  ============================================================
+``ident_revision``     IDENT reads revision 0x03 where release 1.2 reads 0x02, with
+                       the same lane count
+``status_ring_reset``  a STATUS read shows bit 10 RING_RESET and no other bit
+                       outside the STATUS bits of release 1.2
+=====================  ============================================================
+
+The bench reads the whole STATUS word only after its own STATUS writes,
+which clear bit 10, so a difference in such a read is never expected. The
+rules of bit 10 are checked by the testbench of release 1.3.
+
+Each run has a harness top (``scripts/released_bench_harness.sv``) that
+contains the bench and prints the time at which the run ends. A control
+run of the same harness on the RTL of release 1.2 comes first and must show
+no difference at all. Every run on release 1.3 must then end at the
+control's time and print the control's lines, apart from the ERROR lines,
+the value of IDENT and the verdict, so that a change of the counts or of
+the latency figures fails even where the bench would not flag it.
+
+The bench stops a run at its 20th error. Bit 10 shows in every STATUS read
+until the host writes STATUS, so the runs ``modes``, ``ring_reset`` and
+``clamp`` stop on expected differences alone, at 14.2 us of 51.0 us, 4.8 us
+of 106.7 us and 11.1 us of 17.7 us. A run stopped in this way is repeated
+with the harness holding the bench's error count at zero
+(``+no_error_limit``). The repeat must reach the control's end with no
+unexpected difference, and its verdict is not read. Any other ERROR line,
+an unreadable line, a crash, a time-out, a run with no BENCH line, an IDENT
+without revision 0x03 and a run in which no STATUS read shows bit 10 fail
+the check. The planted fault ``ring_reset_flag_kept`` leaves bit 10 set
+after an answered STATUS write. The ``ring`` run then reads 0x0000_0400
+where it expects 0, and the check fails 1 of the 12 runs.
+
+11.2 Drop-in abstract
+---------------------
+
+``make check-lef`` compares the built abstract (``LEF=path``, by default
+build/handoff/dwc_engine.lef) with the committed abstract of release 1.2,
+kept as tests/fixtures/release_1_2/dwc_engine.lef (``scripts/lef_compare.py``).
+It compares the macro's statements (CLASS, FOREIGN, SIZE, and ORIGIN, taken
+as 0 0 where none is given), the pin names, each pin's DIRECTION, USE,
+SHAPE and MUSTJOIN, every port shape by layer, and the order of the signal
+pins along each edge, west and east from bottom to top and north and south
+from left to right. Only obstructions may differ. The script prints a PASS
+or FAIL line for each item, with the differences, and exits with 1 on any
+difference or on a file that it cannot read.
+``tests/checks/test_lef_compare.py`` runs it on the abstract of release 1.2
+and on a copy with other obstructions, which pass, and on bad copies, which
+fail: one pin moved (``tests/checks/lef_pin_moved.patch`` moves ``core_clk``
+down the west edge), another size, direction or layer, a missing pin and a
+cut file. The abstract of release 1.1 equals that of release 1.2,
+obstructions included. On the first layout of release 1.3 the check found
+181 pins moved, which led to the pin table of the pins stage (run 018).
+
+11.3 Spare cells and revision ties
 ----------------------------------
 
-``make eco-released-bench`` runs the twelve runs of the released testbench,
-unchanged, on the patched RTL of release 1.2 (``scripts/released_bench.py``,
-``eco/released_bench.mk``), and ``make eco-released-bench-netlist
-NETLIST=path`` runs them on a gate netlist with ``scan_en`` and
-``scan_mode`` held at 0. A host of release 1.1 that writes only mapped
-addresses sees release 1.1, so every run must end in BENCH PASS except
-where its only differences are those that the ECO explains. The script
-sorts every ERROR line of the bench into one of the following causes and
-fails on any line that fits none of them.
+``scripts/check_floorplan.py`` holds the placed DEF to the spare-cell and
+revision-tie rules of the specification's section 17 (item ``spares``).
+Every group ``spare_gNN`` must hold one tie cell, whose net holds every
+input of its gates and the data input of its flops, and flops of one clock
+domain, traced from their clock pins. The spares must be 0.8% to 1.5% of
+the placed cells. The standard-cell area is sampled every 1.08 um along
+every fourth row outside the hard placement blockages, and every sample
+must lie within 30 um of a group's outline. There must be eight revision
+tie pairs, each partner within 1 um of its tie. The spares stage of the
+flow stops on the same reach rule. ``make check-floorplan`` runs the check
+in CI on the placed design.
 
-=========================  ===============================================================
-Difference                 Cause
-=========================  ===============================================================
-``ident_revision``         IDENT reads revision 0x02 where release 1.1 reads 0x01
-``activation_answered``    0x2D holds ACTIVATION, so a read or write there is answered
-                           with RESPONSE where release 1.1 answers ERROR
-``clamped_frames``         the ring run writes a random word to 0x2D, and the next
-                           commit copies it, so the following frame is clamped to that
-                           word's bounds; each such beat must equal release 1.1's beat
-                           clamped by the written word
-=========================  ===============================================================
+11.4 Decap capacitance
+----------------------
 
-A control run of the same harness on the released RTL comes first and
-must show no difference at all. The released bench stops a run after 20
-errors. The ring run stops so, after its expected differences alone, and
-the report then names what the stop left unseen: the rest of the last
-frame (7 of the control's 27 beats were compared), the STATUS check at the
-end and the latency figures. Any other ERROR line, a line of output that
-cannot be read, a crash, a failed assertion, a time-out, a run with no
-BENCH line, an IDENT without revision 0x02 and a refused 0x2D all fail
-the check. The planted fault ``activation_default_zero`` loads ACTIVATION
-with 0x0000 in the patched RTL, and the check then fails 11 of the 12
-runs, every output byte being 0.
+``make decap-capacitance`` counts the decap cells of the final DEF by
+master and multiplies each count by the cell's capacitance between the
+supplies (``scripts/decap_capacitance.py``). The capacitances come from a
+table that ``make decap-cells`` generates by an AC analysis in ngspice of
+each decap cell's extracted netlist from the kit, at SS (0.63 V, 100 C) and
+TT (0.7 V, 25 C). The script fails on a missing DEF, a DEF without
+COMPONENTS and a decap master missing from the table, and
+``tests/checks/test_decap_capacitance.py`` shows each of these.
 
-11.2 Own checks of the ECO's database
--------------------------------------
-
-``make eco-checks`` runs the checks of sections 2 to 4 and the stage
-spread on the ECO's database at each bin's period, the floorplan and scan
-targets of ``scripts/check_floorplan.py`` on the ECO's routed DEF against
-the floorplan of release 1.1, which the ECO keeps, and the equivalence
-proof of the ECO's routed netlist with the patched RTL. ``make
-eco-own-checks`` adds the stage spread on the sign-off's parasitics of both
-ECO bins and the released testbench on the patched RTL and on the ECO's
-routed netlist. ``make signoff`` runs both after the sign-off command of
-the four configurations.
-
-``scripts/frozen_except.py`` (``make eco-frozen``) writes the frozen table
-of the ECO's sign-off from the routed DEF of release 1.1 and that of the
-ECO: every new cell on a clock net, and every start cell that the ECO
-removed or resized. It stops if any start cell has moved. The table is
-committed, so a rebuild that adds, removes or resizes other cells fails
-the sign-off's frozen check.
-
-11.3 Another draw of mutants
+11.5 Another draw of mutants
 ----------------------------
 
-One more draw of the patched design (``--seed 2``, run with the patched
-bench before its check of section 10.5) was taken as a probe. The
-testbench caught 26 of 30 mutants and 19 of 20 in control logic, above
-both bars. Its survivors lie in logic of release 1.1 and are listed below.
-They have no test or proof yet.
+One more draw of the patched design of release 1.2 (``--seed 2``, run with
+the patched bench before its check of section 10.5) was taken as a probe.
+The testbench caught 26 of 30 mutants and 19 of 20 in control logic, above
+both bars. The same draw on the sources of release 1.3, run on a copy whose
+testbench of release 1.2 accepts IDENT revision 0x03 and STATUS bit 10,
+left the same five survivors under the same numbers, since the draw follows
+the text of the expressions and none of these changed. All five lie in
+logic of release 1.1. The following table gives each with what now catches
+it.
 
-======  =====================================================================
-Number  Change
-======  =====================================================================
-9       ``row_memory``: write phase term stuck at 1 in the write select of
-        slot 4, phase 1
-13      ``requantizer`` of lane 0: bit 0 of the shift inverted in the
-        compare that places the rounding bit of a positive sum
-14      ``requantizer`` of lane 3: one carry-save operand bit stuck at 1 in
-        the second level of the product tree
-26      ``requantizer`` of lane 2: bit 1 of the constant inverted in the
-        same compare as number 13
-106     ``output_buffer``: the read pointer's match of one entry stuck at 0
-        in the choice of ``oldest_first`` (control draw)
-======  =====================================================================
+======  ==============================================  ==========================
+Number  Change                                          Caught by
+======  ==============================================  ==========================
+9       ``row_memory``: write phase term stuck at 1 in  proved to change no output
+        the write select of slot 4, phase 1 (SRAM 9)    (section 10.10)
+13      ``requantizer`` of lane 0: bit 0 of the shift   ``cases`` run, case
+        inverted in the compare that places rounding    ``rq_round_16``
+        bit 32 of a positive sum, so that the bit is
+        added at a shift of 32 in place of 33
+14      ``requantizer`` of lane 3: bit 9 of partial     ``cases`` run, case
+        product row 4 stuck at 1 in the term            ``rq_round_02``, and the
+        ``second & third`` of group 1 of the first      ``framing`` run
+        carry-save level, which adds 2^10 to the
+        product where rows 3 and 4 hold 0 and row 5
+        holds 1 at that bit
+26      ``requantizer`` of lane 2: bit 1 of the         ``cases`` run, case
+        constant inverted in the compare that places    ``rq_round_07``
+        rounding bit 15 of a positive sum, so that the
+        bit is added at a shift of 18 in place of 16
+106     ``output_buffer``: the read pointer's match of  ``backpressure`` run, with
+        entry 3 stuck at 0 in the choice of             the stimulus described
+        ``oldest_first`` (control draw)                 below
+======  ==============================================  ==========================
+
+The twenty replay cases ``rq_round_01`` to ``rq_round_20`` take every
+lane's requantizer through every shift from 1 to 40 with results that the
+rounding bit decides (Replay cases, section 1). Mutant 13 fails each
+of the first 10 beats of ``rq_round_16``, where channel 4 has a shift of
+32. Mutant 26 fails 3 of the 20 beats of ``rq_round_07``, where channel 6
+has a shift of 16. Mutant 14 fails each of the first 10 beats of
+``rq_round_02``, where channel 3 has a shift of 6 and a multiplier of 34,
+with bit 5 set and bits 3 and 4 clear. Each failed beat differs in the one
+channel named. The testbench reports a failed beat twice and stops a run
+after 20 errors, so no later beat is compared. The ``framing`` run of the
+testbench of release 1.3 also catches mutant 14, which the draw on the
+earlier testbench had not.
+
+Mutant 9 remains a survivor of the sign-off command, which does not decide
+it within its time limit. It changes a word of SRAM 9 that only a masked
+read reaches, and section 10.10 proves that it changes no output.
+
+Mutant 106 drops ``tuser`` from a beat that waits in entry 3 of the output
+store. A replay case cannot catch it. The case files hold no timing, and
+the testbench gives each case its input gaps and output stalls by its place
+in the list (ready 80% of the time for every fourth case), under which the
+first beat of a frame rarely waits in the store. The following stimulus
+catches it. Eight rounds each send a one-pixel frame whose beat holds
+``m_axis_tready`` low for 150 cycles, followed by eight more one-pixel
+frames. Every output beat then carries ``tuser`` and ``tlast``, six of them
+wait behind the port register in each round, and the pointers move on by
+six of the seven entries, so every entry holds a frame start at least
+once. On a copy of the testbench with this stimulus at the end of the
+``backpressure`` run's output stalls, the run fails on mutant 106 with 7
+beats of ``tuser 0`` where 1 is expected, and passes without a mutant. The
+stimulus is now part of the ``backpressure`` run.
+
+The mutants check with ``--seed 2`` on the sources of release 1.3 with the
+replay cases catches 29 of 30 mutants and 19 of 20 in control logic. The
+survivors are numbers 9 and 106. On a copy of the sources whose testbench
+holds the stimulus for mutant 106, the same check catches 29 of 30 and 20
+of 20, the ``backpressure`` run catching mutant 106.
