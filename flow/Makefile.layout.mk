@@ -164,8 +164,9 @@ $(VIEWS)/$(TOP)_%.lib: $(VIEWS)/$(TOP)_func_%.sdc
 # ----------------------------------------------------------------------------
 # Hand-off
 # ----------------------------------------------------------------------------
-# The platform has one set of extraction rules, so the SPEF of every corner
-# holds the same parasitics. The writers' stamp lines are left out of the
+# The platform has one set of extraction rules, so one extraction serves
+# every corner and is handed off once, under a name that says so. The
+# writers' stamp lines are left out of the
 # LEF and Liberty, which are committed under views/.
 HANDOFF_SMALL = $(TOP).lef $(notdir $(call bin_view_libs,$(VIEWS),$(TOP)) $(call bin_view_sdcs,$(VIEWS),$(TOP)))
 HANDOFF_OD    = $(notdir $(call bin_view_sdcs,$(VIEWS)/od,$(TOP)_od))
@@ -183,7 +184,7 @@ handoff: $(FINAL_GDS) $(VIEW_LIBS) $(VIEW_SDCS)
 	$(foreach lib,$(call bin_view_libs,$(VIEWS),$(TOP)),$(call without_stamp,$(lib),$(HANDOFF)/$(notdir $(lib)));)
 	cp $(call bin_view_sdcs,$(VIEWS),$(TOP)) $(HANDOFF)/
 	cp $(call bin_view_sdcs,$(VIEWS)/od,$(TOP)_od) $(HANDOFF)/od/
-	$(foreach corner,$(VIEW_CORNERS),cp $(LAYOUT)/final/$(TOP).spef $(HANDOFF)/$(TOP)_$(corner).spef;)
+	cp $(LAYOUT)/final/$(TOP).spef $(HANDOFF)/$(TOP)_every_corner.spef
 	@cd $(HANDOFF) && sha256sum *.* od/* > SHA256SUMS
 	@ls -l $(HANDOFF) $(HANDOFF)/od
 

@@ -20,19 +20,25 @@ proc draw {} {
   read_def [file join $results_dir final $design_name.def]
   set block [ord::get_db_block]
 
-  # Groups by the domain of their flops: ring_clk in red, core_clk in
-  # yellow, and the revision ties in cyan
+  # Groups by the domain of their flops, as the spares stage's table gives
+  # it: ring_clk in one colour, core_clk in another, the revision ties in a
+  # third
   set domain [dict create]
-  foreach inst [$block getInsts] {
-    if {[regexp {^(spare_g[0-9]+)_flop0$} [$inst getName] -> group]} {
-      dict set domain $group [[[$inst findITerm CLK] getNet] getName]
+  set channel [open [file join $results_dir spares groups.rpt]]
+  foreach line [split [read $channel] \n] {
+    if {[regexp {^([0-9]+)\s+\S+\s+\S+\s+(\S+)\s+[0-9]+$} $line -> number root]} {
+      dict set domain [format "spare_g%02d" $number] $root
     }
+  }
+  close $channel
+  if {[dict size $domain] == 0} {
+    error "no group in the spares stage's table"
   }
   set cells 0
   foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[regexp {^(spare_g[0-9]+)_} $name -> group]} {
-      gui::highlight_inst $name [expr {[string match ring_clk* [dict get $domain $group]] ? 1 : 4}]
+      gui::highlight_inst $name [expr {[dict get $domain $group] eq "ring_clk" ? 1 : 3}]
       incr cells
     } elseif {[string match {*.u_tie.g_*} $name]} {
       gui::highlight_inst $name 5
