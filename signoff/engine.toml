@@ -22,11 +22,6 @@ stage  = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
 
 [[allow]]
-what   = "constant_output"
-names  = ["spare_*"]
-reason = "spare cells for metal fixes have every input tied through their group's tie cell and their outputs open"
-
-[[allow]]
 what   = "latch"
 names  = ["scan_lockup_14_1"]
 reason = "lockup latch of the scan chain that passes from core_clk to ring_clk, open while core_clk is low"
@@ -113,7 +108,7 @@ needs   = ["build/layout/floorplan/dwc_engine.def", "build/layout/place/dwc_engi
 name    = "scan_enable_tied"
 build   = "python3 tests/faults/scan_rewire.py build/layout/final/dwc_engine.v tie-enable"
 command = "make check-scan SCAN_NETLIST=build/layout/final/dwc_engine.v"
-says    = "wrong bits"
+says    = "scan_shift: FAIL"
 needs   = ["build/layout/final/dwc_engine.v"]
 
 [[fault]]
