@@ -1307,12 +1307,13 @@ other (section 10.1).
 
 Every input of a spare cell is tied through its group's tie cell, and
 every output is left open, except where a chain passes through a spare
-flop. Spare cells are named ``spare_*`` and are listed in the sign-off's
-allow list for constant outputs and unread inputs, with the reason that
-they are spares. The spare flops match no register of the RTL, so how the
-equivalence, structure and gate simulation checks take them is read on
-the first placed netlist, before the groups are fixed, and recorded with
-that run.
+flop. Spare cells are named ``spare_*``. In run 018 the sign-off's
+structure check reported no constant output or unread input on them, and
+it fails an allow entry that matches no finding, so the spares have no
+entry in its allow list. The
+spare flops match no register of the RTL. The equivalence proof of the
+placed netlist leaves them unpaired and passes, as do the sign-off's
+equivalence checks (run 018).
 
 Spares make up about 1% of the placed cells. They serve late fixes only,
 none is added to reach a size, and they are not counted toward the planned
