@@ -11,8 +11,7 @@ Each run below has a record in this folder under its number. Slacks are
 SS setup and the worst hold in ps, by the flow's own timing unless the
 stage says sign-off; overflow counts global-route edges, DRC the router's
 violations. The picture layout.png is written by ``make picture``
-(flow/picture.tcl) from the routed DEF of the last run, since release 1.2
-by ``make eco-handoff`` from the ECO's, and copied here, and
+(flow/picture.tcl) from the routed DEF of the last run and copied here, and
 signoff.csv holds the main figures that ``signoff run --record`` wrote in
 run 012 for both sign-off configurations of release 1.1 and in run 016
 for both of release 1.2, against which every later sign-off run is
@@ -38,6 +37,7 @@ Run  Commit   Stage                WNS       TNS      Hold     Overflow  DRC  Ar
 015  -        ECO, global route    +29.0     0        -37.6    0         -    59.2%, 31,595 cells
 016  c1a633c  ECO, sign-off        +38.4     0        +9.7     0         0    59.2%, 31,614 cells
 017  7fb6f95  release, sign-off    +38.4     0        +9.7     0         0    59.2%, 31,614 cells
+018  580cad9  routed, sign-off     +34.2     0        +9.6     0         0    59.2%, 31,401 cells
 ===  =======  ===================  ========  =======  =======  ========  ===  ===========================
 
 From run 011 on, the setup figures are those at the overdrive bin's
@@ -56,6 +56,9 @@ configurations, with +148.4 ps of setup at 943 ps. Run 017 is the release
 run of version 1.2 from a clean checkout, which rebuilt the layouts of
 runs 012 and 016 and signed off all four configurations with the release
 bars.
+Run 018 is the layout of release 1.3, laid out anew from synthesis with the
+clamp in the RTL, spare cells, revision ties, release 1.2's pins and decap
+in the last fill, and signed off whole in both bins.
 Run 004 timed the netlist synthesized before run 003. Run 005 is the
 routed layout after the reset retiming and the crossing fixes; its own
 sign-off groups were not run whole. Run 008 gives the placed slack of the
