@@ -891,8 +891,7 @@ once. On a copy of the testbench with this stimulus at the end of the
 beats of ``tuser 0`` where 1 is expected, and passes without a mutant. The
 stimulus is now part of the ``backpressure`` run.
 
-The mutants check with ``--seed 2`` on the sources of release 1.3 with the
-replay cases catches 29 of 30 mutants and 19 of 20 in control logic. The
-survivors are numbers 9 and 106. On a copy of the sources whose testbench
-holds the stimulus for mutant 106, the same check catches 29 of 30 and 20
-of 20, the ``backpressure`` run catching mutant 106.
+The mutants check with ``--seed 2`` on the sources of release 1.3, with
+the replay cases and the stimulus for mutant 106 in the testbench, catches
+29 of 30 mutants and 20 of 20 in control logic. The one survivor is number
+9, which section 10.10 proves to change no output.
