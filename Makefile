@@ -154,6 +154,7 @@ include flow/Makefile.layout.mk
 include scripts/checks.mk
 include scripts/docs.mk
 include scripts/spare_mix.mk
+include metal/metal.mk
 include scripts/released_bench.mk
 include scripts/decap.mk
 
@@ -206,7 +207,8 @@ ci-early: place
 # make signoff builds the routed design and its views, runs the sign-off
 # command for each speed bin, the project's own checks, the released bench
 # of release 1.2 on the RTL and the routed netlist, the check of the
-# abstract against release 1.2's and the path excerpts for the run records,
+# abstract against release 1.2's, the path excerpts for the run records and
+# the metal-only rehearsal with its own sign-off of both bins and checks,
 # and fails if any of them failed. SIGNOFF_ARGS=--record renews
 # runs/signoff.csv.
 FINAL        = $(LAYOUT)/final/$(TOP)
@@ -229,6 +231,7 @@ signoff: final gds views handoff picture $(STAGE_SLACK_REPORTS)
 	  $(MAKE) released-bench-netlist NETLIST=$(FINAL).v || status=1; \
 	  $(MAKE) check-lef || status=1; \
 	  $(MAKE) decap-capacitance || status=1; \
+	  $(MAKE) metal-signoff || status=1; \
 	  $(MAKE) prove-survivors || status=1; \
 	  exit $$status
 
