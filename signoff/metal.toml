@@ -46,7 +46,10 @@ figure = "cells_moved"
 max = 0
 
 # The bound is the rewiring stage's own count of the nets whose pins it
-# changes, 20, read from its summary before the layout's sign-off
+# changes, 22, read from its summary before the layout's sign-off. It was
+# 20 until the long tap of the refused-write decode was given a spare
+# buffer at its driver, after the first sign-off found 31 pins over the
+# slew limit on that net.
 [[goal]]
 figure = "nets_rerouted"
-max = 20
+max = 22

@@ -24,6 +24,7 @@ KIND_READ      = 0
 KIND_WRITE     = 1
 
 FLAG_MASTER = "SDFHx1"
+REPEATER_MASTER = "BUFx2"
 FLAG_REGISTER = "u_ring_node.write_refused_flag"
 FLAG_CLOCK = "ring_clk"
 READ_REGISTER = r"u_ring_node\.ring_out_data\[11\]"
@@ -327,6 +328,22 @@ class Planner:
         self.lines.append(f"  {role:<18} {instance}/{pin} ({net}), {reach:.1f} um from the group")
         return {"kind": "tap", "instance": instance, "pin": pin, "net": net, "role": role, "positive": positive}
 
+    def reach_tap(self, role, target, near):
+        """A tap whose driver lies beyond the reach of the group comes through
+        a spare buffer of the group nearest that driver, because the long
+        branch would otherwise slow every load of the tapped net."""
+        source = self.tap(role, target, near)
+        spot = self.locations[source["instance"]]
+        if distance(spot, near) <= self.reach:
+            return source
+        name, group = self.spare(REPEATER_MASTER, spot, None)
+        self.spares.append({"instance": name, "group": group, "cell": self.netlist.cell(name),
+                            "role": f"{role} repeater", "inputs": {"A": source}, "repeater": True})
+        self.connections.append((name, "A", source))
+        self.lines.append(f"  {'':<18} repeated by {name}, group {group}, "
+                          f"{distance(self.locations[name], spot):.1f} um from its driver")
+        return {"kind": "spare", "instance": name, "pin": "Y", "role": f"{role} repeated"}
+
     # Spare cells
     def spare(self, master, near, group_first):
         candidates = []
@@ -380,7 +397,7 @@ class Planner:
         cases = self.cases
         ring_reset = self.tap("ring reset", cases.invert(self.released), group_spot)
         clear = self.tap("STATUS clear", self.clear, group_spot)
-        no_refusal = self.tap("no refused write", cases.invert(self.refused_write) & self.released, group_spot)
+        no_refusal = self.reach_tap("no refused write", cases.invert(self.refused_write) & self.released, group_spot)
         not_status = self.tap("not STATUS", cases.invert(self.status), group_spot)
         read_here = self.tap("read here", self.read_here, group_spot, either=True)
         flag_out = {"kind": "spare", "instance": flop, "pin": "QN", "role": "flag, inverted"}
@@ -561,6 +578,8 @@ class Planner:
                      if source["kind"] == "spare" and source["instance"] == spare["instance"]]
             reaches = [distance(self.locations[spare["instance"]], self.locations[instance]) for instance, _ in loads]
             far = max(reaches) if reaches else 0.0
+            if spare.get("repeater"):
+                far = distance(self.locations[spare["instance"]], self.locations[spare["inputs"]["A"]["instance"]])
             worst = max(worst, far)
             if far > self.reach:
                 short.append(f"{spare['cell']} for {spare['role']} ({spare['instance']}, {far:.1f} um from its load)")
