@@ -755,7 +755,7 @@ def check_spares(settings, placed, masters):
             for pin in master.signal_pins("INPUT"):
                 if member in flops and pin in ("CLK", "SI", "SE"):
                     continue
-                if netlist.net_of.get((member, pin)) != tie_net:
+                if tie_net is None or netlist.net_of.get((member, pin)) != tie_net:
                     problems.append(f"{plain(member)}/{pin} is not on its group's tie")
         member_boxes = [placed_box(placed, masters, member) for member in members]
         boxes.append((min(box[0] for box in member_boxes), min(box[1] for box in member_boxes),

@@ -35,22 +35,41 @@ def signals(inputs, outputs):
     return [(pin, "INPUT", "SIGNAL", None) for pin in inputs] + [(pin, "OUTPUT", "SIGNAL", None) for pin in outputs]
 
 
+WIDTHS = {
+    "SCANFF": 1.35, "ASYNCFF": 1.35, "PLAINFF": 1.08, "BUF": 0.216, "INVx1": 0.162, "NAND2x1": 0.324,
+    "TIELOx1": 0.162, "TIEHIx1": 0.162, "LATCHx1": 0.81, "GATE": 0.432, "TAP": 0.108,
+}
+
+
+def cell(name, pins, kind="CORE"):
+    return macro(name, f"{WIDTHS[name]} BY 0.27", pins, kind)
+
+
 LEF = "\n".join([
     "VERSION 5.8 ;",
     "SITE core\n  CLASS CORE ;\n  SIZE 0.054 BY 0.27 ;\nEND core",
-    macro("SCANFF", "1.35 BY 0.27", signals(["CLK", "D", "SE", "SI"], ["QN"])),
-    macro("ASYNCFF", "1.35 BY 0.27", signals(["CLK", "D", "RESETN"], ["QN"])),
-    macro("PLAINFF", "1.08 BY 0.27", signals(["CLK", "D"], ["QN"])),
-    macro("BUF", "0.216 BY 0.27", signals(["A"], ["Y"])),
-    macro("LATCHx1", "0.81 BY 0.27", [("CLK", "INPUT", "CLOCK", None)] + signals(["D"], ["Q"])),
-    macro("GATE", "0.432 BY 0.27", signals(["CLK", "ENA", "SE"], ["GCLK"])),
-    macro("TAP", "0.108 BY 0.27", [], "CORE WELLTAP"),
+    cell("SCANFF", signals(["CLK", "D", "SE", "SI"], ["QN"])),
+    cell("ASYNCFF", signals(["CLK", "D", "RESETN"], ["QN"])),
+    cell("PLAINFF", signals(["CLK", "D"], ["QN"])),
+    cell("BUF", signals(["A"], ["Y"])),
+    cell("INVx1", signals(["A"], ["Y"])),
+    cell("NAND2x1", signals(["A", "B"], ["Y"])),
+    cell("TIELOx1", signals([], ["L"])),
+    cell("TIEHIx1", signals([], ["H"])),
+    cell("LATCHx1", [("CLK", "INPUT", "CLOCK", None)] + signals(["D"], ["Q"])),
+    cell("GATE", signals(["CLK", "ENA", "SE"], ["GCLK"])),
+    cell("TAP", [], "CORE WELLTAP"),
     macro("RAM", "16.72 BY 42.0", [
         ("rd_out", "OUTPUT", "SIGNAL", "0.000 0.048 0.024 0.072"),
         ("clk", "INPUT", "SIGNAL", "0.000 41.664 0.024 41.688"),
         ("VDD", "INOUT", "POWER", "0.048 0.384 16.672 0.480")], "BLOCK"),
     "END LIBRARY",
 ]) + "\n"
+
+SPARE_GROUP = [("flop0", "SCANFF"), ("flop1", "SCANFF"), ("tie", "TIELOx1"), ("nand2x1_0", "NAND2x1"),
+               ("nand2x1_1", "NAND2x1"), ("invx1_0", "INVx1")]
+LOGIC_CELLS = 6900
+REVISION = 0x03
 
 SETTINGS = """
 set start_utilization      0.54
@@ -109,16 +128,21 @@ class Layout:
         self.blockages = []
         self.special = {"VDD": ["M1", "M2", "M5", "M6", "M8", "M9"], "VSS": ["M1", "M2", "M5", "M6", "M8", "M9"]}
         self.routed = {}
-        self.core_scale = 1.0
+        self.floorplan_scale = 1.0
+        self.domains = {}
         self.build()
 
     def connect(self, net, instance, pin):
         self.nets.setdefault(net, []).append((instance, pin))
 
     def build(self):
-        # Outline from the area at 54 %
-        flops = 180
-        area = 10 * 16.72 * 42.0 + flops * 1.35 * 0.27 + 2 * 1.35 * 0.27 + 18 * 0.216 + 8 * 0.216 + 0.432 + 0.81 * 0.27
+        # Outline from the cell area at 54 %
+        chains, length, groups, fanout = 18, 10, 12, 23
+        enables = math.ceil((chains * length + 2 * groups) / fanout)
+        cells = (["SCANFF"] * chains * length + ["ASYNCFF"] * 2 + ["BUF"] * (chains + enables) + ["GATE", "LATCHx1"]
+                 + ["TIEHIx1", "TIELOx1", "NAND2x1"] * 8 + [master for _, master in SPARE_GROUP] * groups
+                 + ["NAND2x1"] * LOGIC_CELLS)
+        area = 10 * 16.72 * 42.0 + sum(WIDTHS[master] * 0.27 for master in cells)
         height = math.ceil(math.sqrt(area / 0.54 / 4.0) / 0.27) * ROW
         width = math.ceil(4.0 * height / UNITS / 0.054) * SITE
         self.core = (1080, 1080, 1080 + width, 1080 + height)
@@ -144,9 +168,9 @@ class Layout:
         self.connect("core_clk", "u_gate.u_icg", "CLK")
         self.connect("gated_clk", "u_gate.u_icg", "GCLK")
         self.chains = []
-        for chain in range(18):
+        for chain in range(chains):
             members = []
-            for position in range(10):
+            for position in range(length):
                 domain = "core_clk" if chain < 13 or (chain == 13 and position < 5) else "ring_clk"
                 name = f"stage_{chain}_reg\\[{position}\\]"
                 x = x1 + 2000 + chain * 12000 + position * 1080
@@ -154,16 +178,61 @@ class Layout:
                 clock = "gated_clk" if domain == "core_clk" and position == 0 else domain
                 self.connect(clock, name, "CLK")
                 self.connect(f"{name}_q", name, "QN")
+                self.domains[name] = domain
                 members.append(name)
             self.chains.append(members)
         self.components["scan_lockup_13_1"] = ["LATCHx1", "PLACED", x1 + 2000 + 13 * 12000 + 5000, y1 + 11 * ROW,
                                                "N", None]
         self.connect("core_clk", "scan_lockup_13_1", "CLK")
+
+        # Spare groups on two rows, one across the south band and one in the
+        # strips and channels beside the SRAMs
+        south = [x1 + (2 * index + 1) * (x2 - x1) // 10 for index in range(5)]
+        upper = ([(x1 + left - 1080) // 2]
+                 + [left + slot * (pair + gap) + ram_width + channel // 2 for slot in range(5)]
+                 + [(left + band + 1080 + x2) // 2])
+        offsets = {"flop0": (0, 0), "flop1": (1350, 0), "tie": (0, ROW), "nand2x1_0": (162, ROW),
+                   "nand2x1_1": (486, ROW), "invx1_0": (810, ROW)}
+        spare_flops = {"core_clk": [], "ring_clk": []}
+        for index, center in enumerate(south + upper):
+            group = f"spare_g{index:02d}"
+            row = 28 if index < len(south) else 160
+            x = x1 + (center - 1350 - x1) // SITE * SITE
+            y = y1 + row * ROW
+
+            # The two east groups of the south band stand by the ring chains
+            domain = "ring_clk" if index in (3, 4) else "core_clk"
+            for suffix, master in SPARE_GROUP:
+                name = f"{group}_{suffix}"
+                dx, dy = offsets[suffix]
+                self.components[name] = [master, "PLACED", x + dx, y + dy, "N", None]
+                if master == "TIELOx1":
+                    self.connect(f"{group}_tied", name, "L")
+                elif master == "SCANFF":
+                    self.connect(domain, name, "CLK")
+                    self.connect(f"{group}_tied", name, "D")
+                    self.connect(f"{name}_q", name, "QN")
+                    self.domains[name] = domain
+                    spare_flops[domain].append(name)
+                else:
+                    for pin in ("A", "B") if master == "NAND2x1" else ("A",):
+                        self.connect(f"{group}_tied", name, pin)
+
+        # Spare flops at the heads of their domain's chains. Chain 13 begins
+        # on core_clk, so it takes a core spare.
+        heads = {"core_clk": list(range(14)), "ring_clk": list(range(14, chains))}
+        spares = [[] for _ in range(chains)]
+        for domain, flops in spare_flops.items():
+            for position, flop in enumerate(flops):
+                spares[heads[domain][position % len(heads[domain])]].append(flop)
+        self.chains = [head + members for head, members in zip(spares, self.chains)]
+
+        # Stitching, with the lockup latch where the domain changes
         for chain, members in enumerate(self.chains):
             self.connect(f"scan_in[{chain}]", "PIN", f"scan_in[{chain}]")
             self.connect(f"scan_in[{chain}]", members[0], "SI")
             for previous, flop in zip(members, members[1:]):
-                if chain == 13 and flop == members[5]:
+                if self.domains[previous] != self.domains[flop]:
                     self.connect(f"{previous}_q", "scan_lockup_13_1", "D")
                     self.connect("scan_lockup_13_1_q", "scan_lockup_13_1", "Q")
                     self.connect("scan_lockup_13_1_q", flop, "SI")
@@ -184,15 +253,39 @@ class Layout:
         # Scan enable tree
         flops = [flop for members in self.chains for flop in members]
         self.connect("scan_en", "PIN", "scan_en")
-        for group in range(8):
+        for group in range(enables):
             buffer = f"scan_enable_0_{group}_buffer"
             self.components[buffer] = ["BUF", "PLACED", x1 + 30000 + group * 3000, y1 + 5 * ROW, "N", None]
             self.connect("scan_en", buffer, "A")
             self.connect(f"scan_enable_0_{group}", buffer, "Y")
-            for flop in flops[group * 23:(group + 1) * 23]:
+            for flop in flops[group * fanout:(group + 1) * fanout]:
                 self.connect(f"scan_enable_0_{group}", flop, "SE")
         self.connect("core_clk", "PIN", "core_clk")
         self.connect("ring_clk", "PIN", "ring_clk")
+
+        # Revision ties at the ring node's read logic, each beside a tie of
+        # the other polarity
+        for bit in range(8):
+            level = "high" if REVISION >> bit & 1 else "low"
+            prefix = f"u_ring_node.g_revision\\[{bit}\\].u_tie.g_{level}"
+            used, partner = ("TIEHIx1", "TIELOx1") if level == "high" else ("TIELOx1", "TIEHIx1")
+            read = f"u_ring_node.identity_read_{bit}"
+            y = y1 + (44 + bit) * ROW
+            self.components[f"{prefix}.u_used"] = [used, "PLACED", x1 + 3024, y, "N", None]
+            self.components[f"{prefix}.u_partner"] = [partner, "PLACED", x1 + 3186, y, "N", None]
+            self.components[read] = ["NAND2x1", "PLACED", x1 + 3348, y, "N", None]
+            self.connect(f"u_ring_node.revision\\[{bit}\\]", f"{prefix}.u_used", "H" if level == "high" else "L")
+            self.connect(f"u_ring_node.revision\\[{bit}\\]", read, "A")
+
+        # Ordinary logic in the free rows of the south band, about a hundred
+        # cells to a spare
+        rows = list(range(12, 20)) + list(range(38, 44))
+        step = int(WIDTHS["NAND2x1"] * UNITS)
+        per_row = (x2 - 1080 - (x1 + 5022)) // step
+        for index in range(LOGIC_CELLS):
+            row, column = divmod(index, per_row)
+            self.components[f"u_lanes.logic_{index}"] = ["NAND2x1", "PLACED", x1 + 5022 + column * step,
+                                                         y1 + rows[row] * ROW, "N", None]
 
         # Ports on their sides
         north, south, west, outputs = ports()
@@ -203,11 +296,45 @@ class Layout:
         for index, name in enumerate(west):
             self.pins[name] = (0, 1000 + index * 300, "M4", name in outputs)
 
+    # ------------------------------------------------------------------------
+    # Edits for the faulty layouts
+    # ------------------------------------------------------------------------
+    def unstitch(self, flop):
+        shift = next(net for net, connections in self.nets.items() if (flop, "SI") in connections)
+        output = f"{flop}_q"
+        self.nets[shift].remove((flop, "SI"))
+        self.nets[shift] += [load for load in self.nets[output] if load != (flop, "QN")]
+        self.nets[output] = [(flop, "QN")]
+        for members in self.chains:
+            if flop in members:
+                members.remove(flop)
+
+    def stitch(self, flop, before):
+        shift = next(net for net, connections in self.nets.items() if (before, "SI") in connections)
+        self.nets[shift].remove((before, "SI"))
+        self.connect(shift, flop, "SI")
+        self.connect(f"{flop}_q", before, "SI")
+        for members in self.chains:
+            if before in members:
+                members.insert(members.index(before), flop)
+
+    def remove_group(self, group):
+        members = [name for name in self.components if name.startswith(f"{group}_")]
+        for name in members:
+            if self.components[name][0] == "SCANFF":
+                self.unstitch(name)
+        for name in members:
+            del self.components[name]
+        for net in list(self.nets):
+            self.nets[net] = [(instance, pin) for instance, pin in self.nets[net] if instance not in members]
+            if not self.nets[net]:
+                del self.nets[net]
+
     def text(self, placed=True):
         x1, y1, x2, y2 = self.core
         lines = ["VERSION 5.8 ;", "DESIGN dwc_engine ;", f"UNITS DISTANCE MICRONS {UNITS} ;",
                  "DIEAREA ( %d %d ) ( %d %d ) ;" % self.die]
-        width = int((x2 - x1) * self.core_scale) // SITE
+        width = int((x2 - x1) * (1.0 if placed else self.floorplan_scale)) // SITE
         for row in range((y2 - y1) // ROW):
             lines.append(f"ROW row_{row} core {x1} {y1 + row * ROW} N DO {width} BY 1 STEP {SITE} 0 ;")
         lines.append(f"COMPONENTS {len(self.components)} ;")
@@ -283,11 +410,13 @@ class CheckFloorplanTest(unittest.TestCase):
     def test_good_layout_passes(self):
         code, output = self.run_check(Layout())
         self.assertEqual(code, 0, output)
-        self.assertIn("6 passed, 0 failed", output)
+        self.assertIn("7 passed, 0 failed", output)
 
     def test_utilization_off_target(self):
+        # Only the floorplan's rows widen, because wider placed rows would
+        # also leave their east end beyond the spare groups' reach
         layout = Layout()
-        layout.core_scale = 1.1
+        layout.floorplan_scale = 1.1
         self.assert_fails(layout, "utilization", "utilization 48.")
 
     def test_utilization_setting(self):
@@ -337,7 +466,7 @@ class CheckFloorplanTest(unittest.TestCase):
         layout.nets[f"scan_in[1]"].remove((second[0], "SI"))
         layout.connect("scan_in[1]", moved[0], "SI")
         layout.connect(f"{first[-1]}_q", second[0], "SI")
-        self.assert_fails(layout, "scan", "longest chain longer than the shortest by 85.7 %")
+        self.assert_fails(layout, "scan", "longest chain longer than the shortest by 66.7 %")
 
         # A listed miss is reported as open and does not fail the run
         code, output = self.run_check(layout, pending="scan_chain_balance   listed for the test\n")
@@ -363,7 +492,9 @@ class CheckFloorplanTest(unittest.TestCase):
 
     def test_crossing_without_latch(self):
         layout = Layout()
-        launch, capture = layout.chains[13][4], layout.chains[13][5]
+        chain = layout.chains[13]
+        capture = next(flop for flop in chain if layout.domains[flop] == "ring_clk")
+        launch = chain[chain.index(capture) - 1]
         del layout.nets["scan_lockup_13_1_q"]
         layout.nets[f"{launch}_q"] = [(launch, "QN"), (capture, "SI")]
         self.assert_fails(layout, "scan", "chain 13 passes from core_clk to ring_clk without a lockup latch")
@@ -385,12 +516,63 @@ class CheckFloorplanTest(unittest.TestCase):
 
     def test_scan_enable_without_tree(self):
         layout = Layout()
-        for group in range(8):
-            loads = layout.nets.pop(f"scan_enable_0_{group}")
-            layout.nets["scan_en"].remove((f"scan_enable_0_{group}_buffer", "A"))
+        buffers = [name for name in layout.components if name.startswith("scan_enable_0_")]
+        for buffer in buffers:
+            loads = layout.nets.pop(buffer.replace("_buffer", ""))
+            layout.nets["scan_en"].remove((buffer, "A"))
             layout.nets["scan_en"] += [load for load in loads if load[1] == "SE"]
-            del layout.components[f"scan_enable_0_{group}_buffer"]
-        self.assert_fails(layout, "scan", "drives 180 flops, over 24")
+            del layout.components[buffer]
+        self.assert_fails(layout, "scan", "drives 204 flops, over 24")
+
+    def test_spare_input_off_its_tie(self):
+        layout = Layout()
+        gate = "spare_g01_nand2x1_0"
+        layout.nets["spare_g01_tied"].remove((gate, "B"))
+        layout.connect("u_lanes.logic_0_y", "u_lanes.logic_0", "Y")
+        layout.connect("u_lanes.logic_0_y", gate, "B")
+        self.assert_fails(layout, "spares", "spare_g01_nand2x1_0/B is not on its group's tie")
+
+    def test_spare_tie_open(self):
+        # Open inputs and an open tie output have no net alike
+        layout = Layout()
+        del layout.nets["spare_g01_tied"]
+        self.assert_fails(layout, "spares", "spare_g01_flop0/D is not on its group's tie")
+
+    def test_spare_group_missing(self):
+        # The group in the channel of slot 3 holds the second spare of chains 0
+        # and 1, so the chains stay balanced without it
+        layout = Layout()
+        layout.remove_group("spare_g09")
+        self.assert_fails(layout, "spares", "from the nearest spare group, over 30.0 um")
+
+    def test_spare_group_of_two_clocks(self):
+        # The second spare of chain 2 moves to the ring part of chain 13 with
+        # its clock, so the chains stay balanced and in domain order
+        layout = Layout()
+        flop = "spare_g10_flop0"
+        layout.unstitch(flop)
+        layout.nets["core_clk"].remove((flop, "CLK"))
+        layout.connect("ring_clk", flop, "CLK")
+        layout.stitch(flop, next(member for member in layout.chains[13] if layout.domains[member] == "ring_clk"))
+        self.assert_fails(layout, "spares", "spare_g10 has 2 flops clocked from ['core_clk', 'ring_clk']")
+
+    def test_revision_partner_away(self):
+        layout = Layout()
+        layout.components["u_ring_node.g_revision\\[5\\].u_tie.g_low.u_partner"][2] += 5000
+        self.assert_fails(layout, "spares",
+                          "u_ring_node.g_revision[5].u_tie.g_low: the partner tie stands 5.00 um from the tie in use")
+
+    def test_spare_share_too_high(self):
+        layout = Layout()
+        groups = sorted({name[:len("spare_g00")] for name in layout.components if name.startswith("spare_g")})
+        for group in groups:
+            x, y = layout.components[f"{group}_tie"][2:4]
+            for index in range(2, 8):
+                gate = f"{group}_nand2x1_{index}"
+                layout.components[gate] = ["NAND2x1", "PLACED", x + (index - 2) * 324, y + ROW, "N", None]
+                layout.connect(f"{group}_tied", gate, "A")
+                layout.connect(f"{group}_tied", gate, "B")
+        self.assert_fails(layout, "spares", "spares are 1.98 % of the cells, not 0.8 to 1.5 %")
 
     def test_signal_routed_on_m8(self):
         layout = Layout()
