@@ -18,19 +18,15 @@ are on the west edge. Signals use M1 to M7, and M8 and M9 carry power and
 form the supply pins. The abstract obstructs M1 to M9 over the whole
 outline, so the top routes no signal across the macro.
 
-The figures below come from run 012, the layout signed off in both speed
-bins (section 1.2). The tables under ``doc/generated`` are written by ``make
-integration-tables`` from the final layout, and each names the file and
-checksum it was read from, so that they are refreshed with every new layout.
-The tables in this checkout were generated from the layout of release 1.1.
-Release 1.2 kept its pins and supply pins, and differed in the lengths of
-four scan chains (311 to 328 flops) and in the mean ``core_clk`` insertion
-delay at SS, 280.0 ps against 279.4 ps (run 016). The tables were not
-regenerated for release 1.2, whose port timing is given by the timing
-models in the views of its release commit. Release 1.3 is a new layout
-with the pins, supply pins, pin order and outline of release 1.2
-(specification, section 17.9). Its clock insertion, port windows and chain
-lengths are its own and are read from its final layout.
+The figures below come from run 018, the layout of release 1.3, signed
+off in both speed bins (section 1.2). The tables under ``doc/generated``
+are written by ``make integration-tables`` from the final layout, and each
+names the file and checksum it was read from, so that they are refreshed
+with every new layout. The tables in this checkout were generated from the
+layout of release 1.3. Release 1.3 keeps the pins, supply pins, pin order
+and outline of releases 1.1 and 1.2 (specification, section 17.9), and its
+clock insertion, port windows and chain lengths are its own. The notes of
+an earlier release are in its release commit.
 
 1.1 Views
 ---------
@@ -58,8 +54,8 @@ GDS                ``dwc_engine.gds``                    built      routed layou
                                                                     cells (section 7)
 Netlist            ``dwc_engine.v``                      built      final netlist, scan stitched,
                                                                     without taps and fillers
-SPEF               ``dwc_engine_SS.spef``, ``_TT``,      built      one extraction written three
-                   ``_FF``                                          times (section 1.3)
+SPEF               ``dwc_engine_every_corner.spef``      built      one extraction for every corner
+                                                                    (section 1.3)
 =================  ====================================  =========  =================================
 
 1.2 Speed bins
@@ -83,18 +79,24 @@ between the bins, and both are given for each.
 1.3 Parasitics
 --------------
 
-The platform has one set of extraction rules, so the three SPEF files of
-the hand-off are one extraction written three times, and the slow and fast
-corners differ only in their cell libraries. The same files serve both
-bins. The sign-off command extracts the layout again with its own via
-resistances, and its figures are the ones given in these notes.
+The platform has one set of extraction rules, so one extraction serves
+the slow, typical and fast corners, which differ only in their cell
+libraries. It is handed off once, as ``dwc_engine_every_corner.spef``, and
+serves both bins. Releases up to 1.2 handed off the same extraction three
+times, under names by corner. The sign-off command extracts the layout
+again with its own via resistances, and its figures are the ones given in
+these notes, except in the generated tables, which are read on the
+hand-off's extraction and name it.
 
 2. Pin map
 ==========
 
-Every signal pin is placed by the pin placer inside the span that the
-floorplan gives its edge, so the bits of a bus are not in order along the
-edge. The pin map below is generated from the routed abstract.
+Every signal pin stands where the pin placer put it in the layout of
+release 1.0, inside the span that the floorplan gives its edge, so the bits
+of a bus are not in order along the edge. Every later layout keeps each
+pin in place, release 1.3 by placing it from a table read from release
+1.2's abstract, and the abstract is the same file in every release. The
+pin map below is generated from the routed abstract.
 
 .. include:: generated/pin_map.rst
 
@@ -200,11 +202,11 @@ crosses the width of one engine and needs repeaters. At 100 MHz with
 4.5 ns allowed each way, setup leaves ample room for this. A hop, together
 with the ``ring_clk`` skew between its two engines, may take the ring
 inputs' latest time at SS less the ring outputs' latest time (section 4),
-about 8 ns in run 012.
+about 8.1 ns in run 018.
 
 Hold sets the real limit. The ``ring_clk`` pin of the receiving engine may
 lag that of the sending engine by no more than the ring outputs' earliest
-time at FF less the ring inputs' earliest time, about 96 ps in run 012,
+time at FF less the ring inputs' earliest time, about 95 ps in run 018,
 plus the hop's own minimum delay. The top therefore balances ``ring_clk``
 across the four engines and times every hop with the engines' Liberty
 models at SS and FF.
@@ -266,8 +268,8 @@ left to the top's grid at the engine's M9 straps.
 =================  ================  ================  ================  ================
 Bin                Engine, VDD       Engine, VSS       Top, VDD          Top, VSS
 =================  ================  ================  ================  ================
-Base, 943 ps       0.751% (5.26 mV)  0.762% (5.34 mV)  1.249% (8.74 mV)  1.238% (8.66 mV)
-Overdrive, 833 ps  0.847% (5.93 mV)  0.860% (6.02 mV)  1.153% (8.07 mV)  1.140% (7.98 mV)
+Base, 943 ps       0.751% (5.25 mV)  0.763% (5.34 mV)  1.249% (8.75 mV)  1.237% (8.66 mV)
+Overdrive, 833 ps  0.847% (5.93 mV)  0.861% (6.03 mV)  1.153% (8.07 mV)  1.139% (7.97 mV)
 =================  ================  ================  ================  ================
 
 A top that runs the overdrive bin keeps its own drop under the smaller
@@ -275,12 +277,12 @@ share. The top feeds each M9 strap along its length (for example by V9
 vias from a grid on the Pad layer). Feeding the straps only at their ends
 is not covered by the engine's figure.
 
-The analysis used the power of the sustained workload at TT: 63.5 mW for
-one engine at 943 ps, about 90 mA at 0.7 V, and 72.0 mW at 833 ps. Of that,
+The analysis used the power of the sustained workload at TT: 62.7 mW for
+one engine at 943 ps, about 90 mA at 0.7 V, and 71.0 mW at 833 ps. Of that,
 45.1 mW and 50.9 mW are the SRAMs' power by their typical model
 (section 7), about three times the 1.5 mW and 1.7 mW per SRAM of the
 specification, so the figures are conservative for the SRAMs. Four
-engines draw about 250 mW in the base bin and 290 mW in the overdrive bin.
+engines draw about 250 mW in the base bin and 285 mW in the overdrive bin.
 
 7. SRAMs
 ========
@@ -326,7 +328,7 @@ interior and right-edge windows. The bottom padding rows leave one per slot
 after the frame's last beat, which no engine with one output per slot can
 avoid, so they have no bound. Their last window leaves 9 + 2d(W + d + 1)
 cycles after that beat, 1037 at W = 512 and d = 1 and 2069 at d = 2. In run
-012 the testbench measured these figures: a largest window latency of 13
+018 the testbench measured these figures: a largest window latency of 13
 cycles over all runs, 11 in the sustained stride-1 workload at d = 1, and
 bottom padding latencies up to 1037 (d = 1) and 2069 (d = 2) at W = 512.
 
@@ -389,7 +391,9 @@ in ``core_clk`` and passes into ``ring_clk`` through a lockup latch, which
 trees in test cannot make a bit skip a flop. Its ``scan_in`` is therefore
 timed against ``core_clk`` and its ``scan_out`` against ``ring_clk``. The
 chains are built from ``SDFHx1_ASAP7_75t_R`` flops, whose output is
-inverted, so some chains invert their data.
+inverted, so some chains invert their data. From release 1.3 the spare
+flops are stitched into chains of their own clock domain, and test
+patterns shift through them like any other flop.
 
 The chain lengths are generated from the final netlist.
 
@@ -408,23 +412,24 @@ Figure                                              Value
 ==================================================  ================
 Hold uncertainty in every mode                      8 ps
 Hold slack that the flow repairs to, routed wires   10 ps
-Worst hold slack at sign-off, FF (run 012)          +9.7 ps
-Worst hold slack at sign-off, TT / SS               +14.9 / +18.6 ps
+Worst hold slack at sign-off, FF (run 018)          +9.6 ps
+Worst hold slack at sign-off, TT / SS               +15.0 / +20.9 ps
 Hold goal of the overdrive bin, any corner          6 ps
 Hold loss of a similar block timed flat             4 to 6 ps
 ==================================================  ================
 
 The figures are the same in both speed bins, since hold does not depend
-on the period. The top may take at most 9.7 ps from the engine's internal
+on the period. The top may take at most 9.6 ps from the engine's internal
 hold paths at FF, on top of the 8 ps uncertainty. Flat timing of a similar
-block inside its top lost 4 to 6 ps, which would leave 3.7 to 5.7 ps. The
+block inside its top lost 4 to 6 ps, which would leave 3.6 to 5.6 ps. The
 overdrive bin's goal of 6 ps is the largest such loss. The top keeps within
 this by driving the clock pins as sharply as section 3 requires, and by
 timing the engine flat at FF with the engine's own SPEF before it signs
-off. The Liberty models give the ``ring_clk`` scan inputs up to 4.4 ps more
-hold slack at FF than the engine's sign-off, so the top either keeps that
-margin on them or times them flat. A hold miss inside the engine goes back to the engine's database as
-an ECO.
+off. The Liberty models give the stream inputs up to 2.6 ps more hold
+slack at FF than the engine's sign-off, and the ``ring_clk`` scan inputs
+up to 2.2 ps more, so the top either keeps that margin on them or times
+them flat. A hold miss inside the engine goes back to the engine's
+database as an ECO.
 
 11. Activation clamp (release 1.2)
 ==================================

@@ -10,20 +10,128 @@ dwc_engine: release notes
 1. Releases
 ===========
 
-The engine has had three releases, given in the following table. Each
-was built from a clean checkout with an empty build folder and judged by
-the sign-off command's release bars. The subsections of each release are
-titled without numbers, so that no section number reads as a release.
+The engine has had four releases, given in the following table. Each
+release is built from a clean checkout with an empty build folder and
+judged by the sign-off command's release bars. The subsections of each
+release are titled without numbers, so that no section number reads as a
+release.
 
-=======  =======  ==================================================  ==================
-Release  Commit   Content                                             Release run
-=======  =======  ==================================================  ==================
-1.2      7fb6f95  activation clamp as an ECO on release 1.1's layout  run 017
-1.1      152eec1  overdrive bin, one layout at 943 ps and 833 ps      run 013
-1.0      88d0b83  first signed-off layout at 943 ps                   run 010
-=======  =======  ==================================================  ==================
+=======  ==================  =================================================  ===========
+Release  Commit              Content                                            Release run
+=======  ==================  =================================================  ===========
+1.3      the release commit  release 1.2's function on a new layout with        run 020
+                             spare cells, revision ties and STATUS bit 10
+1.2      7fb6f95             activation clamp as an ECO on release 1.1's        run 017
+                             layout
+1.1      152eec1             overdrive bin, one layout at 943 ps and 833 ps     run 013
+1.0      88d0b83             first signed-off layout at 943 ps                  run 010
+=======  ==================  =================================================  ===========
 
-2. Release 1.2
+2. Release 1.3
+==============
+
+Release 1.3 is release 1.2's function laid out anew from synthesis on,
+with the clamp in the sources. Two things change on the ring. STATUS
+gains bit 10, RING_RESET, which reads 1 from the first answered cycle
+after every ring reset until the host writes STATUS, and IDENT's revision
+byte reads 0x03. Each revision bit is driven by its own tie cell, with a
+tie of the other polarity beside it, so that a later revision is a change
+of metal only. 24 groups of spare cells (336 cells, 1.07% of the placed
+cells) stand across the standard-cell area, no sampled point of which
+lies farther than 21.5 um from a group, so that a late fix can be made in
+metal alone. Decap cells went in with the last fill, after the last
+routed repair (21,120 cells, 69.65 pF at SS). Outline, pins, pin order,
+port names, latency in cycles, rate and port budgets are those of release
+1.2, and the abstract equals release 1.2's byte for byte, so the NPU
+takes release 1.3 as a drop-in replacement (specification, section 17.9).
+
+Release 1.3 is made from the release commit. Run 018 laid it out and ran
+the whole sign-off of both bins with the locked limits of release 1.2.
+``dwc_engine`` ended in SIGNOFF PASS. ``dwc_engine_od`` passed every check
+but the planted faults. Two of its faults failed for reasons of their own
+set-up (a report that the command had not yet made, and the expected
+words of the scan fault), and both were mended before the base bin's run,
+which caught all eight (run 018, section 5). The release run is run 020,
+which builds release 1.3 from a clean checkout of the release commit. The
+metal-only rehearsal on this layout (run 019) is never released.
+
+A top that used release 1.2 takes the views of release 1.3 in views/ and
+views/od. The following changed for it.
+
+* The LEF is the same file as release 1.2's. The Liberty models, the
+  constraints, the netlist, the GDS and the parasitics are new.
+* The parasitics are handed off once, as ``dwc_engine_every_corner.spef``,
+  because the kit has one set of RC rules and the three files by corner of
+  earlier releases held the same extraction. It serves every corner and
+  both bins.
+* Setup at SS is +144.2 ps at 943 ps and +34.2 ps at 833 ps (release 1.2:
+  +148.4 and +38.4 ps), and the worst hold at FF is +9.6 ps (+9.7 ps).
+* The mean ``core_clk`` insertion delay on the sign-off's extraction is
+  307.7 ps at SS and 181.4 ps at FF, against 280.0 ps at SS in release
+  1.2, so the top balances its clock to the engine anew. The integration
+  notes give it by sink group (section 3).
+* The 18 scan chains hold 317 or 318 flops, the spare flops included
+  (integration notes, section 9.2).
+* The host clears STATUS before its first staging write of a layer, and
+  reads bit 10 once the commit has been taken (COMMIT reads 0) and before
+  the frame that uses it starts. If bit 10 is 1, the host writes 0x2D and
+  commits again (integration notes, section 12). A host of release 1.2
+  gets release 1.2's results, and sees bit 10 in its STATUS reads and
+  revision 0x03 in IDENT.
+
+Views of release 1.3
+--------------------
+
+The views are written by ``make handoff`` into build/handoff. The LEF, the
+Liberty models and both bins' constraints are also kept in views/ and
+views/od, and each bin's sign-off compares them with the ones it has just
+built. The netlist, the GDS and the SPEF are not kept in the repository
+and are rebuilt by ``make handoff``. The following table gives each view
+of run 018 with the first 16 digits of its SHA-256 checksum. The full
+checksums are in build/handoff/SHA256SUMS.
+
+=================================  ================  =====================
+View                               SHA-256 (start)   Kept in
+=================================  ================  =====================
+``dwc_engine.gds``                 7f83f618b4d36cc6  build only, both bins
+``dwc_engine.lef``                 4ec00b0ae15a9102  views/, both bins
+``dwc_engine.v``                   d229e5035667f082  build only, both bins
+``dwc_engine_FF.lib``              655dfd62040943fc  views/, both bins
+``dwc_engine_SS.lib``              d6d31d2191e31a86  views/, both bins
+``dwc_engine_TT.lib``              db33a1eb24c393f6  views/, both bins
+``dwc_engine_every_corner.spef``   b0288c0479fb3343  build only, both bins
+``dwc_engine_func_FF.sdc``         ef511ec79bbacb36  views/
+``dwc_engine_func_SS.sdc``         c994f2964a392b74  views/
+``dwc_engine_func_TT.sdc``         14e29519776104f8  views/
+``dwc_engine_shift_FF.sdc``        c16d13b795172f06  views/
+``dwc_engine_shift_SS.sdc``        37862a700f7b94f2  views/
+``dwc_engine_shift_TT.sdc``        15d83fc51e5c05d8  views/
+``od/dwc_engine_od_func_FF.sdc``   0addbc049eb48d6f  views/od/
+``od/dwc_engine_od_func_SS.sdc``   e5d0f040a709e347  views/od/
+``od/dwc_engine_od_func_TT.sdc``   279801e5000707f6  views/od/
+``od/dwc_engine_od_shift_FF.sdc``  1c8f2949a8636f9a  views/od/
+``od/dwc_engine_od_shift_SS.sdc``  4ecfbabfdfba27b8  views/od/
+``od/dwc_engine_od_shift_TT.sdc``  7c87d403f323dee8  views/od/
+=================================  ================  =====================
+
+The files in views/ and views/od are identical, byte for byte, to those of
+the table. The release run builds every view again from the release
+commit.
+
+Run records of release 1.3
+--------------------------
+
+The following record stands behind release 1.3.
+
+=========================  ======================================================
+Record                     Content
+=========================  ======================================================
+018_respin_layout.rst      layout with spare cells, revision ties and decap,
+                           whole sign-off of both bins, the ``m_axis_tready``
+                           port path
+=========================  ======================================================
+
+3. Release 1.2
 ==============
 
 Release 1.2 adds the output activation clamp to release 1.1: every
@@ -32,18 +140,18 @@ after the zero point and the saturation, and IDENT's revision byte reads
 0x02. Ports, pins, pin order, outline, latency in cycles, rate and port
 budgets are those of release 1.1, and a host of release 1.1 that writes
 only the addresses mapped there gets release 1.1's results (integration
-notes, section 11). It is commit 7fb6f95. The change is an ECO:
-the RTL, bench and scripts of release 1.1 stay as they are, the changes
-are patches in eco/, and the layout is a scripted stage on the routed
-database of release 1.1 (specification, sections 15 and 16). It was built
+notes, section 11). It is commit 7fb6f95. The change is an ECO: the RTL,
+bench and scripts of release 1.1 stay as they are, the changes are
+patches in eco/ of that commit, and the layout is a scripted stage on the
+routed database of release 1.1 (specification, sections 15 and 16). It was built
 from a clean checkout with an empty build folder by ``make signoff
 SIGNOFF_ARGS=--release``, which runs the sign-off command with the release
 bars on both bins of release 1.1 and both of release 1.2 (run 017). All
 four ended in SIGNOFF PASS with nothing listed in signoff/pending, and
 the project's own checks passed on both layouts.
 
-A top that used release 1.1 takes the new views of release 1.2 in
-views/eco. The following changed for it.
+A top that used release 1.1 takes the new views of release 1.2, which
+release 1.2's commit keeps in views/eco. The following changed for it.
 
 * The LEF is the same file as release 1.1's.
 * Setup at SS is +148.4 ps at 943 ps and +38.4 ps at 833 ps (release 1.1:
@@ -57,12 +165,14 @@ views/eco. The following changed for it.
 Views of release 1.2
 --------------------
 
-The views are written by ``make eco-handoff`` into build/eco/handoff. The
-LEF, the Liberty models and both bins' constraints are also kept in
-views/eco, and the sign-off of each ECO configuration compares them with
-the ones it has just built. The following table gives each view of the
-release build with the first 16 digits of its SHA-256 checksum. The full
-checksums are in build/eco/handoff/SHA256SUMS.
+In release 1.2's commit the views are written by ``make eco-handoff`` into
+build/eco/handoff. The LEF, the Liberty models and both bins' constraints
+are also kept in views/eco of that commit, and the sign-off of each ECO
+configuration compares them with the ones it has just built. The ECO's
+make rules and views/eco belong to release 1.2's commit and are not in
+later ones. The following table gives each view of the release build with
+the first 16 digits of its SHA-256 checksum. The full checksums are in
+build/eco/handoff/SHA256SUMS.
 
 =================================  ================  =====================
 View                               SHA-256 (start)   Kept in
@@ -107,7 +217,7 @@ Record                       Content
 017_release_1_2.rst          release run of all four configurations
 ===========================  ======================================================
 
-3. Release 1.1
+4. Release 1.1
 ==============
 
 Release 1.1 adds the overdrive bin: the engine of release 1.0, with the
@@ -172,7 +282,7 @@ View                               SHA-256 (start)   Kept in
 The three SPEF files are one extraction of the one layout, since the
 platform has one set of extraction rules, and they serve both bins. The
 views of the release build are identical, byte for byte, to those of
-run 012.
+run 012, which views/ held until release 1.3.
 
 Run records of release 1.1
 --------------------------
@@ -188,7 +298,7 @@ Record                      Content
 013_release_1_1.rst         release run of both bins from a clean checkout
 ==========================  =======================================================
 
-4. Release 1.0
+5. Release 1.0
 ==============
 
 Release 1.0 is the routed engine of commit 88d0b83, with four lanes, a
@@ -252,21 +362,22 @@ Record                                  Content
 010_release.rst                         release run from a clean checkout
 ======================================  =====================================================
 
-5. Known limits
+6. Known limits
 ===============
 
 The kit's SRAM has a typical timing view only and no layout. Every figure
 on a path through the SRAMs, the power and the IR drop are therefore
 estimates, and the GDS holds the ten SRAMs as empty cells that the top
 level fills when it merges their layout (integration notes, section 7).
-The requantizers and the output buffer sit near the east end rather than
-beside their lanes and at the south centre, because the plan's placement
-overflowed global routing (run 008). Three mutants of the RTL survive the
-released testbench. Two are proved to change no output, and the third
-is caught by a check that the patched bench gained after the release
-build of 1.2, in commit 177f0fb (checks document, section 10). No test patterns were generated, so capture across the clock
-domain crossings in scan test is covered by a rule for pattern generation
-only. The stage spread of the common layout is 96.9 ps, within its limit
-of 140 ps but more than the 38.3 ps of release 1.0, because the middle
-stages are no longer repaired to a shorter period, which at 833 ps would
-break the SLVT limit (run 012).
+The requantizers and the output buffer are left to the placer rather
+than placed beside their lanes and at the south centre, because the
+plan's placement overflowed global routing (run 008). Two mutants of the
+default draw survive the testbench and are proved to change no output,
+and one survivor of a second draw is proved likewise (checks document,
+sections 10 and 11.5). No test patterns were generated, so capture across
+the clock domain crossings in scan test is covered by a rule for pattern
+generation only. Gate-level simulation with SDF timing is not part of
+release 1.3, because the kit has no timed cell models to carry the SDF,
+and stays open. The stage spread of release 1.3 is 66.0 ps on the flow's
+extraction and 81.6 ps on the sign-off's, within its limit of 140 ps
+(run 018).
