@@ -20,6 +20,27 @@ dwc_engine,stride1_output_rate_ratio,0.999756
 dwc_engine,synth_cells,26172
 dwc_engine,timed_endpoints,30478
 dwc_engine,wire_length_um,300667
+dwc_engine_metal,bench_lanes,4
+dwc_engine_metal,bench_latency_cycles,11
+dwc_engine_metal,bench_padding_latency_cycles,1037
+dwc_engine_metal,bench_stride1_in_rate,0.499936
+dwc_engine_metal,bench_stride1_out_rate,0.499878
+dwc_engine_metal,cell_area_um2,4926.84
+dwc_engine_metal,core_area_um2,20323.4
+dwc_engine_metal,die_area_um2,21097.8
+dwc_engine_metal,excepted_endpoints,4048
+dwc_engine_metal,exceptions,13
+dwc_engine_metal,hold_slack_ns,0.009582
+dwc_engine_metal,latency_over_lane_bound,11
+dwc_engine_metal,max_delays_ns,0.943
+dwc_engine_metal,period_ns,0.943
+dwc_engine_metal,power_mw,62.6979
+dwc_engine_metal,setup_slack_ns,0.143819
+dwc_engine_metal,stride1_input_rate_ratio,0.999872
+dwc_engine_metal,stride1_output_rate_ratio,0.999756
+dwc_engine_metal,synth_cells,26525
+dwc_engine_metal,timed_endpoints,30480
+dwc_engine_metal,wire_length_um,300831
 dwc_engine_od,bench_lanes,4
 dwc_engine_od,bench_latency_cycles,11
 dwc_engine_od,bench_padding_latency_cycles,1037
@@ -41,3 +62,24 @@ dwc_engine_od,stride1_output_rate_ratio,0.999756
 dwc_engine_od,synth_cells,26172
 dwc_engine_od,timed_endpoints,30478
 dwc_engine_od,wire_length_um,300667
+dwc_engine_od_metal,bench_lanes,4
+dwc_engine_od_metal,bench_latency_cycles,11
+dwc_engine_od_metal,bench_padding_latency_cycles,1037
+dwc_engine_od_metal,bench_stride1_in_rate,0.499936
+dwc_engine_od_metal,bench_stride1_out_rate,0.499878
+dwc_engine_od_metal,cell_area_um2,4926.84
+dwc_engine_od_metal,core_area_um2,20323.4
+dwc_engine_od_metal,die_area_um2,21097.8
+dwc_engine_od_metal,excepted_endpoints,4048
+dwc_engine_od_metal,exceptions,13
+dwc_engine_od_metal,hold_slack_ns,0.009582
+dwc_engine_od_metal,latency_over_lane_bound,11
+dwc_engine_od_metal,max_delays_ns,0.833
+dwc_engine_od_metal,period_ns,0.833
+dwc_engine_od_metal,power_mw,71.0366
+dwc_engine_od_metal,setup_slack_ns,0.033819
+dwc_engine_od_metal,stride1_input_rate_ratio,0.999872
+dwc_engine_od_metal,stride1_output_rate_ratio,0.999756
+dwc_engine_od_metal,synth_cells,26525
+dwc_engine_od_metal,timed_endpoints,30480
+dwc_engine_od_metal,wire_length_um,300831
