@@ -1375,9 +1375,20 @@ Equivalence                          the rehearsal's netlist against the patched
 Testbench                            the patched testbench on the rehearsal's netlist
 ===================================  ==================================================
 
-If no group within 30 um of the change's loads holds a cell that the
-change needs, the mix of release 1.3 is corrected before release 1.3 is
-released.
+The rehearsal's logic change is STATUS bit 11, WRITE_REFUSED, a sticky
+``ring_clk`` flag set by every write that the ring answers with ERROR and
+cleared by any answered STATUS write, read like bit 10. It takes one spare
+flop and six spare gates of group 3, a ``ring_clk`` group at 125.3 um, and
+each of those cells lies within 2.7 um of its loads. The refusal is decoded
+once, at the packet logic 99 um from group 3, so that tap comes through the
+spare buffer of group 0, 9.9 um from its driver, which drives the long
+branch alone and keeps the slew of the tapped net's other loads. A flag for commit refusals alone was considered first and dropped,
+since the routed netlist holds the refusal as one net for all its causes
+and separating them would take a 6-bit address decode of about five more
+spares. If no group within 30 um of the change's loads holds a cell that
+the change needs, the mix of release 1.3 is corrected before release 1.3
+is released. The rehearsal found every cell it needed in group 3, so the
+mix stands (run 019).
 
 17.9 Compatibility
 ------------------
