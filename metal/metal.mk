@@ -155,8 +155,11 @@ $(METAL_EQUIV)/$(TOP).v: $(call metal_db,final) $(METAL_PLAN) $(METAL_SYNTH)/$(T
 	$(PYTHON) metal/register_names.py --netlist $(METAL_FINAL).v --names $(METAL_LAYOUT)/plan/registers.txt \
 	  --reference $(METAL_SYNTH)/$(TOP).v --out $@
 
+# The netlist is made here, so the proof's own make, which gets the patched
+# RTL_FILES, takes it as made rather than stamping the synthesis again with
+# those file names
 metal-equiv: $(METAL_EQUIV)/$(TOP).v
-	$(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(METAL_EQUIV)/$(TOP).v \
+	$(MAKE) --no-print-directory -o $(METAL_EQUIV)/$(TOP).v equiv EQUIV_NETLIST=$(METAL_EQUIV)/$(TOP).v \
 	  RTL_FILES="$(METAL_RTL_FILES)" STAGES=$(METAL_SYNTH)/stages EQUIV=$(METAL_EQUIV)/final
 
 # ----------------------------------------------------------------------------
