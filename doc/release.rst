@@ -19,7 +19,7 @@ release.
 =======  ==================  =================================================  ===========
 Release  Commit              Content                                            Release run
 =======  ==================  =================================================  ===========
-1.3      the release commit  release 1.2's function on a new layout with        run 020
+1.3      6b868d2             release 1.2's function on a new layout with        run 020
                              spare cells, revision ties and STATUS bit 10
 1.2      7fb6f95             activation clamp as an ECO on release 1.1's        run 017
                              layout
@@ -45,15 +45,16 @@ port names, latency in cycles, rate and port budgets are those of release
 1.2, and the abstract equals release 1.2's byte for byte, so the NPU
 takes release 1.3 as a drop-in replacement (specification, section 17.9).
 
-Release 1.3 is made from the release commit. Run 018 laid it out and ran
-the whole sign-off of both bins with the locked limits of release 1.2.
-``dwc_engine`` ended in SIGNOFF PASS. ``dwc_engine_od`` passed every check
-but the planted faults. Two of its faults failed for reasons of their own
-set-up (a report that the command had not yet made, and the expected
-words of the scan fault), and both were mended before the base bin's run,
-which caught all eight (run 018, section 5). The release run is run 020,
-which builds release 1.3 from a clean checkout of the release commit. The
-metal-only rehearsal on this layout (run 019) is never released.
+Release 1.3 is commit 6b868d2. Run 018 laid it out and signed it off
+whole in both bins with the locked limits of release 1.2, and the release
+run (run 020) built it from a clean checkout of that commit with an empty
+build folder by ``make -j4 signoff THREADS=8 SIGNOFF_ARGS=--release``. The
+routed DEF of the release run equals run 018's byte for byte. Both bins
+and both configurations of the metal-only rehearsal (run 019), which is
+never released, ended in SIGNOFF PASS with the release bars and nothing
+listed in signoff/pending, and the project's own checks passed. The
+rehearsal's equivalence proof stopped on a fault of its make rule in that
+run and passed in the same folder after commit 66444cd mended the rule.
 
 A top that used release 1.2 takes the views of release 1.3 in views/ and
 views/od. The following changed for it.

@@ -39,6 +39,7 @@ Run  Commit   Stage                WNS       TNS      Hold     Overflow  DRC  Ar
 017  7fb6f95  release, sign-off    +38.4     0        +9.7     0         0    59.2%, 31,614 cells
 018  580cad9  routed, sign-off     +34.2     0        +9.6     0         0    59.2%, 31,401 cells
 019  6b868d2  metal ECO, sign-off  +33.8     0        +9.6     0         0    59.2%, 31,401 cells
+020  6b868d2  release, sign-off    +34.2     0        +9.6     0         0    59.2%, 31,401 cells
 ===  =======  ===================  ========  =======  =======  ========  ===  ===========================
 
 From run 011 on, the setup figures are those at the overdrive bin's
@@ -62,7 +63,9 @@ clamp in the RTL, spare cells, revision ties, release 1.2's pins and decap
 in the last fill, and signed off whole in both bins. Run 019 is the
 metal-only rehearsal on run 018's routed database, which rewires spare
 and tie cells only and is signed off in both bins with no cell added,
-removed, resized or moved.
+removed, resized or moved. Run 020 is the release run of version 1.3 from
+a clean checkout, which rebuilt run 018's layout and signed off all four
+configurations with the release bars.
 Run 004 timed the netlist synthesized before run 003. Run 005 is the
 routed layout after the reset retiming and the crossing fixes; its own
 sign-off groups were not run whole. Run 008 gives the placed slack of the
