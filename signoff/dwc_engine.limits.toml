@@ -101,3 +101,9 @@ max = 12
 figure = "die_area_um2"
 min = 20900
 max = 21100
+
+# Power on the workload at TT, the power recovery target: about 30% below
+# the 62.7 mW of the layout without macro clock gating
+[[goal]]
+figure = "power_mw"
+max = 44.0

@@ -112,3 +112,9 @@ max = 21100
 [[goal]]
 figure = "hold_slack_ns"
 min = 0.006
+
+# Power on the workload at TT, the power recovery target: about 30% below
+# the 71.0 mW of the layout without macro clock gating
+[[goal]]
+figure = "power_mw"
+max = 50.0
