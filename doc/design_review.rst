@@ -312,3 +312,54 @@ spare cells, about 54.1% of the outline fixed at RTL freeze. The command's
 help does not state how the equivalence checks take spare flops that
 match no register of the RTL, so that is read on the first placed netlist
 (specification 17.5).
+
+7. Power recovery
+=================
+
+The plan of release 1.4 (specification, section 18) was read once against
+the requirements, release 1.3's layout and sign-off reports and the
+sign-off command's power check. The findings are listed below.
+
+===  ========  ===============================================  ===============================================  ===========================
+ID   Severity  Failing case                                     Fix                                              Covered by
+===  ========  ===============================================  ===============================================  ===========================
+W1   high      The first draft split the power with the         The split is taken from the sign-off's own       breakdown tables of
+               layout tool's own report. That report leaves     power check (its per-instance table and part     release 1.3 and release
+               out the 15.0 mW (17.0 mW at 833 ps) that the     figures), with every pin's activity from the     1.4 for the workload, idle
+               sign-off adds for the SRAMs from the limits,     simulation, and the per-macro power stands as    and stride 2, each adding
+               so it misses the 62.7 mW of record by 24%. It   a fixed line that no measure reduces             up to the sign-off's
+               also propagates the constraints' clocks, so a    (specification 18.1).                            figure (``make
+               stopped macro clock is still charged 2.85 mW,                                                     power-breakdown``)
+               the SRAM gating shows as a loss and is dropped,
+               and the power goal fails.
+W2   high      The project's clock gate wrapper holds an        The macro gates take the wrapper's x5 cell       clocks, electrical and
+               ``ICGx1``, which the layout does not resize.     (parameter ``MACRO_PIN``), which drives the      slack (gating) checks in
+               Into the SRAM's 25 fF clock pin it gives about   pin within the clock-pin slew limit, and the     both bins; the SRAM
+               330 ps of slew and 171 ps of delay at SS, so     clock tree stage holds the gated macro pins to   window of the clock tree
+               the clock and electrical checks fail on all      the SRAM window. The enable path is timed        stage; enable paths of the
+               ten macros. Its clock pin also leads the macro   against the gate's clock pin at 833 ps at the    first trial placement in
+               pin, so an enable from the sequencer, about      first trial placement (specification 18.2).      run 021
+               110 um away, has less than a cycle.
+W3   medium    Locking the whole testbench blocks the           The four files that hold the revision stay out   ``signoff lock`` on every
+               revision change: the ring node unit bench and    of the lock and change in their revision only.   commit; the unit benches;
+               the bench's README hold IDENT besides the        The gate stands in the row memory and feeds the  the row memory's
+               reference package and the ring configuration     unchanged ``row_sram`` a gated clock. The rule   assertions in every bench
+               bench. A gate inside ``row_sram`` also breaks    that read data is used only in the cycle after   run, each seen failing on
+               the locked wrapper bench, which expects read     its read becomes an assertion in the row         a planted fault
+               data to be unknown after a cycle without         memory (specification 18.2).
+               access.
+W4   medium    Every flop outside the reset synchronizers       A new enable is derived from the register's own  the bench's core_reset
+               resets synchronously. A new gate enabled from    load conditions and the register's reset opens   run and the four-state
+               the workload's activity, such as the             its gate, or only registers without a reset are  reset check on the RTL and
+               sequencer's counter while a frame is in flight,  gated (specification 18.3).                      the routed netlist
+               stays closed at a core reset between frames,
+               so the register keeps its value, and an enable
+               decoded from unreset state is unknown after
+               power-up.
+===  ========  ===============================================  ===============================================  ===========================
+
+The same reading found sound the static IR figure, because the per-macro
+power for IR is fixed by the limits; the abstract, whose obstructions cover
+the whole block on every layer; the spare flops, which hang on the clock
+port's net rather than on a gated leaf; and the area of ten gates at the
+fixed outline.

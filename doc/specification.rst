@@ -1419,3 +1419,164 @@ open. With its timing checks on, such a simulation goes unknown at the
 first stage of every two-flop synchronizer and at the release of each
 reset synchronizer, and the kit has no timed cell models to carry the SDF
 (design review, finding P2).
+
+18. Power recovery (release 1.4)
+================================
+
+Release 1.4 is a new layout of release 1.3's function that stops the
+clocks that do no work. Most of release 1.3's power is spent at the SRAMs'
+clock pins, which were clocked in every cycle, while the schedule of
+section 4.5 accesses three SRAMs in a slot of two cycles. Release 1.4
+therefore clocks each SRAM only in the cycles of its own access. Function,
+registers, ports, pins, pin order, outline, abstract, latency, rate, port
+budgets, both speed bins, the spare cells, the revision ties, the decap
+and the metal-only rehearsal of release 1.3 stay. Sections 1 to 17 hold
+for release 1.4 except where this section says otherwise.
+
+18.1 Power of release 1.3
+-------------------------
+
+Power is judged by the sign-off's power check. It simulates the routed
+netlist on the testbench's workload run, takes the activity of every pin
+from that simulation, gated clocks included, and adds 1.5 mW for each SRAM
+(1.7 mW in the overdrive bin) from the locked limits. That added power is a
+fixed line that no measure of this section reduces. A power report that
+propagates the constraints' clocks would charge a stopped SRAM clock at the
+full rate, so it cannot judge clock gating (design review, finding W1).
+
+Release 1.3 draws 62.7 mW at TT on the workload at 943 ps (run 018). The
+following table splits that figure by the sign-off's own groups.
+
+===========================================  ========  ======
+Part                                         mW        Share
+===========================================  ========  ======
+SRAM clock pins, 1.345 pJ an edge            28.53     45.5%
+SRAMs, per-macro power of the limits         15.00     23.9%
+SRAMs, other pins and leakage                1.60      2.6%
+Combinational cells                          9.03      14.4%
+Registers                                    5.80      9.2%
+Clock tree and clock gates                   2.74      4.4%
+Total                                        62.70     100%
+===========================================  ========  ======
+
+Leakage, 1.38 mW, is part of each line. The SRAM clock pins are the only
+large part that depends on the design, and the schedule of section 4.5
+accesses each SRAM in about 15% of the workload's cycles.
+
+18.2 SRAM clock gating
+----------------------
+
+The kit's SRAM model charges 1.345 pJ at every rising and every falling
+edge of its clock pin, whether or not ``ce_in`` is high. That is 2.85 mW
+for each SRAM at 943 ps and 3.23 mW at 833 ps, or 28.5 and 32.3 mW for the
+ten. Each SRAM now takes its clock from a clock gate of its own in the row
+memory, which is open exactly in the cycles in which the SRAM's chip
+enable is high. The ``row_sram`` wrapper and its model are unchanged and
+receive the gated clock.
+
+The gate is the project's clock gate wrapper with its ``MACRO_PIN``
+parameter set, which selects an ``ICGx5_ASAP7_75t_R`` instead of the
+``ICGx1`` of the register gates. Into the SRAM's 25 fF clock pin the x1
+cell gives about 220 ps of slew at TT and 360 ps at SS, over the
+sign-off's limit of 60 ps at TT for a clock pin, and the x5 cell about 50
+and 80 ps. The layout keeps every clock gate at its size. The placer put
+each gate within 8 um of its SRAM's clock pin, and the tree builder added
+a ``BUFx16f`` after each gate to match the registers' latency, so the
+SRAM pins of run 021 see 19 ps at TT and 25 ps at SS. The clock tree
+stage holds the ten gated SRAM pins to the SRAM window of 30 ps around
+the mean register arrival, as for release 1.3. The gate is a variant of
+the existing wrapper rather than a module of its own, because the unit
+benches build the engine from a fixed list of source files.
+
+The gate's enable is the SRAM's chip enable, ``(read_enable and read
+select) or (write_enable and write select)``, held low while ``scan_en``
+is high. The sequencer decides the read and write enables a cycle early
+for each kind of beat that can wait in the port register (section 4), so
+the enable reaches the gate from registers through the beat select and
+the slot decode. The gate's clock pin leads the SRAM's pin by the gate's
+delay, and the enable is timed against the gate's clock pin. At 833 ps
+the worst enable had 150.7 ps of slack at the first trial placement and
+129.7 ps on the routed layout of run 021, against 194.4 ps at the SRAM's
+``ce_in``. A register beside each gate, loaded with the enable decoded a
+cycle earlier still, was not used. That decode would need the port's next
+beat, whose ``s_axis_tvalid`` arrives 425 ps into the cycle, and it would
+lengthen the paths into the predicted enables, which hold 50 ps at 833
+ps, by a select, a slot decode and about 110 um of wire.
+
+The gate's test enable is tied low, since no SRAM is in a scan chain. In
+scan shift the chip enable, and with it the gate, stays closed. In
+capture mode the gate follows the chip enable as in functional mode.
+
+A stopped SRAM holds its read data, where the project's SRAM model makes
+it unknown after a clock edge without an access. The rule that read data
+is used only in the cycle after its read is therefore checked by an
+assertion in the row memory at the window's load. A second assertion
+counts the edges of each gated clock against the SRAM's accesses. Both
+run in every RTL simulation of the testbench, and each fails on a planted
+fault (``macro_gate_write``, ``window_load_late``).
+
+The saving rests on the kit's model of the SRAM. A compiled SRAM draws far
+less clock power while deselected, so it would save less from the same
+gates.
+
+18.3 Register clock gating
+--------------------------
+
+Most registers of the lanes, the window, the requantizers, the output
+buffer and the active configuration already sit behind clock gates
+(section 11.2). Registers whose clock runs in cycles where they keep
+their value are gated further only where the split of section 18.1, for
+the workload, idle and a stride-2 stream, shows a saving larger than the
+gate's own power. Every flop outside the reset synchronizers resets
+synchronously, so a new enable is derived from the register's own load
+conditions in the RTL and the register's reset opens its gate (design
+review, finding W4). The gates keep the scan behaviour of the existing
+ones, with the test enable on ``scan_en``.
+
+18.4 Hold buffers
+-----------------
+
+The repair at global routing pads only the ends that miss hold on the
+estimated wires, and only up to zero slack. The routed repair then brings
+every end to its margin on the extracted wires. In releases 1.2 and 1.3
+the repair at global routing also padded ends that passed hold on the
+extracted wires, the ``m_axis_tready`` port path among them.
+
+18.5 Threshold voltage recovery
+-------------------------------
+
+After the last routed repair, a scripted stage swaps cells in place to
+the next higher threshold voltage (SLVT to LVT, LVT to RVT) wherever every
+path through the cell keeps a setup margin at SS at 833 ps after the swap
+and hold at FF keeps its goal. The cells of one threshold share their
+footprint and pins, so the swap changes no route. Clock tree cells,
+clock gates, ties, spare cells, the scan lockup latch and cells marked
+dont_touch keep their threshold.
+
+18.6 Targets
+------------
+
+The following table gives the targets of release 1.4 beside those of
+release 1.3. Every other target of release 1.3 holds.
+
+=============================  =====================  =====================
+Target                         943 ps                 833 ps
+=============================  =====================  =====================
+Power on the workload at TT    at most 44.0 mW        at most 50.0 mW
+Setup and hold                 met                    met, hold at least 6 ps
+Stage spread                   at most 140 ps         at most 140 ps
+SLVT share                     at most 25%            at most 25%
+Static IR drop per rail        at most 2%             at most 2%
+=============================  =====================  =====================
+
+The power of idle (both resets released, a configuration applied, clocks
+running, no frame) and of a stream at stride 2 and dilation 2 is reported
+beside the workload's.
+
+18.7 Revision
+-------------
+
+IDENT's revision byte becomes 0x04, so IDENT reads 0xDC33_0404 at four
+lanes. Bits 10..8 of IDENT change, and their ties change polarity (section
+17.4). The metal-only rehearsal of section 17.8 is made again on release
+1.4's routed database, with the revision 0x05 and the same logic change.
