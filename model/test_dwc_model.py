@@ -230,9 +230,9 @@ class ClampTest(unittest.TestCase):
             Config(**{**vars(config), "act_max": 128})
 
     def test_ident_revision(self):
-        self.assertEqual(model.ident(4), 0xDC330304)
-        self.assertEqual(model.ident(8), 0xDC330308)
-        self.assertEqual(model.ident(2) >> 8 & 0xFF, 0x03)
+        self.assertEqual(model.ident(4), 0xDC330404)
+        self.assertEqual(model.ident(8), 0xDC330408)
+        self.assertEqual(model.ident(2) >> 8 & 0xFF, 0x04)
 
 
 # ============================================================================
