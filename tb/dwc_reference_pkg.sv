@@ -33,7 +33,7 @@ package dwc_reference_pkg;
   localparam int STATUS_PENDING      = 9;
   localparam int STATUS_RING_RESET   = 10;
 
-  localparam logic [7:0]  IDENT_REVISION = 8'h03;
+  localparam logic [7:0]  IDENT_REVISION = 8'h04;
   localparam logic [23:0] IDENT_UPPER    = {16'hDC33, IDENT_REVISION};
 
   // ACT_MIN -128 in bits 7..0, ACT_MAX 127 in bits 15..8

@@ -20,7 +20,7 @@ module ring_config_tb #(
   localparam logic [1:0] RESPONSE = 2'd2;
   localparam logic [1:0] ERROR    = 2'd3;
 
-  localparam logic [31:0] IDENT_VALUE = 32'hDC33_0300 | 32'(LANES);
+  localparam logic [31:0] IDENT_VALUE = 32'hDC33_0400 | 32'(LANES);
   localparam logic [15:0] ACTIVATION_DEFAULT = 16'h7F80;
 
   typedef struct packed {

@@ -156,7 +156,7 @@ module ring_node_tb;
         41: value = {model_last_row, 7'd0, model_last_column};
         42: value = {31'd0, model_pending()};
         43: value = {21'd0, model_ring_reset, model_pending(), model_config_valid[1], 4'd0, model_sticky[1]};
-        44: value = 32'hDC33_0300 + 32'(LANES);
+        44: value = 32'hDC33_0400 + 32'(LANES);
         45: value = {16'd0, model_activation};
         default: value = '0;
       endcase
@@ -443,10 +443,10 @@ module ring_node_tb;
     end
     read_expect('h2D, 32'h0000_EC14);
 
-    // Identification with revision 0x03, read-only and unmapped words
-    read_expect('h2C, 32'hDC33_0300 | 32'(LANES));
+    // Identification with revision 0x04, read-only and unmapped words
+    read_expect('h2C, 32'hDC33_0400 | 32'(LANES));
     write_refused('h2C, 32'h1234_5678);
-    read_expect('h2C, 32'hDC33_0300 | 32'(LANES));
+    read_expect('h2C, 32'hDC33_0400 | 32'(LANES));
     for (int address = 'h2E; address < 64; address++) begin
       expect_answer(make(READ, 0, address, 32'hFFFF_FFFF), ERROR, 32'd0, "unmapped read");
       write_refused(address, 32'hFFFF_FFFF);
@@ -651,7 +651,7 @@ module ring_node_tb;
       end
     join
 
-    if (answer !== make(RESPONSE, 0, 'h2C, 32'hDC33_0300 | 32'(LANES))) begin
+    if (answer !== make(RESPONSE, 0, 'h2C, 32'hDC33_0400 | 32'(LANES))) begin
       fail($sformatf("first packet after reset: %h", answer));
     end
     if (staging_bits !== previous_bits) begin
