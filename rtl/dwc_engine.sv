@@ -315,6 +315,7 @@ module dwc_engine
   logic [LANES-1:0][WINDOW_ROWS-1:0][WINDOW_COLUMNS-1:0][SLOT_CYCLES-1:0][7:0]  window;
   logic [LANES-1:0][WINDOW_ROWS-1:0][SLOT_CYCLES-1:0][7:0]                      column_in;
   logic [LANES-1:0]                                                             lane_shift;
+  logic [SRAM_COUNT-1:0]                                                        window_rows;
 
   row_memory u_row_memory (
     .clk           (core_clk),
@@ -328,7 +329,9 @@ module dwc_engine
     .read_slots    (read_slots),
     .read_phase    (read_phase),
     .read_address  (read_address),
-    .read_data     (read_data)
+    .read_data     (read_data),
+    .window_load   (lane_shift[0]),
+    .window_rows   (window_rows)
   );
 
   window_crossbar u_window_crossbar (
@@ -342,7 +345,8 @@ module dwc_engine
     .select_middle (select_middle),
     .window        (window),
     .column_in     (column_in),
-    .window_shift  (lane_shift)
+    .window_shift  (lane_shift),
+    .window_rows   (window_rows)
   );
 
   // --------------------------------------------------------------------------

@@ -57,7 +57,7 @@ module ring_node
   localparam int ADDRESS_SPACE    = 64;
 
   localparam logic [31:0] IDENT_VALUE = 32'hDC33_0000 | 32'(LANES);
-  localparam logic [7:0]  REVISION    = 8'h03;
+  localparam logic [7:0]  REVISION    = 8'h04;
 
   // --------------------------------------------------------------------------
   // Core-domain levels

@@ -18,7 +18,8 @@ module window_crossbar
 
   output logic [LANES-1:0][WINDOW_ROWS-1:0][WINDOW_COLUMNS-1:0][SLOT_CYCLES-1:0][7:0] window,
   output logic [LANES-1:0][WINDOW_ROWS-1:0][SLOT_CYCLES-1:0][7:0]                     column_in,
-  output logic [LANES-1:0]                                                            window_shift
+  output logic [LANES-1:0]                                                            window_shift,
+  output logic [SRAM_COUNT-1:0]                                                       window_rows
 );
 
   // Each lane has its own slice of the window, with its own copy of the
@@ -109,5 +110,8 @@ module window_crossbar
     assign column_in[lane]    = {mem_bypass, middle_bytes, top_bytes};
     assign window_shift[lane] = mem_shift;
   end
+
+  // Rows that the window loads, for the row memory's read data check
+  assign window_rows = g_lane[0].mem_select_top | g_lane[0].mem_select_middle;
 
 endmodule

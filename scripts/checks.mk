@@ -3,7 +3,7 @@
 # Scan shift, four-state reset and Vt mix checks
 # ============================================================================
 
-.PHONY: checks check-scan check-reset check-reset-rtl check-reset-netlist check-vt test-checks
+.PHONY: checks check-scan check-reset check-reset-rtl check-reset-netlist check-vt test-checks bench-rtl
 
 CHECKS         = $(BUILD)/checks
 CHECK_SECONDS ?= 900
@@ -72,6 +72,27 @@ check-reset-rtl: $(RTL_FILES) $(RESET_BENCH) scripts/reset_check.py
 
 check-reset-netlist: $(RESET_NETLIST) $(FLAVOUR_MODELS) $(RESET_BENCH) scripts/reset_check.py
 	$(call reset_run,netlist,$(RESET_NETLIST) $(FLAVOUR_MODELS))
+
+# ----------------------------------------------------------------------------
+# Testbench on the RTL
+# ----------------------------------------------------------------------------
+# make bench-rtl BENCH_RUN='+test=NAME ...' runs one run of the testbench on
+# the RTL in the simulator, with the RTL's assertions on
+BENCH_FILES := $(call design_field," ".join(d["bench"]["files"]))
+BENCH_TOP   := $(call design_field,d["bench"]["top"])
+BENCH_RUN   ?= +test=cases +cases=s1_d1
+BENCH_WORK  ?= $(CHECKS)/bench_rtl
+
+bench-rtl: $(RTL_FILES) $(BENCH_FILES)
+	@mkdir -p $(BENCH_WORK)
+	@printf '%s\n' $(RTL_FILES) $(SRAM_MODEL) $(CELL_MODELS) $(BENCH_FILES) $(BENCH_RUN) > $(BENCH_WORK)/files.f
+	@status=0; \
+	  timeout $(CHECK_SECONDS) $(call simulate_cells,$(BENCH_WORK)/files.f,$(BENCH_TOP),1) \
+	    > $(BENCH_WORK)/simulation.log 2>&1 || status=$$?; \
+	  grep -E 'error|Error|BENCH (PASS|FAIL)' $(BENCH_WORK)/simulation.log | head -n 20; \
+	  grep -q '^BENCH PASS' $(BENCH_WORK)/simulation.log && test $$status -eq 0 \
+	    || { echo "bench-rtl: FAIL ($(BENCH_RUN), exit $$status)"; exit 1; }; \
+	  echo "bench-rtl: PASS ($(BENCH_RUN))"
 
 # ----------------------------------------------------------------------------
 # Vt mix

@@ -122,3 +122,15 @@ name    = "ring_reset_flag_kept"
 patch   = "tests/faults/ring_reset_flag_kept.patch"
 command = "make released-bench"
 says    = "runs with an unexpected difference"
+
+[[fault]]
+name    = "macro_gate_write"
+patch   = "tests/faults/macro_gate_write.patch"
+command = "make bench-rtl"
+says    = "clocked in a cycle without its access"
+
+[[fault]]
+name    = "window_load_late"
+patch   = "tests/faults/window_load_late.patch"
+command = "make bench-rtl"
+says    = "which was not read in the cycle before"
