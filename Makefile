@@ -157,6 +157,7 @@ include scripts/spare_mix.mk
 include metal/metal.mk
 include scripts/released_bench.mk
 include scripts/decap.mk
+include scripts/power.mk
 
 # ----------------------------------------------------------------------------
 # Continuous integration

@@ -319,7 +319,12 @@ CASES = [
     ("rq_clamp_inverted", 120, random_case(2, 1, 7, 5, 2, zero_point=17, bounds=(52, 18)),
      "Release 1.2 clamp with ACT_MIN 52 above ACT_MAX 18 (ACTIVATION 0x1234) at zero point "
      "17, stride 2, width 7, two frames of five rows, every output byte 18."),
-] + rounding_cases()
+] + rounding_cases() + [
+    # Sustained stream for the power check
+    ("power_s2_d2", 141, random_case(2, 2, 512, 8, 3),
+     "Sustained stream for power at stride 2 and dilation 2, three frames of eight rows at "
+     "width 512 with random coefficients and pixels."),
+]
 
 
 def build(name, seed, builder, summary):
