@@ -166,9 +166,12 @@ set scan_band_height       4.32
 # ----------------------------------------------------------------------------
 # Groups stand on a grid of 8 by 3 points over the core, each moved to the
 # nearest point of the standard-cell area, so that every such point lies
-# within the reach of a group. A group's flops take the domain of most of
-# the 16 registers nearest it in a first placement. Counted over 8, the
-# ring_clk groups stood only at the west end and beside the first lanes.
+# within the reach of a group. Each group holds two flops of each clock
+# domain, so every register lies within reach of flops of its own domain
+# wherever the placer moves it. With the flops of one domain a group,
+# chosen from a first placement, 84 ring_clk registers of the placed design
+# lay beyond 30 um of a ring_clk flop (run 021). The 16 registers nearest a
+# group only order its domains.
 set spare_columns          8
 set spare_rows             3
 set spare_reach            30.0

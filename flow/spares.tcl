@@ -26,14 +26,15 @@ foreach inst [$block getInsts] {
   }
   set box [$inst getBBox]
   lappend registers [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] \
-    [clock_root [$inst findITerm CLK]]]
+    [clock_root [$inst findITerm CLK]] [$inst getName]]
 }
+set roots [lsort -unique [lmap register $registers {lindex $register 2}]]
 
 set channel [open [file join $report_dir registers.csv] w]
-puts $channel "x_um,y_um,domain"
+puts $channel "instance,x_um,y_um,domain"
 foreach register $registers {
-  lassign $register x y root
-  puts $channel [format "%.2f,%.2f,%s" [microns $x] [microns $y] $root]
+  lassign $register x y root name
+  puts $channel [format "%s,%.2f,%.2f,%s" $name [microns $x] [microns $y] $root]
 }
 close $channel
 
@@ -114,9 +115,14 @@ for {set grid_row 0} {$grid_row < $spare_rows} {incr grid_row} {
 }
 
 # ----------------------------------------------------------------------------
-# Domain of each group
+# Domains of each group
 # ----------------------------------------------------------------------------
-# The domain held by most of the registers nearest the site
+# Every group holds flops of each clock domain. The registers of both
+# domains mix along the south edge, and they move by up to about 10 um
+# between this placement and the placed design, so a group with the flops of
+# one domain left registers of the other beyond reach. The domain held by
+# most of the registers nearest the site comes first.
+set reach [dbu $spare_reach]
 set domains {}
 foreach site $sites {
   lassign $site x y
@@ -126,18 +132,15 @@ foreach site $sites {
     lappend by_distance [list [expr {hypot($rx - $x, $ry - $y)}] $root]
   }
   set votes [dict create]
+  foreach root $roots {
+    dict set votes $root 0
+  }
   foreach item [lrange [lsort -real -index 0 $by_distance] 0 [expr {$spare_domain_registers - 1}]] {
     dict incr votes [lindex $item 1]
   }
-  set domain ""
-  set most 0
-  foreach root [lsort [dict keys $votes]] {
-    if {[dict get $votes $root] > $most} {
-      set domain $root
-      set most [dict get $votes $root]
-    }
-  }
-  lappend domains $domain
+  lappend domains [lsort -command [list apply {{votes a b} {
+    expr {[dict get $votes $b] - [dict get $votes $a]}
+  }} $votes] $roots]
 }
 
 # ----------------------------------------------------------------------------
@@ -235,6 +238,7 @@ set tie_master [[ord::get_db] findMaster $spare_tie]
 set report [open [file join $report_dir groups.rpt] w]
 puts $report [format "%-6s %9s %9s  %-9s  %s" group x_um y_um domain cells]
 set spare_cells 0
+set spare_points {}
 set group 0
 foreach site $sites domain $domains {
   set prefix [format "spare_g%02d" $group]
@@ -246,13 +250,20 @@ foreach site $sites domain $domains {
 
   # Flops take their domain's clock port, so the tree reaches them as
   # leaves. Scan input, output and enable are left to the stitching.
-  set clock_net [[$block findBTerm $domain] getNet]
-  for {set index 0} {$index < $spare_flops} {incr index} {
-    set flop [odb::dbInst_create $block $flop_master "${prefix}_flop$index"]
-    [$flop findITerm CLK] connect $clock_net
-    [$flop findITerm D] connect $tie_net
-    place_spare $flop $site
-    incr members
+  set flop_index 0
+  foreach root $domain {
+    set clock_net [[$block findBTerm $root] getNet]
+    for {set index 0} {$index < $spare_flops} {incr index} {
+      set flop [odb::dbInst_create $block $flop_master "${prefix}_flop$flop_index"]
+      [$flop findITerm CLK] connect $clock_net
+      [$flop findITerm D] connect $tie_net
+      place_spare $flop $site
+      set box [$flop getBBox]
+      lappend spare_points [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] \
+        $root]
+      incr flop_index
+      incr members
+    }
   }
 
   # Gates have every input tied and their outputs open
@@ -278,7 +289,7 @@ foreach site $sites domain $domains {
   $tie_net setDoNotTouch 1
 
   lassign $site x y
-  puts $report [format "%-6d %9.2f %9.2f  %-9s  %d" $group [microns $x] [microns $y] $domain $members]
+  puts $report [format "%-6d %9.2f %9.2f  %-9s  %d" $group [microns $x] [microns $y] [lindex $domain 0] $members]
   incr spare_cells $members
   incr group
 }
@@ -323,30 +334,35 @@ set worst [microns $worst]
 puts $report [format "\n%d groups, %d spare cells, farthest point of the standard-cell area %.1f um from a group (limit %.1f um)" \
   $group $spare_cells $worst $spare_reach]
 
-# Registers of each domain beyond the reach of every group of their domain
-set reach [dbu $spare_reach]
-foreach root [lsort -unique [lmap register $registers {lindex $register 2}]] {
+# Registers of each domain beyond the reach of every spare flop of their
+# domain, measured between cell centres
+set far_registers 0
+puts $report ""
+foreach root $roots {
   set beyond 0
   set total 0
+  set farthest 0.0
   foreach register $registers {
     lassign $register x y register_root
     if {$register_root ne $root} {
       continue
     }
     incr total
-    set near 0
-    foreach site $sites domain $domains {
-      if {$domain eq $root && hypot([lindex $site 0] - $x, [lindex $site 1] - $y) <= $reach} {
-        set near 1
-        break
+    set nearest Inf
+    foreach point $spare_points {
+      lassign $point px py point_root
+      if {$point_root eq $root} {
+        set nearest [expr {min($nearest, hypot($px - $x, $py - $y))}]
       }
     }
-    if {!$near} {
+    set farthest [expr {max($farthest, $nearest)}]
+    if {$nearest > $reach} {
       incr beyond
     }
   }
-  puts $report [format "%s: %d of %d registers beyond %.0f um of a spare flop of their domain" \
-    $root $beyond $total $spare_reach]
+  incr far_registers $beyond
+  puts $report [format "%s: %d of %d registers beyond %.0f um of a spare flop of their domain, farthest %.1f um" \
+    $root $beyond $total $spare_reach [microns $farthest]]
 }
 close $report
 puts [format "spares: %d groups, %d cells, farthest point %.1f um from a group" $group $spare_cells $worst]
@@ -354,6 +370,9 @@ if {$worst > $spare_reach} {
   lassign $worst_sample sx sy
   error [format "spares: the point (%.2f, %.2f) is %.1f um from the nearest group, over %.1f um" \
     [microns $sx] [microns $sy] $worst $spare_reach]
+}
+if {$far_registers > 0} {
+  error [format "spares: %d registers lie beyond %.1f um of a spare flop of their domain" $far_registers $spare_reach]
 }
 
 save_stage spares

@@ -34,6 +34,7 @@ SUPPLY_ONLY_LAYERS = {"M8", "M9"}
 SUPPLY_NETS = {"VDD", "VSS"}
 PHYSICAL_ONLY = ("TAPCELL", "FILLER", "DECAP")
 SPARE_REACH = 30.0
+SPARE_FLOPS = 2
 SPARE_SHARE = (0.8, 1.5)
 SPARE_GROUP = re.compile(r"^(spare_g\d+)_(.*)$")
 REVISION_TIE = re.compile(r"^(.*\.u_tie\.g_(?:high|low))\.u_(used|partner)$")
@@ -734,10 +735,11 @@ def check_spares(settings, placed, masters):
     if not SPARE_SHARE[0] <= share <= SPARE_SHARE[1]:
         problems.append(f"spares are {share:.2f} % of the cells, not {SPARE_SHARE[0]} to {SPARE_SHARE[1]} %")
 
-    # Every group has flops of one domain and one tie, which holds every
-    # input of its gates and the flops' data
+    # Every group has two flops of each of its domains and one tie, which
+    # holds every input of its gates and the flops' data
     boxes = []
     domains = {}
+    spare_flops = []
     for group, members in sorted(groups.items()):
         ties = [member for member in members if masters[placed.components[member]["master"]].name.startswith("TIELO")]
         flops = [member for member in members if masters[placed.components[member]["master"]].is_scan_flop()]
@@ -745,11 +747,18 @@ def check_spares(settings, placed, masters):
             problems.append(f"{group} has {len(ties)} tie cells")
             continue
         tie_net = netlist.net_of.get((ties[0], "L"))
-        roots = {netlist.source(netlist.net_of.get((flop, "CLK")), through_clock_gates=True) for flop in flops}
-        if not flops or len(roots) != 1:
-            problems.append(f"{group} has {len(flops)} flops clocked from {sorted(str(root) for root in roots)}")
-        else:
-            domains[group] = roots.pop()
+        by_root = {}
+        for flop in flops:
+            root = netlist.source(netlist.net_of.get((flop, "CLK")), through_clock_gates=True)
+            by_root.setdefault(root, []).append(flop)
+            spare_flops.append((flop, root))
+        if not flops:
+            problems.append(f"{group} has no flops")
+        for root, clocked in sorted(by_root.items()):
+            if len(clocked) != SPARE_FLOPS:
+                plural = "" if len(clocked) == 1 else "s"
+                problems.append(f"{group} has {len(clocked)} flop{plural} on {root}, not {SPARE_FLOPS}")
+        domains[group] = set(by_root)
         for member in members:
             master = masters[placed.components[member]["master"]]
             for pin in master.signal_pins("INPUT"):
@@ -783,6 +792,33 @@ def check_spares(settings, placed, masters):
         problems.append(f"the point ({microns(placed, worst_point[0]):.2f}, {microns(placed, worst_point[1]):.2f}) "
                         f"is {worst:.1f} um from the nearest spare group, over {SPARE_REACH} um")
 
+    # Registers within reach of a spare flop of their domain, measured
+    # between cell centres
+    def centre(name):
+        box = placed_box(placed, masters, name)
+        return (box[0] + box[2]) / 2, (box[1] + box[3]) / 2
+
+    spare_names = {flop for flop, _ in spare_flops}
+    spare_centres = {}
+    for flop, root in spare_flops:
+        spare_centres.setdefault(root, []).append(centre(flop))
+    farthest = {}
+    for name, component in placed.components.items():
+        if name in spare_names or not masters[component["master"]].is_scan_flop():
+            continue
+        root = netlist.source(netlist.net_of.get((name, "CLK")), through_clock_gates=True)
+        x, y = centre(name)
+        distances = [((x - sx) ** 2 + (y - sy) ** 2) ** 0.5 for sx, sy in spare_centres.get(root, [])]
+        distance = microns(placed, min(distances, default=float("inf")))
+        farthest.setdefault(root, []).append((distance, name, x, y))
+    for root, registers in sorted(farthest.items()):
+        beyond = sum(1 for distance, *_ in registers if distance > SPARE_REACH)
+        if beyond:
+            distance, name, x, y = max(registers)
+            problems.append(f"{beyond} of {len(registers)} {root} registers lie over {SPARE_REACH} um from a "
+                            f"{root} spare flop, the farthest {plain(name)} at ({microns(placed, x):.2f}, "
+                            f"{microns(placed, y):.2f}) {distance:.1f} um")
+
     # Revision ties in pairs, the partner beside the tie in use
     pairs = {}
     for name in placed.components:
@@ -802,9 +838,12 @@ def check_spares(settings, placed, masters):
         if gap > REVISION_GAP:
             problems.append(f"{prefix}: the partner tie stands {gap:.2f} um from the tie in use")
 
-    ring = sum(1 for root in domains.values() if root == "ring_clk")
-    detail = (f"{len(groups)} groups of {spares} cells ({share:.2f} % of {cells}), {ring} of them ring_clk, "
-              f"farthest point {worst:.1f} um from a group, {len(pairs)} revision tie pairs")
+    flop_groups = ", ".join(f"{sum(1 for roots in domains.values() if root in roots)} on {root}"
+                            for root in sorted(set().union(*domains.values())))
+    reach = ", ".join(f"{root} {max(registers)[0]:.1f} um" for root, registers in sorted(farthest.items()))
+    detail = (f"{len(groups)} groups of {spares} cells ({share:.2f} % of {cells}), flops in {flop_groups}, "
+              f"farthest point {worst:.1f} um from a group, farthest register from a spare flop of its domain "
+              f"{reach}, {len(pairs)} revision tie pairs")
     return problems, detail
 
 

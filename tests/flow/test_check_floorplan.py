@@ -68,6 +68,8 @@ LEF = "\n".join([
 
 SPARE_GROUP = [("flop0", "SCANFF"), ("flop1", "SCANFF"), ("tie", "TIELOx1"), ("nand2x1_0", "NAND2x1"),
                ("nand2x1_1", "NAND2x1"), ("invx1_0", "INVx1")]
+SECOND_DOMAIN = [("flop2", "SCANFF"), ("flop3", "SCANFF")]
+MIXED_GROUP = 3
 LOGIC_CELLS = 6900
 REVISION = 0x03
 
@@ -138,10 +140,10 @@ class Layout:
     def build(self):
         # Outline from the cell area at 54 %
         chains, length, groups, fanout = 18, 10, 12, 23
-        enables = math.ceil((chains * length + 2 * groups) / fanout)
+        enables = math.ceil((chains * length + 2 * groups + len(SECOND_DOMAIN)) / fanout)
         cells = (["SCANFF"] * chains * length + ["ASYNCFF"] * 2 + ["BUF"] * (chains + enables) + ["GATE", "LATCHx1"]
                  + ["TIEHIx1", "TIELOx1", "NAND2x1"] * 8 + [master for _, master in SPARE_GROUP] * groups
-                 + ["NAND2x1"] * LOGIC_CELLS)
+                 + [master for _, master in SECOND_DOMAIN] + ["NAND2x1"] * LOGIC_CELLS)
         area = 10 * 16.72 * 42.0 + sum(WIDTHS[master] * 0.27 for master in cells)
         height = math.ceil(math.sqrt(area / 0.54 / 4.0) / 0.27) * ROW
         width = math.ceil(4.0 * height / UNITS / 0.054) * SITE
@@ -191,8 +193,8 @@ class Layout:
         upper = ([(x1 + left - 1080) // 2]
                  + [left + slot * (pair + gap) + ram_width + channel // 2 for slot in range(5)]
                  + [(left + band + 1080 + x2) // 2])
-        offsets = {"flop0": (0, 0), "flop1": (1350, 0), "tie": (0, ROW), "nand2x1_0": (162, ROW),
-                   "nand2x1_1": (486, ROW), "invx1_0": (810, ROW)}
+        offsets = {"flop0": (0, 0), "flop1": (1350, 0), "flop2": (2700, 0), "flop3": (4050, 0), "tie": (0, ROW),
+                   "nand2x1_0": (162, ROW), "nand2x1_1": (486, ROW), "invx1_0": (810, ROW)}
         spare_flops = {"core_clk": [], "ring_clk": []}
         for index, center in enumerate(south + upper):
             group = f"spare_g{index:02d}"
@@ -200,20 +202,24 @@ class Layout:
             x = x1 + (center - 1350 - x1) // SITE * SITE
             y = y1 + row * ROW
 
-            # The two east groups of the south band stand by the ring chains
+            # The two east groups of the south band stand by the ring chains.
+            # The core registers between groups 2 and 3 lie beyond the reach
+            # of group 2, so group 3 also holds core flops.
             domain = "ring_clk" if index in (3, 4) else "core_clk"
-            for suffix, master in SPARE_GROUP:
+            members = SPARE_GROUP + (SECOND_DOMAIN if index == MIXED_GROUP else [])
+            for suffix, master in members:
                 name = f"{group}_{suffix}"
                 dx, dy = offsets[suffix]
                 self.components[name] = [master, "PLACED", x + dx, y + dy, "N", None]
                 if master == "TIELOx1":
                     self.connect(f"{group}_tied", name, "L")
                 elif master == "SCANFF":
-                    self.connect(domain, name, "CLK")
+                    clock = "core_clk" if (suffix, master) in SECOND_DOMAIN else domain
+                    self.connect(clock, name, "CLK")
                     self.connect(f"{group}_tied", name, "D")
                     self.connect(f"{name}_q", name, "QN")
-                    self.domains[name] = domain
-                    spare_flops[domain].append(name)
+                    self.domains[name] = clock
+                    spare_flops[clock].append(name)
                 else:
                     for pin in ("A", "B") if master == "NAND2x1" else ("A",):
                         self.connect(f"{group}_tied", name, pin)
@@ -319,7 +325,9 @@ class Layout:
                 members.insert(members.index(before), flop)
 
     def remove_group(self, group):
-        members = [name for name in self.components if name.startswith(f"{group}_")]
+        self.remove_cells([name for name in self.components if name.startswith(f"{group}_")])
+
+    def remove_cells(self, members):
         for name in members:
             if self.components[name][0] == "SCANFF":
                 self.unstitch(name)
@@ -522,7 +530,7 @@ class CheckFloorplanTest(unittest.TestCase):
             layout.nets["scan_en"].remove((buffer, "A"))
             layout.nets["scan_en"] += [load for load in loads if load[1] == "SE"]
             del layout.components[buffer]
-        self.assert_fails(layout, "scan", "drives 204 flops, over 24")
+        self.assert_fails(layout, "scan", "drives 206 flops, over 24")
 
     def test_spare_input_off_its_tie(self):
         layout = Layout()
@@ -554,7 +562,20 @@ class CheckFloorplanTest(unittest.TestCase):
         layout.nets["core_clk"].remove((flop, "CLK"))
         layout.connect("ring_clk", flop, "CLK")
         layout.stitch(flop, next(member for member in layout.chains[13] if layout.domains[member] == "ring_clk"))
-        self.assert_fails(layout, "spares", "spare_g10 has 2 flops clocked from ['core_clk', 'ring_clk']")
+        self.assert_fails(layout, "spares", "spare_g10 has 1 flop on ring_clk, not 2")
+
+    def test_register_beyond_its_domain(self):
+        # A core register among the ring chains, 41 um from the nearest core
+        # flop, in the upper row
+        layout = Layout()
+        layout.components["stage_5_reg\\[0\\]"][2] = layout.components["spare_g04_flop0"][2]
+        self.assert_fails(layout, "spares", "1 of 135 core_clk registers lie over 30.0 um from a core_clk spare "
+                                            "flop, the farthest stage_5_reg[0] at (216.19, 3.92) 40.9 um")
+
+    def test_mixed_group_without_its_second_domain(self):
+        layout = Layout()
+        layout.remove_cells([f"spare_g{MIXED_GROUP:02d}_{suffix}" for suffix, _ in SECOND_DOMAIN])
+        self.assert_fails(layout, "spares", "11 of 135 core_clk registers lie over 30.0 um from a core_clk spare flop")
 
     def test_revision_partner_away(self):
         layout = Layout()
@@ -572,7 +593,7 @@ class CheckFloorplanTest(unittest.TestCase):
                 layout.components[gate] = ["NAND2x1", "PLACED", x + (index - 2) * 324, y + ROW, "N", None]
                 layout.connect(f"{group}_tied", gate, "A")
                 layout.connect(f"{group}_tied", gate, "B")
-        self.assert_fails(layout, "spares", "spares are 1.98 % of the cells, not 0.8 to 1.5 %")
+        self.assert_fails(layout, "spares", "spares are 2.01 % of the cells, not 0.8 to 1.5 %")
 
     def test_signal_routed_on_m8(self):
         layout = Layout()
