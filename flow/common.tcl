@@ -272,12 +272,16 @@ proc stage_endpoints {prefixes} {
 
 # Setup and hold repair. The middle stages of the pipeline are given a
 # period shorter by stage_repair_margin for the repair alone, so that they
-# end with about the slack of the window and output stages.
-proc repair_stages {} {
+# end with about the slack of the window and output stages. Hold is
+# repaired to hold_margin unless the stage gives its own margin and options.
+proc repair_stages {{hold_margin ""} {hold_options {}}} {
+  if {$hold_margin eq ""} {
+    set hold_margin $::hold_margin
+  }
   set period [get_property [get_clocks $::core_clock] period]
   set pins [stage_endpoints $::stage_repair_stages]
   set_max_delay [expr {$period - $::stage_repair_margin}] -to $pins
-  repair_timing -setup_margin $::setup_margin -hold_margin $::hold_margin
+  repair_timing -setup_margin $::setup_margin -hold_margin $hold_margin {*}$hold_options
   unset_path_exceptions -to $pins
 }
 

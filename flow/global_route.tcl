@@ -53,8 +53,10 @@ route_globally first 0
 estimate_parasitics -global_routing
 report_stage global_route/before_repair $timing_corners
 
+# Hold is padded here only where the estimate misses, and the routed
+# repair keeps the margin on the extracted wires
 repair_design
-repair_stages
+repair_stages $global_hold_margin $hold_repair_options
 detailed_placement
 check_placement -verbose
 

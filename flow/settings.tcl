@@ -230,10 +230,9 @@ set clock_max_skew         30
 set sram_clock_window      30
 set clock_gate_masters     {ICG*}
 
-# Hold is repaired to 10 ps of slack, on top of the 8 ps uncertainty.
-# Placement estimates miss the extracted wires by a few ps, and the block's
-# hold reads 4 to 6 ps worse when it is timed flat inside the NPU.
-# Setup is repaired to 30 ps of slack.
+# The clock tree stage repairs hold to 10 ps of slack, on top of the 8 ps
+# uncertainty, because the block's hold reads 4 to 6 ps worse when it is
+# timed flat inside the NPU. Setup is repaired to 30 ps of slack.
 set setup_margin           30
 set hold_margin            10
 
@@ -264,6 +263,16 @@ set congestion_iterations  50
 # routing is no worse than this, in ps at SS
 set route_setup_floor      -10
 
+# The repair at global routing pads only the ends that miss hold on the
+# estimated wires, and only up to zero. For 98% of the ends, hold at FF on
+# the estimate lay within 13 ps under and 10 ps over the routed extraction,
+# so an end under zero would miss the routed margin whatever the routes,
+# while the ends above it are left to the routed repair. The estimate puts
+# long clock branches late, the sequencer's by 22 ps against 13 ps at the
+# port reference register, and with the margin of 10 ps here the ports
+# m_axis_tready and s_axis_tdata got hold buffers that they did not need.
+set global_hold_margin     0
+
 # ----------------------------------------------------------------------------
 # Detailed routing and fill
 # ----------------------------------------------------------------------------
@@ -277,14 +286,42 @@ set route_seed             0
 # ----------------------------------------------------------------------------
 # Hold repair on the routed design
 # ----------------------------------------------------------------------------
-# The repair before routing times estimated wires, and a few ends, most of
-# them scan inputs behind a port, came out 3 to 9 ps under its margin once
-# the routes were extracted. The overdrive bin asks for 6 ps of hold at the
-# worst corner, so the routed design is repaired again on its own
-# extraction, for hold in scan shift and then for setup and hold in
-# functional mode, and a stage stops if any corner stays under the floor.
+# The repair at global routing leaves the hold margin to the routed
+# design, which is repaired on its own extraction, for hold in scan shift
+# and then for setup and hold in functional mode. The overdrive bin asks
+# for 6 ps of hold at the worst corner, so a stage stops if any corner
+# stays under the floor.
 set eco_hold_margin        10
 set eco_hold_floor         8
+
+# ----------------------------------------------------------------------------
+# Threshold voltage recovery
+# ----------------------------------------------------------------------------
+# Flavour steps by the suffix of the cell name
+set vt_steps               {SL L L R}
+set vt_leakage_corners     {TT SS}
+
+# On the layout of release 1.3 the sign-off read setup at 833 ps up to
+# 5.0 ps under the flow's own extraction on register paths (2.6 ps at the
+# worst end, 13.6 ps on a port path, whose cells keep their flavour), and
+# the decap fill after this stage takes up to 1.2 ps more, so every swap
+# keeps 15 ps at SS.
+set vt_setup_margin        15
+
+# The overdrive bin's hold goal
+set vt_hold_goal           6
+
+# Rounds of slack read afresh, and groups of swaps between two timing
+# checks. In the kit's tables at SS a step slows a gate by 18 to 44 %, so a
+# cell whose slack over the margin is under 15 % of its delay is not tried.
+set vt_round_size          1000
+set vt_group_size          64
+set vt_least_slowdown      0.15
+
+# Ties, the spare cells and the scan lockup latches keep their flavour, as
+# do clock gates, clock tree cells and dont_touch cells
+set vt_keep_masters        {TIE*}
+set vt_keep_cells          {spare_g* scan_lockup_*}
 
 # ----------------------------------------------------------------------------
 # Final reports and views
