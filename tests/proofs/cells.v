@@ -28,6 +28,15 @@ module ICGx1_ASAP7_75t_R (
 endmodule
 
 (* blackbox *)
+module ICGx5_ASAP7_75t_R (
+  output logic GCLK,
+  input  logic CLK,
+  input  logic ENA,
+  input  logic SE
+);
+endmodule
+
+(* blackbox *)
 module TIEHIx1_ASAP7_75t_R (
   output logic H
 );

@@ -20,7 +20,8 @@ def parse_arguments():
     parser.add_argument("--mutant", help="the same design with the mutant applied")
     parser.add_argument("--top", required=True)
     parser.add_argument("--clock", required=True, help="the clock input that every flop must take")
-    parser.add_argument("--gate", required=True, help="clock gate cell type with pins CLK, ENA, SE and GCLK")
+    parser.add_argument("--gate", action="append", required=True,
+                        help="clock gate cell type with pins CLK, ENA, SE and GCLK")
     parser.add_argument("--cut", action="append", default=[], help="cell type whose outputs become shared inputs")
     parser.add_argument("--memory", action="append", default=[], help="cell type whose pins become ports of each copy")
     parser.add_argument("--probe", action="append", default=[], help="internal net shown as an output of each copy")
@@ -86,16 +87,18 @@ COMBINATIONAL = {
 }
 
 
-def ungate(module, gate_type, clock_bit, next_bit):
+def ungate(module, gate_types, clock_bit, next_bit, memory_types):
     """Turn every flop behind a clock gate into an enable flop on the clock.
 
     A gate latches ENA or SE while its clock is low and passes the rising
     edge when the latched value is high, so its flops load exactly when an
-    enable flop with ENA | SE loads."""
+    enable flop with ENA | SE loads. A memory behind a gate takes the clock
+    and the gate's enable joins its chip enable, since it acts only at an
+    edge with ce_in high."""
     cells = module["cells"]
     enables = {}
     for name, cell in list(cells.items()):
-        if cell["type"] != gate_type:
+        if cell["type"] not in gate_types:
             continue
         pins = cell["connections"]
         if pins["CLK"] != [clock_bit]:
@@ -114,8 +117,24 @@ def ungate(module, gate_type, clock_bit, next_bit):
         del cells[name]
 
     converted = 0
-    for name, cell in cells.items():
+    for name, cell in list(cells.items()):
         pins = cell["connections"]
+        if cell["type"] in memory_types and pins.get("clk", [None])[0] in enables:
+            bit = next_bit()
+            cells[f"$ungate${name}"] = {
+                "hide_name": 1,
+                "type": "$and",
+                "parameters": {"A_SIGNED": width_parameter(0), "B_SIGNED": width_parameter(0),
+                               "A_WIDTH": width_parameter(1), "B_WIDTH": width_parameter(1),
+                               "Y_WIDTH": width_parameter(1)},
+                "attributes": {},
+                "port_directions": {"A": "input", "B": "input", "Y": "output"},
+                "connections": {"A": pins["ce_in"], "B": [enables[pins["clk"][0]]], "Y": [bit]},
+            }
+            pins["ce_in"] = [bit]
+            pins["clk"] = [clock_bit]
+            converted += 1
+            continue
         if cell["type"] in ("$dff", "$dffe"):
             clock = pins["CLK"][0]
             if cell["parameters"]["CLK_POLARITY"] != width_parameter(1):
@@ -225,7 +244,7 @@ def add_copy(pair, label, module, arguments, shared):
         counter[0] += 1
         return counter[0]
 
-    gates, converted = ungate(module, arguments.gate, clock_bit, local_bit)
+    gates, converted = ungate(module, arguments.gate, clock_bit, local_bit, arguments.memory)
     print(f"pair_designs: {label}: {gates} clock gates turned into enables of {converted} flops")
 
     # Bits of this copy move above those already taken, except shared ones

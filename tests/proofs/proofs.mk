@@ -10,7 +10,7 @@ PROOF_DIR    ?= tests/proofs
 PROOF_BUILD  ?= build/survivors
 PROOF_PYTHON ?= python3
 PROOF_RTL    := $(shell cat rtl/files.f)
-PROOF_GATE    = ICGx1_ASAP7_75t_R
+PROOF_GATES   = ICGx1_ASAP7_75t_R ICGx5_ASAP7_75t_R
 PROOF_SRAM    = fakeram_256x64
 
 .PHONY: prove-survivors refute-proofs show-survivor34
@@ -214,7 +214,7 @@ $(PROOF_BUILD)/%/pair.json: $(PROOF_BUILD)/src/$$(or $$(call setting,$$*,RELEASE
 	$(PROOF_PYTHON) $(PROOF_DIR)/pair_designs.py --gold $(@D)/gold.json \
 	  $(if $(call setting,$*,MUTANT),--mutant $(@D)/mutant.json) \
 	  --top $(call setting,$*,TOP) --clock $(if $(filter dwc_engine,$(call setting,$*,TOP)),core_clk,clk) \
-	  --gate $(PROOF_GATE) $(foreach module,$(call setting,$*,CUT),--cut $(module)) $(call setting,$*,PAIR) \
+	  $(foreach gate,$(PROOF_GATES),--gate $(gate)) $(foreach module,$(call setting,$*,CUT),--cut $(module)) $(call setting,$*,PAIR) \
 	  --out $@ --wrapper $(@D)/proof.sv --checks $(call checks,$*)_checks.sv > $(@D)/pair.log
 
 # ----------------------------------------------------------------------------
@@ -234,17 +234,17 @@ $(PROOF_BUILD)/%/verdict: $(PROOF_BUILD)/%/pair.json $(PROOF_DIR)/$$(call checks
 	mv $@.new $@
 
 # The engine with survivor 22 is too large for the SMT solver: ABC merges the
-# copies' equal flops by signal correspondence and proves what is left
+# copies' equal flops by signal correspondence and proves what is left by
+# property-directed reachability
 $(PROOF_BUILD)/row_memory/verdict $(PROOF_BUILD)/row_memory_slot0/verdict: \
     $(PROOF_BUILD)/%/verdict: $(PROOF_BUILD)/%/pair.json $(PROOF_DIR)/row_memory_checks.sv $(PROOF_DIR)/aiger.ys
 	rm -f $@
 	cp $(PROOF_DIR)/row_memory_checks.sv $(PROOF_DIR)/aiger.ys $(@D)/
 	cd $(@D) && yosys -ql aiger.log aiger.ys > /dev/null 2>&1 || { tail -n 5 aiger.log; exit 1; }
 	cd $(@D) && { TMPDIR=/tmp /usr/bin/time -q -f %e -o seconds timeout 900 yosys-abc -c \
-	  'read_aiger proof.aig; strash; scorr -F 2; print_stats; dprove' > abc.log 2>&1 || true; }
+	  'read_aiger proof.aig; strash; scorr -F 2; print_stats; pdr -T 600' > abc.log 2>&1 || true; }
 	if grep -q "was asserted in frame" $(@D)/abc.log; then echo FAIL; \
-	  elif grep -q "Networks are equivalent" $(@D)/abc.log; then echo PASS; \
-	  elif grep -q "network has no latches" $(@D)/abc.log && grep -qx "UNSATISFIABLE.*" $(@D)/abc.log; then echo PASS; \
+	  elif grep -q "^Property proved" $(@D)/abc.log; then echo PASS; \
 	  fi > $@.new
 	@test -s $@.new || { tail -n 5 $(@D)/abc.log; echo "$*: the prover gave no verdict"; exit 1; }
 	mv $@.new $@
