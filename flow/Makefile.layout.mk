@@ -3,7 +3,7 @@
 # Layout stages from the floorplan to the hand-off views
 # ============================================================================
 
-.PHONY: floorplan place cts route eco final gds views handoff check-views views-commit picture \
+.PHONY: floorplan place cts route eco vt_recovery final gds views handoff check-views views-commit picture \
         check-floorplan test-layout-checks test-layout-faults
 
 LAYOUT      ?= $(BUILD)/layout
@@ -54,7 +54,8 @@ $(eval $(call layout_stage,global_route,$(call layout_db,cts) $(LAYOUT_SDCS)))
 $(eval $(call layout_stage,route,$(call layout_db,global_route) $(LAYOUT_SDCS)))
 $(eval $(call layout_stage,eco_shift,$(call layout_db,route) $(LAYOUT_SDCS)))
 $(eval $(call layout_stage,eco,$(call layout_db,eco_shift) $(LAYOUT_SDCS)))
-$(eval $(call layout_stage,fill,$(call layout_db,eco)))
+$(eval $(call layout_stage,vt_recovery,$(call layout_db,eco) $(LAYOUT_SDCS)))
+$(eval $(call layout_stage,fill,$(call layout_db,vt_recovery)))
 $(eval $(call layout_stage,final,$(call layout_db,fill) $(LAYOUT_SDCS) scripts/stage_slack.tcl))
 
 # ----------------------------------------------------------------------------
@@ -74,6 +75,7 @@ place: $(call layout_db,place)
 cts: $(call layout_db,cts)
 route: $(call layout_db,route)
 eco: $(call layout_db,eco)
+vt_recovery: $(call layout_db,vt_recovery)
 final: $(call layout_db,final)
 
 # ----------------------------------------------------------------------------

@@ -5,7 +5,7 @@
 
 source [file join [file dirname [info script]] common.tcl]
 
-load_stage eco
+load_stage vt_recovery
 set report_dir [file join $results_dir fill]
 file mkdir $report_dir
 
