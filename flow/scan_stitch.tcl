@@ -222,7 +222,8 @@ proc split_by_location {loads fanout} {
 
 # The clock gates' test enables join the tree too, so that no enable pin is
 # left on the buffers that synthesis drew, which no later repair times.
-set tree_cell [[ord::get_db] findMaster $scan_tree_buffer]
+set leaf_cell [[ord::get_db] findMaster $scan_tree_buffer]
+set trunk_cell [[ord::get_db] findMaster $scan_tree_trunk_buffer]
 set loads {}
 set old_drivers {}
 foreach inst [$block getInsts] {
@@ -251,7 +252,7 @@ while {[llength $loads] > $scan_tree_fanout} {
   set group_index 0
   foreach group [split_by_location $loads $scan_tree_fanout] {
     set name "scan_enable_${level}_$group_index"
-    set buffer [odb::dbInst_create $block $tree_cell "${name}_buffer"]
+    set buffer [odb::dbInst_create $block [expr {$level == 0 ? $leaf_cell : $trunk_cell}] "${name}_buffer"]
     set net [odb::dbNet_create $block $name]
     lappend tree_objects $buffer $net
     [$buffer findITerm Y] connect $net

@@ -145,8 +145,10 @@ set scan_buffer            BUFx2_ASAP7_75t_R
 # No repair times this net, which functional mode holds constant. A BUFx4f
 # leaf left a clock gate's test enable at 356 ps of slew against the 320 ps
 # limit, and a BUFx6f leaf of 24 loads at 322 ps, so leaves are BUFx6f with
-# at most 16 loads.
+# at most 16 loads. Buffers above the leaves drive leaves spread over the
+# block, where a BUFx6f left 363 ps at a leaf's input, so they are BUFx12f.
 set scan_tree_buffer       BUFx6f_ASAP7_75t_R
+set scan_tree_trunk_buffer BUFx12f_ASAP7_75t_R
 set scan_tree_fanout       16
 
 # Chains in port order from scan_in[0], each with the clock domains that it
@@ -189,6 +191,10 @@ set spare_gates            {
   INVx1_ASAP7_75t_L    2
   BUFx2_ASAP7_75t_L    1
 }
+# Free sites on each side of a spare cell. Packed side by side, the 16
+# cells of the group in the middle of the south band overflowed global
+# routing by one track at three edges beside it.
+set spare_gap_sites        1
 set spare_sample_step      1.08
 set spare_sample_rows      4
 set spare_row_span         3
@@ -301,12 +307,13 @@ set eco_hold_floor         8
 set vt_steps               {SL L L R}
 set vt_leakage_corners     {TT SS}
 
-# On the layout of release 1.3 the sign-off read setup at 833 ps up to
-# 5.0 ps under the flow's own extraction on register paths (2.6 ps at the
-# worst end, 13.6 ps on a port path, whose cells keep their flavour), and
-# the decap fill after this stage takes up to 1.2 ps more, so every swap
-# keeps 15 ps at SS.
-set vt_setup_margin        15
+# Every swap keeps at SS the 30 ps of setup that the repairs work to. On
+# the layout of release 1.3 the sign-off read setup at 833 ps up to 5.0 ps
+# under the flow's own extraction on register paths (13.6 ps on a port
+# path, whose cells keep their flavour), and the decap fill after this
+# stage takes up to 1.2 ps more. The rest is left to a late fix in metal,
+# which release 1.3 closed with 34 ps.
+set vt_setup_margin        30
 
 # The overdrive bin's hold goal
 set vt_hold_goal           6

@@ -200,6 +200,7 @@ proc place_spare {inst site} {
   lassign $site x y
   set width [[$inst getMaster] getWidth]
   set site_width [dbu $::site_width]
+  set gap [expr {$::spare_gap_sites * $site_width}]
   set center_row [row_index_at $y]
   set best ""
   set best_distance Inf
@@ -215,7 +216,8 @@ proc place_spare {inst site} {
       for {set step 0} {$step * $site_width <= [dbu $::spare_group_width]} {incr step} {
         foreach candidate [list [expr {$start + $step * $site_width}] [expr {$start - $step * $site_width}]] {
           set distance [expr {hypot($candidate - $x, $row_y - $y)}]
-          if {$distance < $best_distance && [free_span $row_y $segment $candidate $width]} {
+          if {$distance < $best_distance
+              && [free_span $row_y $segment [expr {$candidate - $gap}] [expr {$width + 2 * $gap}]]} {
             set best [list $candidate $row_y [lindex $segment 2]]
             set best_distance $distance
           }
@@ -230,7 +232,7 @@ proc place_spare {inst site} {
   $inst setOrient $orient
   $inst setLocation $px $row_y
   $inst setPlacementStatus FIRM
-  dict lappend ::occupied $row_y [list $px [expr {$px + $width}]]
+  dict lappend ::occupied $row_y [list [expr {$px - $gap}] [expr {$px + $width + $gap}]]
 }
 
 set flop_master [[ord::get_db] findMaster $spare_flop]
