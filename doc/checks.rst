@@ -743,7 +743,7 @@ these causes and fails on any line that fits none of them.
 =====================  ============================================================
 Difference             Cause
 =====================  ============================================================
-``ident_revision``     IDENT reads revision 0x03 where release 1.2 reads 0x02, with
+``ident_revision``     IDENT reads revision 0x04 where release 1.2 reads 0x02, with
                        the same lane count
 ``status_ring_reset``  a STATUS read shows bit 10 RING_RESET and no other bit
                        outside the STATUS bits of release 1.2
@@ -769,7 +769,7 @@ with the harness holding the bench's error count at zero
 (``+no_error_limit``). The repeat must reach the control's end with no
 unexpected difference, and its verdict is not read. Any other ERROR line,
 an unreadable line, a crash, a time-out, a run with no BENCH line, an IDENT
-without revision 0x03 and a run in which no STATUS read shows bit 10 fail
+without revision 0x04 and a run in which no STATUS read shows bit 10 fail
 the check. The planted fault ``ring_reset_flag_kept`` leaves bit 10 set
 after an answered STATUS write. The ``ring`` run then reads 0x0000_0400
 where it expects 0, and the check fails 1 of the 12 runs.
@@ -829,7 +829,7 @@ One more draw of the patched design of release 1.2 (``--seed 2``, run with
 the patched bench before its check of section 10.5) was taken as a probe.
 The testbench caught 26 of 30 mutants and 19 of 20 in control logic, above
 both bars. The same draw on the sources of release 1.3, run on a copy whose
-testbench of release 1.2 accepts IDENT revision 0x03 and STATUS bit 10,
+testbench of release 1.2 accepts IDENT revision 0x04 and STATUS bit 10,
 left the same five survivors under the same numbers, since the draw follows
 the text of the expressions and none of these changed. All five lie in
 logic of release 1.1. The following table gives each with what now catches

@@ -89,7 +89,7 @@ bench-rtl: $(RTL_FILES) $(BENCH_FILES)
 	@status=0; \
 	  timeout $(CHECK_SECONDS) $(call simulate_cells,$(BENCH_WORK)/files.f,$(BENCH_TOP),1) \
 	    > $(BENCH_WORK)/simulation.log 2>&1 || status=$$?; \
-	  grep -E 'error|Error|BENCH (PASS|FAIL)' $(BENCH_WORK)/simulation.log | head -n 20; \
+	  grep -iE 'error|BENCH (PASS|FAIL)' $(BENCH_WORK)/simulation.log | head -n 20; \
 	  grep -q '^BENCH PASS' $(BENCH_WORK)/simulation.log && test $$status -eq 0 \
 	    || { echo "bench-rtl: FAIL ($(BENCH_RUN), exit $$status)"; exit 1; }; \
 	  echo "bench-rtl: PASS ($(BENCH_RUN))"

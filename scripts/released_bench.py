@@ -22,14 +22,14 @@ import gate_netlist  # noqa: E402
 # ----------------------------------------------------------------------------
 # A host of release 1.2 sees release 1.2, apart from these differences.
 EXPECTED = {
-    "ident_revision": "IDENT reads revision 0x03 (0xDC33_03xx) where release 1.2 reads 0x02",
+    "ident_revision": "IDENT reads revision 0x04 (0xDC33_04xx) where release 1.2 reads 0x02",
     "status_ring_reset": "a STATUS read shows bit 10 RING_RESET, which every ring reset sets "
                          "until an answered STATUS write, where release 1.2 reads 0",
 }
 
 IDENT_FAMILY = 0xDC33
 REVISION_RELEASED = 0x02
-REVISION_NEW = 0x03
+REVISION_NEW = 0x04
 STATUS_MASK_RELEASED = 0x30F
 STATUS_RING_RESET = 1 << 10
 ERROR_LIMIT = 20
@@ -199,7 +199,7 @@ def judge(result, log, errors, expect_new):
     # A design without either change is not release 1.3's
     if expect_new and result.verdict is not None:
         if result.counts["ident_revision"] == 0:
-            result.unexpected.append("IDENT never read revision 0x03")
+            result.unexpected.append("IDENT never read revision 0x04")
         if result.counts["status_ring_reset"] == 0:
             result.unexpected.append("no STATUS read showed bit 10 after the ring reset")
 
