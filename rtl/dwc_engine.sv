@@ -268,6 +268,7 @@ module dwc_engine
   sequencer u_sequencer (
     .clk             (core_clk),
     .rst_n           (core_reset_n),
+    .scan_en         (scan_en),
     .config_valid    (config_valid),
     .commit_waiting  (commit_waiting),
     .stride2         (active_stride2),

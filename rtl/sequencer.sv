@@ -8,6 +8,7 @@ module sequencer
 (
   input  logic                              clk,
   input  logic                              rst_n,
+  input  logic                              scan_en,
 
   input  logic                              config_valid,
   input  logic                              commit_waiting,
@@ -565,7 +566,23 @@ module sequencer
   assign slot       = decide(state, head_valid, head_first, head_last, slot_start, settings);
   assign state_next = advance(state, slot, head_last, reserve, settings);
 
-  always_ff @(posedge clk) begin
+  // The state changes only at a reservation or at a slot start with a beat
+  // waiting or a frame in flight, and the reset opens the gate.
+  logic state_clk;
+  logic state_enable;
+
+  assign state_enable = !rst_n
+                     || reserve
+                     || (slot_start && (head_valid || state.main_phase != MAIN_IDLE));
+
+  clock_gate u_state_gate (
+    .clk         (clk),
+    .enable      (state_enable),
+    .test_enable (scan_en),
+    .gated_clk   (state_clk)
+  );
+
+  always_ff @(posedge state_clk) begin
     if (!rst_n) begin
       state            <= '0;
       state.main_phase <= MAIN_IDLE;
@@ -820,6 +837,8 @@ module sequencer
         else $error("sequencer: beat arrived while the port register was held");
       assert (write_enable == slot.write && read_enable == slot.read)
         else $error("sequencer: memory enables decided ahead differ from the slot");
+      assert (state_enable || state_next == state)
+        else $error("sequencer: state changed while its clock gate was closed");
     end
   end
 
