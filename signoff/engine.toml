@@ -134,3 +134,9 @@ name    = "window_load_late"
 patch   = "tests/faults/window_load_late.patch"
 command = "make bench-rtl"
 says    = "which was not read in the cycle before"
+
+[[fault]]
+name    = "state_gate_reserve"
+patch   = "tests/faults/state_gate_reserve.patch"
+command = "make bench-rtl"
+says    = "state changed while its clock gate was closed"
