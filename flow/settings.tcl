@@ -204,10 +204,13 @@ set spare_group_width      6.0
 # Placement
 # ----------------------------------------------------------------------------
 # The lanes' tap selection packs one or two gcells in the lanes beyond
-# what detailed routing can fill at a target density of 0.65, and at 0.60
-# one edge on M2, M4 or M6 still overflowed as the placement moved, so the
-# placer spreads the cells to the block's own utilization of about 58%.
-set place_density          0.58
+# what detailed routing can fill at a target density of 0.65. With the
+# spare groups and gates of release 1.4, 0.58 spread the south band's
+# registers so far that the longer nets (369,000 um at global routing)
+# overflowed one or two horizontal edges by a track near the output pins,
+# and 0.55 overflowed too with 7% more wire. At 0.62 the wire is 363,000 um
+# and global routing has no overflow.
+set place_density          0.62
 set place_seed             3
 set port_buffer            BUFx4_ASAP7_75t_L
 
