@@ -13,7 +13,7 @@ dwc_engine,hold_slack_ns,0.009582
 dwc_engine,latency_over_lane_bound,11
 dwc_engine,max_delays_ns,0.943
 dwc_engine,period_ns,0.943
-dwc_engine,power_mw,62.6972
+dwc_engine,power_mw,37.2603
 dwc_engine,setup_slack_ns,0.144159
 dwc_engine,stride1_input_rate_ratio,0.999872
 dwc_engine,stride1_output_rate_ratio,0.999756
@@ -34,7 +34,7 @@ dwc_engine_metal,hold_slack_ns,0.009582
 dwc_engine_metal,latency_over_lane_bound,11
 dwc_engine_metal,max_delays_ns,0.943
 dwc_engine_metal,period_ns,0.943
-dwc_engine_metal,power_mw,62.6979
+dwc_engine_metal,power_mw,37.2636
 dwc_engine_metal,setup_slack_ns,0.143819
 dwc_engine_metal,stride1_input_rate_ratio,0.999872
 dwc_engine_metal,stride1_output_rate_ratio,0.999756
@@ -55,7 +55,7 @@ dwc_engine_od,hold_slack_ns,0.009582
 dwc_engine_od,latency_over_lane_bound,11
 dwc_engine_od,max_delays_ns,0.833
 dwc_engine_od,period_ns,0.833
-dwc_engine_od,power_mw,71.0357
+dwc_engine_od,power_mw,42.197
 dwc_engine_od,setup_slack_ns,0.034159
 dwc_engine_od,stride1_input_rate_ratio,0.999872
 dwc_engine_od,stride1_output_rate_ratio,0.999756
@@ -76,7 +76,7 @@ dwc_engine_od_metal,hold_slack_ns,0.009582
 dwc_engine_od_metal,latency_over_lane_bound,11
 dwc_engine_od_metal,max_delays_ns,0.833
 dwc_engine_od_metal,period_ns,0.833
-dwc_engine_od_metal,power_mw,71.0366
+dwc_engine_od_metal,power_mw,42.2011
 dwc_engine_od_metal,setup_slack_ns,0.033819
 dwc_engine_od_metal,stride1_input_rate_ratio,0.999872
 dwc_engine_od_metal,stride1_output_rate_ratio,0.999756
