@@ -356,6 +356,12 @@ Released bench    A STATUS write leaves bit 10 set             Release 1.2's ben
                   (``ring_reset_flag_kept``)                   no listed cause explains
 Four-state reset  Reset of ``ring_out_hop`` removed from       A ring control output left unknown after
                   ``ring_node.sv``                             reset
+Gated SRAM clock  The SRAM gate opens for reads only           The row memory's edge count fails on the
+                  (``macro_gate_write``)                       first write (``make bench-rtl``)
+Read data use     The window load stays on after the first     The row memory's assertion sees a load of
+                  read (``window_load_late``)                  data that no read gave
+Sequencer gate    The state gate ignores reservations          The sequencer's assertion sees the state
+                  (``state_gate_reserve``)                     change behind a closed gate
 ================  ===========================================  ===========================================
 
 Note that the chain splice is caught only while signoff/pending lists no
@@ -895,3 +901,58 @@ The mutants check with ``--seed 2`` on the sources of release 1.3, with
 the replay cases and the stimulus for mutant 106 in the testbench, catches
 29 of 30 mutants and 20 of 20 in control logic. The one survivor is number
 9, which section 10.10 proves to change no output.
+
+12. Checks of release 1.4
+=========================
+
+12.1 RTL assertions
+-------------------
+
+Three assertions guard the clock gates of release 1.4 in every RTL
+simulation of the testbench, the sign-off's included. In the row memory
+each SRAM's gated clock edges are counted against the SRAM's accesses at
+the clock's edges and compared half a cycle later, and the window's load
+of a row is checked against a read of that SRAM in the cycle before. In
+the sequencer the slot state may not change while its gate is closed.
+``make bench-rtl`` runs one run of the testbench on the RTL in the
+simulator (``BENCH_RUN``, by default the replay case ``s1_d1``) and prints
+the simulator's error lines. Each assertion fails on its planted fault of
+section 9.
+
+12.2 Power split
+----------------
+
+``make power-runs`` runs the sign-off's power check alone on idle and on
+the stride-2 stream in both bins (signoff/power_*.toml), and ``make
+power-tables`` splits each check's figure into the lines of the
+specification, section 18.1, and by unit (scripts/power_breakdown.py).
+Clock pin power comes from each cell's Liberty at the pin's slew in the
+check's own timing session and its activity in the check's simulation.
+The script fails if its lines miss the check's figure, or its internal,
+switching, leakage and group totals miss the check's, by more than 0.1%,
+and on a missing file, section or unparsed line. On a copy of run 018's
+folder with ``instances.tsv`` cut short it failed with "unparsed line",
+and with the overdrive limits on the base bin's folder it failed on the
+macro power. OpenSTA's own per-pin power trace gave 2.9993 mW for the
+register clock pins of run 018's workload, where the script gives 2.999
+mW.
+
+12.3 Spare reach
+----------------
+
+The floorplan check's spare item fails a placed design with any register
+farther than 30 um from a spare flop of its own clock domain, measured
+between cell centres, and requires two flops of each domain in every
+group. On release 1.3's placed design it failed with 85 ``core_clk`` and
+211 ``ring_clk`` registers beyond, and the layout-check tests hold a far
+register and a group without its second domain.
+
+12.4 Proofs
+-----------
+
+The proofs' joined model turns each SRAM clock gate into a term of its
+SRAM's chip enable, as it turns every register gate into an enable. The
+row memory proof of survivor 22 now ends by property-directed
+reachability after signal correspondence, which leaves 171 latches outside
+the miter's cone, and it is proved in about 260 s. ``make refute-proofs``
+still refutes every proof on its planted mutant.

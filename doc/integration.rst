@@ -178,6 +178,51 @@ leaves unused.
 
 .. include:: generated/port_timing.rst
 
+4.1 Reset inputs
+----------------
+
+``core_rst_n`` reaches only the clear pins of three ``core_clk`` reset
+synchronizers of two flops each, and ``ring_rst_n`` those of two
+``ring_clk`` synchronizers. The top times each pin as the input of a reset
+synchronizer. It removes the hold check to the pin and bounds the
+assertion from its reset source with a maximum delay that ignores clock
+latency, as the engine bounds its own part to one core period. The Liberty
+models cannot carry these exceptions, so they give each reset pin a setup
+and a hold arc to its clock, formed from the synchronizers' recovery and
+removal checks. The hold arc is the synchronizers' clock latency plus
+their removal time, less the delay from the pin to their clear pins, and
+is not a delay that the top must add. The following table gives both
+arcs of each reset pin in the models of release 1.4 (views/), at the
+smallest slews.
+
+==========  ======  =========  ========
+Pin         Corner  Setup arc  Hold arc
+==========  ======  =========  ========
+core_rst_n  SS      -226.7 ps  300.3 ps
+core_rst_n  TT      -178.7 ps  228.5 ps
+core_rst_n  FF      -146.5 ps  187.1 ps
+ring_rst_n  SS      -187.2 ps  234.1 ps
+ring_rst_n  TT      -141.8 ps  182.1 ps
+ring_rst_n  FF      -117.9 ps  150.2 ps
+==========  ======  =========  ========
+
+Release 1.2's models gave ``core_rst_n`` a hold arc of only 149 ps at SS,
+because its reset net then ran through five buffers over 139 um and
+reached the clear pins 150 ps after the pin, which hid most of the
+synchronizers' clock latency. From release 1.3 on, one buffer drives the
+net to synchronizers placed 31 um nearer the pin (run 021).
+
+Together the two arcs mark a window after each rising clock edge at the
+pin. A release that arrives in this window may be taken at that edge or
+at the next one, so the end of reset moves by at most one cycle, and
+engines that share one ``core_rst_n`` may leave reset one cycle apart. The
+count of the specification, section 9.2, holds exactly only for a release
+outside the window. A top that needs that exact edge releases the reset
+from a register of the same clock and times the pin with both arcs and
+propagated clocks. With ideal clocks the timer subtracts the model's clock
+tree delay from the arcs, so the figures apply once the top's tree is
+built, and a maximum delay at the pin also takes in the setup arc.
+
 5. Register ring across four engines
 ====================================
 
@@ -268,8 +313,8 @@ left to the top's grid at the engine's M9 straps.
 =================  ================  ================  ================  ================
 Bin                Engine, VDD       Engine, VSS       Top, VDD          Top, VSS
 =================  ================  ================  ================  ================
-Base, 943 ps       0.751% (5.25 mV)  0.763% (5.34 mV)  1.249% (8.75 mV)  1.237% (8.66 mV)
-Overdrive, 833 ps  0.847% (5.93 mV)  0.861% (6.03 mV)  1.153% (8.07 mV)  1.139% (7.97 mV)
+Base, 943 ps       0.47% (3.28 mV)   0.46% (3.21 mV)   1.53% (10.72 mV)  1.54% (10.79 mV)
+Overdrive, 833 ps  0.53% (3.68 mV)   0.52% (3.61 mV)   1.47% (10.32 mV)  1.48% (10.39 mV)
 =================  ================  ================  ================  ================
 
 A top that runs the overdrive bin keeps its own drop under the smaller
@@ -277,12 +322,12 @@ share. The top feeds each M9 strap along its length (for example by V9
 vias from a grid on the Pad layer). Feeding the straps only at their ends
 is not covered by the engine's figure.
 
-The analysis used the power of the sustained workload at TT: 62.7 mW for
-one engine at 943 ps, about 90 mA at 0.7 V, and 71.0 mW at 833 ps. Of that,
-45.1 mW and 50.9 mW are the SRAMs' power by their typical model
-(section 7), about three times the 1.5 mW and 1.7 mW per SRAM of the
-specification, so the figures are conservative for the SRAMs. Four
-engines draw about 250 mW in the base bin and 285 mW in the overdrive bin.
+The analysis used the power of the sustained workload at TT of release
+1.4 (run 021): 37.3 mW for one engine at 943 ps, about 53 mA at 0.7 V, and
+42.2 mW at 833 ps. Of that, 20.3 mW and 22.8 mW are the SRAMs' power, the
+1.5 mW and 1.7 mW per SRAM of the specification and their typical model
+(section 7). Four engines draw about 149 mW in the base bin and 169 mW in
+the overdrive bin (section 13).
 
 7. SRAMs
 ========
@@ -571,3 +616,33 @@ revision byte of IDENT against 0x02 must accept 0x03. A host of release
 1.2 that reads 0x2D back after each commit, as section 11.2 describes,
 keeps working unchanged. The interface description, section 2.6, lists
 the answers that differ.
+
+13. Power (release 1.4)
+=======================
+
+From release 1.4 each SRAM is clocked only in the cycles of its own
+access, and the sequencer's slot state only when it can change
+(specification, section 18). The NPU budgets each engine with the figures
+below, which are the sign-off's power check at TT on the routed netlist
+with the activity of the testbench's runs (run 021). Each includes the
+1.5 mW per SRAM (1.7 mW in the overdrive bin) that the specification
+gives for IR, which is 15.0 or 17.0 mW of every line.
+
+=================================================  ========  ========
+Activity                                           943 ps    833 ps
+=================================================  ========  ========
+Sustained stride-1 workload                        37.3 mW   42.2 mW
+Stride 2, dilation 2, three frames of 512 x 8      28.0 mW   31.4 mW
+Idle, configuration applied, no frame              18.3 mW   20.6 mW
+=================================================  ========  ========
+
+Four engines therefore draw about 149 mW on the workload in the base bin
+and 169 mW in the overdrive bin, against 251 and 284 mW for release 1.3,
+and about 73 and 82 mW while idle. The SRAM figures rest on the kit's
+typical SRAM model, which charges its clock pin at every edge whether or
+not the SRAM is enabled. A compiled SRAM draws far less clock power while
+deselected, so with it the saving of release 1.4 would be smaller.
+
+A host sees release 1.4 as release 1.3, with IDENT reading 0xDC33_04xx
+(interface description, section 2.6). The views, pins, abstract, port
+budgets and latency are those of release 1.3.

@@ -123,8 +123,8 @@ Address     Name         Access  Content
                                  RING_RESET (section 2.5). Any write clears bits
                                  3..0, and from release 1.3 bit 10
 0x2C        IDENT        RO      0xDC33_01xx in release 1.1, 0xDC33_02xx in
-                                 release 1.2 and 0xDC33_03xx from release 1.3,
-                                 xx = LANES
+                                 release 1.2, 0xDC33_03xx in release 1.3 and
+                                 0xDC33_04xx in release 1.4, xx = LANES
 0x2D        ACTIVATION   RW      from release 1.2: bits 7..0 ACT_MIN, bits 15..8
                                  ACT_MAX, both signed (section 2.3). Unmapped in
                                  release 1.1
@@ -241,6 +241,9 @@ Every other request, every write included, is answered as in release 1.2,
 and a STATUS write still clears bits 3..0 as before. A host that compares
 whole STATUS words with expected values must mask bit 10, and a host that
 checks the revision byte of IDENT against 0x02 must accept 0x03.
+
+Release 1.4 answers every request as release 1.3 does, except that IDENT
+reads 0xDC33_04xx. Its clock gates change no cycle at the ports.
 
 3. Requests that meet
 =====================

@@ -1461,7 +1461,37 @@ Total                                        62.70     100%
 
 Leakage, 1.38 mW, is part of each line. The SRAM clock pins are the only
 large part that depends on the design, and the schedule of section 4.5
-accesses each SRAM in about 15% of the workload's cycles.
+accesses each SRAM in about 15% of the workload's cycles. Measured on the
+workload, the ten SRAMs are accessed in 13.4% of the cycles on average
+(12.1% to 14.0%), since the run also holds the configuration before its
+first frame.
+
+The same split was made of two more activities of the testbench: idle,
+a window of the ``ring_reset`` run in which a configuration is applied,
+both resets are released, the clocks run and no frame is in flight, and a
+stream of three frames of eight 512-pixel rows at stride 2 and dilation 2
+(replay case ``power_s2_d2``). The following table gives the split of
+release 1.3 and of release 1.4 (run 021) at 943 ps, in mW, from the
+sign-off's power check (``make power-tables``).
+
+==============================  ========  ========  ========  ========  ========  ========
+Line                            1.3 work  1.3 idle  1.3 s2    1.4 work  1.4 idle  1.4 s2
+==============================  ========  ========  ========  ========  ========  ========
+SRAM clock pins                 28.52     28.52     28.52     3.83      0.00      3.73
+SRAM other pins and leakage     1.60      1.29      1.60      1.47      1.29      1.46
+SRAM power of the limits        15.00     15.00     15.00     15.00     15.00     15.00
+Clock tree and gates            2.74      1.09      1.78      3.05      0.98      1.85
+Register clock pins             3.00      0.46      1.49      2.91      0.37      1.44
+Register internal               2.76      0.14      1.27      2.56      0.11      1.18
+Combinational                   8.98      0.55      3.53      8.41      0.49      3.25
+Standard-cell leakage           0.10      0.14      0.10      0.04      0.06      0.04
+Total                           62.70     47.17     53.29     37.26     18.30     27.96
+==============================  ========  ========  ========  ========  ========  ========
+
+At 833 ps the totals of release 1.3 are 71.04, 53.25 and 60.10 mW and
+those of release 1.4 are 42.20, 20.56 and 31.39 mW. The SRAM power of the
+limits, 15.0 mW at 943 ps and 17.0 mW at 833 ps, is the whole of the
+idle power but 3.3 mW, and no measure of this section reduces it.
 
 18.2 SRAM clock gating
 ----------------------
@@ -1482,7 +1512,7 @@ sign-off's limit of 60 ps at TT for a clock pin, and the x5 cell about 50
 and 80 ps. The layout keeps every clock gate at its size. The placer put
 each gate within 8 um of its SRAM's clock pin, and the tree builder added
 a ``BUFx16f`` after each gate to match the registers' latency, so the
-SRAM pins of run 021 see 19 ps at TT and 25 ps at SS. The clock tree
+SRAM pins of run 021 see at most 25 ps of slew at SS. The clock tree
 stage holds the ten gated SRAM pins to the SRAM window of 30 ps around
 the mean register arrival, as for release 1.3. The gate is a variant of
 the existing wrapper rather than a module of its own, because the unit
@@ -1492,16 +1522,18 @@ The gate's enable is the SRAM's chip enable, ``(read_enable and read
 select) or (write_enable and write select)``, held low while ``scan_en``
 is high. The sequencer decides the read and write enables a cycle early
 for each kind of beat that can wait in the port register (section 4), so
-the enable reaches the gate from registers through the beat select and
-the slot decode. The gate's clock pin leads the SRAM's pin by the gate's
-delay, and the enable is timed against the gate's clock pin. At 833 ps
-the worst enable had 150.7 ps of slack at the first trial placement and
-129.7 ps on the routed layout of run 021, against 194.4 ps at the SRAM's
-``ce_in``. A register beside each gate, loaded with the enable decoded a
-cycle earlier still, was not used. That decode would need the port's next
-beat, whose ``s_axis_tvalid`` arrives 425 ps into the cycle, and it would
-lengthen the paths into the predicted enables, which hold 50 ps at 833
-ps, by a select, a slot decode and about 110 um of wire.
+the enable reaches the gate from registers through the beat select and the
+slot decode. The gate's clock pin leads the SRAM's pin by the gate's
+delay, and the enable is timed against the gate's clock pin. At 833 ps the
+worst enable had 150.7 ps of slack at the first trial placement, with
+194.4 ps at the SRAM's ``ce_in``, and 129.7 ps on the first routed layout.
+The threshold recovery of section 18.5 then spends slack down to its
+margin, and run 021's routed layout leaves the enables 32.1 ps. A register
+beside each gate, loaded with the enable decoded a cycle earlier still,
+was not used. That decode would need the port's next beat, whose
+``s_axis_tvalid`` arrives 425 ps into the cycle, and it would lengthen the
+paths into the predicted enables, which hold 50 ps at 833 ps, by a select,
+a slot decode and about 110 um of wire.
 
 The gate's test enable is tied low, since no SRAM is in a scan chain. In
 scan shift the chip enable, and with it the gate, stays closed. In
@@ -1527,31 +1559,88 @@ buffer and the active configuration already sit behind clock gates
 (section 11.2). Registers whose clock runs in cycles where they keep
 their value are gated further only where the split of section 18.1, for
 the workload, idle and a stride-2 stream, shows a saving larger than the
-gate's own power. Every flop outside the reset synchronizers resets
-synchronously, so a new enable is derived from the register's own load
-conditions in the RTL and the register's reset opens its gate (design
-review, finding W4). The gates keep the scan behaviour of the existing
-ones, with the test enable on ``scan_en``.
+gate's own power, about 2 uW for an ``ICGx1``. Every flop outside the
+reset synchronizers resets synchronously, so a new enable is derived from
+the register's own load conditions in the RTL and the register's reset
+opens its gate (design review, finding W4). New gates keep the scan
+behaviour of the existing ones, with the test enable on ``scan_en``. The
+following table gives the candidates, their clock pin power in the split
+of the first 1.4 layout at 943 ps, and the outcome.
+
+=================================  =====  =======  ========  ========  ====================================
+Registers                          Flops  Idle mW  Stride 2  Workload  Outcome
+=================================  =====  =======  ========  ========  ====================================
+Sequencer slot state               80     0.108    0.103     0.104     gated, saves 0.108, 0.044 and 0.010
+Ingress port register (data)       64     0.084    0.076     0.076     dropped, hold buffers cost as much
+Active limits and floor            28     0.037    0.037     0.037     not gated, load in every cycle
+Sequencer read rows and column     19     0.025    0.023     0.023     not gated, load in every cycle
+Other ungated groups               107    < 0.02   < 0.02    < 0.02    not gated, under 0.05 mW each
+=================================  =====  =======  ========  ========  ====================================
+
+The sequencer's state changes only at a reservation, or at a slot start
+with a beat waiting or a frame in flight, so its gate opens for
+``!rst_n || reserve || (slot_start && (head_valid || main_phase !=
+MAIN_IDLE))``, and an assertion checks that the state never changes while
+the gate is closed. The port register's gate, enabled by ``arrival``, let
+the port's data reach the flops without the enable mux, and the hold
+buffers on those paths cost 0.088 mW at idle against the 0.067 mW it
+saved, so it was dropped. Savings under 0.05 mW lie within the 0.1 to 0.3
+mW by which units that a measure cannot touch move from one placement to
+the next.
 
 18.4 Hold buffers
 -----------------
 
 The repair at global routing pads only the ends that miss hold on the
-estimated wires, and only up to zero slack. The routed repair then brings
-every end to its margin on the extracted wires. In releases 1.2 and 1.3
-the repair at global routing also padded ends that passed hold on the
-extracted wires, the ``m_axis_tready`` port path among them.
+estimated wires, and only up to zero slack, and the routed repairs bring
+every end to its margin of 10 ps on the extracted wires. The estimate
+puts the long clock branch to the sequencer late, and with the margin of
+10 ps at global routing it padded ends that pass hold once extracted, the
+``m_axis_tready`` path to the sequencer's ``outstanding`` counter among
+them. On release 1.3's netlist the repair at global routing added 714
+hold buffers with the old setting and 11 with the new one. The following
+table gives the hold buffers of each stage in run 021.
+
+=======================  ===========  ===========
+Stage                    Release 1.3  Release 1.4
+=======================  ===========  ===========
+Clock tree               885          989
+Global routing           714          0
+Routed, scan shift       15           71
+Routed, functional       0            0
+Total                    1,614        1,060
+=======================  ===========  ===========
+
+None of the four ``outstanding`` ends has a hold buffer, and they keep 14
+to 25 ps of hold at FF on the flow's extraction.
 
 18.5 Threshold voltage recovery
 -------------------------------
 
 After the last routed repair, a scripted stage swaps cells in place to
 the next higher threshold voltage (SLVT to LVT, LVT to RVT) wherever every
-path through the cell keeps a setup margin at SS at 833 ps after the swap
-and hold at FF keeps its goal. The cells of one threshold share their
-footprint and pins, so the swap changes no route. Clock tree cells,
-clock gates, ties, spare cells, the scan lockup latch and cells marked
-dont_touch keep their threshold.
+path keeps 30 ps of setup at SS at 833 ps after the swap, the margin that
+the repairs work to, and hold at FF keeps 6 ps. The flavours of a cell
+share footprint and pins, so the swap changes no route. Clock tree cells,
+clock gates, ties, spare cells, the scan lockup latch, cells marked
+dont_touch and cells on the core clock's port paths keep their threshold.
+The following table gives the figures of run 021 before and after the
+stage, at 833 ps on the flow's extraction.
+
+===============================  ==========  ==========
+Figure                           Before      After
+===============================  ==========  ==========
+SLVT cells                       6,874       2,264
+LVT cells                        8,829       9,416
+RVT cells                        15,528      19,551
+Setup at SS                      +44.3 ps    +30.0 ps
+Hold at FF                       +10.1 ps    +9.0 ps
+Cell leakage at TT / SS          0.085 /     0.036 /
+                                 0.582 mW    0.290 mW
+===============================  ==========  ==========
+
+The stage made 5,080 swaps from SLVT to LVT and 5,636 from LVT to RVT and
+refused 3,890 that broke a margin.
 
 18.6 Targets
 ------------
@@ -1579,4 +1668,26 @@ beside the workload's.
 IDENT's revision byte becomes 0x04, so IDENT reads 0xDC33_0404 at four
 lanes. Bits 10..8 of IDENT change, and their ties change polarity (section
 17.4). The metal-only rehearsal of section 17.8 is made again on release
-1.4's routed database, with the revision 0x05 and the same logic change.
+1.4's routed database, with the revision 0x05 and the same logic change,
+under the same frozen table and goals. On release 1.4 the rewiring takes
+the ``ring_clk`` flop of group 5, six gates of group 5 and one of group
+13, and the buffer of group 0 as the repeater of the long tap, and it
+moves the partner of revision bit 0 alone. It changes 20 connections, and
+every spare cell lies within 24.4 um of its loads.
+
+18.8 Spare cells
+----------------
+
+The spare groups of section 17.5 stand at the same 24 sites with the same
+gates and tie, but each group now holds two scan flops of each clock
+domain, so a group has 16 cells and the layout 384 spare cells. In release
+1.3 a group's two flops took the domain of most of the registers nearest
+it in a first placement. The registers of both domains mix along the
+south edge, where the ring's staging registers meet the active
+configuration, and they move by up to about 10 um between the first
+placement and the placed design. On release 1.3, 230 ``ring_clk`` and 75
+``core_clk`` registers therefore lay more than 30 um from a spare flop of
+their own domain. With the flops of both domains in every group, every
+register lies within about 22 um of a spare flop of its domain, wherever
+the placer moves it. The floorplan check fails the layout if any register
+lies beyond 30 um.

@@ -3,7 +3,7 @@
 .. Port timing windows at the slow and fast corners
 .. ============================================================================
 .. Written by make integration-tables, not by hand.
-.. Source: build/layout/final/dwc_engine.spef (SHA-256 b0288c0479fb)
+.. Source: build/layout/final/dwc_engine.spef (SHA-256 d7975fea244b)
 
 The following table gives the switching window of each interface at the pins,
 in ps after the clock edge at the macro's own clock pin that launches the
@@ -14,20 +14,20 @@ The slacks are the engine's worst against the port budgets.
 ==============  ====  ======  ======  =====  ======  ===========  ==========
 Interface       Pins  Period  Corner  From   To      Setup slack  Hold slack
 ==============  ====  ======  ======  =====  ======  ===========  ==========
-stream inputs   68    943     SS      222.0  900.9   144.4        59.8
-stream inputs   68    943     FF      137.0  924.3   305.6        29.5
-stream inputs   68    833     SS      222.0  790.9   34.4         59.8
-stream inputs   68    833     FF      137.0  814.3   195.6        29.5
-stream outputs  68    943     SS      450.5  616.8   222.2        133.3
-stream outputs  68    943     FF      256.7  353.2   360.7        67.5
-stream outputs  68    833     SS      450.5  616.8   112.2        133.3
-stream outputs  68    833     FF      256.7  353.2   250.7        67.5
-ring inputs     44    943     SS      165.2  8631.8  3878.7       46.5
-ring inputs     44    943     FF      108.1  9373.0  4727.7       15.5
-ring inputs     44    833     SS      165.2  8631.8  3878.7       46.5
-ring inputs     44    833     FF      108.1  9373.0  4727.7       15.5
-ring outputs    44    943     SS      357.9  496.3   5202.1       111.6
-ring outputs    44    943     FF      202.9  271.0   5332.8       57.8
-ring outputs    44    833     SS      357.9  496.3   5202.1       111.6
-ring outputs    44    833     FF      202.9  271.0   5332.8       57.8
+stream inputs   68    943     SS      251.7  936.5   169.9        37.3
+stream inputs   68    943     FF      160.6  938.3   315.3        8.8
+stream inputs   68    833     SS      251.7  826.5   59.9         37.3
+stream inputs   68    833     FF      160.6  828.3   205.3        8.8
+stream outputs  68    943     SS      464.3  624.7   217.0        132.4
+stream outputs  68    943     FF      268.0  360.6   353.7        72.0
+stream outputs  68    833     SS      464.3  624.7   107.0        132.4
+stream outputs  68    833     FF      268.0  360.6   243.7        72.0
+ring inputs     44    943     SS      191.2  8466.2  3702.8       29.0
+ring inputs     44    943     FF      117.7  9286.4  4636.1       9.6
+ring inputs     44    833     SS      191.2  8466.2  3702.8       29.0
+ring inputs     44    833     FF      117.7  9286.4  4636.1       9.6
+ring outputs    44    943     SS      369.3  499.9   5206.8       112.4
+ring outputs    44    943     FF      207.0  271.6   5335.8       56.9
+ring outputs    44    833     SS      369.3  499.9   5206.8       112.4
+ring outputs    44    833     FF      207.0  271.6   5335.8       56.9
 ==============  ====  ======  ======  =====  ======  ===========  ==========
