@@ -1671,9 +1671,12 @@ lanes. Bits 10..8 of IDENT change, and their ties change polarity (section
 1.4's routed database, with the revision 0x05 and the same logic change,
 under the same frozen table and goals. On release 1.4 the rewiring takes
 the ``ring_clk`` flop of group 5, six gates of group 5 and one of group
-13, and the buffer of group 0 as the repeater of the long tap, and it
-moves the partner of revision bit 0 alone. It changes 20 connections, and
-every spare cell lies within 24.4 um of its loads.
+13, and moves the partner of revision bit 0 alone. The refusal decode
+lies 168.6 um from group 5, where one spare buffer at the decode left 347
+ps of slew at the group, so the tap is repeated by the buffers of groups
+0, 2 and 4, no span longer than 90 um, and the STATUS clear tap of 62.1
+um by the buffer of group 3. The rewiring changes 23 connections on 26
+nets, and the bound of rerouted nets is 26.
 
 18.8 Spare cells
 ----------------

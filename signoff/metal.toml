@@ -4,7 +4,7 @@
 # ============================================================================
 
 # The patched RTL and bench are applied to a copy under build/metal/src by
-# make metal-src, and the rehearsal's layout is the release 1.3 layout
+# make metal-src, and the rehearsal's layout is the release layout
 # rewired by the stage under flow/metal_eco.
 design = "metal/design.json"
 
@@ -27,7 +27,7 @@ gds   = "build/metal/layout/final/dwc_engine.gds"
 [frozen]
 start  = "$release/final/dwc_engine.def"
 keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree", "base_layers"]
-reason = "a metal-only change of spare and tie cell connections on the routed release 1.3"
+reason = "a metal-only change of spare and tie cell connections on the routed release 1.4"
 
 [[goal]]
 figure = "cells_added"
@@ -46,10 +46,12 @@ figure = "cells_moved"
 max = 0
 
 # The bound is the rewiring stage's own count of the nets whose pins it
-# changes, 22, read from its summary before the layout's sign-off. It was
-# 20 until the long tap of the refused-write decode was given a spare
-# buffer at its driver, after the first sign-off found 31 pins over the
-# slew limit on that net.
+# changes, 26, read from its summary before the layout's sign-off. On
+# release 1.3 it was 22, with one spare buffer at the driver of the
+# refused-write decode. On release 1.4 the flag's group stands 168.6 um
+# from that decode, where one buffer left 347 ps of slew at the group, so
+# the tap is repeated every 90 um at most, and the STATUS clear tap of
+# 62.1 um gets a buffer of its own (331 ps without it).
 [[goal]]
 figure = "nets_rerouted"
-max = 22
+max = 26

@@ -25,6 +25,9 @@ KIND_WRITE     = 1
 
 FLAG_MASTER = "SDFHx1"
 REPEATER_MASTER = "BUFx2"
+# A spare BUFx2 drove 89 um to one gate within the slew limit on release
+# 1.3, and 158 um left 347 ps at the gate on release 1.4
+REPEATER_SPAN = 90.0
 FLAG_REGISTER = "u_ring_node.write_refused_flag"
 FLAG_CLOCK = "ring_clk"
 READ_REGISTER = r"u_ring_node\.ring_out_data\[11\]"
@@ -342,7 +345,20 @@ class Planner:
         self.connections.append((name, "A", source))
         self.lines.append(f"  {'':<18} repeated by {name}, group {group}, "
                           f"{distance(self.locations[name], spot):.1f} um from its driver")
-        return {"kind": "spare", "instance": name, "pin": "Y", "role": f"{role} repeated"}
+        repeated = {"kind": "spare", "instance": name, "pin": "Y", "role": f"{role} repeated"}
+
+        # Further repeaters halfway to the group while a span is too long
+        while distance(self.locations[name], near) > REPEATER_SPAN:
+            start = self.locations[name]
+            middle = ((start[0] + near[0]) / 2, (start[1] + near[1]) / 2)
+            name, group = self.spare(REPEATER_MASTER, middle, None)
+            self.spares.append({"instance": name, "group": group, "cell": self.netlist.cell(name),
+                                "role": f"{role} repeater", "inputs": {"A": repeated}, "repeater": True})
+            self.connections.append((name, "A", repeated))
+            self.lines.append(f"  {'':<18} repeated again by {name}, group {group}, "
+                              f"{distance(self.locations[name], start):.1f} um on")
+            repeated = {"kind": "spare", "instance": name, "pin": "Y", "role": f"{role} repeated"}
+        return repeated
 
     # Spare cells
     def spare(self, master, near, group_first):
@@ -396,7 +412,7 @@ class Planner:
 
         cases = self.cases
         ring_reset = self.tap("ring reset", cases.invert(self.released), group_spot)
-        clear = self.tap("STATUS clear", self.clear, group_spot)
+        clear = self.reach_tap("STATUS clear", self.clear, group_spot)
         no_refusal = self.reach_tap("no refused write", cases.invert(self.refused_write) & self.released, group_spot)
         not_status = self.tap("not STATUS", cases.invert(self.status), group_spot)
         read_here = self.tap("read here", self.read_here, group_spot, either=True)
@@ -578,7 +594,7 @@ class Planner:
                      if source["kind"] == "spare" and source["instance"] == spare["instance"]]
             reaches = [distance(self.locations[spare["instance"]], self.locations[instance]) for instance, _ in loads]
             far = max(reaches) if reaches else 0.0
-            if spare.get("repeater"):
+            if spare.get("repeater") and spare["inputs"]["A"]["kind"] == "tap":
                 far = distance(self.locations[spare["instance"]], self.locations[spare["inputs"]["A"]["instance"]])
             worst = max(worst, far)
             if far > self.reach:
