@@ -10,15 +10,18 @@ dwc_engine: release notes
 1. Releases
 ===========
 
-The engine has had four releases, given in the following table. Each
-release is built from a clean checkout with an empty build folder and
-judged by the sign-off command's release bars. The subsections of each
+The engine has had five releases, given in the following table. Releases
+1.0 to 1.3 were built from a clean checkout with an empty build folder and
+judged by the sign-off command's release bars, and release 1.4 was judged
+by the release bars in the working checkout (section 2). The subsections of each
 release are titled without numbers, so that no section number reads as a
 release.
 
 =======  ==================  =================================================  ===========
 Release  Commit              Content                                            Release run
 =======  ==================  =================================================  ===========
+1.4      see section 2       release 1.3's function with gated SRAM clocks,     run 021
+                             a gated sequencer state and Vt recovery
 1.3      6b868d2             release 1.2's function on a new layout with        run 020
                              spare cells, revision ties and STATUS bit 10
 1.2      7fb6f95             activation clamp as an ECO on release 1.1's        run 017
@@ -27,7 +30,91 @@ Release  Commit              Content                                            
 1.0      88d0b83             first signed-off layout at 943 ps                  run 010
 =======  ==================  =================================================  ===========
 
-2. Release 1.3
+2. Release 1.4
+==============
+
+Release 1.4 is release 1.3's function laid out anew from synthesis on,
+with the clocks that do no work stopped (specification, section 18). Each
+SRAM takes its clock from a gate of its own that opens only in the cycles
+of its access, the sequencer's slot state sits behind a gate that opens
+only when it can change, and a stage after the last routed repair raises
+the threshold voltage of cells with setup slack to spare. On the
+sign-off's workload at TT the engine draws 37.3 mW at 943 ps and 42.2 mW
+at 833 ps, against 62.7 and 71.0 mW for release 1.3 and the locked goals
+of 44.0 and 50.0 mW. IDENT's revision byte reads 0x04. Each spare group
+now holds two flops of each clock domain, so every register lies within
+23 um of a spare flop of its own domain. Outline, pins, pin order, port
+names, latency in cycles, rate and port budgets are those of release 1.3,
+and the abstract equals release 1.3's byte for byte.
+
+Run 021 laid release 1.4 out, and ``make -j4 signoff THREADS=8
+SIGNOFF_ARGS="--release -j 12"`` built and judged it and its metal-only
+rehearsal in the working checkout (run 021). A release run from a clean
+checkout of the release commit has not been made.
+
+A top that used release 1.3 takes the views of release 1.4 in views/ and
+views/od. The following changed for it.
+
+* The LEF is the same file as release 1.3's. The Liberty models, the
+  constraints, the netlist, the GDS and the parasitics are new.
+* The power that the NPU budgets for each engine is given for the
+  workload, a stride-2 stream and idle in the integration notes, section
+  13.
+* The reset pins' arcs in the models and how the top times them are in
+  the integration notes, section 4.1.
+* A host sees IDENT's revision 0x04 and nothing else new.
+
+Views of release 1.4
+--------------------
+
+The views are written by ``make handoff`` into build/handoff, and the LEF,
+the Liberty models and both bins' constraints are also kept in views/ and
+views/od, where each bin's sign-off compares them with the ones it has
+just built. The following table gives each view of run 021 with the first
+16 digits of its SHA-256 checksum. The full checksums are in
+build/handoff/SHA256SUMS.
+
+=================================  ================  =====================
+View                               SHA-256 (start)   Kept in
+=================================  ================  =====================
+``dwc_engine.gds``                 ff482e278674550c  build only, both bins
+``dwc_engine.lef``                 4ec00b0ae15a9102  views/, both bins
+``dwc_engine.v``                   1c0ef40e9846263b  build only, both bins
+``dwc_engine_FF.lib``              9947de5ccb632c64  views/, both bins
+``dwc_engine_SS.lib``              a8fd0847b5c223d5  views/, both bins
+``dwc_engine_TT.lib``              56f594fbcfa0e750  views/, both bins
+``dwc_engine_every_corner.spef``   d7975fea244b3cb5  build only, both bins
+``dwc_engine_func_FF.sdc``         f8c8c0bb7ce50878  views/
+``dwc_engine_func_SS.sdc``         665cb52a7937c80c  views/
+``dwc_engine_func_TT.sdc``         0f8dbc268d2bf0d0  views/
+``dwc_engine_shift_FF.sdc``        534d7f4ea8a39ad9  views/
+``dwc_engine_shift_SS.sdc``        587b20659ac42927  views/
+``dwc_engine_shift_TT.sdc``        3fe748cd7ea004ba  views/
+``od/dwc_engine_od_func_FF.sdc``   a14f18901a51d1b0  views/od/
+``od/dwc_engine_od_func_SS.sdc``   e7a3d5e021ee1f56  views/od/
+``od/dwc_engine_od_func_TT.sdc``   575d52c9c22c969a  views/od/
+``od/dwc_engine_od_shift_FF.sdc``  e827649bd47a4f72  views/od/
+``od/dwc_engine_od_shift_SS.sdc``  a841dbb5dd7f4a99  views/od/
+``od/dwc_engine_od_shift_TT.sdc``  f337c2d7ee98e753  views/od/
+=================================  ================  =====================
+
+The files in views/ and views/od are identical, byte for byte, to those of
+the table.
+
+Run records of release 1.4
+--------------------------
+
+The following record stands behind release 1.4.
+
+=========================  ======================================================
+Record                     Content
+=========================  ======================================================
+021_power_recovery.rst     layout with gated SRAM clocks, power split before and
+                           after, hold buffers, Vt recovery, spare reach, the
+                           reset arcs, whole sign-off of all four configurations
+=========================  ======================================================
+
+3. Release 1.3
 ==============
 
 Release 1.3 is release 1.2's function laid out anew from synthesis on,
@@ -132,7 +219,7 @@ Record                     Content
                            port path
 =========================  ======================================================
 
-3. Release 1.2
+4. Release 1.2
 ==============
 
 Release 1.2 adds the output activation clamp to release 1.1: every
@@ -218,7 +305,7 @@ Record                       Content
 017_release_1_2.rst          release run of all four configurations
 ===========================  ======================================================
 
-4. Release 1.1
+5. Release 1.1
 ==============
 
 Release 1.1 adds the overdrive bin: the engine of release 1.0, with the
@@ -299,7 +386,7 @@ Record                      Content
 013_release_1_1.rst         release run of both bins from a clean checkout
 ==========================  =======================================================
 
-5. Release 1.0
+6. Release 1.0
 ==============
 
 Release 1.0 is the routed engine of commit 88d0b83, with four lanes, a
@@ -363,7 +450,7 @@ Record                                  Content
 010_release.rst                         release run from a clean checkout
 ======================================  =====================================================
 
-6. Known limits
+7. Known limits
 ===============
 
 The kit's SRAM has a typical timing view only and no layout. Every figure

@@ -12,9 +12,9 @@ SS setup and the worst hold in ps, by the flow's own timing unless the
 stage says sign-off; overflow counts global-route edges, DRC the router's
 violations. The picture layout.png is written by ``make picture``
 (flow/picture.tcl) from the routed DEF of the last run and copied here, and
-signoff.csv holds the main figures that ``signoff run --record`` wrote in
-run 012 for both sign-off configurations of release 1.1 and in run 016
-for both of release 1.2, against which every later sign-off run is
+signoff.csv holds the main figures that ``signoff run --record`` wrote
+for each sign-off configuration, last in run 021 for the power and wire
+length of release 1.4, against which every later sign-off run is
 compared.
 
 ===  =======  ===================  ========  =======  =======  ========  ===  ===========================
@@ -40,6 +40,7 @@ Run  Commit   Stage                WNS       TNS      Hold     Overflow  DRC  Ar
 018  580cad9  routed, sign-off     +34.2     0        +9.6     0         0    59.2%, 31,401 cells
 019  6b868d2  metal ECO, sign-off  +33.8     0        +9.6     0         0    59.2%, 31,401 cells
 020  6b868d2  release, sign-off    +34.2     0        +9.6     0         0    59.2%, 31,401 cells
+021  13f6e7f  routed, sign-off     +31.1     0        +8.3     0         0    59.4%, 31,287 cells
 ===  =======  ===================  ========  =======  =======  ========  ===  ===========================
 
 From run 011 on, the setup figures are those at the overdrive bin's
@@ -65,7 +66,10 @@ metal-only rehearsal on run 018's routed database, which rewires spare
 and tie cells only and is signed off in both bins with no cell added,
 removed, resized or moved. Run 020 is the release run of version 1.3 from
 a clean checkout, which rebuilt run 018's layout and signed off all four
-configurations with the release bars.
+configurations with the release bars. Run 021 is the layout of release
+1.4, with gated SRAM clocks, a gated sequencer state and threshold voltage
+recovery, and its metal-only rehearsal, all four configurations judged by
+the release bars in the working checkout.
 Run 004 timed the netlist synthesized before run 003. Run 005 is the
 routed layout after the reset retiming and the crossing fixes; its own
 sign-off groups were not run whole. Run 008 gives the placed slack of the

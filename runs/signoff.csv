@@ -19,7 +19,7 @@ dwc_engine,stride1_input_rate_ratio,0.999872
 dwc_engine,stride1_output_rate_ratio,0.999756
 dwc_engine,synth_cells,26172
 dwc_engine,timed_endpoints,30478
-dwc_engine,wire_length_um,300667
+dwc_engine,wire_length_um,294575
 dwc_engine_metal,bench_lanes,4
 dwc_engine_metal,bench_latency_cycles,11
 dwc_engine_metal,bench_padding_latency_cycles,1037
@@ -40,7 +40,7 @@ dwc_engine_metal,stride1_input_rate_ratio,0.999872
 dwc_engine_metal,stride1_output_rate_ratio,0.999756
 dwc_engine_metal,synth_cells,26525
 dwc_engine_metal,timed_endpoints,30480
-dwc_engine_metal,wire_length_um,300831
+dwc_engine_metal,wire_length_um,294990
 dwc_engine_od,bench_lanes,4
 dwc_engine_od,bench_latency_cycles,11
 dwc_engine_od,bench_padding_latency_cycles,1037
@@ -61,7 +61,7 @@ dwc_engine_od,stride1_input_rate_ratio,0.999872
 dwc_engine_od,stride1_output_rate_ratio,0.999756
 dwc_engine_od,synth_cells,26172
 dwc_engine_od,timed_endpoints,30478
-dwc_engine_od,wire_length_um,300667
+dwc_engine_od,wire_length_um,294575
 dwc_engine_od_metal,bench_lanes,4
 dwc_engine_od_metal,bench_latency_cycles,11
 dwc_engine_od_metal,bench_padding_latency_cycles,1037
@@ -82,4 +82,4 @@ dwc_engine_od_metal,stride1_input_rate_ratio,0.999872
 dwc_engine_od_metal,stride1_output_rate_ratio,0.999756
 dwc_engine_od_metal,synth_cells,26525
 dwc_engine_od_metal,timed_endpoints,30480
-dwc_engine_od_metal,wire_length_um,300831
+dwc_engine_od_metal,wire_length_um,294990
