@@ -234,16 +234,22 @@ $(PROOF_BUILD)/%/verdict: $(PROOF_BUILD)/%/pair.json $(PROOF_DIR)/$$(call checks
 	mv $@.new $@
 
 # The engine with survivor 22 is too large for the SMT solver: ABC merges the
-# copies' equal flops by signal correspondence and proves what is left by
-# property-directed reachability
+# copies' equal flops by signal correspondence and proves what is left. When
+# no latch is left a combinational check ends it, and otherwise
+# property-directed reachability.
 $(PROOF_BUILD)/row_memory/verdict $(PROOF_BUILD)/row_memory_slot0/verdict: \
     $(PROOF_BUILD)/%/verdict: $(PROOF_BUILD)/%/pair.json $(PROOF_DIR)/row_memory_checks.sv $(PROOF_DIR)/aiger.ys
 	rm -f $@
 	cp $(PROOF_DIR)/row_memory_checks.sv $(PROOF_DIR)/aiger.ys $(@D)/
 	cd $(@D) && yosys -ql aiger.log aiger.ys > /dev/null 2>&1 || { tail -n 5 aiger.log; exit 1; }
 	cd $(@D) && { TMPDIR=/tmp /usr/bin/time -q -f %e -o seconds timeout 900 yosys-abc -c \
-	  'read_aiger proof.aig; strash; scorr -F 2; print_stats; pdr -T 600' > abc.log 2>&1 || true; }
+	  'read_aiger proof.aig; strash; scorr -F 2; print_stats; dprove' > abc.log 2>&1 || true; }
+	if grep -q "network has no latches" $(@D)/abc.log; then :; else \
+	  cd $(@D) && { TMPDIR=/tmp timeout 900 yosys-abc -c \
+	    'read_aiger proof.aig; strash; scorr -F 2; print_stats; pdr -T 600' >> abc.log 2>&1 || true; }; fi
 	if grep -q "was asserted in frame" $(@D)/abc.log; then echo FAIL; \
+	  elif grep -q "Networks are equivalent" $(@D)/abc.log; then echo PASS; \
+	  elif grep -q "network has no latches" $(@D)/abc.log && grep -qx "UNSATISFIABLE.*" $(@D)/abc.log; then echo PASS; \
 	  elif grep -q "^Property proved" $(@D)/abc.log; then echo PASS; \
 	  fi > $@.new
 	@test -s $@.new || { tail -n 5 $(@D)/abc.log; echo "$*: the prover gave no verdict"; exit 1; }
