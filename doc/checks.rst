@@ -951,8 +951,11 @@ register and a group without its second domain.
 -----------
 
 The proofs' joined model turns each SRAM clock gate into a term of its
-SRAM's chip enable, as it turns every register gate into an enable. The
-row memory proof of survivor 22 now ends by property-directed
-reachability after signal correspondence, which leaves 171 latches outside
-the miter's cone, and it is proved in about 260 s. ``make refute-proofs``
-still refutes every proof on its planted mutant.
+SRAM's chip enable, as it turns every register gate into an enable. After
+signal correspondence the row memory proof of survivor 22 ends with a
+combinational check where no latch is left, and otherwise by
+property-directed reachability. With the SRAM gates alone, signal
+correspondence left 171 latches outside the miter's cone, and the
+reachability proof ended it. With the sequencer's state gate as well, no
+latch is left, as in release 1.3, and the proof took 349 s in run 021.
+``make refute-proofs`` refutes every proof on its planted mutant.

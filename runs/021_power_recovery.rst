@@ -334,8 +334,11 @@ and the clear tap through the buffer of group 3. The rewiring changes 23
 connections on 26 nets, the bound of the goal was set to 26 from the
 stage's own count before the sign-off, and the electrical and slack
 checks of ``dwc_engine_od_metal`` passed on the new layout (setup +30.9
-ps, hold +8.4 ps). The whole sign-off of both rehearsal configurations on
-the repeated layout is not part of this record.
+ps, hold +8.4 ps). ``dwc_engine_metal`` then ended in SIGNOFF PASS with the
+release bars on the repeated layout (31 passed; not applicable: antenna,
+rebuilt, levels), with no cell added, removed, resized or moved, 26 nets
+rerouted, setup +140.9 ps and hold +8.4 ps. The whole sign-off of
+``dwc_engine_od_metal`` on the repeated layout is not part of this record.
 
 9. Not run and open
 ===================
