@@ -181,7 +181,7 @@ class ClampTest(unittest.TestCase):
 
     def test_release_1_1_cases_are_unchanged(self):
         names = [name for name, _, _, _ in make_cases.CASES
-                 if "clamp" not in name and not name.startswith("rq_round_")]
+                 if "clamp" not in name and not name.startswith(("rq_round_", "power_"))]
         self.assertEqual(len(names), 18)
         for name in names:
             with self.subTest(case=name):
