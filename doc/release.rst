@@ -47,10 +47,15 @@ now holds two flops of each clock domain, so every register lies within
 names, latency in cycles, rate and port budgets are those of release 1.3,
 and the abstract equals release 1.3's byte for byte.
 
-Run 021 laid release 1.4 out, and ``make -j4 signoff THREADS=8
-SIGNOFF_ARGS="--release -j 12"`` built and judged it and its metal-only
-rehearsal in the working checkout (run 021). A release run from a clean
-checkout of the release commit has not been made.
+Run 021 laid release 1.4 out, and
+``make -j4 signoff THREADS=8 SIGNOFF_ARGS="--release -j 12"`` built and
+judged it and its metal-only rehearsal in the working checkout.
+``dwc_engine_od`` ended in SIGNOFF PASS with the release bars in that run,
+``dwc_engine`` after its wire length was recorded anew, and both
+configurations of the rehearsal after its long taps were repeated, each
+in a run of its own with the release bars. The project's own checks
+passed. A release run from a clean checkout of the release commit has not
+been made.
 
 A top that used release 1.3 takes the views of release 1.4 in views/ and
 views/od. The following changed for it.

@@ -337,13 +337,19 @@ checks of ``dwc_engine_od_metal`` passed on the new layout (setup +30.9
 ps, hold +8.4 ps). ``dwc_engine_metal`` then ended in SIGNOFF PASS with the
 release bars on the repeated layout (31 passed; not applicable: antenna,
 rebuilt, levels), with no cell added, removed, resized or moved, 26 nets
-rerouted, setup +140.9 ps and hold +8.4 ps. The whole sign-off of
-``dwc_engine_od_metal`` on the repeated layout is not part of this record.
+rerouted, setup +140.9 ps and hold +8.4 ps, and ``dwc_engine_od_metal``
+ended in SIGNOFF PASS too, with setup +30.9 ps and hold +8.4 ps. The
+rehearsal's own checks passed: the stage spread is 14.5 ps at both
+periods, and eqcheck proved the rehearsal's netlist equal to the patched
+RTL (EQUIVALENT, exit 0).
 
 9. Not run and open
 ===================
 
-* No release run from a clean checkout of the release commit was made. The release bars were applied in the working checkout,
+* No release run from a clean checkout of the release commit was made.
+  ``.ci/run`` passed on a fresh clone of commit 383801c with an empty
+  HOME in 16 min 8 s, after a first run had failed the model's tests on
+  the count of release 1.1's replay cases. The release bars were applied in the working checkout,
   whose build folder held the stages of this run.
 * The SRAM has a typical view only, so its paths, its power and the IR
   drop are estimates, and the saving rests on the kit's model of the
