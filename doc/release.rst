@@ -11,16 +11,15 @@ dwc_engine: release notes
 ===========
 
 The engine has had five releases, given in the following table. Releases
-1.0 to 1.3 were built from a clean checkout with an empty build folder and
-judged by the sign-off command's release bars, and release 1.4 was judged
-by the release bars in the working checkout (section 2). The subsections of each
+1.0 to 1.4 were built from a clean checkout with an empty build folder and
+judged by the sign-off command's release bars. The subsections of each
 release are titled without numbers, so that no section number reads as a
 release.
 
 =======  ==================  =================================================  ===========
 Release  Commit              Content                                            Release run
 =======  ==================  =================================================  ===========
-1.4      see section 2       release 1.3's function with gated SRAM clocks,     run 021
+1.4      3103bd4             release 1.3's function with gated SRAM clocks,     run 022
                              a gated sequencer state and Vt recovery
 1.3      6b868d2             release 1.2's function on a new layout with        run 020
                              spare cells, revision ties and STATUS bit 10
@@ -47,15 +46,15 @@ now holds two flops of each clock domain, so every register lies within
 names, latency in cycles, rate and port budgets are those of release 1.3,
 and the abstract equals release 1.3's byte for byte.
 
-Run 021 laid release 1.4 out, and
-``make -j4 signoff THREADS=8 SIGNOFF_ARGS="--release -j 12"`` built and
-judged it and its metal-only rehearsal in the working checkout.
-``dwc_engine_od`` ended in SIGNOFF PASS with the release bars in that run,
-``dwc_engine`` after its wire length was recorded anew, and both
-configurations of the rehearsal after its long taps were repeated, each
-in a run of its own with the release bars. The project's own checks
-passed. A release run from a clean checkout of the release commit has not
-been made.
+Release 1.4 is commit 3103bd4. Run 021 laid it out and judged it by the
+release bars in the working checkout. In the release run (run 022),
+``make -j4 signoff THREADS=8 SIGNOFF_ARGS=--release`` built it from a clean
+checkout of that commit with an empty build folder, beside the locked
+limits, with its metal-only rehearsal, and ended with exit 0 in 108 min.
+``dwc_engine``, ``dwc_engine_od``, ``dwc_engine_metal`` and
+``dwc_engine_od_metal`` each ended in SIGNOFF PASS with the release bars,
+and the project's own checks passed on both layouts. The routed DEF of
+the release run, and the rehearsal's, equal run 021's byte for byte.
 
 A top that used release 1.3 takes the views of release 1.4 in views/ and
 views/od. The following changed for it.
@@ -75,9 +74,9 @@ Views of release 1.4
 The views are written by ``make handoff`` into build/handoff, and the LEF,
 the Liberty models and both bins' constraints are also kept in views/ and
 views/od, where each bin's sign-off compares them with the ones it has
-just built. The following table gives each view of run 021 with the first
-16 digits of its SHA-256 checksum. The full checksums are in
-build/handoff/SHA256SUMS.
+just built. The following table gives each view of runs 021 and 022,
+which are equal, with the first 16 digits of its SHA-256 checksum. The
+full checksums are in build/handoff/SHA256SUMS.
 
 =================================  ================  =====================
 View                               SHA-256 (start)   Kept in
@@ -117,6 +116,8 @@ Record                     Content
 021_power_recovery.rst     layout with gated SRAM clocks, power split before and
                            after, hold buffers, Vt recovery, spare reach, the
                            reset arcs, whole sign-off of all four configurations
+022_release_1_4.rst        release run of all four configurations from a clean
+                           checkout
 =========================  ======================================================
 
 3. Release 1.3

@@ -346,11 +346,12 @@ RTL (EQUIVALENT, exit 0).
 9. Not run and open
 ===================
 
-* No release run from a clean checkout of the release commit was made.
-  ``.ci/run`` passed on a fresh clone of commit 383801c with an empty
-  HOME in 16 min 8 s, after a first run had failed the model's tests on
-  the count of release 1.1's replay cases. The release bars were applied in the working checkout,
-  whose build folder held the stages of this run.
+* No release run from a clean checkout of the release commit was made in
+  this run; run 022 made it afterwards, on commit 3103bd4. ``.ci/run``
+  passed on a fresh clone of commit 383801c with an empty HOME in
+  16 min 8 s, after a first run had failed the model's tests on the count
+  of release 1.1's replay cases. The release bars were applied in the
+  working checkout, whose build folder held the stages of this run.
 * The SRAM has a typical view only, so its paths, its power and the IR
   drop are estimates, and the saving rests on the kit's model of the
   SRAM, which charges its clock pin while deselected.

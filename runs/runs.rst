@@ -41,6 +41,7 @@ Run  Commit   Stage                WNS       TNS      Hold     Overflow  DRC  Ar
 019  6b868d2  metal ECO, sign-off  +33.8     0        +9.6     0         0    59.2%, 31,401 cells
 020  6b868d2  release, sign-off    +34.2     0        +9.6     0         0    59.2%, 31,401 cells
 021  13f6e7f  routed, sign-off     +31.1     0        +8.3     0         0    59.4%, 31,287 cells
+022  3103bd4  release, sign-off    +31.1     0        +8.3     0         0    59.4%, 31,287 cells
 ===  =======  ===================  ========  =======  =======  ========  ===  ===========================
 
 From run 011 on, the setup figures are those at the overdrive bin's
@@ -69,7 +70,9 @@ a clean checkout, which rebuilt run 018's layout and signed off all four
 configurations with the release bars. Run 021 is the layout of release
 1.4, with gated SRAM clocks, a gated sequencer state and threshold voltage
 recovery, and its metal-only rehearsal, all four configurations judged by
-the release bars in the working checkout.
+the release bars in the working checkout. Run 022 is the release run of
+version 1.4 from a clean checkout, which rebuilt run 021's layout and
+rehearsal and signed off all four configurations with the release bars.
 Run 004 timed the netlist synthesized before run 003. Run 005 is the
 routed layout after the reset retiming and the crossing fixes; its own
 sign-off groups were not run whole. Run 008 gives the placed slack of the
