@@ -23,6 +23,7 @@ def parse_arguments():
     parser.add_argument("--work", required=True)
     parser.add_argument("--lib", action="append", default=[], required=True)
     parser.add_argument("--include", action="append", default=[])
+    parser.add_argument("--define", action="append", default=[], help="NAME=VALUE for the RTL")
     parser.add_argument("--clock", action="append", default=[], required=True)
     parser.add_argument("--hold", action="append", default=[], help="PORT=VALUE held in both designs")
     parser.add_argument("--remove-port", action="append", default=[], help="output taken off both designs")
@@ -75,6 +76,8 @@ def main():
         command += ["--lib", lib]
     for folder in arguments.include:
         command += ["-I", folder]
+    for definition in arguments.define:
+        command += ["-D", definition]
     for name in arguments.remove_port:
         command += ["--remove-port", name]
     command += arguments.sources

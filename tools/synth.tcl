@@ -53,7 +53,11 @@ set includes {}
 foreach folder $::env(INCLUDE_DIRS) {
     lappend includes -include $folder
 }
-read_rtl -top $top {*}$includes {*}$sources
+set defines {}
+foreach definition $::env(RTL_DEFINES) {
+    lappend defines -define $definition
+}
+read_rtl -top $top {*}$includes {*}$defines {*}$sources
 link_design
 
 # Instantiated clock gates stay even where their enable is constant, and
@@ -78,7 +82,7 @@ read_sdc -read_dir /opt/signoff $sdc
 # those of the constraints, the SRAM's included, to leave room for what
 # placement adds (wires, buffers and the slower scan flops).
 set_timing_derate -late 1.10 -cell_delay
-set_timing_derate -late 1.15 -cell_delay [get_lib_cells */fakeram_256x64]
+set_timing_derate -late 1.15 -cell_delay [get_lib_cells */fakeram*]
 
 # ----------------------------------------------------------------------------
 # Synthesis
@@ -114,7 +118,7 @@ set macro_area 0.0
 foreach cell [get_cells *] {
     set kind [get_property $cell ref_name]
     set area [get_property [get_lib_cells */$kind] area]
-    if {[string match fakeram_* $kind]} {
+    if {[string match fakeram* $kind]} {
         incr macros
         set macro_area [expr {$macro_area + $area}]
         continue
