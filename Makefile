@@ -13,7 +13,12 @@ all: synth
 # ----------------------------------------------------------------------------
 # Design
 # ----------------------------------------------------------------------------
-design_field = $(shell $(PYTHON) -c 'import json; d = json.load(open("design.json")); print($(1))' 2>/dev/null)
+# DESIGN names the design file: design.json for the 512-pixel base, and
+# w256/design.json for the 256-pixel derivative, which w256/w256.mk builds
+# under build/w256
+DESIGN ?= design.json
+
+design_field = $(shell $(PYTHON) -c 'import json; d = json.load(open("$(DESIGN)")); print($(1))' 2>/dev/null)
 comma := ,
 
 TOP          := $(or $(call design_field,d["top"]),dwc_engine)
@@ -21,10 +26,13 @@ RTL_FILES    := $(call design_field," ".join(d["files"]))
 INCLUDE_DIRS := $(call design_field," ".join(d["inc"]))
 CLOCK_PORTS  := $(call design_field," ".join(c["port"] for c in d["clocks"]))
 RESET_PORTS  := $(call design_field," ".join(r["port"] for r in [d["reset"]] + d.get("more_resets"$(comma) [])))
+RTL_DEFINES  := $(call design_field," ".join(f"{k}={v}" for k$(comma) v in (d.get("defines") or {}).items()))
+MACROS       := $(call design_field," ".join(d["macros"]))
 
-FUNC_SDC     = constraints/$(TOP)_func.sdc
-SHIFT_SDC    = constraints/$(TOP)_shift.sdc
-SHARED_SDC   = constraints/$(TOP)_ring.sdc
+# Both macros share the constraints, which find the SRAM by its kit's name
+FUNC_SDC     = constraints/dwc_engine_func.sdc
+SHIFT_SDC    = constraints/dwc_engine_shift.sdc
+SHARED_SDC   = constraints/dwc_engine_ring.sdc
 
 SCAN_OUTPUTS     = scan_out
 FUNCTIONAL_HOLDS = scan_en=0
@@ -58,9 +66,9 @@ slow_libs = $(LIB_DIR)/asap7sc7p5t_AO_$(1)_SS_nldm_211120.lib.gz \
 
 CELL_LIBS  = $(call slow_libs,LVT) $(call slow_libs,SLVT)
 FIXED_LIBS = $(call slow_libs,RVT)
-MACRO_LIBS = $(LIB_DIR)/fakeram_256x64.lib
+MACRO_LIBS = $(foreach macro,$(MACROS),$(LIB_DIR)/$(macro).lib)
 
-export CELL_LIBS FIXED_LIBS MACRO_LIBS RESET_PORTS INCLUDE_DIRS
+export CELL_LIBS FIXED_LIBS MACRO_LIBS RESET_PORTS INCLUDE_DIRS RTL_DEFINES
 
 # ----------------------------------------------------------------------------
 # Content stamps
@@ -83,7 +91,7 @@ SYNTH    = $(BUILD)/synth
 NETLIST ?= $(SYNTH)/$(TOP).v
 
 SYNTH_INPUTS   = $(RTL_FILES) $(FUNC_SDC) $(SHARED_SDC) tools/synth.tcl tools/tools.mk
-SYNTH_SETTINGS = $(TOP) $(SYNTH_PERIOD_PS) $(RESET_PORTS) $(INCLUDE_DIRS) $(CELL_LIBS) $(FIXED_LIBS) $(MACRO_LIBS) $(SYNTHESIS_VERSION)
+SYNTH_SETTINGS = $(TOP) $(SYNTH_PERIOD_PS) $(RESET_PORTS) $(INCLUDE_DIRS) $(RTL_DEFINES) $(CELL_LIBS) $(FIXED_LIBS) $(MACRO_LIBS) $(SYNTHESIS_VERSION)
 
 synth: $(SYNTH)/$(TOP).v
 
@@ -112,7 +120,7 @@ EQUIV_NETLIST ?= $(NETLIST)
 EQUIV          = $(BUILD)/equiv/$(notdir $(basename $(EQUIV_NETLIST)))
 
 EQUIV_INPUTS   = $(EQUIV_NETLIST) $(RTL_FILES) tools/equiv_job.py tools/tools.mk
-EQUIV_SETTINGS = $(TOP) $(CLOCK_PORTS) $(SCAN_OUTPUTS) $(FUNCTIONAL_HOLDS) $(CELL_LIBS) $(FIXED_LIBS) $(MACRO_LIBS) $(EQUIVALENCE_VERSION)
+EQUIV_SETTINGS = $(TOP) $(CLOCK_PORTS) $(SCAN_OUTPUTS) $(FUNCTIONAL_HOLDS) $(RTL_DEFINES) $(CELL_LIBS) $(FIXED_LIBS) $(MACRO_LIBS) $(EQUIVALENCE_VERSION)
 
 equiv: $(EQUIV)/passed
 
@@ -122,7 +130,7 @@ $(EQUIV)/inputs.sha256: FORCE $(EQUIV_NETLIST)
 $(EQUIV)/passed: $(EQUIV)/inputs.sha256
 	rm -f $@
 	@echo "equivalence of $(EQUIV_NETLIST) with the RTL, log in $(EQUIV)/run.log"
-	@$(call equivalence_job,$(TOP),$(EQUIV_NETLIST),$(STAGES),$(EQUIV),$(addprefix --include ,$(INCLUDE_DIRS)) $(RTL_FILES))
+	@$(call equivalence_job,$(TOP),$(EQUIV_NETLIST),$(STAGES),$(EQUIV),$(addprefix --include ,$(INCLUDE_DIRS)) $(addprefix --define ,$(RTL_DEFINES)) $(RTL_FILES))
 	@$(call prove_equal,$(EQUIV)) || { tail -n 5 $(EQUIV)/run.log; exit 1; }
 	@tail -n 1 $(EQUIV)/run.log | tee $@
 
@@ -134,6 +142,7 @@ $(EQUIV)/passed: $(EQUIV)/inputs.sha256
 # environment.
 LAYOUT = $(BUILD)/layout
 
+export LAYOUT_TOP     = $(TOP)
 export LAYOUT_NETLIST = $(NETLIST)
 export LAYOUT_SDC     = $(FUNC_SDC)
 export LAYOUT_SHIFT_SDC = $(SHIFT_SDC)

@@ -13,7 +13,7 @@ proc setting_from_env {name default} {
   return $default
 }
 
-set design_name     dwc_engine
+set design_name     [setting_from_env LAYOUT_TOP dwc_engine]
 set netlist_file    [setting_from_env LAYOUT_NETLIST build/synth/$design_name.v]
 set sdc_file        [setting_from_env LAYOUT_SDC constraints/${design_name}_func.sdc]
 set shift_sdc_file  [setting_from_env LAYOUT_SHIFT_SDC constraints/${design_name}_shift.sdc]
@@ -357,6 +357,16 @@ set empty_cells            {fakeram_256x64}
 # Pictures
 # ----------------------------------------------------------------------------
 set picture_width          900
+
+# ----------------------------------------------------------------------------
+# Derivative
+# ----------------------------------------------------------------------------
+# A derivative's own settings stand in a file named for its top, read after
+# the base's
+set derivative_settings [file join [file dirname [info script]] settings_$design_name.tcl]
+if {[file exists $derivative_settings]} {
+  source $derivative_settings
+}
 
 # ----------------------------------------------------------------------------
 # Trials

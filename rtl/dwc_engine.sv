@@ -3,7 +3,12 @@
 // Depthwise convolution engine, top level
 // ============================================================================
 
-module dwc_engine
+// The derivative's design file names its own top
+`ifndef DWC_ENGINE_NAME
+`define DWC_ENGINE_NAME dwc_engine
+`endif
+
+module `DWC_ENGINE_NAME
   import dwc_pkg::*;
 (
   input  logic                  core_clk,

@@ -37,6 +37,11 @@ package dwc_pkg;
   // Output buffer, two beats a lane
   localparam int BUFFER_DEPTH  = 2 * LANES;
 
+  // Derivative identity, zero in the base, whose part code and revision
+  // stand in the ring node
+  localparam logic [15:0] DERIVATIVE_PART_CODE = 16'h0000;
+  localparam logic [7:0]  DERIVATIVE_REVISION  = 8'h00;
+
   // Ring packet kinds
   typedef enum logic [1:0] {
     KIND_READ       = 2'd0,

@@ -131,8 +131,22 @@ module ring_node
   assign address_commit     = ring_in_addr == 6'(ADDRESS_COMMIT);
   assign address_status     = ring_in_addr == 6'(ADDRESS_STATUS);
 
+  // A last column beyond the row memory is refused. The GEOMETRY field
+  // keeps its nine bits where the memory holds fewer columns.
+  localparam int GEOMETRY_COLUMN_BITS = 9;
+
+  logic geometry_refused;
+
+  if (COLUMN_BITS < GEOMETRY_COLUMN_BITS) begin : g_geometry_limit
+    assign geometry_refused = ring_in_addr == 6'(ADDRESS_GEOMETRY)
+                           && ring_in_data[GEOMETRY_COLUMN_BITS-1:COLUMN_BITS] != '0;
+  end else begin : g_geometry_whole
+    assign geometry_refused = 1'b0;
+  end
+
   assign write_refused = !address_mapped
                       || ring_in_addr == 6'(ADDRESS_IDENT)
+                      || geometry_refused
                       || (commit_pending && (address_staging || address_commit));
 
   // Writes are held off in reset because the staging registers have none
@@ -252,13 +266,18 @@ module ring_node
   // Revision
   // --------------------------------------------------------------------------
 
+  // A derivative's package names its own part code and revision
+  localparam bit          DERIVATIVE    = DERIVATIVE_PART_CODE != 16'h0000;
+  localparam logic [31:0] PART_IDENT    = DERIVATIVE ? {DERIVATIVE_PART_CODE, IDENT_VALUE[15:0]} : IDENT_VALUE;
+  localparam logic [7:0]  TIED_REVISION = DERIVATIVE ? DERIVATIVE_REVISION : REVISION;
+
   // Each bit comes from a tie cell of its own, so that synthesis keeps it
   // out of the read logic's constants
   logic [7:0] revision;
 
   for (genvar bit_index = 0; bit_index < 8; bit_index++) begin : g_revision
     revision_tie #(
-      .VALUE (REVISION[bit_index])
+      .VALUE (TIED_REVISION[bit_index])
     ) u_tie (
       .value (revision[bit_index])
     );
@@ -316,7 +335,7 @@ module ring_node
     register_word[ADDRESS_STATUS][8]                  = config_valid_synced;
     register_word[ADDRESS_STATUS][9]                  = commit_pending;
     register_word[ADDRESS_STATUS][10]                 = ring_reset_flag;
-    register_word[ADDRESS_IDENT]                      = IDENT_VALUE;
+    register_word[ADDRESS_IDENT]                      = PART_IDENT;
     register_word[ADDRESS_IDENT][15:8]                = revision;
     register_word[ADDRESS_ACTIVATION][15:0]           = staging_activation;
   end

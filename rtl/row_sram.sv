@@ -1,7 +1,12 @@
 // ============================================================================
 // row_sram.sv
-// Wrapper around one 256x64 row memory macro
+// Wrapper around one row memory macro
 // ============================================================================
+
+// The derivative's design file names its own macro
+`ifndef ROW_SRAM_MACRO
+`define ROW_SRAM_MACRO fakeram_256x64
+`endif
 
 module row_sram
   import dwc_pkg::*;
@@ -21,7 +26,7 @@ module row_sram
 
   assign chip_enable = (read_enable | write_enable) & ~scan_en;
 
-  fakeram_256x64 u_macro (
+  `ROW_SRAM_MACRO u_macro (
     .clk     (clk),
     .ce_in   (chip_enable),
     .we_in   (write_enable),

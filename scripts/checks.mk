@@ -10,7 +10,7 @@ CHECK_SECONDS ?= 900
 CELL_MODEL_DIR = $(PLATFORM_DIR)/verilog/stdcell
 CELL_MODELS    = $(wildcard $(CELL_MODEL_DIR)/asap7sc7p5t_*.v) $(CELL_MODEL_DIR)/empty.v
 FLAVOUR_MODELS = $(CHECKS)/models/flavour_cells.v
-SRAM_MODEL     = tb/models/fakeram_256x64.sv
+SRAM_MODEL     = $(foreach macro,$(MACROS),tb/models/$(macro).sv)
 
 # ----------------------------------------------------------------------------
 # Cell models

@@ -3,7 +3,7 @@
 # Sign-off configuration of the base bin, 943 ps
 # ============================================================================
 
-include = ["signoff/dwc_engine.limits.toml", "signoff/engine.toml"]
+include = ["signoff/dwc_engine.limits.toml", "signoff/engine.toml", "signoff/base.toml"]
 
 design = "design.json"
 

@@ -3,7 +3,7 @@
 # Sign-off of the metal-only rehearsal in the base bin, 943 ps
 # ============================================================================
 
-include = ["signoff/dwc_engine.limits.toml", "signoff/engine.toml", "signoff/metal.toml"]
+include = ["signoff/dwc_engine.limits.toml", "signoff/engine.toml", "signoff/base.toml", "signoff/metal.toml"]
 
 # ----------------------------------------------------------------------------
 # Modes

@@ -3,7 +3,7 @@
 # Sign-off configuration of the overdrive bin, 833 ps
 # ============================================================================
 
-include = ["signoff/dwc_engine_od.limits.toml", "signoff/engine.toml"]
+include = ["signoff/dwc_engine_od.limits.toml", "signoff/engine.toml", "signoff/base.toml"]
 
 design = "design.json"
 

@@ -3,7 +3,7 @@
 # Sign-off of the metal-only rehearsal in the overdrive bin, 833 ps
 # ============================================================================
 
-include = ["signoff/dwc_engine_od.limits.toml", "signoff/engine.toml", "signoff/metal.toml"]
+include = ["signoff/dwc_engine_od.limits.toml", "signoff/engine.toml", "signoff/base.toml", "signoff/metal.toml"]
 
 # ----------------------------------------------------------------------------
 # Modes

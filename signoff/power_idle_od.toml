@@ -5,7 +5,7 @@
 
 # The overdrive bin's own configuration sets power.workload, which an
 # including file can't override, so its files and modes are repeated here.
-include = ["signoff/dwc_engine_od.limits.toml", "signoff/engine.toml"]
+include = ["signoff/dwc_engine_od.limits.toml", "signoff/engine.toml", "signoff/base.toml"]
 
 design = "design.json"
 
