@@ -11,7 +11,7 @@ HANDOFF     ?= $(BUILD)/handoff
 OPENROAD    ?= openroad
 layout_step ?= $(error layout_step is not defined: tools/tools.mk gives the command that runs a layout script)
 
-LAYOUT_SETTINGS = flow/settings.tcl flow/common.tcl $(LAYOUT_HOOKS) $(LAYOUT_TRIAL)
+LAYOUT_SETTINGS = flow/settings.tcl $(wildcard flow/settings_$(TOP).tcl) flow/common.tcl $(LAYOUT_HOOKS) $(LAYOUT_TRIAL)
 LAYOUT_SDCS     = $(FUNC_SDC) $(SHIFT_SDC) $(SHARED_SDC) /opt/signoff/sdc.tcl
 layout_db       = $(LAYOUT)/$(1)/$(TOP).odb
 layout_stamp    = $(LAYOUT)/$(1)/inputs.sha256
@@ -43,7 +43,7 @@ endef
 $(eval $(call layout_stage,floorplan,$(NETLIST)))
 $(eval $(call layout_stage,macros,$(call layout_db,floorplan)))
 $(eval $(call layout_stage,pdn,$(call layout_db,macros)))
-$(eval $(call layout_stage,pins,$(call layout_db,pdn) flow/pin_positions.tcl))
+$(eval $(call layout_stage,pins,$(call layout_db,pdn) $(PIN_TABLE)))
 $(eval $(call layout_stage,scan_swap,$(call layout_db,pins)))
 $(eval $(call layout_stage,spares,$(call layout_db,scan_swap) $(LAYOUT_SDCS)))
 $(eval $(call layout_stage,global_place,$(call layout_db,spares) $(LAYOUT_SDCS)))
@@ -63,12 +63,16 @@ $(eval $(call layout_stage,final,$(call layout_db,fill) $(LAYOUT_SDCS) scripts/s
 # ----------------------------------------------------------------------------
 # The pins stage places every pin as the abstract of release 1.2 has it. The
 # table is generated from that abstract, kept in tests/fixtures, and
-# committed.
+# committed. A derivative gives PIN_TABLE_DIE, its die at its RTL freeze,
+# and its table keeps the base's order of pins on each edge.
+PIN_TABLE     ?= flow/pin_positions.tcl
+PIN_TABLE_DIE ?=
+
 .PHONY: pin-table
 
 pin-table: scripts/pin_table.py tests/fixtures/release_1_2/dwc_engine.lef
-	$(PYTHON) scripts/pin_table.py --lef tests/fixtures/release_1_2/dwc_engine.lef --macro $(TOP) \
-	  --release 1.2 --out flow/pin_positions.tcl
+	$(PYTHON) scripts/pin_table.py --lef tests/fixtures/release_1_2/dwc_engine.lef --macro dwc_engine \
+	  --release 1.2 $(if $(PIN_TABLE_DIE),--die $(PIN_TABLE_DIE) --name $(TOP)) --out $(PIN_TABLE)
 
 floorplan: $(call layout_db,scan_swap)
 place: $(call layout_db,place)

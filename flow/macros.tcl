@@ -57,9 +57,15 @@ if {$band_width > $core_right - $core_left} {
   error "macros: band of [format %.2f $band_width] um does not fit the core"
 }
 
+# A band may instead end a margin short of the core's east edge
+set band_shift 0.0
+if {[info exists band_east_margin]} {
+  set band_shift [expr {$core_right - $band_east_margin - ($core_centre + $band_width / 2.0)}]
+}
+
 set band_bottom [expr {floor(($core_top - $sram_height) / $macro_y_grid) * $macro_y_grid}]
 for {set slot 0} {$slot < $sram_slots} {incr slot} {
-  set channel_centre [expr {$core_centre + ($slot - ($sram_slots - 1) / 2.0) * $pair_pitch}]
+  set channel_centre [expr {$core_centre + $band_shift + ($slot - ($sram_slots - 1) / 2.0) * $pair_pitch}]
   set even_x [expr {round(($channel_centre - $pair_channel / 2.0 - $sram_width) / $macro_x_grid) * $macro_x_grid}]
   set odd_x [expr {round(($even_x + $sram_width + $pair_channel) / $macro_x_grid) * $macro_x_grid}]
 
@@ -84,7 +90,7 @@ check_macros [concat {*}[lmap slot [dict values $srams] {dict values $slot}]]
 # ----------------------------------------------------------------------------
 # A halo and a hard placement blockage surround every SRAM. The gaps between
 # the backs of two pairs are too narrow for rows with taps, so they are
-# blocked whole.
+# blocked whole, where the pairs do not abut.
 foreach slot [dict keys $srams] {
   foreach phase {0 1} {
     set inst [dict get $srams $slot $phase]
@@ -100,7 +106,9 @@ foreach slot [dict keys $srams] {
 for {set slot 0} {$slot < $sram_slots - 1} {incr slot} {
   set west [[dict get $srams $slot 1] getBBox]
   set east [[dict get $srams [expr {$slot + 1}] 0] getBBox]
-  odb::dbBlockage_create $block [$west xMax] [expr {[$west yMin] - $halo}] [$east xMin] [$core yMax]
+  if {[$east xMin] > [$west xMax]} {
+    odb::dbBlockage_create $block [$west xMax] [expr {[$west yMin] - $halo}] [$east xMin] [$core yMax]
+  }
 }
 
 # ----------------------------------------------------------------------------

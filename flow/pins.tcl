@@ -42,7 +42,7 @@ foreach bterm [$block getBTerms] {
 # it, so that the NPU takes this layout in its place. Release 1.1 placed
 # those pins within the sides above, with the stream pins at the middle of
 # their edges, and release 1.2 kept them.
-source [file join [file dirname [info script]] pin_positions.tcl]
+source $pin_table_file
 
 set die [$block getDieArea]
 set placed [dict create]
@@ -76,6 +76,6 @@ dict for {side names} $port_side {
     }
   }
 }
-puts "pins: [dict size $placed] pins placed as in release 1.2"
+puts "pins: [dict size $placed] pins placed from [file tail $pin_table_file]"
 
 save_stage pins

@@ -108,6 +108,7 @@ set row_min_width          4.32
 set north_pins             {s_axis_*}
 set south_pins             {m_axis_*}
 set west_pins              {ring_* core_clk core_rst_n ring_clk ring_rst_n scan_*}
+set pin_table_file         [file join [file dirname [info script]] pin_positions.tcl]
 set pin_layer_horizontal   M4
 set pin_layer_vertical     M5
 

@@ -58,7 +58,7 @@ RESET_BENCH    = scripts/reset_check_tb.sv
 # $(call reset_run,NAME,FILES)
 define reset_run
 	@mkdir -p $(RESET_WORK)
-	@printf '%s\n' $(2) $(SRAM_MODEL) $(CELL_MODELS) $(RESET_BENCH) > $(RESET_WORK)/$(1).f
+	@printf '%s\n' $(addprefix +define+,$(RTL_DEFINES)) $(2) $(SRAM_MODEL) $(CELL_MODELS) $(RESET_BENCH) > $(RESET_WORK)/$(1).f
 	@status=0; \
 	  timeout $(CHECK_SECONDS) $(call simulate_cells,$(RESET_WORK)/$(1).f,reset_check_tb,1) \
 	    > $(RESET_WORK)/$(1).log 2>&1 || status=$$?; \
@@ -85,7 +85,7 @@ BENCH_WORK  ?= $(CHECKS)/bench_rtl
 
 bench-rtl: $(RTL_FILES) $(BENCH_FILES)
 	@mkdir -p $(BENCH_WORK)
-	@printf '%s\n' $(RTL_FILES) $(SRAM_MODEL) $(CELL_MODELS) $(BENCH_FILES) $(BENCH_RUN) > $(BENCH_WORK)/files.f
+	@printf '%s\n' $(addprefix +define+,$(RTL_DEFINES)) $(RTL_FILES) $(SRAM_MODEL) $(CELL_MODELS) $(BENCH_FILES) $(BENCH_RUN) > $(BENCH_WORK)/files.f
 	@status=0; \
 	  timeout $(CHECK_SECONDS) $(call simulate_cells,$(BENCH_WORK)/files.f,$(BENCH_TOP),1) \
 	    > $(BENCH_WORK)/simulation.log 2>&1 || status=$$?; \

@@ -3,6 +3,11 @@
 // Four-state reset check of the engine's outputs
 // ============================================================================
 
+// The derivative's design file names its own top
+`ifndef DWC_ENGINE_NAME
+`define DWC_ENGINE_NAME dwc_engine
+`endif
+
 module reset_check_tb;
 
   timeunit 1ns;
@@ -49,7 +54,7 @@ module reset_check_tb;
   logic [17:0] scan_in       = '0;
   logic [17:0] scan_out;
 
-  dwc_engine dut (
+  `DWC_ENGINE_NAME dut (
     .core_clk       (core_clk),
     .core_rst_n     (core_rst_n),
     .ring_clk       (ring_clk),
