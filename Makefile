@@ -159,12 +159,14 @@ final: eco
 
 FORCE:
 
+include w256/w256.mk
 include flow/Makefile.layout.mk
 include scripts/checks.mk
 include scripts/docs.mk
 include scripts/spare_mix.mk
 include metal/metal.mk
 include scripts/released_bench.mk
+include scripts/base_build.mk
 include scripts/decap.mk
 include scripts/power.mk
 
@@ -182,8 +184,8 @@ PLACED          = $(LAYOUT)/place/$(TOP)
 
 .PHONY: ci ci-model ci-unit ci-function ci-equiv ci-early
 
-ci: ci-model ci-unit ci-function ci-equiv ci-early check-floorplan test-layout-checks
-	@echo "ci: 8 passed, 0 failed"
+ci: ci-model ci-unit ci-function ci-equiv ci-early check-floorplan test-layout-checks check-base-build
+	@echo "ci: 9 passed, 0 failed"
 
 ci-model:
 	$(PYTHON) -m unittest discover -s model
@@ -214,35 +216,45 @@ ci-early: place
 # ----------------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------------
-# make signoff builds the routed design and its views, runs the sign-off
-# command for each speed bin, the project's own checks, the released bench
-# of release 1.2 on the RTL and the routed netlist, the check of the
-# abstract against release 1.2's, the path excerpts for the run records and
-# the metal-only rehearsal with its own sign-off of both bins and checks,
-# and fails if any of them failed. SIGNOFF_ARGS=--record renews
+# make signoff-macro builds the routed design that DESIGN names and its
+# views, runs the sign-off command for each of its speed bins, the
+# project's own checks and the path excerpts for the run records. make
+# signoff does so for the base, runs the released benches of releases 1.2
+# and 1.4 on its RTL and routed netlist, the check of its abstract against
+# release 1.2's, the metal-only rehearsal with its own sign-off of both bins
+# and checks, and the survivor proofs, then signs off the derivative the
+# same way, and fails if any of them failed. SIGNOFF_ARGS=--record renews
 # runs/signoff.csv.
 FINAL        = $(LAYOUT)/final/$(TOP)
 SIGNOFF_ARGS =
 
-.PHONY: signoff own-checks
+.PHONY: signoff signoff-macro own-checks
 
 # The stage slack reports are built first, because a planted fault of the
 # sign-off reads them
 STAGE_SLACK_REPORTS = $(foreach bin,$(SIGNOFF_BINS),$(call stage_slack_report,$(call bin_period,$(bin))))
 
-signoff: final gds views handoff picture $(STAGE_SLACK_REPORTS)
+signoff-macro: final gds views handoff picture $(STAGE_SLACK_REPORTS)
 	@status=0; \
 	  for bin in $(SIGNOFF_BINS); do \
 	    signoff run signoff/$${bin%:*}.toml $(SIGNOFF_ARGS) || status=1; \
 	  done; \
 	  $(MAKE) own-checks || status=1; \
 	  $(MAKE) stage-spread-signoff || status=1; \
+	  exit $$status
+
+signoff:
+	@status=0; \
+	  $(MAKE) signoff-macro || status=1; \
 	  $(MAKE) released-bench || status=1; \
 	  $(MAKE) released-bench-netlist NETLIST=$(FINAL).v || status=1; \
 	  $(MAKE) check-lef || status=1; \
+	  $(MAKE) check-base-build || status=1; \
 	  $(MAKE) decap-capacitance || status=1; \
 	  $(MAKE) metal-signoff || status=1; \
 	  $(MAKE) prove-survivors || status=1; \
+	  $(MAKE) w256-signoff-macro || status=1; \
+	  $(MAKE) w256-decap-capacitance || status=1; \
 	  exit $$status
 
 # The stage spread is judged on the routed database timed at each bin's period

@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 # ============================================================================
 # released_bench.py
-# Released testbench of release 1.2 on release 1.3
+# Released testbenches on the RTL or a gate netlist
 # ============================================================================
 
 import argparse
@@ -30,6 +30,12 @@ EXPECTED = {
 IDENT_FAMILY = 0xDC33
 REVISION_RELEASED = 0x02
 REVISION_NEW = 0x04
+
+# IDENT revision of each release whose bench is kept
+RELEASE_REVISIONS = {"1.2": 0x02, "1.4": 0x04}
+
+# The bench reads its replay cases here unless a run names +case_dir
+CASE_DIR_DEFAULT = "tests/cases"
 STATUS_MASK_RELEASED = 0x30F
 STATUS_RING_RESET = 1 << 10
 ERROR_LIMIT = 20
@@ -51,6 +57,7 @@ INFO_LINES = [re.compile(pattern) for pattern in (
     r"^engine IDENT [0-9a-f]{8}, \d+ lanes, latency bound \d+ cycles$",
     r"^\d+ output beats compared, \d+ inputs, \d+ windows measured for latency$",
     r"^clamp: \d+ result bytes raised to ACT_MIN, \d+ lowered to ACT_MAX$",
+    r"^STATUS bit 10: \d+ reads of 1 and \d+ reads of 0 checked$",
     r"^FIGURE \w+ -?[0-9.]+$",
     r"^workload: inputs \d+ and outputs \d+ after cycle -?\d+$",
     r"^core_reset: commit pending through a reset of \d+ core cycles, released \d+ ps after a "
@@ -125,7 +132,7 @@ def expected_kind(message, lanes):
     return None
 
 
-def classify(result, lines, expect_new):
+def classify(result, lines, expect_new, revision):
     """Sorts every line of a run into expected, printed or unexpected."""
     for line in lines:
         match = ERROR_LINE.match(line)
@@ -152,7 +159,7 @@ def classify(result, lines, expect_new):
             ident = ENGINE_IDENT.match(line)
             if ident:
                 revision = int(ident.group(1), 16) >> 8
-                want = IDENT_FAMILY << 8 | (REVISION_NEW if expect_new else REVISION_RELEASED)
+                want = IDENT_FAMILY << 8 | (REVISION_NEW if expect_new else revision)
                 if revision != want:
                     result.unexpected.append(f"unexpected IDENT: {line}")
                 result.lanes = int(ident.group(2))
@@ -164,7 +171,7 @@ def classify(result, lines, expect_new):
         result.stop_ps = None
 
 
-def judge(result, log, errors, expect_new):
+def judge(result, log, errors, expect_new, revision):
     with open(log, errors="replace") as handle:
         lines = [line.rstrip("\n") for line in handle]
 
@@ -181,7 +188,7 @@ def judge(result, log, errors, expect_new):
         result.unexpected.append("time-out")
     elif result.status != 0:
         result.unexpected.append(f"crash or failed assertion, exit status {result.status}")
-    classify(result, lines, expect_new)
+    classify(result, lines, expect_new, revision)
 
     differences = sum(result.counts.values())
     if result.verdict is None:
@@ -204,34 +211,34 @@ def judge(result, log, errors, expect_new):
             result.unexpected.append("no STATUS read showed bit 10 after the ring reset")
 
 
-def compare_printed(result, control):
-    """A run prints what release 1.2 printed, line for line, up to its stop."""
+def compare_printed(result, control, label):
+    """A run prints what the control printed, line for line, up to its stop."""
     if control is None:
         return
     if control.stopped or control.verdict != "BENCH PASS" or control.end_ps is None:
-        result.unexpected.append("the control run of release 1.2 did not pass")
+        result.unexpected.append(f"the control run on {label} did not pass")
         return
     result.printed_equal = False
     for index, (seen, want) in enumerate(zip(result.printed, control.printed)):
         if seen != want:
             result.unexpected.append(f"printed line {index + 1} reads '{seen}', "
-                                     f"release 1.2 printed '{want}'")
+                                     f"{label} printed '{want}'")
             return
     if not result.stopped and len(result.printed) != len(control.printed):
-        result.unexpected.append(f"{len(result.printed)} printed lines, release 1.2 printed "
+        result.unexpected.append(f"{len(result.printed)} printed lines, {label} printed "
                                  f"{len(control.printed)}")
         return
     result.printed_equal = True
 
 
-def read_control(directory, name):
-    """The same run of the control, judged as release 1.2."""
+def read_control(directory, name, revision):
+    """The same run of the control, judged as the release that the bench expects."""
     log = os.path.join(directory, f"{name}.log")
     if not os.path.isfile(log):
         return None
     control = RunResult(name, "", False)
     with open(log, errors="replace") as handle:
-        classify(control, [line.rstrip("\n") for line in handle], False)
+        classify(control, [line.rstrip("\n") for line in handle], False, revision)
     return control
 
 
@@ -239,7 +246,7 @@ def microseconds(picoseconds):
     return f"{picoseconds / 1e6:.3f} us"
 
 
-def describe(result, control):
+def describe(result, control, label):
     counts = ", ".join(f"{key} {count}" for key, count in result.counts.items() if count)
     how = "without the error limit" if result.unlimited else "as released"
     lines = [f"{how}: {result.verdict or 'no verdict'} in {result.seconds:.1f} s"
@@ -250,15 +257,15 @@ def describe(result, control):
                      + ("some of them unexpected" if result.unexpected
                         else "every error before it expected"))
         if control and control.end_ps:
-            lines.append(f"release 1.2 ends this run at {microseconds(control.end_ps)}")
+            lines.append(f"{label} ends this run at {microseconds(control.end_ps)}")
     elif result.end_ps is not None:
         ending = f"ran to its end at {microseconds(result.end_ps)}"
         if control and control.end_ps:
-            ending += (", as release 1.2 does" if control.end_ps == result.end_ps
-                       else f", release 1.2 at {microseconds(control.end_ps)}")
+            ending += (f", as {label} does" if control.end_ps == result.end_ps
+                       else f", {label} at {microseconds(control.end_ps)}")
         lines.append(ending)
     if result.printed_equal:
-        lines.append(f"{len(result.printed)} other printed lines equal release 1.2's")
+        lines.append(f"{len(result.printed)} other printed lines equal those of {label}")
     if result.warnings:
         lines.append(f"compiler warnings: {result.warnings}")
     return lines
@@ -281,6 +288,13 @@ def moved_plusargs(plusargs, moves):
         if word.startswith("+case_dir="):
             word = "+case_dir=" + moved(word[len("+case_dir="):], moves)
         words.append(word)
+
+    # A run that leaves the case folder to the bench's default is given it
+    # where the default has moved
+    names_cases = any(word.startswith("+cases=") for word in words)
+    names_folder = any(word.startswith("+case_dir=") for word in words)
+    if names_cases and not names_folder and moved(CASE_DIR_DEFAULT, moves) != CASE_DIR_DEFAULT:
+        words.append("+case_dir=" + moved(CASE_DIR_DEFAULT, moves))
     return " ".join(words)
 
 
@@ -358,14 +372,14 @@ def simulate(command, plusargs, period_ns, log, errors, timeout):
     return status, timed_out, time.time() - start
 
 
-def run_once(command, plusargs, period_ns, logs, timeout, expect_new, unlimited):
+def run_once(command, plusargs, period_ns, logs, timeout, expect_new, revision, unlimited):
     name = run_name(plusargs)
     result = RunResult(name, plusargs, unlimited)
     stem = os.path.join(logs, name + (".no_limit" if unlimited else ""))
     result.status, result.timed_out, result.seconds = simulate(
         command, plusargs + (" " + NO_LIMIT if unlimited else ""), period_ns,
         stem + ".log", stem + ".err", timeout)
-    judge(result, stem + ".log", stem + ".err", expect_new)
+    judge(result, stem + ".log", stem + ".err", expect_new, revision)
     return result
 
 
@@ -378,9 +392,11 @@ def bench_period(path):
 # Command line
 # ----------------------------------------------------------------------------
 def main():
-    parser = argparse.ArgumentParser(description="Runs the released bench of release 1.2.")
+    parser = argparse.ArgumentParser(description="Runs the bench of a release, unchanged.")
     parser.add_argument("--bench", required=True,
                         help="released design description, whose bench is run")
+    parser.add_argument("--release", choices=sorted(RELEASE_REVISIONS), default="1.2",
+                        help="release of the bench, whose IDENT revision it expects")
     parser.add_argument("--moved", action="append", default=[], metavar="OLD=NEW",
                         help="where a folder of the released description lies now")
     source = parser.add_mutually_exclusive_group(required=True)
@@ -394,7 +410,9 @@ def main():
     parser.add_argument("--hold", action="append", default=[], help="PORT=0 or 1, netlist only")
     parser.add_argument("--expect", choices=("release_1_3", "none"), default="release_1_3",
                         help="release_1_3: the differences of release 1.3; none: no difference")
-    parser.add_argument("--control", help="logs of the same runs on release 1.2")
+    parser.add_argument("--control", help="logs of the same runs on a design that passed")
+    parser.add_argument("--control-name", help="what the control ran on, for the report "
+                        "(default: the bench's release)")
     parser.add_argument("--work", required=True)
     parser.add_argument("--file-list", required=True, help="source list that --simulate reads")
     parser.add_argument("--simulate", required=True,
@@ -405,6 +423,10 @@ def main():
     if args.netlist and not args.models:
         parser.error("--netlist needs --models")
     expect_new = args.expect == "release_1_3"
+    if expect_new and args.release != "1.2":
+        parser.error("the differences of release 1.3 are those seen by the bench of release 1.2")
+    revision = RELEASE_REVISIONS[args.release]
+    label = args.control_name or f"release {args.release}"
     moves = []
     for move in args.moved:
         old, separator, new = move.partition("=")
@@ -430,7 +452,8 @@ def main():
             with open(path, "rb") as handle:
                 digest.update(handle.read())
         print(f"released bench {' '.join(bench_files)}, sha256 {digest.hexdigest()[:16]}")
-        print(f"design {args.netlist or args.design}, {len(bench['plusargs'])} runs, expecting "
+        print(f"design {args.netlist or args.design}, {len(bench['plusargs'])} runs of the bench "
+              f"of release {args.release}, expecting "
               + ("the differences of release 1.3" if expect_new else "no difference"))
         write_file_list(args, design, bench_files, moves)
     except (gate_netlist.NetlistError, OSError, ValueError, KeyError) as error:
@@ -443,21 +466,26 @@ def main():
     command = shlex.split(args.simulate)
     for plusargs in bench["plusargs"]:
         plusargs = moved_plusargs(plusargs, moves)
-        control = read_control(args.control, run_name(plusargs)) if args.control else None
-        result = run_once(command, plusargs, period_ns, logs, args.run_timeout, expect_new, False)
-        compare_printed(result, control)
+        control = read_control(args.control, run_name(plusargs), revision) if args.control \
+            else None
+        result = run_once(command, plusargs, period_ns, logs, args.run_timeout, expect_new,
+                          revision, False)
+        compare_printed(result, control, label)
         runs = [result]
         if result.stopped and not result.failed():
             again = run_once(command, plusargs, period_ns, logs, args.run_timeout, expect_new,
-                             True)
-            compare_printed(again, control)
+                             revision, True)
+            compare_printed(again, control, label)
             runs.append(again)
         results.append((runs, control))
 
     print()
-    print("Expected differences:")
-    for key, cause in EXPECTED.items():
-        print(f"  {key:20s} {cause}")
+    if expect_new:
+        print("Expected differences:")
+        for key, cause in EXPECTED.items():
+            print(f"  {key:20s} {cause}")
+    else:
+        print("Expected differences: none")
     print()
     failed = 0
     seconds = 0.0
@@ -465,7 +493,7 @@ def main():
         run_failed = any(run.failed() for run in runs)
         print(f"{'FAIL' if run_failed else 'PASS'} {runs[0].name}")
         for run in runs:
-            lines = describe(run, control)
+            lines = describe(run, control, label)
             print(f"     {lines[0]}")
             for line in lines[1:] + run.unexpected[:10]:
                 print(f"       {line}")
