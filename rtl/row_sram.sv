@@ -3,11 +3,6 @@
 // Wrapper around one row memory macro
 // ============================================================================
 
-// The derivative's design file names its own macro
-`ifndef ROW_SRAM_MACRO
-`define ROW_SRAM_MACRO fakeram_256x64
-`endif
-
 module row_sram
   import dwc_pkg::*;
 (
@@ -26,7 +21,12 @@ module row_sram
 
   assign chip_enable = (read_enable | write_enable) & ~scan_en;
 
-  `ROW_SRAM_MACRO u_macro (
+  // The derivative's design file defines ROW_SRAM_128X64
+`ifdef ROW_SRAM_128X64
+  fakeram7_128x64 u_macro (
+`else
+  fakeram_256x64 u_macro (
+`endif
     .clk     (clk),
     .ce_in   (chip_enable),
     .we_in   (write_enable),

@@ -20,7 +20,7 @@
   ],
   "defines": {
     "DWC_ENGINE_NAME": "dwc_engine_w256",
-    "ROW_SRAM_MACRO": "fakeram7_128x64"
+    "ROW_SRAM_128X64": "1"
   },
   "inc": [],
   "clocks": [
