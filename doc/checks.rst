@@ -213,11 +213,18 @@ Target                   Runs
 ``test-checks``          the good and faulty inputs of section 6
 ``prove-survivors``      the proofs on the surviving mutants (section 10)
 ``refute-proofs``        the same proofs on their bad inputs (section 10.7)
-``released-bench``       the testbench of release 1.2 on the RTL
-                         (section 11.1), ``-netlist NETLIST=path`` on a
-                         netlist
+``released-bench``       the testbenches of releases 1.2 and 1.4 on the
+                         RTL, ``-netlist NETLIST=path`` on a netlist
+``released-bench-1.2``   the testbench of release 1.2 on the RTL (section
+                         11.1), ``-netlist NETLIST=path`` on a netlist
+``released-bench-1.4``   the testbench of release 1.4 on the RTL (section
+                         13.1), ``-netlist NETLIST=path`` on a netlist
 ``check-lef``            the built abstract against release 1.2's
                          (section 11.2)
+``check-base-build``     the base's netlist and placed DEF against release
+                         1.4's (section 13.2)
+``check-base-views``     the base's hand-off views and routed DEF against
+                         release 1.4's (section 13.3)
 ``check-floorplan``      floorplan, scan, spare-cell and tie targets
                          (section 11.3)
 ``decap-capacitance``    decap capacitance of the final DEF (section 11.4)
@@ -737,8 +744,8 @@ release 1.2 are kept in tests/fixtures/release_1_2, and the replay cases
 that the runs name are those in tests/cases, so no run needs the history of
 the repository. ``make check-release-fixtures`` rebuilds the fixtures from
 the last commit of release 1.2 and compares them with the committed ones.
-``make released-bench`` runs the twelve runs on the RTL, and ``make
-released-bench-netlist NETLIST=path`` runs them on a gate netlist. No port
+``make released-bench-1.2`` runs the twelve runs on the RTL, and ``make
+released-bench-1.2-netlist NETLIST=path`` runs them on a gate netlist. No port
 is held on a netlist, because the bench keeps ``scan_en`` low and raises
 ``scan_mode`` itself for its resets in scan mode.
 
@@ -959,3 +966,107 @@ correspondence left 171 latches outside the miter's cone, and the
 reachability proof ended it. With the sequencer's state gate as well, no
 latch is left, as in release 1.3, and the proof took 349 s in run 021.
 ``make refute-proofs`` refutes every proof on its planted mutant.
+
+13. Base against release 1.4
+============================
+
+The base macro keeps the function of release 1.4, and its sources for the
+base elaborate to release 1.4's design, so its build must equal the
+release's. The bench, the design description and the replay cases of
+release 1.4, with the checksums of its build, are kept in
+tests/fixtures/release_1_4.
+
+13.1 Released testbench of release 1.4
+--------------------------------------
+
+The testbench of release 1.4 runs unchanged on the base, with its own
+twelve runs and the replay cases of the release, which lie beside it, so
+no run reads tests/cases. ``make released-bench-1.4`` runs it on the RTL of
+design.json and ``make released-bench-1.4-netlist NETLIST=path`` on a
+gate netlist, with the harness of section 11.1. No difference at all is
+expected. The RTL run is the control of a netlist run, which must end at
+the RTL run's times and print its lines. ``make released-bench`` runs the
+benches of releases 1.2 and 1.4, each even when the other has failed, and
+``make released-bench-netlist NETLIST=path`` does so on a netlist. ``make
+check-release-fixtures`` also takes the bench, the design description and
+the replay cases that the ``cases`` run names from commit 3103bd4 again and
+compares them with the fixtures.
+
+13.2 Netlist and placement
+--------------------------
+
+``make check-base-build`` synthesizes and places the base and compares the
+netlist (build/synth/dwc_engine.v) and the placed DEF
+(build/layout/place/dwc_engine.def) byte for byte with the checksums of
+release 1.4. It runs in CI and in ``make signoff``.
+
+13.3 Hand-off views and routed layout
+-------------------------------------
+
+``make check-base-views`` builds the base's hand-off views by ``make
+handoff`` and compares the list of checksums that this target writes
+(build/handoff/SHA256SUMS) with the list of release 1.4, and the routed DEF
+(build/layout/final/dwc_engine.def) with its checksum. It names every view
+that differs, is missing or is extra, and fails on any of them. It builds
+nothing that ``make handoff`` would not, and runs in ``make signoff`` after
+``check-base-build``. Routing takes too long for CI.
+
+13.4 Checksums of release 1.4
+-----------------------------
+
+``make release-1.4-checksums`` writes the checksums that both checks read.
+It checks commit 3103bd4 out in a git worktree (build/release_1_4/worktree,
+or ``RELEASE_1_4_WORKTREE=path``) and runs the release's own Makefile
+there, in the worktree's own build folder, to placement at four threads and
+then to the hand-off views at eight. The layout stages leave the thread
+count out of their inputs, because runs at four and eight threads wrote
+the same databases. Before it writes anything, the target compares the
+leading 16 digits of each view with the table of the release notes,
+section "Views of release 1.4", and fails on a view that differs, is
+missing or is extra. The two files are given in the following table.
+
+==================  ==============================================  =============
+File                Checksums                                       Names under
+==================  ==============================================  =============
+``build.sha256``    synthesized netlist, placed DEF and routed DEF  the checkout
+``handoff.sha256``  the 19 hand-off views                           build/handoff
+==================  ==============================================  =============
+
+13.5 Results
+------------
+
+The following table gives the runs of the checks and of the generator.
+The generator built release 1.4's hand-off views in 16 min 12 s. The runs
+of ``check-base-views`` read the list and routed DEF of that build, with
+the hand-off target held back (``make -o handoff``) so that nothing was
+built, and ``check-base-build`` read the netlist and placed DEF of the same
+build.
+
+=======================  ================================  ================================
+Target                   Input                             Result
+=======================  ================================  ================================
+release-1.4-checksums    worktree of 3103bd4               19 views equal the release notes
+                                                           table, both files written
+release-1.4-checksums    table with one digit of           fails on ``dwc_engine_SS.lib``,
+                         ``dwc_engine_SS.lib`` changed     nothing written
+release-1.4-checksums    table without the SPEF's row      fails, the SPEF is extra
+check-base-views         release 1.4's build               passes, 19 views and routed DEF
+check-base-views         list with one digit of the        fails on ``dwc_engine.lef``
+                         LEF's checksum changed
+check-base-views         build without one view and with   fails, names both views
+                         one more
+check-base-views         routed DEF's checksum with one    fails on the routed DEF
+                         digit changed
+check-base-views         no hand-off folder                fails, 19 views and the routed
+                                                           DEF missing
+check-base-build         release 1.4's build               passes
+check-base-build         placed DEF's checksum with one    fails on the placed DEF
+                         digit changed
+released-bench           RTL of the base                   passes, 12 runs of each bench
+released-bench-netlist   placed netlist of the base        passes, 12 runs of each bench
+released-bench-1.4       a copy of the fixtures with one   fails 1 of 12 runs (``cases``)
+                         expected output digit changed
+=======================  ================================  ================================
+
+``check-base-views`` has not yet been run on the base's own routed layout
+and views.

@@ -191,5 +191,5 @@ check-release-fixtures:
 	      git show $(RELEASE_1_4_COMMIT):tests/cases/$$name.$$kind.hex > $(RELEASE_1_4_REBUILT)/cases/$$name.$$kind.hex; \
 	    done; \
 	  done
-	diff -r -x README.rst -x build.sha256 $(RELEASE_1_4_REBUILT) $(RELEASE_1_4)
+	diff -r -x README.rst -x build.sha256 -x handoff.sha256 $(RELEASE_1_4_REBUILT) $(RELEASE_1_4)
 	@echo "check-release-fixtures: the fixtures of release 1.4 equal commit $(RELEASE_1_4_COMMIT)"
