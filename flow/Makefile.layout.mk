@@ -3,7 +3,7 @@
 # Layout stages from the floorplan to the hand-off views
 # ============================================================================
 
-.PHONY: floorplan place cts route eco vt_recovery final gds views handoff check-views views-commit picture \
+.PHONY: floorplan place cts route eco vt_recovery final gds views handoff check-views views-commit picture density-picture \
         check-floorplan test-layout-checks test-layout-faults
 
 LAYOUT      ?= $(BUILD)/layout
@@ -254,6 +254,15 @@ $(eval $(call layout_picture,place))
 $(eval $(call layout_picture,final))
 
 picture: $(LAYOUT)/place/$(TOP).png $(LAYOUT)/final/$(TOP).png $(LAYOUT)/spares/spare_groups.png
+
+# The placement density map, which the trial placements of an outline record
+$(LAYOUT)/place/$(TOP)_density.png: $(call layout_db,place) flow/density_picture.tcl
+	QT_QPA_PLATFORM=offscreen timeout 600 \
+	  $(OPENROAD) -no_init -no_splash -gui -log $(LAYOUT)/place/density_picture.log flow/density_picture.tcl > /dev/null \
+	  && test -s $@ \
+	  || { tail -n 30 $(LAYOUT)/place/density_picture.log; exit 1; }
+
+density-picture: $(LAYOUT)/place/$(TOP)_density.png
 
 # The spare cell groups of the routed layout, by the domain of their flops
 $(LAYOUT)/spares/spare_groups.png: $(call layout_db,final) flow/spare_picture.tcl

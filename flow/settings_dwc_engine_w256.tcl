@@ -37,8 +37,9 @@ set pin_table_file         [file join [file dirname [info script]] pin_positions
 # ----------------------------------------------------------------------------
 # Each channel takes the wires of 276 SRAM pins down to its mouth, twice
 # the base's pin density, and the input stream comes down over the middle
-# pairs. With the base's adjustments the first trial overflowed three
-# vertical edges at two channel mouths (M3 twice, M5 once), while the
-# vertical layers were little used over the block (M3 28 %, M5 and M7
-# 10 %). The vertical layers keep back less for the detailed router here.
+# pair. With the base's adjustments the first trial overflowed three
+# vertical edges side by side at the mouth of the middle pair's channel
+# (M3 twice, M5 once), while the vertical layers were little used over the
+# block (M3 28 %, M5 and M7 10 %). The vertical layers keep back less for
+# the detailed router here.
 set layer_adjustments      {M2 0.20 M3 0.15 M4 0.10 M5 0.15 M6 0.10 M7 0.15}
