@@ -327,9 +327,9 @@ W1   high      The first draft split the power with the         The split is tak
                layout tool's own report. That report leaves     power check (its per-instance table and part     release 1.3 and release
                out the 15.0 mW (17.0 mW at 833 ps) that the     figures), with every pin's activity from the     1.4 for the workload, idle
                sign-off adds for the SRAMs from the limits,     simulation, and the per-macro power stands as    and stride 2, each adding
-               so it misses the 62.7 mW of record by 24%. It   a fixed line that no measure reduces             up to the sign-off's
-               also propagates the constraints' clocks, so a    (specification 18.1).                            figure (``make
-               stopped macro clock is still charged 2.85 mW,                                                     power-breakdown``)
+               so it misses the 62.7 mW of record by 24%.       a fixed line that no measure reduces             up to the sign-off's
+               It also propagates the constraints' clocks, so   (specification 18.1).                            figure (``make
+               a stopped macro clock is still charged 2.85 mW,                                                   power-breakdown``)
                the SRAM gating shows as a loss and is dropped,
                and the power goal fails.
 W2   high      The project's clock gate wrapper holds an        The macro gates take the wrapper's x5 cell       clocks, electrical and
@@ -363,3 +363,73 @@ power for IR is fixed by the limits; the abstract, whose obstructions cover
 the whole block on every layer; the spare flops, which hang on the clock
 port's net rather than on a gated leaf; and the area of ten gates at the
 fixed outline.
+
+8. Derivative with 128x64 row memories (release 1.5)
+====================================================
+
+The plan of the derivative ``dwc_engine_w256`` (specification, section 19)
+was read once against the requirements, the specification, RTL and flow of
+release 1.4, the kit's LEF and Liberty of both SRAMs and the sign-off
+command's rules, for faults in normal operation, at limits, errors and mode
+changes, and in the budgets. The findings are listed below.
+
+===  ========  ===============================================  ===============================================  ===========================
+ID   Severity  Failing case                                     Fix                                              Covered by
+===  ========  ===============================================  ===============================================  ===========================
+D1   high      The base's band, five pairs with channels of     Neighbouring pairs stand back to back at a       run 023, with the band and
+               about 10 um and gaps of 4.32 um, is 234.5 um     pitch of 43.632 um on the SRAM grid and share    west end of the first trial
+               wide. In a core of about 236.5 um it leaves      one keep-out, so the band is 218.03 um wide and  placement, global route
+               about 2 um at the west end, where the ring's     the west end holds 17.7 um of rows               overflow of 3 edges with
+               port registers and reset synchronizer are held   (specification 19.5). Global routing cannot      the base's adjustments and
+               (24 um in the base), and about 50 of the 130     judge the pin access of a channel with 276 pins  0 with the derivative's,
+               west pins stand beside the band with no room to  at 0.144 um pitch, so the first trial placement  detailed routing of the
+               escape. The first draft counted 69 um of free    is detail-routed before any tuning.              whole placement with all
+               width and left the channels and gaps out of it.                                                   five channels at 0
+                                                                                                                 violations
+D2   high      The staging registers have no reset, and the     Bit 8 of the last column is not stored in the    test=config of
+               first draft enforced the 256-pixel limit only    derivative and reads 0, so no committed width    ``dwc_engine_w256``, whose
+               on the ring write. Bit 8 of the staging last     exceeds 256. The refused write leaves the        refused geometry writes are
+               column can hold 1 from power-up or a scan test.  staging register as it was (specification        each followed by a commit
+               A host writes a 300-pixel geometry, gets ERROR   19.2).                                           that keeps the last legal
+               and commits, and the active width becomes, for                                                    width, the model's
+               example, 420. The 7-bit row address wraps                                                         ``GeometryRefusalTest``,
+               column x+256 onto column x, the rows are read                                                     the four-state reset check
+               wrong and 420-pixel rows reach the NPU with no
+               status bit set, in a state that the model
+               cannot represent.
+D3   medium    At 54% with half the macro area, the             The units are placed as in the base, by the      trial placement and global
+               standard-cell area is about 9,500 um2 for        placer with the lanes in the south band. The     route figures of run 023,
+               release 1.4's 4,930 um2 of placed cells (52%     first trial placement and global route of the    the die goal of 14,200 to
+               against 42% in the base), and M5 to M7 have      derived outline come before any tuning, with     15,100 um2 in
+               half as much macro area to cross. Release 1.4    the overflow and density map recorded. The       ``dwc_engine_w256`` and
+               already overflowed one or two edges at two       starting utilization stays 54%, and a miss       ``dwc_engine_w256_od``
+               placement densities, and the first draft placed  after three well-founded attempts stays open
+               the units along the data flow, which run 008     with its figures.
+               rejected with 14% of the die beyond routable
+               fill.
+D4   high      Making the part code, revision and memory depth  The base's files keep their literals on the      ``make check-base-build``
+               shared settings moves the lines that the base's  patched lines, and the derivative's values live  in CI, the planted faults
+               rehearsal patches (RTL, bench, model),           in a package file of its own (specification      and proofs in every
+               planted-fault patches (ring node, row memory,    19.1). A patch that must move is regenerated,    sign-off,
+               sequencer, settings, constraints) and proof      and its proof or fault is run again. CI          ``dwc_engine_metal`` and
+               patches remove. The rehearsal's make rule stops  compares the base's synthesized netlist and      ``dwc_engine_od_metal`` in
+               at the first patch that fails, so                placed DEF byte for byte with a build of         ``make signoff``
+               ``make signoff`` cannot sign off                 release 1.4's commit (specification 19.7).
+               ``dwc_engine_metal`` and
+               ``dwc_engine_od_metal``, and a drift of the
+               base's netlist or DEF shows only at release.
+D5   medium    The synthesis script counted macros by the name  The macro count and the SRAM derate take every   the synthesis summary's
+               ``fakeram_*``, and both modes' constraints       fakeram macro, the derivative's as well as the   count of 10 macros, the
+               derated only ``*/fakeram_256x64``. The 3,440     base's (specification 19.3).                     derate on ``*/fakeram*`` in
+               um2 of the ten ``fakeram7_128x64`` would be                                                       both modes' constraints
+               counted as cells, and the SRAM paths would miss
+               the 10% derate and be about 22 ps optimistic.
+===  ========  ===============================================  ===============================================  ===========================
+
+The same reading found sound the outline arithmetic, which gave a die of
+about 14,630 um2 for release 1.4's cell area, inside the goal of 14,200 to
+15,100 um2, and the memory schedule and addresses at 256-pixel rows, the
+latency, the rate, the power and the static IR drop. The Liberty files of
+the two SRAMs differ only in area and address width. It also asked that
+the derivative's bench runs fit the sign-off's twelve, with the workload
+at 256-pixel rows.

@@ -88,10 +88,12 @@ RESPONSE or ERROR             the same packet, unchanged
 ============================  =====================================================
 
 A write is refused when its address is unmapped or read-only, or when it
-writes a staging register or COMMIT while a commit is pending. Packets keep
-their order along the ring, so a host that sends a request with hop count
-n finds its answer among the packets that return from the last engine. A
-request whose hop count exceeds the chain returns as a request.
+writes a staging register or COMMIT while a commit is pending.
+``dwc_engine_w256`` also refuses a GEOMETRY write of a last column of 256
+or more (section 2.7). Packets keep their order along the ring, so a
+host that sends a request with hop count n finds its answer among the
+packets that return from the last engine. A request whose hop count
+exceeds the chain returns as a request.
 
 2.2 Register map
 ----------------
@@ -125,6 +127,7 @@ Address     Name         Access  Content
 0x2C        IDENT        RO      0xDC33_01xx in release 1.1, 0xDC33_02xx in
                                  release 1.2, 0xDC33_03xx in release 1.3 and
                                  0xDC33_04xx in release 1.4, xx = LANES
+                                 (0xDC34_01xx in dwc_engine_w256)
 0x2D        ACTIVATION   RW      from release 1.2: bits 7..0 ACT_MIN, bits 15..8
                                  ACT_MAX, both signed (section 2.3). Unmapped in
                                  release 1.1
@@ -134,7 +137,8 @@ Address     Name         Access  Content
 A COMMIT write with bit 0 clear is answered and does nothing. The sticky
 bits are set in the core clock domain and read through synchronizers, so
 STATUS shows an event a few ring cycles after it happened. The GEOMETRY
-fields hold the last column and row, so every value is legal.
+fields hold the last column and row, so every value is legal (in
+``dwc_engine_w256`` a last column of 256 or more is refused, section 2.7).
 
 After a ring reset the engine answers packets again from some ring cycle
 after the release. A STATUS read in that first answered cycle or the next
@@ -245,6 +249,50 @@ checks the revision byte of IDENT against 0x02 must accept 0x03.
 Release 1.4 answers every request as release 1.3 does, except that IDENT
 reads 0xDC33_04xx. Its clock gates change no cycle at the ports.
 
+2.7 dwc_engine_w256 (release 1.5)
+---------------------------------
+
+``dwc_engine_w256`` is the macro of the family for rows of 1 to 256 pixels
+(specification, section 19). Its ports, pin edges, packets and register
+map are those of release 1.4, and it differs only in the two registers of
+the following table.
+
+==========  ===========  =====  ======================  ==========================================
+Address     Name         Bits   ``dwc_engine``          ``dwc_engine_w256``
+==========  ===========  =====  ======================  ==========================================
+0x29        GEOMETRY     8..0   last column, 0 to 511,  last column, 0 to 255. A write whose bits
+                                every value taken       8..0 hold 256 or more (bit 8 set) is
+                                                        refused with ERROR and leaves the whole
+                                                        register as it was. Bit 8 is not stored
+                                                        and reads 0
+0x2C        IDENT        31..0  0xDC33_04xx             0xDC34_01xx, with the part code 0xDC34 in
+                                                        bits 31..16, the revision 0x01 in bits
+                                                        15..8 and LANES in bits 7..0 (0xDC34_0104
+                                                        at four lanes)
+==========  ===========  =====  ======================  ==========================================
+
+A refused GEOMETRY write is answered as a write to IDENT is, with ERROR,
+hop 0, the same address and data 0. The last row in bits 31..16 is not
+written either. Bits 15..9 lie outside both fields and take no part in the
+refusal. A write of 255 or less is carried out as in the base, and a read
+returns 0 in bit 8 at all times, also after power-up before any write, so
+no commit can set a width above 256. The following table gives the
+answers that differ from the base's.
+
+============================  ======================  =========================================
+Request                       ``dwc_engine``          ``dwc_engine_w256``
+============================  ======================  =========================================
+READ IDENT                    RESPONSE, 0xDC33_04xx   RESPONSE, 0xDC34_01xx
+WRITE GEOMETRY, last column   RESPONSE, data = write  ERROR, data 0, register unchanged
+256 to 511, no commit         data
+pending
+READ GEOMETRY                 RESPONSE, bits 8..0 as  RESPONSE, bits 7..0 as last written and
+                              last written            bit 8 = 0
+============================  ======================  =========================================
+
+A host that programs widths up to 256 sees no other difference. A host
+that checks the part code of IDENT must accept 0xDC34 for this macro.
+
 3. Requests that meet
 =====================
 
@@ -259,6 +307,9 @@ a commit is pending
 COMMIT write while a commit is pending  refused with ERROR
 STATUS write while a clear is running   RESPONSE, no further effect on bits 3..0. From
                                         release 1.3 the write clears bit 10
+GEOMETRY write of a last column of 256  refused with ERROR, register unchanged, for
+or more while a commit is pending       either cause
+(``dwc_engine_w256``)
 synchronized commit request and a       the frame starts with the old settings and
 tuser beat in one cycle                 the commit is applied after its end
 commit request during a frame           applied after the frame's last slot has been

@@ -29,6 +29,10 @@ arrive over a daisy-chained register ring on a separate 100 MHz clock and
 take effect at the next frame start. Ten 256x64 single-port SRAMs hold the
 last five input rows.
 
+From release 1.5 the family has a second macro, ``dwc_engine_w256``, for
+rows of at most 256 pixels. It holds the rows in ten 128x64 SRAMs within a
+smaller outline and is otherwise the engine of release 1.4 (section 19).
+
 The port list, register map and ring packet format are given in the
 interface description (doc/interface.rst). The units are sized by the
 package parameter ``LANES``. This document is written for ``LANES`` = 4 and
@@ -1694,3 +1698,271 @@ their own domain. With the flops of both domains in every group, every
 register lies within about 22 um of a spare flop of its domain, wherever
 the placer moves it. The floorplan check fails the layout if any register
 lies beyond 30 um.
+
+19. Derivative with 128x64 row memories (dwc_engine_w256, release 1.5)
+======================================================================
+
+Release 1.5 adds ``dwc_engine_w256`` for an NPU whose camera path delivers
+strips of at most 256 pixels a row. It computes the function of release
+1.4 with the same clocks, speed bins, ports, rate and latency. Ten
+``fakeram7_128x64`` SRAMs take the place of the ten ``fakeram_256x64``, and
+the block has an outline of its own of about 70% of the base's die.
+Sections 1 to 18 hold for ``dwc_engine_w256`` except where this section
+says otherwise. The base macro ``dwc_engine`` stays release 1.4 (section
+19.7).
+
+19.1 Names
+----------
+
+The derivative's top module, netlist, LEF, GDS and Liberty cell are named
+``dwc_engine_w256``. It is signed off in two configurations, each with
+locked limits of its own: ``dwc_engine_w256`` at 943 ps and
+``dwc_engine_w256_od`` at 833 ps. The clocks (``core_clk``, ``ring_clk``),
+the modes (``func``, ``shift``), the port names and widths, the FIGURE
+names and the scan ports are those of the base.
+
+One RTL source serves both macros, and no unit is copied. The derivative's
+design file, w256/design.json, lists rtl/dwc_w256_pkg.sv in place of
+rtl/dwc_pkg.sv. Both files declare the package ``dwc_pkg``, each with the
+values of its own macro. The design file also sets two defines.
+``DWC_ENGINE_NAME`` names the top module, and ``ROW_SRAM_128X64`` makes
+``row_sram`` instantiate the 128x64 SRAM. Where they are not set, the
+base's names stand. The SRAM is chosen by a flag rather than named by a
+value, so that both SRAM names stand in the source, where the sign-off
+command finds the model of each macro that the RTL uses. The following
+table gives the settings that differ between the macros.
+
+==========================  ============================  ====================
+Setting                     ``dwc_engine``                ``dwc_engine_w256``
+==========================  ============================  ====================
+``MAX_WIDTH``               512                           256
+``COLUMN_BITS``             9                             8
+``SRAM_DEPTH``              256                           128
+``ADDRESS_BITS``            8                             7
+``DERIVATIVE_PART_CODE``    0                             0xDC34
+``DERIVATIVE_REVISION``     0                             0x01
+``DWC_ENGINE_NAME``         ``dwc_engine`` (default)      ``dwc_engine_w256``
+``ROW_SRAM_128X64``         not set: ``fakeram_256x64``   set: ``fakeram7_128x64``
+==========================  ============================  ====================
+
+A part code of 0 leaves in place the part code 0xDC33 and the revision
+0x04 that the ring node holds as literals. The base's files keep such
+literals on every line that the rehearsal's patches, the planted-fault
+patches and the proof patches change, so that those patches still apply
+to the base (design review, finding D4).
+
+19.2 Function
+-------------
+
+Rows are 1 to 256 pixels wide. Everything else is the function of release
+1.4, the output clamp of section 15 included. The register map and the
+packet rules are those of release 1.4 with the two differences that the
+following table gives (interface description, section 2.7).
+
+===========  ===========================  ==============================================
+Register     ``dwc_engine``               ``dwc_engine_w256``
+===========  ===========================  ==============================================
+GEOMETRY     bits 8..0 hold a last        bits 8..0 hold a last column of 0 to 255. A
+             column of 0 to 511, and      write of 256 or more is refused with ERROR and
+             every value is taken         leaves the register as it was. Bit 8 reads 0
+IDENT        0xDC33_04xx                  0xDC34_01xx
+===========  ===========================  ==============================================
+
+A refused GEOMETRY write is handled as a write to a read-only register is.
+The whole word is refused, the last row included, and the staging register
+keeps its value. Bits 15..9 lie outside both fields and take no part in
+the refusal.
+
+Bit 8 of the last column is not stored in the derivative. The staging
+registers have no reset, so a stored bit 8 could hold 1 from power-up or
+from a scan test. A refused write would leave it there, and the next
+commit would make the active width larger than 256. The 7-bit row
+addresses would then wrap column x + 256 onto column x, and the rows
+would be read wrong with no status bit set (design review, finding D2).
+Without the bit every committed width lies between 1 and 256.
+
+IDENT reads the part code 0xDC34 in bits 31..16, where the base reads
+0xDC33, the revision 0x01 in bits 15..8 and the lane count in bits 7..0.
+At four lanes it reads 0xDC34_0104. As in the base, the revision is
+driven by sixteen revision ties (section 17.4), so that a revision change
+of the derivative is a change in metal. The following table gives the
+derivative's ties.
+
+==========  =====  ===============  ===============
+IDENT bits  Value  Tie in use       Open partner
+==========  =====  ===============  ===============
+8           1      ``TIEHIx1``      ``TIELOx1``
+15..9       0      ``TIELOx1``      ``TIEHIx1``
+==========  =====  ===============  ===============
+
+The reference model takes the maximum width and the part code as settings
+of a variant. Its variant ``dwc_engine_w256`` refuses the GEOMETRY write
+as the RTL does, stores no bit 8 and rejects any configuration wider than
+256 pixels. The testbench's configuration run of the derivative writes
+last columns of 256, of 511 and of a random value above 255, commits after
+each refusal and checks that the frames that follow keep the last legal
+width and rows.
+
+19.3 SRAM and its model
+-----------------------
+
+The row memory keeps the five slots and two phases of section 3.2. Column
+x of a row is stored at address x div 2, which needs 7 bits at 256
+pixels. The following table compares the two SRAMs.
+
+============================  ==================  ===================
+Figure                        ``fakeram_256x64``  ``fakeram7_128x64``
+============================  ==================  ===================
+Size                          16.72 x 42.0 um     16.72 x 21.6 um
+Words                         256 of 64 bits      128 of 64 bits
+Address bits                  8                   7
+Signal pins, clock included   139                 138
+Pin pitch, M4, west edge      0.288 um            0.144 um
+Clock pin energy              1.345 pJ an edge    1.345 pJ an edge
+Area in the Liberty           688.0 um2           344.0 um2
+============================  ==================  ===================
+
+The kit's Liberty gives both SRAMs the same pins, timing arcs and
+clock-pin energy, and it has only a typical view of either. The
+derivative's SRAM paths therefore take the 10% derate that both modes'
+constraints apply to every ``fakeram`` cell, as the base's do, and every
+figure that rests on the SRAM's timing or power is an estimate.
+
+The kit ships only an empty stub of the 128x64 for simulation. The
+project's model, tb/models/fakeram7_128x64.sv, is written from the Liberty
+and behaves as the model of the 256x64 does. Every pin is sampled at the
+rising clock edge. A write stores its word, and the read data after an
+access is the word that the address held before the edge. An edge without
+chip enable leaves the read data unknown. The testbench and the sign-off
+both use this model.
+
+19.4 Outline
+------------
+
+The outline follows the rule of section 11.1, applied at the derivative's
+RTL freeze to its own synthesis (run 023). The SRAM area is taken from
+the LEF. The synthesis summary counts the same 10 macros at 3,439.8 um2,
+their area in the Liberty. The following table gives the derivation.
+
+================================  =====================================
+Quantity                          Value
+================================  =====================================
+Cells, synthesized                3,946.7 um2 (26,476 cells)
+SRAMs (10 x 16.72 x 21.6 um)      3,611.5 um2
+Sum at 54%                        7,558.2 um2 / 0.54 = 13,996.7 um2
+Core height, sqrt(13,996.7 / 4)   59.15 um, rounded up to 220 rows of
+                                  0.27 um: 59.40 um
+Core width, 4 x 59.40             237.60 um, rounded up to 4,401 sites
+                                  of 0.054 um: 237.654 um
+Core area, utilization            14,116.6 um2, 53.5%
+Die, 1.08 um margin on each side  239.814 x 61.56 um, 14,762.9 um2
+================================  =====================================
+
+The width of 237.60 um is exactly 4,400 sites, and the floorplan's
+rounding up in floating point takes one site more. The die is 69.97% of
+the base's 21,098 um2 and lies within the locked goal of 14,200 to
+15,100 um2.
+
+19.5 Floorplan
+--------------
+
+Every pin stands on the edge that it has in the base, in the base's order
+along that edge. Its position on the derivative's shorter edges is given
+by a generated table, flow/pin_positions_dwc_engine_w256.tcl (make
+pin-table). North and south pins keep their distance from the middle of
+their edge, and west pins their distance from the nearer end of the edge.
+Each shift is rounded to the 0.048 um track pitch.
+
+The SRAMs form a band along the north edge as five facing pairs, one pair
+per row slot, as in the base. The even phase is mirrored, so the pins of a
+pair face each other across its channel. The base's band, pairs of
+43.44 um with gaps of 4.32 um, is 234.5 um wide and would leave about 2 um
+at the west end of a 237.65 um core. The derivative's pairs therefore
+stand back to back. The following table gives the band, with x in die
+coordinates.
+
+=============================  =============================================
+Quantity                       Value
+=============================  =============================================
+Pair                           16.72 + 10.064 + 16.72 = 43.504 um
+Pitch of the pairs             101 steps of the 0.432 um SRAM grid, 43.632 um
+Backs of neighbouring pairs    0.128 um apart, inside their shared keep-out
+Band                           218.03 um, from x 19.872 to 237.904 um
+East end                       0.83 um short of the core's east edge
+West end                       17.7 um of rows beside the west pins
+=============================  =============================================
+
+Both SRAMs of a pair stand on the grid, which sets the channel at
+10.064 um. A pitch of 101 steps is the least that keeps every SRAM on the
+grid. The west end holds the ring's port registers and reset synchronizer,
+47 cells in run 023. The other units are placed by the placer as in the
+base (section 11.2).
+
+Each channel takes the wires of 276 SRAM pins, two SRAMs of 138, down to
+its mouth, at twice the base's pin density. With the base's routing
+adjustments the first trial placement of run 023 overflowed three
+vertical edges side by side at the mouth of the middle pair's channel in
+global routing. The vertical
+layers M3, M5 and M7 therefore keep back 15% of their tracks for the
+detailed router, where the base keeps back 25%. The same placement then
+routed globally without overflow, and its detailed routing, all five
+channels included, ended with no violation.
+
+The power grid, the spare grid of 8 x 3 groups with 384 spare cells and
+the 18 scan chains are built as in the base. The chains hold 319 or 320
+flops each (run 023).
+
+19.6 Targets
+------------
+
+The derivative keeps every target of release 1.4 at both periods, under
+locked limits of its own. The following table gives them.
+
+=====================================  ========================  ========================
+Target                                 943 ps                    833 ps
+=====================================  ========================  ========================
+Sign-off configuration                 ``dwc_engine_w256``       ``dwc_engine_w256_od``
+Setup, every mode and corner           met                       met
+Hold, every mode and corner            met                       at least 6 ps
+Stage spread, flow extraction and      at most 140 ps            at most 140 ps
+sign-off RC
+SLVT share of cells                    at most 25%               at most 25%
+Static IR drop per rail                at most 2%, 1.5 mW per    at most 2%, 1.7 mW per
+                                       SRAM                      SRAM
+Scan chains                            18, within 10%, shift     18, within 10%, shift
+                                       through every chain       through every chain
+Four-state reset check                 passes                    passes
+Equivalence with the RTL               proved                    proved
+Latency at four lanes                  13 cycles, bound 14       13 cycles, bound 14
+Stride-1 rate                          at least 0.999 of         at least 0.999 of
+                                       LANES/8                   LANES/8
+Spare cells                            about 1%, every register  about 1%, every register
+                                       within 30 um of a spare   within 30 um of a spare
+                                       flop of its domain        flop of its domain
+Revision ties                          16, kept by synthesis     16, kept by synthesis
+                                       and layout                and layout
+Decap                                  in the last fill only     in the last fill only
+SRAM clock pins                        within the SRAM window    within the SRAM window
+                                       and the clock-pin slew    and the clock-pin slew
+                                       limit                     limit
+Power on the workload at TT            at most 40.0 mW           at most 45.0 mW
+Placed cells                           at most 62,000            at most 62,000
+Die area                               14,200 to 15,100 um2      14,200 to 15,100 um2
+=====================================  ========================  ========================
+
+The SRAM window is that of section 18.2. The power goals are release 1.4's
+37.3 and 42.2 mW plus about 7%, and each SRAM counts 1.5 mW, or 1.7 mW at
+833 ps, as in the base, because the kit models both SRAMs alike.
+
+19.7 What stays the base's
+--------------------------
+
+Release 1.4 stays as released. The base's design file, elaborated netlist
+and instance names are those of release 1.4, and the changes for the
+derivative leave them so. CI builds the base through placement and
+compares its synthesized netlist and placed DEF byte for byte with those
+of a build of release 1.4's commit (make check-base-build), so a drift
+shows at the commit that causes it. make signoff compares the base's
+routed DEF and views with release 1.4's in the same way, signs off the
+base's four configurations and the derivative's two, and runs the
+project's own checks on both layouts.
