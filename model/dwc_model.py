@@ -61,13 +61,45 @@ PAD_COLUMN       = "PAD_COLUMN"
 ZERO_PIXEL       = (0,) * CHANNELS
 
 
+# ============================================================================
+# Macros of the family
+# ============================================================================
+
+@dataclass(frozen=True)
+class Variant:
+    name:      str
+    max_width: int
+    part_code: int
+    revision:  int
+
+    def __post_init__(self):
+        if not 2 <= self.max_width <= MAX_WIDTH or self.max_width & (self.max_width - 1):
+            raise ValueError(f"{self.name}: maximum width {self.max_width} is not a power of "
+                             f"two up to {MAX_WIDTH}")
+
+    @property
+    def sram_depth(self):
+        return self.max_width // PHASES
+
+    @property
+    def column_mask(self):
+        return self.max_width - 1
+
+
+# The base takes its part code and revision from the constants above, so that
+# a patch of IDENT_REVISION reaches every use of the base's identity.
+BASE     = Variant("dwc_engine", MAX_WIDTH, IDENT_BASE >> 16, IDENT_REVISION)
+W256     = Variant("dwc_engine_w256", 256, 0xDC34, 0x01)
+VARIANTS = {variant.name: variant for variant in (BASE, W256)}
+
+
 def to_signed(value, bits):
     value &= (1 << bits) - 1
     return value - (1 << bits) if value >> (bits - 1) else value
 
 
-def ident(lanes):
-    return IDENT_BASE | IDENT_REVISION << 8 | lanes
+def ident(lanes, variant=BASE):
+    return variant.part_code << 16 | variant.revision << 8 | lanes
 
 
 def status_text(status):
@@ -92,6 +124,7 @@ class Config:
     height:      int = 1
     act_min:     int = ACT_MIN_DEFAULT
     act_max:     int = ACT_MAX_DEFAULT
+    variant:     Variant = BASE
 
     def __post_init__(self):
         self.validate()
@@ -114,13 +147,14 @@ class Config:
         check(-128 <= self.zero_point <= 127, "zero point outside INT8")
         check(self.stride in (1, 2), "stride must be 1 or 2")
         check(self.dilation in (1, 2), "dilation must be 1 or 2")
-        check(1 <= self.width <= MAX_WIDTH, "width outside 1 to 512")
+        check(1 <= self.width <= self.variant.max_width,
+              f"width outside 1 to {self.variant.max_width} of {self.variant.name}")
         check(1 <= self.height <= MAX_HEIGHT, "height outside 1 to 65,536")
         check(-128 <= self.act_min <= 127, "ACT_MIN outside INT8")
         check(-128 <= self.act_max <= 127, "ACT_MAX outside INT8")
 
     @classmethod
-    def from_registers(cls, words):
+    def from_registers(cls, words, variant=BASE):
         if len(words) != REGISTER_WORDS:
             raise ValueError(f"expected {REGISTER_WORDS} register words, got {len(words)}")
 
@@ -146,7 +180,8 @@ class Config:
                    width=(geometry & 0x1FF) + 1,
                    height=((geometry >> 16) & 0xFFFF) + 1,
                    act_min=to_signed(activation, 8),
-                   act_max=to_signed(activation >> 8, 8))
+                   act_max=to_signed(activation >> 8, 8),
+                   variant=variant)
 
     def to_registers(self):
         words = [0] * REGISTER_WORDS
@@ -449,7 +484,7 @@ def beats_text(beats):
     return "\n".join(lines) + "\n"
 
 
-def read_config(path):
+def read_config(path, variant=BASE):
     words = _read_hex(path, 8)
     if len(words) != REGISTER_WORDS:
         raise ValueError(f"{path}: expected {REGISTER_WORDS} lines, got {len(words)}")
@@ -457,7 +492,10 @@ def read_config(path):
         words[ADDRESS_ACTIVATION] = register_activation(words[ADDRESS_ACTIVATION])
     except ValueError as error:
         raise ValueError(f"{path}: {error}") from None
-    return Config.from_registers(words)
+    try:
+        return Config.from_registers(words, variant)
+    except ValueError as error:
+        raise ValueError(f"{path}: {error}") from None
 
 
 def read_beats(path):
@@ -498,9 +536,10 @@ class Word:
 class RowMemory:
     """Five row slots by two phases, one access per SRAM and cycle."""
 
-    def __init__(self, dilation, trace=False):
+    def __init__(self, dilation, trace=False, depth=SRAM_DEPTH):
         self.dilation = dilation
-        self.words = [[[None] * SRAM_DEPTH for _ in range(PHASES)] for _ in range(ROW_SLOTS)]
+        self.depth = depth
+        self.words = [[[None] * depth for _ in range(PHASES)] for _ in range(ROW_SLOTS)]
         self.accesses = [0] * (ROW_SLOTS * PHASES)
         self.cycle = None
         self.used = {}
@@ -514,6 +553,9 @@ class RowMemory:
     def _claim(self, operation, index, column):
         sram = 2 * (index % ROW_SLOTS) + column % 2
         action = f"{operation} of row index {index} column {column}"
+        if column // 2 >= self.depth:
+            raise ScheduleError(f"cycle {self.cycle}: {action} lies beyond the "
+                                f"{self.depth} words of SRAM {sram}")
         if sram in self.used:
             raise SramConflict(f"cycle {self.cycle}: SRAM {sram} sees {self.used[sram]} "
                                f"and {action}")
@@ -745,7 +787,7 @@ class Schedule:
     def run(self, beats):
         config = self.config
         self.ingress = Ingress(config.width, config.height)
-        self.memory = RowMemory(config.dilation, self.trace)
+        self.memory = RowMemory(config.dilation, self.trace, config.variant.sram_depth)
         self.window = deque([[None, None, None] for _ in range(5)], maxlen=5)
         self.queue = deque()
         self.fifo = deque()
@@ -1113,11 +1155,102 @@ class ActivationStaging:
 
 
 # ============================================================================
+# Ring writes and reads
+# ============================================================================
+
+ADDRESS_COMMIT   = 0x2A
+ADDRESS_STATUS   = 0x2B
+ADDRESS_IDENT    = 0x2C
+COLUMN_FIELD     = 0x1FF
+
+RESPONSE         = "RESPONSE"
+ERROR            = "ERROR"
+
+
+class RingRegisters:
+    """Answers of one engine to ring writes and reads at hop 0.
+
+    Staging words 0x00 to 0x29 have no reset and read None until written,
+    unless a power-up word is given. ACTIVATION and the commit request are
+    those of ActivationStaging. STATUS is answered but its value is left to
+    StatusView, so it reads None here.
+    """
+
+    def __init__(self, variant=BASE, lanes=4, power_up=None):
+        self.variant = variant
+        self.lanes = lanes
+        self.words = [None if power_up is None else power_up & self.stored_bits(address)
+                      for address in range(ADDRESS_GEOMETRY + 1)]
+        self.activation = ActivationStaging()
+
+    def stored_bits(self, address):
+        if address < ADDRESS_BIAS:
+            return 0xFF if address % 3 == 2 else 0xFFFFFFFF
+        if address < ADDRESS_SCALE:
+            return 0xFFFFFF
+        if address < ADDRESS_MODE:
+            return 0x3FFFFF
+        if address == ADDRESS_MODE:
+            return 0xFF03
+        # A derivative stores only the last-column bits that its width needs,
+        # so a bit above them can never reach the active configuration.
+        return 0xFFFF0000 | self.variant.column_mask
+
+    def refused(self, address, data):
+        if address > ADDRESS_ACTIVATION or address == ADDRESS_IDENT:
+            return True
+        if address == ADDRESS_GEOMETRY and data & COLUMN_FIELD >= self.variant.max_width:
+            return True
+        staging = address <= ADDRESS_GEOMETRY or address == ADDRESS_ACTIVATION
+        return self.activation.request and (staging or address == ADDRESS_COMMIT)
+
+    def write(self, address, data):
+        if self.refused(address, data):
+            return ERROR
+        if address <= ADDRESS_GEOMETRY:
+            self.words[address] = data & self.stored_bits(address)
+        elif address == ADDRESS_ACTIVATION:
+            self.activation.write(data)
+        elif address == ADDRESS_COMMIT and data & 1:
+            self.activation.commit()
+        return RESPONSE
+
+    def read(self, address):
+        """Kind and data of the answer."""
+        if address <= ADDRESS_GEOMETRY:
+            return RESPONSE, self.words[address]
+        if address == ADDRESS_COMMIT:
+            return RESPONSE, int(self.activation.request)
+        if address == ADDRESS_STATUS:
+            return RESPONSE, None
+        if address == ADDRESS_IDENT:
+            return RESPONSE, ident(self.lanes, self.variant)
+        if address == ADDRESS_ACTIVATION:
+            return RESPONSE, self.activation.value
+        return ERROR, 0
+
+    def ring_reset(self):
+        self.activation.ring_reset()
+
+    def copy(self):
+        """Active configuration that the core takes from the pending commit."""
+        if not self.activation.request:
+            raise ValueError("no commit is pending")
+        if None in self.words:
+            raise ValueError(f"staging word {self.words.index(None):#04x} was never written")
+        if self.activation.value is None:
+            raise ValueError("ACTIVATION is undefined before the first ring reset")
+        words = self.words + [0] * (REGISTER_WORDS - len(self.words))
+        words[ADDRESS_ACTIVATION] = self.activation.copy()
+        return Config.from_registers(words, self.variant)
+
+
+# ============================================================================
 # Command line
 # ============================================================================
 
-def _load_case(prefix):
-    return read_config(prefix + ".cfg.hex"), read_beats(prefix + ".in.hex")
+def _load_case(prefix, variant):
+    return read_config(prefix + ".cfg.hex", VARIANTS[variant]), read_beats(prefix + ".in.hex")
 
 
 def _compare(expected, actual, label):
@@ -1133,7 +1266,7 @@ def _compare(expected, actual, label):
 
 
 def command_outputs(arguments):
-    config, beats = _load_case(arguments.case)
+    config, beats = _load_case(arguments.case, arguments.variant)
     outputs, status = expected_outputs(beats, config)
     text = beats_text(outputs)
     if arguments.output:
@@ -1146,7 +1279,7 @@ def command_outputs(arguments):
 
 
 def command_check(arguments):
-    config, beats = _load_case(arguments.case)
+    config, beats = _load_case(arguments.case, arguments.variant)
     outputs, status = expected_outputs(beats, config)
     stored = read_beats(arguments.case + ".out.hex")
     if not _compare(outputs, stored, arguments.case):
@@ -1169,7 +1302,7 @@ def write_slot_log(path, result):
 
 
 def command_schedule(arguments):
-    config, beats = _load_case(arguments.case)
+    config, beats = _load_case(arguments.case, arguments.variant)
     offered = ready = None
     if arguments.valid_percent < 100:
         gaps = RandomGaps(arguments.seed, arguments.valid_percent)
@@ -1238,6 +1371,10 @@ def main(argv=None):
     schedule.add_argument("--seed", type=int, default=1)
     schedule.add_argument("--log", help="write one line per issued slot with its SRAM accesses")
     schedule.set_defaults(handler=command_schedule)
+
+    for command in (outputs, check, schedule):
+        command.add_argument("--variant", default=BASE.name, choices=sorted(VARIANTS),
+                             help=f"macro whose width limit applies (default: {BASE.name})")
 
     arguments = parser.parse_args(argv)
     try:

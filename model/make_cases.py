@@ -9,7 +9,7 @@ import os
 import random
 import sys
 
-from dwc_model import (CHANNELS, TAPS, Beat, Config, beats_text, config_text,
+from dwc_model import (BASE, CHANNELS, TAPS, W256, Beat, Config, beats_text, config_text,
                        expected_outputs, frames_from_stream, round_shift)
 
 CASES_DIRECTORY = os.path.normpath(os.path.join(os.path.dirname(os.path.abspath(__file__)),
@@ -21,7 +21,7 @@ CASE_SUFFIXES = (".cfg.hex", ".in.hex", ".out.hex", ".txt")
 # ============================================================================
 
 
-def random_config(rng, stride, dilation, width, height, zero_point=None):
+def random_config(rng, stride, dilation, width, height, zero_point=None, variant=BASE):
     weights = [[rng.randint(-128, 127) for _ in range(TAPS)] for _ in range(CHANNELS)]
     biases = [rng.randint(-(1 << 13), (1 << 13) - 1) for _ in range(CHANNELS - 1)]
     biases.append(rng.randint(-(1 << 23), (1 << 23) - 1))
@@ -36,7 +36,7 @@ def random_config(rng, stride, dilation, width, height, zero_point=None):
     if zero_point is None:
         zero_point = rng.randint(-64, 63)
     return Config(weights, biases, multipliers, shifts, zero_point,
-                  stride, dilation, width, height)
+                  stride, dilation, width, height, variant=variant)
 
 
 def run(rng, count, first=False, last=True):
@@ -67,9 +67,10 @@ def frames(rng, config, count):
 # ============================================================================
 
 
-def random_case(stride, dilation, width, height, count, zero_point=None, bounds=None):
+def random_case(stride, dilation, width, height, count, zero_point=None, bounds=None,
+                variant=BASE):
     def build(rng):
-        config = random_config(rng, stride, dilation, width, height, zero_point)
+        config = random_config(rng, stride, dilation, width, height, zero_point, variant)
         if bounds is not None:
             config.act_min, config.act_max = bounds
             config.validate()
@@ -324,6 +325,19 @@ CASES = [
     ("power_s2_d2", 141, random_case(2, 2, 512, 8, 3),
      "Sustained stream for power at stride 2 and dilation 2, three frames of eight rows at "
      "width 512 with random coefficients and pixels."),
+
+    # 256-pixel derivative, whose full rows both macros replay
+    ("w256_s1_d1", 142, random_case(1, 1, 256, 3, 2, variant=W256),
+     "Full width of 256 at stride 1 and dilation 1, two frames of three rows."),
+    ("w256_s1_d2", 143, random_case(1, 2, 256, 5, 1, variant=W256),
+     "Full width of 256 at stride 1 and dilation 2, one frame of five rows."),
+    ("w256_s2_d1", 144, random_case(2, 1, 256, 5, 1, variant=W256),
+     "Full width of 256 at stride 2 and dilation 1, one frame of five rows."),
+    ("w256_s2_d2", 145, random_case(2, 2, 256, 5, 1, variant=W256),
+     "Full width of 256 at stride 2 and dilation 2, one frame of five rows."),
+    ("w256_power_s2_d2", 146, random_case(2, 2, 256, 8, 3, variant=W256),
+     "Sustained stream for the derivative's power at stride 2 and dilation 2, three frames "
+     "of eight rows at width 256 with random coefficients and pixels."),
 ]
 
 

@@ -9,7 +9,7 @@ import random
 import shutil
 import tempfile
 import unittest
-from contextlib import redirect_stdout
+from contextlib import redirect_stderr, redirect_stdout
 
 import dwc_model as model
 import make_cases
@@ -181,7 +181,8 @@ class ClampTest(unittest.TestCase):
 
     def test_release_1_1_cases_are_unchanged(self):
         names = [name for name, _, _, _ in make_cases.CASES
-                 if "clamp" not in name and not name.startswith(("rq_round_", "power_"))]
+                 if "clamp" not in name
+                 and not name.startswith(("rq_round_", "power_", "w256_"))]
         self.assertEqual(len(names), 18)
         for name in names:
             with self.subTest(case=name):
@@ -852,6 +853,227 @@ class HostSequenceTest(unittest.TestCase):
     def test_a_clear_after_the_write_misses_a_reset(self):
         self.assertEqual(self.layer("before_commit", clear_first=False),
                          (ACTIVATION_DEFAULT, 0))
+
+
+# ============================================================================
+# Derivative with 256-pixel rows
+# ============================================================================
+
+W256 = model.W256
+BASE = model.BASE
+GEOMETRY = model.ADDRESS_GEOMETRY
+COMMIT = model.ADDRESS_COMMIT
+ERROR = model.ERROR
+RESPONSE = model.RESPONSE
+BASE_ONLY_CASES = {"w512_s1_d2", "w511_s2_d1", "power_s2_d2"}
+
+
+def derivative_config(stride=1, dilation=1, width=256, height=5):
+    config = plain_config(stride, dilation, width, height)
+    config.variant = W256
+    config.validate()
+    return config
+
+
+class VariantTest(unittest.TestCase):
+
+    def test_settings_of_both_macros(self):
+        self.assertEqual((BASE.name, BASE.max_width, BASE.part_code, BASE.sram_depth),
+                         ("dwc_engine", 512, 0xDC33, 256))
+        self.assertEqual(BASE.revision, model.IDENT_REVISION)
+        self.assertEqual((W256.name, W256.max_width, W256.part_code, W256.revision,
+                          W256.sram_depth), ("dwc_engine_w256", 256, 0xDC34, 0x01, 128))
+        self.assertEqual(model.VARIANTS, {"dwc_engine": BASE, "dwc_engine_w256": W256})
+        with self.assertRaises(ValueError):
+            model.Variant("odd", 300, 0xDC35, 0x01)
+
+    def test_ident_of_both_macros(self):
+        self.assertEqual(model.ident(4, W256), 0xDC340104)
+        self.assertEqual(model.ident(8, W256), 0xDC340108)
+        self.assertEqual(model.ident(4, BASE), model.IDENT_BASE | model.IDENT_REVISION << 8 | 4)
+        self.assertEqual(model.ident(4), model.ident(4, BASE))
+        for variant in (BASE, W256):
+            registers = model.RingRegisters(variant)
+            self.assertEqual(registers.read(model.ADDRESS_IDENT),
+                             (RESPONSE, model.ident(4, variant)))
+            self.assertEqual(registers.write(model.ADDRESS_IDENT, 0), ERROR)
+            self.assertEqual(registers.read(model.ADDRESS_IDENT),
+                             (RESPONSE, model.ident(4, variant)))
+
+    def test_width_over_the_maximum_is_unrepresentable(self):
+        self.assertEqual(derivative_config(width=256).width, 256)
+        with self.assertRaises(ValueError):
+            derivative_config(width=257)
+        self.assertEqual(plain_config(width=512).width, 512)
+
+        words = plain_config(width=300).to_registers()
+        self.assertEqual(Config.from_registers(words).width, 300)
+        with self.assertRaises(ValueError):
+            Config.from_registers(words, W256)
+
+    def test_register_round_trip(self):
+        rng = random.Random(30)
+        for stride in (1, 2):
+            for dilation in (1, 2):
+                config = random_config(rng, stride, dilation, 256, 65536)
+                config.variant = W256
+                self.assertEqual(Config.from_registers(config.to_registers(), W256), config)
+
+
+class GeometryRefusalTest(unittest.TestCase):
+
+    LEGAL = 199 | 4 << 16
+
+    def configured(self, variant, power_up=None):
+        """Engine after a ring reset with every staging word written and committed."""
+        registers = model.RingRegisters(variant, power_up=power_up)
+        registers.ring_reset()
+        words = plain_config(width=200, height=5).to_registers()
+        for address in range(GEOMETRY + 1):
+            self.assertEqual(registers.write(address, words[address]), RESPONSE)
+        self.assertEqual(registers.write(COMMIT, 1), RESPONSE)
+        self.assertEqual(registers.copy().width, 200)
+        return registers
+
+    def test_last_column_at_or_above_the_maximum_is_refused(self):
+        registers = self.configured(W256)
+        for last_column in (256, 257, 300, 511):
+            data = last_column | 7 << 16
+            self.assertEqual(registers.write(GEOMETRY, data), ERROR)
+            self.assertEqual(registers.read(GEOMETRY), (RESPONSE, self.LEGAL))
+        self.assertEqual(registers.write(GEOMETRY, 255 | 7 << 16), RESPONSE)
+        self.assertEqual(registers.read(GEOMETRY), (RESPONSE, 255 | 7 << 16))
+
+        # bits 15..9 lie outside the field and take no part in the refusal
+        self.assertEqual(registers.write(GEOMETRY, 0xFEFF), RESPONSE)
+        self.assertEqual(registers.read(GEOMETRY), (RESPONSE, 0xFF))
+
+    def test_base_takes_every_last_column(self):
+        registers = self.configured(BASE)
+        for last_column in (255, 256, 300, 511):
+            self.assertEqual(registers.write(GEOMETRY, last_column), RESPONSE)
+            self.assertEqual(registers.read(GEOMETRY), (RESPONSE, last_column))
+
+    def test_bit_8_reads_0_in_the_derivative(self):
+        self.assertEqual(model.RingRegisters(W256, power_up=0xFFFFFFFF).read(GEOMETRY),
+                         (RESPONSE, 0xFFFF00FF))
+        self.assertEqual(model.RingRegisters(BASE, power_up=0xFFFFFFFF).read(GEOMETRY),
+                         (RESPONSE, 0xFFFF01FF))
+
+    def test_refused_write_then_commit_keeps_the_last_legal_width(self):
+        registers = self.configured(W256)
+        self.assertEqual(registers.write(GEOMETRY, 299 | 4 << 16), ERROR)
+        self.assertEqual(registers.write(COMMIT, 1), RESPONSE)
+        config = registers.copy()
+        self.assertEqual((config.width, config.height, config.variant), (200, 5, W256))
+
+    def test_refused_first_write_after_power_up_commits_256_at_most(self):
+        registers = model.RingRegisters(W256, power_up=0xFFFFFFFF)
+        registers.ring_reset()
+        self.assertEqual(registers.write(GEOMETRY, 299), ERROR)
+        self.assertEqual(registers.write(COMMIT, 1), RESPONSE)
+        self.assertEqual(registers.copy().width, 256)
+
+    def test_nine_stored_bits_break_the_rule(self):
+        class NineBits(model.RingRegisters):
+            def stored_bits(self, address):
+                bits = super().stored_bits(address)
+                return bits | 0x100 if address == GEOMETRY else bits
+
+        registers = NineBits(W256, power_up=0xFFFFFFFF)
+        registers.ring_reset()
+        self.assertEqual(registers.write(GEOMETRY, 299), ERROR)
+        registers.write(COMMIT, 1)
+        with self.assertRaises(ValueError):
+            registers.copy()
+
+    def test_other_refusals_are_unchanged(self):
+        for variant in (BASE, W256):
+            with self.subTest(variant=variant.name):
+                registers = self.configured(variant)
+                self.assertEqual(registers.read(0x2E), (ERROR, 0))
+                self.assertEqual(registers.write(0x3F, 1), ERROR)
+                self.assertEqual(registers.write(model.ADDRESS_STATUS, 0), RESPONSE)
+                self.assertEqual(registers.write(COMMIT, 0), RESPONSE)
+                self.assertEqual(registers.read(COMMIT), (RESPONSE, 0))
+
+                self.assertEqual(registers.write(COMMIT, 1), RESPONSE)
+                self.assertEqual(registers.read(COMMIT), (RESPONSE, 1))
+                self.assertEqual(registers.write(GEOMETRY, 99), ERROR)
+                self.assertEqual(registers.write(model.ADDRESS_ACTIVATION, 0x1234), ERROR)
+                self.assertEqual(registers.write(COMMIT, 1), ERROR)
+                self.assertEqual(registers.copy().width, 200)
+                self.assertEqual(registers.write(GEOMETRY, 99), RESPONSE)
+
+    def test_commit_needs_every_staging_word(self):
+        registers = model.RingRegisters(W256)
+        registers.ring_reset()
+        registers.write(GEOMETRY, self.LEGAL)
+        registers.write(COMMIT, 1)
+        with self.assertRaises(ValueError):
+            registers.copy()
+
+
+class DerivativeScheduleTest(unittest.TestCase):
+
+    def test_full_row_at_every_stride_and_dilation(self):
+        rng = random.Random(31)
+        for lanes in LANES:
+            for stride in (1, 2):
+                for dilation in (1, 2):
+                    with self.subTest(lanes=lanes, stride=stride, dilation=dilation):
+                        config = random_config(rng, stride, dilation, 256, 5)
+                        config.variant = W256
+                        beats = frame_beats(rng, config, 2)
+                        result = schedule_and_compare(self, config, beats, lanes, trace=True)
+                        columns = {column for _, _, _, _, column in result.sram_log}
+                        self.assertEqual(max(columns) // 2, W256.sram_depth - 1)
+                        result.check_latency(bound=99, exact=True)
+                        if lanes > 2:
+                            result.check_latency()
+
+    def test_wider_row_overruns_the_derivative_memory(self):
+        rng = random.Random(32)
+        config = random_config(rng, 1, 1, 300, 3)
+        beats = frame_beats(rng, config)
+        schedule_and_compare(self, config, beats, 4)
+        config.variant = W256
+        with self.assertRaises(ScheduleError):
+            Schedule(config, 4).run(beats)
+
+    def test_derivative_cases(self):
+        names = [name for name, _, _, _ in make_cases.CASES if name.startswith("w256_")]
+        self.assertEqual(names, ["w256_s1_d1", "w256_s1_d2", "w256_s2_d1", "w256_s2_d2",
+                                 "w256_power_s2_d2"])
+        modes = set()
+        for name in names:
+            with self.subTest(case=name):
+                prefix = os.path.join(make_cases.CASES_DIRECTORY, name)
+                config = model.read_config(prefix + ".cfg.hex", W256)
+                beats = model.read_beats(prefix + ".in.hex")
+                self.assertEqual(config.width, 256)
+                self.assertEqual(model.read_config(prefix + ".cfg.hex").width, 256)
+                schedule_and_compare(self, config, beats, 4)
+                modes.add((config.stride, config.dilation))
+        self.assertEqual(modes, {(1, 1), (1, 2), (2, 1), (2, 2)})
+
+    def test_only_wide_cases_are_base_only(self):
+        for name, _, _, _ in make_cases.CASES:
+            with self.subTest(case=name):
+                path = os.path.join(make_cases.CASES_DIRECTORY, name + ".cfg.hex")
+                if name in BASE_ONLY_CASES:
+                    with self.assertRaises(ValueError):
+                        model.read_config(path, W256)
+                else:
+                    self.assertEqual(model.read_config(path, W256).variant, W256)
+
+    def test_check_command_takes_the_variant(self):
+        cases = make_cases.CASES_DIRECTORY
+        with redirect_stdout(io.StringIO()), redirect_stderr(io.StringIO()):
+            arguments = ["check", "--variant", "dwc_engine_w256"]
+            self.assertEqual(model.main(arguments + [os.path.join(cases, "w256_s2_d2")]), 0)
+            self.assertEqual(model.main(arguments + [os.path.join(cases, "w512_s1_d2")]), 1)
+            self.assertEqual(model.main(["check", os.path.join(cases, "w512_s1_d2")]), 0)
 
 
 # ============================================================================
