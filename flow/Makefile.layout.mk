@@ -4,7 +4,7 @@
 # ============================================================================
 
 .PHONY: floorplan place cts route eco vt_recovery final gds views handoff check-views views-commit picture density-picture \
-        check-floorplan test-layout-checks test-layout-faults
+        check-floorplan test-layout-checks test-layout-faults test-vt-guard
 
 LAYOUT      ?= $(BUILD)/layout
 HANDOFF     ?= $(BUILD)/handoff
@@ -176,7 +176,7 @@ $(VIEWS)/$(TOP)_%.lib: $(VIEWS)/$(TOP)_func_%.sdc
 # LEF and Liberty, which are committed under views/.
 HANDOFF_SMALL = $(TOP).lef $(notdir $(call bin_view_libs,$(VIEWS),$(TOP)) $(call bin_view_sdcs,$(VIEWS),$(TOP)))
 HANDOFF_OD    = $(notdir $(call bin_view_sdcs,$(VIEWS)/od,$(TOP)_od))
-COMMITTED     = views
+COMMITTED    ?= views
 
 without_stamp = sed -e '1{/generated-by/d}' $(1) > $(2) && test -s $(2)
 
@@ -280,6 +280,16 @@ check-floorplan: $(call layout_db,place)
 
 test-layout-checks:
 	$(PYTHON) -m unittest discover -s tests/flow -p 'test_*.py'
+
+# The threshold voltage recovery's guard refuses swaps on the final port
+# budgets when the hold goal is raised to 0.6 ps under the routed repairs'
+# hold, in a layout folder of its own
+VT_GUARD_TRIAL = $(BUILD)/vt_guard_trial
+
+test-vt-guard:
+	$(MAKE) LAYOUT=$(VT_GUARD_TRIAL) LAYOUT_TRIAL=tests/flow/vt_hold_goal_trial.tcl vt_recovery
+	@awk '/^budget_refused_/ {n += $$2} END {print "test-vt-guard: " n " swaps refused on the final port budgets"; exit n == 0}' \
+	  $(VT_GUARD_TRIAL)/vt_recovery/summary.rpt
 
 # The stage checks refuse faulty inputs, tried on the placed database, and
 # the routed repair's hold floor on the routed one

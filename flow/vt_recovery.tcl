@@ -15,7 +15,8 @@ keep_scan_enable_tree
 set block [ord::get_db_block]
 set report_dir [file join $results_dir vt_recovery]
 file mkdir $report_dir
-routed_parasitics [file join $report_dir routed.spef]
+set routed_spef [file join $report_dir routed.spef]
+routed_parasitics $routed_spef
 
 # ----------------------------------------------------------------------------
 # Figures of the design
@@ -223,10 +224,8 @@ proc swap_group {group kind} {
     $inst swapMaster $target
   }
   if {[timing_kept]} {
-    dict incr ::swaps $kind [llength $group]
     foreach swap $group {
-      lassign $swap inst original target
-      lappend ::swapped [list [$inst getName] [$original getName] [$target getName]]
+      lappend ::accepted [list {*}$swap $kind]
     }
     return 1
   }
@@ -252,12 +251,14 @@ proc swap_group {group kind} {
 # them used up drop out untried.
 set swaps [dict create]
 set refused [dict create]
-set swapped {}
+set budget_refused [dict create]
+set accepted {}
 set footprints [dict create]
 foreach {from to} $vt_steps {
   set kind ${from}_to_$to
   dict set swaps $kind 0
   dict set refused $kind 0
+  dict set budget_refused $kind 0
 
   set pending {}
   foreach inst [$block getInsts] {
@@ -306,10 +307,106 @@ foreach {from to} $vt_steps {
       }
     }
   }
-  puts "vt_recovery: $kind, [dict get $swaps $kind] swaps, [dict get $refused $kind] refused"
 }
 puts "vt_recovery: [llength [lsearch -all [dict values $footprints] 0]] of [dict size $footprints]\
   masters have no twin of the same footprint"
+
+# ----------------------------------------------------------------------------
+# Swaps on the final port budgets
+# ----------------------------------------------------------------------------
+# The final session reads the constraints before any parasitics, so it
+# picks the port budgets' reference register on a design without wires.
+# The swaps are therefore judged again on the constraints read over a copy
+# of the routed SPEF without capacitance or resistance, which times as a
+# design without wires, and then on the routed SPEF read back.
+#
+# This is done once the rounds are over. Budgets and parasitics read anew
+# between the rounds moved setup slacks by about 0.1 fs against the
+# incremental timing, and rounds at the setup margin then made other swaps.
+set unwired_spef [file join $report_dir unwired.spef]
+set routed [open $routed_spef]
+set unwired [open $unwired_spef w]
+set parasitics 0
+while {[gets $routed line] >= 0} {
+  if {[string match {\*D_NET *} $line]} {
+    regsub {\s+\S+\s*$} $line { 0} line
+  } elseif {$line in {*CAP *RES}} {
+    set parasitics 1
+  } elseif {$line in {*CONN *END}} {
+    set parasitics 0
+  }
+  if {!$parasitics} {
+    puts $unwired $line
+  }
+}
+close $routed
+close $unwired
+
+proc read_final_budgets {} {
+  read_spef $::unwired_spef
+  read_constraints $::sdc_file
+  read_spef $::routed_spef
+}
+
+# Judges a group of swaps that is in place, each with the master it took
+# the place of. A group that fails is taken back and its halves are judged
+# in turn, down to single swaps.
+proc judge_swaps {group} {
+  read_final_budgets
+  if {[timing_kept]} {
+    foreach swap $group {
+      lassign $swap inst prior target kind
+      dict incr ::swaps $kind
+      lappend ::swapped [list [$inst getName] [$prior getName] [$target getName]]
+    }
+    return 1
+  }
+  set setup [worst_slack -max]
+  set hold [worst_slack -min]
+  foreach swap [lreverse $group] {
+    lassign $swap inst prior target kind
+    $inst swapMaster $prior
+  }
+  if {[llength $group] == 1} {
+    dict incr ::budget_refused $kind
+    puts [format "vt_recovery: %s stays %s, as %s it left setup %.1f ps and hold %.1f ps" \
+      [$inst getName] [$prior getName] [$target getName] $setup $hold]
+    return 0
+  }
+  puts [format "vt_recovery: %d swaps left setup %.1f ps and hold %.1f ps, judged by halves" \
+    [llength $group] $setup $hold]
+  set half [expr {[llength $group] / 2}]
+  foreach part [list [lrange $group 0 [expr {$half - 1}]] [lrange $group $half end]] {
+    set applied {}
+    foreach swap $part {
+      lassign $swap inst prior target kind
+      lappend applied [list $inst [$inst getMaster] $target $kind]
+      $inst swapMaster $target
+    }
+    judge_swaps $applied
+  }
+  return 0
+}
+
+# A group after a refused one starts inside it, so a swap can stand twice
+set unique [dict create]
+foreach swap $accepted {
+  dict set unique [lrange $swap 0 2] $swap
+}
+set accepted [dict values $unique]
+
+set swapped {}
+puts [format "vt_recovery: %d swaps, setup %.1f ps and hold %.1f ps on the stage's own port budgets" \
+  [llength $accepted] [worst_slack -max] [worst_slack -min]]
+if {![judge_swaps $accepted]} {
+  read_final_budgets
+}
+puts [format "vt_recovery: %d swaps, setup %.1f ps and hold %.1f ps on the final port budgets" \
+  [llength $swapped] [worst_slack -max] [worst_slack -min]]
+dict for {kind count} $swaps {
+  puts "vt_recovery: $kind, $count swaps, [dict get $refused $kind] refused,\
+    [dict get $budget_refused $kind] refused on the final port budgets"
+}
 
 # ----------------------------------------------------------------------------
 # Checks
@@ -343,6 +440,7 @@ puts $channel [format "%-24s %.1f ps" hold_floor $hold_floor]
 dict for {kind count} $swaps {
   puts $channel [format "%-24s %d" swaps_$kind $count]
   puts $channel [format "%-24s %d" refused_$kind [dict get $refused $kind]]
+  puts $channel [format "%-24s %d" budget_refused_$kind [dict get $budget_refused $kind]]
 }
 foreach state_name {before after} {
   set state [set $state_name]

@@ -5,10 +5,10 @@
 
 .PHONY: integration-tables
 
-GENERATED      = doc/generated
+GENERATED     ?= doc/generated
 INTEGRATION    = $(BUILD)/integration
 TABLE_CORNERS  = SS FF
-TABLE_COMMAND  = make integration-tables
+TABLE_COMMAND ?= make integration-tables
 FINAL_LEF      = $(LAYOUT)/final/$(TOP).lef
 FINAL_SPEF     = $(LAYOUT)/final/$(TOP).spef
 FINAL_NETLIST  = $(LAYOUT)/final/$(TOP).v

@@ -14,12 +14,14 @@ OPENROAD ?= openroad
 # Each signoff/power_NAME.toml runs the power check alone on the final layout
 # into build/power/NAME. The runs go one after the other, since each one
 # simulates the netlist and reads the whole layout.
+# A derivative's configurations carry a prefix of their own.
 POWER_ACTIVITIES = idle stride2 idle_od stride2_od
+POWER_PREFIX    ?= power_
 
 power-runs:
 	@status=0; \
 	  for name in $(POWER_ACTIVITIES); do \
-	    signoff run signoff/power_$$name.toml --only power --out $(POWER)/$$name -j $(THREADS) \
+	    signoff run signoff/$(POWER_PREFIX)$$name.toml --only power --out $(POWER)/$$name -j $(THREADS) \
 	      || status=1; \
 	  done; \
 	  exit $$status

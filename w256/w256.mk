@@ -10,10 +10,16 @@ W256_DESIGN = w256/design.json
 W256_BUILD  = $(BUILD)/w256
 w256_make   = $(MAKE) --no-print-directory DESIGN=$(W256_DESIGN) BUILD=$(W256_BUILD)
 
-# The die at the derivative's RTL freeze, which places its pins
+# The die at the derivative's RTL freeze, which places its pins, and the
+# folders and names of its committed views, power configurations and
+# integration tables
 ifeq ($(DESIGN),$(W256_DESIGN))
 PIN_TABLE     = flow/pin_positions_dwc_engine_w256.tcl
 PIN_TABLE_DIE = 239.814 61.56
+COMMITTED     = views/w256
+POWER_PREFIX  = power_w256_
+GENERATED     = doc/generated/w256
+TABLE_COMMAND = make w256-integration-tables
 endif
 
 w256-%: FORCE
