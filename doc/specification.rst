@@ -1724,13 +1724,15 @@ names and the scan ports are those of the base.
 One RTL source serves both macros, and no unit is copied. The derivative's
 design file, w256/design.json, lists rtl/dwc_w256_pkg.sv in place of
 rtl/dwc_pkg.sv. Both files declare the package ``dwc_pkg``, each with the
-values of its own macro. The design file also sets two defines.
-``DWC_ENGINE_NAME`` names the top module, and ``ROW_SRAM_128X64`` makes
-``row_sram`` instantiate the 128x64 SRAM. Where they are not set, the
-base's names stand. The SRAM is chosen by a flag rather than named by a
-value, so that both SRAM names stand in the source, where the sign-off
-command finds the model of each macro that the RTL uses. The following
-table gives the settings that differ between the macros.
+values of its own macro. The design file also defines
+``DWC_ENGINE_W256``, which names the top module ``dwc_engine_w256`` and
+makes ``row_sram`` instantiate the 128x64 SRAM, and ``DWC_ENGINE_NAME``,
+by which the testbenches instantiate the top. Where they are not set, the
+base's names stand. The names are chosen by a flag rather than given as
+values, so that both names of the top and of the SRAM stand in the
+source, where the sign-off command finds the top that its mutants replace
+and the model of each macro that the RTL uses. The following table gives
+the settings that differ between the macros.
 
 ==========================  ============================  ====================
 Setting                     ``dwc_engine``                ``dwc_engine_w256``
@@ -1741,8 +1743,9 @@ Setting                     ``dwc_engine``                ``dwc_engine_w256``
 ``ADDRESS_BITS``            8                             7
 ``DERIVATIVE_PART_CODE``    0                             0xDC34
 ``DERIVATIVE_REVISION``     0                             0x01
+``DWC_ENGINE_W256``         not set: ``dwc_engine``,      set: ``dwc_engine_w256``,
+                            ``fakeram_256x64``            ``fakeram7_128x64``
 ``DWC_ENGINE_NAME``         ``dwc_engine`` (default)      ``dwc_engine_w256``
-``ROW_SRAM_128X64``         not set: ``fakeram_256x64``   set: ``fakeram7_128x64``
 ==========================  ============================  ====================
 
 A part code of 0 leaves in place the part code 0xDC33 and the revision

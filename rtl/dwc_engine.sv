@@ -3,12 +3,12 @@
 // Depthwise convolution engine, top level
 // ============================================================================
 
-// The derivative's design file names its own top
-`ifndef DWC_ENGINE_NAME
-`define DWC_ENGINE_NAME dwc_engine
+// The derivative's design file defines DWC_ENGINE_W256
+`ifdef DWC_ENGINE_W256
+module dwc_engine_w256
+`else
+module dwc_engine
 `endif
-
-module `DWC_ENGINE_NAME
   import dwc_pkg::*;
 (
   input  logic                  core_clk,

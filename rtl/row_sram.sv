@@ -21,8 +21,8 @@ module row_sram
 
   assign chip_enable = (read_enable | write_enable) & ~scan_en;
 
-  // The derivative's design file defines ROW_SRAM_128X64
-`ifdef ROW_SRAM_128X64
+  // The derivative's design file defines DWC_ENGINE_W256
+`ifdef DWC_ENGINE_W256
   fakeram7_128x64 u_macro (
 `else
   fakeram_256x64 u_macro (

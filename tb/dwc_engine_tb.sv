@@ -47,7 +47,12 @@ module dwc_engine_tb;
   logic [17:0] scan_in       = '0;
   logic [17:0] scan_out;
 
-  dwc_engine dut (
+  // The derivative's design file names its own top
+`ifndef DWC_ENGINE_NAME
+`define DWC_ENGINE_NAME dwc_engine
+`endif
+
+  `DWC_ENGINE_NAME dut (
     .core_clk       (core_clk),
     .core_rst_n     (core_rst_n),
     .ring_clk       (ring_clk),
@@ -879,6 +884,11 @@ module dwc_engine_tb;
       report_error({text, ": unmapped or read-only access answered with RESPONSE"});
       return;
     end
+    if (request.kind == KIND_WRITE && reference::width_refused(request.address, request.data)) begin
+      report_error($sformatf("%s: last column beyond the widest row of %0d pixels answered with RESPONSE",
+                             text, MAX_WIDTH));
+      return;
+    end
 
     if (request.kind == KIND_WRITE) begin
       if (seen.data !== request.data) report_error({text, ": write answered with other data"});
@@ -887,17 +897,17 @@ module dwc_engine_tb;
         ring_reset_flag = 1'b0;
       end
       if (reference::is_staging(request.address)) begin
-        ring_model[request.address] = request.data & reference::readable_mask(request.address);
+        ring_model[request.address] = request.data & reference::stored_mask(request.address);
         ring_known[request.address] = 1'b1;
       end
       return;
     end
 
-    mask = reference::readable_mask(request.address);
+    mask = reference::stored_mask(request.address);
     if (request.address == ADDRESS_IDENT) begin
-      if (seen.data[31:8] !== IDENT_UPPER
+      if (seen.data[31:8] !== EXPECTED_IDENT
           || !(seen.data[7:0] == 2 || seen.data[7:0] == 4 || seen.data[7:0] == 8)) begin
-        report_error($sformatf("%s: IDENT reads %h, expected %hxx", text, seen.data, IDENT_UPPER));
+        report_error($sformatf("%s: IDENT reads %h, expected %hxx", text, seen.data, EXPECTED_IDENT));
       end else if (ring_lanes_seen != 0 && seen.data[7:0] != ring_lanes_seen) begin
         report_error($sformatf("%s: IDENT lanes changed to %0d", text, seen.data[7:0]));
       end
@@ -1064,6 +1074,12 @@ module dwc_engine_tb;
   function automatic int add_config(config_words_t words);
     config_table.push_back(words);
     return config_table.size() - 1;
+  endfunction
+
+  // Rows of a frame at the widest row that holds as many pixels as at
+  // 512-pixel rows, so that a long frame lasts as long on every macro
+  function automatic int long_rows(int rows);
+    return rows * GEOMETRY_COLUMNS / MAX_WIDTH;
   endfunction
 
   // Staging writes of the words that differ from what the ring holds
@@ -1256,6 +1272,12 @@ module dwc_engine_tb;
       report_error($sformatf("STATUS reads %h after reset", status));
     end
 
+    // A macro with shorter rows has no flop behind the top bits of the last
+    // column, so they read zero from power-up on
+    if (MAX_WIDTH < GEOMETRY_COLUMNS) begin
+      read_expect(ADDRESS_GEOMETRY, 32'h0000_01FF & ~reference::stored_mask(ADDRESS_GEOMETRY), 32'd0);
+    end
+
     // The host clears bit 10 first, so that every later ring reset shows
     clear_status();
   endtask
@@ -1291,7 +1313,7 @@ module dwc_engine_tb;
     int tag;
     real in_rate;
     real out_rate;
-    use_config(reference::random_config(1, 1, 512, 8), tag);
+    use_config(reference::random_config(1, 1, MAX_WIDTH, long_rows(8)), tag);
     for (int frame = 0; frame < 3; frame++) begin
       push_frame(tag, GAPS_NONE);
     end
@@ -1313,7 +1335,7 @@ module dwc_engine_tb;
   // ==========================================================================
 
   task automatic test_modes();
-    int widths [8] = '{1, 2, 3, 5, 6, 7, 4, 512};
+    int widths [8] = '{1, 2, 3, 5, 6, 7, 4, MAX_WIDTH};
     int heights [8] = '{3, 4, 5, 2, 6, 3, 1, 3};
     config_words_t base;
     int tag;
@@ -1325,7 +1347,7 @@ module dwc_engine_tb;
                                       heights[shape]), tag);
         gaps = (mode >> 1) ? GAPS_ROW_START : shape % 3;
         push_frame(tag, gaps);
-        if (widths[shape] < 512) push_frame(tag, GAPS_NONE, 0, PIXELS_EXTREME);
+        if (widths[shape] < MAX_WIDTH) push_frame(tag, GAPS_NONE, 0, PIXELS_EXTREME);
       end
     end
     wait_idle();
@@ -1355,7 +1377,7 @@ module dwc_engine_tb;
     input_queue[input_queue.size() - 1].stall = 300;
     push_frame(tag, GAPS_NONE);
     wait_idle();
-    use_config(reference::reshape(base, 2, 2, 512, 3), tag);
+    use_config(reference::reshape(base, 2, 2, MAX_WIDTH, 3), tag);
     push_frame(tag, GAPS_NONE);
     input_queue[input_queue.size() - 1].stall = 400;
     wait_idle();
@@ -1786,8 +1808,8 @@ module dwc_engine_tb;
     wait_idle();
 
     // A commit cancelled by a ring reset before the core could take it
-    use_config(reference::reshape(config_table[tag], 1, 1, 512, 6), long_tag);
-    other = add_config(reference::reshape(config_table[tag], 2, 2, 512, 6));
+    use_config(reference::reshape(config_table[tag], 1, 1, MAX_WIDTH, long_rows(6)), long_tag);
+    other = add_config(reference::reshape(config_table[tag], 2, 2, MAX_WIDTH, long_rows(6)));
     push_frame(long_tag, GAPS_NONE, 50);
     push_frame(long_tag, GAPS_NONE);
     wait_mark(50);
@@ -1862,7 +1884,7 @@ module dwc_engine_tb;
     relu6 = reference::random_config(2, 1, 33, 5);
     relu6 = reference::with_activation(reference::with_mode(relu6, 2, 1, 12), 12, 70);
     for (int round = 0; round < 2; round++) begin
-      words = reference::reshape(relu, 1, 1, 512, 6);
+      words = reference::reshape(relu, 1, 1, MAX_WIDTH, long_rows(6));
       if (round == 0) words[ADDRESS_ACTIVATION] = ACTIVATION_DEFAULT;
       use_config(words, long_tag);
       push_frame(long_tag, GAPS_NONE, 60 + round);
@@ -2136,7 +2158,7 @@ module dwc_engine_tb;
     wait_idle();
 
     // Commit while the next frame of the same settings shares the padding rows
-    use_config(reference::random_config(1, 2, 512, 3), third);
+    use_config(reference::random_config(1, 2, MAX_WIDTH, long_rows(3)), third);
     fourth = add_config(reference::random_config(1, 1, 9, 5));
     load_config(config_table[fourth]);
     push_frame(third, GAPS_NONE);
@@ -2190,6 +2212,60 @@ module dwc_engine_tb;
     write_expect(ADDRESS_COMMIT, 32'hFFFF_FFFE, KIND_RESPONSE);
     read_expect(ADDRESS_COMMIT, 32'hFFFF_FFFF, 32'h0);
     read_expect(ADDRESS_STATUS, 32'h30F, 32'h100);
+  endtask
+
+  // ==========================================================================
+  // Run: last columns beyond the widest row
+  // ==========================================================================
+
+  // A commit after a refused GEOMETRY write must keep the legal width. Were
+  // the refused column stored, or a top bit kept from power-up, the row
+  // addresses would wrap onto earlier columns with no status bit set.
+  task automatic test_width_limit();
+    int legal_widths [3] = '{MAX_WIDTH, 45, 1};
+    config_words_t words;
+    ring_packet_t response;
+    logic [31:0] refused_word;
+    int refused_column;
+    int tag;
+
+    if (MAX_WIDTH >= GEOMETRY_COLUMNS) begin
+      report_error("width_limit: every last column is legal on this macro");
+      return;
+    end
+    words = reference::random_config(1, 1, 1, 1);
+    for (int round = 0; round < 3; round++) begin
+      words = reference::reshape(words, 1, 1, legal_widths[round], 3 + round);
+      use_config(words, tag);
+      push_frame(tag, GAPS_NONE);
+
+      // Refused columns whose low bits name another width than the legal one
+      case (round)
+        0:       refused_column = MAX_WIDTH;
+        1:       refused_column = GEOMETRY_COLUMNS - 1;
+        default: do refused_column = reference::random_range(MAX_WIDTH, GEOMETRY_COLUMNS - 1);
+                 while (refused_column % MAX_WIDTH == legal_widths[round] - 1);
+      endcase
+      refused_word = reference::random_word();
+      refused_word[8:0] = 9'(refused_column);
+      words = reference::with_mode(words, 1 + round % 2, 2 - round % 2, reference::random_range(-128, 127));
+      load_config(words);
+      write_expect(ADDRESS_GEOMETRY, refused_word, KIND_ERROR);
+      read_expect(ADDRESS_GEOMETRY, 32'hFFFF_FFFF, words[ADDRESS_GEOMETRY]);
+
+      // The same word for another engine passes untouched
+      ring_transfer(KIND_WRITE, 3'd1, 6'(ADDRESS_GEOMETRY), refused_word, response);
+
+      wait_input_done();
+      tag = add_config(words);
+      commit_config();
+      read_expect(ADDRESS_GEOMETRY, 32'hFFFF_FFFF, words[ADDRESS_GEOMETRY]);
+      push_frame(tag, GAPS_NONE);
+      push_frame(tag, GAPS_RANDOM);
+      wait_idle();
+    end
+    $display("width limit: GEOMETRY writes beyond %0d pixels refused, frames kept the last legal width",
+             MAX_WIDTH);
   endtask
 
   // ==========================================================================
@@ -2313,6 +2389,7 @@ module dwc_engine_tb;
     config_words_t words;
     logic [31:0] data;
     logic [1:0]  want;
+    bit          refused;
     int tag;
     int kind;
     int hop;
@@ -2321,13 +2398,15 @@ module dwc_engine_tb;
     for (int address = 0; address < 64; address++) begin
       data = reference::random_word();
       if (address == ADDRESS_COMMIT) data[0] = 1'b0;
-      want = (reference::is_mapped(address) && address != ADDRESS_IDENT) ? KIND_RESPONSE : KIND_ERROR;
+      refused = reference::width_refused(address, data);
+      want = (reference::is_mapped(address) && address != ADDRESS_IDENT && !refused) ? KIND_RESPONSE : KIND_ERROR;
       write_expect(address, data, want);
       ring_transfer(KIND_READ, 3'd0, 6'(address), reference::random_word(), response);
       if (!response.valid || response.kind != (reference::is_mapped(address) ? KIND_RESPONSE : KIND_ERROR)) begin
         report_error($sformatf("read of %h answered with %h", address, response));
       end
-      if (reference::is_staging(address) && response.data !== (data & reference::readable_mask(address))) begin
+      if (reference::is_staging(address) && !refused
+          && response.data !== (data & reference::stored_mask(address))) begin
         report_error($sformatf("register %h reads %h after writing %h", address, response.data,
                                data));
       end
@@ -2367,9 +2446,9 @@ module dwc_engine_tb;
     end
 
     // Identification and the status clear
-    read_expect(ADDRESS_IDENT, 32'hFFFF_FFFF, {IDENT_UPPER, 8'(lanes)});
+    read_expect(ADDRESS_IDENT, 32'hFFFF_FFFF, {EXPECTED_IDENT, 8'(lanes)});
     write_expect(ADDRESS_IDENT, 32'h0, KIND_ERROR);
-    read_expect(ADDRESS_IDENT, 32'hFFFF_FFFF, {IDENT_UPPER, 8'(lanes)});
+    read_expect(ADDRESS_IDENT, 32'hFFFF_FFFF, {EXPECTED_IDENT, 8'(lanes)});
     write_expect(ADDRESS_STATUS, 32'h0, KIND_RESPONSE);
     write_expect(ADDRESS_STATUS, 32'hFFFF_FFFF, KIND_RESPONSE);
     read_expect(ADDRESS_STATUS, 32'hFFFF_FFFF, 32'h0);
@@ -2521,13 +2600,13 @@ module dwc_engine_tb;
     logic [63:0] pixel;
 
     // A frame's last output row does not wait for the next frame
-    use_config(reference::random_config(1, 1, 512, 3), wide);
+    use_config(reference::random_config(1, 1, MAX_WIDTH, 3), wide);
     push_frame(wide, GAPS_NONE);
-    for (int column = 0; column < 512; column++) begin
-      push_beat(reference::random_pixel(PIXELS_RANDOM), column == 0, column == 511,
+    for (int column = 0; column < MAX_WIDTH; column++) begin
+      push_beat(reference::random_pixel(PIXELS_RANDOM), column == 0, column == MAX_WIDTH - 1,
                 (column == 100) ? 3000 : 0, wide, (column == 99) ? 30 : 0);
     end
-    for (int row = 1; row < 3; row++) push_row(wide, 512, 1'b0, 1'b1);
+    for (int row = 1; row < 3; row++) push_row(wide, MAX_WIDTH, 1'b0, 1'b1);
     wait_mark(30);
     wait_cycles(2400);
     if (expected_queue.size() > 0 || received_queue.size() > 0 || frames_closed < 1) begin
@@ -2539,7 +2618,7 @@ module dwc_engine_tb;
     // The next frame starts when the padding row is at column 37
     push_frame(wide, GAPS_NONE);
     base_count   = int'(received_total);
-    output_count = base_count + 2 * 512 + 37;
+    output_count = base_count + 2 * MAX_WIDTH + 37;
     wait_input_done();
     while (received_total < output_count) @(posedge core_clk);
     push_frame(wide, GAPS_NONE);
@@ -2649,7 +2728,7 @@ module dwc_engine_tb;
     words = reference::random_config(1, 1, 1, 1);
     for (int round = 0; round < 16; round++) begin
       pick  = reference::random_range(0, 9);
-      width = (pick < 2) ? 512 : ((pick < 5) ? reference::random_range(1, 8) : reference::random_range(9, 160));
+      width = (pick < 2) ? MAX_WIDTH : ((pick < 5) ? reference::random_range(1, 8) : reference::random_range(9, 160));
       rows  = reference::random_range(1, (width > 200) ? 3 : 7);
       repeat (4) begin
         words[reference::random_range(0, ADDRESS_MODE - 1)] = reference::random_word();
@@ -2842,7 +2921,11 @@ module dwc_engine_tb;
       "backpressure": test_backpressure();
       "core_reset":   test_core_reset();
       "ring_reset":   test_ring_reset();
-      "config":       test_config();
+      "config": begin
+        test_config();
+        if (MAX_WIDTH < GEOMETRY_COLUMNS) test_width_limit();
+      end
+      "width_limit":  test_width_limit();
       "framing":      test_framing();
       "ring":         test_ring();
       "cases":        test_cases();

@@ -39,6 +39,19 @@ package dwc_reference_pkg;
   // ACT_MIN -128 in bits 7..0, ACT_MAX 127 in bits 15..8
   localparam logic [31:0] ACTIVATION_DEFAULT = 32'h0000_7F80;
 
+  // Widest row and identity of the macro under test. The derivative's
+  // design file defines all three, the base's none.
+`ifdef BENCH_MAX_WIDTH
+  localparam int          MAX_WIDTH      = `BENCH_MAX_WIDTH;
+  localparam logic [23:0] EXPECTED_IDENT = {16'h`BENCH_PART_CODE, 8'h`BENCH_REVISION};
+`else
+  localparam int          MAX_WIDTH      = 512;
+  localparam logic [23:0] EXPECTED_IDENT = IDENT_UPPER;
+`endif
+
+  // Columns that the GEOMETRY field can name
+  localparam int GEOMETRY_COLUMNS = 512;
+
   // Answered ring cycles after a ring reset in which STATUS shows no status
   localparam int STATUS_RESTART_CYCLES = 2;
 
@@ -84,6 +97,21 @@ package dwc_reference_pkg;
     // Registers that a commit copies
     static function automatic bit is_staging(int address);
       return address < STAGING_WORDS || address == ADDRESS_ACTIVATION;
+    endfunction
+
+    // A macro with shorter rows stores fewer bits of the last column, and
+    // the bits above read zero
+    static function automatic logic [31:0] stored_mask(int address);
+      logic [31:0] mask;
+      mask = readable_mask(address);
+      if (address == ADDRESS_GEOMETRY) mask[8:0] = 9'(MAX_WIDTH - 1);
+      return mask;
+    endfunction
+
+    // A GEOMETRY write whose last column lies beyond the widest row is
+    // refused and leaves the register as it was
+    static function automatic bit width_refused(int address, logic [31:0] data);
+      return address == ADDRESS_GEOMETRY && int'(data[8:0]) >= MAX_WIDTH;
     endfunction
 
     // ========================================================================

@@ -19,8 +19,8 @@
     "rtl/dwc_engine.sv"
   ],
   "defines": {
-    "DWC_ENGINE_NAME": "dwc_engine_w256",
-    "ROW_SRAM_128X64": "1"
+    "DWC_ENGINE_W256": "1",
+    "DWC_ENGINE_NAME": "dwc_engine_w256"
   },
   "inc": [],
   "clocks": [
@@ -54,6 +54,11 @@
       "tb/dwc_engine_tb.sv"
     ],
     "inc": [],
+    "defines": {
+      "BENCH_MAX_WIDTH": "256",
+      "BENCH_PART_CODE": "DC34",
+      "BENCH_REVISION": "01"
+    },
     "data": [
       "tests/cases"
     ],
@@ -67,7 +72,7 @@
       "+test=config",
       "+test=framing",
       "+test=ring",
-      "+test=cases +cases=err_long_row,err_priority,err_short_frame,err_short_row,err_stray_beat,frames_d2,h1_d2,rq_clamp_inverted,rq_clamp_relu6,rq_corners,rq_zero_point,s1_d1,s1_d2,s2_d1,s2_d2,w1_d2,w2_s2_d2,w511_s2_d1,w512_s1_d2,w5_d2,rq_round_01,rq_round_02,rq_round_03,rq_round_04,rq_round_05,rq_round_06,rq_round_07,rq_round_08,rq_round_09,rq_round_10,rq_round_11,rq_round_12,rq_round_13,rq_round_14,rq_round_15,rq_round_16,rq_round_17,rq_round_18,rq_round_19,rq_round_20",
+      "+test=cases +cases=err_long_row,err_priority,err_short_frame,err_short_row,err_stray_beat,frames_d2,h1_d2,rq_clamp_inverted,rq_clamp_relu6,rq_corners,rq_zero_point,s1_d1,s1_d2,s2_d1,s2_d2,w1_d2,w2_s2_d2,w5_d2,w256_s1_d1,w256_s1_d2,w256_s2_d1,w256_s2_d2,rq_round_01,rq_round_02,rq_round_03,rq_round_04,rq_round_05,rq_round_06,rq_round_07,rq_round_08,rq_round_09,rq_round_10,rq_round_11,rq_round_12,rq_round_13,rq_round_14,rq_round_15,rq_round_16,rq_round_17,rq_round_18,rq_round_19,rq_round_20",
       "+test=corners",
       "+test=random +seed=1",
       "+test=clamp"

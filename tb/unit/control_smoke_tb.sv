@@ -46,7 +46,12 @@ module control_smoke_tb;
 
   logic [17:0] scan_out;
 
-  dwc_engine dut (
+  // The derivative's defines name its own top
+`ifndef DWC_ENGINE_NAME
+`define DWC_ENGINE_NAME dwc_engine
+`endif
+
+  `DWC_ENGINE_NAME dut (
     .core_clk       (core_clk),
     .core_rst_n     (core_rst_n),
     .ring_clk       (ring_clk),
@@ -718,6 +723,11 @@ module control_smoke_tb;
     run_frames("one_row_d2", s, 3, 0, 0);
     s = random_settings(2, 1, 1, 1);
     run_frames("one_pixel", s, 3, 0, 0);
+
+    s = random_settings(1, 2, MAX_WIDTH, 3);
+    run_frames("widest_row_d2", s, 2, 0, 0);
+    s = random_settings(2, 1, MAX_WIDTH, 4);
+    run_frames("widest_row_s2", s, 1, 20, 20);
 
     s = random_settings(1, 1, 64, 12);
     run_stalls_then_clean("stalls_then_clean", s);

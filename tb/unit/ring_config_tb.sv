@@ -10,7 +10,7 @@ module ring_config_tb #(
 );
   import dwc_pkg::*;
 
-  localparam int CONFIG_BITS  = 995;
+  localparam int CONFIG_BITS  = 986 + COLUMN_BITS;
   localparam int STAGING_TOP  = 'h29;
   localparam int CORE_HIGH_PS = CORE_PERIOD_PS / 2;
   localparam int CORE_LOW_PS  = CORE_PERIOD_PS - CORE_HIGH_PS;
@@ -20,7 +20,12 @@ module ring_config_tb #(
   localparam logic [1:0] RESPONSE = 2'd2;
   localparam logic [1:0] ERROR    = 2'd3;
 
+  // The derivative's part code and revision come from its bench defines
+`ifdef BENCH_PART_CODE
+  localparam logic [31:0] IDENT_VALUE = {16'h`BENCH_PART_CODE, 8'h`BENCH_REVISION, 8'(LANES)};
+`else
   localparam logic [31:0] IDENT_VALUE = 32'hDC33_0400 | 32'(LANES);
+`endif
   localparam logic [15:0] ACTIVATION_DEFAULT = 16'h7F80;
 
   typedef struct packed {
@@ -341,6 +346,7 @@ module ring_config_tb #(
 
   always @(negedge ring_rst_n) begin
     ring_reset_expected = 1'b1;
+    ring_resets++;
     #0.002;
     if (ring_out_valid !== 1'b0) begin
       fail("ring_out_valid not gated at once by the reset");
@@ -354,10 +360,17 @@ module ring_config_tb #(
   logic [31:0] shadow       [STAGING_TOP + 1];
   bit          shadow_known [STAGING_TOP + 1];
   logic        ring_reset_expected = 1'b1;
+  int          ring_resets   = 0;
   bit          maybe_pending = 1'b0;
   bit          write_lost    = 1'b0;
   int          dropped       = 0;
   int          refused       = 0;
+  int          refused_width = 0;
+
+  // STATUS bit 10 and the ring reset count at the edge that took the last
+  // request. A reset can fall between that edge and the end of the request.
+  logic        expected_at_edge;
+  int          resets_at_edge;
 
   function automatic logic [31:0] field_mask(input int address);
     if (address < 24) begin
@@ -369,7 +382,12 @@ module ring_config_tb #(
     end else if (address == 40) begin
       return 32'h0000_FF03;
     end
-    return 32'hFFFF_01FF;
+    return {16'hFFFF, 7'h00, 9'(MAX_WIDTH - 1)};
+  endfunction
+
+  // A last column beyond the widest row is refused like a read-only word
+  function automatic bit width_refused(input int address, input logic [31:0] data);
+    return address == 'h29 && int'(data[8:0]) >= MAX_WIDTH;
   endfunction
 
   // One request at hop 0. A missing answer is legal only when the ring
@@ -386,7 +404,9 @@ module ring_config_tb #(
     packet_in.addr  = 6'(address);
     packet_in.data  = data;
     @(posedge ring_clk);
-    reset_at_edge = !ring_rst_n;
+    reset_at_edge    = !ring_rst_n;
+    expected_at_edge = ring_reset_expected;
+    resets_at_edge   = ring_resets;
     #1;
     answer = packet_out;
     lost   = !answer.valid;
@@ -431,7 +451,12 @@ module ring_config_tb #(
       refused++;
     end
 
-    if (address <= 'h2A && answer_kind == ERROR && !maybe_pending) begin
+    if (width_refused(address, data)) begin
+      refused_width++;
+      if (answer_kind !== ERROR) begin
+        fail($sformatf("GEOMETRY write of %h beyond the widest row answered %0d", data, answer_kind));
+      end
+    end else if (address <= 'h2A && answer_kind == ERROR && !maybe_pending) begin
       fail($sformatf("write to 0x%02h refused with no commit pending", address));
     end
     if (address <= STAGING_TOP && answer_kind == RESPONSE) begin
@@ -444,7 +469,7 @@ module ring_config_tb #(
     if (address == 'h2B && answer_kind != RESPONSE) begin
       fail("STATUS write refused");
     end
-    if (address == 'h2B) begin
+    if (address == 'h2B && ring_resets == resets_at_edge) begin
       ring_reset_expected = 1'b0;
     end
   endtask
@@ -478,8 +503,8 @@ module ring_config_tb #(
       if (value[31:11] !== '0 || value[7:4] !== '0) begin
         fail($sformatf("STATUS read %h has unlisted bits", value));
       end
-      if (value[10] !== ring_reset_expected) begin
-        fail($sformatf("STATUS read %h, bit 10 expected %b", value, ring_reset_expected));
+      if (value[10] !== expected_at_edge) begin
+        fail($sformatf("STATUS read %h, bit 10 expected %b", value, expected_at_edge));
       end
       if (value[9] === 1'b0) begin
         maybe_pending = 1'b0;
@@ -531,8 +556,11 @@ module ring_config_tb #(
   localparam int POLL_LIMIT = 400;
 
   task automatic write_all_staging();
+    logic [31:0] data;
+
     for (int address = 0; address <= STAGING_TOP; address++) begin
-      check_write(address, $urandom(), RESPONSE, "staging write");
+      data = $urandom();
+      check_write(address, data, width_refused(address, data) ? ERROR : RESPONSE, "staging write");
     end
   endtask
 
@@ -718,6 +746,27 @@ module ring_config_tb #(
     check_write('h2A, 32'h0000_0002, RESPONSE, "commit with bit 0 clear");
     check_read('h2A, 32'd0, "COMMIT after a write with bit 0 clear");
     random_load = 1'b1;
+  endtask
+
+  // A commit after a refused GEOMETRY write keeps the last legal width
+  task automatic test_width_limit();
+    logic [31:0] legal;
+    logic [31:0] beyond;
+
+    legal = {16'($urandom()), 7'h00, 9'($urandom_range(0, MAX_WIDTH - 1))};
+    check_write('h29, legal, RESPONSE, "legal GEOMETRY");
+    commit_and_wait("commit of a legal width");
+
+    beyond      = $urandom();
+    beyond[8:0] = 9'($urandom_range(MAX_WIDTH, 511));
+    check_write('h29, beyond, ERROR, "GEOMETRY beyond the widest row");
+    check_read('h29, legal, "GEOMETRY after a refused write");
+    check_write('h28, $urandom(), RESPONSE, "MODE");
+    commit_and_wait("commit after a refused GEOMETRY write");
+    if (active_last_column !== COLUMN_BITS'(legal[8:0]) || active_last_row !== legal[31:16]) begin
+      fail($sformatf("active geometry %h %h after a refused write of %h, legal %h", active_last_row,
+                     active_last_column, beyond, legal));
+    end
   endtask
 
   task automatic test_status();
@@ -993,6 +1042,9 @@ module ring_config_tb #(
 
     test_power_up();
     test_commit();
+    if (MAX_WIDTH < 512) begin
+      test_width_limit();
+    end
     test_status();
     test_commit_across_core_reset();
     test_core_reset_after_copy();
@@ -1002,7 +1054,11 @@ module ring_config_tb #(
 
     $display("COUNT copies %0d lost %0d repeated %0d taken_in_ring_reset %0d cancelled %0d", copies,
              lost_commits, repeated_copies, taken_in_reset, cancelled);
-    $display("COUNT injected %0d dropped %0d refused %0d", injected, dropped, refused);
+    $display("COUNT injected %0d dropped %0d refused %0d refused_width %0d", injected, dropped, refused,
+             refused_width);
+    if (MAX_WIDTH < 512 && refused_width == 0) begin
+      fail("no GEOMETRY write beyond the widest row");
+    end
     if (errors == 0) begin
       $display("ring_config_tb: PASSED at a core period of %0d ps", CORE_PERIOD_PS);
     end else begin

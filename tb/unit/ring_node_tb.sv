@@ -8,8 +8,15 @@
 module ring_node_tb;
   import dwc_pkg::*;
 
-  localparam int  CONFIG_BITS = 979;
+  localparam int  CONFIG_BITS = 970 + COLUMN_BITS;
   localparam real RING_HALF   = 5.0;
+
+  // The derivative's part code and revision come from its bench defines
+`ifdef BENCH_PART_CODE
+  localparam logic [31:0] IDENT_VALUE = {16'h`BENCH_PART_CODE, 8'h`BENCH_REVISION, 8'(LANES)};
+`else
+  localparam logic [31:0] IDENT_VALUE = 32'hDC33_0400 | 32'(LANES);
+`endif
 
   localparam logic [1:0] READ     = 2'd0;
   localparam logic [1:0] WRITE    = 2'd1;
@@ -153,10 +160,10 @@ module ring_node_tb;
     end else begin
       case (address)
         40: value = {16'd0, model_zero_point, 6'd0, model_dilation2, model_stride2};
-        41: value = {model_last_row, 7'd0, model_last_column};
+        41: value = {model_last_row, 16'(model_last_column)};
         42: value = {31'd0, model_pending()};
         43: value = {21'd0, model_ring_reset, model_pending(), model_config_valid[1], 4'd0, model_sticky[1]};
-        44: value = 32'hDC33_0400 + 32'(LANES);
+        44: value = IDENT_VALUE;
         45: value = {16'd0, model_activation};
         default: value = '0;
       endcase
@@ -164,8 +171,13 @@ module ring_node_tb;
     return value;
   endfunction
 
-  function automatic logic model_refused(input int address);
-    if (address == 'h2C || address > 'h2D) begin
+  // A last column beyond the widest row is refused like a read-only word
+  function automatic logic width_refused(input int address, input logic [31:0] data);
+    return address == 'h29 && int'(data[8:0]) >= MAX_WIDTH;
+  endfunction
+
+  function automatic logic model_refused(input int address, input logic [31:0] data);
+    if (address == 'h2C || address > 'h2D || width_refused(address, data)) begin
       return 1'b1;
     end
     return model_pending() && (address <= 'h2A || address == 'h2D);
@@ -201,7 +213,7 @@ module ring_node_tb;
         end else if (packet_in.kind == READ) begin
           answer.kind = (address <= 'h2D) ? RESPONSE : ERROR;
           answer.data = model_register(address);
-        end else if (model_refused(address)) begin
+        end else if (model_refused(address, packet_in.data)) begin
           answer.kind = ERROR;
           answer.data = '0;
         end else begin
@@ -231,7 +243,7 @@ module ring_node_tb;
         model_dilation2  <= packet_in.data[1];
         model_zero_point <= packet_in.data[15:8];
       end else if (accepted && address == 41) begin
-        model_last_column <= packet_in.data[8:0];
+        model_last_column <= packet_in.data[COLUMN_BITS-1:0];
         model_last_row    <= packet_in.data[31:16];
       end else if (accepted && address == 45) begin
         model_activation <= packet_in.data[15:0];
@@ -382,7 +394,11 @@ module ring_node_tb;
     // Every register once with a distinct pattern
     for (int address = 0; address < 'h2A; address++) begin
       value = $urandom();
-      write_ok(address, value);
+      if (width_refused(address, value)) begin
+        write_refused(address, value);
+      end else begin
+        write_ok(address, value);
+      end
     end
     staging_known = 1'b1;
 
@@ -394,7 +410,7 @@ module ring_node_tb;
       write_ok('h20 + channel,  32'hFFEA_1230 + 32'(channel));
     end
     write_ok('h28, 32'hFFFF_A5FF);
-    write_ok('h29, 32'hBEEF_FFFF);
+    write_ok('h29, {16'hBEEF, 7'h7F, 9'(MAX_WIDTH - 1)});
 
     for (int channel = 0; channel < CHANNELS; channel++) begin
       taps = {8'h99, 8'h88, 8'h77, 8'h66, 8'h55, 8'h44, 8'h33, 8'h22, 8'h11 + 8'(channel)};
@@ -418,18 +434,18 @@ module ring_node_tb;
     if (staging_stride2 !== 1'b1 || staging_dilation2 !== 1'b1 || staging_zero_point !== 8'hA5) begin
       fail("MODE fields");
     end
-    if (staging_last_column !== 9'h1FF || staging_last_row !== 16'hBEEF) begin
+    if (staging_last_column !== COLUMN_BITS'(MAX_WIDTH - 1) || staging_last_row !== 16'hBEEF) begin
       fail("GEOMETRY fields");
     end
     read_expect('h28, 32'h0000_A503);
-    read_expect('h29, 32'hBEEF_01FF);
+    read_expect('h29, {16'hBEEF, 7'h00, 9'(MAX_WIDTH - 1)});
 
     write_ok('h28, 32'h0000_8001);
     write_ok('h29, 32'h0000_0000);
     if (staging_stride2 !== 1'b1 || staging_dilation2 !== 1'b0 || staging_zero_point !== 8'h80) begin
       fail("MODE fields, second value");
     end
-    if (staging_last_column !== 9'd0 || staging_last_row !== 16'd0) begin
+    if (staging_last_column !== '0 || staging_last_row !== 16'd0) begin
       fail("GEOMETRY fields, second value");
     end
     read_expect('h28, 32'h0000_8001);
@@ -443,16 +459,52 @@ module ring_node_tb;
     end
     read_expect('h2D, 32'h0000_EC14);
 
-    // Identification with revision 0x04, read-only and unmapped words
-    read_expect('h2C, 32'hDC33_0400 | 32'(LANES));
+    // Identification, read-only and unmapped words
+    read_expect('h2C, IDENT_VALUE);
     write_refused('h2C, 32'h1234_5678);
-    read_expect('h2C, 32'hDC33_0400 | 32'(LANES));
+    read_expect('h2C, IDENT_VALUE);
     for (int address = 'h2E; address < 64; address++) begin
       expect_answer(make(READ, 0, address, 32'hFFFF_FFFF), ERROR, 32'd0, "unmapped read");
       write_refused(address, 32'hFFFF_FFFF);
     end
     read_expect('h2A, 32'd0);
     read_expect('h2B, 32'h0000_0400);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Last columns beyond the widest row
+  // --------------------------------------------------------------------------
+
+  // Refused with ERROR and the register kept, at hop 0 alone. The top bits
+  // of the field read zero.
+  task automatic test_width_limit();
+    logic [31:0] kept;
+    logic [31:0] refused;
+    packet_t     packet;
+    packet_t     answer;
+    int          columns [$];
+
+    kept = {16'h5A3C, 7'h00, 9'(MAX_WIDTH - 1)};
+    write_ok('h29, kept | 32'h0000_FE00);
+    read_expect('h29, kept);
+    columns = {MAX_WIDTH, MAX_WIDTH + 1, 511};
+    repeat (8) columns.push_back($urandom_range(MAX_WIDTH, 511));
+    foreach (columns[index]) begin
+      refused      = $urandom();
+      refused[8:0] = 9'(columns[index]);
+      write_refused('h29, refused);
+      read_expect('h29, kept);
+      if (staging_last_column !== COLUMN_BITS'(MAX_WIDTH - 1) || staging_last_row !== 16'h5A3C) begin
+        fail($sformatf("refused GEOMETRY write of %h changed the staging register", refused));
+      end
+
+      packet = make(WRITE, 1 + index % 7, 'h29, refused);
+      exchange(packet, answer);
+      packet.hop = packet.hop - 3'd1;
+      if (answer !== packet) begin
+        fail($sformatf("GEOMETRY write for another node forwarded as %h", answer));
+      end
+    end
   endtask
 
   // --------------------------------------------------------------------------
@@ -651,7 +703,7 @@ module ring_node_tb;
       end
     join
 
-    if (answer !== make(RESPONSE, 0, 'h2C, 32'hDC33_0400 | 32'(LANES))) begin
+    if (answer !== make(RESPONSE, 0, 'h2C, IDENT_VALUE)) begin
       fail($sformatf("first packet after reset: %h", answer));
     end
     if (staging_bits !== previous_bits) begin
@@ -730,6 +782,7 @@ module ring_node_tb;
 
   int count_kind [4];
   int count_refused_pending = 0;
+  int count_refused_width   = 0;
   int count_forwarded       = 0;
   int count_commits         = 0;
   int count_clears          = 0;
@@ -742,6 +795,10 @@ module ring_node_tb;
     if (rst_n && packet_in.valid && packet_in.kind == WRITE && packet_in.hop == 3'd0 &&
         model_pending() && packet_in.addr <= 6'h2A) begin
       count_refused_pending++;
+    end
+    if (random_core && rst_n && packet_in.valid && packet_in.kind == WRITE && packet_in.hop == 3'd0 &&
+        width_refused(int'(packet_in.addr), packet_in.data)) begin
+      count_refused_width++;
     end
     #1;
     if (ring_out_valid) begin
@@ -802,6 +859,9 @@ module ring_node_tb;
     rst_n = 1'b1;
 
     test_layout();
+    if (MAX_WIDTH < 512) begin
+      test_width_limit();
+    end
     test_hops();
     test_commit();
     test_reset();
@@ -810,9 +870,11 @@ module ring_node_tb;
 
     $display("COUNT responses %0d errors %0d reads %0d writes %0d", count_kind[RESPONSE], count_kind[ERROR],
              count_kind[READ], count_kind[WRITE]);
-    $display("COUNT forwarded %0d refused_pending %0d commits %0d clears %0d resets %0d", count_forwarded,
-             count_refused_pending, count_commits, count_clears, count_resets);
-    if (count_refused_pending == 0 || count_commits < 10 || count_clears < 10 || count_resets == 0) begin
+    $display("COUNT forwarded %0d refused_pending %0d refused_width %0d commits %0d clears %0d resets %0d",
+             count_forwarded, count_refused_pending, count_refused_width, count_commits, count_clears,
+             count_resets);
+    if (count_refused_pending == 0 || count_commits < 10 || count_clears < 10 || count_resets == 0
+        || (MAX_WIDTH < 512 && count_refused_width == 0)) begin
       fail("random traffic missed a case");
     end
 
