@@ -80,12 +80,13 @@ check-reset-netlist: $(RESET_NETLIST) $(FLAVOUR_MODELS) $(RESET_BENCH) scripts/r
 # the RTL in the simulator, with the RTL's assertions on
 BENCH_FILES := $(call design_field," ".join(d["bench"]["files"]))
 BENCH_TOP   := $(call design_field,d["bench"]["top"])
+BENCH_DEFINES := $(call design_field," ".join(f"{k}={v}" for k$(comma) v in (d["bench"].get("defines") or {}).items()))
 BENCH_RUN   ?= +test=cases +cases=s1_d1
 BENCH_WORK  ?= $(CHECKS)/bench_rtl
 
 bench-rtl: $(RTL_FILES) $(BENCH_FILES)
 	@mkdir -p $(BENCH_WORK)
-	@printf '%s\n' $(addprefix +define+,$(RTL_DEFINES)) $(RTL_FILES) $(SRAM_MODEL) $(CELL_MODELS) $(BENCH_FILES) $(BENCH_RUN) > $(BENCH_WORK)/files.f
+	@printf '%s\n' $(addprefix +define+,$(RTL_DEFINES) $(BENCH_DEFINES)) $(RTL_FILES) $(SRAM_MODEL) $(CELL_MODELS) $(BENCH_FILES) $(BENCH_RUN) > $(BENCH_WORK)/files.f
 	@status=0; \
 	  timeout $(CHECK_SECONDS) $(call simulate_cells,$(BENCH_WORK)/files.f,$(BENCH_TOP),1) \
 	    > $(BENCH_WORK)/simulation.log 2>&1 || status=$$?; \
