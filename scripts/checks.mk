@@ -129,9 +129,10 @@ $(LAYOUT)/final/stage_slack_%.rpt: $(LAYOUT)/final/$(TOP).odb scripts/stage_slac
 # timed on the parasitics that the last whole sign-off run extracted, in
 # OpenROAD, so that the slacks are the sign-off's. The layout tool's own
 # timer derates the clock latency of the port budgets' reference register
-# both ways, which put the port paths 5 to 55 ps below the sign-off's.
+# both ways, which put the port paths 5 to 55 ps below the sign-off's. The
+# sign-off command writes under build/signoff whatever the build folder.
 EXCERPT_WORK     ?= $(BUILD)/paths
-EXCERPT_SPEF_DIR ?= $(BUILD)/signoff
+EXCERPT_SPEF_DIR ?= build/signoff
 EXCERPT_DEF       = $(LAYOUT)/final/$(TOP).def
 EXCERPT_SESSIONS  = SS:func SS:shift FF:func FF:shift
 

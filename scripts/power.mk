@@ -39,7 +39,7 @@ power_breakdown = mkdir -p $(4) && rm -f $(4)/breakdown.txt \
        --label "$(3)" --out $(4)/breakdown.txt
 
 # make power-breakdown POWER_FOLDER=path POWER_LIMITS=path reads another check
-POWER_FOLDER ?= $(BUILD)/signoff/$(TOP)
+POWER_FOLDER ?= $(SIGNOFF_RESULTS)/$(TOP)
 POWER_LIMITS ?= signoff/$(TOP).limits.toml
 POWER_LABEL  ?= $(notdir $(POWER_FOLDER))
 
@@ -49,12 +49,15 @@ power-breakdown:
 # ----------------------------------------------------------------------------
 # Tables of both bins
 # ----------------------------------------------------------------------------
-# The workload comes from each bin's whole sign-off run, idle and stride 2
-# from power-runs. Every table goes into build/power/breakdown.txt.
-POWER_TABLES = $(BUILD)/signoff/$(TOP):$(TOP):workload \
+# The workload comes from each bin's whole sign-off run, which the sign-off
+# command writes under build/signoff whatever the build folder, and idle
+# and stride 2 from power-runs. Every table goes into
+# build/power/breakdown.txt.
+SIGNOFF_RESULTS = build/signoff
+POWER_TABLES = $(SIGNOFF_RESULTS)/$(TOP):$(TOP):workload \
                $(POWER)/idle:$(TOP):idle \
                $(POWER)/stride2:$(TOP):stride-2 \
-               $(BUILD)/signoff/$(TOP)_od:$(TOP)_od:workload \
+               $(SIGNOFF_RESULTS)/$(TOP)_od:$(TOP)_od:workload \
                $(POWER)/idle_od:$(TOP)_od:idle \
                $(POWER)/stride2_od:$(TOP)_od:stride-2
 

@@ -18,3 +18,18 @@ vars = { CORE_PERIOD_PS = "943" }
 name = "shift"
 sdc  = ["constraints/dwc_engine_shift.sdc"]
 vars = { CORE_PERIOD_PS = "943" }
+
+# ----------------------------------------------------------------------------
+# Committed hand-off views
+# ----------------------------------------------------------------------------
+[[rebuilt]]
+committed = "views/w256/dwc_engine_w256.lef"
+built     = "build/w256/handoff/dwc_engine_w256.lef"
+
+[[rebuilt]]
+committed = "views/w256/dwc_engine_w256_*.lib"
+built     = "build/w256/handoff/dwc_engine_w256_*.lib"
+
+[[rebuilt]]
+committed = "views/w256/dwc_engine_w256_*.sdc"
+built     = "build/w256/handoff/dwc_engine_w256_*.sdc"

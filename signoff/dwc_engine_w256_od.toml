@@ -25,3 +25,19 @@ vars = { CORE_PERIOD_PS = "833" }
 # The workload runs core_clk at the bin's period
 [power]
 workload = "test=workload +period_ns=0.833"
+
+# ----------------------------------------------------------------------------
+# Committed hand-off views
+# ----------------------------------------------------------------------------
+[[rebuilt]]
+committed = "views/w256/dwc_engine_w256.lef"
+built     = "build/w256/handoff/dwc_engine_w256.lef"
+
+# The Liberty models do not depend on the period, so both bins share them
+[[rebuilt]]
+committed = "views/w256/dwc_engine_w256_*.lib"
+built     = "build/w256/handoff/dwc_engine_w256_*.lib"
+
+[[rebuilt]]
+committed = "views/w256/od/dwc_engine_w256_od_*.sdc"
+built     = "build/w256/handoff/od/dwc_engine_w256_od_*.sdc"

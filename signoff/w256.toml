@@ -16,3 +16,15 @@ gds   = "build/w256/layout/final/dwc_engine_w256.gds"
 [[macro]]
 name  = "fakeram7_128x64"
 model = ["tb/models/fakeram7_128x64.sv"]
+
+# ----------------------------------------------------------------------------
+# Planted faults
+# ----------------------------------------------------------------------------
+# The base's faults plant the checks that both macros share. This one takes
+# the derivative's refusal of a last column that its row memory cannot hold
+# out of the ring node, which the bench's configuration run must catch.
+[[fault]]
+name    = "geometry_refusal_dropped"
+patch   = "tests/faults/geometry_refusal_dropped.patch"
+command = "make w256-bench-rtl BENCH_RUN=+test=config"
+says    = "answered with RESPONSE"
