@@ -646,3 +646,94 @@ deselected, so with it the saving of release 1.4 would be smaller.
 A host sees release 1.4 as release 1.3, with IDENT reading 0xDC33_04xx
 (interface description, section 2.6). The views, pins, abstract, port
 budgets and latency are those of release 1.3.
+
+14. Derivative dwc_engine_w256 (release 1.5)
+============================================
+
+``dwc_engine_w256`` is the engine for strips of at most 256 pixels a row,
+with ten 128x64 SRAMs and an outline of 70% of the base's area
+(specification, section 19). Its function, clocks, speed bins, ports, port
+budgets, rate, latency, ring protocol and test modes are those of release
+1.4, and sections 3 to 13 hold for it except where this section says
+otherwise. The figures below come from run 023, signed off in both bins.
+
+14.1 Differences from the base
+------------------------------
+
+The following table gives what differs between the two macros.
+
+=============================  ===========================  ===========================
+Item                           ``dwc_engine``               ``dwc_engine_w256``
+=============================  ===========================  ===========================
+Row width                      1 to 512 pixels              1 to 256 pixels
+SRAMs                          10 ``fakeram_256x64``        10 ``fakeram7_128x64``
+Die                            287.28 x 73.44 um,           239.814 x 61.56 um,
+                               21,098 um2                   14,763 um2
+GEOMETRY last column           0 to 511 taken               256 to 511 refused with
+                                                            ERROR, bit 8 reads 0
+IDENT                          0xDC33_04xx                  0xDC34_01xx
+Views                          views/, views/od/            views/w256/, views/w256/od/
+Generated tables               doc/generated/               doc/generated/w256/
+=============================  ===========================  ===========================
+
+A host writes GEOMETRY with a last column of 255 at most. A write of 256
+to 511 is refused with the ring's ERROR answer, as a write to IDENT is,
+and leaves the register as it was, last row included. The host can tell
+the macros apart by IDENT's part code, 0xDC34 in bits 31 to 16, and must
+not rely on a refused write to change the width. After a refused write,
+a commit applies the last width that was taken.
+
+14.2 Pins and views
+-------------------
+
+The pins keep the base's order on every edge and their layers and shapes.
+North and south pins keep their distance from the middle of their edge,
+and west pins their distance from the nearer end of the west edge, so the
+stream pins stand at the middle of their edges as in the base, 23.712 um
+further west in absolute terms. The pin map is
+``doc/generated/w256/pin_map.rst`` and the supply straps
+``doc/generated/w256/supply_pins.rst``, both written by ``make
+w256-integration-tables``. The supply straps run on M8 (east-west) and M9
+(north-south) as in the base, and the abstract obstructs M1 to M9 over the
+whole outline.
+
+``make w256-handoff`` writes the derivative's views into build/w256/handoff
+with their checksums. The LEF, the Liberty models of SS, TT and FF and the
+stand-alone constraints of both bins are kept in views/w256 and
+views/w256/od under the names of section 1.1 with ``dwc_engine_w256`` in
+place of ``dwc_engine``. Each Liberty model was written with its corner
+alone loaded, from constraints without the driving cell, as the base's.
+
+14.3 Clocks and port windows
+----------------------------
+
+The clock insertion delays are in ``doc/generated/w256/clock_insertion.rst``
+and the port windows in ``doc/generated/w256/port_timing.rst``. The
+core clock reaches the registers at 238.5 ps on average at SS and 142.5 ps
+at FF, and the SRAMs at 240.0 ps and 146.0 ps. The stream input window
+closes 861.0 ps after the launching edge at SS at 943 ps and 751.0 ps at
+833 ps, and its hold slack at FF is 9.9 ps. The top times the derivative
+by its own views, and the reset arcs of section 4.1 apply to it.
+
+14.4 Power
+----------
+
+The following table gives the sign-off's power check at TT on the routed
+netlist with the activity of the derivative's own testbench runs (run
+023). The workload streams rows of 256 pixels, the stride-2 case is three
+frames of eight 256-pixel rows (``w256_power_s2_d2``), and the idle window
+is the same part of the ring reset run as the base's. Each figure includes
+the 1.5 mW per SRAM (1.7 mW at 833 ps) of the limits.
+
+=================================================  ========  ========
+Activity                                           943 ps    833 ps
+=================================================  ========  ========
+Sustained stride-1 workload                        37.5 mW   41.9 mW
+Stride 2, dilation 2, three frames of 256 x 8      26.8 mW   30.0 mW
+Idle, configuration applied, no frame              18.0 mW   20.2 mW
+=================================================  ========  ========
+
+The SRAMs of both macros have the same clock-pin energy in the kit's model,
+so the derivative draws about as much as the base at the same rate, and
+the SRAM figures are estimates as in section 13. The static IR drop is
+0.79% at 943 ps and 0.89% at 833 ps, on VSS at an SRAM of slot 1.
