@@ -10,15 +10,18 @@ dwc_engine: release notes
 1. Releases
 ===========
 
-The engine has had five releases, given in the following table. Releases
+The engine has had six releases, given in the following table. Releases
 1.0 to 1.4 were built from a clean checkout with an empty build folder and
-judged by the sign-off command's release bars. The subsections of each
+judged by the sign-off command's release bars. Release 1.5 adds the
+derivative ``dwc_engine_w256`` and leaves the base as release 1.4. The subsections of each
 release are titled without numbers, so that no section number reads as a
 release.
 
 =======  ==================  =================================================  ===========
 Release  Commit              Content                                            Release run
 =======  ==================  =================================================  ===========
+1.5      -                   the derivative dwc_engine_w256 with ten 128x64     -
+                             SRAMs for rows of 256 pixels; the base as 1.4
 1.4      3103bd4             release 1.3's function with gated SRAM clocks,     run 022
                              a gated sequencer state and Vt recovery
 1.3      6b868d2             release 1.2's function on a new layout with        run 020
@@ -29,7 +32,66 @@ Release  Commit              Content                                            
 1.0      88d0b83             first signed-off layout at 943 ps                  run 010
 =======  ==================  =================================================  ===========
 
-2. Release 1.4
+2. Release 1.5
+==============
+
+Release 1.5 adds ``dwc_engine_w256``, the engine for strips of at most 256
+pixels a row (specification, section 19). It has release 1.4's function,
+clocks, speed bins, ports, port budgets, rate and latency, with ten
+``fakeram7_128x64`` in place of the ten ``fakeram_256x64`` on a die of
+239.814 x 61.56 um, 14,763 um2, derived from its own synthesis. A GEOMETRY
+write of a last column of 256 or more is refused with the ring's ERROR
+answer, and IDENT reads 0xDC34_01xx. On the sign-off's workload at TT it
+draws 37.5 mW at 943 ps and 41.9 mW at 833 ps, against the locked goals
+of 40.0 and 45.0 mW. The base ``dwc_engine`` stays release 1.4: its
+synthesized netlist, placed and routed DEF and all 19 views equal release
+1.4's byte for byte.
+
+Run 023 laid the derivative out and signed both of its bins off in the
+working checkout. The release commit and the release run of all six
+configurations from a clean checkout of it have not been recorded yet.
+
+A top that places the derivative takes its views from views/w256 and
+views/w256/od. Its pins keep the base's order, and its notes are section
+14 of the integration notes.
+
+Views of release 1.5
+--------------------
+
+The derivative's views are written by ``make w256-handoff`` into
+build/w256/handoff, and the LEF, the Liberty models and both bins'
+constraints are also kept in views/w256 and views/w256/od, where each
+bin's sign-off compares them with the ones it has just built. The
+following table gives each view of run 023 with the first 16 digits of
+its SHA-256 checksum. The full checksums are in
+build/w256/handoff/SHA256SUMS. The base's views are release 1.4's, whose
+table follows in section 3.
+
+======================================  ================  ======================
+View                                    SHA-256 (start)   Kept in
+======================================  ================  ======================
+``dwc_engine_w256.gds``                 7fad5cbaad481807  build only, both bins
+``dwc_engine_w256.lef``                 4700f024e1504e3b  views/w256/, both bins
+``dwc_engine_w256.v``                   963e77775b40ccce  build only, both bins
+``dwc_engine_w256_FF.lib``              2bd47baa1c938fc1  views/w256/, both bins
+``dwc_engine_w256_SS.lib``              9bb6b2eb025990cd  views/w256/, both bins
+``dwc_engine_w256_TT.lib``              4ddc7d9d18ce6290  views/w256/, both bins
+``dwc_engine_w256_every_corner.spef``   fe700401b19e5595  build only, both bins
+``dwc_engine_w256_func_FF.sdc``         b407deca4e4534cb  views/w256/
+``dwc_engine_w256_func_SS.sdc``         bdbca06c7732bf86  views/w256/
+``dwc_engine_w256_func_TT.sdc``         f33de929070d1a3d  views/w256/
+``dwc_engine_w256_shift_FF.sdc``        601cd46da4c5bd70  views/w256/
+``dwc_engine_w256_shift_SS.sdc``        25492509d8e5577b  views/w256/
+``dwc_engine_w256_shift_TT.sdc``        4ace0cc0a4608cdd  views/w256/
+``od/dwc_engine_w256_od_func_FF.sdc``   6c793b0144edd4e6  views/w256/od/
+``od/dwc_engine_w256_od_func_SS.sdc``   930e7042c702eb6d  views/w256/od/
+``od/dwc_engine_w256_od_func_TT.sdc``   78ed7344adbf1d52  views/w256/od/
+``od/dwc_engine_w256_od_shift_FF.sdc``  1da2e6019ac4e2dc  views/w256/od/
+``od/dwc_engine_w256_od_shift_SS.sdc``  55dec92181d70c59  views/w256/od/
+``od/dwc_engine_w256_od_shift_TT.sdc``  9f40288349068c2e  views/w256/od/
+======================================  ================  ======================
+
+3. Release 1.4
 ==============
 
 Release 1.4 is release 1.3's function laid out anew from synthesis on,
@@ -120,7 +182,7 @@ Record                     Content
                            checkout
 =========================  ======================================================
 
-3. Release 1.3
+4. Release 1.3
 ==============
 
 Release 1.3 is release 1.2's function laid out anew from synthesis on,
@@ -225,7 +287,7 @@ Record                     Content
                            port path
 =========================  ======================================================
 
-4. Release 1.2
+5. Release 1.2
 ==============
 
 Release 1.2 adds the output activation clamp to release 1.1: every
@@ -311,7 +373,7 @@ Record                       Content
 017_release_1_2.rst          release run of all four configurations
 ===========================  ======================================================
 
-5. Release 1.1
+6. Release 1.1
 ==============
 
 Release 1.1 adds the overdrive bin: the engine of release 1.0, with the
@@ -392,7 +454,7 @@ Record                      Content
 013_release_1_1.rst         release run of both bins from a clean checkout
 ==========================  =======================================================
 
-6. Release 1.0
+7. Release 1.0
 ==============
 
 Release 1.0 is the routed engine of commit 88d0b83, with four lanes, a
@@ -456,7 +518,7 @@ Record                                  Content
 010_release.rst                         release run from a clean checkout
 ======================================  =====================================================
 
-7. Known limits
+8. Known limits
 ===============
 
 The kit's SRAM has a typical timing view only and no layout. Every figure

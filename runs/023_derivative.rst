@@ -109,14 +109,14 @@ The routed repairs, the threshold voltage recovery with its new hold guard
 (section 5) and the last fill followed as in the base. The following table
 gives the flow's figures at 833 ps.
 
-=========================  ===========  ===========  ===========
+=========================  ============  ===========  ===========
 Figure                     Global route  Routed ECO   Final
-=========================  ===========  ===========  ===========
-Setup, SS                  +41.4 ps     +49.0 ps     +29.8 ps
-Hold, FF                   +0.6 ps      +10.1 ps     +9.6 ps
-Placed cells               30,528       30,590       30,590
-Router violations          -            0            0
-=========================  ===========  ===========  ===========
+=========================  ============  ===========  ===========
+Setup, SS                  +41.4 ps      +49.0 ps     +29.8 ps
+Hold, FF                   +0.6 ps       +10.1 ps     +9.6 ps
+Placed cells               30,528        30,590       30,590
+Router violations          -             0            0
+=========================  ============  ===========  ===========
 
 Both bins were then signed off with ``--record``. Both ended::
 

@@ -13,9 +13,9 @@ stage says sign-off; overflow counts global-route edges, DRC the router's
 violations. The picture layout.png is written by ``make picture``
 (flow/picture.tcl) from the routed DEF of the last run and copied here, and
 signoff.csv holds the main figures that ``signoff run --record`` wrote
-for each sign-off configuration, last in run 021 for the power and wire
-length of release 1.4, against which every later sign-off run is
-compared.
+for each sign-off configuration, all six renewed in run 023 (the base's
+and the rehearsal's from release 1.4's layout, rebuilt), against which
+every later sign-off run is compared.
 
 ===  =======  ===================  ========  =======  =======  ========  ===  ===========================
 Run  Commit   Stage                WNS       TNS      Hold     Overflow  DRC  Area
@@ -42,6 +42,7 @@ Run  Commit   Stage                WNS       TNS      Hold     Overflow  DRC  Ar
 020  6b868d2  release, sign-off    +34.2     0        +9.6     0         0    59.2%, 31,401 cells
 021  13f6e7f  routed, sign-off     +31.1     0        +8.3     0         0    59.4%, 31,287 cells
 022  3103bd4  release, sign-off    +31.1     0        +8.3     0         0    59.4%, 31,287 cells
+023  da8830d  w256, sign-off       +31.9     0        +8.8     0         0    60.4%, 30,590 cells
 ===  =======  ===================  ========  =======  =======  ========  ===  ===========================
 
 From run 011 on, the setup figures are those at the overdrive bin's
@@ -73,6 +74,12 @@ recovery, and its metal-only rehearsal, all four configurations judged by
 the release bars in the working checkout. Run 022 is the release run of
 version 1.4 from a clean checkout, which rebuilt run 021's layout and
 rehearsal and signed off all four configurations with the release bars.
+Run 023 is the first layout of the derivative ``dwc_engine_w256``, with
+ten 128x64 SRAMs on an outline of 14,763 um2: its first trial placement
+overflowed three global-route edges with the base's routing adjustments,
+and the same placement routed and closed with the derivative's, signed off
+in both bins in the working checkout. Its area column is the derivative's
+own, with its figures at 833 ps.
 Run 004 timed the netlist synthesized before run 003. Run 005 is the
 routed layout after the reset retiming and the crossing fixes; its own
 sign-off groups were not run whole. Run 008 gives the placed slack of the
