@@ -135,7 +135,7 @@ Hold slack, worst corner                        +8.8 ps         +8.8 ps         
 Power on the workload, TT                       37.47 mW        41.90 mW        40.0 / 45.0 mW
 Static IR drop, VDD / VSS                       0.71 / 0.79%    0.80 / 0.89%    2%
 Die area                                        14,763 um2      14,763 um2      14,200 to 15,100
-Stage spread, flow's extraction                 1.6 ps          1.6 ps          140 ps
+Stage spread, flow / sign-off RC                1.6 / 23.8 ps   1.6 / 23.8 ps   140 ps
 Latency, worst                                  13 cycles       13 cycles       14 cycles
 Stride-1 rate, in / out of LANES/8              0.99988 /       0.99988 /       0.999
                                                 0.99976         0.99976
@@ -151,11 +151,36 @@ within 17.5 um of every core_clk register and 17.1 um of every ring_clk
 register, 8 revision tie pairs, signals on M2 to M7). The SRAM clock pins
 lie 8.5 ps from the mean register arrival, inside the tree's 30 ps
 window, and the sign-off's clock check found no clock pin over its slew
-limit. The worst SRAM drop is at slot 1's even SRAM.
+limit. The worst SRAM drop is at slot 1's even SRAM. The stage spread on
+the sign-off's parasitics was 23.8 ps in both bins (rq1 +141.9 ps to win
++165.7 ps at 943 ps). The last fill kept 18,265 decap cells, 52.7 pF at
+SS (``make w256-decap-capacitance``).
 
 The following picture shows the routed layout by unit.
 
 .. image:: 023_w256_layout.png
+
+Power by part
+-------------
+
+``make w256-power-runs`` ran the sign-off's power check on the idle window
+and the stride-2 case of both bins, and ``make w256-power-tables`` split
+each of the six checks as for release 1.4 (run 021, section 3). Each
+split adds up to its check within 0.0000%. The following table gives the
+lines in mW at TT.
+
+==============================  ========  ========  ========  ========  ========  ========
+Line                            943 work  943 idle  943 s2    833 work  833 idle  833 s2
+==============================  ========  ========  ========  ========  ========  ========
+SRAM clock pins                 3.898     0.000     3.498     4.377     0.000     3.902
+SRAM other pins and leakage     1.481     1.289     1.453     1.504     1.289     1.472
+SRAM power from the limits      15.000    15.000    15.000    17.000    17.000    17.000
+Clock network                   5.312     1.080     2.736     5.966     1.214     3.062
+Register internal               2.829     0.120     1.135     3.198     0.140     1.267
+Combinational                   8.915     0.440     2.953     9.819     0.520     3.292
+Standard-cell leakage           0.035     0.060     0.038     0.035     0.060     0.038
+Sign-off power                  37.470    17.990    26.814    41.898    20.223    30.033
+==============================  ========  ========  ========  ========  ========  ========
 
 5. Threshold voltage recovery guard
 ===================================
