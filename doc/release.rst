@@ -12,15 +12,16 @@ dwc_engine: release notes
 
 The engine has had six releases, given in the following table. Releases
 1.0 to 1.4 were built from a clean checkout with an empty build folder and
-judged by the sign-off command's release bars. Release 1.5 adds the
-derivative ``dwc_engine_w256`` and leaves the base as release 1.4. The subsections of each
+judged by the sign-off command's release bars, as was release 1.5, which
+adds the derivative ``dwc_engine_w256`` and leaves the base as release
+1.4. The subsections of each
 release are titled without numbers, so that no section number reads as a
 release.
 
 =======  ==================  =================================================  ===========
 Release  Commit              Content                                            Release run
 =======  ==================  =================================================  ===========
-1.5      -                   the derivative dwc_engine_w256 with ten 128x64     -
+1.5      8e6d3b3             the derivative dwc_engine_w256 with ten 128x64     run 024
                              SRAMs for rows of 256 pixels; the base as 1.4
 1.4      3103bd4             release 1.3's function with gated SRAM clocks,     run 022
                              a gated sequencer state and Vt recovery
@@ -47,9 +48,15 @@ of 40.0 and 45.0 mW. The base ``dwc_engine`` stays release 1.4: its
 synthesized netlist, placed and routed DEF and all 19 views equal release
 1.4's byte for byte.
 
-Run 023 laid the derivative out and signed both of its bins off in the
-working checkout. The release commit and the release run of all six
-configurations from a clean checkout of it have not been recorded yet.
+Release 1.5 is commit 8e6d3b3. Run 023 laid the derivative out and signed
+both of its bins off in the working checkout. In the release run (run
+024), ``make -j4 signoff THREADS=8 SIGNOFF_ARGS=--release`` built the
+base, its metal-only rehearsal and the derivative from a clean checkout of
+that commit with an empty build folder, beside the locked limits, and
+ended with exit 0 in 89 min. All six configurations ended in SIGNOFF PASS
+with the release bars, and the project's own checks passed on both
+layouts. The derivative's routed DEF and views equal run 023's byte for
+byte, and the base's equal release 1.4's.
 
 A top that places the derivative takes its views from views/w256 and
 views/w256/od. Its pins keep the base's order, and its notes are section
@@ -62,7 +69,8 @@ The derivative's views are written by ``make w256-handoff`` into
 build/w256/handoff, and the LEF, the Liberty models and both bins'
 constraints are also kept in views/w256 and views/w256/od, where each
 bin's sign-off compares them with the ones it has just built. The
-following table gives each view of run 023 with the first 16 digits of
+following table gives each view of runs 023 and 024, which are equal,
+with the first 16 digits of
 its SHA-256 checksum. The full checksums are in
 build/w256/handoff/SHA256SUMS. The base's views are release 1.4's, whose
 table follows in section 3.

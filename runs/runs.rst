@@ -43,6 +43,7 @@ Run  Commit   Stage                WNS       TNS      Hold     Overflow  DRC  Ar
 021  13f6e7f  routed, sign-off     +31.1     0        +8.3     0         0    59.4%, 31,287 cells
 022  3103bd4  release, sign-off    +31.1     0        +8.3     0         0    59.4%, 31,287 cells
 023  da8830d  w256, sign-off       +31.9     0        +8.8     0         0    60.4%, 30,590 cells
+024  8e6d3b3  release, sign-off    +31.9     0        +8.8     0         0    60.4%, 30,590 cells
 ===  =======  ===================  ========  =======  =======  ========  ===  ===========================
 
 From run 011 on, the setup figures are those at the overdrive bin's
@@ -80,6 +81,10 @@ overflowed three global-route edges with the base's routing adjustments,
 and the same placement routed and closed with the derivative's, signed off
 in both bins in the working checkout. Its area column is the derivative's
 own, with its figures at 833 ps.
+Run 024 is the release run of version 1.5 from a clean checkout, which
+rebuilt the base, its rehearsal and run 023's layout of the derivative and
+signed off all six configurations with the release bars; its row gives
+the derivative's figures.
 Run 004 timed the netlist synthesized before run 003. Run 005 is the
 routed layout after the reset retiming and the crossing fixes; its own
 sign-off groups were not run whole. Run 008 gives the placed slack of the
