@@ -518,6 +518,8 @@ module sequencer
   // first beat starts its frame is known a cycle ahead. A configuration is
   // loaded only once the request is seen here, never in the cycle of a start.
   logic        commit_seen;
+  logic        start_held;
+  logic        start_held_next;
   settings_t   settings;
   settings_t   settings_ahead;
   slot_state_t state;
@@ -532,17 +534,40 @@ module sequencer
     end
   end
 
+  // A first beat can wait in the port register after its handshake, while
+  // zero pixels complete the frame before it or a frame boundary holds its
+  // start. Seen here before the commit request, it keeps the settings of its
+  // handshake, so it overrides the request in both start rules and the copy
+  // waits until the beat is taken.
+  always_comb begin
+    start_held_next = start_held;
+    if (slot_start && head_valid && head_first && !commit_seen) begin
+      start_held_next = 1'b1;
+    end
+    if (slot.head_take) begin
+      start_held_next = 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      start_held <= 1'b0;
+    end else begin
+      start_held <= start_held_next;
+    end
+  end
+
   assign settings.stride2             = stride2;
   assign settings.dilation2           = dilation2;
   assign settings.last_column         = last_column;
   assign settings.last_row            = last_row;
-  assign settings.start_allowed       = config_valid && !commit_seen;
+  assign settings.start_allowed       = config_valid && (!commit_seen || start_held);
 
   assign settings_ahead.stride2       = stride2;
   assign settings_ahead.dilation2     = dilation2;
   assign settings_ahead.last_column   = last_column;
   assign settings_ahead.last_row      = last_row;
-  assign settings_ahead.start_allowed = config_valid && !commit_waiting;
+  assign settings_ahead.start_allowed = config_valid && (!commit_waiting || start_held_next);
 
   // Back-pressure can leave beats waiting in the output buffer. At one slot
   // a cycle they would never drain while the input runs at the full rate,
@@ -804,6 +829,7 @@ module sequencer
 
   assign load_allowed = rst_n
                      && commit_seen
+                     && !start_held
                      && state.main_phase == MAIN_IDLE
                      && !state.write_open
                      && !state.write_next
@@ -839,6 +865,8 @@ module sequencer
         else $error("sequencer: memory enables decided ahead differ from the slot");
       assert (state_enable || state_next == state)
         else $error("sequencer: state changed while its clock gate was closed");
+      assert (!(load_allowed && slot.start))
+        else $error("sequencer: configuration loaded in the cycle of a frame start");
     end
   end
 

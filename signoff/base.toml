@@ -87,3 +87,9 @@ name    = "state_gate_reserve"
 patch   = "tests/faults/state_gate_reserve.patch"
 command = "make bench-rtl"
 says    = "state changed while its clock gate was closed"
+
+[[fault]]
+name    = "held_start_dropped"
+patch   = "tests/faults/held_start_dropped.patch"
+command = "make bench-rtl BENCH_RUN=+test=config"
+says    = "output beat of frame"

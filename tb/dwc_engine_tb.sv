@@ -2120,6 +2120,68 @@ module dwc_engine_tb;
              gap_min, gap_max);
   endtask
 
+  // A COMMIT written after a frame's tuser beat was accepted applies from the
+  // frame after it. Here that beat ends the frame before it early, so it
+  // waits at the port while zero pixels complete that frame, and the commit
+  // arrives during the completion. The last step writes COMMIT before the
+  // tuser beat is offered, and that frame takes the new settings.
+  task automatic commit_after_held_start(config_words_t previous);
+    int delays_ns [3] = '{0, 18, 250};
+    config_words_t words;
+    int active;
+    int staged;
+    int mark;
+    bit long_row;
+    string label;
+
+    mark = 300;
+    for (int step = 0; step < 7; step++) begin
+      words = reference::moderate_config(previous, 1, 1, 33, 8);
+      use_config(words, active);
+      if (step < 2) begin
+        words = reference::moderate_config(words, 1, 2, 33, 8);
+      end else begin
+        words = reference::moderate_config(words, 1, 2, 20, 5);
+      end
+      staged = add_config(words);
+      load_config(words);
+      clear_status();
+      read_expect(ADDRESS_STATUS, 32'hF, 32'h0);
+
+      // Row 0 and part of row 1, or row 0 running long
+      long_row = step % 2 == 1;
+      if (long_row) begin
+        push_row(active, 39, 1'b1, 1'b0);
+      end else begin
+        push_row(active, 33, 1'b1, 1'b1);
+        push_row(active, 15, 1'b0, 1'b0);
+      end
+
+      if (step < 6) begin
+        push_frame(active, GAPS_NONE, mark);
+        push_frame(staged, GAPS_NONE);
+        wait_mark(mark);
+        #(delays_ns[step / 2] * 1ns);
+        write_expect(ADDRESS_COMMIT, 32'd1, KIND_RESPONSE);
+        label = $sformatf("commit %0d ns after the tuser beat that ends a frame %s",
+                          delays_ns[step / 2], long_row ? "while dropping" : "mid-row");
+      end else begin
+        wait_input_done();
+        write_expect(ADDRESS_COMMIT, 32'd1, KIND_RESPONSE);
+        wait_ring_cycles(2);
+        push_frame(staged, GAPS_NONE);
+        push_frame(staged, GAPS_NONE);
+        label = "commit before the tuser beat that ends a frame";
+      end
+
+      wait_commit_done();
+      wait_idle();
+      check_status(long_row ? 4'b0110 : 4'b0100, label);
+      previous = words;
+      mark++;
+    end
+  endtask
+
   task automatic test_config();
     int first;
     int second;
@@ -2212,6 +2274,9 @@ module dwc_engine_tb;
     write_expect(ADDRESS_COMMIT, 32'hFFFF_FFFE, KIND_RESPONSE);
     read_expect(ADDRESS_COMMIT, 32'hFFFF_FFFF, 32'h0);
     read_expect(ADDRESS_STATUS, 32'h30F, 32'h100);
+
+    // Commit during the zero completion of a frame ended by a tuser beat
+    commit_after_held_start(config_table[fourth]);
   endtask
 
   // ==========================================================================
