@@ -25,9 +25,9 @@ if {$revision_ties != 16} {
 # ----------------------------------------------------------------------------
 # Outline
 # ----------------------------------------------------------------------------
-# The core holds the synthesized cells and macros at the starting
-# utilization, four times as wide as tall: height = sqrt(area / 4) and
-# width = 4 * height, each rounded up to whole rows and sites.
+# The core was sized at RTL freeze, when the synthesized cells and macros
+# filled it at the starting utilization, four times as wide as tall. Later
+# netlists keep that outline, so that the abstract and the pins stay put.
 set block [ord::get_db_block]
 set design_area 0.0
 foreach inst [$block getInsts] {
@@ -35,18 +35,7 @@ foreach inst [$block getInsts] {
   set design_area [expr {$design_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
 }
 
-foreach lib [[ord::get_db] getLibs] {
-  set site [$lib findSite $site_name]
-  if {$site ne "NULL"} {
-    break
-  }
-}
-set row_height [microns [$site getHeight]]
-set site_width [microns [$site getWidth]]
-
-set core_area [expr {$design_area / $start_utilization}]
-set core_height [expr {ceil(sqrt($core_area / $outline_aspect) / $row_height) * $row_height}]
-set core_width [expr {ceil($outline_aspect * $core_height / $site_width) * $site_width}]
+lassign $core_outline core_width core_height
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
 

@@ -63,6 +63,7 @@ set site_name              asap7sc7p5t
 set start_utilization      0.54
 set outline_aspect         4.0
 set core_margin            1.08
+set core_outline           {285.120 71.280}
 set signal_layers          {M2 M7}
 set clock_layers           {M4 M7}
 
