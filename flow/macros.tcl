@@ -103,6 +103,19 @@ foreach slot [dict keys $srams] {
   }
 }
 
+# Every wire between a pair's channel and the south band passes the
+# channel's mouth, so a soft blockage keeps the placer's logic out of the
+# lowest rows of each channel.
+if {$channel_mouth_depth > 0} {
+  foreach slot [dict keys $srams] {
+    set even [[dict get $srams $slot 0] getBBox]
+    set odd [[dict get $srams $slot 1] getBBox]
+    set mouth [odb::dbBlockage_create $block [expr {[$even xMax] + $halo}] [expr {[$even yMin] - $halo}] \
+      [expr {[$odd xMin] - $halo}] [expr {[$even yMin] + [dbu $channel_mouth_depth]}]]
+    $mouth setSoft
+  }
+}
+
 for {set slot 0} {$slot < $sram_slots - 1} {incr slot} {
   set west [[dict get $srams $slot 1] getBBox]
   set east [[dict get $srams [expr {$slot + 1}] 0] getBBox]

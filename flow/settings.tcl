@@ -76,6 +76,9 @@ set sram_master            fakeram_256x64
 set sram_name_pattern      {g_slot\\?\[([0-9]+)\\?\]\.g_phase\\?\[([0-9]+)\\?\]}
 set sram_slots             5
 set pair_channel           10.0
+# Eight rows, in which global routing overflowed at the middle pair's
+# mouth with 356 cells placed across the five mouths
+set channel_mouth_depth    2.16
 set pair_gap               4.32
 set macro_halo             1.08
 
@@ -267,7 +270,11 @@ set stage_repair_margin    0
 # the centre), while the vertical layers stayed under a fifth full (M3 20 %,
 # M5 and M7 7 %). The horizontal layers therefore keep back less for the
 # detailed router. M2 keeps more than M4 and M6 for access to cell pins.
-set layer_adjustments      {M2 0.20 M3 0.25 M4 0.10 M5 0.25 M6 0.10 M7 0.25}
+# The read buses of all ten SRAMs come down to the crossbar at the mouth of
+# the middle pair's channel. At 0.25 on the vertical layers two or three
+# edges there overflowed on M3 and M7 while those layers were a quarter
+# full over the block, so they keep back 0.15.
+set layer_adjustments      {M2 0.20 M3 0.15 M4 0.10 M5 0.15 M6 0.10 M7 0.15}
 set congestion_iterations  50
 
 # Detailed routing starts only when the worst setup slack at global

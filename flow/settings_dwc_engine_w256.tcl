@@ -31,20 +31,13 @@ set empty_cells            [list $sram_master]
 set pair_gap               0.192
 set band_east_margin       1.08
 
+# The mouths routed without overflow with logic in them. Kept free, they
+# pushed that logic into the south band, where global routing then
+# overflowed one M4 edge.
+set channel_mouth_depth    0.0
+
 # ----------------------------------------------------------------------------
 # Pins
 # ----------------------------------------------------------------------------
 # The base's pin order on every edge, placed for this outline
 set pin_table_file         [file join [file dirname [info script]] pin_positions_$design_name.tcl]
-
-# ----------------------------------------------------------------------------
-# Global routing
-# ----------------------------------------------------------------------------
-# Each channel takes the wires of 276 SRAM pins down to its mouth, twice
-# the base's pin density, and the input stream comes down over the middle
-# pair. With the base's adjustments the first trial overflowed three
-# vertical edges side by side at the mouth of the middle pair's channel
-# (M3 twice, M5 once), while the vertical layers were little used over the
-# block (M3 28 %, M5 and M7 10 %). The vertical layers keep back less for
-# the detailed router here.
-set layer_adjustments      {M2 0.20 M3 0.15 M4 0.10 M5 0.15 M6 0.10 M7 0.15}
