@@ -262,8 +262,12 @@ models at SS and FF.
 The staging registers have no reset, and a frame is accepted only after a
 commit. The ring is brought up as follows.
 
-1. Both resets of every engine are asserted together. The four engines
-   may share one ``core_rst_n`` and one ``ring_rst_n``.
+1. Both resets of every engine are asserted together while both clocks
+   run, for at least two rising edges of each. The four engines may share
+   one ``core_rst_n`` and one ``ring_rst_n``. The core's registers reset
+   on clock edges, so until ``core_clk`` has run in reset the commit
+   acknowledge that the ring synchronizes is unknown, and the ring may
+   answer staging and COMMIT writes with ERROR.
 2. After ``ring_rst_n`` rises, the host sends no packet during the first
    three ``ring_clk`` edges, because a packet that enters then may be
    dropped or answered.
@@ -281,8 +285,9 @@ commit. The ring is brought up as follows.
 A later configuration takes effect at each engine's next frame start. For
 all four engines to change at the same frame, the host commits on every
 engine and waits until none has a commit pending before the first beat of
-that frame. A commit that meets a ``tuser`` beat in the same cycle waits
-for the end of that frame.
+that frame. A commit written after a frame's ``tuser`` beat was accepted
+applies from the frame after it. The specification, section 8.1, gives the
+exact rule for a beat accepted while the commit request reaches the core.
 
 Every packet passes through the ring stage of each engine before it, so a
 ring reset of one engine drops the packets bound for the engines behind
@@ -355,7 +360,9 @@ interior window is 9 cycles at every stride and dilation. Latency counts
 from the clock edge that completes the handshake of the beat that completes
 a window to the edge that completes the handshake of its output beat,
 without back-pressure. The following table gives it for every kind of
-window, with W the row width, R the row count and d the dilation.
+window of a frame with W >= d and R > d, with W the row width, R the row
+count and d the dilation. Other frames follow the slot table of the
+specification, section 4.1.
 
 ==========================  ============================  ===========================
 Window                      Counted from                  Cycles

@@ -134,8 +134,9 @@ Address     Name         Access  Content
 0x2E-0x3F   -            -       unmapped (0x2D-0x3F in release 1.1)
 ==========  ===========  ======  =================================================
 
-A COMMIT write with bit 0 clear is answered and does nothing. The sticky
-bits are set in the core clock domain and read through synchronizers, so
+A COMMIT write with bit 0 clear is answered and does nothing when no commit
+is pending. The sticky bits are set in the core clock domain and read
+through synchronizers, so at the rated clocks (specification, section 9.1)
 STATUS shows an event a few ring cycles after it happened. The GEOMETRY
 fields hold the last column and row, so every value is legal (in
 ``dwc_engine_w256`` a last column of 256 or more is refused, section 2.7).
@@ -310,14 +311,19 @@ STATUS write while a clear is running   RESPONSE, no further effect on bits 3..0
 GEOMETRY write of a last column of 256  refused with ERROR, register unchanged, for
 or more while a commit is pending       either cause
 (``dwc_engine_w256``)
-synchronized commit request and a       the frame starts with the old settings and
-tuser beat in one cycle                 the commit is applied after its end
+tuser handshake no later than the core  the frame runs with the settings active at
+edge at which the synchronized commit   the handshake, and the commit is applied
+request rises                           after its end (specification, section 8.1)
+tuser handshake after that edge         the beat waits in the input register until
+                                        the copy, and the frame runs with the new
+                                        settings (specification, section 8.1)
 commit request during a frame           applied after the frame's last slot has been
                                         issued and the frame has passed the
-                                        requantizer
-commit request while the next frame of  the next frame was accepted first, so the
-the same settings already shares the    commit waits for the end of that frame
-previous frame's padding slots
+                                        requantizer, or after the next frame's end
+                                        when that frame's tuser beat came first
+commit request while the next frame of  the next frame was accepted first, so it
+the same settings already shares the    runs with the old settings and the commit
+previous frame's padding slots          waits for its end
 SRAM write and reads in one slot        always on three different SRAMs, never two
                                         accesses to one SRAM in a cycle (section 4.5
                                         of the specification)
@@ -325,8 +331,12 @@ next frame's write and current frame's  on different SRAMs under the rule of sec
 padding reads in one slot               4.4 of the specification
 tuser beat on a long row                ends the dropping and starts the new frame
                                         (specification, section 7.3)
-tuser beat while zero pixels complete   the beat waits until the completion is done
-a frame
+tuser beat while zero pixels complete   the beat has been accepted and waits in the
+a frame                                 input register, with ``s_axis_tready`` low,
+                                        until the completion is done. Its frame is
+                                        in progress from its acceptance, so a commit
+                                        written after the acceptance applies from
+                                        the frame after it
 event and status clear in one cycle     the event wins, its bit stays set
 core reset and commit copy in one       the copy is lost, CONFIG_VALID reads 0, and a
 period of the acknowledge               pending commit may be cleared by the ring

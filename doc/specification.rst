@@ -331,12 +331,16 @@ once the frame's last beat has arrived, and they leave one per slot after
 it. No engine with one output per slot can meet a fixed bound for them, so
 they are excluded from the latency bound and measured separately.
 
-A beat accepted at the port is taken by the sequencer in the next cycle,
-unless the sequencer holds slots back because the output buffer has no free
-entry, a configuration commit is waiting, or a frame boundary rule of
-section 4.4 applies. ``s_axis_tready`` comes from a register and is
-asserted only when a beat accepted in that cycle can be taken in the next,
-so at four lanes a continuous stream is accepted in every other cycle.
+``s_axis_tready`` comes from a register. It is asserted only when the next
+slot can take a beat of the kind that the engine expects, so at four lanes
+a continuous stream is accepted in every other cycle. The engine expects a
+beat without tuser from a frame's start until the frame is complete and
+while a long row is dropped, and a tuser beat otherwise. A beat of the
+expected kind is taken by the sequencer in the cycle after its handshake,
+except a tuser beat accepted while a synchronized commit request waits
+(section 8.1). A tuser beat that arrives while a beat without tuser is
+expected waits in the input register until its frame can start (sections
+7.2 and 8.1).
 
 5.3 Output buffer
 -----------------
@@ -388,8 +392,17 @@ STRAY_BEAT   beat without tuser between frames   beat dropped
 ===========  ==================================  ======================================
 
 A frame is complete once its last row's last column is taken. Zero pixels
-are issued at the slot rate without input, while the beat that caused them
-waits at the port (``s_axis_tready`` low).
+are issued at the slot rate without input. While they complete a short row,
+``s_axis_tready`` is low and the next beat waits at the port. The tuser
+beat that ends a frame early has been accepted at the port. It waits in the
+input register, with ``s_axis_tready`` low, until the completion is done,
+and its frame is in progress from its acceptance (section 8.1). Its
+SHORT_FRAME event is recorded at once, and its own row events when it is
+taken.
+
+Beats that a long row drops are taken at the slot rate. Stray beats are
+taken at the slot rate while the engine could take a frame's first beat,
+and wait at the port otherwise.
 
 7.3 Priorities
 --------------
@@ -429,11 +442,34 @@ it sees the request low (a four-phase handshake). A commit is pending from
 the COMMIT write until the ring sees the acknowledge low again.
 
 A frame is in progress from the acceptance of its tuser beat until its last
-slot has been issued. A frame that follows a commit is accepted only after
-the copy. The sequencer sees the synchronized request one cycle after the
-synchronizer, so a tuser beat taken in that cycle starts its frame with the
-old settings and the commit waits for that frame's end. From outside this
-is the same as one more synchronizer stage.
+slot has been issued. Its settings follow from the core edge that completes
+the handshake of its tuser beat, compared with the rise of the synchronized
+request, which is the edge at which the commit request rises at the output
+of the core's synchronizer. The rule holds also for a tuser beat that waits
+in the input register after its handshake (section 5.2), and it is given in
+the following table.
+
+===========================  =================================================
+Handshake of the tuser beat  Frame and commit
+===========================  =================================================
+at or before the rise        the frame runs with the settings active at the
+                             handshake. The commit is applied after the
+                             frame's end, once its last slot has been issued
+                             and has passed the requantizer
+after the rise               the beat waits in the input register until the
+                             copy, and the frame runs with the new settings
+===========================  =================================================
+
+``s_axis_tready`` is decided a cycle ahead. Between frames, unless a long
+row is being dropped, it is low for a tuser beat from the edge after the
+rise until the copy has been made, so there a frame that follows a commit
+is accepted at most one cycle before the copy.
+
+At the rated clocks (section 9.1) the core answers each edge of the request
+within one ring cycle, even when its synchronizer resolves late, so a
+commit that the core can copy at once is pending for five ring cycles after
+the engine answered the COMMIT write, and every COMMIT read that the engine
+answers six or more ring cycles after that answer returns 0.
 
 While a commit is pending, ring writes to staging registers and to COMMIT
 are refused and answered with an error packet, and the registers keep
@@ -545,10 +581,10 @@ The status clear is a four-phase handshake of its own. A STATUS write
 raises the clear request, the core clears the sticky bits on the
 synchronized rising edge and echoes the request, and the ring drops the
 request on the echo. A STATUS write while a clear is in progress is
-answered normally and has no further effect on the sticky bits. A status
-bit may therefore read its old value for up to four ring cycles after the
-write. From release 1.3 every answered STATUS write also clears bit 10,
-whether or not a clear is in progress (section 17.2).
+answered normally and has no further effect on the sticky bits. At the
+rated clocks a status bit may therefore read its old value for up to four
+ring cycles after the write. From release 1.3 every answered STATUS write
+also clears bit 10, whether or not a clear is in progress (section 17.2).
 
 10. Test
 ========
@@ -675,7 +711,8 @@ The outline is four times as wide as it is tall. The core area is the
 synthesized area of cells and macros divided by the starting utilization
 of 54%, so the core height is the square root of a quarter of that area
 and the width four times the height, both rounded up to the row and track
-grid. The outline is fixed at RTL freeze (section 13).
+grid. The outline is fixed at RTL freeze (section 13), and the layout
+takes it from its settings, so later netlists keep it.
 
 The following table gives the derivation at freeze.
 
@@ -699,7 +736,9 @@ Die, 1.08 um margin on each side  287.28 x 73.44 um, 21,098 um2
 The ten SRAMs form a band along the north edge as five facing pairs, one
 pair per row slot. The even phase is mirrored so that its pins face the odd
 phase across a shared channel of about 10 um, which holds the SRAM request
-and hold-buffer cells. The input pins and the ingress sit at the centre of
+and hold-buffer cells. Every wire between a channel and the south band
+passes its mouth, so the placer keeps logic out of the lowest eight rows
+(2.16 um) of each channel. The input pins and the ingress sit at the centre of
 the north edge, and the pairs spread east and west of them. The crossbar
 and window registers are sliced by lane and placed with their lanes. The
 lanes fill the south band side by side, and the output buffer and the
@@ -1381,9 +1420,10 @@ Testbench                            the patched testbench on the rehearsal's ne
 
 The rehearsal's logic change is STATUS bit 11, WRITE_REFUSED, a sticky
 ``ring_clk`` flag set by every write that the ring answers with ERROR and
-cleared by any answered STATUS write, read like bit 10. It takes one spare
-flop and six spare gates of group 3, a ``ring_clk`` group at 125.3 um, and
-each of those cells lies within 2.7 um of its loads. The refusal is decoded
+cleared by any answered STATUS write. It is read as bit 10 is, straight
+from its flop, and a ring reset clears it. It takes one spare flop and six
+spare gates of group 3, a ``ring_clk`` group at 125.3 um, and each of those
+cells lies within 2.7 um of its loads. The refusal is decoded
 once, at the packet logic 99 um from group 3, so that tap comes through the
 spare buffer of group 0, 9.9 um from its driver, which drives the long
 branch alone and keeps the slew of the tapped net's other loads. A flag for commit refusals alone was considered first and dropped,
