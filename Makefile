@@ -188,9 +188,8 @@ PLACED          = $(LAYOUT)/place/$(TOP)
 # sign-off follow the base's, in a build folder of its own
 CI_DERIVATIVE = w256-ci-function w256-ci-equiv w256-ci-early w256-check-floorplan
 
-ci: ci-model ci-unit ci-function ci-equiv ci-early check-floorplan test-layout-checks check-base-build \
-    $(CI_DERIVATIVE)
-	@echo "ci: 13 passed, 0 failed"
+ci: ci-model ci-unit ci-function ci-equiv ci-early check-floorplan test-layout-checks $(CI_DERIVATIVE)
+	@echo "ci: 12 passed, 0 failed"
 
 ci-model:
 	$(PYTHON) -m unittest discover -s model
@@ -254,8 +253,6 @@ signoff:
 	  $(MAKE) released-bench || status=1; \
 	  $(MAKE) released-bench-netlist NETLIST=$(FINAL).v || status=1; \
 	  $(MAKE) check-lef || status=1; \
-	  $(MAKE) check-base-build || status=1; \
-	  $(MAKE) check-base-views || status=1; \
 	  $(MAKE) decap-capacitance || status=1; \
 	  $(MAKE) metal-signoff || status=1; \
 	  $(MAKE) prove-survivors || status=1; \

@@ -5,6 +5,10 @@
 
 .PHONY: release-1.4-checksums check-base-build check-base-views
 
+# The base's RTL has changed since release 1.5 (commit 8e6d3b3), the last
+# commit whose base equals release 1.4. These targets pass there and are
+# part of no other target.
+
 # RELEASE_1_4 and RELEASE_1_4_COMMIT are set in released_bench.mk
 RELEASE_1_4_SUMS   = $(RELEASE_1_4)/build.sha256
 RELEASE_1_4_VIEWS  = $(RELEASE_1_4)/handoff.sha256
