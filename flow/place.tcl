@@ -21,8 +21,10 @@ buffer_ports -buffer_cell $port_buffer
 
 # Later repairs would move a port's loads back onto the port net, so the
 # net between an input port and the buffer that it got is kept as it is.
-# Inputs that case analysis holds (the scan controls) get no port buffer
-# and stay free for repair, and the clock ports are left to the tree.
+# The buffer is found by its function, because a timing-critical port can
+# get a faster buffer than the one named. Inputs that case analysis holds
+# (the scan controls) get no port buffer and stay free for repair, and the
+# clock ports are left to the tree.
 set clock_sources {}
 foreach clock [all_clocks] {
   foreach source [get_property $clock sources] {
@@ -38,8 +40,8 @@ foreach bterm [[ord::get_db_block] getBTerms] {
   if {[llength $loads] != 1} {
     continue
   }
-  set load_master [[[lindex $loads 0] getInst] getMaster]
-  if {[string match $port_buffer [$load_master getName]]} {
+  set load_cell [get_lib_cells */[[[[lindex $loads 0] getInst] getMaster] getName]]
+  if {[get_property [lindex $load_cell 0] is_buffer]} {
     $net setDoNotTouch 1
   }
 }
