@@ -369,6 +369,11 @@ Read data use     The window load stays on after the first     The row memory's 
                   read (``window_load_late``)                  data that no read gave
 Sequencer gate    The state gate ignores reservations          The sequencer's assertion sees the state
                   (``state_gate_reserve``)                     change behind a closed gate
+Held frame start  A tuser beat that waits at the port after    The ``config`` run finds the waiting beat's
+                  its handshake loses its settings when a      frame computed with the staged settings and
+                  commit request arrives before the            reports an ``output beat of frame``
+                  sequencer takes it (``held_start_dropped``)  mismatch (``make bench-rtl
+                                                               BENCH_RUN=+test=config``)
 ================  ===========================================  ===========================================
 
 Note that the chain splice is caught only while signoff/pending lists no
@@ -970,11 +975,17 @@ latch is left, as in release 1.3, and the proof took 349 s in run 021.
 13. Base against release 1.4
 ============================
 
-The base macro keeps the function of release 1.4, and its sources for the
-base elaborate to release 1.4's design, so its build must equal the
-release's. The bench, the design description and the replay cases of
-release 1.4, with the checksums of its build, are kept in
+Up to release 1.5 the base macro kept the function of release 1.4, and its
+sources for the base elaborated to release 1.4's design, so its build had
+to equal the release's. The bench, the design description and the replay
+cases of release 1.4, with the checksums of its build, are kept in
 tests/fixtures/release_1_4.
+
+The base's RTL has changed after commit 8e6d3b3 (release 1.5), the last
+commit whose base equals release 1.4, because the sequencer's frame start
+rule at a commit was mended (specification, section 8.1). The byte
+comparisons of sections 13.2 and 13.3 therefore pass at that commit only.
+They are part of neither CI nor ``make signoff``.
 
 13.1 Released testbench of release 1.4
 --------------------------------------
@@ -998,7 +1009,7 @@ compares them with the fixtures.
 ``make check-base-build`` synthesizes and places the base and compares the
 netlist (build/synth/dwc_engine.v) and the placed DEF
 (build/layout/place/dwc_engine.def) byte for byte with the checksums of
-release 1.4. It runs in CI and in ``make signoff``.
+release 1.4.
 
 13.3 Hand-off views and routed layout
 -------------------------------------
@@ -1008,8 +1019,7 @@ handoff`` and compares the list of checksums that this target writes
 (build/handoff/SHA256SUMS) with the list of release 1.4, and the routed DEF
 (build/layout/final/dwc_engine.def) with its checksum. It names every view
 that differs, is missing or is extra, and fails on any of them. It builds
-nothing that ``make handoff`` would not, and runs in ``make signoff`` after
-``check-base-build``. Routing takes too long for CI.
+nothing that ``make handoff`` would not.
 
 13.4 Checksums of release 1.4
 -----------------------------
@@ -1068,5 +1078,6 @@ released-bench-1.4       a copy of the fixtures with one   fails 1 of 12 runs (`
                          expected output digit changed
 =======================  ================================  ================================
 
-``check-base-views`` has not yet been run on the base's own routed layout
-and views.
+At commit 8e6d3b3 both checks also passed on the base's own build, made
+from a clean checkout by the ``make signoff`` of run 024. The netlist, the
+placed DEF, the 19 views and the routed DEF equal release 1.4's.

@@ -408,14 +408,14 @@ D3   medium    At 54% with half the macro area, the             The units are pl
                rejected with 14% of the die beyond routable
                fill.
 D4   high      Making the part code, revision and memory depth  The base's files keep their literals on the      ``make check-base-build``
-               shared settings moves the lines that the base's  patched lines, and the derivative's values live  in CI, the planted faults
-               rehearsal patches (RTL, bench, model),           in a package file of its own (specification      and proofs in every
-               planted-fault patches (ring node, row memory,    19.1). A patch that must move is regenerated,    sign-off,
-               sequencer, settings, constraints) and proof      and its proof or fault is run again. CI          ``dwc_engine_metal`` and
-               patches remove. The rehearsal's make rule stops  compares the base's synthesized netlist and      ``dwc_engine_od_metal`` in
-               at the first patch that fails, so                placed DEF byte for byte with a build of         ``make signoff``
-               ``make signoff`` cannot sign off                 release 1.4's commit (specification 19.7).
-               ``dwc_engine_metal`` and
+               shared settings moves the lines that the base's  patched lines, and the derivative's values live  in CI up to release 1.5
+               rehearsal patches (RTL, bench, model),           in a package file of its own (specification      (commit 8e6d3b3), the
+               planted-fault patches (ring node, row memory,    19.1). A patch that must move is regenerated,    planted faults and proofs
+               sequencer, settings, constraints) and proof      and its proof or fault is run again. Up to       in every sign-off,
+               patches remove. The rehearsal's make rule stops  release 1.5 CI compared the base's synthesized   ``dwc_engine_metal`` and
+               at the first patch that fails, so                netlist and placed DEF byte for byte with a      ``dwc_engine_od_metal`` in
+               ``make signoff`` cannot sign off                 build of release 1.4's commit (specification     ``make signoff``
+               ``dwc_engine_metal`` and                         19.7).
                ``dwc_engine_od_metal``, and a drift of the
                base's netlist or DEF shows only at release.
 D5   medium    The synthesis script counted macros by the name  The macro count and the SRAM derate take every   the synthesis summary's

@@ -738,7 +738,8 @@ pair per row slot. The even phase is mirrored so that its pins face the odd
 phase across a shared channel of about 10 um, which holds the SRAM request
 and hold-buffer cells. Every wire between a channel and the south band
 passes its mouth, so the placer keeps logic out of the lowest eight rows
-(2.16 um) of each channel. The input pins and the ingress sit at the centre of
+(2.16 um) of each channel, and the vertical layers M3, M5 and M7 keep
+back 15% of their tracks for the detailed router. The input pins and the ingress sit at the centre of
 the north edge, and the pairs spread east and west of them. The crossbar
 and window registers are sliced by lane and placed with their lanes. The
 lanes fill the south band side by side, and the output buffer and the
@@ -1743,13 +1744,12 @@ lies beyond 30 um.
 ======================================================================
 
 Release 1.5 adds ``dwc_engine_w256`` for an NPU whose camera path delivers
-strips of at most 256 pixels a row. It computes the function of release
-1.4 with the same clocks, speed bins, ports, rate and latency. Ten
+strips of at most 256 pixels a row. It computes the base's function with
+the same clocks, speed bins, ports, rate and latency. Ten
 ``fakeram7_128x64`` SRAMs take the place of the ten ``fakeram_256x64``, and
 the block has an outline of its own of about 70% of the base's die.
 Sections 1 to 18 hold for ``dwc_engine_w256`` except where this section
-says otherwise. The base macro ``dwc_engine`` stays release 1.4 (section
-19.7).
+says otherwise. Section 19.7 says what the base keeps of release 1.4.
 
 19.1 Names
 ----------
@@ -1797,10 +1797,10 @@ to the base (design review, finding D4).
 19.2 Function
 -------------
 
-Rows are 1 to 256 pixels wide. Everything else is the function of release
-1.4, the output clamp of section 15 included. The register map and the
-packet rules are those of release 1.4 with the two differences that the
-following table gives (interface description, section 2.7).
+Rows are 1 to 256 pixels wide. Everything else is the base's function,
+the output clamp of section 15 included. The register map and the packet
+rules are the base's with the two differences that the following table
+gives (interface description, section 2.7).
 
 ===========  ===========================  ==============================================
 Register     ``dwc_engine``               ``dwc_engine_w256``
@@ -1947,9 +1947,12 @@ adjustments the first trial placement of run 023 overflowed three
 vertical edges side by side at the mouth of the middle pair's channel in
 global routing. The vertical
 layers M3, M5 and M7 therefore keep back 15% of their tracks for the
-detailed router, where the base keeps back 25%. The same placement then
-routed globally without overflow, and its detailed routing, all five
-channels included, ended with no violation.
+detailed router, as the base's now do too (section 11.2). The same
+placement then routed globally without overflow, and its detailed
+routing, all five channels included, ended with no violation. The
+derivative's channel mouths are left open to the placer, because kept
+free they pushed logic into its south band, where global routing
+overflowed one M4 edge (run 025).
 
 The power grid, the spare grid of 8 x 3 groups with 384 spare cells and
 the 18 scan chains are built as in the base. The chains hold 319 or 320
@@ -2000,12 +2003,18 @@ The SRAM window is that of section 18.2. The power goals are release 1.4's
 19.7 What stays the base's
 --------------------------
 
-Release 1.4 stays as released. The base's design file, elaborated netlist
-and instance names are those of release 1.4, and the changes for the
-derivative leave them so. CI builds the base through placement and
-compares its synthesized netlist and placed DEF byte for byte with those
-of a build of release 1.4's commit (make check-base-build), so a drift
-shows at the commit that causes it. make signoff compares the base's
-routed DEF and views with release 1.4's in the same way, signs off the
-base's four configurations and the derivative's two, and runs the
-project's own checks on both layouts.
+The base's design file is that of release 1.4, and the changes for the
+derivative leave the base's elaborated design and instance names as they
+were. Up to release 1.5 the base's build equalled release 1.4's byte for
+byte. make check-base-build compares the base's synthesized netlist and
+placed DEF with those of a build of release 1.4's commit, and make
+check-base-views compares its routed DEF and hand-off views in the same
+way. Both checks pass at commit 8e6d3b3, the commit of release 1.5, whose
+make signoff ran them.
+
+Both macros now carry the mended sequencer, which keeps the settings of a
+tuser beat that waits at the port after its handshake (section 8.1), and
+both are laid out again with it. The base's netlist and layout therefore
+differ from release 1.4's, and neither CI nor make signoff runs the two
+comparisons. make signoff signs off the base's four configurations and the
+derivative's two, and runs the project's own checks on both layouts.
