@@ -712,7 +712,9 @@ synthesized area of cells and macros divided by the starting utilization
 of 54%, so the core height is the square root of a quarter of that area
 and the width four times the height, both rounded up to the row and track
 grid. The outline is fixed at RTL freeze (section 13), and the layout
-takes it from its settings, so later netlists keep it.
+takes it from its settings, so later netlists keep it. The floorplan check
+holds the core to that outline, and the utilization of a later netlist in
+it to within one point of 54%.
 
 The following table gives the derivation at freeze.
 

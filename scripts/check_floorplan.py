@@ -17,7 +17,11 @@ from pending import PENDING, listed_keys
 # Targets
 # ----------------------------------------------------------------------------
 START_UTILIZATION = 54.0
-UTILIZATION_TOLERANCE = 0.5
+
+# The outline is fixed at RTL freeze, where the netlist fills it at the
+# starting utilization within half a point. A later netlist keeps that
+# outline, so its utilization may stand a point away.
+UTILIZATION_TOLERANCE = 1.0
 OUTLINE_ASPECT = 4.0
 PIN_SIDES = {
     "north": ["s_axis_*"],
@@ -44,7 +48,7 @@ SAMPLE_STEP = 1.08
 SAMPLE_ROWS = 4
 
 SETTINGS = [
-    "start_utilization", "outline_aspect", "macro_halo", "sram_master",
+    "start_utilization", "outline_aspect", "core_outline", "macro_halo", "sram_master",
     "sram_name_pattern", "sram_slots", "signal_layers", "clock_layers",
     "pin_layer_horizontal", "pin_layer_vertical", "north_pins", "south_pins",
     "west_pins", "scan_chains", "scan_chain_balance", "scan_sync_first_stage",
@@ -430,6 +434,9 @@ def check_utilization(settings, floorplan, masters, sites):
             raise CheckError(f"master {component['master']} of {name} is in no LEF")
         area += master.width * master.height
     width, height = microns(floorplan, x2 - x1), microns(floorplan, y2 - y1)
+    frozen = [float(value) for value in settings["core_outline"]]
+    if len(frozen) != 2 or abs(width - frozen[0]) > 0.001 or abs(height - frozen[1]) > 0.001:
+        problems.append(f"core {width:.3f} x {height:.3f} um is not the frozen outline {frozen}")
     utilization = 100.0 * area / (width * height)
     aspect = width / height
     if abs(utilization - START_UTILIZATION) > UTILIZATION_TOLERANCE:
