@@ -18,15 +18,21 @@ are on the west edge. Signals use M1 to M7, and M8 and M9 carry power and
 form the supply pins. The abstract obstructs M1 to M9 over the whole
 outline, so the top routes no signal across the macro.
 
-The figures below come from run 018, the layout of release 1.3, signed
-off in both speed bins (section 1.2). The tables under ``doc/generated``
-are written by ``make integration-tables`` from the final layout, and each
-names the file and checksum it was read from, so that they are refreshed
-with every new layout. The tables in this checkout were generated from the
-layout of release 1.3. Release 1.3 keeps the pins, supply pins, pin order
-and outline of releases 1.1 and 1.2 (specification, section 17.9), and its
-clock insertion, port windows and chain lengths are its own. The notes of
-an earlier release are in its release commit.
+The current layout is that of release 1.6, made in run 025 and signed off
+in both speed bins (section 1.2). It keeps the outline, pins, supply pins,
+pin order, port names and abstract of release 1.4, and its function differs
+from release 1.4 only in the frame start rule of the specification, section
+8.1. IDENT reads 0xDC33_04xx, as in release 1.4. The clock insertion, port
+windows and chain lengths are the layout's own. The figures in these notes
+come from run 025, except where a sentence names an older run and its
+layout.
+
+The tables under ``doc/generated`` are written by ``make
+integration-tables`` from the final layout, and each names the file and
+checksum it was read from, so that they are refreshed with every new
+layout. The tables in this checkout were generated from run 025's layout
+of release 1.6. The notes of an earlier release are in its release
+commit.
 
 1.1 Views
 ---------
@@ -67,14 +73,15 @@ One die serves two speed bins. The base bin runs ``core_clk`` at 943 ps
 which it clocks and signs off the engine. Nothing in the engine selects
 it, and the ring, the scan test and the port budgets in ps are the same in
 both. The LEF, GDS, netlist, SPEF and Liberty models serve both bins,
-because the Liberty models do not depend on the period (written at both
-periods, the SS and FF models were equal and the TT model differed by
-0.06 fs in one value). Only the stand-alone constraints belong to a bin:
-the files in ``views/`` to the base bin and those in ``views/od/`` to the
-overdrive bin. They differ in the period of ``core_clk`` and in the
-bound of every crossing and reset path, which is one core period. The
-port windows of section 4 and the IR share of section 6 also differ
-between the bins, and both are given for each.
+because the Liberty models do not depend on the period. Written at both
+periods from release 1.1's layout (run 012), the SS and FF models were
+equal and the TT model differed by 0.06 fs in one value. Only the
+stand-alone constraints belong to a bin: the files in ``views/`` to the
+base bin and those in ``views/od/`` to the overdrive bin. They differ in
+the period of ``core_clk`` and in the bound of every crossing and reset
+path, which is one core period. The port windows of section 4 and the IR
+share of section 6 also differ between the bins, and both are given for
+each.
 
 1.3 Parasitics
 --------------
@@ -192,18 +199,18 @@ and a hold arc to its clock, formed from the synchronizers' recovery and
 removal checks. The hold arc is the synchronizers' clock latency plus
 their removal time, less the delay from the pin to their clear pins, and
 is not a delay that the top must add. The following table gives both
-arcs of each reset pin in the models of release 1.4 (views/), at the
-smallest slews.
+arcs of each reset pin in the models of run 025 (views/), at the smallest
+slews.
 
 ==========  ======  =========  ========
 Pin         Corner  Setup arc  Hold arc
 ==========  ======  =========  ========
-core_rst_n  SS      -226.7 ps  300.3 ps
-core_rst_n  TT      -178.7 ps  228.5 ps
-core_rst_n  FF      -146.5 ps  187.1 ps
-ring_rst_n  SS      -187.2 ps  234.1 ps
-ring_rst_n  TT      -141.8 ps  182.1 ps
-ring_rst_n  FF      -117.9 ps  150.2 ps
+core_rst_n  SS      -221.0 ps  289.2 ps
+core_rst_n  TT      -172.7 ps  220.9 ps
+core_rst_n  FF      -141.1 ps  180.9 ps
+ring_rst_n  SS      -175.5 ps  219.3 ps
+ring_rst_n  TT      -136.2 ps  172.3 ps
+ring_rst_n  FF      -113.1 ps  144.4 ps
 ==========  ======  =========  ========
 
 Release 1.2's models gave ``core_rst_n`` a hold arc of only 149 ps at SS,
@@ -247,11 +254,11 @@ crosses the width of one engine and needs repeaters. At 100 MHz with
 4.5 ns allowed each way, setup leaves ample room for this. A hop, together
 with the ``ring_clk`` skew between its two engines, may take the ring
 inputs' latest time at SS less the ring outputs' latest time (section 4),
-about 8.1 ns in run 018.
+about 8.1 ns in run 025.
 
 Hold sets the real limit. The ``ring_clk`` pin of the receiving engine may
 lag that of the sending engine by no more than the ring outputs' earliest
-time at FF less the ring inputs' earliest time, about 95 ps in run 018,
+time at FF less the ring inputs' earliest time, about 94 ps in run 025,
 plus the hop's own minimum delay. The top therefore balances ``ring_clk``
 across the four engines and times every hop with the engines' Liberty
 models at SS and FF.
@@ -312,14 +319,14 @@ The static IR drop of a rail is the sum of the drops in every level, and the
 specification limits that sum to 2% per rail. The engine's own analysis
 holds every M9 strap at the supply along its whole length, at the power of
 the bin's workload. The following table gives the engine's worst drop in
-each bin against 0.7 V, as the sign-off states it, and the share that is
-left to the top's grid at the engine's M9 straps.
+each bin against 0.7 V, as run 025's sign-off states it, and the share
+that is left to the top's grid at the engine's M9 straps.
 
 =================  ================  ================  ================  ================
 Bin                Engine, VDD       Engine, VSS       Top, VDD          Top, VSS
 =================  ================  ================  ================  ================
-Base, 943 ps       0.47% (3.28 mV)   0.46% (3.21 mV)   1.53% (10.72 mV)  1.54% (10.79 mV)
-Overdrive, 833 ps  0.53% (3.68 mV)   0.52% (3.61 mV)   1.47% (10.32 mV)  1.48% (10.39 mV)
+Base, 943 ps       0.47% (3.29 mV)   0.48% (3.38 mV)   1.53% (10.71 mV)  1.52% (10.62 mV)
+Overdrive, 833 ps  0.53% (3.70 mV)   0.54% (3.80 mV)   1.47% (10.30 mV)  1.46% (10.20 mV)
 =================  ================  ================  ================  ================
 
 A top that runs the overdrive bin keeps its own drop under the smaller
@@ -327,12 +334,12 @@ share. The top feeds each M9 strap along its length (for example by V9
 vias from a grid on the Pad layer). Feeding the straps only at their ends
 is not covered by the engine's figure.
 
-The analysis used the power of the sustained workload at TT of release
-1.4 (run 021): 37.3 mW for one engine at 943 ps, about 53 mA at 0.7 V, and
-42.2 mW at 833 ps. Of that, 20.3 mW and 22.8 mW are the SRAMs' power, the
-1.5 mW and 1.7 mW per SRAM of the specification and their typical model
-(section 7). Four engines draw about 149 mW in the base bin and 169 mW in
-the overdrive bin (section 13).
+The analysis used the power of the sustained workload at TT (run 025),
+37.3 mW for one engine at 943 ps, about 53 mA at 0.7 V, and 42.1 mW at
+833 ps. Of that, 20.3 mW and 22.8 mW are the SRAMs' power, the 1.5 mW
+and 1.7 mW per SRAM of the specification and their typical model
+(section 7). Four engines draw about 149 mW in the base bin and 169 mW
+in the overdrive bin (section 13).
 
 7. SRAMs
 ========
@@ -379,10 +386,11 @@ Latency counts cycles and is the same in both speed bins, so 13 cycles take
 interior and right-edge windows. The bottom padding rows leave one per slot
 after the frame's last beat, which no engine with one output per slot can
 avoid, so they have no bound. Their last window leaves 9 + 2d(W + d + 1)
-cycles after that beat, 1037 at W = 512 and d = 1 and 2069 at d = 2. In run
-018 the testbench measured these figures: a largest window latency of 13
-cycles over all runs, 11 in the sustained stride-1 workload at d = 1, and
-bottom padding latencies up to 1037 (d = 1) and 2069 (d = 2) at W = 512.
+cycles after that beat, 1037 at W = 512 and d = 1 and 2069 at d = 2. In
+run 025's sign-off the testbench measured these figures: a largest window
+latency of 13 cycles over all runs, 11 in the sustained stride-1 workload
+at d = 1, and bottom padding latencies up to 1037 (d = 1) and 2069 (d = 2)
+at W = 512.
 
 8.2 Skip stream alignment
 -------------------------
@@ -457,31 +465,41 @@ The chain lengths are generated from the final netlist.
 The top may time the engine flat inside the NPU, with the engine's netlist
 and SPEF. That analysis can read the engine's internal hold paths worse than
 the engine's own sign-off did, and such a miss cannot be repaired from the
-top. The following table gives the figures that bound it.
+top. The following table gives the figures that bound it for each macro.
+The sign-off figures come from each macro's signed-off layout of run 025.
 
-==================================================  ================
-Figure                                              Value
-==================================================  ================
-Hold uncertainty in every mode                      8 ps
-Hold slack that the flow repairs to, routed wires   10 ps
-Worst hold slack at sign-off, FF (run 018)          +9.6 ps
-Worst hold slack at sign-off, TT / SS               +15.0 / +20.9 ps
-Hold goal of the overdrive bin, any corner          6 ps
-Hold loss of a similar block timed flat             4 to 6 ps
-==================================================  ================
+=================================================  ================  ===================
+Figure                                             ``dwc_engine``    ``dwc_engine_w256``
+=================================================  ================  ===================
+Hold uncertainty in every mode                     8 ps              8 ps
+Hold slack that the flow repairs to, routed wires  10 ps             10 ps
+Worst hold slack at sign-off, FF                   +8.6 ps           +6.1 ps
+Worst hold slack at sign-off, TT / SS              +14.3 / +25.2 ps  +15.1 / +25.0 ps
+Hold goal of the overdrive bin, any corner         6 ps              6 ps
+Hold loss of a similar block timed flat            4 to 6 ps         4 to 6 ps
+=================================================  ================  ===================
 
-The figures are the same in both speed bins, since hold does not depend
-on the period. The top may take at most 9.6 ps from the engine's internal
-hold paths at FF, on top of the 8 ps uncertainty. Flat timing of a similar
-block inside its top lost 4 to 6 ps, which would leave 3.6 to 5.6 ps. The
-overdrive bin's goal of 6 ps is the largest such loss. The top keeps within
-this by driving the clock pins as sharply as section 3 requires, and by
-timing the engine flat at FF with the engine's own SPEF before it signs
-off. The Liberty models give the stream inputs up to 2.6 ps more hold
-slack at FF than the engine's sign-off, and the ``ring_clk`` scan inputs
-up to 2.2 ps more, so the top either keeps that margin on them or times
-them flat. A hold miss inside the engine goes back to the engine's
-database as an ECO.
+Hold does not depend on the period, and the sign-offs of both speed bins
+of each macro give the same worst slacks at every corner. The top may take
+at most 8.6 ps at FF from the base's internal hold paths and at most
+6.1 ps from the derivative's, on top of the 8 ps uncertainty. Flat timing
+of a similar block inside its top lost 4 to 6 ps, which would leave 2.6 to
+4.6 ps in the base and 0.1 to 2.1 ps in the derivative. The overdrive
+bin's goal of 6 ps is the largest such loss. At FF the worst hold path of
+each macro starts at a ring input, ``ring_in_addr[5]`` in the base and
+``ring_in_data[13]`` in the derivative. The flow's own timing on the
+hand-off's extraction reads +9.8 ps at FF for the base and +9.7 ps for the
+derivative. The budget takes the sign-off's lower figures, read on its own
+extraction (section 1.3).
+
+The top keeps within this by driving the clock pins as sharply as section
+3 requires, and by timing the engine flat at FF with the engine's own SPEF
+before it signs off. On release 1.3's layout (run 018), the Liberty models
+gave the stream inputs up to 2.6 ps more hold slack at FF than the
+engine's sign-off, and the ``ring_clk`` scan inputs up to 2.2 ps more.
+These differences were not measured again on the layouts of run 025, so
+the top either keeps that margin on them or times them flat. A hold miss
+inside the engine goes back to the engine's database as an ECO.
 
 11. Activation clamp (release 1.2)
 ==================================
@@ -631,16 +649,16 @@ From release 1.4 each SRAM is clocked only in the cycles of its own
 access, and the sequencer's slot state only when it can change
 (specification, section 18). The NPU budgets each engine with the figures
 below, which are the sign-off's power check at TT on the routed netlist
-with the activity of the testbench's runs (run 021). Each includes the
+with the activity of the testbench's runs (run 025). Each includes the
 1.5 mW per SRAM (1.7 mW in the overdrive bin) that the specification
 gives for IR, which is 15.0 or 17.0 mW of every line.
 
 =================================================  ========  ========
 Activity                                           943 ps    833 ps
 =================================================  ========  ========
-Sustained stride-1 workload                        37.3 mW   42.2 mW
+Sustained stride-1 workload                        37.3 mW   42.1 mW
 Stride 2, dilation 2, three frames of 512 x 8      28.0 mW   31.4 mW
-Idle, configuration applied, no frame              18.3 mW   20.6 mW
+Idle, configuration applied, no frame              18.3 mW   20.5 mW
 =================================================  ========  ========
 
 Four engines therefore draw about 149 mW on the workload in the base bin
@@ -660,9 +678,11 @@ budgets and latency are those of release 1.3.
 ``dwc_engine_w256`` is the engine for strips of at most 256 pixels a row,
 with ten 128x64 SRAMs and an outline of 70% of the base's area
 (specification, section 19). Its function, clocks, speed bins, ports, port
-budgets, rate, latency, ring protocol and test modes are those of release
-1.4, and sections 3 to 13 hold for it except where this section says
-otherwise. The figures below come from run 023, signed off in both bins.
+budgets, rate, latency, ring protocol and test modes are those of the base
+of release 1.6, and sections 3 to 13 hold for it except where this section
+says otherwise. Its layout of release 1.6 was made in run 025 and keeps the
+outline, pins and abstract of release 1.5. The figures below come from run
+025, signed off in both bins.
 
 14.1 Differences from the base
 ------------------------------
@@ -690,6 +710,11 @@ the macros apart by IDENT's part code, 0xDC34 in bits 31 to 16, and must
 not rely on a refused write to change the width. After a refused write,
 a commit applies the last width that was taken.
 
+At its widest row of 256 pixels, the last window of the bottom padding
+rows leaves 525 cycles after the frame's last beat at d = 1 and 1045 at
+d = 2 (section 8.1). Run 025's sign-off measured both, and a largest
+window latency of 13 cycles, as in the base.
+
 14.2 Pins and views
 -------------------
 
@@ -715,19 +740,37 @@ alone loaded, from constraints without the driving cell, as the base's.
 ----------------------------
 
 The clock insertion delays are in ``doc/generated/w256/clock_insertion.rst``
-and the port windows in ``doc/generated/w256/port_timing.rst``. The
-core clock reaches the registers at 238.5 ps on average at SS and 142.5 ps
-at FF, and the SRAMs at 240.0 ps and 146.0 ps. The stream input window
-closes 861.0 ps after the launching edge at SS at 943 ps and 751.0 ps at
-833 ps, and its hold slack at FF is 9.9 ps. The top times the derivative
-by its own views, and the reset arcs of section 4.1 apply to it.
+and the port windows in ``doc/generated/w256/port_timing.rst``, both
+generated from run 025's layout. The core clock reaches the registers at
+240.1 ps on average at SS and 141.9 ps at FF, and the SRAMs at 237.0 ps
+and 143.2 ps. The stream input window closes 860.5 ps after the launching
+edge at SS at 943 ps and 750.5 ps at 833 ps, and its hold slack at FF is
+10.7 ps. On a ring of derivatives a hop may take about 8.1 ns, and the
+``ring_clk`` pin of the receiving engine may lag that of the sending
+engine by about 86 ps plus the hop's own minimum delay (section 5.2).
+
+The top times the derivative by its own views, and section 10 gives its
+own hold figures and budget for flat timing. Its reset pins are timed as
+section 4.1 describes, with the arcs of its own models. The following
+table gives them for run 025 (views/w256/), at the smallest slews.
+
+==========  ======  =========  ========
+Pin         Corner  Setup arc  Hold arc
+==========  ======  =========  ========
+core_rst_n  SS      -163.4 ps  227.2 ps
+core_rst_n  TT      -132.0 ps  175.8 ps
+core_rst_n  FF      -109.6 ps  144.7 ps
+ring_rst_n  SS      -146.4 ps  189.5 ps
+ring_rst_n  TT      -111.6 ps  147.2 ps
+ring_rst_n  FF      -91.8 ps   121.0 ps
+==========  ======  =========  ========
 
 14.4 Power
 ----------
 
 The following table gives the sign-off's power check at TT on the routed
 netlist with the activity of the derivative's own testbench runs (run
-023). The workload streams rows of 256 pixels, the stride-2 case is three
+025). The workload streams rows of 256 pixels, the stride-2 case is three
 frames of eight 256-pixel rows (``w256_power_s2_d2``), and the idle window
 is the same part of the ring reset run as the base's. Each figure includes
 the 1.5 mW per SRAM (1.7 mW at 833 ps) of the limits.
@@ -735,7 +778,7 @@ the 1.5 mW per SRAM (1.7 mW at 833 ps) of the limits.
 =================================================  ========  ========
 Activity                                           943 ps    833 ps
 =================================================  ========  ========
-Sustained stride-1 workload                        37.5 mW   41.9 mW
+Sustained stride-1 workload                        37.4 mW   41.8 mW
 Stride 2, dilation 2, three frames of 256 x 8      26.8 mW   30.0 mW
 Idle, configuration applied, no frame              18.0 mW   20.2 mW
 =================================================  ========  ========
@@ -743,4 +786,4 @@ Idle, configuration applied, no frame              18.0 mW   20.2 mW
 The SRAMs of both macros have the same clock-pin energy in the kit's model,
 so the derivative draws about as much as the base at the same rate, and
 the SRAM figures are estimates as in section 13. The static IR drop is
-0.79% at 943 ps and 0.89% at 833 ps, on VSS at an SRAM of slot 1.
+0.78% at 943 ps and 0.88% at 833 ps, on VSS at an SRAM of slot 1.

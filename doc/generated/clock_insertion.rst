@@ -3,7 +3,7 @@
 .. Clock insertion delay at the slow and fast corners
 .. ============================================================================
 .. Written by make integration-tables, not by hand.
-.. Source: build/layout/final/dwc_engine.spef (SHA-256 d7975fea244b)
+.. Source: build/layout/final/dwc_engine.spef (SHA-256 b9b8e654b1d7)
 
 The following table gives the insertion delay from each clock port to the
 clock pins of the registers and of the SRAMs, in ps. Each sink's delay is
@@ -12,14 +12,14 @@ taken midway between its early and late arrival.
 ========  =========  =====  ======  =======  ======  ======  =======  ======
 Clock     Sinks      Count  SS min  SS mean  SS max  FF min  FF mean  FF max
 ========  =========  =====  ======  =======  ======  ======  =======  ======
-core_clk  registers  4664   302.2   311.1    319.0   178.2   183.9    190.8
-core_clk  SRAMs      10     303.8   309.5    315.9   180.8   185.4    190.2
-ring_clk  registers  1109   232.2   240.1    245.9   137.5   141.1    147.9
+core_clk  registers  4665   289.1   298.5    306.4   167.2   174.0    182.4
+core_clk  SRAMs      10     294.7   298.4    303.4   174.1   177.9    181.0
+ring_clk  registers  1109   219.4   229.8    238.8   129.3   134.6    142.6
 ========  =========  =====  ======  =======  ======  ======  =======  ======
 
 With the on-chip variation of the constraints, the arrivals over all sinks
-range from 214.9 to 345.6 ps at SS and from 126.8 to 204.7 ps at FF.
+range from 203.3 to 332.9 ps at SS and from 118.7 to 195.8 ps at FF.
 
 The driving cell of the constraints gives the clock pins a rising transition
-of 50.3 ps (core_clk) and 47.6 ps (ring_clk) at SS, and of 23.9 ps (core_clk)
-and 22.3 ps (ring_clk) at FF.
+of 54.7 ps (core_clk) and 44.5 ps (ring_clk) at SS, and of 25.7 ps (core_clk)
+and 20.9 ps (ring_clk) at FF.

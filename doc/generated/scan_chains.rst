@@ -3,7 +3,7 @@
 .. Scan chain lengths of the final netlist
 .. ============================================================================
 .. Written by make integration-tables, not by hand.
-.. Source: build/layout/final/dwc_engine.v (SHA-256 1c0ef40e9846)
+.. Source: build/layout/final/dwc_engine.v (SHA-256 632e93b8ca50)
 
 The following table gives each chain in the final netlist, with its clock
 domains in shift order and its length in flops. An inverting chain
@@ -16,21 +16,21 @@ Chain  Clock domains                        Flops  Lockup latches  Inverting
 1      core_clk                             320    0               no
 2      core_clk                             320    0               no
 3      core_clk                             320    0               no
-4      core_clk                             320    0               no
-5      core_clk                             321    0               yes
+4      core_clk                             321    0               yes
+5      core_clk                             320    0               no
 6      core_clk                             320    0               no
 7      core_clk                             320    0               no
-8      core_clk                             320    0               no
+8      core_clk                             321    0               yes
 9      core_clk                             320    0               no
 10     core_clk                             320    0               no
-11     core_clk                             321    0               yes
+11     core_clk                             320    0               no
 12     core_clk                             320    0               no
-13     core_clk                             320    0               no
+13     core_clk                             321    0               yes
 14     core_clk (176), then ring_clk (144)  320    1               no
 15     ring_clk                             320    0               no
 16     ring_clk                             320    0               no
 17     ring_clk                             321    0               yes
 =====  ===================================  =====  ==============  =========
 
-The 18 chains hold 5763 flops. The longest, chain 5 (321 flops), is 0.3%
+The 18 chains hold 5764 flops. The longest, chain 4 (321 flops), is 0.3%
 longer than the shortest, chain 0 (320 flops).

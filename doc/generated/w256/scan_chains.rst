@@ -3,7 +3,7 @@
 .. Scan chain lengths of the final netlist
 .. ============================================================================
 .. Written by make w256-integration-tables, not by hand.
-.. Source: build/w256/layout/final/dwc_engine_w256.v (SHA-256 963e77775b40)
+.. Source: build/w256/layout/final/dwc_engine_w256.v (SHA-256 d49606a4c76e)
 
 The following table gives each chain in the final netlist, with its clock
 domains in shift order and its length in flops. An inverting chain
@@ -21,7 +21,7 @@ Chain  Clock domains                        Flops  Lockup latches  Inverting
 6      core_clk                             320    0               no
 7      core_clk                             320    0               no
 8      core_clk                             320    0               no
-9      core_clk                             319    0               yes
+9      core_clk                             320    0               no
 10     core_clk                             320    0               no
 11     core_clk                             320    0               no
 12     core_clk                             320    0               no
@@ -32,5 +32,5 @@ Chain  Clock domains                        Flops  Lockup latches  Inverting
 17     ring_clk                             320    0               no
 =====  ===================================  =====  ==============  =========
 
-The 18 chains hold 5758 flops. The longest, chain 1 (320 flops), is 0.3%
+The 18 chains hold 5759 flops. The longest, chain 1 (320 flops), is 0.3%
 longer than the shortest, chain 0 (319 flops).
