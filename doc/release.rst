@@ -10,17 +10,19 @@ dwc_engine: release notes
 1. Releases
 ===========
 
-The engine has had six releases, given in the following table. Releases
-1.0 to 1.4 were built from a clean checkout with an empty build folder and
-judged by the sign-off command's release bars, as was release 1.5, which
-adds the derivative ``dwc_engine_w256`` and leaves the base as release
-1.4. The subsections of each
+The engine has had seven releases, given in the following table. Releases
+1.0 to 1.5 were built from a clean checkout with an empty build folder and
+judged by the sign-off command's release bars. Release 1.5 added the
+derivative ``dwc_engine_w256`` and left the base as release 1.4, and
+release 1.6 mends the frame start rule in both. The subsections of each
 release are titled without numbers, so that no section number reads as a
 release.
 
 =======  ==================  =================================================  ===========
 Release  Commit              Content                                            Release run
 =======  ==================  =================================================  ===========
+1.6      -                   the frame start rule at a commit mended in both    run 025
+                             macros, both laid out anew
 1.5      8e6d3b3             the derivative dwc_engine_w256 with ten 128x64     run 024
                              SRAMs for rows of 256 pixels; the base as 1.4
 1.4      3103bd4             release 1.3's function with gated SRAM clocks,     run 022
@@ -33,7 +35,94 @@ Release  Commit              Content                                            
 1.0      88d0b83             first signed-off layout at 943 ps                  run 010
 =======  ==================  =================================================  ===========
 
-2. Release 1.5
+2. Release 1.6
+==============
+
+Release 1.6 mends the frame start rule at a commit in both macros. A
+frame whose tuser beat completes its handshake no later than the core
+edge at which the synchronized commit request rises runs with the
+settings active at that handshake, also when the beat waits in the input
+register while zero pixels complete the frame before it, and the commit
+applies from the next frame (specification, section 8.1). In releases 1.4
+and 1.5 such a waiting frame could take the new settings. Nothing else of
+the function, the register map, the ports, the clocks, the port budgets,
+the rate or the latency changes, and IDENT keeps revision 0x04 in the base
+and 0x01 in the derivative.
+
+Both macros were laid out anew with the mended sequencer on the outlines
+of releases 1.4 and 1.5. The base's pins and abstract are release 1.2's
+(``make check-lef``), and its LEF and the derivative's equal those of
+releases 1.4 and 1.5. On the sign-off's workload at TT the base draws
+37.3 mW at 943 ps and 42.1 mW at 833 ps, and the derivative 37.4 mW and
+41.8 mW.
+
+Run 025 laid out both macros and signed off their four configurations in
+the working checkout. The release commit and the release run from a clean
+checkout have not been recorded yet.
+
+Views of release 1.6
+--------------------
+
+``make handoff`` and ``make w256-handoff`` write the views into
+build/handoff and build/w256/handoff, and the LEF, the Liberty models and
+both bins' constraints are also kept in views/, views/od, views/w256 and
+views/w256/od, where each bin's sign-off compares them with the ones it
+has just built. The following table gives each view of the base in run
+025 with the first 16 digits of its SHA-256 checksum. The full checksums
+are in build/handoff/SHA256SUMS.
+
+=================================  ================  =====================
+View                               SHA-256 (start)   Kept in
+=================================  ================  =====================
+``dwc_engine.gds``                 c0e8b0daab5bee36  build only, both bins
+``dwc_engine.lef``                 4ec00b0ae15a9102  views/, both bins
+``dwc_engine.v``                   632e93b8ca5030a3  build only, both bins
+``dwc_engine_FF.lib``              e45c5a2c4778c2c0  views/, both bins
+``dwc_engine_SS.lib``              14f94413b5acc896  views/, both bins
+``dwc_engine_TT.lib``              6b1de95cbeedf60c  views/, both bins
+``dwc_engine_every_corner.spef``   b9b8e654b1d7050d  build only, both bins
+``dwc_engine_func_FF.sdc``         f80c03df006fdc55  views/
+``dwc_engine_func_SS.sdc``         1f77be14441bfc0d  views/
+``dwc_engine_func_TT.sdc``         50b7a919d8545b29  views/
+``dwc_engine_shift_FF.sdc``        d9d0782918db3e31  views/
+``dwc_engine_shift_SS.sdc``        d36838647faa9dd0  views/
+``dwc_engine_shift_TT.sdc``        7a4341bc4bed7d43  views/
+``od/dwc_engine_od_func_FF.sdc``   c854b94a07764486  views/od/
+``od/dwc_engine_od_func_SS.sdc``   35461d17d86c5119  views/od/
+``od/dwc_engine_od_func_TT.sdc``   0213ecff08a309ef  views/od/
+``od/dwc_engine_od_shift_FF.sdc``  57517bc7f5dd37b5  views/od/
+``od/dwc_engine_od_shift_SS.sdc``  d497190752da3505  views/od/
+``od/dwc_engine_od_shift_TT.sdc``  34a6eddce2af101d  views/od/
+=================================  ================  =====================
+
+The following table gives the derivative's views in the same way, from
+build/w256/handoff/SHA256SUMS.
+
+======================================  ================  ======================
+View                                    SHA-256 (start)   Kept in
+======================================  ================  ======================
+``dwc_engine_w256.gds``                 2ca81c48869e1c19  build only, both bins
+``dwc_engine_w256.lef``                 4700f024e1504e3b  views/w256/, both bins
+``dwc_engine_w256.v``                   d49606a4c76e589e  build only, both bins
+``dwc_engine_w256_FF.lib``              ce26867e6fa46a68  views/w256/, both bins
+``dwc_engine_w256_SS.lib``              54ec2c4425708847  views/w256/, both bins
+``dwc_engine_w256_TT.lib``              e830a0ddce2618dd  views/w256/, both bins
+``dwc_engine_w256_every_corner.spef``   dd4337961a2d39fb  build only, both bins
+``dwc_engine_w256_func_FF.sdc``         6cd8ece1bdddd0fb  views/w256/
+``dwc_engine_w256_func_SS.sdc``         506ecfd3ae605115  views/w256/
+``dwc_engine_w256_func_TT.sdc``         b31a04ec76e8f01a  views/w256/
+``dwc_engine_w256_shift_FF.sdc``        fcc14b6bd1471a61  views/w256/
+``dwc_engine_w256_shift_SS.sdc``        b4c9bce3f2f26e9b  views/w256/
+``dwc_engine_w256_shift_TT.sdc``        e07fe9f35ab66981  views/w256/
+``od/dwc_engine_w256_od_func_FF.sdc``   58ff235d00332591  views/w256/od/
+``od/dwc_engine_w256_od_func_SS.sdc``   50846c6852661acc  views/w256/od/
+``od/dwc_engine_w256_od_func_TT.sdc``   e1942713aefd4b74  views/w256/od/
+``od/dwc_engine_w256_od_shift_FF.sdc``  66812633ceb4cfdc  views/w256/od/
+``od/dwc_engine_w256_od_shift_SS.sdc``  5bed0c8791918bab  views/w256/od/
+``od/dwc_engine_w256_od_shift_TT.sdc``  e1486447d80a6c0e  views/w256/od/
+======================================  ================  ======================
+
+3. Release 1.5
 ==============
 
 Release 1.5 adds ``dwc_engine_w256``, the engine for strips of at most 256
@@ -72,8 +161,8 @@ bin's sign-off compares them with the ones it has just built. The
 following table gives each view of runs 023 and 024, which are equal,
 with the first 16 digits of
 its SHA-256 checksum. The full checksums are in
-build/w256/handoff/SHA256SUMS. The base's views are release 1.4's, whose
-table follows in section 3.
+build/w256/handoff/SHA256SUMS. The base's views were release 1.4's, whose
+table follows in section 4.
 
 ======================================  ================  ======================
 View                                    SHA-256 (start)   Kept in
@@ -99,7 +188,7 @@ View                                    SHA-256 (start)   Kept in
 ``od/dwc_engine_w256_od_shift_TT.sdc``  9f40288349068c2e  views/w256/od/
 ======================================  ================  ======================
 
-3. Release 1.4
+4. Release 1.4
 ==============
 
 Release 1.4 is release 1.3's function laid out anew from synthesis on,
@@ -190,7 +279,7 @@ Record                     Content
                            checkout
 =========================  ======================================================
 
-4. Release 1.3
+5. Release 1.3
 ==============
 
 Release 1.3 is release 1.2's function laid out anew from synthesis on,
@@ -295,7 +384,7 @@ Record                     Content
                            port path
 =========================  ======================================================
 
-5. Release 1.2
+6. Release 1.2
 ==============
 
 Release 1.2 adds the output activation clamp to release 1.1: every
@@ -381,7 +470,7 @@ Record                       Content
 017_release_1_2.rst          release run of all four configurations
 ===========================  ======================================================
 
-6. Release 1.1
+7. Release 1.1
 ==============
 
 Release 1.1 adds the overdrive bin: the engine of release 1.0, with the
@@ -462,7 +551,7 @@ Record                      Content
 013_release_1_1.rst         release run of both bins from a clean checkout
 ==========================  =======================================================
 
-7. Release 1.0
+8. Release 1.0
 ==============
 
 Release 1.0 is the routed engine of commit 88d0b83, with four lanes, a

@@ -13,9 +13,8 @@ stage says sign-off; overflow counts global-route edges, DRC the router's
 violations. The picture layout.png is written by ``make picture``
 (flow/picture.tcl) from the routed DEF of the last run and copied here, and
 signoff.csv holds the main figures that ``signoff run --record`` wrote
-for each sign-off configuration, all six renewed in run 023 (the base's
-and the rehearsal's from release 1.4's layout, rebuilt), against which
-every later sign-off run is compared.
+for each sign-off configuration, all six renewed in run 025, against
+which every later sign-off run is compared.
 
 ===  =======  ===================  ========  =======  =======  ========  ===  ===========================
 Run  Commit   Stage                WNS       TNS      Hold     Overflow  DRC  Area
@@ -44,6 +43,8 @@ Run  Commit   Stage                WNS       TNS      Hold     Overflow  DRC  Ar
 022  3103bd4  release, sign-off    +31.1     0        +8.3     0         0    59.4%, 31,287 cells
 023  da8830d  w256, sign-off       +31.9     0        +8.8     0         0    60.4%, 30,590 cells
 024  8e6d3b3  release, sign-off    +31.9     0        +8.8     0         0    60.4%, 30,590 cells
+025  af67348  routed, sign-off     +29.0     0        +8.6     0         0    59.6%, 31,827 cells
+025  af67348  w256, sign-off       +32.3     0        +6.1     0         0    60.3%, 30,698 cells
 ===  =======  ===================  ========  =======  =======  ========  ===  ===========================
 
 From run 011 on, the setup figures are those at the overdrive bin's
@@ -85,6 +86,11 @@ Run 024 is the release run of version 1.5 from a clean checkout, which
 rebuilt the base, its rehearsal and run 023's layout of the derivative and
 signed off all six configurations with the release bars; its row gives
 the derivative's figures.
+Run 025 laid out both macros anew with the mended frame start rule, on
+their frozen outlines, with the channel mouths of the base kept free of
+logic after its first placement overflowed global routing there, and
+signed off all six configurations with ``--record`` in the working
+checkout. Its two rows give the base and the derivative.
 Run 004 timed the netlist synthesized before run 003. Run 005 is the
 routed layout after the reset retiming and the crossing fixes; its own
 sign-off groups were not run whole. Run 008 gives the placed slack of the
