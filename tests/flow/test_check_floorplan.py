@@ -76,6 +76,7 @@ REVISION = 0x03
 SETTINGS = """
 set start_utilization      0.54
 set outline_aspect         4.0
+set core_outline           CORE_OUTLINE
 set macro_halo             1.08
 set sram_master            RAM
 set sram_name_pattern      {g_slot\\\\?\\[([0-9]+)\\\\?\\]\\.g_phase\\\\?\\[([0-9]+)\\\\?\\]}
@@ -390,7 +391,10 @@ class Layout:
 # Tests
 # ----------------------------------------------------------------------------
 class CheckFloorplanTest(unittest.TestCase):
-    def run_check(self, layout, settings=SETTINGS, pending=""):
+    def run_check(self, layout, settings=SETTINGS, pending="", widen_sites=0):
+        x1, y1, x2, y2 = layout.core
+        outline = f"{{{(x2 - x1 + widen_sites * SITE) / UNITS:.3f} {(y2 - y1) / UNITS:.3f}}}"
+        settings = settings.replace("CORE_OUTLINE", outline)
         with tempfile.TemporaryDirectory() as folder:
             paths = {}
             paths["pending"] = os.path.join(folder, "pending")
@@ -426,6 +430,12 @@ class CheckFloorplanTest(unittest.TestCase):
         layout = Layout()
         layout.floorplan_scale = 1.1
         self.assert_fails(layout, "utilization", "utilization 48.")
+
+    def test_core_not_frozen(self):
+        code, output = self.run_check(Layout(), widen_sites=1)
+        self.assertEqual(code, 1, output)
+        self.assertIn("FAIL utilization", output)
+        self.assertIn("is not the frozen outline", output)
 
     def test_utilization_setting(self):
         self.assert_fails(Layout(), "utilization", "start_utilization is 0.60", SETTINGS.replace("0.54", "0.60"))
