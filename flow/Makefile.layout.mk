@@ -221,7 +221,7 @@ check-views: handoff
 	      input=$${arcs%%,*}; arcs=$${arcs#*,}; output=$${arcs%%,*}; arcs=$${arcs#*,}; \
 	      clock=$${arcs%%,*}; outside=$${arcs#*,}; \
 	      echo "models against the sign-off of $$name at $$period ps, $$input and $$output"; \
-	      CORE_PERIOD_PS=$$period $(PYTHON) scripts/view_arcs.py --signoff $$signoff_dir \
+	      CORE_PERIOD_PS=$$period $(PYTHON) scripts/view_arcs.py --signoff $$signoff_dir --top $(TOP) \
 	        --views $(HANDOFF) --netlist $(HANDOFF)/$(TOP).v --sdc $(FUNC_SDC) \
 	        --limits signoff/$$name.limits.toml --work $(VIEW_CHECK)/arcs_$${name}_$${input%%\[*}_$$clock \
 	        --input "$$input" --output "$$output" --clock $$clock --outside-variable $$outside \
