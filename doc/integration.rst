@@ -494,12 +494,27 @@ extraction (section 1.3).
 
 The top keeps within this by driving the clock pins as sharply as section
 3 requires, and by timing the engine flat at FF with the engine's own SPEF
-before it signs off. On release 1.3's layout (run 018), the Liberty models
-gave the stream inputs up to 2.6 ps more hold slack at FF than the
-engine's sign-off, and the ``ring_clk`` scan inputs up to 2.2 ps more.
-These differences were not measured again on the layouts of run 025, so
-the top either keeps that margin on them or times them flat. A hold miss
-inside the engine goes back to the engine's database as an ECO.
+before it signs off. The Liberty models give some inputs more hold slack
+at FF than the engine's sign-off, as the following table gives for run
+025's layouts (``make check-views`` and ``make w256-check-views`` on the
+sign-off's own runs). The top either keeps that margin on those inputs or
+times them flat.
+
+==============================  ===============  ===================
+Input, hold at FF               ``dwc_engine``   ``dwc_engine_w256``
+==============================  ===============  ===================
+``s_axis_tdata[0]``             +2.7 ps          +1.6 ps
+``scan_in[0]``, ``core_clk``    +4.5 ps          +5.4 ps
+``scan_in[15]``, ``ring_clk``   +9.5 ps          +3.9 ps
+==============================  ===============  ===================
+
+The base's models of its two scan port pairs lie further from its
+sign-off than the check's 15 ps allow: at SS the model of ``scan_out[0]``
+gives its clock to output 15.0 ps early, and that of ``scan_in[15]`` asks
+21.7 ps more setup and gives 16.9 ps more hold. Both scan inputs keep more than
+25 ps of hold and 270 ps of setup at sign-off in every corner, and scan
+shift runs at 100 MHz. A hold miss inside the engine goes back to the
+engine's database as an ECO.
 
 11. Activation clamp (release 1.2)
 ==================================

@@ -205,6 +205,21 @@ The routed base is in layout.png and the routed derivative in
 7. Not run or open
 ==================
 
+``make check-views`` on the sign-off's own runs compared the Liberty
+models with the sign-off at each corner. The derivative's lie within
+11.7 ps of it, inside the check's 15 ps. The base's stream pair lies
+within 4.7 ps, but both scan pairs fail::
+
+    SS      scan_out[0] late clock to output              615.2      600.2       -15.0
+    FAIL: a model figure lies 15.0 ps from sign-off, more than 15.0 ps
+    SS      scan_in[15] setup slack                      9256.0     9234.3       -21.7
+    SS      scan_in[15] hold slack                        128.3      145.2       +16.9
+    FAIL: a model figure lies 21.7 ps from sign-off, more than 15.0 ps
+
+At FF the models give ``scan_in[15]`` 9.5 ps more hold slack than the
+sign-off (51.6 ps). The cause was not found in this run, and the
+integration notes, section 10, give the figures to the top.
+
 IDENT keeps its
 revisions (0x04 in the base, 0x01 in the derivative), so a host cannot
 tell this layout from release 1.4's or 1.5's by IDENT. The SRAMs still
