@@ -21,7 +21,7 @@ release.
 =======  ==================  =================================================  ===========
 Release  Commit              Content                                            Release run
 =======  ==================  =================================================  ===========
-1.6      -                   the frame start rule at a commit mended in both    run 025
+1.6      ba7adc5             the frame start rule at a commit mended in both    run 026
                              macros, both laid out anew
 1.5      8e6d3b3             the derivative dwc_engine_w256 with ten 128x64     run 024
                              SRAMs for rows of 256 pixels; the base as 1.4
@@ -56,9 +56,15 @@ releases 1.4 and 1.5. On the sign-off's workload at TT the base draws
 37.3 mW at 943 ps and 42.1 mW at 833 ps, and the derivative 37.4 mW and
 41.8 mW.
 
-Run 025 laid out both macros and signed off their four configurations in
-the working checkout. The release commit and the release run from a clean
-checkout have not been recorded yet.
+Release 1.6 is commit ba7adc5. Run 025 laid out both macros and signed
+off all six configurations in the working checkout. In the release run
+(run 026), ``make -j4 signoff THREADS=8 SIGNOFF_ARGS=--release`` built both
+macros and the base's metal-only rehearsal from a clean checkout of that
+commit with an empty build folder, beside the locked limits, and ended
+with exit 0 in 92 min. All six configurations ended in SIGNOFF PASS with
+the release bars, and the project's own checks passed on both layouts.
+The routed DEFs and the views of both macros equal run 025's byte for
+byte.
 
 Views of release 1.6
 --------------------

@@ -45,6 +45,7 @@ Run  Commit   Stage                WNS       TNS      Hold     Overflow  DRC  Ar
 024  8e6d3b3  release, sign-off    +31.9     0        +8.8     0         0    60.4%, 30,590 cells
 025  af67348  routed, sign-off     +29.0     0        +8.6     0         0    59.6%, 31,827 cells
 025  af67348  w256, sign-off       +32.3     0        +6.1     0         0    60.3%, 30,698 cells
+026  ba7adc5  release, sign-off    +29.0     0        +8.6     0         0    59.6%, 31,827 cells
 ===  =======  ===================  ========  =======  =======  ========  ===  ===========================
 
 From run 011 on, the setup figures are those at the overdrive bin's
@@ -91,6 +92,10 @@ their frozen outlines, with the channel mouths of the base kept free of
 logic after its first placement overflowed global routing there, and
 signed off all six configurations with ``--record`` in the working
 checkout. Its two rows give the base and the derivative.
+Run 026 is the release run of version 1.6 from a clean checkout, which
+rebuilt both macros and the rehearsal of run 025 byte for byte and signed
+off all six configurations with the release bars; its row gives the
+base's figures.
 Run 004 timed the netlist synthesized before run 003. Run 005 is the
 routed layout after the reset retiming and the crossing fixes; its own
 sign-off groups were not run whole. Run 008 gives the placed slack of the
